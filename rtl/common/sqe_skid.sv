@@ -1,0 +1,59 @@
+module sqe_skid #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic [WIDTH-1:0] spare_data;
+  logic             spare_valid;
+
+  // output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (!out_valid || out_ready) begin
+      out_valid <= spare_valid || (in_valid && in_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!out_valid || out_ready) begin
+      out_data <= spare_valid ? spare_data : in_data;
+    end
+  end
+
+  // spare register, filled when the output stalls
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+    end else if (!out_valid || out_ready) begin
+      spare_valid <= 1'b0;
+    end else if (in_valid && in_ready) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid && in_ready && out_valid && !out_ready) begin
+      spare_data <= in_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_ready <= 1'b0;
+    end else if (!out_valid || out_ready) begin
+      in_ready <= 1'b1;
+    end else begin
+      in_ready <= !(spare_valid || (in_valid && in_ready));
+    end
+  end
+
+endmodule
