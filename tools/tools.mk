@@ -1,0 +1,35 @@
+# gatesyn 0.19.0 (synthesis), laypnr 0.25.0 (floorplan to layout), poppy 2026-12-14 (simulation), eqcheck 0.14.0 (equivalence)
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# synthesis
+SYNTH_SCRIPT := tools/synth.tcl
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+synth_run = env $(call flow_env,$(1)) CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	RTL_FILES="$(RTL_$(1))" LATE_INPUTS="$(LATE_INPUTS_$(1))" $(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/$(1)/synth.log 2>&1; \
+	status=$$?; grep -h -E 'FLOW-040|ERROR' $(BUILD)/$(1)/synth.log; exit $$status
+
+# layout: each stage is one session of flow/lib/STAGE.tcl
+PNR_HOOKS := tools/pnr_hooks.tcl
+pnr_run = env $(call flow_env,$(1)) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit -no_init -threads $(THREADS) \
+	-log $(BUILD)/$(1)/$(2).log flow/lib/$(2).tcl > /dev/null
+
+# timing views, one session a corner
+view_run = env $(call flow_env,$(1)) PNR_HOOKS=$(PNR_HOOKS) VIEW_CORNER=$(2) $(PNR) -exit -no_init -threads $(THREADS) \
+	-log $(BUILD)/$(1)/views_$(2).log flow/lib/views.tcl > /dev/null
+
+# the router's warnings for a constraint that names nothing
+PNR_UNMATCHED := WARNING STA-[0-9]+\].* not found
+
+# simulation: a bench's file list names its sources and its top
+SEED ?= 1
+sim_run = $(SIM) sim -f $(1) --seed $(SEED)
+
+# equivalence of a layout netlist with the RTL, scan held off and scan outputs taken away
+EQUIV_TEMPLATE := tools/eqcheck.yaml.in
+EQUIV_WALL := 1800
+equiv_reference = $(SYNTH) ref --top $(1) $(foreach lib,$(LIBS_SLOW) $(MACRO_LIBS_$(1)),--lib $(lib)) \
+	--remove-port scan_out --findings $(2)/ref.found -o $(2)/ref.v $(RTL_$(1)) > $(2)/../ref.log 2>&1
+equiv_run = cd $(1) && $(EQUIV) --config job.yaml > check.log 2>&1
