@@ -1,0 +1,116 @@
+module sqe_slice_sched
+  import sqe_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic [DIES_PER_SLICE-1:0]     pick_ready,
+  input  logic [DIES_PER_SLICE-1:0]     pick_read,
+  input  logic [DIES_PER_SLICE-1:0]     pick_program,
+  input  logic [DIES_PER_SLICE*3-1:0]   pick_slot,
+  input  logic                          pick_enable,
+  input  logic                          prog_grant,
+  input  logic                          prog_stop,
+  input  logic                          cancel_program,
+  output logic [DIES_PER_SLICE-1:0]     issue_die_valid,
+  output logic                          issue_valid,
+  output logic [4:0]                    issue_die,
+  output logic [2:0]                    issue_slot,
+  output logic                          issue_program,
+  output logic                          prog_wait
+);
+
+  logic                      credit;
+  logic [DIES_PER_SLICE-1:0] read_request;
+  logic [DIES_PER_SLICE-1:0] other_request;
+  logic [DIES_PER_SLICE-1:0] waiting_program;
+  logic [DIES_PER_SLICE-1:0] read_grant;
+  logic [DIES_PER_SLICE-1:0] other_grant;
+  logic [DIES_PER_SLICE-1:0] grant;
+  logic                      any_read;
+  logic                      any_other;
+  logic                      go;
+  logic [4:0]                grant_die;
+  logic [2:0]                grant_slot;
+  logic                      grant_program;
+
+  // requests by class; programs only with the credit
+  assign read_request = pick_ready & pick_read;
+  assign waiting_program = pick_ready & ~pick_read & pick_program;
+  assign other_request = pick_ready & ~pick_read & ~(waiting_program & {DIES_PER_SLICE{!credit}});
+
+  sqe_slice_arbiter #(.WIDTH(DIES_PER_SLICE)) u_read_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(read_request),
+    .advance(go && any_read),
+    .grant(read_grant),
+    .any_request(any_read)
+  );
+
+  sqe_slice_arbiter #(.WIDTH(DIES_PER_SLICE)) u_other_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(other_request),
+    .advance(go && !any_read),
+    .grant(other_grant),
+    .any_request(any_other)
+  );
+
+  // reads before programs and erases
+  assign grant = any_read ? read_grant : other_grant;
+  assign go = pick_enable && (any_read || any_other);
+  assign issue_die_valid = grant & {DIES_PER_SLICE{go}};
+
+  always_comb begin
+    grant_die = '0;
+    grant_slot = '0;
+    for (int d = 0; d < DIES_PER_SLICE; d++) begin
+      grant_die = grant_die | ({5{grant[d]}} & 5'(d));
+      grant_slot = grant_slot | ({3{grant[d]}} & pick_slot[3*d +: 3]);
+    end
+  end
+
+  assign grant_program = !any_read && ((other_grant & pick_program) != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+      issue_die <= '0;
+      issue_slot <= '0;
+      issue_program <= 1'b0;
+    end else begin
+      issue_valid <= go;
+      issue_die <= grant_die;
+      issue_slot <= grant_slot;
+      issue_program <= grant_program;
+    end
+  end
+
+  // program credit; a grant held high keeps it set
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit <= 1'b0;
+    end else if (prog_stop) begin
+      credit <= 1'b0;
+    end else if (prog_grant || cancel_program) begin
+      credit <= 1'b1;
+    end else if (go && grant_program) begin
+      credit <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prog_wait <= 1'b0;
+    end else begin
+      prog_wait <= !credit && (waiting_program != '0) && !any_read && !any_other;
+    end
+  end
+
+  // checks
+  program_with_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (go && grant_program) |-> credit);
+  one_grant: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    go |-> $onehot(grant));
+
+endmodule

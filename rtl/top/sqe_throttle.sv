@@ -1,0 +1,95 @@
+module sqe_throttle (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        throttle_enable,
+  input  logic        enable_seen,
+  input  logic        fault,
+  input  logic        code_valid,
+  input  logic        code_new,
+  input  logic [9:0]  code,
+  input  logic [9:0]  threshold1,
+  input  logic [9:0]  threshold2,
+  input  logic [9:0]  hysteresis,
+  input  logic [15:0] rate,
+  output logic [1:0]  level,
+  output logic        prog_grant,
+  output logic        prog_stop
+);
+
+  // level from the codes, with hysteresis
+  logic [1:0]  thermal;
+  logic [10:0] code_up;
+  logic        above1;
+  logic        above2;
+  logic        below1;
+  logic        below2;
+
+  assign code_up = {1'b0, code} + {1'b0, hysteresis};
+  assign above1 = (code >= threshold1);
+  assign above2 = (code >= threshold2);
+  assign below1 = (code_up < {1'b0, threshold1});
+  assign below2 = (code_up < {1'b0, threshold2});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !code_valid) begin
+      thermal <= 2'd0;
+    end else if (code_new) begin
+      case (thermal)
+        2'd0: begin
+          if (above2) begin
+            thermal <= 2'd2;
+          end else if (above1) begin
+            thermal <= 2'd1;
+          end
+        end
+        2'd1: begin
+          if (above2) begin
+            thermal <= 2'd2;
+          end else if (below1) begin
+            thermal <= 2'd0;
+          end
+        end
+        default: begin
+          if (below2) begin
+            thermal <= 2'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // level in force
+  always_ff @(posedge clk) begin
+    if (!rst_n || !throttle_enable) begin
+      level <= 2'd0;
+    end else if (!enable_seen || fault || !code_valid) begin
+      level <= 2'd1;
+    end else begin
+      level <= thermal;
+    end
+  end
+
+  // grants every rate cycles at level 1; held at level 0
+  logic [15:0] interval;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (level != 2'd1)) begin
+      interval <= 16'd1;
+    end else if (interval >= rate) begin
+      interval <= 16'd1;
+    end else begin
+      interval <= interval + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prog_grant <= 1'b0;
+      prog_stop <= 1'b0;
+    end else begin
+      prog_grant <= (level == 2'd0) || ((level == 2'd1) && (interval >= rate));
+      prog_stop <= (level == 2'd2);
+    end
+  end
+
+endmodule
