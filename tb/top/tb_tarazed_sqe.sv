@@ -1,0 +1,1527 @@
+`timescale 1ns/1ps
+
+module tb_tarazed_sqe;
+
+  import tb_sqe_pkg::*;
+  import tb_sqe_scoreboard_pkg::*;
+
+  // clocks and reset
+  logic clk;
+  logic axi_clk;
+  logic sens_clk;
+  logic rst_n;
+  bit sens_run = 1;
+
+  // host side
+  logic         scan_en;
+  logic [27:0]  scan_in;
+  logic [27:0]  scan_out;
+  logic         cmd_valid;
+  logic         cmd_ready;
+  logic [127:0] cmd_data;
+  logic [7:0]   cmd_qid;
+  logic         cmd_copy_ready;
+  logic         cmd_wr_ready;
+  logic         cmd_cpl_valid;
+  logic         cmd_cpl_ready;
+  logic [63:0]  cmd_cpl_data;
+
+  // axi4-lite
+  logic        axil_awvalid;
+  logic        axil_awready;
+  logic [11:0] axil_awaddr;
+  logic        axil_wvalid;
+  logic        axil_wready;
+  logic [31:0] axil_wdata;
+  logic [3:0]  axil_wstrb;
+  logic        axil_bvalid;
+  logic        axil_bready;
+  logic [1:0]  axil_bresp;
+  logic        axil_arvalid;
+  logic        axil_arready;
+  logic [11:0] axil_araddr;
+  logic        axil_rvalid;
+  logic        axil_rready;
+  logic [31:0] axil_rdata;
+  logic [1:0]  axil_rresp;
+
+  // channel side
+  logic         dop_valid [4];
+  logic         dop_ready [4];
+  logic [127:0] dop_data [4];
+  logic         cpl_valid [4];
+  logic         cpl_ready [4];
+  logic [31:0]  cpl_data [4];
+  logic         cpi_valid;
+  logic         cpi_ready;
+  logic [127:0] cpi_data;
+  logic [15:0]  cpi_tag;
+  logic         cpi_sector_end;
+  logic [31:0]  cpi_crc;
+  logic         cpi_page_end;
+  logic [1:0]   cpi_dec_status;
+  logic         cpo_valid;
+  logic         cpo_ready;
+  logic [127:0] cpo_data;
+  logic [15:0]  cpo_tag;
+  logic         cpo_page_end;
+  logic         cpo_page_good;
+
+  tarazed_sqe dut (
+    .clk(clk),
+    .axi_clk(axi_clk),
+    .sens_clk(sens_clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_data(cmd_data),
+    .cmd_qid(cmd_qid),
+    .cmd_copy_ready(cmd_copy_ready),
+    .cmd_wr_ready(cmd_wr_ready),
+    .cmd_cpl_valid(cmd_cpl_valid),
+    .cmd_cpl_ready(cmd_cpl_ready),
+    .cmd_cpl_data(cmd_cpl_data),
+    .axil_awvalid(axil_awvalid),
+    .axil_awready(axil_awready),
+    .axil_awaddr(axil_awaddr),
+    .axil_wvalid(axil_wvalid),
+    .axil_wready(axil_wready),
+    .axil_wdata(axil_wdata),
+    .axil_wstrb(axil_wstrb),
+    .axil_bvalid(axil_bvalid),
+    .axil_bready(axil_bready),
+    .axil_bresp(axil_bresp),
+    .axil_arvalid(axil_arvalid),
+    .axil_arready(axil_arready),
+    .axil_araddr(axil_araddr),
+    .axil_rvalid(axil_rvalid),
+    .axil_rready(axil_rready),
+    .axil_rdata(axil_rdata),
+    .axil_rresp(axil_rresp),
+    .dop0_valid(dop_valid[0]),
+    .dop0_ready(dop_ready[0]),
+    .dop0_data(dop_data[0]),
+    .dop1_valid(dop_valid[1]),
+    .dop1_ready(dop_ready[1]),
+    .dop1_data(dop_data[1]),
+    .dop2_valid(dop_valid[2]),
+    .dop2_ready(dop_ready[2]),
+    .dop2_data(dop_data[2]),
+    .dop3_valid(dop_valid[3]),
+    .dop3_ready(dop_ready[3]),
+    .dop3_data(dop_data[3]),
+    .cpl0_valid(cpl_valid[0]),
+    .cpl0_ready(cpl_ready[0]),
+    .cpl0_data(cpl_data[0]),
+    .cpl1_valid(cpl_valid[1]),
+    .cpl1_ready(cpl_ready[1]),
+    .cpl1_data(cpl_data[1]),
+    .cpl2_valid(cpl_valid[2]),
+    .cpl2_ready(cpl_ready[2]),
+    .cpl2_data(cpl_data[2]),
+    .cpl3_valid(cpl_valid[3]),
+    .cpl3_ready(cpl_ready[3]),
+    .cpl3_data(cpl_data[3]),
+    .cpi_valid(cpi_valid),
+    .cpi_ready(cpi_ready),
+    .cpi_data(cpi_data),
+    .cpi_tag(cpi_tag),
+    .cpi_sector_end(cpi_sector_end),
+    .cpi_crc(cpi_crc),
+    .cpi_page_end(cpi_page_end),
+    .cpi_dec_status(cpi_dec_status),
+    .cpo_valid(cpo_valid),
+    .cpo_ready(cpo_ready),
+    .cpo_data(cpo_data),
+    .cpo_tag(cpo_tag),
+    .cpo_page_end(cpo_page_end),
+    .cpo_page_good(cpo_page_good)
+  );
+
+  tb_host u_host (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_data(cmd_data),
+    .cmd_qid(cmd_qid),
+    .cmd_copy_ready(cmd_copy_ready),
+    .cmd_wr_ready(cmd_wr_ready),
+    .cmd_cpl_ready(cmd_cpl_ready)
+  );
+
+  for (genvar s = 0; s < 4; s++) begin : g_channel
+    tb_die_channel #(.SLICE(s)) u_channel (
+      .clk(clk),
+      .rst_n(rst_n),
+      .dop_valid(dop_valid[s]),
+      .dop_ready(dop_ready[s]),
+      .dop_data(dop_data[s]),
+      .cpl_valid(cpl_valid[s]),
+      .cpl_ready(cpl_ready[s]),
+      .cpl_data(cpl_data[s])
+    );
+  end
+
+  tb_copy_channel u_copy_channel (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cpi_valid(cpi_valid),
+    .cpi_ready(cpi_ready),
+    .cpi_data(cpi_data),
+    .cpi_tag(cpi_tag),
+    .cpi_sector_end(cpi_sector_end),
+    .cpi_crc(cpi_crc),
+    .cpi_page_end(cpi_page_end),
+    .cpi_dec_status(cpi_dec_status),
+    .cpo_valid(cpo_valid),
+    .cpo_ready(cpo_ready),
+    .cpo_data(cpo_data),
+    .cpo_tag(cpo_tag),
+    .cpo_page_end(cpo_page_end),
+    .cpo_page_good(cpo_page_good)
+  );
+
+  // every axi access must be answered within 16 axi_clk cycles
+  tb_axil_master #(.LATENCY_LIMIT(32)) u_axil (
+    .axi_clk(axi_clk),
+    .rst_n(rst_n),
+    .awvalid(axil_awvalid),
+    .awready(axil_awready),
+    .awaddr(axil_awaddr),
+    .wvalid(axil_wvalid),
+    .wready(axil_wready),
+    .wdata(axil_wdata),
+    .wstrb(axil_wstrb),
+    .bvalid(axil_bvalid),
+    .bready(axil_bready),
+    .bresp(axil_bresp),
+    .arvalid(axil_arvalid),
+    .arready(axil_arready),
+    .araddr(axil_araddr),
+    .rvalid(axil_rvalid),
+    .rready(axil_rready),
+    .rdata(axil_rdata),
+    .rresp(axil_rresp)
+  );
+
+  string test_name = "workload";
+  int seed = 1;
+  longint watchdog_cycles = 60000;
+
+  // clocks: axi_clk rises on every other rising edge of clk
+  initial begin
+    real high;
+    real low;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    high = $rtoi(period_ns * 500.0) / 1000.0;
+    low = period_ns - high;
+    clk = 1'b0;
+    axi_clk = 1'b0;
+    #(period_ns);
+    forever begin
+      clk = 1'b1;
+      axi_clk = !axi_clk;
+      #(high);
+      clk = 1'b0;
+      #(low);
+    end
+  end
+
+  initial begin
+    sens_clk = 1'b0;
+    #(7.3);
+    forever begin
+      #(20.0);
+      if (sens_run) begin
+        sens_clk = !sens_clk;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+  end
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s passed %0d cycles", test_name, watchdog_cycles));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // completions to the host
+  initial forever begin
+    @(posedge clk);
+    #(period_ns * 0.2);
+    if (rst_n === 1'b1 && cmd_cpl_valid === 1'b1 && cmd_cpl_ready === 1'b1) begin
+      note_host_completion(cmd_cpl_data, cycle);
+    end
+  end
+
+  // reset windows: nothing is taken and no valid is shown while reset acts
+  longint reset_fall = 0;
+  longint reset_rise = -1000;
+  bit reset_low = 1;
+  bit four_state = 0;
+  longint first_cmd_ready = -1;
+  longint first_axi_ready = -1;
+
+  // readies follow the core synchronizer; valids may take one more cycle,
+  // because a partition can retime its reset through one flop
+  function automatic bit core_in_reset(int extra);
+    if (reset_low) begin
+      return cycle >= reset_fall + 3 + extra;
+    end
+    return cycle <= reset_rise + 2;
+  endfunction
+
+  function automatic bit axi_in_reset();
+    if (reset_low) begin
+      return cycle >= reset_fall + 7;
+    end
+    return cycle <= reset_rise + 2;
+  endfunction
+
+  function automatic void check_low(logic value, string name);
+    if (value !== 1'b0) begin
+      fail($sformatf("%s is %b while reset acts", name, value));
+    end
+  endfunction
+
+  initial forever begin
+    @(posedge clk);
+    #(period_ns * 0.2);
+    if (core_in_reset(0)) begin
+      check_low(cmd_ready, "cmd_ready");
+      check_low(cmd_copy_ready, "cmd_copy_ready");
+      check_low(cmd_wr_ready, "cmd_wr_ready");
+      check_low(cpi_ready, "cpi_ready");
+      for (int s = 0; s < 4; s++) begin
+        check_low(cpl_ready[s], $sformatf("cpl%0d_ready", s));
+      end
+    end
+    if (core_in_reset(1)) begin
+      check_low(cmd_cpl_valid, "cmd_cpl_valid");
+      check_low(cpo_valid, "cpo_valid");
+      for (int s = 0; s < 4; s++) begin
+        check_low(dop_valid[s], $sformatf("dop%0d_valid", s));
+      end
+    end
+    if (axi_in_reset()) begin
+      check_low(axil_awready, "axil_awready");
+      check_low(axil_wready, "axil_wready");
+      check_low(axil_arready, "axil_arready");
+      check_low(axil_bvalid, "axil_bvalid");
+      check_low(axil_rvalid, "axil_rvalid");
+    end
+    if (!reset_low && first_cmd_ready < 0 && cmd_ready === 1'b1) begin
+      first_cmd_ready = cycle;
+    end
+    if (!reset_low && first_axi_ready < 0 && (axil_awready === 1'b1 || axil_arready === 1'b1)) begin
+      first_axi_ready = cycle;
+    end
+    if (four_state && cycle > reset_fall + 8) begin
+      check_known();
+    end
+  end
+
+  function automatic void check_known();
+    logic [15:0] control;
+    control = {cmd_ready, cmd_copy_ready, cmd_wr_ready, cmd_cpl_valid, axil_awready, axil_wready, axil_bvalid,
+               axil_arready, axil_rvalid, cpi_ready, cpo_valid, dop_valid[0], dop_valid[1], dop_valid[2],
+               dop_valid[3], cpl_ready[0]};
+    if ($isunknown(control) || $isunknown({cpl_ready[1], cpl_ready[2], cpl_ready[3]}) || $isunknown(scan_out)) begin
+      fail($sformatf("control output unknown: %b %b%b%b scan %b", control, cpl_ready[1], cpl_ready[2], cpl_ready[3],
+                     scan_out));
+    end
+  endfunction
+
+  // the command stream must keep moving where a run says so
+  bit stream_watch = 0;
+  int stream_limit = 2;
+  int stream_stall = 0;
+  int stream_stall_max = 0;
+  bit wr_ready_seen_low = 0;
+
+  initial forever begin
+    @(posedge clk);
+    #(period_ns * 0.2);
+    if (stream_watch && rst_n === 1'b1) begin
+      if (cmd_ready !== 1'b1) begin
+        stream_stall++;
+      end else begin
+        stream_stall = 0;
+      end
+      if (stream_stall > stream_stall_max) begin
+        stream_stall_max = stream_stall;
+      end
+      if (stream_stall == stream_limit + 1) begin
+        fail($sformatf("cmd_ready low for more than %0d cycles", stream_limit));
+      end
+      if (cmd_wr_ready === 1'b0) begin
+        wr_ready_seen_low = 1;
+      end
+    end else begin
+      stream_stall = 0;
+    end
+  end
+
+  // sensor model control
+  task automatic sensor_code(int code);
+    tsense_env::code = 10'(code);
+  endtask
+
+  task automatic sensor_stop(bit stop);
+    tsense_env::stop = stop;
+  endtask
+
+  // waiting
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_quiet(int limit, string what);
+    longint start;
+    int shown;
+    start = cycle;
+    while (main_queue.size() > 0 || side_queue.size() > 0 || host_busy || outstanding > 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: %0d commands still outstanding after %0d cycles (%0d queued)", what, outstanding, limit,
+                       main_queue.size() + side_queue.size()));
+        shown = 0;
+        foreach (rec_state[key]) begin
+          if (shown < 8) begin
+            $display("  outstanding qid %0d cid %0d kind %0d state %0d die %0d block %0d sent at %0d",
+                     rec_command[key].qid, rec_command[key].cid, rec_command[key].kind, rec_state[key],
+                     rec_command[key].die, rec_command[key].block, rec_sent[key]);
+          end
+          shown++;
+        end
+        return;
+      end
+    end
+  endtask
+
+  // axi helpers
+  task automatic axi_access(bit write, logic [11:0] addr, logic [31:0] data, output logic [31:0] rdata,
+                            output int how);
+    axi_request_t request;
+    int id;
+    id = axi_next_id;
+    axi_next_id++;
+    request.id = id;
+    request.write = write;
+    request.addr = addr;
+    request.data = data;
+    axi_queue.push_back(request);
+    while (!axi_done.exists(id)) begin
+      @(posedge clk);
+    end
+    how = axi_done[id];
+    rdata = axi_rdata[id];
+    if (how == 1 && axi_resp[id] != 2'b00) begin
+      fail($sformatf("axi access to %h answered with response %0d", addr, axi_resp[id]));
+    end
+    axi_done.delete(id);
+    axi_rdata.delete(id);
+    axi_resp.delete(id);
+    axi_latency.delete(id);
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    int how;
+    axi_access(1, addr, data, unused, how);
+    if (how != 1) begin
+      fail($sformatf("axi write to %h got no answer", addr));
+    end
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    int how;
+    axi_access(0, addr, '0, data, how);
+    if (how != 1) begin
+      fail($sformatf("axi read of %h got no answer", addr));
+    end
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] value, string name);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== value) begin
+      fail($sformatf("%s (%h) reads %h, expected %h", name, addr, data, value));
+    end
+  endtask
+
+  task automatic status_read(output logic en_sync, output logic fault, output logic [1:0] level,
+                             output logic code_valid);
+    logic [31:0] data;
+    reg_read(REG_STATUS, data);
+    en_sync = data[0];
+    fault = data[1];
+    level = data[3:2];
+    code_valid = data[4];
+  endtask
+
+  task automatic bind_queue(int qid, logic [31:0] value);
+    reg_write(REG_BIND + 12'(4 * qid), value);
+    bind_model[qid] = value;
+    bind_known[qid] = 1;
+  endtask
+
+  // queue q is bound to die (q % 4) * 32 + q / 4, so queue q serves slice q % 4
+  function automatic logic [6:0] spread_die(int qid);
+    return 7'((qid % 4) * 32 + (qid / 4) % 32);
+  endfunction
+
+  task automatic bind_spread(int count);
+    for (int q = 0; q < count; q++) begin
+      bind_queue(q, {25'd0, spread_die(q)});
+    end
+  endtask
+
+  // commands
+  function automatic command_t host_command(logic [7:0] opcode, int qid, int block, int page, int gate);
+    command_t c;
+    c.kind = (opcode == OPC_READ || opcode == OPC_PROGRAM || opcode == OPC_ERASE) ? KIND_HOST : KIND_INVALID;
+    c.opcode = opcode;
+    c.cid = cid_next;
+    cid_next++;
+    c.qid = 8'(qid);
+    c.die = bind_model[qid][6:0];
+    c.block = 12'(block);
+    c.page = 8'(page);
+    c.addr = {rand32(), rand32()};
+    c.copy = -1;
+    c.gate = gate;
+    c.probe = gate == GATE_PROBE;
+    return c;
+  endfunction
+
+  function automatic command_t copy_command(int n, int qid, int gate);
+    command_t c;
+    c.kind = KIND_COPY;
+    c.opcode = OPC_COPY;
+    c.cid = cid_next;
+    cid_next++;
+    c.qid = 8'(qid);
+    c.die = copy_dst_die[n];
+    c.block = '0;
+    c.page = '0;
+    c.addr = '0;
+    c.copy = n;
+    c.gate = gate;
+    c.probe = 0;
+    return c;
+  endfunction
+
+  task automatic send(command_t c);
+    main_queue.push_back(c);
+  endtask
+
+  task automatic send_side(command_t c);
+    side_queue.push_back(c);
+  endtask
+
+  task automatic send_copy(int n, int qid, int gate);
+    main_queue.push_back(copy_command(n, qid, gate));
+  endtask
+
+  task automatic wait_copy(int n, int limit);
+    longint start;
+    start = cycle;
+    while (!copy_retired[n]) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("copy %0d not retired after %0d cycles", n, limit));
+        return;
+      end
+    end
+  endtask
+
+  // random traffic over queues [first, first + count), skipping reserved dies
+  bit traffic_pause = 0;
+  bit traffic_stop = 0;
+
+  bit traffic_honours_wr = 0;
+
+  task automatic random_traffic(int commands, int first, int count, int probe_every, int invalid_percent,
+                                int queue_limit);
+    int qid;
+    int kind;
+    int probe_slice;
+    logic [7:0] opcode;
+    probe_slice = 0;
+    for (int i = 0; i < commands || (commands < 0 && !traffic_stop); i++) begin
+      while (main_queue.size() >= queue_limit || traffic_pause) begin
+        @(posedge clk);
+      end
+      if (probe_every > 0 && i % probe_every == probe_every - 1) begin
+        do begin
+          qid = first + rand_range(0, count - 1);
+        end while (die_reserved[bind_model[qid][6:0]] || int'(bind_model[qid][6:5]) != probe_slice);
+        probe_slice = (probe_slice + 1) % 4;
+        send(host_command(OPC_READ, qid, rand_range(0, 4095), rand_range(0, 255), GATE_PROBE));
+        continue;
+      end
+      do begin
+        qid = first + rand_range(0, count - 1);
+      end while (die_reserved[bind_model[qid][6:0]]);
+      kind = rand_range(0, 99);
+      if (kind < invalid_percent) begin
+        opcode = 8'h07;
+      end else if (kind < 60) begin
+        opcode = OPC_READ;
+      end else if (kind < 90) begin
+        opcode = OPC_PROGRAM;
+      end else begin
+        opcode = OPC_ERASE;
+      end
+      // a quarter of the commands meet on four hot blocks, so order per block is exercised
+      send(host_command(opcode, qid, chance(25) ? rand_range(0, 3) : rand_range(0, 4095), rand_range(0, 255),
+                        traffic_honours_wr && write_op(opcode) ? GATE_WR : GATE_NONE));
+    end
+  endtask
+
+  int resets_in_axi_traffic = 0;
+
+  // reset pulse at a chosen offset after a rising edge of clk
+  task automatic reset_pulse(real offset, int low_cycles, bit axi_low_phase);
+    @(posedge axi_clk);
+    if (axi_low_phase) begin
+      @(posedge clk);
+    end
+    #(offset);
+    rst_n = 1'b0;
+    reset_low = 1;
+    reset_fall = cycle;
+    if (axi_busy || axi_queue.size() > 0) begin
+      resets_in_axi_traffic++;
+    end
+    if (trace) begin
+      $display("cycle %0d: reset asserted at %0t", cycle, $realtime);
+    end
+    wait_cycles(4);
+    scoreboard_clear();
+    wait_cycles(low_cycles - 4);
+    #(period_ns * 0.4);
+    first_cmd_ready = -1;
+    first_axi_ready = -1;
+    rst_n = 1'b1;
+    reset_low = 0;
+    reset_rise = cycle;
+  endtask
+
+  task automatic check_first_ready(string what);
+    wait_cycles(12);
+    if (first_cmd_ready < 0 || first_cmd_ready - reset_rise > 10) begin
+      fail($sformatf("%s: cmd_ready not up within 10 cycles of reset release (first %0d, release %0d)", what,
+                     first_cmd_ready, reset_rise));
+    end
+    if (first_axi_ready < 0 || first_axi_ready - reset_rise > 10) begin
+      fail($sformatf("%s: axi ready not up within 10 cycles of reset release (first %0d, release %0d)", what,
+                     first_axi_ready, reset_rise));
+    end
+  endtask
+
+  // wait for the sensor's accepted code to reach a value
+  task automatic wait_temp(int code, int limit);
+    logic [31:0] data;
+    longint start;
+    start = cycle;
+    forever begin
+      reg_read(REG_TEMP, data);
+      if (data[9:0] == 10'(code)) begin
+        return;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("temperature code %h not accepted within %0d cycles (reads %h)", code, limit, data));
+        return;
+      end
+      wait_cycles(100);
+    end
+  endtask
+
+  task automatic expect_level(int level, string what);
+    logic en_sync;
+    logic fault;
+    logic [1:0] got;
+    logic code_valid;
+    status_read(en_sync, fault, got, code_valid);
+    if (got != 2'(level)) begin
+      fail($sformatf("%s: throttle level %0d, expected %0d", what, got, level));
+    end
+  endtask
+
+  localparam int CONVERSION = 2304;
+
+  // workload: sustained mixed traffic, latency probes in every slice and
+  // copies into slice 0, one of four pages for the copy figures
+  task automatic test_workload();
+    int measured;
+    int short_copy [3];
+    watchdog_cycles = 40000;
+    latency_min = 4;
+    latency_max = 30;
+    fail_percent = 2;
+    corrected_percent = 10;
+    cpl_ready_percent = seed % 2 == 0 ? 60 : 90;
+    for (int q = 0; q < 128; q++) begin
+      bind_queue(q, {25'd0, 7'(q)});
+    end
+    for (int d = 1; d <= 6; d++) begin
+      die_reserved[d] = 1;
+    end
+    measured = copy_new(7'd1, 12'd10, 8'd0, 4, 7'd2, 12'd20, 8'd0);
+    copy_finish(measured);
+    short_copy[0] = copy_new(7'd3, 12'd30, 8'd255, 2, 7'd4, 12'd40, 8'd255);
+    copy_finish(short_copy[0]);
+    short_copy[1] = copy_new(7'd5, 12'd50, 8'd7, 1, 7'd6, 12'd60, 8'd9);
+    copy_finish(short_copy[1]);
+    short_copy[2] = copy_new(7'd3, 12'd70, 8'd0, 2, 7'd1, 12'd80, 8'd100);
+    copy_finish(short_copy[2]);
+    send_side(copy_command(measured, 200 % 128, GATE_COPY));
+    host_gap_percent = 40;
+
+    // on even seeds the host honours cmd_wr_ready, so the stream never stops
+    traffic_honours_wr = seed % 2 == 0;
+    stream_watch = traffic_honours_wr;
+    $display("FIGURE workload_start_ns %0d", longint'($realtime));
+    fork
+      random_traffic(-1, 0, 128, 37, 1, 6);
+      begin
+        wait_copy(measured, 20000);
+        for (int k = 0; k < 3; k++) begin
+          send_side(copy_command(short_copy[k], 100 + k, GATE_COPY));
+          wait_copy(short_copy[k], 20000);
+        end
+        traffic_stop = 1;
+      end
+    join
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    wait_quiet(20000, "workload");
+    stream_watch = 0;
+    $display("FIGURE cmd_to_dieop_cycles %0d", probe_latency_max);
+    $display("probes per slice: %0d %0d %0d %0d", probe_count[0], probe_count[1], probe_count[2], probe_count[3]);
+    for (int s = 0; s < 4; s++) begin
+      if (probe_count[s] == 0) begin
+        fail($sformatf("no latency probe reached slice %0d", s));
+      end
+    end
+    if (copy_in_words[measured] != 4 * PAGE_WORDS || copy_out_total[measured] != 4 * PAGE_WORDS) begin
+      fail($sformatf("measured copy moved %0d words in and %0d out", copy_in_words[measured],
+                     copy_out_total[measured]));
+    end else begin
+      $display("FIGURE copy_in_words_per_kcycle %0d",
+               (1000 * (copy_in_words[measured] - 1)) / (copy_in_last[measured] - copy_in_first[measured]));
+      $display("FIGURE copy_out_words_per_kcycle %0d",
+               (1000 * (copy_out_total[measured] - 1)) / (copy_out_last[measured] - copy_out_first[measured]));
+      if (copy_in_last[measured] - copy_in_first[measured] != longint'(copy_in_words[measured] - 1) ||
+          copy_out_last[measured] - copy_out_first[measured] != longint'(copy_out_total[measured] - 1)) begin
+        fail($sformatf("copy data moved with bubbles: %0d words in over %0d cycles, %0d out over %0d cycles",
+                       copy_in_words[measured], copy_in_last[measured] - copy_in_first[measured] + 1,
+                       copy_out_total[measured], copy_out_last[measured] - copy_out_first[measured] + 1));
+      end
+    end
+  endtask
+
+  // idle: empty queues, axi traffic and the sensor converting
+  task automatic test_idle();
+    logic [31:0] data;
+    logic en_sync;
+    logic fault;
+    logic [1:0] level;
+    logic code_valid;
+    watchdog_cycles = 12000;
+    reg_expect(REG_ID, 32'h5351_4501, "ID");
+    reg_expect(REG_CTRL, 32'h0, "CTRL");
+    reg_expect(REG_TRIM, 32'h20, "TRIM");
+    reg_expect(REG_STATUS, 32'h0, "STATUS");
+    reg_expect(REG_THRESH1, 32'h300, "THRESH1");
+    reg_expect(REG_THRESH2, 32'h380, "THRESH2");
+    reg_expect(REG_HYST, 32'h10, "HYST");
+    reg_expect(REG_RATE, 32'd64, "RATE");
+    reg_expect(REG_CNT_CMD, 32'h0, "CNT_CMD");
+    reg_expect(REG_CNT_HOLD, 32'h0, "CNT_HOLD");
+    reg_expect(REG_CNT_THROTTLE, 32'h0, "CNT_THROTTLE");
+    reg_expect(REG_CNT_CRC_ERR, 32'h0, "CNT_CRC_ERR");
+    reg_expect(REG_CNT_DEC_ERR, 32'h0, "CNT_DEC_ERR");
+    reg_expect(12'h044, 32'h0, "unmapped 0x044");
+    reg_expect(12'h3FC, 32'h0, "unmapped 0x3FC");
+    reg_write(12'h100, 32'hFFFF_FFFF);
+    reg_expect(12'h100, 32'h0, "unmapped 0x100 after a write");
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, 32'h5351_4501, "ID after a write");
+    reg_write(REG_TRIM, 32'hFFFF_FF1B);
+    reg_expect(REG_TRIM, 32'h1B, "TRIM");
+    reg_write(REG_HYST, 32'hFFFF_F00F);
+    reg_expect(REG_HYST, 32'h00F, "HYST");
+    reg_write(REG_RATE, 32'hABCD_1234);
+    reg_expect(REG_RATE, 32'h1234, "RATE");
+    reg_write(REG_THRESH1, 32'hFFFF_FFFF);
+    reg_expect(REG_THRESH1, 32'h3FF, "THRESH1");
+    reg_write(REG_THRESH2, 32'hFFFF_F3C5);
+    reg_expect(REG_THRESH2, 32'h3C5, "THRESH2");
+    reg_write(REG_THRESH1, 32'h300);
+    reg_write(REG_THRESH2, 32'h380);
+    reg_write(REG_HYST, 32'h10);
+    sensor_code(10'h180);
+    reg_write(REG_CTRL, 32'h3);
+    reg_expect(REG_CTRL, 32'h3, "CTRL");
+    status_read(en_sync, fault, level, code_valid);
+    if (level != 2'd1 || code_valid) begin
+      fail($sformatf("level %0d code_valid %b with the sensor just enabled, expected level 1 and no code", level,
+                     code_valid));
+    end
+
+    // register traffic while the sensor converts
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    for (int i = 0; i < 60; i++) begin
+      reg_read(REG_STATUS, data);
+      reg_read(REG_TEMP, data);
+      reg_write(REG_RATE, 32'(i + 1));
+      reg_expect(REG_RATE, 32'(i + 1), "RATE");
+      wait_cycles(60);
+    end
+    wait_temp(10'h180, 3 * CONVERSION);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    status_read(en_sync, fault, level, code_valid);
+    if (!en_sync || fault || level != 2'd0 || !code_valid) begin
+      fail($sformatf("idle status: en_sync %b fault %b level %0d code_valid %b", en_sync, fault, level, code_valid));
+    end
+    reg_expect(REG_CNT_CMD, 32'h0, "CNT_CMD after idle");
+  endtask
+
+  // hazards: invalid copies, held writes, full dies and back-to-back copies
+  task automatic test_hazards();
+    int n;
+    int invalid [7];
+    int long_copy;
+    int chain [3];
+    int first_copy;
+    int second_copy;
+    command_t held;
+    command_t behind;
+    command_t erase;
+    int spread;
+    logic [6:0] spread_dies [3] = '{7'd34, 7'd66, 7'd100};
+    logic [11:0] spread_blocks [3] = '{12'd1100, 12'd1200, 12'd1300};
+    int long_probes [12] = '{12, 13, 14, 15, 16, 17, 18, 19, 24, 25, 26, 27};
+    int full_probes [12] = '{24, 28, 29, 30, 31, 1, 2, 3, 9, 21, 22, 23};
+    watchdog_cycles = 45000;
+    cpi_gap_percent = 5;
+    cpo_ready_percent = 90;
+    bind_spread(32);
+    bind_queue(40, 32'd40);
+    die_reserved[40] = 1;
+
+    // oversize and malformed copies on an empty table
+    invalid[0] = copy_new(7'd8, 12'd100, 8'd0, 2, 7'd0, 12'd200, 8'd0);
+    copy_nsrc[invalid[0]] = 4;
+    for (int r = 1; r < 4; r++) begin
+      copy_src_die[invalid[0]][r] = 7'(8 + r);
+      copy_src_lo[invalid[0]][r] = 12'd100;
+      copy_src_hi[invalid[0]][r] = 12'd101;
+    end
+    invalid[1] = copy_new(7'd8, 12'd110, 8'd0, 2, 7'd0, 12'd201, 8'd0);
+    copy_nsrc[invalid[1]] = 0;
+    invalid[2] = copy_new(7'd8, 12'd120, 8'd0, 0, 7'd0, 12'd202, 8'd0);
+    invalid[3] = copy_new(7'd8, 12'd130, 8'd0, 130, 7'd0, 12'd203, 8'd0);
+    invalid[4] = copy_new(7'd8, 12'd140, 8'd0, 2, 7'd0, 12'd204, 8'd0);
+    copy_src_lo[invalid[4]][0] = 12'd141;
+    copy_src_hi[invalid[4]][0] = 12'd140;
+    invalid[5] = copy_new(7'd8, 12'd150, 8'd0, 2, 7'd0, 12'd205, 8'd0);
+    copy_dst_hi[invalid[5]] = 12'd204;
+    invalid[6] = copy_new(7'd8, 12'd160, 8'd0, 4, 7'd0, 12'd206, 8'd254);
+    copy_dst_hi[invalid[6]] = 12'd206;
+    for (int k = 0; k < 7; k++) begin
+      copy_finish(invalid[k]);
+      if (copy_valid[invalid[k]]) begin
+        fail($sformatf("bench: copy case %0d should be invalid", k));
+      end
+      send_copy(invalid[k], 50 + k, GATE_NONE);
+      send(host_command(OPC_PROGRAM, 0, 200 + k, 0, GATE_PROBE));
+      send(host_command(OPC_READ, 1 + k % 3, 9, 9, GATE_PROBE));
+    end
+    wait_quiet(3000, "invalid copies");
+
+    // a full list whose first entry is outside the ranges
+    n = copy_new(7'd8, 12'd180, 8'd0, 128, 7'd4, 12'd220, 8'd0);
+    copy_entry[n][0] = source_address(7'd10, 12'd180, 8'd0);
+    copy_finish(n);
+    send_copy(n, 59, GATE_COPY);
+    send(host_command(OPC_READ, 3, 78, 7, GATE_PROBE));
+    wait_quiet(6000, "full list leaving its ranges");
+
+    // a list entry outside the declared ranges ends the copy with COPY_RANGE
+    n = copy_new(7'd8, 12'd170, 8'd0, 4, 7'd4, 12'd210, 8'd0);
+    copy_entry[n][2] = source_address(7'd9, 12'd170, 8'd2);
+    copy_finish(n);
+    send_copy(n, 60, GATE_COPY);
+    send(host_command(OPC_READ, 2, 77, 7, GATE_PROBE));
+    wait_quiet(8000, "copy leaving its ranges");
+
+    // a long copy, a colliding program, then reads to idle dies everywhere
+    long_copy = copy_new(7'd33, 12'd300, 8'd250, 4, 7'd2, 12'd310, 8'd0);
+    copy_finish(long_copy);
+    send_copy(long_copy, 61, GATE_COPY);
+    held = host_command(OPC_PROGRAM, 8, 310, 1, GATE_NONE);
+    send(held);
+    behind = host_command(OPC_READ, 8, 310, 2, GATE_NONE);
+    send(behind);
+    foreach (long_probes[k]) begin
+      send(host_command(OPC_READ, long_probes[k], 500 + k, k, GATE_PROBE));
+    end
+
+    // nine programs to one die, then reads elsewhere
+    die_latency[spread_die(20)] = 400;
+    for (int k = 0; k < 9; k++) begin
+      send(host_command(OPC_PROGRAM, 20, 600 + k, k, GATE_NONE));
+    end
+    wait_cycles(40);
+    if (cmd_copy_ready !== 1'b0) begin
+      fail("cmd_copy_ready high while host writes wait in a hold queue");
+    end
+    foreach (full_probes[k]) begin
+      send(host_command(OPC_READ, full_probes[k], 700 + k, k, GATE_PROBE));
+      wait_cycles(5);
+    end
+    wait_quiet(12000, "long copy and full die");
+    die_latency[spread_die(20)] = 0;
+    if (dop_cycle_of[int'(behind.cid)] <= dop_cycle_of[int'(held.cid)]) begin
+      fail("a read to the block of a held write went out ahead of the write");
+    end
+
+    // back-to-back copies with reads between
+    chain[0] = copy_new(7'd65, 12'd800, 8'd0, 1, 7'd97, 12'd810, 8'd0);
+    chain[1] = copy_new(7'd66, 12'd820, 8'd0, 1, 7'd98, 12'd830, 8'd0);
+    chain[2] = copy_new(7'd67, 12'd840, 8'd0, 1, 7'd1, 12'd850, 8'd0);
+    stream_watch = 1;
+    for (int k = 0; k < 3; k++) begin
+      copy_finish(chain[k]);
+      send_copy(chain[k], 62 + k, GATE_COPY);
+      for (int j = 0; j < 4; j++) begin
+        send(host_command(OPC_READ, j, 900 + k, j, GATE_PROBE));
+      end
+    end
+    wait_quiet(12000, "back-to-back copies");
+    stream_watch = 0;
+
+    // three source ranges in three slices, so pages can return out of list order
+    spread = copy_new(7'd34, 12'd1100, 8'd0, 4, 7'd3, 12'd1400, 8'd0);
+    copy_spread(spread, 3, spread_dies, spread_blocks);
+    copy_finish(spread);
+    send_copy(spread, 65, GATE_COPY);
+    wait_quiet(8000, "copy over three ranges");
+
+    // two copies cover one block, and an erase of it waits for both
+    first_copy = copy_new(7'd40, 12'd600, 8'd0, 2, 7'd41, 12'd610, 8'd0);
+    second_copy = copy_new(7'd42, 12'd620, 8'd0, 2, 7'd40, 12'd600, 8'd10);
+    copy_finish(first_copy);
+    copy_finish(second_copy);
+    send_copy(first_copy, 70, GATE_NONE);
+    send_copy(second_copy, 71, GATE_NONE);
+    erase = host_command(OPC_ERASE, 40, 600, 0, GATE_NONE);
+    send(erase);
+    send(host_command(OPC_READ, 40, 700, 3, GATE_NONE));
+    send(host_command(OPC_READ, 5, 700, 3, GATE_PROBE));
+    wait_quiet(12000, "two copies and a held erase");
+  endtask
+
+  // throttle: step the code across both thresholds and count programs
+  task automatic test_throttle();
+    logic [31:0] throttle_before;
+    logic [31:0] throttle_after;
+    longint start;
+    bit bunched;
+    bit level_two;
+    watchdog_cycles = 32000;
+    bind_spread(32);
+    reg_write(REG_RATE, 32'd40);
+    throttle_rate = 40;
+    sensor_code(10'h320);
+    reg_write(REG_CTRL, 32'h3);
+    expect_level(1, "sensor enabled, no code yet");
+    wait_cycles(16);
+    set_throttle_mode(1);
+
+    // level 1 before the first code: six programs per slice
+    for (int k = 0; k < 6; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        send(host_command(OPC_PROGRAM, s + 4 * k, 100 + k, 0, GATE_NONE));
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      send(host_command(OPC_READ, 24 + k, 300 + k, 0, GATE_PROBE));
+      send(host_command(OPC_ERASE, 24 + k, 310 + k, 0, GATE_NONE));
+    end
+    wait_quiet(3000, "level 1 programs");
+    for (int s = 0; s < 4; s++) begin
+      if (program_count[s] != 6) begin
+        fail($sformatf("slice %0d issued %0d programs at level 1, expected 6", s, program_count[s]));
+      end
+    end
+
+    // first code between the thresholds keeps level 1
+    wait_temp(10'h320, 3 * CONVERSION);
+    expect_level(1, "code between the thresholds");
+
+    // level 2 from level 1; writes wait on cmd_wr_ready, reads move
+    set_throttle_mode(-1);
+    sensor_code(10'h3A0);
+    wait_temp(10'h3A0, 2 * CONVERSION);
+    expect_level(2, "code above the upper threshold");
+    set_throttle_mode(2);
+    reg_read(REG_CNT_THROTTLE, throttle_before);
+    start = cycle;
+    stream_watch = 1;
+    wr_ready_seen_low = 0;
+    for (int k = 0; k < 13; k++) begin
+      send(host_command(OPC_PROGRAM, 0, 50 + k, 0, GATE_WR));
+    end
+    level_two = 1;
+    probe_past_programs = 1;
+    fork
+      begin
+        sensor_code(10'h378);
+        wait_temp(10'h378, 2 * CONVERSION);
+        expect_level(2, "code inside the upper hysteresis band");
+        level_two = 0;
+      end
+      begin
+        int k;
+        k = 0;
+        while (level_two) begin
+          send_side(host_command(OPC_READ, 1 + (k % 31), 400 + k, k, GATE_PROBE));
+          k++;
+          wait_cycles(40);
+        end
+      end
+    join
+    reg_read(REG_CNT_THROTTLE, throttle_after);
+    if (die_pending[spread_die(0)] > 10) begin
+      fail($sformatf("%0d programs for one die taken at level 2 with cmd_wr_ready honoured", die_pending[spread_die(0)]));
+    end
+    if (!wr_ready_seen_low) begin
+      fail("cmd_wr_ready never fell while programs could not issue");
+    end
+    if (throttle_after - throttle_before < (cycle - start) / 2) begin
+      fail($sformatf("CNT_THROTTLE grew by %0d over %0d cycles of waiting programs", throttle_after - throttle_before,
+                     cycle - start));
+    end
+    stream_watch = 0;
+    probe_past_programs = 0;
+
+    // back to level 1 and stay there inside the lower band; RATE 0 counts as 1
+    set_throttle_mode(-1);
+    reg_write(REG_RATE, 32'd0);
+    throttle_rate = 1;
+    sensor_code(10'h360);
+    wait_temp(10'h360, 2 * CONVERSION);
+    expect_level(1, "code below the upper band");
+    set_throttle_mode(1);
+    sensor_code(10'h2F8);
+    wait_temp(10'h2F8, 2 * CONVERSION);
+    expect_level(1, "code inside the lower hysteresis band");
+    wait_quiet(2000, "programs released at level 1");
+
+    // level 0: programs go as fast as they come
+    set_throttle_mode(-1);
+    reg_write(REG_RATE, 32'd40);
+    throttle_rate = 40;
+    sensor_code(10'h2E0);
+    wait_temp(10'h2E0, 2 * CONVERSION);
+    expect_level(0, "code below the lower band");
+    for (int k = 0; k < 4; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        send(host_command(OPC_PROGRAM, s + 4 * k, 120 + k, 0, GATE_NONE));
+      end
+    end
+    wait_quiet(2000, "level 0 programs");
+    bunched = 0;
+    for (int s = 0; s < 4; s++) begin
+      if (program_history[s][1] - program_history[s][0] < throttle_rate) begin
+        bunched = 1;
+      end
+    end
+    if (!bunched) begin
+      fail("level 0 held programs apart as if throttled");
+    end
+
+    // straight from level 0 to level 2, then throttling off
+    sensor_code(10'h3A0);
+    wait_temp(10'h3A0, 2 * CONVERSION);
+    expect_level(2, "hot code from level 0");
+    reg_write(REG_CTRL, 32'h1);
+    expect_level(0, "throttle disabled");
+  endtask
+
+  // sensor: trim, first code, stopped clock and the watchdog
+  task automatic test_sensor();
+    logic en_sync;
+    logic fault;
+    logic [1:0] level;
+    logic code_valid;
+    logic [31:0] data;
+    longint start;
+    longint stop;
+    watchdog_cycles = 30000;
+    reg_write(REG_TRIM, 32'h15);
+    reg_expect(REG_TRIM, 32'h15, "TRIM");
+    sensor_code(10'h0AB);
+    reg_write(REG_CTRL, 32'h1);
+    start = cycle;
+    do begin
+      status_read(en_sync, fault, level, code_valid);
+      if (cycle - start > 400) begin
+        fail("sens_en_sync never rose after enable");
+        break;
+      end
+    end while (!en_sync);
+
+    // trim written while enabled is stored but must not reach the sensor
+    reg_write(REG_TRIM, 32'h2A);
+    reg_expect(REG_TRIM, 32'h2A, "TRIM while enabled");
+    reg_write(REG_TRIM, 32'h07);
+
+    // the first code after enable is ignored
+    sensor_first_code_check();
+
+    // level 2, then the sensor clock stops
+    reg_write(REG_CTRL, 32'h3);
+    sensor_code(10'h3A0);
+    wait_temp(10'h3A0, 2 * CONVERSION);
+    expect_level(2, "hot code");
+    sens_run = 0;
+    stop = cycle;
+    forever begin
+      wait_cycles(200);
+      status_read(en_sync, fault, level, code_valid);
+      if (fault) begin
+        if (cycle - stop < 9216 - CONVERSION - 300) begin
+          fail($sformatf("sensor fault after only %0d cycles without a strobe", cycle - stop));
+        end
+        if (level != 2'd1) begin
+          fail($sformatf("level %0d with the sensor fault set, expected 1", level));
+        end
+        break;
+      end
+      if (cycle - stop > 9216 + 600) begin
+        fail($sformatf("no sensor fault %0d cycles after the sensor clock stopped", cycle - stop));
+        break;
+      end
+    end
+    sens_run = 1;
+    wait_cycles(400);
+    status_read(en_sync, fault, level, code_valid);
+    if (!fault || level != 2'd1) begin
+      fail($sformatf("fault %b level %0d after the clock came back, expected the fault to hold at level 1", fault,
+                     level));
+    end
+
+    // disabling clears the fault; level 1 stays while disabled. The trim
+    // written right behind the disable must wait until the sensor sees en low
+    reg_write(REG_CTRL, 32'h2);
+    reg_write(REG_TRIM, 32'h33);
+    wait_cycles(300);
+    status_read(en_sync, fault, level, code_valid);
+    if (fault || en_sync || level != 2'd1) begin
+      fail($sformatf("after disable: fault %b en_sync %b level %0d, expected 0 0 1", fault, en_sync, level));
+    end
+    reg_write(REG_CTRL, 32'h3);
+    status_read(en_sync, fault, level, code_valid);
+    if (level != 2'd1) begin
+      fail($sformatf("level %0d right after enable, expected 1 until a code is taken", level));
+    end
+  endtask
+
+  // the sensor converts every 64 sens_clk cycles from enable, so code A is
+  // swapped for B halfway between the first and second conversions
+  task automatic sensor_first_code_check();
+    logic en_sync;
+    logic fault;
+    logic [1:0] level;
+    logic code_valid;
+    logic [31:0] data;
+    longint enabled;
+    enabled = cycle;
+    while (cycle - enabled < CONVERSION + CONVERSION / 2) begin
+      status_read(en_sync, fault, level, code_valid);
+      reg_read(REG_TEMP, data);
+      if (code_valid || data[9:0] == 10'h0AB) begin
+        fail($sformatf("code taken %0d cycles after enable: code_valid %b temp %h", cycle - enabled, code_valid,
+                       data[9:0]));
+        break;
+      end
+      wait_cycles(200);
+    end
+    sensor_code(10'h0CD);
+    wait_temp(10'h0CD, 2 * CONVERSION);
+    status_read(en_sync, fault, level, code_valid);
+    if (!code_valid) begin
+      fail("code_valid low after the second conversion");
+    end
+  endtask
+
+  // axi: binding table under back-to-back commands, and the counters
+  task automatic test_axi();
+    logic [31:0] data;
+    logic [31:0] value;
+    int qid;
+    int rebound;
+    int crc_one;
+    int crc_two;
+    int dec_two;
+    int dec_three;
+    int program_fail;
+    int good;
+    bit done;
+    command_t programs [9];
+    command_t reads [2];
+    watchdog_cycles = 40000;
+    dop_ready_percent = 90;
+    latency_max = 40;
+    bind_spread(32);
+
+    // table writes and reads while the stream runs back to back
+    done = 0;
+    fork
+      begin
+        for (int i = 0; i < 1500; i++) begin
+          while (main_queue.size() >= 4) begin
+            @(posedge clk);
+          end
+          do begin
+            qid = rand_range(0, 31);
+          end while (qid >= 8 && qid < 12);
+          send(host_command(OPC_READ, qid, rand_range(0, 4095), rand_range(0, 255), GATE_NONE));
+        end
+        done = 1;
+      end
+      begin
+        for (int r = 0; r < 16 && !done; r++) begin
+          rebound = 8 + r % 4;
+          value = {rand32() & 32'hFFFF_FF80} | 32'(rand_range(0, 127));
+          bind_queue(rebound, value);
+          reg_expect(REG_BIND + 12'(4 * rebound), value, "binding just written");
+          send_side(host_command(OPC_READ, rebound, 1000 + r, r, GATE_NONE));
+          reg_expect(REG_BIND + 12'(4 * (r % 8)), bind_model[r % 8], "binding of a busy queue");
+          wait_cycles(rand_range(10, 60));
+        end
+      end
+    join
+    wait_quiet(4000, "binding traffic");
+    $display("axi answers took at most %0d clk cycles (limit 32)", axi_latency_max);
+
+    // counters: odd and even bursts
+    reg_expect(REG_CNT_CMD, 32'(sent_count), "CNT_CMD after binding traffic");
+    for (int i = 0; i < 101; i++) begin
+      send(host_command(OPC_READ, i % 32, i, 0, GATE_NONE));
+    end
+    wait_quiet(3000, "burst of 101");
+    reg_expect(REG_CNT_CMD, 32'(sent_count), "CNT_CMD after 101 commands");
+    for (int i = 0; i < 100; i++) begin
+      send(host_command(OPC_READ, i % 32, i, 1, GATE_NONE));
+    end
+    wait_quiet(3000, "burst of 100");
+    reg_expect(REG_CNT_CMD, 32'(sent_count), "CNT_CMD after 100 more");
+
+    // nine programs to one die: three wait in the hold queue, two reads take
+    // the slots kept for reads and go first, two more programs fill the hold
+    // queue and then stop the stream until room appears
+    reg_read(REG_CNT_HOLD, data);
+    dop_ready_percent = 100;
+    die_latency[spread_die(20)] = 200;
+    for (int k = 0; k < 9; k++) begin
+      programs[k] = host_command(OPC_PROGRAM, 20, 40 + k, 0, GATE_NONE);
+      send(programs[k]);
+    end
+    reads[0] = host_command(OPC_READ, 20, 60, 0, GATE_NONE);
+    reads[1] = host_command(OPC_READ, 20, 61, 0, GATE_NONE);
+    send(reads[0]);
+    send(reads[1]);
+    wait_cycles(60);
+    reg_expect(REG_CNT_HOLD, data + 3, "CNT_HOLD after nine programs and two reads to one die");
+    send(host_command(OPC_PROGRAM, 20, 50, 0, GATE_NONE));
+    send(host_command(OPC_PROGRAM, 20, 51, 0, GATE_NONE));
+    wait_cycles(60);
+    reg_expect(REG_CNT_HOLD, data + 4, "CNT_HOLD with the hold queue full");
+    wait_quiet(4000, "programs to one die");
+
+    // the last program waited at C2 with the hold queue full; once room
+    // appears it may enter the hold queue or, with a slot free, go straight
+    // to the slice, since only die and block order is kept
+    reg_read(REG_CNT_HOLD, value);
+    if (value != data + 4 && value != data + 5) begin
+      fail($sformatf("CNT_HOLD grew by %0d over eleven programs to one die, expected 4 or 5", value - data));
+    end
+    die_latency[spread_die(20)] = 0;
+    for (int k = 0; k < 2; k++) begin
+      if (dop_cycle_of[int'(reads[k].cid)] > dop_cycle_of[int'(programs[1].cid)]) begin
+        fail($sformatf("read %0d to a die with queued programs did not go ahead of them", k));
+      end
+    end
+
+    // copy outcomes and the error counters
+    fault_crc_sector[int'(source_address(7'd40, 12'd11, 8'd0))] = 1;
+    fault_crc_sector[int'(source_address(7'd40, 12'd12, 8'd0))] = 2;
+    fault_decode[int'(source_address(7'd40, 12'd13, 8'd0))] = 2;
+    fault_decode[int'(source_address(7'd40, 12'd14, 8'd0))] = 3;
+    fault_program[int'(source_address(7'd41, 12'd25, 8'd1))] = 1;
+    good = copy_new(7'd40, 12'd10, 8'd0, 1, 7'd41, 12'd20, 8'd0);
+    crc_one = copy_new(7'd40, 12'd11, 8'd0, 1, 7'd41, 12'd21, 8'd0);
+    crc_two = copy_new(7'd40, 12'd12, 8'd0, 1, 7'd41, 12'd22, 8'd0);
+    dec_two = copy_new(7'd40, 12'd13, 8'd0, 1, 7'd41, 12'd23, 8'd0);
+    dec_three = copy_new(7'd40, 12'd14, 8'd0, 1, 7'd41, 12'd24, 8'd0);
+    program_fail = copy_new(7'd40, 12'd15, 8'd0, 2, 7'd41, 12'd25, 8'd0);
+    for (int k = good; k <= program_fail; k++) begin
+      copy_finish(k);
+      send_copy(k, 80 + k, GATE_COPY);
+    end
+    if (copy_expect[crc_one] != ST_COPY_CRC || copy_expect[dec_two] != ST_COPY_DECODE ||
+        copy_expect[program_fail] != ST_COPY_PROGRAM) begin
+      fail("bench: copy outcomes not set up");
+    end
+    wait_quiet(12000, "copy outcomes");
+    reg_expect(REG_CNT_CMD, 32'(sent_count), "CNT_CMD after copies");
+    reg_expect(REG_CNT_CRC_ERR, 32'd2, "CNT_CRC_ERR");
+    reg_expect(REG_CNT_DEC_ERR, 32'd2, "CNT_DEC_ERR");
+    reg_expect(REG_CNT_THROTTLE, 32'd0, "CNT_THROTTLE");
+  endtask
+
+  // resets: each core phase under axi writes, each domain alone, with
+  // operations and a copy outstanding
+  bit axi_pause = 0;
+
+  task automatic background_traffic();
+    int qid;
+    int kind;
+    while (!traffic_stop) begin
+      if (traffic_pause || main_queue.size() >= 4) begin
+        @(posedge clk);
+      end else begin
+        qid = rand_range(0, 31);
+        kind = rand_range(0, 9);
+        send(host_command(kind < 6 ? OPC_READ : (kind < 9 ? OPC_PROGRAM : OPC_ERASE), qid, rand_range(0, 4095),
+                          rand_range(0, 255), GATE_NONE));
+      end
+    end
+  endtask
+
+  // writes kept queued, so the master starts each one right after the last
+  task automatic background_axi();
+    axi_request_t request;
+    int i;
+    i = 0;
+    while (!traffic_stop) begin
+      if (axi_pause || rst_n !== 1'b1 || axi_queue.size() >= 2) begin
+        @(posedge clk);
+      end else begin
+        request.id = axi_next_id;
+        request.write = 1;
+        request.addr = REG_BIND + 12'(4 * (200 + i % 8));
+        request.data = rand32();
+        axi_next_id++;
+        axi_queue.push_back(request);
+        i++;
+      end
+    end
+  endtask
+
+  task automatic test_resets();
+    logic en_sync;
+    logic fault;
+    logic [1:0] level;
+    logic code_valid;
+    logic [31:0] data;
+    int how;
+    int n;
+    int again;
+    longint start;
+    watchdog_cycles = 30000;
+    host_gap_percent = 30;
+    bind_spread(32);
+    host_hold_in_reset = 1;
+    axi_hold_in_reset = 1;
+    fork
+      background_traffic();
+      background_axi();
+      begin
+        // core reset at each phase of axi_clk, under back-to-back axi writes
+        for (int phase = 0; phase < 4; phase++) begin
+          wait_cycles(rand_range(150, 300));
+          reset_pulse(period_ns * ((phase % 2) ? 0.7 : 0.3), 14, phase >= 2);
+          check_first_ready($sformatf("core reset at phase %0d", phase));
+        end
+        $display("axi writes cut by the four resets: %0d", axi_aborted);
+        if (resets_in_axi_traffic < 4) begin
+          fail("the resets did not all meet axi writes in progress");
+        end
+
+        // the core alone: the sensor clock is stopped over the pulse
+        axi_pause = 1;
+        while (axi_queue.size() > 0) begin
+          @(posedge clk);
+        end
+        wait_cycles(40);
+        reg_write(REG_CTRL, 32'h1);
+        wait_cycles(300);
+        sens_run = 0;
+        wait_cycles(60);
+        reset_pulse(period_ns * 0.5, 20, 0);
+        check_first_ready("core reset alone");
+        wait_cycles(20);
+        sens_run = 1;
+        start = cycle;
+        do begin
+          status_read(en_sync, fault, level, code_valid);
+        end while (en_sync && cycle - start < 500);
+        if (en_sync) begin
+          fail("sens_en_sync still high long after the core reset cleared CTRL");
+        end
+
+        // the sensor domain alone: its reset ends two sens_clk edges after the core's
+        reg_write(REG_CTRL, 32'h1);
+        wait_cycles(300);
+        fork
+          reset_pulse(period_ns * 0.5, 150, 0);
+          begin
+            wait (rst_n === 1'b0);
+            wait_cycles(10);
+            begin
+              axi_request_t request;
+              request.id = axi_next_id;
+              request.write = 1;
+              request.addr = REG_CTRL;
+              request.data = 32'h1;
+              axi_next_id++;
+              axi_queue.push_back(request);
+            end
+          end
+        join
+        check_first_ready("reset of the sensor domain");
+        start = reset_rise;
+        for (int i = 0; i < 40; i++) begin
+          status_read(en_sync, fault, level, code_valid);
+          if (en_sync && cycle - start < 36) begin
+            fail($sformatf("sens_en_sync high %0d cycles after release, while the sensor domain is still in reset",
+                           cycle - start));
+          end
+          if (code_valid) begin
+            fail("code_valid set right after reset");
+          end
+        end
+        start = cycle;
+        while (!en_sync && cycle - start < 600) begin
+          status_read(en_sync, fault, level, code_valid);
+        end
+        if (!en_sync) begin
+          fail("sens_en_sync never rose after the sensor domain left reset");
+        end
+        axi_pause = 0;
+
+        // operations and a copy outstanding at reset
+        n = copy_new(7'd8, 12'd900, 8'd0, 2, 7'd9, 12'd910, 8'd0);
+        copy_finish(n);
+        send_side(copy_command(n, 90, GATE_COPY));
+        start = cycle;
+        while (copy_in_words[n] < 300 && cycle - start < 3000) begin
+          @(posedge clk);
+        end
+        reset_pulse(period_ns * 0.3, 16, 0);
+        check_first_ready("reset with a copy running");
+        again = copy_new(7'd8, 12'd900, 8'd0, 2, 7'd9, 12'd910, 8'd0);
+        copy_finish(again);
+        send_side(copy_command(again, 91, GATE_COPY));
+        wait_copy(again, 6000);
+        traffic_stop = 1;
+      end
+    join
+    wait_quiet(4000, "resets");
+  endtask
+
+  // four-state reset: reset from time zero, no traffic
+  task automatic test_reset_x();
+    watchdog_cycles = 2000;
+    wait_cycles(40);
+    if (cmd_ready !== 1'b1 || cmd_copy_ready !== 1'b1 || cmd_wr_ready !== 1'b1) begin
+      fail($sformatf("idle after reset: cmd_ready %b cmd_copy_ready %b cmd_wr_ready %b", cmd_ready, cmd_copy_ready,
+                     cmd_wr_ready));
+    end
+    if (cmd_cpl_valid !== 1'b0 || cpo_valid !== 1'b0 || axil_bvalid !== 1'b0 || axil_rvalid !== 1'b0 ||
+        dop_valid[0] !== 1'b0 || dop_valid[1] !== 1'b0 || dop_valid[2] !== 1'b0 || dop_valid[3] !== 1'b0) begin
+      fail("a valid output is not low after reset with no traffic");
+    end
+    reg_expect(REG_ID, 32'h5351_4501, "ID after reset");
+    wait_cycles(40);
+  endtask
+
+  // main sequence
+  initial begin
+    rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng_seed(seed);
+    crc_init();
+    settings_reset();
+    scoreboard_init();
+    reset_fall = 0;
+    reset_low = 1;
+    four_state = test_name == "reset_x";
+    trace = $test$plusargs("trace");
+    if (!crc_self_check()) begin
+      fail("bench crc-32 does not match zlib on 123456789");
+    end
+    sensor_code(10'h100);
+    sensor_stop(0);
+
+    // long enough for the sensor domain to see reset on several sens_clk edges
+    wait_cycles(150);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+    reset_low = 0;
+    reset_rise = cycle;
+    wait_cycles(8);
+
+    case (test_name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "hazards": test_hazards();
+      "throttle": test_throttle();
+      "sensor": test_sensor();
+      "axi": test_axi();
+      "resets": test_resets();
+      "reset_x": test_reset_x();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+
+    wait_quiet(4000, "end of run");
+    wait_cycles(50);
+    if (outstanding != 0) begin
+      fail($sformatf("%0d commands never completed", outstanding));
+    end
+    if (cmd_ready !== 1'b1 || cmd_copy_ready !== 1'b1 || cmd_wr_ready !== 1'b1) begin
+      fail($sformatf("with nothing outstanding: cmd_ready %b cmd_copy_ready %b cmd_wr_ready %b", cmd_ready,
+                     cmd_copy_ready, cmd_wr_ready));
+    end
+    $display("run %s seed %0d: %0d commands sent, %0d completed, %0d reads and %0d programs at the dop ports, %0d cycles",
+             test_name, seed, sent_count, completed, read_total, program_total, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
