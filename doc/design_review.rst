@@ -1,0 +1,340 @@
+Tarazed-SQE design review
+=========================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who reported only faults they could show with a
+failing case. A second review covered the plan as changed by the first. The
+formal models then found further faults in the changed rules. Each table gives
+the failing case, its severity, the fix now in the specification, and the run
+that covers it. Bench runs are named by testbench and ``+test`` name (for
+example ``top hazards``). No bench run has been made yet, so their results read
+"not yet run". Model tests and Murphi runs are named where they ran.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - A command that took the slice bypass owned no slot, so its completion
+       freed and reported another command's slot, and a second idle-die
+       command overwrote the bypass register.
+     - serious
+     - Every command takes a slot and writes its context at C5. The bypass
+       only replaces the C7 read and loads only while empty, and a completion
+       frees the die's issued slot.
+     - slice r1, slice order, model ``test_slice``
+     - bench not yet run, model passes
+   * - R2
+     - The single-port slice SRAMs could not take the C5 write and the C7 read,
+       or the context write and a completion read, in one cycle, so an access
+       was lost.
+     - serious
+     - Reads go first, and C5 writes wait in a two-entry write buffer with
+       forwarding, whose ready returns through C4 and C3.
+     - slice burst (``dieops_per_kcycle`` at least 1,000), slice mixed
+     - not yet run
+   * - R3
+     - A stall of a few cycles on ``cpi`` or ``cpo`` left fill and drain on
+       the same staging bank for the rest of the page, corrupting data or
+       raising a false CRC error.
+     - serious
+     - A bank arbiter lets the drain go first and the fill wait one cycle.
+       The fill never overtakes the drain.
+     - copy stalls, copy workload (1,000 words a kilocycle each way)
+     - not yet run
+   * - R4
+     - A copy declaring as many ranges as the table holds waited at C2 forever
+       and froze all 256 queues.
+     - serious
+     - A copy has at most three source ranges. An invalid copy completes with
+       COPY_RANGE and takes no entry.
+     - top hazards with 8, 16 and 24 entries, Murphi case M9
+     - bench not yet run, Murphi case found
+   * - R5
+     - A held write, a ninth command for a full die or a waiting copy's list
+       beats stopped every queue at C2.
+     - serious
+     - Hold queues for each slice, per-die occupancy in the top, a separate
+       copy path after C2, ``cmd_copy_ready`` and a circular list RAM.
+     - top hazards, top workload (``cmd_to_dieop_cycles`` at most 10),
+       ``sqe_pipeline.m``
+     - bench not yet run, Murphi passes
+   * - R6
+     - Clock gates opened only by ``wake`` or outstanding operations, so
+       partitions saw no clock in reset, slept with throttled programs queued,
+       and the copy partition slept mid-copy.
+     - serious
+     - The enable is ``wake`` or busy, and no handshake completes while a gate
+       is closed.
+     - top reset_x, slice r6, copy gate, Murphi case M10
+     - bench not yet run, Murphi case found
+   * - R7
+     - A level ``prog_allow`` let five programs through per window, and a
+       one-cycle pulse was lost when the pick was a read.
+     - serious
+     - A ``prog_grant`` pulse sets a one-bit credit that a program clears, and
+       ``prog_stop`` clears it at level 2.
+     - slice r7, top throttle, model ``test_throttle``
+     - bench not yet run, model passes
+   * - R8
+     - ``dop0`` crosses three slices in about 264 ps, so the 35% slice share
+       missed the 555 ps port delay by 130 ps.
+     - serious
+     - The slices' edge flops are the port flops, and the slice budget is the
+       port delay plus the crossing, about 260 ps inside the slice.
+     - flat timing at SS with parasitics, top workload on dies of every slice
+     - not yet run
+   * - R9
+     - An AXI4-Lite table access waited for a free C1 cycle, which a command
+       burst never left.
+     - minor
+     - A pending access drops ``cmd_ready`` for one cycle and uses that bubble
+       at C1.
+     - top axi
+     - not yet run
+   * - R10
+     - Counters in ``axi_clk`` missed every other core event.
+     - minor
+     - Counters count in ``clk`` and are read as a synchronous path.
+     - top axi, top workload (counters against the model)
+     - not yet run
+   * - R11
+     - A core reset just after an ``axi_clk`` edge let the AXI side accept a
+       write and then drop it.
+     - minor
+     - The AXI reset comes from the core synchronizer and is released no
+       earlier. AXI readies are low while either domain is in reset.
+     - top resets
+     - not yet run
+   * - R12
+     - Trim written just after disable reached the still-enabled sensor, and a
+       stopped or disabled sensor left level 2 in force.
+     - minor
+     - Trim loads only while the synchronized enable is low, the first code
+       is ignored, and a strobe watchdog sets a fault and level 1.
+     - top sensor, model ``test_throttle``
+     - bench not yet run, model passes
+   * - R13
+     - The list loader got two entries a beat but the list RAM takes one write
+       a cycle, shared with the walker.
+     - minor
+     - The loader holds every other beat, and the walker shares the port.
+     - copy lists
+     - not yet run
+   * - R14
+     - The 2% mesh share was allowed next to the sensor, whose pins need 1% in
+       all, and a one-cut stack alone drops 5.7%.
+     - minor
+     - The sensor gets 0.7% on the mesh and 0.3% in its straps, at least 20
+       cuts a rail, and a place between a VDD and a VSS bump site.
+     - top static IR with the sensor pin drop
+     - not yet run
+   * - R15
+     - With the copy partition on the south edge, a 33 um gap lay between it
+       and the slices, over the 12 um channel limit.
+     - minor
+     - The copy partition sits 12 um under the slices, and the spare height
+       lies along the south edge in the top region.
+     - floorplan check in CI
+     - not yet run
+
+One reading held that the kit ships a simulation model of ``fakeram7_128x64``.
+Its LEF and Liberty exist but its Verilog view is an empty stub, so the project
+keeps its own behavioural model, checked against the LEF and Liberty pins.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 23 12
+
+   * - Case
+     - What held for the plan
+     - Fix
+     - Covered by
+     - Result
+   * - 1
+     - A write held on copy A was released when A retired while a later copy
+       B, admitted meanwhile, still read the same block.
+     - A held write records every matching entry and leaves only when none is
+       valid. No copy is admitted while any write is held.
+     - top hazards, Murphi cases M7 and M8
+     - bench not yet run, Murphi cases found
+   * - 2
+     - A destination program that failed at the die went unreported, and the
+       copy completed with success.
+     - Any nonzero die status of a destination program gives COPY_PROGRAM.
+     - copy errors, model ``test_copy``
+     - bench not yet run, model passes
+   * - 3
+     - After a reset with operations outstanding, a stale completion or page
+       could meet a new operation of the same die or tag.
+     - The channel side and the host front end discard all earlier
+       operations, completions and pages before ``rst_n`` rises.
+     - top resets, slice reset and copy reset, each with operations
+       outstanding
+     - not yet run
+   * - 4
+     - A CRC failure found at drain could not stop the page, which was already
+       on ``cpo``, and its program followed.
+     - ``cpo_page_good`` at the page end, and the program only after a good
+       page end.
+     - copy errors, model ``test_copy``
+     - bench not yet run, model passes
+   * - 5
+     - At level 2 stopped programs filled a die's eight slots, and reads of
+       that die then filled the hold queue and stopped C2.
+     - ``WRITE_SLOTS`` = 6 keeps two slots for reads, with ``cmd_wr_ready``.
+       The models added three rules (cases M1, M2 and M4).
+     - top throttle, top hazards, ``sqe_pipeline.m``
+     - bench not yet run, Murphi passes
+   * - 6
+     - Hold releases could win the merge cycle after cycle, so a command for an
+       idle die waited past ten cycles.
+     - The stream goes first after a lost merge. The models widened this to
+       three cycles (case M5).
+     - top hazards, top workload, model ``test_top``
+     - bench not yet run, model passes
+
+Case 5 keeps a known limit. Reads of the same die and block as a write held at
+level 2 are held behind it, so five such reads to one slice can fill its hold
+queue and stop C2 until the level falls. The front end avoids it by not reading
+a block that it has just written while ``STATUS`` shows level 2.
+
+Formal model cases
+------------------
+
+Each case is a counterexample that a model found with a rule as it stood
+before, or with the stated fix taken out. The models pass with the rules of the
+specification. The Murphi models run at two dies with two slots (one for
+writes) and two hold entries, so a directed run scales each case to eight
+slots, six write slots and four hold entries. Case M5 was also found by the
+reference model, which has full sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 26 24
+
+   * - Case
+     - Sequence
+     - Expected with the fix
+     - Test
+   * - M1
+     - Level 2. A PROGRAM fills die 0's write slots, and a copy is admitted
+       whose source READ takes die 0's last slot. A PROGRAM to die 0 block 1
+       is held for room, a READ of die 0 block 0 is held for room behind it,
+       and then the copy's READ completes.
+     - The READ leaves the hold queue past the waiting PROGRAM and completes
+       while the level stays at 2.
+     - top throttle, model
+       ``test_read_leaves_hold_queue_past_a_stuck_write``
+   * - M2
+     - Level 2. A PROGRAM to die 1 takes its write slot, and a copy's
+       destination PROGRAM to die 1 takes the last slot. A READ of die 1 is
+       held for room and never leaves.
+     - Copy programs stop at the write slots, and the READ completes at
+       level 2.
+     - top throttle, model ``test_copy_programs_keep_the_read_reserve``
+   * - M3
+     - A READ and a PROGRAM to die 0, then a COPY sent while
+       ``cmd_copy_ready`` was high. The PROGRAM is held for room, and the COPY
+       finds a held write at C2 and waits.
+     - ``cmd_copy_ready`` is low while the PROGRAM is in C0 to C2.
+     - top hazards, model ``test_copy_ready_counts_commands_ahead`` and
+       ``test_ready_outputs_keep_their_promise``
+   * - M4
+     - READ, PROGRAM, READ, PROGRAM to die 0 block 0, back to back. The first
+       READ leaves die 0 without room for writes, the first PROGRAM is held
+       for room, and the second READ is held behind it and takes the last hold
+       entry. The second PROGRAM, sent while ``cmd_wr_ready`` was high, stops
+       C2.
+     - ``cmd_wr_ready`` is low when the second PROGRAM is offered.
+     - top hazards, model ``test_ready_outputs_keep_their_promise``
+   * - M5
+     - With a one-cycle stream priority, a copy's source READ, its
+       destination PROGRAM and a PROGRAM held for room win the merge two
+       cycles apart while READs stream back to back, and the second READ
+       reaches C3 two cycles late. At full size, a copy that retires and
+       releases four held writes of one slice delays a READ to an idle die to
+       12 cycles, and a two-cycle priority still gives 11.
+     - Every READ reaches its die operation within ten cycles.
+     - top hazards, model
+       ``test_stream_loses_at_most_one_cycle_to_hold_releases`` and
+       ``test_one_cycle_priority_is_not_enough``
+   * - M6
+     - Copy A (die 0 to die 1) and copy B (die 1 to die 0) are in flight at
+       once, and A's program of die 1 lands before B's read of die 1.
+     - Both copies retire with SUCCESS, and the overlapping pages hold either
+       copy's data.
+     - top hazards
+   * - M7
+     - A READ fills die 0 for writes, a PROGRAM to die 0 is held for room,
+       then a COPY with its source on die 0 is admitted. The held PROGRAM
+       carries no mask bit for the new entry and leaves as soon as the die has
+       room, changing the copy's source before the copy reads it.
+     - The COPY waits at C2 until the PROGRAM has left the hold queue.
+     - top hazards
+   * - M8
+     - Two copies with their sources on die 0 are admitted and a PROGRAM to
+       die 0 is held on both. The second copy ends at once with COPY_RANGE,
+       and the PROGRAM leaves while the first copy has still to read die 0.
+     - The PROGRAM leaves only after the first copy retires.
+     - top hazards, model ``test_head_waits_for_every_matching_entry``
+   * - M9
+     - A copy with more ranges than the table can ever free waits at C2, and
+       the stream never moves again.
+     - The copy completes with COPY_RANGE and later commands pass.
+     - top hazards, model ``test_invalid_opcode_and_invalid_copy``
+   * - M10
+     - The copy partition closes its clock gate once its source READ has left
+       for the slice, and the READ's page and completion then reach a
+       sleeping partition.
+     - The partition stays busy from admission to retirement.
+     - copy gate
+   * - M11
+     - A PROGRAM to a copy's source die is held on the copy, a READ of the
+       same die and block is held behind it, and the READ leaves and issues
+       first. In the pipeline model the same happens behind a PROGRAM held for
+       room.
+     - Entries of one die and block leave in order.
+     - top hazards, model ``test_oldest_ready_entry_leaves_in_block_order``
+   * - M12
+     - With no write reserve, a host PROGRAM and a copy's destination PROGRAM
+       stopped at level 2 fill die 1, and a READ of die 1 is held for room
+       until the level falls.
+     - The READ completes at level 2.
+     - top throttle, model ``test_level_two_stops_programs_not_reads``
+
+Model runs
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 12 38
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - ``make model``, ``sqe_pipeline.m``
+     - 908,619
+     - 99 s
+     - no violation
+   * - ``make model``, ``sqe_messages.m``
+     - 4,819,957
+     - 131 s
+     - no violation
+   * - ``python3 -m pytest model/tests``
+     - 53 tests
+     - about 2 s
+     - pass

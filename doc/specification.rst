@@ -1,0 +1,770 @@
+Tarazed-SQE specification
+=========================
+
+Tarazed-SQE is the per-die submission-queue and copy-offload engine of a
+128-die open-channel SSD controller. It takes fetched host commands from 256
+submission queues, binds each queue to one die, holds host writes that collide
+with a copy in flight, and queues the commands in four identical slices of 32
+dies each. Each slice issues one die operation a cycle to the channel
+controllers, reads first. A copy partition moves vector copies between dies
+through two staged 16 KiB pages and checks a CRC-32 on every 4 KiB sector on
+the way in and again on the way out. The top throttles programs on the reading
+of an on-die thermal sensor and is controlled over AXI4-Lite.
+
+The design is built in ASAP7 at 900 MHz as a top level with five hardened
+partitions (four slices and the copy partition), 18 SRAMs and one sensor
+macro. The customer's requirements (Tarazed-SQE requirements) bind wherever this
+document is silent or differs. Ports, formats and registers, and the outcome
+wherever two requests meet, are given in the interface specification.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Name
+   * - top module
+     - ``tarazed_sqe``
+   * - queue slice, hardened, four instances
+     - ``sqe_slice``, ``u_slice0`` to ``u_slice3``
+   * - copy partition, hardened
+     - ``sqe_copy``, ``u_copy``
+   * - thermal sensor
+     - cell ``tsense``, instance ``u_tsense``
+   * - clocks
+     - ``clk`` (1.111 ns), ``axi_clk`` (2.222 ns), ``sens_clk`` (40 ns)
+   * - modes
+     - ``func`` and ``shift``
+   * - reset
+     - ``rst_n``, active low
+   * - sign-off configurations
+     - ``signoff/tarazed_sqe.toml``, ``signoff/sqe_slice.toml``,
+       ``signoff/sqe_copy.toml``
+
+Slice ``s`` serves dies ``32s`` to ``32s+31``, so die bits [6:5] select the
+slice and bits [4:0] the die within it.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``HAZ_ENTRIES``
+     - 16
+     - hazard-table entries (accepted range 8 to 24)
+   * - ``SLOTS``
+     - 8
+     - command slots of a die (256 a slice)
+   * - ``WRITE_SLOTS``
+     - 6
+     - slots of a die that programs and erases may hold
+   * - ``HOLD_ENTRIES``
+     - 4
+     - hold-queue entries of a slice
+   * - ``LIST_ENTRIES``
+     - 128
+     - copy list entries
+   * - copy ranges
+     - 1 + 3
+     - one destination and at most three source ranges a copy
+
+The hazard table is the parameter that moves the size most. Each entry is a
+die, an inclusive block range, a source or destination mark and the copy
+number, compared in one cycle against every command.
+
+Clocks and modes
+----------------
+
+``clk`` runs the core at 900 MHz. ``axi_clk`` is the core clock divided by two
+in the chip's clock unit, which balances both to this block's pins so that
+every rising edge of ``axi_clk`` falls on a rising edge of ``clk``. The two are
+timed as one synchronous pair, and ``axi_clk`` enters on its own port so that
+the AXI4-Lite logic is clocked by the divided clock itself. ``sens_clk`` is the
+25 MHz chip reference and is asynchronous to both. The partitions see ``clk``
+only.
+
+In ``shift`` mode ``scan_en`` is 1 and every clock runs at 10 ns. Only the two
+modes exist.
+
+Resets
+------
+
+One pin, ``rst_n``, asserts asynchronously and is synchronized in each domain
+by a two-flop synchronizer (``sqe_reset_sync``). Every flop resets
+synchronously, because ASAP7's scan flops have no asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Domain
+     - Source of its reset
+     - Reset of this domain alone
+   * - core (``clk``)
+     - ``rst_n`` synchronized in ``clk``
+     - does not occur, because the AXI domain is reset with the core
+   * - AXI (``axi_clk``)
+     - core synchronizer output, sampled by one ``axi_clk`` flop
+     - does not occur, because it follows the core's reset
+   * - sensor (``sens_clk``)
+     - ``rst_n`` synchronized in ``sens_clk``
+     - possible (see below)
+
+The partitions receive the core synchronizer's output and keep no synchronizer
+of their own. Every ready at every port is low while the logic behind it is in
+reset and for two cycles of the partition after.
+
+The sensor domain alone is in reset when ``sens_clk`` is stopped or slow while
+``rst_n`` pulses, and for the two ``sens_clk`` edges by which its release
+trails the core's. During that time the synchronized enable is low, so the
+sensor is disabled, no code is taken and the strobe watchdog does not run. The
+throttle then applies level 1 if ``CTRL.throttle_en`` is set, as for a disabled
+sensor. A sensor-domain reset changes nothing else.
+
+Before ``rst_n`` is released, the channel controllers and the host front end
+must discard every die operation, completion and copy page from before the
+reset. The design keeps no state across a reset that could match them.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 22 38
+
+   * - Level
+     - Instance
+     - Macro
+     - Contents
+   * - top
+     - ``u_bind_ram``
+     - ``fakeram7_256x32``
+     - die binding of each submission queue
+   * - each slice
+     - ``u_cmd_ram``
+     - ``fakeram_256x128``
+     - eight commands for each of 32 dies, address die x 8 + slot
+   * - each slice
+     - ``u_ctx_ram``
+     - ``fakeram7_256x32``
+     - context word of each slot
+   * - copy
+     - ``u_list_ram``
+     - ``fakeram7_128x64``
+     - source list of the copies in flight, circular
+   * - copy
+     - ``u_bank0`` to ``u_bank7``
+     - ``fakeram_256x128``
+     - staging, two 16 KiB page buffers
+
+That is 1 + 4 x 2 + 9 = 18 SRAMs. Each macro sits behind a wrapper
+(``sqe_ram_256x128``, ``sqe_ram_256x32``, ``sqe_ram_128x64``) whose macro
+instance is ``u_macro``. The macros are single-port. Read data is valid only in
+the cycle after the read and must be captured then. The kit's views of these
+macros are typical-only, so SRAM timing carries a 10% derate, and every figure
+in this document that rests on SRAM timing is an estimate. The kit's Verilog
+view of ``fakeram7_128x64`` is an empty stub, so the project writes its
+behavioural model from the LEF and Liberty pins.
+
+Top pipeline
+------------
+
+The top moves one command a cycle through four stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Stage
+     - Unit
+     - Work
+   * - C0
+     - ``sqe_ingress``
+     - two-entry skid buffer on ``cmd_*`` with a registered ready
+   * - C1
+     - ``sqe_bind``
+     - ``u_bind_ram`` read at ``cmd_qid``
+   * - C2
+     - ``sqe_hazard``, ``sqe_router``
+     - hazard compare, hold decision, copy admission, merge into C3
+   * - C3
+     - channel skid
+     - two-entry skid buffer for each slice and for the copy partition
+
+A command accepted in cycle 0 is at C2 in cycle 2, enters the slice's C3 skid
+at the end of cycle 2, and its die operation is valid at the ``dop`` port in
+cycle 9 for an idle, empty die with nothing else pending. That is nine flops,
+C0 to C8, for every slice.
+
+An AXI4-Lite access to the binding table travels through C0 and C1 as a bubble
+in the command stream. When an access is pending, ``cmd_ready`` is held low for
+one cycle, and the access uses C1 in the cycle that the missing command would
+have used. No accepted command is delayed by it, and a binding write is seen by
+every command that reaches C1 after it.
+
+A COPY occupies the stream for its header beat, its range beat and its list
+beats. Beat 0 is decided at C2, and the later beats pass C2 one a cycle to the
+copy partition's list loader.
+
+Hazard and hold rules
+---------------------
+
+C2 compares every host READ, PROGRAM and ERASE against the hazard table as it
+stands in that cycle. An entry allocated by the copy just ahead is part of it.
+A command goes into the hold queue of its slice in three cases:
+
+* it is a PROGRAM or ERASE whose die equals an entry's die and whose block lies
+  in the entry's range. It records the mask of all matching entries.
+* its die has no room. A PROGRAM or ERASE needs an occupancy below
+  ``WRITE_SLOTS``, a READ below ``SLOTS``.
+* an entry of its slice's hold queue has the same die and block, so the two
+  stay in order.
+
+Reads are never held by the hazard table. A held command leaves when no entry
+of its mask is still valid, its die has room, and no older entry of the same
+die and block is in the queue. Of the entries that may leave, the oldest
+leaves, one a cycle. The queue is not first in, first out across dies and
+blocks, because a write held at throttle level 2 must not block a read behind
+it (see Formal models). C2 stops only when the command needs the hold queue and
+it is full, when the target C3 skid is full, or when a copy waits for
+admission.
+
+Per-die occupancy (0 to 8 for each of 128 dies) lives in the top. It rises
+when a slice's C3 skid accepts a command for the die, from the stream, a hold
+release or the copy path, and falls on the slice's ``free_valid`` pulse.
+Because every route into a slice checks room first, a slice never receives a
+command for a full die. Copy programs count against ``WRITE_SLOTS`` like host
+programs, and copy reads need an occupancy below ``SLOTS``. At most six slots
+of a die can therefore hold programs and erases, and two always stay for reads.
+
+A COPY is checked for validity at C2. A copy that fails completes at once with
+COPY_RANGE and takes no hazard entry, and its later beats are dropped. A valid
+copy is admitted when at least four entries are free, the list RAM has 128 free
+entries and no hold queue holds a PROGRAM or ERASE. It then takes one entry for
+its destination range and one for each source range. A copy that cannot be
+admitted waits at C2 and stops the stream, and no later copy is admitted ahead
+of it. Because no write is held at admission, a held write can never be
+overtaken by a later copy, and a held write that waits for several copies
+leaves only when all of them have retired.
+
+``cmd_copy_ready`` is high while the admission condition holds and, in
+addition, no COPY and no host PROGRAM or ERASE is in C0 to C2. A copy sent
+while it is high is then admitted in its first C2 cycle. ``cmd_wr_ready`` is
+high while every hold queue has room for one more command beyond every host
+command in C0 to C2, reads included. A write sent while it is high therefore
+never stops C2. Both are registered.
+
+Merge and latency
+-----------------
+
+Each slice's C3 skid takes one command a cycle from three sources: a copy die
+operation, a hold-queue release and the stream command at C2. The copy path
+goes first, then the hold queue, then the stream, except that in the three
+cycles after the stream command lost a merge the stream goes first. The three
+cycles cover the stream command that lost and the two behind it in C0 and C1,
+which are each already one cycle late. A stream command for an idle die
+therefore loses at most one cycle in all, and ``cmd_to_dieop_cycles`` is at
+most 10. A command held in a hold queue, or stopped at C2 by a full hold
+queue, a full C3 skid or a waiting copy, is not an idle-die case.
+
+Copy die operations enter the merge on their own path and never wait for the
+stream, so a held write never blocks the copy that it waits for. A copy
+operation for a die without room waits in the copy path.
+
+Completions
+-----------
+
+``sqe_cplmux`` merges onto ``cmd_cpl_*`` the host completions of the four
+slices, the copy partition's retire completions and the top's own completions
+(INVALID and COPY_RANGE from C2). It serves the six sources round robin, one a
+cycle, and each source in its own order. Completions of copy die operations go
+from the slices to the copy partition instead. The top frees a copy's hazard
+entries in the cycle in which the copy's retire completion is handed over on
+the copy partition's ``rsp`` port.
+
+Wake
+----
+
+``wake`` of a partition is high in every cycle in which work for it is pending
+at C2 or C3: a stream command at C2 for it, a non-empty hold queue of the
+slice, a copy operation pending for the slice, or a copy beat or copy-operation
+completion pending for the copy partition. It reaches the partition one cycle
+before its first input.
+
+Queue slice
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - C4
+     - input skid of the routed command, whose ready returns through C3
+   * - C5
+     - allocate the die's lowest free slot, write the command into
+       ``u_cmd_ram`` and its context into ``u_ctx_ram``, and append the slot to
+       the die's age order, and copy a command for an idle, empty die into the
+       bypass register as well
+   * - C6
+     - scheduler picks one die
+   * - C7
+     - ``u_cmd_ram`` read of the chosen slot, or the bypass register when it
+       holds that slot
+   * - C8
+     - ``dop_*`` output flop, which is the port flop
+
+Every command takes a slot and writes its context at C5, also when it uses the
+bypass. Each die keeps an 8-bit valid mask, the age order of its slots and the
+slot of its one outstanding operation. The bypass register serves one command
+and is loaded only while empty.
+
+A die is eligible when it has a queued command and no operation outstanding.
+Its candidate is its oldest READ, unless an older PROGRAM or ERASE of the die is
+for the same block. In that case, and when the die has no READ, the candidate
+is its oldest command. A PROGRAM candidate is eligible only while the slice
+holds a program credit. The scheduler picks among dies whose candidate is a
+READ first, then among the others, round robin in each class with a pointer of
+its own that moves past the die it picked. The slice issues at most one
+operation a cycle. Note that a command of a die that stands behind a program
+candidate waiting for credit waits with it.
+
+A completion on ``cpl_*`` names the die. It frees exactly the die's issued
+slot, reads that slot's context from ``u_ctx_ram``, sends the completion to
+``sqe_cplmux`` and pulses ``free_valid`` with the die, at most once a cycle.
+
+Both slice SRAMs are single-port, so each has an arbiter. The C7 read and the
+completion's context read go first. A C5 write waits in a two-entry write
+buffer, and a read of a slot in the buffer is forwarded from it. When the buffer
+is full the C4 ready falls. From queued work the slice issues one operation a
+cycle. With arrivals, issues and completions together each SRAM gives one access
+a cycle, and the mixed run reports the rate this allows.
+
+The program credit is one bit. ``prog_grant`` sets it, a program issue clears
+it, and ``prog_stop`` clears it with priority. A grant in the cycle of an issue
+leaves it set. ``prog_wait`` is high in a cycle in which nothing issued and at
+least one die's candidate was a PROGRAM without credit.
+
+Copy partition
+--------------
+
+A copy has a header beat, a range beat and ceil(count / 2) list beats, each
+list beat carrying two 64-bit entries. The list loader writes the entries into
+``u_list_ram``, a circular buffer shared by successive copies, behind the
+walker. The RAM takes one write a cycle, so the loader holds every other beat
+through its ready, and the walker's reads take their cycles from the same port.
+The loader checks every entry against the copy's declared source ranges and
+marks the first entry that lies outside all of them.
+
+The walker issues the source READ of each list entry in list order, with the
+copy flag and the tag ``{copy id, list index}``, as long as a page buffer is
+free for the page. It stops at the first entry that the loader marked, and at
+the first page that fails. Source pages return on ``cpi_*`` in the order of
+their reads.
+
+Ingest takes one word a cycle, computes the CRC-32 of each 256-word sector,
+compares it with ``cpi_crc`` at the sector end, and takes the decoder status at
+the page end. A page passes when every sector matched and the status is 0 or 1.
+Ingest writes the page into staging.
+
+Staging is eight single-port banks of 256 x 128 bits holding two page buffers.
+A word's address is ``{buffer, word[9:0]}``, its bank is ``address[2:0]`` and its
+row ``address[10:3]``. Fill and drain each make one bank access a cycle. When
+both want one bank in a cycle, the drain goes first and the fill waits one
+cycle, through the ingest skid and ``cpi_ready``. That moves the lag off the
+clash for the rest of the page. The fill never overtakes the drain in a page
+buffer. With no stall the lag is set by the check latency, which is chosen so
+that no clash occurs, and both sides move one word a cycle.
+
+A page drains only after its CRCs and decoder status have passed. The drain
+reads one word a cycle, registers the eight-bank 128-bit mux output before any
+use, recomputes each sector's CRC-32 and compares it with the stored one, and
+drives ``cpo_*``. At the page end it drives ``cpo_page_good``, 1 only when every
+sector matched. After a good page end it issues the destination PROGRAM for the
+list index ``i`` at block ``dest lo + ((first + i) >> 8)`` and page
+``(first + i) & 255``. A page that ends not good is not programmed.
+
+The first failing page in list order ends the copy's programming. That page and
+every later page are dropped, a later page whose READ was already issued is
+still received, and the pages before it are drained and programmed. A copy retires when its loader has
+taken its whole list, every source read and its page have come back, every page
+before the end has drained, and every destination PROGRAM issued has completed.
+Its status is chosen in this order:
+
+#. COPY_RANGE when the loader marked any entry
+#. COPY_DECODE when the first failing page had an uncorrectable decoder status
+#. COPY_CRC when the first failing page failed a CRC at ingest or drain
+#. COPY_PROGRAM when any destination PROGRAM completed with a nonzero status
+#. SUCCESS
+
+A failed destination PROGRAM does not stop the copy. The die status of a source
+READ completion is not used, because the channel reports a failed read as an
+uncorrectable page. The status is taken from the first failing page only, so
+read-ahead timing never changes it. The partition is busy from a copy's
+admission to its retirement. The copy partition moves one 128-bit word in and
+one out every cycle (14.4 GB/s each way).
+
+Throttle and sensor
+-------------------
+
+``sqe_therm`` captures ``code`` on ``strobe`` in ``sens_clk``, carries
+``strobe`` into ``clk`` through a two-flop synchronizer and takes the code as
+data qualified by it. ``en`` is synchronized into ``sens_clk``, and a
+``sens_clk`` register loads ``trim`` only while the synchronized ``en`` is low,
+so that the sensor never sees trim move while enabled. The synchronized ``en``
+returns to ``clk`` as ``STATUS.sens_en_sync``. The first code after each enable
+is ignored. When no strobe arrives for four conversion periods
+(4 x 64 x 40 ns = 10.24 us = 9,216 ``clk`` cycles) while the synchronized
+enable is high, the fault flag is set until software writes ``sens_en`` to 0.
+
+The level follows each accepted code from the previous level with thresholds
+T1 and T2 and hysteresis H, compared as plain integers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - New code
+     - Level
+   * - code >= T2
+     - 2
+   * - previous level 2 and code >= T2 - H
+     - 2
+   * - code >= T1
+     - 1
+   * - previous level 1 or 2 and code >= T1 - H
+     - 1
+   * - otherwise
+     - 0
+
+The rows are taken in order. A fall from 2 below T1 - H goes straight to 0,
+and a negative threshold is never crossed. With ``CTRL.throttle_en`` = 0 the
+applied level is 0. With ``throttle_en`` = 1 and the sensor disabled, faulted
+or without an accepted code since its enable, the applied level is 1. In those
+three conditions the level register is held at 1, so that the next code is
+taken from level 1.
+
+At level 0 ``prog_grant`` is held high to every slice. At level 1 it is a
+one-cycle pulse every N cycles (``RATE``, 0 taken as 1), the first one N
+cycles after level 1 begins. At level 2 ``prog_stop`` is high. Reads and
+erases are never throttled. Every program that a slice issues at level 1 uses a grant, so
+a slice issues at most one program per grant plus the one credit it may hold
+when level 1 begins. ``CNT_THROTTLE`` counts the cycles in which any slice
+raises ``prog_wait``.
+
+Power and clock gating
+----------------------
+
+The design has one always-on supply, ``VDD`` and ``VSS``. Idle standard-cell
+power must stay at or below 15% of full load at TT and 25 C, with the queues
+empty and AXI4-Lite and the sensor live. Each partition therefore has an ICG
+(``sqe_clock_gate``) at its clock root, enabled by a flop next to it that
+samples ``wake | busy``. The enable flop sits beside the gate because the
+enable path loses the clock tree's insertion delay. The ICG's test enable is
+``scan_en``.
+
+A partition is busy during reset and for two cycles after it, while any valid
+is in its pipeline or port flops, while any die has a queued command or an
+outstanding operation, and in the copy partition from a copy's admission to its
+retirement. Every ready of the partition is ANDed with the enable flop, so no
+handshake completes at its pins while its gate is closed. Every register group
+with an enable is clock gated. SLVT leakage counts against the same idle
+figure.
+
+Floorplan
+---------
+
+The outlines follow from the cell estimates at 0.15 um2 a cell with 15% growth
+through clock tree and repair, plus the macro areas (``fakeram_256x128``
+16.72 x 84 um = 1,404.5 um2, ``fakeram7_256x32`` 8.36 x 42 um = 351.1 um2,
+``fakeram7_128x64`` 16.72 x 21.6 um = 361.2 um2, ``tsense``
+24 x 18 um = 432 um2). Utilization counts cells and macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 12 20
+
+   * - Block
+     - Cells (um2)
+     - Macros (um2)
+     - Area (um2)
+     - Aspect
+     - Outline (um)
+   * - slice
+     - 20,000 x 0.1725 = 3,450
+     - 1,755.6
+     - 5,205.6 / 0.55 = 9,465
+     - 2:3
+     - 79.4 x 119.2
+   * - copy partition
+     - 22,000 x 0.1725 = 3,795
+     - 11,597.0
+     - 15,392.0 / 0.52 = 29,600
+     - 2:1
+     - 243.3 x 121.7
+   * - top, own
+     - 12,000 x 0.1725 = 2,070
+     - 783.1
+     - 2,853
+     -
+     -
+
+The die is sized so that the partition outlines and the top's own cells and
+macros take 70% of it: (4 x 9,465 + 29,600 + 2,853) / 0.70 = 100,446 um2,
+which at 4:3 is 366.0 x 274.5 um. The outlines are taken as 366 x 275 um for
+the top, 80 x 120 um for the slices and 243 x 122 um for the copy partition,
+and are set again from the first synthesis.
+
+The four slices form the north row, 4 x 79.4 + 3 x 12 = 353.7 um wide with
+12 um channels. The copy partition sits below them at the east edge, 12 um
+under the slice row. 119.2 + 12 + 121.7 = 252.9 um of height is used, and the
+21.6 um left lies along the south die edge in the top's region, never between
+partitions. The top logic, ``u_bind_ram`` and ``u_tsense`` fill the south-west
+region beside the west ports, about 117 x 144 um.
+
+.. code-block:: text
+
+    north +---------------------------------------------------------+
+          | u_slice0 | u_slice1 | u_slice2 | u_slice3  -> dop, cpl   |
+          +--------- 12 um channel: command bus, completions --------+
+    west  | top logic        |  u_copy: u_bank0..7 along north       | east
+    cmd,  | u_bind_ram       |  ingest, CRC, drain, u_list_ram       | cpi,
+    axil  |     [u_tsense]   |  south and east of the banks          | cpo
+    south +---------------------------------------------------------+
+
+* Channels between partitions are at most 12 um wide and hold only the top's
+  repeaters and pipeline flops.
+* Command and AXI4-Lite ports are on the west edge. Die-operation, completion
+  and copy-data ports are on the east edge.
+* Partitions route on M1 to M5, the top on M1 to M7, and M8 and M9 carry power.
+  The top routes over the partitions on M6 and M7. The ``dop`` and ``cpl`` nets
+  of ``u_slice0`` to ``u_slice2`` cross the slices to the east on M6, with a
+  repeater in each channel.
+* Slices take the command bus and ``wake`` on their south edge and put
+  ``dop_*`` and ``cpl_*`` on their east edge. The copy partition takes its
+  command and operation interfaces on its north and west edges and ``cpi_*``
+  and ``cpo_*`` on its east edge.
+* The staging banks stand in a row along the copy partition's north edge in
+  mirrored pairs whose pins face a shared channel, starting with ``u_bank0`` at
+  the west edge. ``u_bank0`` is mirrored so that its pins face east, which
+  keeps its clock wiring out of the sensor's zone.
+* ``u_tsense`` sits in the top region against the copy partition's west edge,
+  level with ``u_bank0``, with its center about 25 um from that bank (the limit
+  is 40 um) and about midway between a VDD and a VSS bump site.
+* Around the sensor there is a 4 um hard placement halo, routing blockages on
+  M1 to M5 over the sensor and halo, and a 10 um zone from its outline in
+  which no clock net other than ``sens_clk`` is placed or routed.
+
+Power grid and IR drop
+----------------------
+
+In the partitions, M1 and M2 follow the rows, with M5 straps over the logic and
+over the SRAMs, whose pins are on M4. The M5 straps are the partition's supply
+pins, and nothing above M5 is used. The top has the same in its own regions, an
+M8 and M9 mesh over the whole die, and via stacks from M8 to the partitions'
+M5 straps and to the sensor's M5 pins. M6 and M7 carry power only in those
+stacks and as short straps over the sensor, where M1 to M5 stay empty.
+
+Supply enters from the chip's bump array, each rail on a 50 um pitch in both
+directions with the two rails offset by 25 um. Each bump is given to the IR
+analysis as the points of its 16 um pad on the M9 straps. The sensor is fed
+from the regular array and has no bump of its own.
+
+The static drop limit is 3% of the 0.7 V supply on each rail, 21 mV. Because
+the drops of the levels add, it is shared out as 2% (14 mV) from the bumps to
+any partition pin and 1% (7 mV) inside a partition. At the sensor's pins the
+whole drop is at most 1%, split as 0.7% (4.9 mV) on the mesh above it and 0.3%
+(2.1 mV) in its straps and via stacks. The sensor draws 1 mW / 0.7 V =
+1.43 mA. One cut of each via from M8 to M5 gives about 28 ohm, which alone
+would drop 40 mV (5.7%), so each rail needs at least 28 ohm x 1.43 mA / 2.1 mV
+= 19.1, that is 20, parallel cuts to its pins. The IR analysis takes 3 mW for
+each 256 x 128 SRAM, 1 mW for each smaller SRAM and 1 mW for the sensor.
+
+Timing budgets
+--------------
+
+Every constraint file carries 33 ps setup and 8 ps hold uncertainty and 5%
+derates, with scan flops and clock gates from the first run. Setup is closed at
+SS, 0.63 V, 100 C, and hold at SS and FF. The port delays are 500 ps for the
+command interface, 555 ps for die operations and completions, 445 ps for copy
+data and 1,000 ps for AXI4-Lite.
+
+A net between the top and a partition that meets top logic has one period,
+1,111 ps. The partition takes at most 35% of it, 389 ps, between its pin and its
+flop, and the top takes the rest less a 10% margin of 111 ps, 611 ps.
+
+The slices' ``dop_*`` and ``cpl_*`` pins do not meet top logic. Their flops are
+the slices' own edge flops, which are the port flops for every slice, and the
+nets of ``u_slice0`` cross the other three slices to the die edge in about
+264 ps at SS. With the 35% share the slice path would be 389 + 264 = 653 ps,
+over the 1,111 - 555 - 33 = 523 ps that the port delay leaves. The slice
+budget for these pins is therefore the port delay plus the worst crossing,
+about 820 ps outside the slice and 1,111 - 33 - 820 = 258 ps, about 260 ps,
+inside it, and every slice is hardened to that budget. A top flop at the die
+edge would instead make slices 0 to 2 take ten cycles. A flat timing run of the
+assembled design with extracted parasitics (SS setup, SS and FF hold) is the
+arbiter of all budgets.
+
+The paths to fix in RTL first are the C2 hazard compare and stall, the 32-die
+scheduler pick, the 128-bit CRC-32 of each cycle and the staging read mux after
+the SRAM's clock-to-output. The last rests on the typical-only SRAM views and
+its slack is an estimate.
+
+Vt and scan
+-----------
+
+RVT is the base for flops, clock tree and logic, with LVT and SLVT where timing
+needs them. SLVT is at most 35% of the cells at every level and in all.
+
+Every flop is a scan flop (``SDFH``, QN only). Chains stay within one clock,
+hold at most about 1,500 flops, and never end on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Level
+     - Chains
+     - ``scan_in`` / ``scan_out`` bits at the top
+   * - slice ``s``
+     - 4
+     - [4s+3:4s]
+   * - copy partition
+     - 4
+     - [19:16]
+   * - top, ``clk``
+     - 6
+     - [25:20]
+   * - top, ``axi_clk``
+     - 1
+     - [26]
+   * - top, ``sens_clk``
+     - 1
+     - [27]
+
+Partitions declare their scan ports in RTL, with outputs tied low until the
+chains are stitched.
+
+Reference model
+---------------
+
+The Python model in ``model/`` is the executable form of this specification.
+It holds the formats and validity checks, the hazard table and hold-queue
+rules, per-die occupancy, the merge, the slice's slots and scheduler, the copy
+walk, destination addresses, CRC-32 checks, retirement and status, the
+throttle and the register file. It is cycle-approximate where this document leaves timing free,
+but its decisions (held or not, order within a die and block, status,
+destination address, level) follow the rules above exactly. Its tests run
+with ``python3 -m pytest model/tests``.
+
+Formal models
+-------------
+
+The hazard, hold-queue and copy-retire protocol is model-checked in Murphi with
+Rumur (``make model``). ``formal/sqe_messages.m`` holds the messages between
+front end, top C2, hold queue, slice, dies and copy partition, and a message
+that a state does not expect is an error. ``formal/sqe_pipeline.m`` runs C0 to
+C3 cycle by cycle with its tables, its stalls and the merge. Both check that
+no write passes C2 or leaves the hold queue into a valid range, that a held
+write keeps a mask bit for every entry that covers it, and that commands of one
+die and block leave in stream order. The message model also checks that every
+command completes exactly once, that a copy reads the source data of its
+admission, that no host write lands between a copy's admission and its
+program, and that no completion, page or command reaches a sleeping partition.
+The pipeline model also checks that a write sent under ``cmd_wr_ready`` never
+stops C2, that a copy sent under ``cmd_copy_ready`` never waits, and that a
+stream command that met no other stop reaches C3 at most one cycle late.
+Liveness properties check that all work drains when the level can fall, and
+that reads drain while the level stays at 2. Each model runs in the two start
+states "free level" and "level latched at two".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Size
+     - Value in the models
+   * - dies, blocks
+     - 2 dies in one slice, with 2 blocks (pipeline) or 1 (messages)
+   * - slots, write slots
+     - 2, 1
+   * - hold entries
+     - 2
+   * - hazard entries, entries a copy
+     - 2 (pipeline) or 4 (messages), 2
+   * - commands, copies
+     - 4 commands in a run, 2 copies at most
+
+The models found the following faults in the earlier rules. Each is fixed in
+the rules above and listed as a test case in the design review (cases M1 to
+M12).
+
+* A write held for room at level 2 stood at the head of a first-in, first-out
+  hold queue, and a read held for room behind it in the same slice waited until
+  the level fell. The oldest entry that may leave now leaves.
+* Copy programs could take the two slots that ``WRITE_SLOTS`` keeps for reads.
+  At level 2 a copy's stalled programs filled the destination die and host
+  reads of that die waited until the level fell. Copy programs now count
+  against ``WRITE_SLOTS``.
+* ``cmd_copy_ready`` counted only held writes and a copy waiting at C2. A
+  write still in C0 or C1 could be held in the cycle before the copy reached
+  C2, and a copy sent while ``cmd_copy_ready`` was high then waited. It now
+  counts writes and copies in C0 to C2.
+* ``cmd_wr_ready`` counted only writes in C0 to C2. Reads ahead of a write can
+  be held (same die and block, or no room) and take the last hold entry, so a
+  write sent while ``cmd_wr_ready`` was high stopped C2. It now counts every
+  host command in C0 to C2.
+* With a one-cycle stream priority after a lost merge, the command behind the
+  loser, already one cycle late, could lose the next merge as well. The
+  pipeline model shows it with a copy's operations and a held write against two
+  READs, and the reference model at full size with four hold releases, where a
+  READ to an idle die took 12 cycles (11 with a two-cycle priority). The stream
+  now goes first for three cycles after a loss.
+* Two copies in flight where one's destination is the other's source do not
+  order their die operations, and the second copy can read either the old or
+  the copied data. The rules do not order copies against each other, and the
+  interface specification states that outcome.
+
+The writer of the models had to decide the following, and the rules above
+follow those decisions.
+
+* Copies are not ordered against each other.
+* A copy's status comes from its first failing page, and the die status of a
+  source read is not used.
+* An AXI4-Lite table access is a bubble in the command stream.
+* A hold entry behind an older entry of its die and block stays behind it.
+* A read of the same die and block as a write that waits at level 2 waits
+  with it. The read liveness property allows this case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 14 48
+
+   * - Model
+     - States
+     - Time (2 threads)
+     - Result
+   * - ``sqe_pipeline.m``
+     - 908,619
+     - 99 s
+     - no violation
+   * - ``sqe_messages.m``
+     - 4,819,957
+     - 131 s
+     - no violation
+
+The models leave out resets, the AXI4-Lite side, the slice's SRAM arbitration,
+the copy's staging banks and CRC arithmetic, and the exact level 1 grant timing,
+as ``formal/README.rst`` sets out. The known limit of the second review's case
+5 (reads of the same die and block as a write held at level 2 can fill a hold
+queue and stop C2 until the level falls) needs more commands than the models
+send and is covered by a directed run instead.
