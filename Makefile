@@ -1,0 +1,168 @@
+THREADS ?= 4
+BUILD := build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SDC_HELPER_DIR := /opt/signoff
+
+LEVELS := sqe_slice sqe_copy tarazed_sqe
+STAGES := synth floorplan place cts route final
+
+# sources, the package first
+RTL_COMMON = rtl/common/sqe_pkg.sv $(filter-out %/sqe_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) $(sort $(wildcard rtl/mem/*.sv))
+RTL_sqe_slice = $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv))
+RTL_sqe_copy = $(RTL_COMMON) $(sort $(wildcard rtl/copy/*.sv))
+RTL_tarazed_sqe ?= $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
+
+BENCH_DIR_sqe_slice := tb/slice
+BENCH_DIR_sqe_copy := tb/copy
+BENCH_DIR_tarazed_sqe := tb/top
+
+# constraints by mode
+$(foreach level,$(LEVELS),$(eval SDC_FUNC_$(level) ?= constraints/$(level)_func.sdc))
+$(foreach level,$(LEVELS),$(eval SDC_SHIFT_$(level) ?= constraints/$(level)_shift.sdc))
+
+# macros of each level: kit SRAMs by default, views of their own where a level names them
+MACROS_sqe_slice := fakeram_256x128 fakeram7_256x32
+MACROS_sqe_copy := fakeram_256x128 fakeram7_128x64
+MACROS_tarazed_sqe ?= fakeram7_256x32
+$(foreach level,$(LEVELS),$(eval MACRO_LEFS_$(level) ?= $(foreach macro,$(MACROS_$(level)),$(PLATFORM_DIR)/lef/$(macro).lef)))
+$(foreach level,$(LEVELS),$(eval MACRO_LIBS_$(level) ?= $(foreach macro,$(MACROS_$(level)),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)))
+
+# inputs whose registers stay off leaf clock gates: the channel side's ready of the slice, and the
+# copy partition's operation ready, which meet enables of port registers
+LATE_INPUTS_sqe_slice := dop_ready
+LATE_INPUTS_sqe_copy := op_ready
+
+# cells that neither synthesis nor repair may use: the kit's congested sizes, flops without a scan twin,
+# latches, scan flops before the swap, and flops and clock gates off the RVT base
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* \
+	DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL
+
+# slow corner libraries, RVT first
+LIBS_SLOW = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+	$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))))
+
+flow_env = LEVEL=$(1) DESIGN=$(1) STAGE_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	SDC_FILE=$(SDC_FUNC_$(1)) MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" DONT_USE="$(DONT_USE)"
+
+include tools/tools.mk
+
+# a stage reruns when the hash of its inputs changes, whatever the files' dates
+define write_hash
+	@mkdir -p $(dir $(1))
+	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+# scripts that each layout stage reads
+FLOW_floorplan = $(addprefix flow/lib/,setup.tcl macros.tcl pins.tcl scan.tcl grid.tcl floorplan.tcl) \
+	$(wildcard flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl)
+FLOW_place = $(addprefix flow/lib/,setup.tcl scan.tcl report.tcl place.tcl) $(wildcard flow/$(1)/setup.tcl)
+FLOW_cts = $(addprefix flow/lib/,setup.tcl report.tcl clock.tcl) $(wildcard flow/$(1)/setup.tcl flow/$(1)/clock.tcl)
+FLOW_route = $(addprefix flow/lib/,setup.tcl report.tcl route.tcl) $(wildcard flow/$(1)/setup.tcl flow/$(1)/clock.tcl)
+FLOW_final = $(addprefix flow/lib/,setup.tcl final.tcl views.tcl) $(wildcard flow/$(1)/setup.tcl)
+FLOW_eco = $(addprefix flow/lib/,setup.tcl report.tcl eco.tcl) $(wildcard flow/$(1)/setup.tcl flow/$(1)/eco.tcl)
+
+# the stream of a layout: the kit's technology with every LEF of the level, read from anywhere
+KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# a stage that fails leaves no result that looks finished
+.DELETE_ON_ERROR:
+
+.PHONY: FORCE all flow-ci $(foreach level,$(LEVELS),$(level) $(addprefix $(level)-,$(STAGES) eco checks eqcheck sim clean))
+
+all: sqe_slice sqe_copy
+
+define level_rules
+$(1): $(1)-place
+
+$(1)-synth: $(BUILD)/$(1)/1_synth.v
+$(BUILD)/$(1)/synth.hash: $$(RTL_$(1)) $$(SDC_FUNC_$(1)) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$$(call write_hash,$$@,$$(filter-out FORCE,$$^),$$(DONT_USE) $$(MACROS_$(1)) $$(LATE_INPUTS_$(1)))
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.hash
+	$$(call synth_run,$(1))
+
+$(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
+$(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/1_synth.v $$(SDC_FUNC_$(1)) $$(call FLOW_floorplan,$(1)) tools/tools.mk FORCE
+	$$(call write_hash,$$@,$$(filter-out FORCE,$$^),$$(DONT_USE) $$(MACROS_$(1)))
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.hash
+	$$(call pnr_run,$(1),floorplan)
+
+$(1)-place: $(BUILD)/$(1)/3_place.odb
+$(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/2_floorplan.odb $$(SDC_FUNC_$(1)) $$(call FLOW_place,$(1)) tools/tools.mk FORCE
+	$$(call write_hash,$$@,$$(filter-out FORCE,$$^),$$(DONT_USE) $$(MACROS_$(1)))
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.hash
+	$$(call pnr_run,$(1),place)
+	@cat $(BUILD)/$(1)/reports/3_place_summary.txt
+
+$(1)-cts: $(BUILD)/$(1)/4_cts.odb
+$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/3_place.odb $$(SDC_FUNC_$(1)) $$(call FLOW_cts,$(1)) tools/tools.mk $(PNR_HOOKS) FORCE
+	$$(call write_hash,$$@,$$(filter-out FORCE,$$^),$$(DONT_USE) $$(MACROS_$(1)))
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.hash
+	$$(call pnr_run,$(1),clock)
+	@cat $(BUILD)/$(1)/reports/4_cts_summary.txt
+
+$(1)-route: $(BUILD)/$(1)/5_route.odb
+$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/4_cts.odb $$(SDC_FUNC_$(1)) $$(call FLOW_route,$(1)) tools/tools.mk $(PNR_HOOKS) FORCE
+	$$(call write_hash,$$@,$$(filter-out FORCE,$$^),$$(DONT_USE) $$(MACROS_$(1)))
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.hash
+	$$(call pnr_run,$(1),route)
+	@cat $(BUILD)/$(1)/reports/5_route_summary.txt
+
+# abstract, timing views at three corners, netlist and stream
+$(1)-final: $(BUILD)/$(1)/6_final.odb
+$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/5_route.odb $$(SDC_FUNC_$(1)) $$(call FLOW_final,$(1)) tools/tools.mk FORCE
+	$$(call write_hash,$$@,$$(filter-out FORCE,$$^),$$(DONT_USE) $$(MACROS_$(1)))
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/final.hash
+	$$(call pnr_run,$(1),final)
+	$$(foreach corner,slow typical fast,$$(call view_run,$(1),$$(corner)) &&) true
+	sed -e 's|<lef-files>.*</lef-files>|$$(foreach lef,$$(KIT_LEFS) $$(MACRO_LEFS_$(1)),<lef-files>$$(lef)</lef-files>)|' \
+		$(PLATFORM_DIR)/KLayout/asap7.lyt > $(BUILD)/$(1)/views/$(1).lyt
+	QT_QPA_PLATFORM=offscreen GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/6_final.def \
+		-rd in_files="$$(KIT_GDS)" -rd seal_file= -rd layer_map= \
+		-rd tech_file=$(BUILD)/$(1)/views/$(1).lyt -rd out_file=$(BUILD)/$(1)/views/$(1).gds \
+		-r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/stream.log 2>&1
+
+# a round of edits on the finished layout (flow/<level>/eco.tcl)
+$(1)-eco: $(BUILD)/$(1)/7_eco.odb
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/6_final.odb $$(SDC_FUNC_$(1)) $$(call FLOW_eco,$(1)) tools/tools.mk $(PNR_HOOKS) FORCE
+	$$(call write_hash,$$@,$$(filter-out FORCE,$$^),$$(DONT_USE) $$(MACROS_$(1)))
+$(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/eco.hash
+	$$(call pnr_run,$(1),eco)
+	@cat $(BUILD)/$(1)/reports/7_eco_summary.txt
+
+# constraints, macros and supplies of the placed design, by the router's own reports
+$(1)-checks: $(BUILD)/$(1)/3_place.odb
+	$$(call pnr_run,$(1),checks)
+	@if grep -E '$$(PNR_UNMATCHED)' $(BUILD)/$(1)/checks.log; then echo "$(1): a constraint names nothing"; exit 1; fi
+	@echo "$(1): checks passed"
+
+# the last netlist of the flow against the RTL
+EQUIV_STAGE_$(1) ?= 3_place
+$(1)-eqcheck: $(BUILD)/$(1)/$$(EQUIV_STAGE_$(1)).odb
+	rm -rf $(BUILD)/$(1)/eqcheck
+	mkdir -p $(BUILD)/$(1)/eqcheck/in
+	$$(call equiv_reference,$(1),$(BUILD)/$(1)/eqcheck/in)
+	env $$(call flow_env,$(1)) NETLIST_STAGE=$$(EQUIV_STAGE_$(1)) NETLIST_OUT=$(BUILD)/$(1)/eqcheck/in/net.v \
+		$$(PNR) -exit -no_init -log $(BUILD)/$(1)/eqcheck/netlist.log flow/lib/netlist.tcl > /dev/null
+	cp -r $(BUILD)/$(1)/hints $(BUILD)/$(1)/eqcheck/in/hints
+	sed -e 's|@TOP@|$(1)|' -e 's|@WALL@|$$(EQUIV_WALL)|' -e 's|@THREADS@|$$(THREADS)|' \
+		-e "s|@LIBS@|$$(foreach lib,$$(LIBS_SLOW) $$(MACRO_LIBS_$(1)),'$$(lib)',)|" -e 's|,\]|]|' \
+		$$(EQUIV_TEMPLATE) > $(BUILD)/$(1)/eqcheck/job.yaml
+	$$(call equiv_run,$$(realpath $(BUILD))/$(1)/eqcheck)
+	@tail -3 $(BUILD)/$(1)/eqcheck/check.log
+
+$(1)-sim:
+	@set -e; for list in $$(sort $$(wildcard $$(BENCH_DIR_$(1))/*.f)); do echo "$$$$list"; $$(call sim_run,$$$$list); done
+
+$(1)-clean:
+	rm -rf $(BUILD)/$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# the copy partition through placement, its checks, and its netlist against the RTL
+flow-ci:
+	$(MAKE) sqe_copy-place
+	$(MAKE) sqe_copy-checks
+	$(MAKE) sqe_copy-eqcheck

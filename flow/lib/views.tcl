@@ -1,0 +1,17 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# one corner a session: with several loaded, every view takes the slow clock-to-output
+set corner $env(VIEW_CORNER)
+set ::clock_tree_built 1
+read_libraries $corner
+read_db $stage_dir/6_final.odb
+
+# no port drivers: the level above times its own drivers, and the model would count them into every arc
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
+read_constraints
+set_propagated_clock [all_clocks]
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file mkdir $stage_dir/views
+write_timing_model -library_name ${design}_$corner $stage_dir/views/${design}_$corner.lib

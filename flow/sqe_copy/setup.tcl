@@ -1,0 +1,14 @@
+# outline: 2:1 at 52% of the core, with 15% growth through clock tree and repair
+set utilization 0.52
+set aspect 0.5
+set growth 1.15
+set core_margin 1.08
+
+set macro_halo 2.0
+set strap_pitch 5.4
+set scan_chains 4
+set place_density 0.55
+
+# staging row: the shared pin channel of a mirrored pair, and the gap between backs of neighbouring pairs
+set bank_channel 13.0
+set bank_gap [expr {2 * $macro_halo}]

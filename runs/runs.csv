@@ -1,0 +1,27 @@
+run,date,level,commit or state,stage,WNS ns,TNS ns,hold ns,overflow,DRC,cell area um2,cells,notes
+copy-p1,2026-12-22,sqe_copy,f9b45d8 + working RTL,place,-0.613,-1.385,0.027,0.0996,,2172.7,12068,rst_n reaches opc_ready req_ready cpi_ready through gates only; reported to RTL
+slice-p1,2026-12-22,sqe_slice,f9b45d8 + working RTL,place,0.022,0.000,0.030,0.0979,,4160.2,23055,first placement; SRAMs stacked on the west edge; goal met
+copy-p2,2026-12-22,sqe_copy,f9b45d8 + working RTL (synth 693492487c6e),place,0.034,0.000,0.030,0.0996,,2162.8,11956,after the RTL dropped rst_n from port_open; goal met
+slice-p2,2026-12-22,sqe_slice,f9b45d8 + working RTL (synth 8f86c87d51e1),place,0.064,0.000,0.030,0.0988,,3690.7,18463,RTL with fewer cells; goal met
+cts-1,2026-12-22,sqe_copy,f9b45d8 + working RTL (synth 693492487c6e),cts,-0.014,-0.059,0.010,,,2395.3,14303,first tree; op_ready to leaf clock gates; 2295 hold buffers on scan paths
+cts-1,2026-12-22,sqe_slice,f9b45d8 + working RTL (synth 8f86c87d51e1),cts,-0.007,-0.124,0.010,,,3892.4,20303,first tree; dop_ready to leaf clock gates; 1641 hold buffers on scan paths
+top-p1,2026-12-22,tarazed_sqe,f9b45d8 + working RTL (synth 631c8f68aa8b),place,0.027,0.000,0.031,0.0989,,4952.6,29158,placeholder partition views; 40 logic cells in the slice-copy channel (slice outputs used without a register)
+top-c1,2026-12-22,tarazed_sqe,f9b45d8 + working RTL (synth 631c8f68aa8b),cts,-0.116,-4.899,0.010,,,5122.8,30691,axi_clk delayed 10 buffers to clk's mean latency; misses are cpl0 ports into the placeholder slice0 (no latency inside)
+top-r1,2026-12-22,tarazed_sqe,f9b45d8 + working RTL (synth 631c8f68aa8b),route trial,,,,0,0,,,routing trial outside the flow on top-c1a; sensor pins reached; no other clock within 10 um of the sensor
+cts-2,2026-12-22,sqe_copy,f9b45d8 + working RTL,cts,0.014,0.000,0.005,,,2376.5,14241,port ready registers ungated; scan ports setup-false in func; chains by clock net; hold margin 5 ps
+cts-2,2026-12-22,sqe_slice,f9b45d8 + working RTL,cts,0.002,0.000,0.008,,,3879.4,20044,same changes; hold buffers 1641 to 1223
+top-ir1,2026-12-22,tarazed_sqe,f9b45d8 + working RTL (synth 631c8f68aa8b),cts (static IR),-0.133,-5.582,0.010,,,5075.4,29921,drop estimate: VDD 1.80% VSS 1.61% worst; sensor pins 0.34% / 0.23%; partitions at 1.6 W/mm2 placeholder power
+cts-3,2026-12-22,sqe_slice,f9b45d8 + working RTL (synth fd0624f74834),cts,0.005,0.000,-0.021,,,3756.1,18842,tree skew bounded at 80 ps; RVT delay cells for hold; 862 hold buffers
+route-1,2026-12-22,sqe_slice,f9b45d8 + working RTL (synth fd0624f74834),route,0.014,0.000,0.006,,0,3770.4,19071,first routed slice; extracted; hold repaired after global route; fill placed
+top-e1,2026-12-22,tarazed_sqe,f9b45d8 + working RTL (synth 631c8f68aa8b),place (early sign-off),0.012,0.000,0.030,,,4932.9,29112,signoff --early: lock placement constrained exceptions pass; sdc fails only on derates of the placeholder partition views
+top-p2,2026-12-22,tarazed_sqe,f9b45d8 + working RTL (synth 631c8f68aa8b),place,0.012,0.000,0.030,,,4932.9,29112,die 392.7 x 294.6 from the partitions' floorplan sizes; bump array moved to (36.5 25) so the sensor is midway
+top-c2,2026-12-22,tarazed_sqe,f9b45d8 + working RTL (synth 631c8f68aa8b),cts,-0.091,-3.707,0.010,,,5067.9,29983,misses are cpl0 ports into the placeholder slice0; routing trial after it 0 violations
+top-ir2,2026-12-22,tarazed_sqe,f9b45d8 + working RTL (synth 631c8f68aa8b),cts (static IR),-0.091,-3.707,0.010,,,5067.9,29983,drop estimate VDD 1.36% VSS 1.33%; sensor pins 0.29% / 0.30%
+top-p3,2026-12-22,tarazed_sqe,f9b45d8 + working RTL (synth 631c8f68aa8b),place,0.042,0.000,0.030,,,4925.9,28998,east strip 18 um for the last VDD bump column; die 394.85 x 296.19
+top-c3,2026-12-22,tarazed_sqe,f9b45d8 + working RTL (synth 631c8f68aa8b),cts,-0.149,-6.502,0.010,,,5018.4,29407,misses are cpl0 ports into the placeholder slice0; routing trial after it 0 violations; drop estimate VDD 1.19% VSS 1.31%
+place-3,2026-12-22,sqe_copy,f9b45d8 + working RTL (synth 0d378a346605),place,-0.027,-0.083,0.030,,,2259.6,13165,bank channels without rows; list RAM on the east edge; channel 13 um
+cts-4,2026-12-22,sqe_copy,f9b45d8 + working RTL (synth 0d378a346605),cts,-0.090,-1.618,0.009,,,2376.6,14289,rst_n into the enables of leaf clock gates; reported to RTL
+route-2,2026-12-22,sqe_copy,f9b45d8 + working RTL (synth 0d378a346605),route,-0.112,-3.512,0.010,,0,2448.6,15022,first routed copy; global route closes after the channel change; bank address and write data paths reported to RTL
+eco-1,2026-12-22,sqe_slice,f9b45d8 + working RTL,eco,0.013,0.000,0.009,,0,3756.4,18853,first ECO round on the finished slice: repair on extracted wires; 398 nets routed again; 453 router markers cleared in 6 passes
+top-p4,2026-12-22,tarazed_sqe,f9b45d8 + working RTL (synth 631c8f68aa8b),place,-0.094,-7.062,0.030,,,5638.7,34850,copy partition 238.1 x 119.1; die 394.85 x 296.19 widened to hold the last bump column
+top-c4,2026-12-22,tarazed_sqe,f9b45d8 + working RTL (synth 631c8f68aa8b),cts,-0.142,-9.212,0.010,,,5643.5,36146,RAM clock pin balanced by 3 buffers; at global route -0.128 / hold 0.025 (east crossings to u_slice0/1); routing trial 0 violations; drop VDD 1.30% VSS 1.37%

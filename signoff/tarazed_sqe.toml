@@ -1,0 +1,59 @@
+include = "signoff/tarazed_sqe.limits.toml"
+design = "designs/tarazed_sqe.json"
+patience = 3
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/tarazed_sqe/synth/tarazed_sqe.v"
+def = "build/tarazed_sqe/final/tarazed_sqe.def"
+gds = "build/tarazed_sqe/final/tarazed_sqe.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tarazed_sqe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tarazed_sqe_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "tsense"
+lef = "views/tsense/tsense.lef"
+lib = { slow = "views/tsense/tsense_ss.lib", typical = "views/tsense/tsense_tt.lib", fast = "views/tsense/tsense_ff.lib" }
+model = ["views/tsense/tsense_env.sv", "views/tsense/tsense.sv"]
+netlist = ["views/tsense/tsense.sp"]
+
+[[macro]]
+name = "sqe_slice"
+lef = "build/sqe_slice/views/sqe_slice.lef"
+gds = "build/sqe_slice/final/sqe_slice.gds"
+lib = { slow = "build/sqe_slice/views/sqe_slice_ss.lib", typical = "build/sqe_slice/views/sqe_slice_tt.lib", fast = "build/sqe_slice/views/sqe_slice_ff.lib" }
+
+[[macro]]
+name = "sqe_copy"
+lef = "build/sqe_copy/views/sqe_copy.lef"
+gds = "build/sqe_copy/final/sqe_copy.gds"
+lib = { slow = "build/sqe_copy/views/sqe_copy_ss.lib", typical = "build/sqe_copy/views/sqe_copy_tt.lib", fast = "build/sqe_copy/views/sqe_copy_ff.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tsense/strobe"]
+reason = "the sensor's strobe is launched by sens_clk and enters clk through a two-flop synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement"
