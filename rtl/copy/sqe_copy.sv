@@ -55,7 +55,6 @@ module sqe_copy
   logic local_rst_n;
   logic clock_enable;
   logic [1:0] reset_tail;
-  logic ports_live;
   logic port_open;
   logic busy;
 
@@ -174,7 +173,6 @@ module sqe_copy
 
   always_ff @(posedge clk) begin
     clock_enable <= wake || busy;
-    ports_live <= rst_n && !reset_tail[0];
   end
 
   sqe_clock_gate u_root_gate (
@@ -184,8 +182,11 @@ module sqe_copy
     .gated_clk(gated_clk)
   );
 
-  // no handshake while the gate is closed or the partition is in reset
-  assign port_open = clock_enable && ports_live;
+  // no handshake while the gate is closed or the partition is in reset; this flop is
+  // clock_enable ANDed with the reset window, kept apart so it can sit near the ports
+  always_ff @(posedge clk) begin
+    port_open <= (wake || busy) && rst_n && !reset_tail[0];
+  end
 
   assign busy = !local_rst_n
                 || (reset_tail != 2'b00)

@@ -43,6 +43,12 @@ module sqe_copy_drain
   localparam int FIFO_DEPTH = 5;
   localparam logic [31:0] CRC_INIT = 32'hFFFFFFFF;
 
+  // flags carried with each word
+  localparam int PAGE_LAST = 0;
+  localparam int SECTOR_LAST = 1;
+  localparam int SECTOR_FIRST = 2;
+  localparam int BUFFER = 3;
+
   logic       page_ready;
   logic       page_late;
   logic       drop_valid;
@@ -64,7 +70,6 @@ module sqe_copy_drain
   logic [3:0] access_flags;
   logic       read_valid;
   logic [2:0] read_bank;
-  // word flags {buffer, sector first, sector last, page last}
   logic [3:0] read_flags;
   logic       mux_valid;
   logic [127:0] mux_data;
@@ -181,7 +186,10 @@ module sqe_copy_drain
   always_ff @(posedge clk) begin
     if (go) begin
       access_bank <= drain_word[2:0];
-      access_flags <= {drain_buffer, drain_word[7:0] == 8'h00, drain_word[7:0] == 8'hFF, drain_word == 10'h3FF};
+      access_flags[BUFFER] <= drain_buffer;
+      access_flags[SECTOR_FIRST] <= drain_word[7:0] == 8'h00;
+      access_flags[SECTOR_LAST] <= drain_word[7:0] == 8'hFF;
+      access_flags[PAGE_LAST] <= drain_word == 10'h3FF;
     end
     if (access_valid) begin
       read_bank <= access_bank;
@@ -250,13 +258,13 @@ module sqe_copy_drain
 
   // recomputed sector crc against the stored one
   sqe_copy_crc_fold u_fold (
-    .state(check_flags[2] ? CRC_INIT : crc_state),
+    .state(check_flags[SECTOR_FIRST] ? CRC_INIT : crc_state),
     .lanes(check_lanes),
     .next(crc_next)
   );
 
   assign sector_match = crc_next == ~stored_crc;
-  assign page_ok_next = page_ok && (!check_flags[1] || sector_match);
+  assign page_ok_next = page_ok && (!check_flags[SECTOR_LAST] || sector_match);
 
   always_ff @(posedge clk) begin
     if (move) begin
@@ -268,7 +276,7 @@ module sqe_copy_drain
     if (!rst_n) begin
       page_ok <= 1'b1;
     end else if (move) begin
-      page_ok <= page_ok_next || check_flags[0];
+      page_ok <= page_ok_next || check_flags[PAGE_LAST];
     end
   end
 
@@ -278,15 +286,15 @@ module sqe_copy_drain
       sector_fail <= 1'b0;
       page_fail <= 1'b0;
     end else begin
-      sector_fail <= move && check_flags[1] && !sector_match;
-      page_fail <= move && check_flags[0] && !page_ok_next;
+      sector_fail <= move && check_flags[SECTOR_LAST] && !sector_match;
+      page_fail <= move && check_flags[PAGE_LAST] && !page_ok_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (move) begin
-      page_fail_slot <= held_slot[check_flags[3]];
-      page_fail_index <= held_index[check_flags[3]];
+      page_fail_slot <= held_slot[check_flags[BUFFER]];
+      page_fail_index <= held_index[check_flags[BUFFER]];
     end
   end
 
@@ -302,10 +310,10 @@ module sqe_copy_drain
   always_ff @(posedge clk) begin
     if (move) begin
       cpo_data <= check_data;
-      cpo_tag <= held_tag[check_flags[3]];
-      cpo_page_end <= check_flags[0];
-      cpo_page_good <= check_flags[0] && page_ok_next && !held_late[check_flags[3]];
-      out_buffer <= check_flags[3];
+      cpo_tag <= held_tag[check_flags[BUFFER]];
+      cpo_page_end <= check_flags[PAGE_LAST];
+      cpo_page_good <= check_flags[PAGE_LAST] && page_ok_next && !held_late[check_flags[BUFFER]];
+      out_buffer <= check_flags[BUFFER];
     end
   end
 

@@ -41,7 +41,11 @@ module sqe_slice
   logic                          command_in_ready;
   logic                          command_valid;
   logic                          command_ready;
-  logic [151:0]                  command_packed;
+  logic [DIES_PER_SLICE-1:0]     request_select;
+  logic                          request_idle;
+  logic [DIES_PER_SLICE+152:0]   command_packed;
+  logic                          command_idle;
+  logic [DIES_PER_SLICE-1:0]     command_select;
   logic [127:0]                  command_data;
   logic [31:0]                   command_context;
   logic                          command_hold;
@@ -84,11 +88,9 @@ module sqe_slice
   logic                          issue_valid;
   logic [4:0]                    issue_die;
   logic [2:0]                    issue_slot;
-  logic                          issue_program;
   logic                          fetch_valid;
   logic                          bypass_valid;
   logic [DIES_PER_SLICE-1:0]     cancel_die_valid;
-  logic                          cancel_program;
 
   logic                          command_read_valid;
   logic [7:0]                    command_read_addr;
@@ -116,6 +118,7 @@ module sqe_slice
   logic                          retire_valid;
   logic                          retire_hold;
   logic                          retire_able;
+  logic                          retire_urgent;
   logic                          result_valid;
   logic [46:0]                   result_data;
   logic [46:0]                   response;
@@ -184,13 +187,21 @@ module sqe_slice
              || bypass_valid
              || (queued != '0);
 
-  // command input
-  sqe_skid #(.WIDTH(152)) u_command_skid (
+  // command input; the die also travels one-hot, with a mark that it was
+  // empty when the command arrived, for the choice at C5
+  always_comb begin
+    request_select = '0;
+    request_select[req_data[DOP_DIE_LSB +: 5]] = 1'b1;
+  end
+
+  assign request_idle = (request_select & queued) == '0;
+
+  sqe_skid #(.WIDTH(DIES_PER_SLICE + 153)) u_command_skid (
     .clk(gated_clk),
     .rst_n(reset_n),
     .in_valid(req_valid && ports_open_inside),
     .in_ready(command_in_ready),
-    .in_data({req_ctx, req_data[127:40], req_data[31:0]}),
+    .in_data({request_idle, request_select, req_ctx, req_data[127:40], req_data[31:0]}),
     .out_valid(command_valid),
     .out_ready(command_ready),
     .out_data(command_packed)
@@ -199,6 +210,8 @@ module sqe_slice
   assign req_ready = command_in_ready && ports_open;
   assign command_data = {command_packed[119:32], 8'd0, command_packed[31:0]};
   assign command_context = command_packed[151:120];
+  assign command_select = command_packed[DIES_PER_SLICE+151:152];
+  assign command_idle = command_packed[DIES_PER_SLICE+152];
 
   // entry waits for room in both write buffers
   assign command_hold = command_write_full || context_write_full;
@@ -209,9 +222,12 @@ module sqe_slice
     .command_valid(command_valid),
     .command_ready(command_ready),
     .command_data(command_data),
+    .command_select(command_select),
+    .command_idle(command_idle),
     .command_hold(command_hold),
     .command_first(command_first),
     .retire_able(retire_able),
+    .retire_urgent(retire_urgent),
     .retire_hold(retire_hold),
     .retire_valid(retire_valid),
     .retire_die(completion_data[4:0]),
@@ -280,12 +296,10 @@ module sqe_slice
     .pick_enable(!command_write_full),
     .prog_grant(prog_grant),
     .prog_stop(prog_stop),
-    .cancel_program(cancel_program),
     .issue_die_valid(issue_die_valid),
     .issue_valid(issue_valid),
     .issue_die(issue_die),
     .issue_slot(issue_slot),
-    .issue_program(issue_program),
     .prog_wait(prog_wait)
   );
 
@@ -299,14 +313,12 @@ module sqe_slice
     .issue_valid(issue_valid),
     .issue_die(issue_die),
     .issue_slot(issue_slot),
-    .issue_program(issue_program),
     .read_valid(command_read_valid),
     .read_addr(command_read_addr),
     .read_data(command_read_data),
     .fetch_valid(fetch_valid),
     .bypass_valid(bypass_valid),
     .cancel_die_valid(cancel_die_valid),
-    .cancel_program(cancel_program),
     .dop_valid(dop_valid),
     .dop_ready(dop_ready),
     .dop_data(dop_data)
@@ -362,6 +374,7 @@ module sqe_slice
     .completion_hold(retire_hold),
     .context_full(context_write_full),
     .completion_able(retire_able),
+    .completion_urgent(retire_urgent),
     .outstanding(outstanding),
     .retire_slot(retire_slot),
     .retire_op(retire_op),

@@ -11,7 +11,8 @@ module sqe_slice_arbiter #(
 
   logic [WIDTH-1:0] above;
   logic [WIDTH-1:0] masked;
-  logic [WIDTH-1:0] candidates;
+  logic [WIDTH-1:0] masked_grant;
+  logic [WIDTH-1:0] plain_grant;
 
   // or of all lower bits, in log depth
   function automatic logic [WIDTH-1:0] lower_or(input logic [WIDTH-1:0] value);
@@ -23,10 +24,11 @@ module sqe_slice_arbiter #(
     return result;
   endfunction
 
-  // requests above the last grant go first
+  // requests above the last grant go first; both searches run side by side
   assign masked = request & above;
-  assign candidates = (masked != '0) ? masked : request;
-  assign grant = candidates & ~lower_or(candidates);
+  assign masked_grant = masked & ~lower_or(masked);
+  assign plain_grant = request & ~lower_or(request);
+  assign grant = (masked != '0) ? masked_grant : plain_grant;
   assign any_request = request != '0;
 
   always_ff @(posedge clk) begin

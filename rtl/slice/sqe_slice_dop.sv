@@ -9,14 +9,12 @@ module sqe_slice_dop
   input  logic                      issue_valid,
   input  logic [4:0]                issue_die,
   input  logic [2:0]                issue_slot,
-  input  logic                      issue_program,
   output logic                      read_valid,
   output logic [7:0]                read_addr,
   input  logic [127:0]              read_data,
   output logic                      fetch_valid,
   output logic                      bypass_valid,
   output logic [DIES_PER_SLICE-1:0] cancel_die_valid,
-  output logic                      cancel_program,
   output logic                      dop_valid,
   input  logic                      dop_ready,
   output logic [127:0]              dop_data
@@ -27,7 +25,6 @@ module sqe_slice_dop
   logic         bypass_hit;
   logic [4:0]   fetch_die;
   logic         fetch_bypass;
-  logic         fetch_program;
   logic         load;
   logic         cancel;
   logic         port_valid_n;
@@ -35,7 +32,6 @@ module sqe_slice_dop
   logic         bypass_sent;
   logic         cancelled;
   logic [4:0]   cancelled_die;
-  logic         cancelled_program;
 
   // bypass register, one command for an idle die
   assign bypass_hit = bypass_valid && (bypass_addr == {issue_die, issue_slot});
@@ -66,12 +62,10 @@ module sqe_slice_dop
       fetch_valid <= 1'b0;
       fetch_die <= '0;
       fetch_bypass <= 1'b0;
-      fetch_program <= 1'b0;
     end else begin
       fetch_valid <= issue_valid;
       fetch_die <= issue_die;
       fetch_bypass <= bypass_hit;
-      fetch_program <= issue_program;
     end
   end
 
@@ -107,12 +101,10 @@ module sqe_slice_dop
       bypass_sent <= 1'b0;
       cancelled <= 1'b0;
       cancelled_die <= '0;
-      cancelled_program <= 1'b0;
     end else begin
       bypass_sent <= load && fetch_bypass;
       cancelled <= cancel;
       cancelled_die <= fetch_die;
-      cancelled_program <= fetch_program;
     end
   end
 
@@ -120,8 +112,6 @@ module sqe_slice_dop
     cancel_die_valid = '0;
     cancel_die_valid[cancelled_die] = cancelled;
   end
-
-  assign cancel_program = cancelled && cancelled_program;
 
   // checks
   port_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

@@ -6,9 +6,12 @@ module sqe_slice_queue
   input  logic                          command_valid,
   output logic                          command_ready,
   input  logic [127:0]                  command_data,
+  input  logic [DIES_PER_SLICE-1:0]     command_select,
+  input  logic                          command_idle,
   input  logic                          command_hold,
   input  logic                          command_first,
   input  logic                          retire_able,
+  input  logic                          retire_urgent,
   output logic                          retire_hold,
   input  logic                          retire_valid,
   input  logic [4:0]                    retire_die,
@@ -44,7 +47,6 @@ module sqe_slice_queue
   logic             entry;
   logic             command_turn;
   logic [4:0]       die;
-  logic [DIES_PER_SLICE-1:0] command_select;
   logic [DIES_PER_SLICE-1:0] retire_select;
   logic [DIES_PER_SLICE-1:0] die_select;
   logic [4:0]       update_die;
@@ -53,6 +55,10 @@ module sqe_slice_queue
   logic [2:0]       next_seq;
   logic [11:0]      next_field;
   logic [18:0]      next_state;
+  logic             next_queued;
+  logic             next_read;
+  logic             next_program;
+  logic [2:0]       next_pick_slot;
   logic [15:0]      die_op;
   logic [23:0]      die_seq;
   logic [95:0]      die_field;
@@ -116,20 +122,21 @@ module sqe_slice_queue
     endcase
   end
 
-  // one die a cycle, in the order of arrival; a command may pass a completion
-  // that has to wait, but a completion never passes an older command, whose
-  // free slot it would change. The choice uses flops only, because it
+  // one die a cycle, in the order of arrival. A command may pass a
+  // completion that has to wait, and a command whose die was empty when it
+  // arrived may pass a waiting completion, which keeps an idle die at its
+  // latency and cannot change the slot it takes; a completion passed over
+  // for three cycles stops that. A completion never passes an older command,
+  // whose free slot it would change. The choice uses flops only, because it
   // steers the wide die multiplexer; the die written in this cycle waits for
   // the next.
-  assign command_turn = command_valid && (command_first || !retire_able);
+  assign command_turn = command_valid && (command_first || !retire_able || (command_idle && !retire_urgent));
   assign command_ready = command_turn && !command_hold && !(update_valid && (update_die == command_die));
   assign entry = command_valid && command_ready;
   assign retire_hold = command_turn || (update_valid && (update_die == retire_die));
   assign die = command_turn ? command_die : retire_die;
 
   always_comb begin
-    command_select = '0;
-    command_select[command_die] = 1'b1;
     retire_select = '0;
     retire_select[retire_die] = 1'b1;
   end
@@ -257,6 +264,12 @@ module sqe_slice_queue
     end
   end
 
+  // with the choice that the new state offers the scheduler
+  assign next_queued = next_state[18] || next_state[11];
+  assign next_read = next_state[18] && (next_state[14:12] == '0);
+  assign next_program = !next_read && next_state[7];
+  assign next_pick_slot = next_read ? next_state[17:15] : next_state[10:8];
+
   always_ff @(posedge clk) begin
     if (entry || retire_valid) begin
       update_slot <= next_slot;
@@ -264,14 +277,12 @@ module sqe_slice_queue
       update_seq <= next_seq;
       update_field <= next_field;
       update_state <= next_state;
+      update_queued <= next_queued;
+      update_read <= next_read;
+      update_program <= next_program;
+      update_pick_slot <= next_pick_slot;
     end
   end
-
-  // choice of the die being written, for the scheduler
-  assign update_queued = update_state[18] || update_state[11];
-  assign update_read = update_state[18] && (update_state[14:12] == '0);
-  assign update_program = !update_read && update_state[7];
-  assign update_pick_slot = update_read ? update_state[17:15] : update_state[10:8];
 
   // image with its slot, and the bypass for an idle, empty die
   always_comb begin

@@ -9,6 +9,7 @@ module sqe_slice_retire
   input  logic                          completion_hold,
   input  logic                          context_full,
   output logic                          completion_able,
+  output logic                          completion_urgent,
   input  logic [DIES_PER_SLICE-1:0]     outstanding,
   input  logic [DIES_PER_SLICE*3-1:0]   retire_slot,
   input  logic [DIES_PER_SLICE*2-1:0]   retire_op,
@@ -29,8 +30,10 @@ module sqe_slice_retire
   logic [4:0] die;
   logic       expected;
   logic       room;
+  logic       take;
   logic       go;
   logic [1:0] in_flight;
+  logic [1:0] passed;
   logic [6:0] result_die;
   logic [3:0] result_status;
   logic [1:0] result_op;
@@ -41,10 +44,26 @@ module sqe_slice_retire
 
   // the die names its outstanding slot; the context memory read goes ahead
   // of buffered writes, unless their buffer is full. A completion for a die
-  // with nothing outstanding is dropped.
+  // with nothing outstanding is dropped; the memory read is made without
+  // that check, which keeps the die lookup off the memory pins.
   assign completion_able = completion_valid && room && !context_full;
-  assign go = completion_able && expected && !completion_hold;
-  assign completion_ready = go || (completion_valid && !expected);
+  assign take = completion_able && !completion_hold;
+  assign go = take && expected;
+  assign completion_ready = take || (completion_valid && !expected);
+
+  // cycles the waiting completion lost to new commands; after three it goes
+  // ahead of any command that arrived after it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      passed <= '0;
+    end else if (!completion_able || completion_ready) begin
+      passed <= '0;
+    end else if (passed != 2'd3) begin
+      passed <= passed + 2'd1;
+    end
+  end
+
+  assign completion_urgent = passed == 2'd3;
 
   always_comb begin
     retire_die_valid = '0;
@@ -52,7 +71,7 @@ module sqe_slice_retire
   end
 
   assign retire_valid = go;
-  assign read_valid = go;
+  assign read_valid = take;
   assign read_addr = {die, retire_slot[3*die +: 3]};
 
   // result stage, one cycle behind the read

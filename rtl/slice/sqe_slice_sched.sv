@@ -10,12 +10,10 @@ module sqe_slice_sched
   input  logic                          pick_enable,
   input  logic                          prog_grant,
   input  logic                          prog_stop,
-  input  logic                          cancel_program,
   output logic [DIES_PER_SLICE-1:0]     issue_die_valid,
   output logic                          issue_valid,
   output logic [4:0]                    issue_die,
   output logic [2:0]                    issue_slot,
-  output logic                          issue_program,
   output logic                          prog_wait
 );
 
@@ -77,22 +75,21 @@ module sqe_slice_sched
       issue_valid <= 1'b0;
       issue_die <= '0;
       issue_slot <= '0;
-      issue_program <= 1'b0;
     end else begin
       issue_valid <= go;
       issue_die <= grant_die;
       issue_slot <= grant_slot;
-      issue_program <= grant_program;
     end
   end
 
-  // program credit; a grant held high keeps it set
+  // program credit; a grant held high keeps it set. A program handed back by
+  // the port keeps its credit spent, so no two programs leave on one grant.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit <= 1'b0;
     end else if (prog_stop) begin
       credit <= 1'b0;
-    end else if (prog_grant || cancel_program) begin
+    end else if (prog_grant) begin
       credit <= 1'b1;
     end else if (go && grant_program) begin
       credit <= 1'b0;

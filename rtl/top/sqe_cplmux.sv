@@ -78,7 +78,7 @@ module sqe_cplmux (
     end
   end
 
-  // copy retirement frees the copy's hazard entries
+  // copy retirement frees the copy's hazard entries; a copy completion carries no die status
   assign release_valid = copy_rsp_valid && copy_rsp_ready;
   assign release_copy = copy_rsp_copy;
 
@@ -87,7 +87,7 @@ module sqe_cplmux (
     .rst_n(rst_n),
     .in_valid(copy_rsp_valid),
     .in_ready(copy_rsp_ready),
-    .in_data(copy_rsp_data[38:0]),
+    .in_data({copy_rsp_data[38:32], 4'd0, copy_rsp_data[27:0]}),
     .out_valid(copy_valid),
     .out_ready(host_grant[SLICES] && out_ready),
     .out_data(copy_data)

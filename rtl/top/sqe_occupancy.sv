@@ -5,9 +5,8 @@ module sqe_occupancy (
   input  logic [4:0]  add_die,
   input  logic        free,
   input  logic [4:0]  free_die,
-  output logic [31:0] room_write,
-  output logic [31:0] room_read,
-  output logic [31:0] empty
+  output logic [1:0]  state [32],
+  output logic [31:0] empty_soon
 );
 
   import sqe_pkg::*;
@@ -29,9 +28,21 @@ module sqe_occupancy (
       end
     end
 
-    assign room_write[d] = (used[d] < 4'(WRITE_SLOTS));
-    assign room_read[d] = (used[d] < 4'(SLOTS));
-    assign empty[d] = (used[d] == 4'd0);
+    // empty next cycle unless a command is added to it
+    assign empty_soon[d] = (used[d] == 4'd0) || ((used[d] == 4'd1) && down);
+
+    // 0 empty, 1 room for a write, 2 room for a read only, 3 full
+    always_comb begin
+      if (used[d] == 4'd0) begin
+        state[d] = 2'd0;
+      end else if (used[d] < 4'(WRITE_SLOTS)) begin
+        state[d] = 2'd1;
+      end else if (used[d] < 4'(SLOTS)) begin
+        state[d] = 2'd2;
+      end else begin
+        state[d] = 2'd3;
+      end
+    end
   end
 
 endmodule

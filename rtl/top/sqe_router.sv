@@ -125,14 +125,17 @@ module sqe_router #(
   logic [3:0] free_seen;
   logic [4:0] free_die_seen [4];
   logic [7:0] list_seen;
+  logic [2:0] header_recent;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_seen <= 4'd0;
       list_seen <= 8'd0;
+      header_recent <= 3'd0;
     end else begin
       free_seen <= slice_free_valid;
       list_seen <= list_free;
+      header_recent <= {header_recent[1:0], copy_req_valid && copy_req_ready && copy_req_first};
     end
   end
 
@@ -183,7 +186,9 @@ module sqe_router #(
   end
 
   assign copy_ok = c2_header_ok && sources_ok;
-  assign admit = resolve && copy_ok && free_four && (list_seen == 8'(LIST_ENTRIES)) && !hold_writes && copy_skid_ready;
+  // a copy is admitted with list space for its own entries; a header handed to
+  // the copy partition in the last three cycles may not show in list_seen yet
+  assign admit = resolve && copy_ok && free_four && (list_seen >= c2_data[CPH_COUNT_LSB +: 8]) && (header_recent == 3'd0) && !hold_writes && copy_skid_ready;
   assign reject = resolve && !copy_ok && own_ready;
 
   always_ff @(posedge clk) begin
@@ -245,6 +250,7 @@ module sqe_router #(
 
   // copy die operations
   logic         op_valid;
+  logic         op_fresh;
   logic [127:0] op_image;
   logic [3:0]   op_take;
 
@@ -254,16 +260,22 @@ module sqe_router #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
-    end else if (copy_op_ready) begin
-      op_valid <= copy_op_valid;
-    end else if (|op_take) begin
-      op_valid <= 1'b0;
+      op_fresh <= 1'b0;
+    end else begin
+      op_fresh <= copy_op_ready && copy_op_valid;
+      if (copy_op_ready) begin
+        op_valid <= copy_op_valid;
+      end else if (|op_take) begin
+        op_valid <= 1'b0;
+      end
     end
   end
 
+  // only the fields that a copy operation carries are kept: op READ or
+  // PROGRAM, die, block, page, copy id and list index, with the copy flag set
   always_ff @(posedge clk) begin
     if (copy_op_ready) begin
-      op_image <= copy_op_data & SLOT_FREE;
+      op_image <= {64'd0, 9'd0, copy_op_data[54:40], 8'd0, copy_op_data[31:5], 3'b100, copy_op_data[1:0]};
     end
   end
 
@@ -288,32 +300,41 @@ module sqe_router #(
   assign hazard = c2_write && |(c2_match & entry_valid);
 
   for (genvar s = 0; s < SLICES; s++) begin : g_lane
-    logic                   stream;
-    logic                   room_stream;
-    logic                   to_hold;
-    logic                   full;
-    logic                   probe_hit;
-    logic                   head_valid;
-    logic [127:0]           head_image;
-    logic [HAZ_ENTRIES-1:0] head_mask;
-    logic                   head_write;
-    logic                   hold_ok;
-    logic                   op_ok;
-    logic                   pick_stream;
-    logic                   pick_copy;
-    logic                   pick_hold;
-    logic                   skid_ready;
-    logic [127:0]           skid_in;
-    logic [127:0]           skid_out;
-    logic [31:0]            room_write;
-    logic [31:0]            room_read;
-    logic [31:0]            empty;
-    logic                   rival_empty;
-    logic [HOLD_ENTRIES-1:0] held_valid;
-    logic [16:0]            held_key [HOLD_ENTRIES];
-    logic [1:0]             held_tail;
-    logic [HOLD_ENTRIES-1:0] c1_order;
-    logic [HOLD_ENTRIES-1:0] c2_order;
+    logic                     stream;
+    logic                     room_stream;
+    logic                     to_hold;
+    logic                     full;
+    logic                     probe_hit;
+    logic                     head_valid;
+    logic [127:0]             head_image;
+    logic [HAZ_ENTRIES-1:0]   head_mask;
+    logic                     head_write;
+    logic                     hold_ok;
+    logic                     op_ok;
+    logic                     pick_stream;
+    logic                     pick_copy;
+    logic                     pick_hold;
+    logic                     skid_ready;
+    logic [127:0]             skid_in;
+    logic [127:0]             skid_out;
+    logic [1:0]               die_state [32];
+    logic [1:0]               stream_state;
+    logic [1:0]               head_state;
+    logic [1:0]               op_state;
+    logic [31:0]              empty_soon;
+    logic                     op_here;
+    logic                     op_stays;
+    logic                     head_stays;
+    logic                     rival_next;
+    logic                     rival_empty_next;
+    logic                     rival;
+    logic                     rival_empty;
+    logic                     head_fresh;
+    logic [HOLD_ENTRIES-1:0]  held_valid;
+    logic [16:0]              held_key [HOLD_ENTRIES];
+    logic [1:0]               held_tail;
+    logic [HOLD_ENTRIES-1:0]  c1_order;
+    logic [HOLD_ENTRIES-1:0]  c2_order;
 
     // a command entering C2 also sees the one that the current C2 command puts in the queue
     always_comb begin
@@ -332,33 +353,47 @@ module sqe_router #(
 
     assign stream = c2_host && (target == 2'(s));
     assign stream_lane[s] = stream;
-    assign room_stream = c2_write ? room_write[c2_die[4:0]] : room_read[c2_die[4:0]];
+    assign stream_state = die_state[c2_die[4:0]];
+    assign head_state = die_state[head_image[DOP_DIE_LSB +: 5]];
+    assign op_state = die_state[op_image[DOP_DIE_LSB +: 5]];
+    assign room_stream = c2_write ? (stream_state <= 2'd1) : (stream_state != 2'd3);
     assign to_hold = hazard || !room_stream || probe_hit;
     assign direct[s] = stream && !to_hold;
     assign push[s] = stream && to_hold && !full;
 
-    assign hold_ok = head_valid && !(|(head_mask & entry_valid)) && (head_write ? room_write[head_image[DOP_DIE_LSB +: 5]] : room_read[head_image[DOP_DIE_LSB +: 5]]);
-    assign op_ok = op_valid && (op_image[DOP_DIE_LSB+5 +: 2] == 2'(s)) && room_read[op_image[DOP_DIE_LSB +: 5]];
+    assign hold_ok = head_valid && !(|(head_mask & entry_valid)) && (head_write ? (head_state <= 2'd1) : (head_state != 2'd3));
+    assign op_ok = op_valid && (op_image[DOP_DIE_LSB+5 +: 2] == 2'(s)) && ((op_image[1:0] == 2'd2) ? (op_state <= 2'd1) : (op_state != 2'd3));
 
     // copy first, then hold, then stream, but a stream command that lost once
     // goes first. A stream command for an empty die also goes ahead of a copy
-    // operation or release for an empty die: that one would take the slice's
-    // bypass register, and the stream command would lose a second cycle there.
-    assign rival_empty = op_ok ? empty[op_image[DOP_DIE_LSB +: 5]] : empty[head_image[DOP_DIE_LSB +: 5]];
+    // operation or release that may be for an empty die: that one would take
+    // the slice's bypass register, and the stream command would lose a second
+    // cycle there. To keep the rivals' room lookups off the stall path, the
+    // stream sees its rivals as registered in the cycle before, and a copy
+    // operation or hold head waits one cycle after it arrives, so that the
+    // registered view names the same rival.
+    assign op_here = op_valid && (op_image[DOP_DIE_LSB+5 +: 2] == 2'(s));
+    assign op_stays = op_here && !(|op_take);
+    assign head_stays = head_valid && !(pick_hold && skid_ready);
+    assign rival_next = (op_stays && op_ok) || (head_stays && hold_ok);
+    assign rival_empty_next = (op_stays && empty_soon[op_image[DOP_DIE_LSB +: 5]]) || (head_stays && empty_soon[head_image[DOP_DIE_LSB +: 5]]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rival <= 1'b0;
+        rival_empty <= 1'b0;
+        head_fresh <= 1'b0;
+      end else begin
+        rival <= rival_next;
+        rival_empty <= rival_empty_next;
+        head_fresh <= (pick_hold && skid_ready) || (push[s] && !head_valid);
+      end
+    end
 
     always_comb begin
-      pick_stream = 1'b0;
-      pick_copy = 1'b0;
-      pick_hold = 1'b0;
-      if (direct[s] && (c2_lost || (empty[c2_die[4:0]] && rival_empty))) begin
-        pick_stream = 1'b1;
-      end else if (op_ok) begin
-        pick_copy = 1'b1;
-      end else if (hold_ok) begin
-        pick_hold = 1'b1;
-      end else if (direct[s]) begin
-        pick_stream = 1'b1;
-      end
+      pick_stream = direct[s] && (c2_lost || !rival || ((stream_state == 2'd0) && rival_empty));
+      pick_copy = !pick_stream && op_ok && !op_fresh;
+      pick_hold = !pick_stream && !(op_ok && !op_fresh) && hold_ok && !head_fresh;
     end
 
     always_comb begin
@@ -402,9 +437,8 @@ module sqe_router #(
       .add_die(skid_in[DOP_DIE_LSB +: 5]),
       .free(free_seen[s]),
       .free_die(free_die_seen[s]),
-      .room_write(room_write),
-      .room_read(room_read),
-      .empty(empty)
+      .state(die_state),
+      .empty_soon(empty_soon)
     );
 
     sqe_skid #(.WIDTH(128)) u_channel (
@@ -439,13 +473,21 @@ module sqe_router #(
     end
   end
 
+  // after a stream command loses, the stream goes first for three cycles, so
+  // that the commands right behind it do not lose again
+  logic [1:0] stream_first;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      c2_lost <= 1'b0;
-    end else begin
-      c2_lost <= c2_host && !c2_take;
+      stream_first <= 2'd0;
+    end else if (c2_host && !c2_take) begin
+      stream_first <= 2'd3;
+    end else if (stream_first != 2'd0) begin
+      stream_first <= stream_first - 2'd1;
     end
   end
+
+  assign c2_lost = (stream_first != 2'd0);
 
   assign copy_wake = copy_head || (c2_beat && copy_pass) || copy_skid_valid;
   assign command_event = c2_head && c2_take;

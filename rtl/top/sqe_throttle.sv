@@ -50,7 +50,9 @@ module sqe_throttle (
           end
         end
         default: begin
-          if (below2) begin
+          if (below1) begin
+            thermal <= 2'd0;
+          end else if (below2) begin
             thermal <= 2'd1;
           end
         end
