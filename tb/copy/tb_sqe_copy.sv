@@ -149,12 +149,12 @@ module tb_sqe_copy;
   bit          saw_decode [COPY_LIMIT];
   bit          saw_crc [COPY_LIMIT];
   bit          saw_program [COPY_LIMIT];
-  bit          page_in_done [COPY_LIMIT][128];
   longint      page_in_end [COPY_LIMIT][128];
   bit          page_ok [COPY_LIMIT][128];
   bit          page_drained [COPY_LIMIT][128];
   bit          page_programmed [COPY_LIMIT][128];
   bit          read_outstanding [COPY_LIMIT][128];
+  bit          read_early [COPY_LIMIT][128];
   bit          program_outstanding [COPY_LIMIT][128];
   longint      first_in [COPY_LIMIT];
   longint      last_in [COPY_LIMIT];
@@ -173,7 +173,7 @@ module tb_sqe_copy;
   int          beat_gap_percent;
   int          beat_gap;
 
-  // channel side: reads in issue order
+  // channel side, reads in issue order
   int          read_fifo_copy [$];
   int          read_fifo_index [$];
   longint      read_fifo_ready [$];
@@ -190,6 +190,7 @@ module tb_sqe_copy;
   int          rsp_ready_percent;
   int          program_delay_min;
   int          program_delay_max;
+  int          early_read_percent;
 
   // drain side
   int          drain_order_copy [$];
@@ -257,7 +258,7 @@ module tb_sqe_copy;
     $error("cycle %0d: %s", cycle, message);
   endtask
 
-  // crc-32 as zlib.crc32: reflected 0xedb88320, initial and final value all ones
+  // crc-32 as zlib.crc32, reflected 0xedb88320 with all ones as initial and final value
   task automatic build_crc_table();
     logic [31:0] value;
     for (int n = 0; n < 256; n++) begin
@@ -365,12 +366,12 @@ module tb_sqe_copy;
     saw_crc[c] = 1'b0;
     saw_program[c] = 1'b0;
     for (int i = 0; i < 128; i++) begin
-      page_in_done[c][i] = 1'b0;
       page_in_end[c][i] = NEVER;
       page_ok[c][i] = 1'b0;
       page_drained[c][i] = 1'b0;
       page_programmed[c][i] = 1'b0;
       read_outstanding[c][i] = 1'b0;
+      read_early[c][i] = 1'b0;
       program_outstanding[c][i] = 1'b0;
     end
     first_in[c] = NEVER;
@@ -489,6 +490,7 @@ module tb_sqe_copy;
     rsp_ready_percent = 100;
     program_delay_min = 20;
     program_delay_max = 60;
+    early_read_percent = 0;
     crc_pulses = 0;
     decode_pulses = 0;
     crc_expected_min = 0;
@@ -590,6 +592,10 @@ module tb_sqe_copy;
       read_fifo_copy.push_back(c);
       read_fifo_index.push_back(index);
       read_fifo_ready.push_back(cycle + (page_delay[c] >= 0 && index == 0 ? page_delay[c] : read_latency));
+      read_early[c][index] = chance(early_read_percent);
+      if (read_early[c][index]) begin
+        schedule_completion(c, index, 1, die, random_range(4, 40));
+      end
     end else if (op == 2) begin
       int position;
       position = dest_first[c] + index;
@@ -758,7 +764,6 @@ module tb_sqe_copy;
       bit bad_decode;
       bad_crc = index == crc_page[c];
       bad_decode = index == decode_page[c];
-      page_in_done[c][index] = 1'b1;
       page_in_end[c][index] = cycle;
       pages_in[c]++;
       page_ok[c][index] = !bad_crc && !bad_decode;
@@ -780,7 +785,9 @@ module tb_sqe_copy;
         drain_order_copy.push_back(c);
         drain_order_index.push_back(index);
       end
-      schedule_completion(c, index, 1, entry_die[c][index], random_range(0, 8));
+      if (!read_early[c][index]) begin
+        schedule_completion(c, index, 1, entry_die[c][index], random_range(0, 8));
+      end
       void'(read_fifo_copy.pop_front());
       void'(read_fifo_index.pop_front());
       void'(read_fifo_ready.pop_front());
@@ -805,16 +812,17 @@ module tb_sqe_copy;
       end
     end
 
-    // no transfer in reset and the two cycles after
-    if (in_reset || reset_age <= 2) begin
+    // no transfer from the second edge of a reset to two cycles after it. The readies are flops,
+    // so one can complete at the first edge that samples rst_n low, and the model drops that transfer.
+    if ((in_reset && reset_edges >= 2) || (!in_reset && reset_age <= 2)) begin
       if (req_valid === 1'b1 && req_ready !== 1'b0) begin
-        fail($sformatf("req_ready %b in reset or the two cycles after it (reset age %0d)", req_ready, reset_age));
+        fail($sformatf("req_ready %b in reset or the two cycles after it (reset edge %0d, cycles since release %0d)", req_ready, reset_edges, reset_age));
       end
       if (opc_valid === 1'b1 && opc_ready !== 1'b0) begin
-        fail($sformatf("opc_ready %b in reset or the two cycles after it (reset age %0d)", opc_ready, reset_age));
+        fail($sformatf("opc_ready %b in reset or the two cycles after it (reset edge %0d, cycles since release %0d)", opc_ready, reset_edges, reset_age));
       end
       if (cpi_valid === 1'b1 && cpi_ready !== 1'b0) begin
-        fail($sformatf("cpi_ready %b in reset or the two cycles after it (reset age %0d)", cpi_ready, reset_age));
+        fail($sformatf("cpi_ready %b in reset or the two cycles after it (reset edge %0d, cycles since release %0d)", cpi_ready, reset_edges, reset_age));
       end
     end
     if ((in_reset && reset_edges >= 3) || (!in_reset && reset_age <= 2)) begin
@@ -969,7 +977,7 @@ module tb_sqe_copy;
     end
     rst_n <= !next_reset;
 
-    // host side: admit the next copy when the list is empty
+    // host side admits the next copy when the list is empty
     if (gate_probe) begin
       probe_age = 0;
     end else if (probe_age < 100) begin
@@ -1060,7 +1068,7 @@ module tb_sqe_copy;
     end
     wake <= !gate_probe && (wake_force || host_queue.size() > 0 || req_copy_index >= 0 || opc_current >= 0 || opc_due.size() > 0);
 
-    // channel side: source pages in issue order
+    // source pages in issue order
     if (next_reset) begin
       cpi_valid <= 1'b0;
     end else if (!cpi_presented) begin
@@ -1200,6 +1208,7 @@ module tb_sqe_copy;
     op_ready_percent = 70;
     rsp_ready_percent = 60;
     beat_gap_percent = 30;
+    early_read_percent = 50;
     program_delay_min = 5;
     program_delay_max = 120;
     read_latency = 40;
@@ -1214,6 +1223,7 @@ module tb_sqe_copy;
     op_ready_percent = 90;
     cpi_gap_percent = 1;
     cpo_gap_percent = 1;
+    early_read_percent = 30;
 
     // crc of one sector wrong as sent
     c = make_copy(4);
@@ -1328,7 +1338,7 @@ module tb_sqe_copy;
       host_queue.push_back(make_copy(3));
       wait_cycles(random_range(1500, 4000));
 
-      // reset with pages and operations in flight; the channel side drops them
+      // reset with pages and operations in flight, which the channel side drops
       wake_force = 1'b1;
       reset_hold = random_range(3, 6);
       wait_cycles(1);

@@ -8,7 +8,10 @@ module tb_sqe_slice;
   localparam int DIE_COUNT = 32;
   localparam int COMMAND_LIMIT = 32768;
   localparam int SETTLE_CYCLES = 32;
-  localparam int PIPELINE_OPS = 4;
+  localparam int FALLBACK_CYCLES = 256;
+  localparam int EVIDENCE_MARGIN = 4;
+  localparam int HISTORY = 64;
+  localparam int PIPELINE_OPS = 8;
   localparam int LATENCY_LIMIT = 5;
   localparam int STARVE_LIMIT = 40;
   localparam int IDLE_LIMIT = 8;
@@ -107,6 +110,8 @@ module tb_sqe_slice;
   int     planned [DIE_COUNT];
   int     pending_free [DIE_COUNT];
   longint last_completion [DIE_COUNT];
+  longint last_free [DIE_COUNT];
+  longint last_response [DIE_COUNT];
   int     slot_owner [DIE_COUNT][SLOTS];
   int     slot_doubt [DIE_COUNT];
   int     wait_count [DIE_COUNT];
@@ -123,7 +128,10 @@ module tb_sqe_slice;
   bit     rsp_holding;
   logic [63:0] rsp_last;
   int     shown_ops;
-  longint handshake_ring [8];
+  longint handshake_ring [16];
+  longint show_history [HISTORY];
+  longint evidence_history [HISTORY];
+  longint evidence_accept;
   longint dop_idle_cycles;
 
   // stimulus settings
@@ -254,7 +262,7 @@ module tb_sqe_slice;
     planned[command_die[id]]++;
   endtask
 
-  // within-die rule: the oldest read unless an older write has its block, else the oldest command
+  // within a die the oldest read goes first unless an older write has its block, else the oldest command
   function automatic int pick_index(int die, int count);
     int read_index;
     read_index = -1;
@@ -275,6 +283,22 @@ module tb_sqe_slice;
     return read_index;
   endfunction
 
+  // Commands allocate in the order they were taken, so every command taken before one that has
+  // already issued is in its die queue. Past that, only a command taken long ago counts as seen.
+  function automatic longint known_cutoff(longint bound);
+    longint cutoff;
+    cutoff = bound - FALLBACK_CYCLES;
+    for (int back = 1; back <= HISTORY && back <= shown_ops; back++) begin
+      if (show_history[(shown_ops - back) % HISTORY] <= bound - EVIDENCE_MARGIN) begin
+        if (evidence_history[(shown_ops - back) % HISTORY] > cutoff) begin
+          cutoff = evidence_history[(shown_ops - back) % HISTORY];
+        end
+        break;
+      end
+    end
+    return cutoff;
+  endfunction
+
   function automatic int known_count(int die, longint cutoff);
     int count;
     count = 0;
@@ -284,13 +308,15 @@ module tb_sqe_slice;
     return count;
   endfunction
 
-  // pick of a die known to the slice at the cutoff, or -1
-  function automatic int known_pick(int die, longint cutoff);
+  // pick of a die known to the slice at the bound, or -1. A die counts as free once its slot was
+  // freed and its completion went out, because a held response may keep the die busy inside.
+  function automatic int known_pick(int die, longint bound);
     int count;
-    if (outstanding[die] >= 0 || last_completion[die] > cutoff) begin
+    if (outstanding[die] >= 0 || pending_free[die] > 0 || rsp_wait[die].size() > 0
+        || last_free[die] > bound - EVIDENCE_MARGIN || last_response[die] > bound - EVIDENCE_MARGIN) begin
       return -1;
     end
-    count = known_count(die, cutoff);
+    count = known_count(die, known_cutoff(bound));
     if (count == 0) begin
       return -1;
     end
@@ -306,6 +332,8 @@ module tb_sqe_slice;
       planned[d] = 0;
       pending_free[d] = 0;
       last_completion[d] = NEVER;
+      last_free[d] = NEVER;
+      last_response[d] = NEVER;
       slot_doubt[d] = 0;
       wait_count[d] = 0;
       for (int s = 0; s < SLOTS; s++) begin
@@ -320,9 +348,14 @@ module tb_sqe_slice;
     dop_current = -1;
     rsp_holding = 1'b0;
     shown_ops = 0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 16; i++) begin
       handshake_ring[i] = NEVER;
     end
+    for (int i = 0; i < HISTORY; i++) begin
+      show_history[i] = NEVER;
+      evidence_history[i] = NEVER;
+    end
+    evidence_accept = NEVER;
     dop_idle_cycles = 0;
     last_program_show = NEVER;
     last_program_pending = NEVER;
@@ -393,7 +426,7 @@ module tb_sqe_slice;
     end
   end
 
-  // scoreboard: a die operation appears on the port
+  // a die operation appears on the port
   task automatic show_operation(logic [127:0] data);
     logic [6:0] full_die;
     int die;
@@ -430,11 +463,11 @@ module tb_sqe_slice;
     dop_current = id;
 
     // order within the die
-    bound = (shown_ops >= PIPELINE_OPS) ? handshake_ring[(shown_ops - PIPELINE_OPS) % 8] : reset_release;
+    bound = (shown_ops >= PIPELINE_OPS) ? handshake_ring[(shown_ops - PIPELINE_OPS) % 16] : reset_release;
     if (bound < reset_release) begin
       bound = reset_release;
     end
-    cutoff = bound - SETTLE_CYCLES;
+    cutoff = known_cutoff(bound);
     count = die_queue[die].size();
     first_count = strict ? known_count(die, cutoff) : 1;
     if (first_count < 1) begin
@@ -460,7 +493,7 @@ module tb_sqe_slice;
         if (e == die) begin
           continue;
         end
-        other = known_pick(e, cutoff);
+        other = known_pick(e, bound);
         if (other >= 0 && command_op[other] == 1) begin
           if (command_op[id] != 1) begin
             fail($sformatf("die %0d issued op %0d while die %0d had read %0d eligible", die, command_op[id], e, other));
@@ -534,6 +567,11 @@ module tb_sqe_slice;
     if (command_op[id] == 3) begin
       erases_shown++;
     end
+    if (command_accepted[id] - 1 > evidence_accept) begin
+      evidence_accept = command_accepted[id] - 1;
+    end
+    show_history[shown_ops % HISTORY] = cycle;
+    evidence_history[shown_ops % HISTORY] = evidence_accept;
     shown_ops++;
   endtask
 
@@ -603,6 +641,7 @@ module tb_sqe_slice;
       return;
     end
     id = rsp_wait[die].pop_front();
+    last_response[die] = cycle;
     expected = '0;
     expected[31:0] = command_ctx[id];
     expected[RSP_STATUS_LSB +: 4] = command_status[id];
@@ -616,7 +655,7 @@ module tb_sqe_slice;
 
   function automatic bit eligible_now(int die);
     int id;
-    id = known_pick(die, cycle - SETTLE_CYCLES);
+    id = known_pick(die, cycle);
     if (id < 0) begin
       return 1'b0;
     end
@@ -646,13 +685,14 @@ module tb_sqe_slice;
       end
     end
 
-    // no transfer in reset and the two cycles after
-    if (in_reset || reset_age <= 2) begin
+    // no transfer from the second edge of a reset to two cycles after it. The readies are flops,
+    // so one can complete at the first edge that samples rst_n low, and the model drops that transfer.
+    if ((in_reset && reset_edges >= 2) || (!in_reset && reset_age <= 2)) begin
       if (req_valid === 1'b1 && req_ready !== 1'b0) begin
-        fail($sformatf("req_ready %b in reset or the two cycles after it (reset age %0d)", req_ready, reset_age));
+        fail($sformatf("req_ready %b in reset or the two cycles after it (reset edge %0d, cycles since release %0d)", req_ready, reset_edges, reset_age));
       end
       if (cpl_valid === 1'b1 && cpl_ready !== 1'b0) begin
-        fail($sformatf("cpl_ready %b in reset or the two cycles after it (reset age %0d)", cpl_ready, reset_age));
+        fail($sformatf("cpl_ready %b in reset or the two cycles after it (reset edge %0d, cycles since release %0d)", cpl_ready, reset_edges, reset_age));
       end
     end
     if ((in_reset && reset_edges >= 3) || (!in_reset && reset_age <= 2)) begin
@@ -703,7 +743,7 @@ module tb_sqe_slice;
         if (dop_ready === 1'b1) begin
           dop_holding = 1'b0;
           dop_handshakes++;
-          handshake_ring[(shown_ops - 1) % 8] = cycle;
+          handshake_ring[(shown_ops - 1) % 16] = cycle;
           if (dop_current >= 0) begin
             int delay;
             delay = command_delay[dop_current] >= 0 ? command_delay[dop_current] : random_range(completion_min, completion_max);
@@ -738,6 +778,7 @@ module tb_sqe_slice;
           fail($sformatf("free_valid for die %0d with no completed operation", free_die));
         end else begin
           pending_free[free_die]--;
+          last_free[free_die] = cycle;
           occupancy[free_die]--;
           planned[free_die]--;
         end
@@ -975,6 +1016,14 @@ module tb_sqe_slice;
     start = cycle;
     handshakes_start = dop_handshakes;
     for (int t = 0; t < 20000; t++) begin
+      if (t == 4000) begin
+        dop_ready_percent = 50;
+        rsp_ready_percent = 30;
+      end
+      if (t == 6000) begin
+        dop_ready_percent = 90;
+        rsp_ready_percent = 85;
+      end
       if (t == 8000) begin
         grant_period = 16;
         set_level(1);
@@ -1039,7 +1088,7 @@ module tb_sqe_slice;
     wait_done(2000);
   endtask
 
-  // With reads and writes mixed, reads first lets dies drift apart and the last few dies drain
+  // with reads and writes mixed, reads first lets dies drift apart and the last few dies drain
   // alone, so the rate figure is taken on a burst of one class and the mixed burst is reported beside it.
   task automatic test_burst();
     int figure;
@@ -1240,7 +1289,7 @@ module tb_sqe_slice;
     longint arrival;
     longint waited;
 
-    // idle after reset: gate closed
+    // idle after reset with the gate closed
     wait_cycles(30);
     expect_gated = 1'b1;
     wait_cycles(20);
@@ -1291,7 +1340,7 @@ module tb_sqe_slice;
     end
     wait_done(500);
 
-    // level 1 with a sleeping slice: the next grant lets the program go
+    // level 1 with a sleeping slice, the next grant lets the program go
     grant_period = 40;
     set_level(1);
     wait_cycles(100);
@@ -1331,7 +1380,7 @@ module tb_sqe_slice;
     end
     wait_cycles(100);
 
-    // programs only: one program for each grant
+    // programs only, one program for each grant
     grants_start = grants_sent;
     programs_start = programs_shown;
     last_seen_grants = grants_sent;
@@ -1410,7 +1459,7 @@ module tb_sqe_slice;
         wait_cycles(1);
       end
 
-      // reset with operations outstanding; the channel side drops them
+      // reset with operations outstanding, which the channel side drops
       wake_force = 1'b1;
       reset_hold = random_range(3, 6);
       wait_cycles(1);

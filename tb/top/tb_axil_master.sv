@@ -98,6 +98,9 @@ module tb_axil_master #(
 
     if (!busy && axi_queue.size() > 0) begin
       request = axi_queue.pop_front();
+      if (trace) begin
+        $display("cycle %0d: axi %s %h", cycle, request.write ? "write" : "read", request.addr);
+      end
       busy = 1;
       address_done = 0;
       data_done = 0;

@@ -53,6 +53,9 @@ module tb_host (
       beat[26:0] = copy_entry[n][(2 * j) % 128];
       if (2 * j + 1 < copy_count[n]) begin
         beat[90:64] = copy_entry[n][(2 * j + 1) % 128];
+      end else begin
+        // the unused half of an odd list carries junk, which must be ignored
+        beat[127:64] = {rand32(), rand32()};
       end
       body.push_back(beat);
     end

@@ -153,7 +153,7 @@ package tb_sqe_scoreboard_pkg;
     return opcode == OPC_PROGRAM || opcode == OPC_ERASE;
   endfunction
 
-  // copy helpers
+  // copy fields
   function automatic logic [11:0] copy_dst_block(int n, int index);
     int p;
     p = int'(copy_dst_first[n]) + index;
@@ -384,7 +384,10 @@ package tb_sqe_scoreboard_pkg;
     end
   endfunction
 
+  longint program_times [4][$];
+
   function automatic void note_program(int slice, longint at);
+    program_times[slice].push_back(at);
     program_count[slice]++;
     program_total++;
     if (throttle_mode == 2) begin

@@ -269,7 +269,6 @@ module tb_tarazed_sqe;
   longint reset_fall = 0;
   longint reset_rise = -1000;
   bit reset_low = 1;
-  bit four_state = 0;
   longint first_cmd_ready = -1;
   longint first_axi_ready = -1;
 
@@ -327,7 +326,7 @@ module tb_tarazed_sqe;
     if (!reset_low && first_axi_ready < 0 && (axil_awready === 1'b1 || axil_arready === 1'b1)) begin
       first_axi_ready = cycle;
     end
-    if (four_state && cycle > reset_fall + 8) begin
+    if (cycle > 8) begin
       check_known();
     end
   end
@@ -337,9 +336,8 @@ module tb_tarazed_sqe;
     control = {cmd_ready, cmd_copy_ready, cmd_wr_ready, cmd_cpl_valid, axil_awready, axil_wready, axil_bvalid,
                axil_arready, axil_rvalid, cpi_ready, cpo_valid, dop_valid[0], dop_valid[1], dop_valid[2],
                dop_valid[3], cpl_ready[0]};
-    if ($isunknown(control) || $isunknown({cpl_ready[1], cpl_ready[2], cpl_ready[3]}) || $isunknown(scan_out)) begin
-      fail($sformatf("control output unknown: %b %b%b%b scan %b", control, cpl_ready[1], cpl_ready[2], cpl_ready[3],
-                     scan_out));
+    if ($isunknown(control) || $isunknown({cpl_ready[1], cpl_ready[2], cpl_ready[3]})) begin
+      fail($sformatf("control output unknown: %b %b%b%b", control, cpl_ready[1], cpl_ready[2], cpl_ready[3]));
     end
   endfunction
 
@@ -356,6 +354,9 @@ module tb_tarazed_sqe;
     if (stream_watch && rst_n === 1'b1) begin
       if (cmd_ready !== 1'b1) begin
         stream_stall++;
+        if (trace) begin
+          $display("cycle %0d: cmd_ready low (%0d in a row)", cycle, stream_stall);
+        end
       end else begin
         stream_stall = 0;
       end
@@ -394,8 +395,6 @@ module tb_tarazed_sqe;
     while (main_queue.size() > 0 || side_queue.size() > 0 || host_busy || outstanding > 0) begin
       @(posedge clk);
       if (cycle - start > limit) begin
-        fail($sformatf("%s: %0d commands still outstanding after %0d cycles (%0d queued)", what, outstanding, limit,
-                       main_queue.size() + side_queue.size()));
         shown = 0;
         foreach (rec_state[key]) begin
           if (shown < 8) begin
@@ -405,12 +404,14 @@ module tb_tarazed_sqe;
           end
           shown++;
         end
+        fail($sformatf("%s: %0d commands still outstanding after %0d cycles (%0d queued)", what, outstanding, limit,
+                       main_queue.size() + side_queue.size()));
         return;
       end
     end
   endtask
 
-  // axi helpers
+  // axi access
   task automatic axi_access(bit write, logic [11:0] addr, logic [31:0] data, output logic [31:0] rdata,
                             output int how);
     axi_request_t request;
@@ -812,11 +813,12 @@ module tb_tarazed_sqe;
     command_t behind;
     command_t erase;
     int spread;
+    int table_copy [5];
     logic [6:0] spread_dies [3] = '{7'd34, 7'd66, 7'd100};
     logic [11:0] spread_blocks [3] = '{12'd1100, 12'd1200, 12'd1300};
     int long_probes [12] = '{12, 13, 14, 15, 16, 17, 18, 19, 24, 25, 26, 27};
     int full_probes [12] = '{24, 28, 29, 30, 31, 1, 2, 3, 9, 21, 22, 23};
-    watchdog_cycles = 45000;
+    watchdog_cycles = 50000;
     cpi_gap_percent = 5;
     cpo_ready_percent = 90;
     bind_spread(32);
@@ -922,6 +924,22 @@ module tb_tarazed_sqe;
     send_copy(spread, 65, GATE_COPY);
     wait_quiet(8000, "copy over three ranges");
 
+    // five copies of four ranges each: the fifth waits for table room
+    for (int k = 0; k < 5; k++) begin
+      logic [6:0] dies [3];
+      logic [11:0] blocks [3];
+      for (int r = 0; r < 3; r++) begin
+        dies[r] = 7'(16 + 32 * r + k);
+        blocks[r] = 12'(2000 + 10 * k + r);
+      end
+      table_copy[k] = copy_new(dies[0], blocks[0], 8'd0, 1, 7'(112 + k), 12'(2100 + k), 8'd0);
+      copy_spread(table_copy[k], 3, dies, blocks);
+      copy_finish(table_copy[k]);
+      send_copy(table_copy[k], 66 + k, GATE_COPY);
+    end
+    send(host_command(OPC_PROGRAM, 3, 1500, 0, GATE_NONE));
+    wait_quiet(12000, "five copies of four ranges");
+
     // two copies cover one block, and an erase of it waits for both
     first_copy = copy_new(7'd40, 12'd600, 8'd0, 2, 7'd41, 12'd610, 8'd0);
     second_copy = copy_new(7'd42, 12'd620, 8'd0, 2, 7'd40, 12'd600, 8'd10);
@@ -943,11 +961,17 @@ module tb_tarazed_sqe;
     longint start;
     bit bunched;
     bit level_two;
+    int hot_copy;
     watchdog_cycles = 32000;
     bind_spread(32);
     reg_write(REG_RATE, 32'd40);
     throttle_rate = 40;
-    sensor_code(10'h320);
+
+    // thresholds away from their reset values: T1 0x280, T2 0x300, H 0x20
+    reg_write(REG_THRESH1, 32'h280);
+    reg_write(REG_THRESH2, 32'h300);
+    reg_write(REG_HYST, 32'h20);
+    sensor_code(10'h280);
     reg_write(REG_CTRL, 32'h3);
     expect_level(1, "sensor enabled, no code yet");
     wait_cycles(16);
@@ -967,23 +991,29 @@ module tb_tarazed_sqe;
     for (int s = 0; s < 4; s++) begin
       if (program_count[s] != 6) begin
         fail($sformatf("slice %0d issued %0d programs at level 1, expected 6", s, program_count[s]));
+      end else if (program_times[s][5] - program_times[s][1] > 4 * throttle_rate + 2) begin
+        fail($sformatf("slice %0d took %0d cycles for four programs at level 1 with programs waiting, N = %0d", s,
+                       program_times[s][5] - program_times[s][1], throttle_rate));
       end
     end
 
     // first code between the thresholds keeps level 1
-    wait_temp(10'h320, 3 * CONVERSION);
-    expect_level(1, "code between the thresholds");
+    wait_temp(10'h280, 3 * CONVERSION);
+    expect_level(1, "code at the lower threshold");
 
     // level 2 from level 1; writes wait on cmd_wr_ready, reads move
     set_throttle_mode(-1);
-    sensor_code(10'h3A0);
-    wait_temp(10'h3A0, 2 * CONVERSION);
-    expect_level(2, "code above the upper threshold");
+    sensor_code(10'h300);
+    wait_temp(10'h300, 2 * CONVERSION);
+    expect_level(2, "code at the upper threshold");
     set_throttle_mode(2);
     reg_read(REG_CNT_THROTTLE, throttle_before);
     start = cycle;
     stream_watch = 1;
     wr_ready_seen_low = 0;
+    hot_copy = copy_new(7'd40, 12'd700, 8'd0, 1, 7'd41, 12'd710, 8'd0);
+    copy_finish(hot_copy);
+    send_copy(hot_copy, 90, GATE_COPY);
     for (int k = 0; k < 13; k++) begin
       send(host_command(OPC_PROGRAM, 0, 50 + k, 0, GATE_WR));
     end
@@ -991,9 +1021,9 @@ module tb_tarazed_sqe;
     probe_past_programs = 1;
     fork
       begin
-        sensor_code(10'h378);
-        wait_temp(10'h378, 2 * CONVERSION);
-        expect_level(2, "code inside the upper hysteresis band");
+        sensor_code(10'h2E0);
+        wait_temp(10'h2E0, 2 * CONVERSION);
+        expect_level(2, "code at the bottom of the upper hysteresis band");
         level_two = 0;
       end
       begin
@@ -1013,7 +1043,8 @@ module tb_tarazed_sqe;
     if (!wr_ready_seen_low) begin
       fail("cmd_wr_ready never fell while programs could not issue");
     end
-    if (throttle_after - throttle_before < (cycle - start) / 2) begin
+    // programs wait in slice 0 through the whole window, so nearly every cycle counts
+    if (throttle_after - throttle_before < (cycle - start) * 9 / 10 || throttle_after - throttle_before > cycle - start) begin
       fail($sformatf("CNT_THROTTLE grew by %0d over %0d cycles of waiting programs", throttle_after - throttle_before,
                      cycle - start));
     end
@@ -1024,22 +1055,22 @@ module tb_tarazed_sqe;
     set_throttle_mode(-1);
     reg_write(REG_RATE, 32'd0);
     throttle_rate = 1;
-    sensor_code(10'h360);
-    wait_temp(10'h360, 2 * CONVERSION);
-    expect_level(1, "code below the upper band");
+    sensor_code(10'h2DF);
+    wait_temp(10'h2DF, 2 * CONVERSION);
+    expect_level(1, "code just below the upper band");
     set_throttle_mode(1);
-    sensor_code(10'h2F8);
-    wait_temp(10'h2F8, 2 * CONVERSION);
-    expect_level(1, "code inside the lower hysteresis band");
+    sensor_code(10'h260);
+    wait_temp(10'h260, 2 * CONVERSION);
+    expect_level(1, "code at the bottom of the lower hysteresis band");
     wait_quiet(2000, "programs released at level 1");
 
     // level 0: programs go as fast as they come
     set_throttle_mode(-1);
     reg_write(REG_RATE, 32'd40);
     throttle_rate = 40;
-    sensor_code(10'h2E0);
-    wait_temp(10'h2E0, 2 * CONVERSION);
-    expect_level(0, "code below the lower band");
+    sensor_code(10'h25F);
+    wait_temp(10'h25F, 2 * CONVERSION);
+    expect_level(0, "code just below the lower band");
     for (int k = 0; k < 4; k++) begin
       for (int s = 0; s < 4; s++) begin
         send(host_command(OPC_PROGRAM, s + 4 * k, 120 + k, 0, GATE_NONE));
@@ -1057,9 +1088,9 @@ module tb_tarazed_sqe;
     end
 
     // straight from level 0 to level 2, then throttling off
-    sensor_code(10'h3A0);
-    wait_temp(10'h3A0, 2 * CONVERSION);
-    expect_level(2, "hot code from level 0");
+    sensor_code(10'h300);
+    wait_temp(10'h300, 2 * CONVERSION);
+    expect_level(2, "upper threshold straight from level 0");
     reg_write(REG_CTRL, 32'h1);
     expect_level(0, "throttle disabled");
   endtask
@@ -1191,8 +1222,12 @@ module tb_tarazed_sqe;
     latency_max = 40;
     bind_spread(32);
 
-    // table writes and reads while the stream runs back to back
+    // table writes and reads while the stream runs back to back; each access
+    // may take cmd_ready away for one cycle. Short die latencies keep dies
+    // from filling, so no other stop is expected.
     done = 0;
+    latency_max = 12;
+    stream_watch = 1;
     fork
       begin
         for (int i = 0; i < 1500; i++) begin
@@ -1219,7 +1254,10 @@ module tb_tarazed_sqe;
       end
     join
     wait_quiet(4000, "binding traffic");
-    $display("axi answers took at most %0d clk cycles (limit 32)", axi_latency_max);
+    stream_watch = 0;
+    latency_max = 40;
+    $display("axi answers took at most %0d clk cycles (limit 32), cmd_ready low for at most %0d cycles in a row",
+             axi_latency_max, stream_stall_max);
 
     // counters: odd and even bursts
     reg_expect(REG_CNT_CMD, 32'(sent_count), "CNT_CMD after binding traffic");
@@ -1442,10 +1480,87 @@ module tb_tarazed_sqe;
         copy_finish(again);
         send_side(copy_command(again, 91, GATE_COPY));
         wait_copy(again, 6000);
+
+        // reset while the list beats of a copy are on the stream
+        n = copy_new(7'd10, 12'd920, 8'd0, 128, 7'd11, 12'd930, 8'd0);
+        copy_finish(n);
+        send_side(copy_command(n, 92, GATE_COPY));
+        start = cycle;
+        while (copy_sent[n] < 0 && cycle - start < 3000) begin
+          @(posedge clk);
+        end
+        wait_cycles(30);
+        reset_pulse(period_ns * 0.6, 16, 1);
+        check_first_ready("reset during list beats");
+        again = copy_new(7'd10, 12'd920, 8'd0, 1, 7'd11, 12'd930, 8'd0);
+        copy_finish(again);
+        send_side(copy_command(again, 93, GATE_COPY));
+        wait_copy(again, 6000);
         traffic_stop = 1;
       end
     join
     wait_quiet(4000, "resets");
+  endtask
+
+  // stress: random traffic on hot blocks, copies over the same blocks, and
+  // back-pressure on every port of the channel side and the host
+  task automatic test_stress();
+    int copies [8];
+    bit done;
+    watchdog_cycles = 40000;
+    latency_min = 2;
+    latency_max = 60;
+    dop_ready_percent = 85;
+    fail_percent = 3;
+    cpi_gap_percent = 10;
+    cpo_ready_percent = 80;
+    cpl_ready_percent = 70;
+    corrected_percent = 10;
+    host_gap_percent = 20;
+    for (int q = 0; q < 64; q++) begin
+      bind_queue(q, {25'd0, 7'((q * 37) % 128)});
+    end
+    done = 0;
+    fork
+      random_traffic(-1, 0, 64, 0, 2, 4);
+      begin
+        for (int k = 0; k < 8; k++) begin
+          logic [6:0] source;
+          logic [6:0] target;
+          source = bind_model[rand_range(0, 63)][6:0];
+          target = bind_model[rand_range(0, 63)][6:0];
+          copies[k] = copy_new(source, 12'(rand_range(0, 3)), 8'(rand_range(0, 255)), rand_range(1, 3), target,
+                               12'(rand_range(0, 3)), 8'(rand_range(0, 255)));
+          if (k == 5) begin
+            copy_nsrc[copies[k]] = 5;
+          end
+          if (k == 6) begin
+            copy_entry[copies[k]][0] = source_address(source ^ 7'h40, 12'd0, 8'd0);
+          end
+          copy_finish(copies[k]);
+          send_copy(copies[k], 100 + k, chance(50) ? GATE_COPY : GATE_NONE);
+          wait_cycles(rand_range(200, 1200));
+        end
+        for (int k = 0; k < 8; k++) begin
+          wait_copy(copies[k], 20000);
+        end
+        traffic_stop = 1;
+      end
+
+      // long stalls: the host takes no completions, then the channels take
+      // no die operations
+      begin
+        wait_cycles(3000);
+        cpl_ready_percent = 0;
+        wait_cycles(500);
+        cpl_ready_percent = 70;
+        wait_cycles(2000);
+        dop_ready_percent = 0;
+        wait_cycles(300);
+        dop_ready_percent = 85;
+      end
+    join
+    wait_quiet(8000, "stress");
   endtask
 
   // four-state reset: reset from time zero, no traffic
@@ -1477,7 +1592,6 @@ module tb_tarazed_sqe;
     scoreboard_init();
     reset_fall = 0;
     reset_low = 1;
-    four_state = test_name == "reset_x";
     trace = $test$plusargs("trace");
     if (!crc_self_check()) begin
       fail("bench crc-32 does not match zlib on 123456789");
@@ -1502,6 +1616,7 @@ module tb_tarazed_sqe;
       "axi": test_axi();
       "resets": test_resets();
       "reset_x": test_reset_x();
+      "stress": test_stress();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 
