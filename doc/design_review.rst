@@ -276,14 +276,14 @@ reference model, which has full sizes.
        once, and A's program of die 1 lands before B's read of die 1.
      - Both copies retire with SUCCESS, and the overlapping pages hold either
        copy's data.
-     - top hazards
+     - top hazards, model ``test_overlapping_copies_both_retire``
    * - M7
      - A READ fills die 0 for writes, a PROGRAM to die 0 is held for room,
        then a COPY with its source on die 0 is admitted. The held PROGRAM
        carries no mask bit for the new entry and leaves as soon as the die has
        room, changing the copy's source before the copy reads it.
      - The COPY waits at C2 until the PROGRAM has left the hold queue.
-     - top hazards
+     - top hazards, model ``test_copy_waits_for_a_write_held_for_room``
    * - M8
      - Two copies with their sources on die 0 are admitted and a PROGRAM to
        die 0 is held on both. The second copy ends at once with COPY_RANGE,
@@ -327,14 +327,22 @@ Model runs
      - Time
      - Result
    * - ``make model``, ``sqe_pipeline.m``
-     - 908,619
-     - 99 s
+     - 936,907
+     - 92 s
      - no violation
    * - ``make model``, ``sqe_messages.m``
-     - 4,819,957
-     - 131 s
+     - 4,460,539
+     - 117 s
+     - no violation
+   * - ``sqe_pipeline.m`` at five commands, safety properties only
+     - 18,167,815
+     - 465 s
+     - no violation
+   * - ``sqe_messages.m`` at five commands, every property
+     - 41,714,011
+     - 1,511 s
      - no violation
    * - ``python3 -m pytest model/tests``
-     - 53 tests
+     - 55 tests
      - about 2 s
      - pass

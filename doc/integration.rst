@@ -63,8 +63,8 @@ Channel-side rules
   were taken from the ``dop`` ports, across all four slices. A READ that fails
   at the die still returns its page, with ``cpi_dec_status`` 2 or 3.
 * ``cpi_tag`` equals the READ's ``{copy id, list index}``, that is
-  ``{dop_data[47:40], dop_data[55:48]}``, and stays constant over the page. ``cpi_crc`` is the stored
-  CRC-32 of the sector on each sector end.
+  ``{dop_data[47:40], dop_data[55:48]}``, and stays constant over the page.
+  ``cpi_crc`` is the stored CRC-32 of the sector on each sector end.
 * A page sent on ``cpo_*`` that ends with ``cpo_page_good`` = 0 is dropped by
   the channel side. Its PROGRAM is never issued.
 * The host front end keeps the beats of one COPY back to back and sends a COPY
@@ -122,10 +122,10 @@ on M1 to M5 over the sensor.
 
 The sensor's supply drop must stay within 1% at its pins. The block's share of
 that is 0.7% on its M8 and M9 mesh and 0.3% in the straps and via stacks down
-to the pins. This assumes the chip's bump array as the block was analysed: each
-rail on a 50 um pitch in both directions, the two rails offset by 25 um, with
-the sensor about midway between a VDD and a VSS bump site. A change of the bump
-array near the sensor must be checked again.
+to the pins. This assumes the chip's bump array as the block was analysed, with
+each rail on a 50 um pitch in both directions, the two rails offset by 25 um,
+and the sensor about midway between a VDD and a VSS bump site. A change of the
+bump array near the sensor must be checked again.
 
 What the top gives the partitions
 ---------------------------------

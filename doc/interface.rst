@@ -307,11 +307,12 @@ sends nothing between them. Only beat 0 carries an opcode.
    * - [127:75]
      - 0
 
-Beat 1 holds four source range slots, slot ``k`` at [32k+31:32k]: die at [6:0],
-block lo at [18:7], block hi at [30:19] and 0 at [31]. Slots ``k >= nsrc`` are
-ignored. List beat ``j`` holds entry ``2j`` at [63:0] and entry ``2j+1`` at
-[127:64]. An entry has die at [6:0], block at [18:7], page at [26:19] and 0
-above. An odd count leaves the upper half of the last beat unused.
+Beat 1 holds four source range slots, slot ``k`` at [32k+31:32k]. Within a
+slot the die is at [6:0], block lo at [18:7], block hi at [30:19] and 0 at
+[31]. Slots ``k >= nsrc`` are ignored. List beat ``j`` holds entry ``2j`` at
+[63:0] and entry ``2j+1`` at [127:64]. An entry has die at [6:0], block at
+[18:7], page at [26:19] and 0 above. An odd count leaves the upper half of the
+last beat unused.
 
 A copy is valid when count is 1 to 128, nsrc is 1 to 3, lo <= hi in every used
 source range, lo <= hi in the destination, and the destination walk fits.
@@ -550,10 +551,10 @@ Throttle
 The applied level is 0, 1 or 2 and is read in ``STATUS[3:2]``. At level 0
 programs are not limited. At level 1 each slice may issue one PROGRAM (host or
 copy) per grant, and grants come every ``RATE`` cycles (0 taken as 1), the
-first one ``RATE`` cycles after level 1 begins. Over any stretch at level 1 a slice
-issues at most the number of grants plus one programs. At level 2 no PROGRAM
-issues. READs and ERASEs are never throttled. ``CNT_THROTTLE`` counts the
-cycles in which at least one slice has a PROGRAM as its only eligible work
+first one ``RATE`` cycles after level 1 begins. Over any stretch at level 1 a
+slice issues at most the number of grants plus one programs. At level 2 no
+PROGRAM issues. READs and ERASEs are never throttled. ``CNT_THROTTLE`` counts
+the cycles in which at least one slice has a PROGRAM as its only eligible work
 and no credit. The level rules are in the specification, section Throttle and
 sensor.
 

@@ -377,9 +377,9 @@ the page end. A page passes when every sector matched and the status is 0 or 1.
 Ingest writes the page into staging.
 
 Staging is eight single-port banks of 256 x 128 bits holding two page buffers.
-A word's address is ``{buffer, word[9:0]}``, its bank is ``address[2:0]`` and its
-row ``address[10:3]``. Fill and drain each make one bank access a cycle. When
-both want one bank in a cycle, the drain goes first and the fill waits one
+A word's address is ``{buffer, word[9:0]}``, its bank is ``address[2:0]`` and
+its row ``address[10:3]``. Fill and drain each make one bank access a cycle.
+When both want one bank in a cycle, the drain goes first and the fill waits one
 cycle, through the ingest skid and ``cpi_ready``. That moves the lag off the
 clash for the rest of the page. The fill never overtakes the drain in a page
 buffer. With no stall the lag is set by the check latency, which is chosen so
@@ -395,10 +395,10 @@ list index ``i`` at block ``dest lo + ((first + i) >> 8)`` and page
 
 The first failing page in list order ends the copy's programming. That page and
 every later page are dropped, a later page whose READ was already issued is
-still received, and the pages before it are drained and programmed. A copy retires when its loader has
-taken its whole list, every source read and its page have come back, every page
-before the end has drained, and every destination PROGRAM issued has completed.
-Its status is chosen in this order:
+still received, and the pages before it are drained and programmed. A copy
+retires when its loader has taken its whole list, every source read and its
+page have come back, every page before the end has drained, and every
+destination PROGRAM issued has completed. Its status is chosen in this order:
 
 #. COPY_RANGE when the loader marked any entry
 #. COPY_DECODE when the first failing page had an uncorrectable decoder status
@@ -454,9 +454,9 @@ three conditions the level register is held at 1, so that the next code is
 taken from level 1.
 
 At level 0 ``prog_grant`` is held high to every slice. At level 1 it is a
-one-cycle pulse every N cycles (``RATE``, 0 taken as 1), the first one N
-cycles after level 1 begins. At level 2 ``prog_stop`` is high. Reads and
-erases are never throttled. Every program that a slice issues at level 1 uses a grant, so
+one-cycle pulse every N cycles (``RATE``, 0 taken as 1), the first one N cycles
+after level 1 begins. At level 2 ``prog_stop`` is high. Reads and erases are
+never throttled. Every program that a slice issues at level 1 uses a grant, so
 a slice issues at most one program per grant plus the one credit it may hold
 when level 1 begins. ``CNT_THROTTLE`` counts the cycles in which any slice
 raises ``prog_wait``.
@@ -519,10 +519,10 @@ through clock tree and repair, plus the macro areas (``fakeram_256x128``
      -
 
 The die is sized so that the partition outlines and the top's own cells and
-macros take 70% of it: (4 x 9,465 + 29,600 + 2,853) / 0.70 = 100,446 um2,
-which at 4:3 is 366.0 x 274.5 um. The outlines are taken as 366 x 275 um for
-the top, 80 x 120 um for the slices and 243 x 122 um for the copy partition,
-and are set again from the first synthesis.
+macros take 70% of it, so its area is (4 x 9,465 + 29,600 + 2,853) / 0.70 =
+100,446 um2, which at 4:3 is 366.0 x 274.5 um. The outlines are taken as
+366 x 275 um for the top, 80 x 120 um for the slices and 243 x 122 um for the
+copy partition, and are set again from the first synthesis.
 
 The four slices form the north row, 4 x 79.4 + 3 x 12 = 353.7 um wide with
 12 um channels. The copy partition sits below them at the east edge, 12 um
@@ -657,14 +657,14 @@ chains are stitched.
 Reference model
 ---------------
 
-The Python model in ``model/`` is the executable form of this specification.
-It holds the formats and validity checks, the hazard table and hold-queue
-rules, per-die occupancy, the merge, the slice's slots and scheduler, the copy
-walk, destination addresses, CRC-32 checks, retirement and status, the
-throttle and the register file. It is cycle-approximate where this document leaves timing free,
-but its decisions (held or not, order within a die and block, status,
-destination address, level) follow the rules above exactly. Its tests run
-with ``python3 -m pytest model/tests``.
+The Python model in ``model/`` is the executable form of this specification. It
+holds the formats and validity checks, the hazard table and hold-queue rules,
+per-die occupancy, the merge, the slice's slots and scheduler, the copy walk,
+destination addresses, CRC-32 checks, retirement and status, the throttle and
+the register file. It is cycle-approximate where this document leaves timing
+free, but its decisions (held or not, order within a die and block, status,
+destination address, level) follow the rules above exactly. Its tests run with
+``python3 -m pytest model/tests``.
 
 Formal models
 -------------
@@ -704,9 +704,9 @@ states "free level" and "level latched at two".
    * - commands, copies
      - 4 commands in a run, 2 copies at most
 
-The models found the following faults in the earlier rules. Each is fixed in
-the rules above and listed as a test case in the design review (cases M1 to
-M12).
+The models found the following faults in the earlier rules, and each is fixed
+in the rules above. The design review lists them, with the counterexamples that
+the models give when an earlier fix is taken out, as test cases M1 to M12.
 
 * A write held for room at level 2 stood at the head of a first-in, first-out
   hold queue, and a read held for room behind it in the same slice waited until
@@ -754,13 +754,18 @@ follow those decisions.
      - Time (2 threads)
      - Result
    * - ``sqe_pipeline.m``
-     - 908,619
-     - 99 s
+     - 936,907
+     - 92 s
      - no violation
    * - ``sqe_messages.m``
-     - 4,819,957
-     - 131 s
+     - 4,460,539
+     - 117 s
      - no violation
+
+Both models were also run once at five commands, which takes longer than
+``make model`` allows. ``sqe_messages.m`` with every property took 41,714,011
+states in 1,511 s, and ``sqe_pipeline.m`` with its safety properties only
+18,167,815 states in 465 s. Neither found a violation.
 
 The models leave out resets, the AXI4-Lite side, the slice's SRAM arbitration,
 the copy's staging banks and CRC arithmetic, and the exact level 1 grant timing,

@@ -20,7 +20,7 @@ type
   version_t: 0..CMDS;
   kind_t: enum {READ, WRITE, COPY_A, COPY_B, COPY_WIDE, COPY_STRAY};
   op_t: enum {HOST_READ, HOST_WRITE, COPY_READ, COPY_PROGRAM};
-  status_t: enum {SUCCESS, INVALID_COPY, COPY_RANGE, COPY_DECODE};
+  status_t: enum {SUCCESS, COPY_RANGE, COPY_DECODE};
   phase_t: enum {IDLE, LOADED, READ_SENT, PROGRAM_SENT, RETIRING};
 
   op_rec: record
@@ -458,7 +458,7 @@ rule "C2 takes a copy"
 var c: 0..COPIES;
 begin
   if stream_kind = COPY_WIDE then
-    finish(stream.seq, INVALID_COPY);
+    finish(stream.seq, COPY_RANGE);
     clear_op(stream);
     undefine stream_kind;
   else

@@ -493,9 +493,10 @@ begin
   if choice > 0 & skid_ready then
     incoming.valid := true;
     incoming.seq := sent;
+    -- a command taken in a cycle in which C2 stopped waits for that stop too
     incoming.age := 0;
-    incoming.blocked := false;
-    incoming.lost := 0;
+    incoming.blocked := !leaves & stop;
+    incoming.lost := (!leaves & lost) ? 1 : 0;
     incoming.die := 0;
     incoming.block := 0;
     if choice <= 4 then

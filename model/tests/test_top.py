@@ -254,3 +254,30 @@ def test_level_one_issues_one_program_per_grant():
     assert len(programs) < 40
     gaps = [b - a for a, b in zip(programs[::4], programs[4::4])]
     assert all(gap >= 19 for gap in gaps)
+
+
+def test_copy_waits_for_a_write_held_for_room():
+    top, channel = system(delay=150)
+    for cid in range(7):
+        top.send_host(OPC_PROGRAM, cid, 20 + cid, 0, 0, 10)
+    channel.run(30)
+    assert top.hold[0].holds_write()
+    top.send_copy(copy_command(9, 1, Range(10, 26, 26), Range(30, 1, 1)), 1)
+    channel.run(30)
+    assert top.c2 is not None and top.c2[0] == "copy"
+    assert top.hazard.free_count() == 16
+    channel.run(3000)
+    program = [cycle for cycle, fields in dop_log(channel, die=10, op=DOP_PROGRAM) if fields["block"] == 26]
+    read = [cycle for cycle, fields in dop_log(channel, die=10, op=DOP_READ)]
+    assert len(program) == 1 and len(read) == 1 and program[0] < read[0]
+    assert len(top.completions) == 8
+
+
+def test_overlapping_copies_both_retire():
+    top, channel = system()
+    top.send_copy(copy_command(1, 2, Range(10, 3, 3), Range(20, 8, 8)), 0)
+    top.send_copy(copy_command(2, 2, Range(20, 8, 8), Range(10, 3, 3)), 1)
+    channel.run(600)
+    statuses = {entry["cid"]: entry["status"] for entry in completions(top)}
+    assert statuses == {1: ST_SUCCESS, 2: ST_SUCCESS}
+    assert top.hazard.free_count() == 16
