@@ -17,10 +17,8 @@ foreach vt {R L SL} {
 }
 flow_source $platform/setRC.tcl
 
-# cells
-# flops without a scan twin, latches and scan flops stay out: every flop becomes SDFH after the floorplan
-# flops and clock gates are RVT, the logic may take LVT and SLVT
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL}
+# cells: every flop becomes SDFH after the floorplan, so the list bars flops without a scan twin
+set_dont_use $env(DONT_USE)
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
 
 # registers stay as written, so that sign-off and equivalence pair them by name
