@@ -5,6 +5,10 @@ SDC_HELPER_DIR := /opt/signoff
 
 LEVELS := sqe_slice sqe_copy tarazed_sqe
 STAGES := synth floorplan place cts route final
+.DEFAULT_GOAL := all
+
+# a level's own settings and targets, ahead of the defaults below
+-include $(wildcard flow/*/*.mk)
 
 # sources, the package first
 RTL_COMMON = rtl/common/sqe_pkg.sv $(filter-out %/sqe_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) $(sort $(wildcard rtl/mem/*.sv))
@@ -58,9 +62,9 @@ FLOW_floorplan = $(addprefix flow/lib/,setup.tcl macros.tcl pins.tcl scan.tcl gr
 	$(wildcard flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl)
 FLOW_place = $(addprefix flow/lib/,setup.tcl scan.tcl report.tcl place.tcl) $(wildcard flow/$(1)/setup.tcl)
 FLOW_cts = $(addprefix flow/lib/,setup.tcl report.tcl clock.tcl) $(wildcard flow/$(1)/setup.tcl flow/$(1)/clock.tcl)
-FLOW_route = $(addprefix flow/lib/,setup.tcl report.tcl route.tcl) $(wildcard flow/$(1)/setup.tcl flow/$(1)/clock.tcl)
+FLOW_route = $(addprefix flow/lib/,setup.tcl report.tcl rework.tcl route.tcl) $(wildcard flow/$(1)/setup.tcl flow/$(1)/clock.tcl)
 FLOW_final = $(addprefix flow/lib/,setup.tcl final.tcl views.tcl) $(wildcard flow/$(1)/setup.tcl)
-FLOW_eco = $(addprefix flow/lib/,setup.tcl report.tcl eco.tcl) $(wildcard flow/$(1)/setup.tcl flow/$(1)/eco.tcl)
+FLOW_eco = $(addprefix flow/lib/,setup.tcl report.tcl rework.tcl eco.tcl) $(wildcard flow/$(1)/setup.tcl flow/$(1)/eco.tcl)
 
 # the stream of a layout: the kit's technology with every LEF of the level, read from anywhere
 KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -166,3 +170,37 @@ flow-ci:
 	$(MAKE) sqe_copy-place
 	$(MAKE) sqe_copy-checks
 	$(MAKE) sqe_copy-eqcheck
+
+# continuous integration: model, benches and mutants, the copy partition's flow through placement with its
+# checks and equivalence, early sign-off of every level, and the floorplan check on good and bad input
+SIGNOFF_LEVELS := sqe_slice sqe_copy tarazed_sqe
+.PHONY: ci ci-model ci-signoff ci-flow ci-early ci-floorplan
+ci: ci-model ci-signoff ci-flow ci-early ci-floorplan
+	@echo "ci: every step passed or is a listed miss in signoff/pending"
+
+ci-model:
+	python3 -m pytest -q model/tests
+
+ci-signoff:
+	@set -e; for level in $(SIGNOFF_LEVELS); do \
+		signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-$$level; \
+	done
+
+# an equivalence miss fails here unless signoff/pending lists it under its own key
+ci-flow:
+	$(MAKE) sqe_copy-place
+	$(MAKE) sqe_copy-checks
+	@if $(MAKE) sqe_copy-eqcheck EQUIV_WALL=$(CI_EQUIV_WALL); then echo "eqcheck sqe_copy: equivalent"; \
+	elif grep -q '^sqe_copy-eqcheck ' signoff/pending; then echo "eqcheck sqe_copy: no proof; listed miss:"; grep '^sqe_copy-eqcheck ' signoff/pending; \
+	else exit 1; fi
+
+ci-early: $(BUILD)/sqe_slice/1_synth.v $(BUILD)/tarazed_sqe/1_synth.v
+	signoff run signoff/sqe_copy.toml --early $(BUILD)/sqe_copy/3_place.def -j $(THREADS) --out $(BUILD)/signoff/early-sqe_copy
+	signoff run signoff/sqe_slice.toml --early $(BUILD)/sqe_slice/1_synth.v -j $(THREADS) --out $(BUILD)/signoff/early-sqe_slice
+	signoff run signoff/tarazed_sqe.toml --early $(BUILD)/tarazed_sqe/1_synth.v -j $(THREADS) --out $(BUILD)/signoff/early-tarazed_sqe
+
+ci-floorplan: $(BUILD)/sqe_copy/3_place.odb
+	$(MAKE) sqe_copy-floorplan-check
+	$(MAKE) floorplan-check-bad
+
+CI_EQUIV_WALL ?= 900

@@ -25,3 +25,17 @@ route-2,2026-12-22,sqe_copy,f9b45d8 + working RTL (synth 0d378a346605),route,-0.
 eco-1,2026-12-22,sqe_slice,f9b45d8 + working RTL,eco,0.013,0.000,0.009,,0,3756.4,18853,first ECO round on the finished slice: repair on extracted wires; 398 nets routed again; 453 router markers cleared in 6 passes
 top-p4,2026-12-22,tarazed_sqe,f9b45d8 + working RTL (synth 631c8f68aa8b),place,-0.094,-7.062,0.030,,,5638.7,34850,copy partition 238.1 x 119.1; die 394.85 x 296.19 widened to hold the last bump column
 top-c4,2026-12-22,tarazed_sqe,f9b45d8 + working RTL (synth 631c8f68aa8b),cts,-0.142,-9.212,0.010,,,5643.5,36146,RAM clock pin balanced by 3 buffers; at global route -0.128 / hold 0.025 (east crossings to u_slice0/1); routing trial 0 violations; drop VDD 1.30% VSS 1.37%
+route-3,2026-12-22,sqe_copy,f9b45d8 + working RTL (registered reset and bank address),route,-0.058,-0.944,0.011,,0,2988.9,19326,RTL took the reset and address findings; 101 slew misses from hold cells on long wires
+eco-2,2026-12-22,sqe_copy,f9b45d8 + working RTL (registered reset and bank address),eco,-0.031,-0.036,0.005,,0,2927.8,18541,ECO round on extracted wires; 2586 nets routed again; no slew misses left; worst is clock_enable to opc_ready
+top-r2,2026-12-22,tarazed_sqe,f9b45d8 + working RTL (synth 631c8f68aa8b),route,-0.078,-1.543,-0.014,,0,5536.5,35102,library route stage with the router's crosstalk cures off (44615 buffers and 10616 DRC without); misses are east crossings into placeholder u_slice0
+top-v1,2026-12-22,tarazed_sqe,f9b45d8 + working RTL (synth 631c8f68aa8b),route,-0.120,-4.242,0.011,,0,5542.6,35332,copy partition's own views (slices placeholders); partitions placed on tracks; floorplan check passes; drop VDD 1.44% VSS 1.39%
+route-4,2026-12-22,sqe_slice,f9b45d8 + working RTL (synth e3238d44478f),route,0.017,0.000,0.007,,0,3865.4,19777,whole flow in one make call; slew repaired after hold; routed netlist proved equal to the RTL (scan enable held at 0)
+top-v2,2026-12-22,tarazed_sqe,f9b45d8 + working RTL (synth 631c8f68aa8b),route,-0.084,-3.610,0.010,,0,5590.4,35584,fast views at the fast corner (library copies) and the copy partition's clock in step; misses only cpl0/dop0_ready into placeholder u_slice0
+top-v3,2026-12-22,tarazed_sqe,working RTL (synth 0aaead184dba),route,0.045,0.000,0.010,,0,5348.1,33403,both partitions' own views; M6 blockage along the slices' south pins (6 DRC without); floorplan check passes
+top-e2,2026-12-22,tarazed_sqe,working RTL (synth 0aaead184dba),place (early sign-off),-0.083,-0.150,0.030,,,5488.0,33643,signoff --early with the partitions' views: sdc passes with a scan_* func port entry; constrained fails on 76 op_image registers fed by constant copy outputs
+top-v4,2026-12-22,tarazed_sqe,working RTL (synth 0aaead184dba),route,0.015,0.000,-0.004,,0,5353.1,33103,final functional constraints; floorplan check passes; early sign-off: sdc 22/22 with the scan_* func entry, constrained fails on the 76 op_image registers
+top-v5,2026-12-22,tarazed_sqe,working RTL (synth 0aaead184dba),route,0.017,0.000,0.015,,0,5363.9,33277,hold margin 15 ps for the top (extracted hold read 4 ps worse than routing's estimate); setup and hold met on extracted wires; floorplan check passes with stitched chains
+route-5,2026-12-22,sqe_copy,f9b45d8 + working RTL (synth 85e9a80aa984),route,-0.011,-0.021,0.011,,0,2994.3,19349,14 um channels with 6 um cell-free aprons under their exits; detailed route closes (3603 first-pass markers against 8135); 78 slew misses from hold cells on long wires
+route-6,2026-12-22,sqe_copy,f9b45d8 + working RTL (synth 85e9a80aa984),route,0.004,0.000,0.012,,0,2995.7,19413,route stage ends with a repair round on extracted wires (762 nets routed again); 9 slew misses left
+route-6,2026-12-22,sqe_slice,f9b45d8 + working RTL (synth df940d64d589),route,0.008,0.000,0.007,,0,3853.8,19736,same route stage (88 nets routed again); no slew misses
+eq-1,2026-12-22,sqe_copy,f9b45d8 + working RTL (synth 85e9a80aa984),eqcheck,,,,,,,,placed and synthesized netlists INCONCLUSIVE against the RTL (no relation found in 500 to 1500 s) since the RTL registers its reset; earlier RTL proved in seconds; flow-ci fails here

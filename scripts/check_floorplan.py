@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Hold a placed level (DEF) and its flow settings to the floorplan and scan targets."""
 import argparse
+import csv
 import fnmatch
 import glob
 import math
@@ -90,6 +91,27 @@ def read_lef(paths):
     return masters
 
 
+def read_pin_rects(args, master):
+    """Rectangles of each pin of a master, from the LEF files, in um relative to its origin."""
+    rects = {}
+    for path in lef_paths(args):
+        text = open(path).read()
+        block = re.search(r"^MACRO %s\b(.*?)^END %s\b" % (re.escape(master), re.escape(master)), text, re.S | re.M)
+        if not block:
+            continue
+        for pin, body in re.findall(r"PIN (\S+)(.*?)END \1", block.group(1), re.S):
+            rects[pin] = [tuple(float(v) for v in r) for r in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", body)]
+        return rects
+    return rects
+
+
+def lef_paths(args):
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    paths = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef")))
+    paths += sorted(glob.glob(os.path.join(platform, "fakeram*.lef")))
+    return paths + [os.path.join(ROOT, "views", "tsense", "tsense.lef")] + args.lef
+
+
 def unescape(name):
     return name.replace("\\", "")
 
@@ -138,6 +160,26 @@ def read_def(path):
         if kind and rect:
             soft = "SOFT" in entry or "PARTIAL" in entry
             design["blockages"].append((kind.group(1).split()[-1], soft, tuple(scale(v) for v in rect.groups())))
+
+    design["vias"] = {}
+    section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.S | re.M)
+    for entry in section.group(1).split(";") if section else []:
+        name = re.search(r"-\s+(\S+)", entry)
+        rule = re.search(r"\+\s+LAYERS\s+(\S+)\s+(\S+)\s+(\S+).*?\+\s+ROWCOL\s+(\d+)\s+(\d+)", entry, re.S)
+        layers = re.findall(r"RECT\s+(\S+)\s+\(", entry)
+        if name and rule:
+            design["vias"][name.group(1)] = (rule.group(1), int(rule.group(4)) * int(rule.group(5)))
+        elif name and layers:
+            bottom = min((l for l in layers if l in LAYERS), key=LAYERS.index)
+            design["vias"][name.group(1)] = (bottom, layers.count("V" + bottom[1:]))
+    design["special_vias"] = []
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    for entry in section.group(1).split(";\n") if section else []:
+        name = re.search(r"-\s+(\S+)", entry)
+        if not name:
+            continue
+        for x, y, via in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+([A-Za-z]\w*)", entry):
+            design["special_vias"].append((unescape(name.group(1)), scale(x), scale(y), via))
 
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
     for entry in section.group(1).split(";\n") if section else []:
@@ -270,7 +312,7 @@ class Netlist:
         """The next SI pin, scan output or block pin from a net, through buffers and inverters."""
         frontier = [net]
         seen = set()
-        for _ in range(16):
+        for _ in range(64):
             buffers = []
             for name in frontier:
                 if name in seen:
@@ -392,7 +434,7 @@ def check_utilization(result, level, design, masters, settings, targets, growth)
         area = master["size"][0] * master["size"][1]
         if master["class"].startswith("BLOCK"):
             macros += area
-        elif not comp["master"].startswith("FILLER"):
+        elif not comp["master"].startswith(("FILLER", "DECAP")):
             cells += area
     measured = 100.0 * (cells + macros) / core_area
     target = targets.get(level)
@@ -527,6 +569,31 @@ def check_top(result, args, design, masters, netlist, settings):
         nearest = [first + offset / 2 + offset * round((c - first - offset / 2) / offset) for c, first in zip(centre, (first_x, first_y))]
         off = math.hypot(centre[0] - nearest[0], centre[1] - nearest[1])
         result.item("sensor supply", off <= tolerance, "centre %.1f um from the point midway between a VDD and a VSS bump (at most %.0f)" % (off, tolerance))
+    bars = read_pin_rects(args, "tsense")
+    cuts = {}
+    for net, x, y, via in design["special_vias"]:
+        bottom, count = design["vias"].get(via, ("", 0))
+        if bottom != "M5" or not overlaps(sensor, (x, y, x + 1e-3, y + 1e-3)):
+            continue
+        local = (x - sensor[0], y - sensor[1])
+        if any(r[0] <= local[0] <= r[2] and r[1] <= local[1] <= r[3] for r in bars.get(net, [])):
+            cuts[net] = cuts.get(net, 0) + count
+    least = int(settings.get("sensor_supply_cuts", 20))
+    result.item("sensor supply cuts", all(cuts.get(net, 0) >= least for net in SUPPLIES),
+                "cuts from M6 onto the sensor's M5 pins: %s (at least %d a rail)" % (
+                    ", ".join("%s %d" % (net, cuts.get(net, 0)) for net in sorted(SUPPLIES)), least))
+    if args.voltages:
+        drops = {}
+        for item in args.voltages:
+            net, path = item.split("=", 1)
+            for row in csv.DictReader(open(path)):
+                if row.get("Instance") == sensor_name:
+                    volts = float(row["Voltage"])
+                    drops[net] = max(drops.get(net, 0.0), abs((args.supply - volts) if net == "VDD" else volts))
+        limit = float(settings.get("sensor_drop_pct", 1.0))
+        worst = {net: 100.0 * drop / args.supply for net, drop in drops.items()}
+        result.item("sensor supply drop", bool(worst) and all(v <= limit for v in worst.values()),
+                    "at the sensor's pins %s (at most %.1f%%)" % (", ".join("%s %.2f%%" % kv for kv in sorted(worst.items())) or "no pin found", limit))
     west_gap = copy[0] - sensor[2]
     result.item("sensor position", 0 <= west_gap <= halo + 0.5 and copy[1] <= sensor[1] and sensor[3] <= copy[3],
                 "%.2f um west of the copy partition's west edge, within its height: %s" % (west_gap, "yes" if copy[1] <= sensor[1] and sensor[3] <= copy[3] else "no"))
@@ -541,16 +608,14 @@ def main():
     parser.add_argument("--copy-def", help="placed DEF of the copy partition, for u_bank0's place (top level)")
     parser.add_argument("--growth", type=float, default=1.0, help="cell growth still to come (clock tree and repair) for the utilization figure")
     parser.add_argument("--stitched", action="store_true", help="fail unstitched scan chains")
+    parser.add_argument("--voltages", action="append", default=[], help="NET=FILE, pin voltages of a drop analysis (Instance, Voltage columns)")
+    parser.add_argument("--supply", type=float, default=0.7, help="supply in volts for --voltages")
     args = parser.parse_args()
 
     for path in [args.def_file] + args.settings + ([args.copy_def] if args.copy_def else []):
         if not os.path.exists(path):
             sys.exit("FAIL  input                  %s does not exist" % path)
-    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
-    lefs = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef")))
-    lefs += sorted(glob.glob(os.path.join(platform, "fakeram*.lef")))
-    lefs += [os.path.join(ROOT, "views", "tsense", "tsense.lef")] + args.lef
-    masters = read_lef(lefs)
+    masters = read_lef(lef_paths(args))
 
     settings = tcl_settings([os.path.join(ROOT, "flow", "lib", "setup.tcl"), os.path.join(ROOT, "flow", args.level, "setup.tcl")] + args.settings)
     top = tcl_settings([os.path.join(ROOT, "flow", "tarazed_sqe", "setup.tcl")])

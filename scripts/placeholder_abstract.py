@@ -74,7 +74,7 @@ def snap(value, layer):
     return offset + round((value - offset) / pitch) * pitch
 
 
-def write_liberty(path, module, ports, area, default_inside, shares, power_mw, latency):
+def write_liberty(path, module, ports, area, default_inside, shares, power_mw):
     buses = {}
     for name, direction, bus in ports:
         key = bus or name
@@ -101,26 +101,19 @@ def write_liberty(path, module, ports, area, default_inside, shares, power_mw, l
             lines.append("      bus_type : bus%d;" % len(bits))
         lines.append("      direction : %s;" % direction)
         if name == "clk":
-            lines += ["      clock : true;", "      capacitance : 2.0;"]
-            for kind in ("max_clock_tree_path", "min_clock_tree_path") if latency else ():
-                lines += ["      timing () {", "        timing_type : %s;" % kind, "        timing_sense : positive_unate;",
-                          "        cell_rise (scalar) { values (\"%.1f\"); }" % latency,
-                          "        cell_fall (scalar) { values (\"%.1f\"); }" % latency, "      }"]
-            lines.append("    }")
+            lines += ["      clock : true;", "      capacitance : 2.0;", "    }"]
             continue
         inside = next((ps for pattern, ps in shares if fnmatch.fnmatchcase(name, pattern)), default_inside)
         if direction == "input":
             lines.append("      capacitance : 1.0;")
-            # seen at the pin, the flops inside are clocked the tree's latency later; the first gate behind
-            # an input pin is taken as 30 ps for hold
-            for kind, value in (("setup_rising", inside - latency), ("hold_rising", max(latency - 30.0, 0.0))):
+            for kind, value in (("setup_rising", inside), ("hold_rising", 0.0)):
                 lines += ["      timing () {", '        related_pin : "clk";', "        timing_type : %s;" % kind,
                           "        rise_constraint (scalar) { values (\"%.1f\"); }" % value,
                           "        fall_constraint (scalar) { values (\"%.1f\"); }" % value, "      }"]
         else:
             lines += ["      timing () {", '        related_pin : "clk";', "        timing_type : rising_edge;",
-                      "        cell_rise (scalar) { values (\"%.1f\"); }" % (inside + latency),
-                      "        cell_fall (scalar) { values (\"%.1f\"); }" % (inside + latency),
+                      "        cell_rise (scalar) { values (\"%.1f\"); }" % inside,
+                      "        cell_fall (scalar) { values (\"%.1f\"); }" % inside,
                       "        rise_transition (scalar) { values (\"20.0\"); }",
                       "        fall_transition (scalar) { values (\"20.0\"); }", "      }"]
         lines.append("    }")
@@ -144,7 +137,6 @@ def main():
     parser.add_argument("--inside", type=float, default=389.0, help="ps the partition takes between a pin and its flop")
     parser.add_argument("--inside-for", action="append", default=[], help="PATTERN=PS for pins with another share")
     parser.add_argument("--power-density", type=float, default=0.0, help="W/mm2 drawn from VDD, as leakage, for static IR")
-    parser.add_argument("--clock-latency", type=float, default=0.0, help="ps from the clock pin to the partition's flops")
     parser.add_argument("sources", nargs="+")
     args = parser.parse_args()
 
@@ -221,8 +213,7 @@ def main():
     print("%s: %d signal pins, %.1f x %.1f um" % (args.output, len(ports), width, height))
     if args.liberty:
         shares = [(rule.split("=")[0], float(rule.split("=")[1])) for rule in args.inside_for]
-        write_liberty(args.liberty, args.module, ports, width * height, args.inside, shares, args.power_density * width * height * 1e-3,
-                      args.clock_latency)
+        write_liberty(args.liberty, args.module, ports, width * height, args.inside, shares, args.power_density * width * height * 1e-3)
 
 
 if __name__ == "__main__":

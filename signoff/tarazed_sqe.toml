@@ -4,9 +4,9 @@ patience = 3
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
-synth = "build/tarazed_sqe/synth/tarazed_sqe.v"
-def = "build/tarazed_sqe/final/tarazed_sqe.def"
-gds = "build/tarazed_sqe/final/tarazed_sqe.gds"
+synth = "build/tarazed_sqe/1_synth.v"
+def = "build/tarazed_sqe/6_final.def"
+gds = "build/tarazed_sqe/views/tarazed_sqe.gds"
 
 [[mode]]
 name = "func"
@@ -38,14 +38,14 @@ netlist = ["views/tsense/tsense.sp"]
 [[macro]]
 name = "sqe_slice"
 lef = "build/sqe_slice/views/sqe_slice.lef"
-gds = "build/sqe_slice/final/sqe_slice.gds"
-lib = { slow = "build/sqe_slice/views/sqe_slice_ss.lib", typical = "build/sqe_slice/views/sqe_slice_tt.lib", fast = "build/sqe_slice/views/sqe_slice_ff.lib" }
+gds = "build/sqe_slice/views/sqe_slice.gds"
+lib = { slow = "build/sqe_slice/views/sqe_slice_slow.lib", typical = "build/sqe_slice/views/sqe_slice_typical.lib", fast = "build/sqe_slice/views/sqe_slice_fast.lib" }
 
 [[macro]]
 name = "sqe_copy"
 lef = "build/sqe_copy/views/sqe_copy.lef"
-gds = "build/sqe_copy/final/sqe_copy.gds"
-lib = { slow = "build/sqe_copy/views/sqe_copy_ss.lib", typical = "build/sqe_copy/views/sqe_copy_tt.lib", fast = "build/sqe_copy/views/sqe_copy_ff.lib" }
+gds = "build/sqe_copy/views/sqe_copy.gds"
+lib = { slow = "build/sqe_copy/views/sqe_copy_slow.lib", typical = "build/sqe_copy/views/sqe_copy_typical.lib", fast = "build/sqe_copy/views/sqe_copy_fast.lib" }
 
 [[crossing]]
 scheme = "synchroniser"

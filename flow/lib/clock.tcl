@@ -27,8 +27,9 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin $hold_margin
 
-# hold cells on long wires can leave slews that the first pass never saw
+# hold cells on long wires can leave slews that the first pass never saw, and their repair can cost hold
 repair_design
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

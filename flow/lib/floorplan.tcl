@@ -61,7 +61,7 @@ if {[info procs level_stitch] ne ""} {
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $tap_row_min_width
 foreach channel $routing_channels {
-  remove_rows {*}$channel
+  keep_clear {*}$channel
 }
 
 # power grid

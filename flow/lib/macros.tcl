@@ -61,8 +61,9 @@ proc place_macro_facing {inst x y side} {
   }
 }
 
-# rows, taps and endcaps inside a box in um go, so that the box is a channel for routing alone
-proc remove_rows {left bottom right top} {
+# a box in um for wires alone: rows, taps and endcaps wholly inside it go, and placement keeps out of the
+# rest of it
+proc keep_clear {left bottom right top} {
   set block [ord::get_db_block]
   set box [list [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]]
   lassign $box x1 y1 x2 y2
@@ -75,8 +76,9 @@ proc remove_rows {left bottom right top} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set area [$inst getBBox]
-    if {[$area xMin] >= $x1 && [$area xMax] <= $x2 && [$area yMin] >= $y1 && [$area yMax] <= $y2} {
+    if {[$area xMax] > $x1 && [$area xMin] < $x2 && [$area yMax] > $y1 && [$area yMin] < $y2} {
       odb::dbInst_destroy $inst
     }
   }
+  odb::dbBlockage_create $block $x1 $y1 $x2 $y2
 }

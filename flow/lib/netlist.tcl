@@ -9,4 +9,4 @@ foreach port [$block getBTerms] {
     odb::dbBTerm_destroy $port
   }
 }
-write_verilog -remove_cells [list $tap_cell] $env(NETLIST_OUT)
+write_verilog -remove_cells [concat $tap_cell [filler_cells]] $env(NETLIST_OUT)

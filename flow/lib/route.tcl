@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/lib/report.tcl
+source $flow_dir/lib/rework.tcl
 
 set ::clock_tree_built 1
 read_stage 4_cts {slow fast}
@@ -18,8 +19,9 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin $hold_margin
 
-# hold cells on long wires can leave slews that the first pass never saw
+# hold cells on long wires can leave slews that the first pass never saw, and their repair can cost hold
 repair_design
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -congestion_iterations 50
@@ -29,6 +31,14 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $report_dir/5_route_drc.rpt
 filler_placement [filler_cells]
 global_connect
+
+# slew and timing again on extracted wires: delay cells for hold can end up driving long wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+rework {
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin 0
+  repair_design
+} $report_dir/5_route_drc.rpt
 
 # the database is written before extraction, which drops the router's patches
 save_stage 5_route

@@ -86,7 +86,7 @@ proc save_stage {name} {
   global stage_dir tap_cell
   write_db $stage_dir/$name.odb
   write_def $stage_dir/$name.def
-  write_verilog -remove_cells [list $tap_cell] $stage_dir/$name.v
+  write_verilog -remove_cells [concat $tap_cell [filler_cells]] $stage_dir/$name.v
 }
 
 # a level's own copy of a library script, where it has one

@@ -1,12 +1,13 @@
 # staging banks in a row along the north edge from the west, in mirrored pairs facing a shared channel;
-# the channel takes no cells, because every pin of both banks leaves it through its south end
+# the channel and an apron under its south end take no cells, because every pin of both banks leaves
+# the channel there
 set x $core_left
 foreach bank [find_macros u_bank*] {
   set y [expr {$core_top - [macro_height $bank]}]
   if {[incr index] % 2} {
     place_macro_facing $bank $x $y east
     set x [expr {$x + [macro_width $bank] + $bank_channel}]
-    lappend routing_channels [list [expr {$x - $bank_channel}] $y $x $core_top]
+    lappend routing_channels [list [expr {$x - $bank_channel}] [expr {$y - $bank_apron}] $x $core_top]
   } else {
     place_macro_facing $bank $x $y west
     set x [expr {$x + [macro_width $bank] + $bank_gap}]

@@ -9,6 +9,8 @@ set strap_pitch 5.4
 set scan_chains 4
 set place_density 0.55
 
-# staging row: the shared pin channel of a mirrored pair, and the gap between backs of neighbouring pairs
-set bank_channel 13.0
+# staging row: the shared pin channel of a mirrored pair, the apron of free tracks under its exit, and
+# the gap between backs of neighbouring pairs
+set bank_channel 14.0
+set bank_apron 6.0
 set bank_gap [expr {2 * $macro_halo}]

@@ -1,5 +1,5 @@
-# slew, load and timing on the extracted wires
-repair_design
+# timing, then slew and load, on the extracted wires
 repair_timing -setup -setup_margin 0
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 0
+repair_design

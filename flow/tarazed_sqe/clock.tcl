@@ -1,5 +1,3 @@
-source $flow_dir/lib/scan.tcl
-
 # tree buffers in RVT, clusters as in the partitions
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
@@ -11,8 +9,27 @@ proc pin_arrival {pin} {
   get_property $pin arrival_max_rise
 }
 
+# the latency of a block's own tree, from the max_clock_tree_path of its slow view (first entry); 0 without one
+proc view_clock_latency {master} {
+  global env
+  foreach file $env(MACRO_LIBS) {
+    set text [read [set channel [open $file]]]
+    close $channel
+    set start [string first "cell (\"$master\")" $text]
+    if {$start < 0} {
+      set start [string first "cell ($master)" $text]
+    }
+    if {$start < 0} continue
+    if {[regexp -start $start {max_clock_tree_path;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"([-\d.]+)} $text -> latency]} {
+      return $latency
+    }
+    return 0.0
+  }
+  return 0.0
+}
+
 proc level_after_clock_tree {} {
-  global clock_buffers macro_clock_latency clock_balanced_macros
+  global clock_buffers clock_balanced_macros
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set ::clock_tree_built 1
@@ -32,14 +49,15 @@ proc level_after_clock_tree {} {
   puts [format "clock: axi_clk delayed by %d buffers to %.0f ps, clk at %.0f ps" $added $axi_latency $core_latency]
 
   # The tree builder puts macros on a tree of their own and clocks them ahead of the registers around them.
-  # Buffers before the clock pin of each macro listed in clock_balanced_macros bring it to its clock's mean
-  # register latency (for a partition, its flops behind its own tree), within half a buffer, to spare hold repair.
+  # Buffers before the clock pin of each macro in clock_balanced_macros, and of each partition whose view gives
+  # the latency of its own tree, bring its flops to their clock's mean register latency within half a buffer.
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master ni $clock_balanced_macros} continue
+    if {![[$inst getMaster] isBlock]} continue
+    set inside [view_clock_latency $master]
+    if {$master ni $clock_balanced_macros && $inside <= 0.0} continue
     set pin [get_pins [$inst getName]/clk]
     set clock [clock_source [$inst findITerm clk]]
-    set inside [expr {[dict exists $macro_clock_latency $master] ? [dict get $macro_clock_latency $master] : 0.0}]
     set target [mean_clock_arrival $clock slow]
     set added 0
     while {$target - [pin_arrival $pin] - $inside > 10.0 && $added < 20} {

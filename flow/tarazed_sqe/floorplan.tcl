@@ -24,10 +24,15 @@ proc instances_of {master_name} {
   lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}
 }
 
+# place_macro puts the macro's pins on the routing tracks, which its abstract needs for pin access
 proc place_fixed {inst x y} {
-  $inst setOrient R0
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
   $inst setPlacementStatus FIRM
+}
+
+proc lower_left {inst} {
+  set box [$inst getBBox]
+  list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]
 }
 
 proc hard_blockage {x1 y1 x2 y2} {
@@ -35,21 +40,32 @@ proc hard_blockage {x1 y1 x2 y2} {
     [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
 }
 
+# partition origins on the M4 and M5 track pitch, so that their pins stay on tracks; columns also on the sites
 set row_height 0.27
+set track_grid 0.048
 set column_grid 0.432
 
-# slices: north row, flush with the core's north edge, channels between them
+# slices: north row, against the core's north edge, channels between them
 set slices [instances_of $slice_cell]
 if {[llength $slices] != 4} {
   error "floorplan: [llength $slices] instances of $slice_cell, four expected"
 }
 set slice_width [macro_width [lindex $slices 0]]
 set slice_height [macro_height [lindex $slices 0]]
-set slice_y [snap [expr {$core_top - $slice_height}] $row_height]
+set slice_y [snap_down [expr {$core_top - $slice_height}] $track_grid]
 set index 0
 foreach inst $slices {
   place_fixed $inst [snap [expr {$core_left + $index * ($slice_width + $partition_channel)}] $column_grid] $slice_y
   incr index
+}
+set slice_y [lindex [lower_left [lindex $slices 0]] 1]
+
+# The slices' south pins sit on M5 two tracks apart and are reached from below. A thin M6 blockage along that
+# edge keeps the router from dropping onto neighbouring pins from M6, where their line ends come too close.
+foreach inst $slices {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block [$tech findLayer M6] [$box xMin] [ord::microns_to_dbu [expr {$slice_y - 0.1}]] \
+    [$box xMax] [ord::microns_to_dbu [expr {$slice_y + 0.2}]]
 }
 set slice_row_right [expr {[ord::dbu_to_microns [[[lindex $slices end] getBBox] xMax]]}]
 
@@ -57,12 +73,13 @@ set slice_row_right [expr {[ord::dbu_to_microns [[[lindex $slices end] getBBox] 
 set copy [lindex [instances_of $copy_cell] 0]
 set copy_width [macro_width $copy]
 set copy_height [macro_height $copy]
-set copy_x [snap [expr {$slice_row_right - $copy_width}] $column_grid]
-set copy_y [snap_up [expr {$slice_y - $slice_copy_gap - $copy_height}] $row_height]
+set copy_x [snap_down [expr {$slice_row_right - $copy_width}] $track_grid]
+set copy_y [snap_up [expr {$slice_y - $slice_copy_gap - $copy_height}] $track_grid]
 if {$copy_y - $core_bottom < 14.0} {
   error "floorplan: [format %.1f [expr {$copy_y - $core_bottom}]] um south of the copy partition, under the 14 um a row needs for its taps"
 }
 place_fixed $copy $copy_x $copy_y
+lassign [lower_left $copy] copy_x copy_y
 set copy_top [expr {$copy_y + $copy_height}]
 
 # channels: soft blockages keep the placer's logic out, so that only repeaters and flops added by repair land there
@@ -90,6 +107,7 @@ set wanted_y [expr {min(max($wanted_y, $bank0_bottom + $sensor_height / 2.0), $b
 set sensor_x [snap_down [expr {$copy_x - $sensor_halo - $sensor_width}] 0.192]
 set sensor_y [snap [expr {$wanted_y - $sensor_height / 2.0}] 0.064]
 place_fixed $sensor $sensor_x $sensor_y
+lassign [lower_left $sensor] sensor_x sensor_y
 set sensor_right [expr {$sensor_x + $sensor_width}]
 set sensor_top [expr {$sensor_y + $sensor_height}]
 set centre_x [expr {$sensor_x + $sensor_width / 2.0}]

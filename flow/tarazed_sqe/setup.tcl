@@ -35,14 +35,13 @@ set sensor_halo 4.0
 set sensor_clock_zone 10.0
 set sensor_keepoff_layers {M1 M2 M3 M4 M5}
 set sensor_bank_distance 40.0
+set sensor_supply_cuts 20
+set sensor_drop_pct 1.0
 
 # ports
 set west_ports {clk axi_clk sens_clk rst_n scan_en scan_in* scan_out* cmd_* axil_*}
 set east_slice_ports {dop* cpl*}
 set east_copy_ports {cpi_* cpo_*}
-set pin_hor_layers {M4 M6}
-set pin_ver_layers {M5 M7}
-set pin_spacing {-min_distance 0.192}
 
 # supply bumps: each rail on a 50 um grid, VSS offset from VDD by 25 um in x and in y, 16 um pads on M9;
 # the array's origin puts the sensor midway between a VDD and a VSS bump (to be kept with the chip's bump map)
@@ -62,7 +61,6 @@ set mesh_cut_pitch 0.114
 
 # placement
 set place_density 0.55
-set repin_after_place 0
 
 # scan: chains of the top's own flops, by clock; the partitions' chains pass straight through
 set scan_chains 0
@@ -75,21 +73,14 @@ set slice_utilization 55
 set copy_utilization 52
 set utilization_tolerance 5
 
-# macros whose clock pin the tree is brought in step with the registers around them: the binding RAM. The
-# partitions join once their own views are used, with the latency of their trees (about 315 ps in the slice
-# and 445 ps in the copy partition after their first trees); the placeholders have none.
+# macros whose clock pin is brought in step with the registers around them after the tree: the binding RAM;
+# partitions join by the latency of their own tree that their views give (placeholder views give none)
 set clock_balanced_macros {fakeram7_256x32}
-set macro_clock_latency {}
 
-# repair margins in ps, for the tree and for ECO rounds
+# repair margins in ps, for the tree and routing; hold keeps 15 ps, since the extracted wires of the routed
+# top read up to 4 ps worse than the estimates that routing repairs against
 set setup_margin 10
-set hold_margin 10
-
-# fillers of every threshold, since cells of all three sit in the rows
-set filler_cells {}
-foreach vt {R L SL} {
-  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
+set hold_margin 15
 
 # the clock port behind a pin, through buffers, inverters and (unless told not to) clock gates; empty for none
 proc clock_source {pin {through_gates 1}} {

@@ -4,8 +4,8 @@ SLICE_VIEWS ?= build/sqe_slice/views
 COPY_VIEWS ?= build/sqe_copy/views
 SLICE_LEF = $(firstword $(wildcard $(SLICE_VIEWS)/sqe_slice.lef) $(TOP_PLACEHOLDERS)/sqe_slice.lef)
 COPY_LEF = $(firstword $(wildcard $(COPY_VIEWS)/sqe_copy.lef) $(TOP_PLACEHOLDERS)/sqe_copy.lef)
-SLICE_LIB = $(firstword $(wildcard $(SLICE_VIEWS)/sqe_slice_ss.lib) $(TOP_PLACEHOLDERS)/sqe_slice.lib)
-COPY_LIB = $(firstword $(wildcard $(COPY_VIEWS)/sqe_copy_ss.lib) $(TOP_PLACEHOLDERS)/sqe_copy.lib)
+SLICE_LIB = $(firstword $(wildcard $(SLICE_VIEWS)/sqe_slice_slow.lib) $(TOP_PLACEHOLDERS)/sqe_slice.lib)
+COPY_LIB = $(firstword $(wildcard $(COPY_VIEWS)/sqe_copy_slow.lib) $(TOP_PLACEHOLDERS)/sqe_copy.lib)
 
 MACROS_tarazed_sqe = fakeram7_256x32 tsense sqe_slice sqe_copy
 MACRO_LEFS_tarazed_sqe = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef views/tsense/tsense.lef $(SLICE_LEF) $(COPY_LEF)
@@ -31,15 +31,18 @@ $(TOP_PLACEHOLDERS)/sqe_copy.lef: scripts/placeholder_abstract.py rtl/copy/sqe_c
 $(TOP_PLACEHOLDERS)/sqe_slice.lib: $(TOP_PLACEHOLDERS)/sqe_slice.lef
 $(TOP_PLACEHOLDERS)/sqe_copy.lib: $(TOP_PLACEHOLDERS)/sqe_copy.lef
 
-.PHONY: top-views tarazed_sqe-floorplan-check floorplan-check-bad tarazed_sqe-power-sources
+.PHONY: top-views tarazed_sqe-floorplan-check tarazed_sqe-route-check floorplan-check-bad tarazed_sqe-power-sources
 top-views: $(TOP_PLACEHOLDERS)/sqe_slice.lef $(TOP_PLACEHOLDERS)/sqe_copy.lef
 build/tarazed_sqe/synth.hash: $(TOP_PLACEHOLDERS)/sqe_slice.lef $(TOP_PLACEHOLDERS)/sqe_copy.lef
 
-# the placed top against the floorplan and scan targets
+# the placed top against the floorplan and scan targets; the routed one also against the clock zone's wires
+# and with stitched chains
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py
+TOP_CHECK_VIEWS = --lef $(SLICE_LEF) --lef $(COPY_LEF) $(if $(wildcard build/sqe_copy/3_place.def),--copy-def build/sqe_copy/3_place.def)
 tarazed_sqe-floorplan-check: build/tarazed_sqe/3_place.odb
-	$(FLOORPLAN_CHECK) --level tarazed_sqe --def build/tarazed_sqe/3_place.def --lef $(SLICE_LEF) --lef $(COPY_LEF) \
-		$(if $(wildcard build/sqe_copy/3_place.def),--copy-def build/sqe_copy/3_place.def)
+	$(FLOORPLAN_CHECK) --level tarazed_sqe --def build/tarazed_sqe/3_place.def $(TOP_CHECK_VIEWS)
+tarazed_sqe-route-check: build/tarazed_sqe/5_route.odb
+	$(FLOORPLAN_CHECK) --level tarazed_sqe --def build/tarazed_sqe/5_route.def $(TOP_CHECK_VIEWS) --stitched
 
 # the placed partitions against theirs; placement comes before the tree and repair, whose growth the
 # utilization figure adds
