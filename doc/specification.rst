@@ -58,8 +58,8 @@ Sizes
      - Value
      - Meaning
    * - ``HAZ_ENTRIES``
-     - 16
-     - hazard-table entries (accepted range 8 to 24)
+     - 8
+     - hazard-table entries (accepted range 8 to 24; started at 16)
    * - ``SLOTS``
      - 8
      - command slots of a die (256 a slice)
@@ -78,7 +78,10 @@ Sizes
 
 The hazard table is the parameter that moves the size most. Each entry is a
 die, an inclusive block range, a source or destination mark and the copy
-number, compared in one cycle against every command.
+number, compared in one cycle against every command. The top's own logic came out
+well above its estimate of 12,000 cells at 16 entries, so the table was set to
+8, the value of the range nearest that estimate; the counts at both sizes are
+in the run records (size runs).
 
 Clocks and modes
 ----------------
@@ -313,20 +316,31 @@ Queue slice
    * - C5
      - allocate the die's lowest free slot, write the command into
        ``u_cmd_ram`` and its context into ``u_ctx_ram``, and append the slot to
-       the die's age order, and copy a command for an idle, empty die into the
-       bypass register as well
+       the die's age order, and copy a command for an idle, empty die into
+       the next of four bypass entries as well
    * - C6
      - scheduler picks one die
    * - C7
-     - ``u_cmd_ram`` read of the chosen slot, or the bypass register when it
-       holds that slot
+     - ``u_cmd_ram`` read of the chosen slot, or the bypass entry that holds
+       that slot
    * - C8
-     - ``dop_*`` output flop, which is the port flop
+     - ``dop_*`` output flop, which is the port flop, with three spare
+       entries behind it
 
 Every command takes a slot and writes its context at C5, also when it uses the
 bypass. Each die keeps an 8-bit valid mask, the age order of its slots and the
-slot of its one outstanding operation. The bypass register serves one command
-and is loaded only while empty.
+slot of its one outstanding operation. The bypass has four entries, loaded in
+turn; a load replaces the oldest entry, which is safe because the command is
+also in ``u_cmd_ram``. An issue reads the entry that holds its slot, else the
+memory.
+
+An operation that reaches C8 while the port flop is full waits in one of three
+spare entries, and operations leave in the order the scheduler picked them; an
+issued operation is never handed back to its die. The scheduler picks only
+while the spares can hold the pick and the operations ahead of it should the
+port stay full, a condition made from flops alone, so ``dop_ready`` drives only
+the port flop and the spares' pointers. A die with a READ eligible is thus
+never passed over because another die's operation was stuck at the port.
 
 A die is eligible when it has a queued command and no operation outstanding.
 Its candidate is its oldest READ, unless an older PROGRAM or ERASE of the die is

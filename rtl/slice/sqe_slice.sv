@@ -89,8 +89,8 @@ module sqe_slice
   logic [4:0]                    issue_die;
   logic [2:0]                    issue_slot;
   logic                          fetch_valid;
-  logic                          bypass_valid;
-  logic [DIES_PER_SLICE-1:0]     cancel_die_valid;
+  logic                          issue_room;
+  logic                          held_valid;
 
   logic                          command_read_valid;
   logic [7:0]                    command_read_addr;
@@ -179,12 +179,12 @@ module sqe_slice
              || context_write_pending
              || issue_valid
              || fetch_valid
+             || held_valid
              || dop_valid
              || completion_valid
              || result_valid
              || rsp_valid
              || free_valid
-             || bypass_valid
              || (queued != '0);
 
   // command input; the die also travels one-hot, with a mark that it was
@@ -268,7 +268,6 @@ module sqe_slice
       .update_program(update_program),
       .update_pick_slot(update_pick_slot),
       .issue_valid(issue_die_valid[d]),
-      .cancel_valid(cancel_die_valid[d]),
       .retire_valid(retire_die_valid[d]),
       .slot_op(slot_op[16*d +: 16]),
       .slot_seq(slot_seq[24*d +: 24]),
@@ -285,7 +284,8 @@ module sqe_slice
     );
   end
 
-  // scheduler; it leaves a cycle to a full command write buffer
+  // scheduler; it leaves a cycle to a full command write buffer, and waits
+  // while the spares at the port could not take one more pick
   sqe_slice_sched u_sched (
     .clk(gated_clk),
     .rst_n(reset_n),
@@ -293,7 +293,7 @@ module sqe_slice
     .pick_read(pick_read),
     .pick_program(pick_program),
     .pick_slot(pick_slot),
-    .pick_enable(!command_write_full),
+    .pick_enable(!command_write_full && issue_room),
     .prog_grant(prog_grant),
     .prog_stop(prog_stop),
     .issue_die_valid(issue_die_valid),
@@ -317,8 +317,8 @@ module sqe_slice
     .read_addr(command_read_addr),
     .read_data(command_read_data),
     .fetch_valid(fetch_valid),
-    .bypass_valid(bypass_valid),
-    .cancel_die_valid(cancel_die_valid),
+    .issue_room(issue_room),
+    .held_valid(held_valid),
     .dop_valid(dop_valid),
     .dop_ready(dop_ready),
     .dop_data(dop_data)

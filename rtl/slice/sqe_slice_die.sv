@@ -14,7 +14,6 @@ module sqe_slice_die
   input  logic        update_program,
   input  logic [2:0]  update_pick_slot,
   input  logic        issue_valid,
-  input  logic        cancel_valid,
   input  logic        retire_valid,
   output logic [15:0] slot_op,
   output logic [23:0] slot_seq,
@@ -90,7 +89,7 @@ module sqe_slice_die
     end else if (issue_valid) begin
       outstanding <= 1'b1;
       outstanding_read <= pick_read;
-    end else if (cancel_valid || retire_valid) begin
+    end else if (retire_valid) begin
       outstanding <= 1'b0;
     end
   end
@@ -118,9 +117,9 @@ module sqe_slice_die
 
   // checks
   issue_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    issue_valid |-> (pick_ready && !cancel_valid && !retire_valid));
+    issue_valid |-> (pick_ready && !retire_valid));
   retire_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (retire_valid || cancel_valid) |-> outstanding);
+    retire_valid |-> outstanding);
   retire_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     retire_valid |-> (op[retire_slot] != OP_FREE));
   wait_on_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

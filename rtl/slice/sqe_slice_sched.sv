@@ -82,8 +82,7 @@ module sqe_slice_sched
     end
   end
 
-  // program credit; a grant held high keeps it set. A program handed back by
-  // the port keeps its credit spent, so no two programs leave on one grant.
+  // program credit; a grant held high keeps it set
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit <= 1'b0;
