@@ -1,5 +1,5 @@
 from sqe_model.channel import Channel
-from sqe_model.fields import (DOP_PROGRAM, DOP_READ, OPC_ERASE, OPC_PROGRAM, OPC_READ,
+from sqe_model.fields import (HAZ_ENTRIES, DOP_PROGRAM, DOP_READ, OPC_ERASE, OPC_PROGRAM, OPC_READ,
                               ST_COPY_RANGE, ST_INVALID, ST_SUCCESS, CopyCommand, HostCommand,
                               ListEntry, Range, host_completion_fields)
 from sqe_model.top import Top
@@ -50,7 +50,7 @@ def test_invalid_opcode_and_invalid_copy():
     assert results[1]["status"] == ST_INVALID and results[1]["die"] == 0
     assert results[2]["status"] == ST_COPY_RANGE and results[2]["die"] == 2
     assert results[3]["status"] == ST_SUCCESS
-    assert top.hazard.free_count() == 16
+    assert top.hazard.free_count() == HAZ_ENTRIES
 
 
 def test_held_write_waits_for_copy_and_reads_pass():
@@ -69,7 +69,7 @@ def test_held_write_waits_for_copy_and_reads_pass():
     host_program = dop_log(channel, die=20, op=DOP_PROGRAM, copy=0)
     assert len(copy_programs) == 4 and len(host_program) == 1
     assert host_program[0][0] > max(cycle for cycle, _ in copy_programs)
-    assert top.hazard.free_count() == 16
+    assert top.hazard.free_count() == HAZ_ENTRIES
 
 
 def test_copy_waits_while_a_write_is_held():
@@ -265,7 +265,7 @@ def test_copy_waits_for_a_write_held_for_room():
     top.send_copy(copy_command(9, 1, Range(10, 26, 26), Range(30, 1, 1)), 1)
     channel.run(30)
     assert top.c2 is not None and top.c2[0] == "copy"
-    assert top.hazard.free_count() == 16
+    assert top.hazard.free_count() == HAZ_ENTRIES
     channel.run(3000)
     program = [cycle for cycle, fields in dop_log(channel, die=10, op=DOP_PROGRAM) if fields["block"] == 26]
     read = [cycle for cycle, fields in dop_log(channel, die=10, op=DOP_READ)]
@@ -280,4 +280,4 @@ def test_overlapping_copies_both_retire():
     channel.run(600)
     statuses = {entry["cid"]: entry["status"] for entry in completions(top)}
     assert statuses == {1: ST_SUCCESS, 2: ST_SUCCESS}
-    assert top.hazard.free_count() == 16
+    assert top.hazard.free_count() == HAZ_ENTRIES

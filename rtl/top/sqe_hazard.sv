@@ -1,5 +1,5 @@
 module sqe_hazard #(
-  parameter int HAZ_ENTRIES = 16
+  parameter int HAZ_ENTRIES = 8
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

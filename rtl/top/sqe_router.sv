@@ -1,5 +1,5 @@
 module sqe_router #(
-  parameter int HAZ_ENTRIES = 16
+  parameter int HAZ_ENTRIES = 8
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -307,8 +307,7 @@ module sqe_router #(
     logic                     probe_hit;
     logic                     head_valid;
     logic [127:0]             head_image;
-    logic [HAZ_ENTRIES-1:0]   head_mask;
-    logic                     head_write;
+    logic                     head_ready;
     logic                     hold_ok;
     logic                     op_ok;
     logic                     pick_stream;
@@ -319,7 +318,6 @@ module sqe_router #(
     logic [127:0]             skid_out;
     logic [1:0]               die_state [32];
     logic [1:0]               stream_state;
-    logic [1:0]               head_state;
     logic [1:0]               op_state;
     logic [31:0]              empty_soon;
     logic                     op_here;
@@ -334,6 +332,10 @@ module sqe_router #(
     logic [16:0]              held_key [HOLD_ENTRIES];
     logic [1:0]               held_tail;
     logic [HOLD_ENTRIES-1:0]  c1_order;
+    logic [HOLD_ENTRIES-1:0]  held_write;
+    logic [HOLD_ENTRIES-1:0]  held_room;
+    logic                     add;
+    logic [4:0]               add_die;
     logic [HOLD_ENTRIES-1:0]  c2_order;
 
     // a command entering C2 also sees the one that the current C2 command puts in the queue
@@ -354,14 +356,24 @@ module sqe_router #(
     assign stream = c2_host && (target == 2'(s));
     assign stream_lane[s] = stream;
     assign stream_state = die_state[c2_die[4:0]];
-    assign head_state = die_state[head_image[DOP_DIE_LSB +: 5]];
     assign op_state = die_state[op_image[DOP_DIE_LSB +: 5]];
     assign room_stream = c2_write ? (stream_state <= 2'd1) : (stream_state != 2'd3);
     assign to_hold = hazard || !room_stream || probe_hit;
     assign direct[s] = stream && !to_hold;
     assign push[s] = stream && to_hold && !full;
 
-    assign hold_ok = head_valid && !(|(head_mask & entry_valid)) && (head_write ? (head_state <= 2'd1) : (head_state != 2'd3));
+    assign hold_ok = head_ready;
+
+    // room of each held die in the next cycle, taken as none when this cycle adds to it
+    always_comb begin
+      for (int k = 0; k < HOLD_ENTRIES; k++) begin
+        logic [4:0] die;
+        logic [1:0] state;
+        die = held_key[k][16:12];
+        state = die_state[die];
+        held_room[k] = (held_write[k] ? (state <= 2'd1) : (state != 2'd3)) && !(add && (add_die == die));
+      end
+    end
     assign op_ok = op_valid && (op_image[DOP_DIE_LSB+5 +: 2] == 2'(s)) && ((op_image[1:0] == 2'd2) ? (op_state <= 2'd1) : (op_state != 2'd3));
 
     // copy first, then hold, then stream, but a stream command that lost once
@@ -407,6 +419,8 @@ module sqe_router #(
     end
 
     assign stream_take[s] = push[s] || (pick_stream && skid_ready);
+    assign add = (pick_stream || pick_copy || pick_hold) && skid_ready;
+    assign add_die = skid_in[DOP_DIE_LSB +: 5];
     assign op_take[s] = pick_copy && skid_ready;
 
     sqe_hold #(.HAZ_ENTRIES(HAZ_ENTRIES)) u_hold (
@@ -415,15 +429,17 @@ module sqe_router #(
       .stage(stream),
       .push(push[s]),
       .push_image(host_image),
-      .push_mask(c2_match),
+      .push_mask(c2_write ? (c2_match & entry_valid) : '0),
       .push_write(c2_write),
+      .table_valid(entry_valid),
+      .room(held_room),
       .pop(pick_hold && skid_ready),
       .head_valid(head_valid),
+      .head_ready(head_ready),
       .head_image(head_image),
-      .head_mask(head_mask),
-      .head_write(head_write),
       .entry_valid(held_valid),
       .entry_key(held_key),
+      .entry_write(held_write),
       .tail(held_tail),
       .count(hold_count[s]),
       .full(full),
@@ -433,8 +449,8 @@ module sqe_router #(
     sqe_occupancy u_occupancy (
       .clk(clk),
       .rst_n(rst_n),
-      .add((pick_stream || pick_copy || pick_hold) && skid_ready),
-      .add_die(skid_in[DOP_DIE_LSB +: 5]),
+      .add(add),
+      .add_die(add_die),
       .free(free_seen[s]),
       .free_die(free_die_seen[s]),
       .state(die_state),

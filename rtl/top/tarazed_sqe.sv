@@ -1,5 +1,5 @@
 module tarazed_sqe #(
-  parameter int HAZ_ENTRIES = 16
+  parameter int HAZ_ENTRIES = 8
 ) (
   input  logic         clk,
   input  logic         axi_clk,
