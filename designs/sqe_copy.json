@@ -35,6 +35,7 @@
       "+test=errors +seed=1",
       "+test=errors +seed=2",
       "+test=list +seed=1",
+      "+test=retire +seed=1",
       "+test=gate +seed=1",
       "+test=idle +seed=1",
       "+test=reset +seed=1",

@@ -134,6 +134,7 @@ module tb_sqe_copy;
   int          program_fail_page [COPY_LIMIT];
   int          range_bad_index [COPY_LIMIT];
   int          page_delay [COPY_LIMIT];
+  int          swap_index [COPY_LIMIT];
 
   // progress of each copy
   int          copy_state [COPY_LIMIT];
@@ -149,6 +150,9 @@ module tb_sqe_copy;
   bit          saw_decode [COPY_LIMIT];
   bit          saw_crc [COPY_LIMIT];
   bit          saw_program [COPY_LIMIT];
+  int          fail_first [COPY_LIMIT];
+  bit          fail_first_decode [COPY_LIMIT];
+  longint      copy_retired [COPY_LIMIT];
   longint      page_in_end [COPY_LIMIT][128];
   bit          page_ok [COPY_LIMIT][128];
   bit          page_drained [COPY_LIMIT][128];
@@ -184,6 +188,7 @@ module tb_sqe_copy;
   logic [31:0] cpi_crc_next;
   int          cpi_gap;
   int          cpi_gap_percent;
+  int          swap_wait;
   int          cpo_gap;
   int          cpo_gap_percent;
   int          op_ready_percent;
@@ -229,6 +234,7 @@ module tb_sqe_copy;
   bit          gate_probe;
   int          probe_age;
   bit          expect_gated;
+  bit          expect_open;
   longint      crc_pulses;
   longint      decode_pulses;
   longint      crc_expected_min;
@@ -352,6 +358,7 @@ module tb_sqe_copy;
     program_fail_page[c] = -1;
     range_bad_index[c] = -1;
     page_delay[c] = -1;
+    swap_index[c] = -1;
     copy_state[c] = 0;
     copy_admitted[c] = NEVER;
     next_read[c] = 0;
@@ -365,6 +372,9 @@ module tb_sqe_copy;
     saw_decode[c] = 1'b0;
     saw_crc[c] = 1'b0;
     saw_program[c] = 1'b0;
+    fail_first[c] = 128;
+    fail_first_decode[c] = 1'b0;
+    copy_retired[c] = NEVER;
     for (int i = 0; i < 128; i++) begin
       page_in_end[c][i] = NEVER;
       page_ok[c][i] = 1'b0;
@@ -392,6 +402,19 @@ module tb_sqe_copy;
       if (range_die[c][k] == entry_die[c][index]) begin
         entry_die[c][index] = (entry_die[c][index] + 2) % 128;
       end
+    end
+  endtask
+
+  // sources on the given dies, list entries taken from them in turn
+  task automatic set_sources(int c, int first_die, int second_die);
+    copy_nsrc[c] = first_die == second_die ? 1 : 2;
+    range_die[c][0] = first_die;
+    range_die[c][1] = second_die;
+    for (int i = 0; i < copy_count[c]; i++) begin
+      int k;
+      k = i % copy_nsrc[c];
+      entry_die[c][i] = range_die[c][k];
+      entry_block[c][i] = random_range(range_lo[c][k], range_hi[c][k]);
     end
   endtask
 
@@ -451,6 +474,7 @@ module tb_sqe_copy;
     cpi_crc_running = 32'hffffffff;
     cpi_gap = 0;
     cpo_gap = 0;
+    swap_wait = 0;
     drain_order_copy.delete();
     drain_order_index.delete();
     drain_copy = -1;
@@ -482,6 +506,7 @@ module tb_sqe_copy;
     gate_probe = 1'b0;
     probe_age = 100;
     expect_gated = 1'b0;
+    expect_open = 1'b0;
     beat_gap_percent = 0;
     read_latency = 24;
     cpi_gap_percent = 0;
@@ -635,11 +660,8 @@ module tb_sqe_copy;
     if (saw_range[c]) begin
       return ST_COPY_RANGE;
     end
-    if (saw_decode[c]) begin
-      return ST_COPY_DECODE;
-    end
-    if (saw_crc[c]) begin
-      return ST_COPY_CRC;
+    if (fail_first[c] < 128) begin
+      return fail_first_decode[c] ? ST_COPY_DECODE : ST_COPY_CRC;
     end
     if (saw_program[c]) begin
       return ST_COPY_PROGRAM;
@@ -649,11 +671,26 @@ module tb_sqe_copy;
 
   task automatic take_response(logic [63:0] data, logic [7:0] id);
     int c;
+    int kept;
     logic [63:0] expected;
     c = find_copy(id);
     if (c < 0) begin
       fail($sformatf("completion %h for copy id %0d, which is not running", data, id));
       return;
+    end
+
+    // pages ahead of the first failing page or marked entry are drained and programmed
+    kept = fail_first[c];
+    if (range_bad_index[c] >= 0 && range_bad_index[c] < kept) begin
+      kept = range_bad_index[c];
+    end
+    if (kept > copy_count[c]) begin
+      kept = copy_count[c];
+    end
+    for (int i = 0; i < kept; i++) begin
+      if (!page_programmed[c][i]) begin
+        fail($sformatf("copy %0d retired without programming page %0d, which lies before its first failing page %0d", c, i, kept));
+      end
     end
     for (int i = 0; i < copy_count[c]; i++) begin
       if (read_outstanding[c][i] || program_outstanding[c][i]) begin
@@ -678,6 +715,7 @@ module tb_sqe_copy;
       fail($sformatf("copy %0d completion %h, expected %h (status %0d)", c, data, expected, expected_status(c)));
     end
     copy_state[c] = 2;
+    copy_retired[c] = cycle;
   endtask
 
   task automatic take_output_word();
@@ -709,6 +747,9 @@ module tb_sqe_copy;
           if (page_in_end[c][index] >= cycle) begin
             fail($sformatf("copy %0d page %0d drain started before its last word arrived", c, index));
           end
+          if (index >= fail_first[c]) begin
+            fail($sformatf("copy %0d page %0d drained after page %0d failed, which drops every later page", c, index, fail_first[c]));
+          end
         end
       end
     end
@@ -726,7 +767,11 @@ module tb_sqe_copy;
         fail($sformatf("copy %0d page %0d word %0d: cpo_page_end %b", c, index, drain_word, cpo_page_end));
       end
       if (drain_word == PAGE_WORDS - 1) begin
-        if (cpo_page_good !== 1'b1) begin
+        if (index >= fail_first[c]) begin
+          if (cpo_page_good !== 1'b0) begin
+            fail($sformatf("copy %0d page %0d ended with cpo_page_good %b after page %0d failed", c, index, cpo_page_good, fail_first[c]));
+          end
+        end else if (cpo_page_good !== 1'b1) begin
           fail($sformatf("copy %0d page %0d ended with cpo_page_good %b", c, index, cpo_page_good));
         end else begin
           page_drained[c][index] = 1'b1;
@@ -767,6 +812,10 @@ module tb_sqe_copy;
       page_in_end[c][index] = cycle;
       pages_in[c]++;
       page_ok[c][index] = !bad_crc && !bad_decode;
+      if (!page_ok[c][index] && index < fail_first[c]) begin
+        fail_first[c] = index;
+        fail_first_decode[c] = bad_decode;
+      end
       if (bad_crc) begin
         saw_crc[c] = 1'b1;
         crc_expected_max++;
@@ -814,14 +863,15 @@ module tb_sqe_copy;
 
     // no transfer from the second edge of a reset to two cycles after it. The readies are flops,
     // so one can complete at the first edge that samples rst_n low, and the model drops that transfer.
+    // the readies count with or without a valid
     if ((in_reset && reset_edges >= 2) || (!in_reset && reset_age <= 2)) begin
-      if (req_valid === 1'b1 && req_ready !== 1'b0) begin
+      if (req_ready !== 1'b0) begin
         fail($sformatf("req_ready %b in reset or the two cycles after it (reset edge %0d, cycles since release %0d)", req_ready, reset_edges, reset_age));
       end
-      if (opc_valid === 1'b1 && opc_ready !== 1'b0) begin
+      if (opc_ready !== 1'b0) begin
         fail($sformatf("opc_ready %b in reset or the two cycles after it (reset edge %0d, cycles since release %0d)", opc_ready, reset_edges, reset_age));
       end
-      if (cpi_valid === 1'b1 && cpi_ready !== 1'b0) begin
+      if (cpi_ready !== 1'b0) begin
         fail($sformatf("cpi_ready %b in reset or the two cycles after it (reset edge %0d, cycles since release %0d)", cpi_ready, reset_edges, reset_age));
       end
     end
@@ -856,6 +906,12 @@ module tb_sqe_copy;
         end
         if (op_valid !== 1'b0 || rsp_valid !== 1'b0 || cpo_valid !== 1'b0 || list_free !== 8'd128) begin
           fail($sformatf("idle copy partition shows op_valid %b rsp_valid %b cpo_valid %b list_free %0d", op_valid, rsp_valid, cpo_valid, list_free));
+        end
+      end
+      // a running copy keeps the partition busy, so its gate stays open with wake low
+      if (expect_open && cpi_valid !== 1'b1) begin
+        if (cpi_ready !== 1'b1 || opc_ready !== 1'b1) begin
+          fail($sformatf("running copy with wake low and no input shows cpi_ready %b opc_ready %b", cpi_ready, opc_ready));
         end
       end
       if (list_free > 8'd128) begin
@@ -1068,11 +1124,39 @@ module tb_sqe_copy;
     end
     wake <= !gate_probe && (wake_force || host_queue.size() > 0 || req_copy_index >= 0 || opc_current >= 0 || opc_due.size() > 0);
 
-    // source pages in issue order
+    // source pages in issue order, but a page marked for a swap waits for the next read of its
+    // copy and follows that page, as pages of dies in different slices may
+    if (!next_reset && !cpi_presented && cpi_word == 0 && read_fifo_copy.size() > 0
+        && swap_index[read_fifo_copy[0]] == read_fifo_index[0]) begin
+      if (read_fifo_copy.size() >= 2 && read_fifo_copy[1] == read_fifo_copy[0] && read_fifo_index[1] == read_fifo_index[0] + 1) begin
+        int held_copy;
+        int held_index;
+        longint held_ready;
+        held_copy = read_fifo_copy[0];
+        held_index = read_fifo_index[0];
+        held_ready = read_fifo_ready[0];
+        read_fifo_copy[0] = read_fifo_copy[1];
+        read_fifo_index[0] = read_fifo_index[1];
+        read_fifo_ready[0] = read_fifo_ready[1];
+        read_fifo_copy[1] = held_copy;
+        read_fifo_index[1] = held_index;
+        read_fifo_ready[1] = held_ready;
+        swap_index[held_copy] = -1;
+        swap_wait = 0;
+      end else begin
+        swap_wait++;
+        if (swap_wait > 6000) begin
+          $display("note: copy %0d read %0d never followed by the next read, pages sent in order", read_fifo_copy[0], read_fifo_index[0] + 1);
+          swap_index[read_fifo_copy[0]] = -1;
+          swap_wait = 0;
+        end
+      end
+    end
     if (next_reset) begin
       cpi_valid <= 1'b0;
     end else if (!cpi_presented) begin
-      if (read_fifo_copy.size() > 0 && read_fifo_ready[0] <= cycle && cpi_gap == 0) begin
+      if (read_fifo_copy.size() > 0 && read_fifo_ready[0] <= cycle && cpi_gap == 0
+          && swap_index[read_fifo_copy[0]] != read_fifo_index[0]) begin
         int c;
         int index;
         logic [127:0] data;
@@ -1265,6 +1349,25 @@ module tb_sqe_copy;
     crc_sector[c] = 3;
     host_queue.push_back(c);
 
+    // pages 1 and 2 on dies of different slices return swapped. Page 2 fails its crc first,
+    // then page 1 turns out uncorrectable, and page 1 decides the status as the first in list order
+    c = make_copy(5);
+    set_sources(c, random_range(0, 31), random_range(32, 63));
+    swap_index[c] = 1;
+    decode_page[c] = 1;
+    decode_status[c] = 2;
+    crc_page[c] = 2;
+    crc_sector[c] = 1;
+    host_queue.push_back(c);
+
+    // the same order with a clean page 1, which still drains and programs after page 2 failed
+    c = make_copy(4);
+    set_sources(c, random_range(64, 95), random_range(96, 127));
+    swap_index[c] = 1;
+    decode_page[c] = 2;
+    decode_status[c] = 3;
+    host_queue.push_back(c);
+
     // a clean copy after the errors, with corrected pages
     c = make_copy(3);
     for (int i = 0; i < 3; i++) begin
@@ -1296,6 +1399,46 @@ module tb_sqe_copy;
     wait_retired(200000);
   endtask
 
+  // copies in flight together retire on their own. The first waits long for its pages, a copy
+  // whose first entry is outside its ranges retires at once meanwhile, and a third copy reads
+  // the first one's destination die and writes its source die
+  task automatic test_retire();
+    int first;
+    int crossed;
+    int marked;
+    int die_a;
+    int die_b;
+    read_latency = 60;
+    program_delay_min = 30;
+    program_delay_max = 90;
+    die_a = random_range(0, 63);
+    die_b = die_a + 64;
+    first = make_copy(2);
+    set_sources(first, die_a, die_a);
+    dest_die[first] = die_b;
+    page_delay[first] = 2500;
+    marked = make_copy(3);
+    make_range_error(marked, 0);
+    crossed = make_copy(4);
+    set_sources(crossed, die_b, die_b);
+    dest_die[crossed] = die_a;
+    host_queue.push_back(first);
+    host_queue.push_back(marked);
+    host_queue.push_back(crossed);
+    wait_retired(60000);
+    if (copy_admitted[marked] > copy_retired[first] || copy_admitted[crossed] > copy_retired[first]) begin
+      fail($sformatf("copies not in flight together: admitted at %0d and %0d, first copy retired at %0d",
+                     copy_admitted[crossed], copy_admitted[marked], copy_retired[first]));
+    end
+    if (copy_retired[marked] > copy_retired[first] || copy_retired[marked] > copy_retired[crossed]) begin
+      fail($sformatf("copy with a marked first entry retired at %0d, after copies still moving pages (%0d, %0d)",
+                     copy_retired[marked], copy_retired[first], copy_retired[crossed]));
+    end
+    if (reads_issued[marked] != 0) begin
+      fail($sformatf("copy with a marked first entry issued %0d reads", reads_issued[marked]));
+    end
+  endtask
+
   task automatic test_gate();
     int c;
     wait_cycles(30);
@@ -1311,7 +1454,17 @@ module tb_sqe_copy;
     wait_cycles(20);
     gate_probe = 1'b0;
 
-    // the first source page returns long after every input went quiet
+    // the first source page returns long after every input went quiet; the partition
+    // stays busy meanwhile and must not sleep with its reads out
+    while ((copy_state[c] != 1 || req_copy_index >= 0) && cycle < watchdog_limit) begin
+      wait_cycles(1);
+    end
+    wait_cycles(4);
+    expect_open = 1'b1;
+    while (first_in[c] == NEVER && copy_state[c] == 1 && cycle < watchdog_limit) begin
+      wait_cycles(1);
+    end
+    expect_open = 1'b0;
     wait_retired(10000);
     if (copy_state[c] != 2) begin
       fail("copy with a delayed source page did not retire");
@@ -1404,6 +1557,7 @@ module tb_sqe_copy;
       "errors": test_errors();
       "list": test_list();
       "gate": test_gate();
+      "retire": test_retire();
       "idle": test_idle();
       "reset": test_reset();
       default: fail($sformatf("unknown test %s", test_name));
