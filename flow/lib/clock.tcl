@@ -12,6 +12,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   {*}$clock_tree_options
+if {[info procs level_after_clock_tree] ne ""} {
+  level_after_clock_tree
+}
 set_propagated_clock [all_clocks]
 
 # port budgets now count from the mean arrival at the registers

@@ -4,6 +4,9 @@ source $flow_dir/lib/rework.tcl
 
 set ::clock_tree_built 1
 read_stage 4_cts {slow fast}
+if {[info exists crosstalk_repair] && [info procs router_crosstalk_repair] ne ""} {
+  router_crosstalk_repair $crosstalk_repair
+}
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer

@@ -45,7 +45,8 @@ proc read_libraries {{corners slow}} {
       }
     }
     foreach lib $env(MACRO_LIBS) {
-      read_liberty {*}$where $lib
+      set fast [string map {_slow.lib _fast.lib _ss.lib _ff.lib} $lib]
+      read_liberty {*}$where [expr {$corner eq "fast" && [file exists $fast] ? $fast : $lib}]
     }
   }
 }

@@ -81,6 +81,8 @@ set clock_balanced_macros {fakeram7_256x32}
 # top read up to 4 ps worse than the estimates that routing repairs against
 set setup_margin 10
 set hold_margin 15
+# no buffers against crosstalk over the partitions: no limit asks for them, and they overflowed the channels
+set crosstalk_repair 0
 
 # the clock port behind a pin, through buffers, inverters and (unless told not to) clock gates; empty for none
 proc clock_source {pin {through_gates 1}} {
