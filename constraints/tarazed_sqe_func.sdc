@@ -70,10 +70,10 @@ set_output_delay {*}$core -min 0 $copy_out
 # scan ports, west edge
 # The tester holds them still in functional mode, and their real budget is the shift mode's. Here they get a
 # token 50 ps outside, so that their paths stay short and their hold is checked. Each is timed against the
-# clock of its chain (26 is the axi_clk chain, 27 the sens_clk chain).
+# clock of its chain (30 is the axi_clk chain, 31 the sens_clk chain).
 set core_chains_in {}
 set core_chains_out {}
-for {set chain 0} {$chain < 26} {incr chain} {
+for {set chain 0} {$chain < 30} {incr chain} {
   lappend core_chains_in "scan_in\[$chain\]"
   lappend core_chains_out "scan_out\[$chain\]"
 }
@@ -81,14 +81,14 @@ set_input_delay {*}$core -max 50 [get_ports $core_chains_in]
 set_input_delay {*}$core -min 0 [get_ports $core_chains_in]
 set_output_delay {*}$core -max 50 [get_ports $core_chains_out]
 set_output_delay {*}$core -min 0 [get_ports $core_chains_out]
-set_input_delay {*}$axi -max 50 [get_ports {scan_in[26]}]
-set_input_delay {*}$axi -min 0 [get_ports {scan_in[26]}]
-set_output_delay {*}$axi -max 50 [get_ports {scan_out[26]}]
-set_output_delay {*}$axi -min 0 [get_ports {scan_out[26]}]
-set_input_delay {*}$sensor -max 50 [get_ports {scan_in[27]}]
-set_input_delay {*}$sensor -min 0 [get_ports {scan_in[27]}]
-set_output_delay {*}$sensor -max 50 [get_ports {scan_out[27]}]
-set_output_delay {*}$sensor -min 0 [get_ports {scan_out[27]}]
+set_input_delay {*}$axi -max 50 [get_ports {scan_in[30]}]
+set_input_delay {*}$axi -min 0 [get_ports {scan_in[30]}]
+set_output_delay {*}$axi -max 50 [get_ports {scan_out[30]}]
+set_output_delay {*}$axi -min 0 [get_ports {scan_out[30]}]
+set_input_delay {*}$sensor -max 50 [get_ports {scan_in[31]}]
+set_input_delay {*}$sensor -min 0 [get_ports {scan_in[31]}]
+set_output_delay {*}$sensor -max 50 [get_ports {scan_out[31]}]
+set_output_delay {*}$sensor -min 0 [get_ports {scan_out[31]}]
 
 # reset
 # rst_n is asynchronous and meets only the first stages of the clk and sens_clk reset synchronizers, so it has no hold check.

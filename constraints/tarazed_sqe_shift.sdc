@@ -31,10 +31,10 @@ set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_clk]
 set sensor [at_mean_arrival sens_clk]
 
-# core clock ports: commands, die operations, copy data, and scan chains 0 to 25 (partitions and the top's clk chains)
+# core clock ports: commands, die operations, copy data, and scan chains 0 to 29 (partitions and the top's clk chains)
 set core_chains_in {}
 set core_chains_out {}
-for {set chain 0} {$chain < 26} {incr chain} {
+for {set chain 0} {$chain < 30} {incr chain} {
   lappend core_chains_in "scan_in\[$chain\]"
   lappend core_chains_out "scan_out\[$chain\]"
 }
@@ -45,19 +45,19 @@ set_input_delay {*}$core -min 0 $core_in
 set_output_delay {*}$core -max 2000 $core_out
 set_output_delay {*}$core -min 0 $core_out
 
-# AXI4-Lite ports and scan chain 26
-set axi_in [get_ports {axil_awvalid axil_awaddr[*] axil_wvalid axil_wdata[*] axil_wstrb[*] axil_bready axil_arvalid axil_araddr[*] axil_rready scan_in[26]}]
-set axi_out [get_ports {axil_awready axil_wready axil_bvalid axil_bresp[*] axil_arready axil_rvalid axil_rdata[*] axil_rresp[*] scan_out[26]}]
+# AXI4-Lite ports and scan chain 30
+set axi_in [get_ports {axil_awvalid axil_awaddr[*] axil_wvalid axil_wdata[*] axil_wstrb[*] axil_bready axil_arvalid axil_araddr[*] axil_rready scan_in[30]}]
+set axi_out [get_ports {axil_awready axil_wready axil_bvalid axil_bresp[*] axil_arready axil_rvalid axil_rdata[*] axil_rresp[*] scan_out[30]}]
 set_input_delay {*}$axi -max 2000 $axi_in
 set_input_delay {*}$axi -min 0 $axi_in
 set_output_delay {*}$axi -max 2000 $axi_out
 set_output_delay {*}$axi -min 0 $axi_out
 
-# scan chain 27 in sens_clk
-set_input_delay {*}$sensor -max 2000 [get_ports {scan_in[27]}]
-set_input_delay {*}$sensor -min 0 [get_ports {scan_in[27]}]
-set_output_delay {*}$sensor -max 2000 [get_ports {scan_out[27]}]
-set_output_delay {*}$sensor -min 0 [get_ports {scan_out[27]}]
+# scan chain 31 in sens_clk
+set_input_delay {*}$sensor -max 2000 [get_ports {scan_in[31]}]
+set_input_delay {*}$sensor -min 0 [get_ports {scan_in[31]}]
+set_output_delay {*}$sensor -max 2000 [get_ports {scan_out[31]}]
+set_output_delay {*}$sensor -min 0 [get_ports {scan_out[31]}]
 
 # reset
 # rst_n is asynchronous and meets only the first stages of the clk and sens_clk reset synchronizers, so it has no hold check.

@@ -146,8 +146,8 @@ What the top gives the partitions
    * - throttle
      - ``prog_grant`` and ``prog_stop`` to every slice
    * - scan
-     - ``scan_en`` and four chains each, on the partition's ``scan_in`` and
-       ``scan_out``
+     - ``scan_en`` and the partition's chains (five a slice, four in the copy
+       partition) on its ``scan_in`` and ``scan_out``
    * - supply
      - via stacks from the M8 and M9 mesh to every M5 strap of the partition
    * - routing

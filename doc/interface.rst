@@ -50,11 +50,11 @@ West edge
      - scan shift enable, also the clock gates' test enable
    * - ``scan_in``
      - in
-     - 28
+     - 32
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 28
+     - 32
      - scan chain outputs, low until the chains are stitched
    * - ``cmd_valid``
      - in
@@ -133,9 +133,9 @@ West edge
      - 32, 2
      - read data, always OKAY (0)
 
-``scan_in`` and ``scan_out`` bits [4s+3:4s] are the chains of slice ``s``,
-[19:16] those of the copy partition, [25:20] the top's ``clk`` chains, [26] its
-``axi_clk`` chain and [27] its ``sens_clk`` chain.
+``scan_in`` and ``scan_out`` bits [5s+4:5s] are the chains of slice ``s``,
+[23:20] those of the copy partition, [29:24] the top's ``clk`` chains, [30] its
+``axi_clk`` chain and [31] its ``sens_clk`` chain.
 
 East edge
 ~~~~~~~~~

@@ -650,20 +650,20 @@ hold at most about 1,500 flops, and never end on a synchronizer's first stage.
      - Chains
      - ``scan_in`` / ``scan_out`` bits at the top
    * - slice ``s``
-     - 4
-     - [4s+3:4s]
+     - 5
+     - [5s+4:5s]
    * - copy partition
      - 4
-     - [19:16]
+     - [23:20]
    * - top, ``clk``
      - 6
-     - [25:20]
+     - [29:24]
    * - top, ``axi_clk``
      - 1
-     - [26]
+     - [30]
    * - top, ``sens_clk``
      - 1
-     - [27]
+     - [31]
 
 Partitions declare their scan ports in RTL, with outputs tied low until the
 chains are stitched.

@@ -6,5 +6,5 @@ set core_margin 1.08
 
 set macro_halo 2.0
 set strap_pitch 5.4
-set scan_chains 4
+set scan_chains 5
 set place_density 0.62

@@ -8,7 +8,7 @@ package sqe_pkg;
   localparam int WRITE_SLOTS = 6;
   localparam int HOLD_ENTRIES = 4;
   localparam int LIST_ENTRIES = 128;
-  localparam int SCAN_SLICE = 4;
+  localparam int SCAN_SLICE = 5;
   localparam int SCAN_COPY = 4;
   localparam int SCAN_TOP_OWN = 8;
   localparam int SCAN_TOP = SLICES * SCAN_SLICE + SCAN_COPY + SCAN_TOP_OWN;

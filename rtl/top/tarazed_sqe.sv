@@ -6,8 +6,8 @@ module tarazed_sqe #(
   input  logic         sens_clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic [27:0]  scan_in,
-  output logic [27:0]  scan_out,
+  input  logic [31:0]  scan_in,
+  output logic [31:0]  scan_out,
 
   // host commands
   input  logic         cmd_valid,
@@ -529,8 +529,8 @@ module tarazed_sqe #(
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[3:0]),
-    .scan_out(scan_out[3:0]),
+    .scan_in(scan_in[4:0]),
+    .scan_out(scan_out[4:0]),
     .wake(slice_wake[0]),
     .req_valid(slice_req_valid[0]),
     .req_ready(slice_req_ready[0]),
@@ -557,8 +557,8 @@ module tarazed_sqe #(
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[7:4]),
-    .scan_out(scan_out[7:4]),
+    .scan_in(scan_in[9:5]),
+    .scan_out(scan_out[9:5]),
     .wake(slice_wake[1]),
     .req_valid(slice_req_valid[1]),
     .req_ready(slice_req_ready[1]),
@@ -585,8 +585,8 @@ module tarazed_sqe #(
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[11:8]),
-    .scan_out(scan_out[11:8]),
+    .scan_in(scan_in[14:10]),
+    .scan_out(scan_out[14:10]),
     .wake(slice_wake[2]),
     .req_valid(slice_req_valid[2]),
     .req_ready(slice_req_ready[2]),
@@ -613,8 +613,8 @@ module tarazed_sqe #(
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[15:12]),
-    .scan_out(scan_out[15:12]),
+    .scan_in(scan_in[19:15]),
+    .scan_out(scan_out[19:15]),
     .wake(slice_wake[3]),
     .req_valid(slice_req_valid[3]),
     .req_ready(slice_req_ready[3]),
@@ -641,8 +641,8 @@ module tarazed_sqe #(
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[19:16]),
-    .scan_out(scan_out[19:16]),
+    .scan_in(scan_in[23:20]),
+    .scan_out(scan_out[23:20]),
     .wake(copy_wake_router || copy_wake_cpl),
     .req_valid(copy_req_valid),
     .req_ready(copy_req_ready),
@@ -680,6 +680,6 @@ module tarazed_sqe #(
   );
 
   // top chains are stitched later
-  assign scan_out[27:20] = 8'd0;
+  assign scan_out[31:24] = 8'd0;
 
 endmodule

@@ -14,8 +14,8 @@ module tb_tarazed_sqe;
 
   // host side
   logic         scan_en;
-  logic [27:0]  scan_in;
-  logic [27:0]  scan_out;
+  logic [31:0]  scan_in;
+  logic [31:0]  scan_out;
   logic         cmd_valid;
   logic         cmd_ready;
   logic [127:0] cmd_data;
