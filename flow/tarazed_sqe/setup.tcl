@@ -47,7 +47,7 @@ set east_copy_ports {cpi_* cpo_*}
 # the array's origin puts the sensor midway between a VDD and a VSS bump (to be kept with the chip's bump map)
 set bump_pitch 50.0
 set bump_offset 25.0
-set bump_first_vdd {36.5 25.0}
+set bump_first_vdd {24.1 25.0}
 set bump_pad 16.0
 set bump_midway_tolerance 5.0
 
@@ -64,7 +64,7 @@ set place_density 0.55
 
 # scan: chains of the top's own flops, by clock; the partitions' chains pass straight through
 set scan_chains 0
-set top_scan_chains {clk {20 6} axi_clk {26 1} sens_clk {27 1}}
+set top_scan_chains {clk {24 6} axi_clk {30 1} sens_clk {31 1}}
 set scan_chain_limit 1500
 
 # partitions' utilization targets (percent of their own core); the tolerance is in points, since the

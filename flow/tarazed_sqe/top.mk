@@ -7,6 +7,10 @@ COPY_LEF = $(firstword $(wildcard $(COPY_VIEWS)/sqe_copy.lef) $(TOP_PLACEHOLDERS
 SLICE_LIB = $(firstword $(wildcard $(SLICE_VIEWS)/sqe_slice_slow.lib) $(TOP_PLACEHOLDERS)/sqe_slice.lib)
 COPY_LIB = $(firstword $(wildcard $(COPY_VIEWS)/sqe_copy_slow.lib) $(TOP_PLACEHOLDERS)/sqe_copy.lib)
 
+# the top's stream takes the partitions' streams; the sensor is a black box whose layout the chip adds
+STREAM_GDS_tarazed_sqe = $(SLICE_VIEWS)/sqe_slice.gds $(COPY_VIEWS)/sqe_copy.gds
+GDS_EMPTY_tarazed_sqe = (fakeram.*|tsense)
+
 MACROS_tarazed_sqe = fakeram7_256x32 tsense sqe_slice sqe_copy
 MACRO_LEFS_tarazed_sqe = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef views/tsense/tsense.lef $(SLICE_LEF) $(COPY_LEF)
 MACRO_LIBS_tarazed_sqe = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib views/tsense/tsense_ss.lib $(SLICE_LIB) $(COPY_LIB)
