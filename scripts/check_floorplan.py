@@ -10,6 +10,9 @@ import re
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+# cells that pass a signal on unchanged or inverted, clock inverters that repair sizes in among them
+REPEATERS = ("BUF", "INV", "HB", "CKINV")
+
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 # targets from the specification and the plan: edges of the ports, top routing layer
@@ -259,7 +262,7 @@ class Netlist:
                     if other == inst or self.direction(other, pin) != "INPUT":
                         continue
                     master = self.design["components"][other]["master"]
-                    if master.startswith(("BUF", "INV", "HB")):
+                    if master.startswith(REPEATERS):
                         following.append(self.net_of.get((other, "Y")))
                     elif not (self.is_flop(other) and pin in ("D", "SI")) and not self.master(other)["class"].startswith("BLOCK"):
                         return False
@@ -278,7 +281,7 @@ class Netlist:
                 return pin
         return None
 
-    def source(self, inst, pin, through=("BUF", "INV", "HB", "ICG")):
+    def source(self, inst, pin, through=REPEATERS + ("ICG",)):
         for _ in range(64):
             net = self.net_of.get((inst, pin))
             if net is None or net not in self.driver:
@@ -300,7 +303,7 @@ class Netlist:
         return name if kind == "PIN" else None
 
     def first_stage(self, inst, own):
-        kind, name = self.source(inst, "D", through=("BUF", "INV", "HB"))
+        kind, name = self.source(inst, "D", through=REPEATERS)
         if kind == "PIN":
             return name in ASYNC_PORTS
         if kind is None:
@@ -328,7 +331,7 @@ class Netlist:
                     if allow_block and inst != "PIN" and self.master(inst)["class"].startswith("BLOCK") and self.direction(inst, pin) == "INPUT":
                         return "block", inst
                 for inst, pin in pins:
-                    if inst != "PIN" and pin == "A" and self.design["components"][inst]["master"].startswith(("BUF", "INV", "HB")):
+                    if inst != "PIN" and pin == "A" and self.design["components"][inst]["master"].startswith(REPEATERS):
                         out = self.net_of.get((inst, "Y"))
                         if out:
                             buffers.append(out)
