@@ -49,6 +49,8 @@ flow_env = LEVEL=$(1) DESIGN=$(1) STAGE_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFOR
 	SDC_FILE=$(SDC_FUNC_$(1)) MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" DONT_USE="$(DONT_USE)"
 
 include tools/tools.mk
+# the protocol models (make model), outside CI
+include formal/model.mk
 
 # a stage reruns when the hash of its inputs changes, whatever the files' dates
 define write_hash
@@ -68,6 +70,9 @@ FLOW_eco = $(addprefix flow/lib/,setup.tcl report.tcl rework.tcl eco.tcl) $(wild
 
 # the stream of a layout: the kit's technology with every LEF of the level, read from anywhere
 KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# the kit's SRAMs have no layout of their own, and a level may name more (black boxes) and add the streams
+# of its blocks
+$(foreach level,$(LEVELS),$(eval GDS_EMPTY_$(level) ?= fakeram.*))
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # a stage that fails leaves no result that looks finished
@@ -122,8 +127,8 @@ $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/final.hash
 	$$(foreach corner,slow typical fast,$$(call view_run,$(1),$$(corner)) &&) true
 	sed -e 's|<lef-files>.*</lef-files>|$$(foreach lef,$$(KIT_LEFS) $$(MACRO_LEFS_$(1)),<lef-files>$$(lef)</lef-files>)|' \
 		$(PLATFORM_DIR)/KLayout/asap7.lyt > $(BUILD)/$(1)/views/$(1).lyt
-	QT_QPA_PLATFORM=offscreen GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/6_final.def \
-		-rd in_files="$$(KIT_GDS)" -rd seal_file= -rd layer_map= \
+	QT_QPA_PLATFORM=offscreen GDS_ALLOW_EMPTY='$$(GDS_EMPTY_$(1))' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/6_final.def \
+		-rd in_files="$$(KIT_GDS) $$(STREAM_GDS_$(1))" -rd seal_file= -rd layer_map= \
 		-rd tech_file=$(BUILD)/$(1)/views/$(1).lyt -rd out_file=$(BUILD)/$(1)/views/$(1).gds \
 		-r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/stream.log 2>&1
 
@@ -174,20 +179,33 @@ flow-ci:
 # continuous integration: model, benches and mutants, the copy partition's flow through placement with its
 # checks and equivalence, early sign-off of every level, and the floorplan check on good and bad input
 SIGNOFF_LEVELS := sqe_slice sqe_copy tarazed_sqe
-.PHONY: ci ci-model ci-signoff ci-flow ci-early ci-floorplan
-ci: ci-model ci-signoff ci-flow ci-early ci-floorplan
+CI_LOGS := $(BUILD)/ci
+.PHONY: ci ci-model ci-signoff ci-flow ci-early ci-floorplan $(addprefix ci-signoff-,$(SIGNOFF_LEVELS))
+# the benches and mutants of the three levels and the copy partition's flow run side by side, each step
+# printing its whole log when it ends; early sign-off and the floorplan check follow on their results
+ci:
+	@mkdir -p $(CI_LOGS)
+	$(MAKE) -j 5 --no-print-directory ci-model ci-signoff ci-flow
+	$(MAKE) --no-print-directory ci-early ci-floorplan
 	@echo "ci: every step passed or is a listed miss in signoff/pending"
 
 ci-model:
-	python3 -m pytest -q model/tests
+	$(TEST_PYTHON) -m pytest -q model/tests
 
-ci-signoff:
-	@set -e; for level in $(SIGNOFF_LEVELS); do \
-		signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-$$level; \
-	done
+ci-signoff: $(addprefix ci-signoff-,$(SIGNOFF_LEVELS))
+
+$(addprefix ci-signoff-,$(SIGNOFF_LEVELS)): ci-signoff-%:
+	@mkdir -p $(CI_LOGS)
+	@signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-$* \
+		> $(CI_LOGS)/signoff-$*.log 2>&1; status=$$?; cat $(CI_LOGS)/signoff-$*.log; exit $$status
 
 # an equivalence miss fails here unless signoff/pending lists it under its own key
 ci-flow:
+	@mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory ci-flow-steps > $(CI_LOGS)/flow.log 2>&1; status=$$?; cat $(CI_LOGS)/flow.log; exit $$status
+
+.PHONY: ci-flow-steps
+ci-flow-steps:
 	$(MAKE) sqe_copy-place
 	$(MAKE) sqe_copy-checks
 	@if $(MAKE) sqe_copy-eqcheck EQUIV_WALL=$(CI_EQUIV_WALL); then echo "eqcheck sqe_copy: equivalent"; \
@@ -204,3 +222,5 @@ ci-floorplan: $(BUILD)/sqe_copy/3_place.odb
 	$(MAKE) floorplan-check-bad
 
 CI_EQUIV_WALL ?= 900
+# the system's Python, with pytest from the distribution's package
+TEST_PYTHON ?= /usr/bin/python3
