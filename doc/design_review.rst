@@ -7,15 +7,16 @@ failing case. A second review covered the plan as changed by the first. The
 formal models then found further faults in the changed rules. Each table gives
 the failing case, its severity, the fix now in the specification, and the run
 that covers it. Bench runs are named by testbench and ``+test`` name (for
-example ``top hazards``). No bench run has been made yet, so their results read
-"not yet run". Model tests and Murphi runs are named where they ran.
+example ``top hazards``). Every bench run of the three sign-off lists passes at
+commit 4108f80, as do the model tests and both Murphi models. Where a named run
+does not drive the failing case, the result says so.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 27 18 12
+   :widths: 5 27 8 24 16 20
 
    * - ID
      - Failing case
@@ -32,7 +33,7 @@ First review
        only replaces the C7 read and loads only while empty, and a completion
        frees the die's issued slot.
      - slice r1, slice order, model ``test_slice``
-     - bench not yet run, model passes
+     - passes, bench check at 4108f80, model passes
    * - R2
      - The single-port slice SRAMs could not take the C5 write and the C7 read,
        or the context write and a completion read, in one cycle, so an access
@@ -41,7 +42,7 @@ First review
      - Reads go first, and C5 writes wait in a two-entry write buffer with
        forwarding, whose ready returns through C4 and C3.
      - slice burst (``dieops_per_kcycle`` at least 1,000), slice mixed
-     - not yet run
+     - passes, bench check at 4108f80
    * - R3
      - A stall of a few cycles on ``cpi`` or ``cpo`` left fill and drain on
        the same staging bank for the rest of the page, corrupting data or
@@ -50,7 +51,7 @@ First review
      - A bank arbiter lets the drain go first and the fill wait one cycle.
        The fill never overtakes the drain.
      - copy stalls, copy workload (1,000 words a kilocycle each way)
-     - not yet run
+     - passes, bench check at 4108f80
    * - R4
      - A copy declaring as many ranges as the table holds waited at C2 forever
        and froze all 256 queues.
@@ -58,7 +59,8 @@ First review
      - A copy has at most three source ranges. An invalid copy completes with
        COPY_RANGE and takes no entry.
      - top hazards with 8, 16 and 24 entries, Murphi case M9
-     - bench not yet run, Murphi case found
+     - passes, bench check at 4108f80 with 8 entries, Murphi passes. No run
+       checks 16 or 24 entries yet.
    * - R5
      - A held write, a ninth command for a full die or a waiting copy's list
        beats stopped every queue at C2.
@@ -67,7 +69,7 @@ First review
        copy path after C2, ``cmd_copy_ready`` and a circular list RAM.
      - top hazards, top workload (``cmd_to_dieop_cycles`` at most 10),
        ``sqe_pipeline.m``
-     - bench not yet run, Murphi passes
+     - passes, bench check at 4108f80, Murphi passes
    * - R6
      - Clock gates opened only by ``wake`` or outstanding operations, so
        partitions saw no clock in reset, slept with throttled programs queued,
@@ -76,7 +78,7 @@ First review
      - The enable is ``wake`` or busy, and no handshake completes while a gate
        is closed.
      - top reset_x, slice r6, copy gate, Murphi case M10
-     - bench not yet run, Murphi case found
+     - passes, bench check at 4108f80, Murphi passes
    * - R7
      - A level ``prog_allow`` let five programs through per window, and a
        one-cycle pulse was lost when the pick was a read.
@@ -84,7 +86,8 @@ First review
      - A ``prog_grant`` pulse sets a one-bit credit that a program clears, and
        ``prog_stop`` clears it at level 2.
      - slice r7, top throttle, model ``test_throttle``
-     - bench not yet run, model passes
+     - passes, bench check at 4108f80 for the count of programs, model passes.
+       No bench run checks a grant that meets a read pick yet.
    * - R8
      - ``dop0`` crosses three slices in about 264 ps, so the 35% slice share
        missed the 555 ps port delay by 130 ps.
@@ -92,7 +95,7 @@ First review
      - The slices' edge flops are the port flops, and the slice budget is the
        port delay plus the crossing, about 260 ps inside the slice.
      - flat timing at SS with parasitics, top workload on dies of every slice
-     - not yet run
+     - top workload passes, bench check at 4108f80. Flat timing not yet run.
    * - R9
      - An AXI4-Lite table access waited for a free C1 cycle, which a command
        burst never left.
@@ -100,13 +103,14 @@ First review
      - A pending access drops ``cmd_ready`` for one cycle and uses that bubble
        at C1.
      - top axi
-     - not yet run
+     - passes, bench check at 4108f80
    * - R10
      - Counters in ``axi_clk`` missed every other core event.
      - minor
      - Counters count in ``clk`` and are read as a synchronous path.
      - top axi, top workload (counters against the model)
-     - not yet run
+     - passes in top axi, bench check at 4108f80. Top workload reads no
+       counter.
    * - R11
      - A core reset just after an ``axi_clk`` edge let the AXI side accept a
        write and then drop it.
@@ -114,7 +118,7 @@ First review
      - The AXI reset comes from the core synchronizer and is released no
        earlier. AXI readies are low while either domain is in reset.
      - top resets
-     - not yet run
+     - passes, bench check at 4108f80
    * - R12
      - Trim written just after disable reached the still-enabled sensor, and a
        stopped or disabled sensor left level 2 in force.
@@ -122,14 +126,14 @@ First review
      - Trim loads only while the synchronized enable is low, the first code
        is ignored, and a strobe watchdog sets a fault and level 1.
      - top sensor, model ``test_throttle``
-     - bench not yet run, model passes
+     - passes, bench check at 4108f80, model passes
    * - R13
      - The list loader got two entries a beat but the list RAM takes one write
        a cycle, shared with the walker.
      - minor
      - The loader holds every other beat, and the walker shares the port.
-     - copy lists
-     - not yet run
+     - copy list
+     - passes, bench check at 4108f80
    * - R14
      - The 2% mesh share was allowed next to the sensor, whose pins need 1% in
        all, and a one-cut stack alone drops 5.7%.
@@ -145,7 +149,8 @@ First review
      - The copy partition sits 12 um under the slices, and the spare height
        lies along the south edge in the top region.
      - floorplan check in CI
-     - not yet run
+     - no run checks this yet. CI checks the copy partition and a bad
+       floorplan, not the placed top.
 
 One reading held that the kit ships a simulation model of ``fakeram7_128x64``.
 Its LEF and Liberty exist but its Verilog view is an empty stub, so the project
@@ -156,7 +161,7 @@ Second review
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 30 23 12
+   :widths: 5 27 27 21 20
 
    * - Case
      - What held for the plan
@@ -169,13 +174,14 @@ Second review
      - A held write records every matching entry and leaves only when none is
        valid. No copy is admitted while any write is held.
      - top hazards, Murphi cases M7 and M8
-     - bench not yet run, Murphi cases found
+     - passes, bench check at 4108f80 for a write held on two copies, Murphi
+       passes. No bench run sends a copy while a write is held yet.
    * - 2
      - A destination program that failed at the die went unreported, and the
        copy completed with success.
      - Any nonzero die status of a destination program gives COPY_PROGRAM.
      - copy errors, model ``test_copy``
-     - bench not yet run, model passes
+     - passes, bench check at 4108f80, model passes
    * - 3
      - After a reset with operations outstanding, a stale completion or page
        could meet a new operation of the same die or tag.
@@ -183,28 +189,32 @@ Second review
        operations, completions and pages before ``rst_n`` rises.
      - top resets, slice reset and copy reset, each with operations
        outstanding
-     - not yet run
+     - passes, bench check at 4108f80
    * - 4
      - A CRC failure found at drain could not stop the page, which was already
        on ``cpo``, and its program followed.
      - ``cpo_page_good`` at the page end, and the program only after a good
        page end.
      - copy errors, model ``test_copy``
-     - bench not yet run, model passes
+     - passes, bench check at 4108f80 for a program only after a good page end,
+       model passes. No bench run makes a page fail at drain yet.
    * - 5
      - At level 2 stopped programs filled a die's eight slots, and reads of
        that die then filled the hold queue and stopped C2.
      - ``WRITE_SLOTS`` = 6 keeps two slots for reads, with ``cmd_wr_ready``.
        The models added three rules (cases M1, M2 and M4).
      - top throttle, top hazards, ``sqe_pipeline.m``
-     - bench not yet run, Murphi passes
+     - passes, bench check at 4108f80 for programs under ``cmd_wr_ready`` at
+       level 2, Murphi passes. No bench run reads the stopped die at level 2
+       yet. Top axi checks the two read slots at level 0.
    * - 6
      - Hold releases could win the merge cycle after cycle, so a command for an
        idle die waited past ten cycles.
      - The stream goes first after a lost merge. The models widened this to
        three cycles (case M5).
      - top hazards, top workload, model ``test_top``
-     - bench not yet run, model passes
+     - passes, bench check at 4108f80 for reads to idle dies within ten cycles,
+       model passes. No bench run drives a run of hold releases yet.
 
 Case 5 keeps a known limit. Reads of the same die and block as a write held at
 level 2 are held behind it, so five such reads to one slice can fill its hold
@@ -314,6 +324,20 @@ reference model, which has full sizes.
        until the level falls.
      - The READ completes at level 2.
      - top throttle, model ``test_level_two_stops_programs_not_reads``
+
+The model tests of this table pass. Of the bench runs named, top hazards drives
+cases M9 and M11 and copy gate drives case M10, and all three pass at commit
+4108f80. No bench run drives the other cases yet:
+
+* Top throttle sends no read to a die whose write slots are full (cases M1, M2
+  and M12).
+* Top hazards sends no copy while a write is held or on its way to a hold queue
+  (cases M3 and M7), and no copy ends with COPY_RANGE while a write is held on
+  it (case M8).
+* Top hazards offers no write under ``cmd_wr_ready`` (case M4).
+* Top hazards has no two copies that cross (case M6).
+* Top hazards releases no run of held writes while reads stream (case M5),
+  although it checks the ten-cycle bound for every read to an idle die.
 
 Model runs
 ----------
