@@ -34,6 +34,7 @@
       "+test=stalls +seed=2",
       "+test=errors +seed=1",
       "+test=errors +seed=2",
+      "+test=order +seed=1",
       "+test=list +seed=1",
       "+test=retire +seed=1",
       "+test=gate +seed=1",

@@ -135,6 +135,7 @@ module tb_sqe_copy;
   int          range_bad_index [COPY_LIMIT];
   int          page_delay [COPY_LIMIT];
   int          swap_index [COPY_LIMIT];
+  bit          swap_done [COPY_LIMIT];
 
   // progress of each copy
   int          copy_state [COPY_LIMIT];
@@ -359,6 +360,7 @@ module tb_sqe_copy;
     range_bad_index[c] = -1;
     page_delay[c] = -1;
     swap_index[c] = -1;
+    swap_done[c] = 1'b0;
     copy_state[c] = 0;
     copy_admitted[c] = NEVER;
     next_read[c] = 0;
@@ -1142,6 +1144,7 @@ module tb_sqe_copy;
         read_fifo_index[1] = held_index;
         read_fifo_ready[1] = held_ready;
         swap_index[held_copy] = -1;
+        swap_done[held_copy] = 1'b1;
         swap_wait = 0;
       end else begin
         swap_wait++;
@@ -1379,6 +1382,64 @@ module tb_sqe_copy;
     check_pulses();
   endtask
 
+  // sources on dies of two slices in turn, so neighbouring pages may return swapped
+  task automatic plan_order(int c, int swap, int crc, int decode, int program_page);
+    set_sources(c, random_range(0, 63), random_range(64, 127));
+    swap_index[c] = swap;
+    crc_page[c] = crc;
+    crc_sector[c] = random_range(0, 3);
+    crc_in_data[c] = chance(50);
+    decode_page[c] = decode;
+    decode_status[c] = random_range(2, 3);
+    program_fail_page[c] = program_page;
+  endtask
+
+  // failures that arrive behind a failure later in the list, around list index 32 and at
+  // indices with bit 1 set, with failed destination programs before and after them
+  task automatic test_order();
+    // count, page overtaken by the next one on cpi, crc page, uncorrectable page, failed program
+    int plan [10][5] = '{
+      '{36, 31, 32, 31, 4},
+      '{40, 33, 34, 33, 2},
+      '{36, 31, 31, 32, 30},
+      '{40, 34, 35, -1, 34},
+      '{38, -1, 35, 34, 37},
+      '{35, 33, -1, -1, 34},
+      '{8, 2, 2, 3, 6},
+      '{12, 1, 2, 1, 10},
+      '{6, 2, 3, 2, 1},
+      '{5, 1, 1, 2, 0}
+    };
+    int planned [10];
+    op_ready_percent = 90;
+    cpi_gap_percent = 1;
+    cpo_gap_percent = 1;
+    early_read_percent = 30;
+    program_delay_min = 10;
+    program_delay_max = 50;
+    for (int k = 0; k < 10; k++) begin
+      planned[k] = make_copy(plan[k][0]);
+      plan_order(planned[k], plan[k][1], plan[k][2], plan[k][3], plan[k][4]);
+      host_queue.push_back(planned[k]);
+
+      // the first alone in the partition, the rest in flight together, the long ones first
+      // and then short ones that wait on slow destination programs while the next is admitted
+      if (k == 0) begin
+        wait_retired(80000);
+        program_delay_min = 8000;
+        program_delay_max = 12000;
+      end
+    end
+    wait_retired(300000);
+
+    for (int k = 0; k < 10; k++) begin
+      if (plan[k][1] >= 0 && !swap_done[planned[k]]) begin
+        fail($sformatf("copy %0d page %0d was never overtaken by page %0d on cpi", planned[k], plan[k][1], plan[k][1] + 1));
+      end
+    end
+    check_pulses();
+  endtask
+
   task automatic test_list();
     int walking;
     int full;
@@ -1555,6 +1616,7 @@ module tb_sqe_copy;
       "workload": test_workload();
       "stalls": test_stalls();
       "errors": test_errors();
+      "order": test_order();
       "list": test_list();
       "gate": test_gate();
       "retire": test_retire();
