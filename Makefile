@@ -118,9 +118,17 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.hash
 	$$(call pnr_run,$(1),route)
 	@cat $(BUILD)/$(1)/reports/5_route_summary.txt
 
-# abstract, timing views at three corners, netlist and stream
+# a round of edits on the routed layout for the last violations (flow/<level>/eco.tcl)
+$(1)-eco: $(BUILD)/$(1)/5_1_eco.odb
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/5_route.odb $$(SDC_FUNC_$(1)) $$(call FLOW_eco,$(1)) tools/tools.mk $(PNR_HOOKS) FORCE
+	$$(call write_hash,$$@,$$(filter-out FORCE,$$^),$$(DONT_USE) $$(MACROS_$(1)))
+$(BUILD)/$(1)/5_1_eco.odb: $(BUILD)/$(1)/eco.hash
+	$$(call pnr_run,$(1),eco)
+	@cat $(BUILD)/$(1)/reports/5_1_eco_summary.txt
+
+# abstract, timing views at three corners, netlist and stream, from the layout after the ECO stage
 $(1)-final: $(BUILD)/$(1)/6_final.odb
-$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/5_route.odb $$(SDC_FUNC_$(1)) $$(call FLOW_final,$(1)) tools/tools.mk FORCE
+$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/5_1_eco.odb $$(SDC_FUNC_$(1)) $$(call FLOW_final,$(1)) tools/tools.mk FORCE
 	$$(call write_hash,$$@,$$(filter-out FORCE,$$^),$$(DONT_USE) $$(MACROS_$(1)))
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/final.hash
 	$$(call pnr_run,$(1),final)
@@ -131,14 +139,6 @@ $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/final.hash
 		-rd in_files="$$(KIT_GDS) $$(STREAM_GDS_$(1))" -rd seal_file= -rd layer_map= \
 		-rd tech_file=$(BUILD)/$(1)/views/$(1).lyt -rd out_file=$(BUILD)/$(1)/views/$(1).gds \
 		-r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/stream.log 2>&1
-
-# a round of edits on the finished layout (flow/<level>/eco.tcl)
-$(1)-eco: $(BUILD)/$(1)/7_eco.odb
-$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/6_final.odb $$(SDC_FUNC_$(1)) $$(call FLOW_eco,$(1)) tools/tools.mk $(PNR_HOOKS) FORCE
-	$$(call write_hash,$$@,$$(filter-out FORCE,$$^),$$(DONT_USE) $$(MACROS_$(1)))
-$(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/eco.hash
-	$$(call pnr_run,$(1),eco)
-	@cat $(BUILD)/$(1)/reports/7_eco_summary.txt
 
 # constraints, macros and supplies of the placed design, by the router's own reports
 $(1)-checks: $(BUILD)/$(1)/3_place.odb

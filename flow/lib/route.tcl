@@ -36,7 +36,7 @@ filler_placement [filler_cells]
 global_connect
 
 # slew and timing again on extracted wires: delay cells for hold can end up driving long wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing 5_route_pre
 rework {
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin 0
@@ -45,5 +45,5 @@ rework {
 
 # the database is written before extraction, which drops the router's patches
 save_stage 5_route
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing 5_route
 report_stage 5_route

@@ -90,6 +90,14 @@ proc save_stage {name} {
   write_verilog -remove_cells [concat $tap_cell [filler_cells]] $stage_dir/$name.v
 }
 
+# parasitics of the routed wires for the timer, which takes an extraction only through a SPEF file
+proc extract_for_timing {name} {
+  global platform stage_dir
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $stage_dir/$name.spef
+  read_spef $stage_dir/$name.spef
+}
+
 # a level's own copy of a library script, where it has one
 proc level_script {name} {
   global flow_dir level

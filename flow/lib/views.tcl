@@ -12,6 +12,6 @@ proc set_driving_cell {args} {}
 read_constraints
 set_propagated_clock [all_clocks]
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing views_$corner
 file mkdir $stage_dir/views
 write_timing_model -library_name ${design}_$corner $stage_dir/views/${design}_$corner.lib
