@@ -1,5 +1,10 @@
-include = "signoff/sqe_slice.limits.toml"
+include = ["signoff/sqe_slice.limits.toml", "signoff/sqe_slice.$variant.toml"]
+name = "sqe_slice-$variant"
 design = "designs/sqe_slice.json"
+
+# the power run's variant: full (the workload) or idle
+[vars]
+variant = "full"
 
 [files]
 synth = "build/sqe_slice/1_synth.v"

@@ -1,7 +1,12 @@
-include = "signoff/tarazed_sqe.limits.toml"
+include = ["signoff/tarazed_sqe.limits.toml", "signoff/tarazed_sqe.power.toml", "signoff/tarazed_sqe.$variant.toml"]
+name = "tarazed_sqe-$variant"
 design = "designs/tarazed_sqe.json"
 patience = 3
 related_clocks = [["clk", "axi_clk"]]
+
+# the power run's variant: full (the workload) or idle
+[vars]
+variant = "full"
 
 [files]
 synth = "build/tarazed_sqe/1_synth.v"
@@ -40,12 +45,14 @@ name = "sqe_slice"
 lef = "build/sqe_slice/views/sqe_slice.lef"
 gds = "build/sqe_slice/views/sqe_slice.gds"
 lib = { slow = "build/sqe_slice/views/sqe_slice_slow.lib", typical = "build/sqe_slice/views/sqe_slice_typical.lib", fast = "build/sqe_slice/views/sqe_slice_fast.lib" }
+report = "build/signoff/sqe_slice-full/report.json"
 
 [[macro]]
 name = "sqe_copy"
 lef = "build/sqe_copy/views/sqe_copy.lef"
 gds = "build/sqe_copy/views/sqe_copy.gds"
 lib = { slow = "build/sqe_copy/views/sqe_copy_slow.lib", typical = "build/sqe_copy/views/sqe_copy_typical.lib", fast = "build/sqe_copy/views/sqe_copy_fast.lib" }
+report = "build/signoff/sqe_copy-full/report.json"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -57,3 +64,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
+
+# the scan ports in functional mode: the tester holds them still, so they get a token 50 ps outside
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.05]
+output_ns = [0.0, 0.05]

@@ -1,0 +1,5 @@
+# the full-load variant of the power run: the sustained workload
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
