@@ -1,3 +1,3 @@
 # the full-load variant of the power run: the sustained workload
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"

@@ -1,3 +1,3 @@
 # the idle variant of the power run: queues empty, clocks running
 [power]
-workload = "test=idle"
+workload = "test=idle,seed=1"

@@ -1,5 +1,5 @@
 # the full-load variant of the power run: the sustained workload
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
