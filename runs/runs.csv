@@ -39,3 +39,6 @@ route-5,2026-12-22,sqe_copy,f9b45d8 + working RTL (synth 85e9a80aa984),route,-0.
 route-6,2026-12-22,sqe_copy,f9b45d8 + working RTL (synth 85e9a80aa984),route,0.004,0.000,0.012,,0,2995.7,19413,route stage ends with a repair round on extracted wires (762 nets routed again); 9 slew misses left
 route-6,2026-12-22,sqe_slice,f9b45d8 + working RTL (synth df940d64d589),route,0.008,0.000,0.007,,0,3853.8,19736,same route stage (88 nets routed again); no slew misses
 eq-1,2026-12-22,sqe_copy,f9b45d8 + working RTL (synth 85e9a80aa984),eqcheck,,,,,,,,placed and synthesized netlists INCONCLUSIVE against the RTL (no relation found in 500 to 1500 s) since the RTL registers its reset; earlier RTL proved in seconds; flow-ci fails here
+route-7,2026-12-22,sqe_slice,5c9b205,eco,0.013,0.000,0.011,,0,4332.8,21771,five scan chains (1465 flops); repair after routing and the ECO round now time on the extraction read back as SPEF
+route-7,2026-12-22,sqe_copy,5c9b205,eco,0.005,0.000,0.011,,0,2995.0,19357,same flow; sign-off electrical passes (11 slew and one load miss gone)
+top-v6,2026-12-22,tarazed_sqe,5c9b205,eco,0.033,0.000,0.013,,0,5339.7,34487,partitions' views written on extracted wires; 32 scan ports; bump array moved with the sensor; floorplan check passes
