@@ -56,7 +56,9 @@
       "+test=sensor +seed=1",
       "+test=axi +seed=1",
       "+test=resets +seed=1",
-      "+test=reset_x +seed=1"
+      "+test=reset_x +seed=1",
+      "+test=room +seed=1",
+      "+test=copies +seed=1"
     ]
   },
   "macros": [

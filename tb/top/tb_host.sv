@@ -64,6 +64,9 @@ module tb_host (
   // a gated command goes out only in a cycle in which its gate and cmd_ready
   // are both high, so it is taken at the end of that cycle
   function automatic bit gate_open(command_t c);
+    if (cycle < c.not_before) begin
+      return 1'b0;
+    end
     case (c.gate)
       GATE_WR: return cmd_wr_ready === 1'b1 && cmd_ready === 1'b1;
       GATE_COPY: return cmd_copy_ready === 1'b1 && cmd_ready === 1'b1;

@@ -58,6 +58,7 @@ package tb_sqe_pkg;
     int          copy;
     int          gate;
     bit          probe;
+    longint      not_before;
   } command_t;
 
   typedef struct {

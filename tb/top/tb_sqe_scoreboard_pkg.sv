@@ -28,6 +28,7 @@ package tb_sqe_scoreboard_pkg;
   int die_copy [128];
   int die_pending [128];
   int die_order [128][$];
+  int slice_done [4][$];
   int slice_pending [4];
   int slice_pending_other [4];
   bit die_reserved [128];
@@ -100,6 +101,7 @@ package tb_sqe_scoreboard_pkg;
       die_pending[d] = 0;
     end
     for (int s = 0; s < 4; s++) begin
+      slice_done[s].delete();
       slice_pending[s] = 0;
       slice_pending_other[s] = 0;
       program_history[s][0] = -1;
@@ -593,6 +595,7 @@ package tb_sqe_scoreboard_pkg;
       if (rec_state.exists(key)) begin
         rec_state[key] = REC_DIE_DONE;
         rec_die_status[key] = d[11:8];
+        slice_done[slice].push_back(key);
       end
     end else begin
       n = die_copy[die];
@@ -623,6 +626,16 @@ package tb_sqe_scoreboard_pkg;
     end
     if (c.kind == KIND_HOST) begin
       die_pending[c.die]--;
+      for (int i = 0; i < slice_done[c.die[6:5]].size(); i++) begin
+        if (slice_done[c.die[6:5]][i] == key) begin
+          if (i != 0) begin
+            fail($sformatf("qid %0d cid %0d completed ahead of %0d host commands whose die completions reached slice %0d first",
+                           c.qid, c.cid, i, c.die[6:5]));
+          end
+          slice_done[c.die[6:5]].delete(i);
+          break;
+        end
+      end
       if (rec_state[key] != REC_DIE_DONE) begin
         fail($sformatf("qid %0d cid %0d completed before its die operation completed", c.qid, c.cid));
       end else begin

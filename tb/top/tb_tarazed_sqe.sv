@@ -374,6 +374,47 @@ module tb_tarazed_sqe;
     end
   end
 
+  // with nothing in flight for a while every partition's clock gate is
+  // closed, and the readies at its pins fall with it
+  int quiet_cycles = 0;
+  bit asleep_failed = 0;
+
+  initial forever begin
+    @(posedge clk);
+    #(period_ns * 0.2);
+    if (rst_n === 1'b1 && !reset_low && cycle > reset_rise + 8 && outstanding == 0 && !host_busy &&
+        main_queue.size() == 0 && side_queue.size() == 0 && cmd_valid !== 1'b1 && cpi_valid !== 1'b1) begin
+      quiet_cycles++;
+    end else begin
+      quiet_cycles = 0;
+    end
+    if (quiet_cycles > 24 && !asleep_failed) begin
+      if (cpi_ready !== 1'b0 || cpl_ready[0] !== 1'b0 || cpl_ready[1] !== 1'b0 || cpl_ready[2] !== 1'b0 ||
+          cpl_ready[3] !== 1'b0) begin
+        fail($sformatf("readies up %0d cycles into a quiet spell: cpi_ready %b, cpl_ready %b%b%b%b", quiet_cycles,
+                       cpi_ready, cpl_ready[0], cpl_ready[1], cpl_ready[2], cpl_ready[3]));
+        asleep_failed = 1;
+      end
+    end
+  end
+
+  // die completions offered to one slice and cycles in which it took none
+  int burst_slice = -1;
+  int burst_stalls = 0;
+  int burst_taken = 0;
+
+  initial forever begin
+    @(posedge clk);
+    #(period_ns * 0.2);
+    if (burst_slice >= 0 && cpl_valid[burst_slice] === 1'b1) begin
+      if (cpl_ready[burst_slice] === 1'b1) begin
+        burst_taken++;
+      end else begin
+        burst_stalls++;
+      end
+    end
+  end
+
   // sensor model control
   task automatic sensor_code(int code);
     tsense_env::code = 10'(code);
@@ -504,6 +545,7 @@ module tb_tarazed_sqe;
     c.copy = -1;
     c.gate = gate;
     c.probe = gate == GATE_PROBE;
+    c.not_before = 0;
     return c;
   endfunction
 
@@ -521,6 +563,7 @@ module tb_tarazed_sqe;
     c.copy = n;
     c.gate = gate;
     c.probe = 0;
+    c.not_before = 0;
     return c;
   endfunction
 
@@ -1563,6 +1606,226 @@ module tb_tarazed_sqe;
     wait_quiet(8000, "stress");
   endtask
 
+  // queue q is bound to die q; commands go out in slice order 0, 1, 2, 3
+  function automatic int interleaved_die(int i);
+    return (i % 4) * 32 + i / 4;
+  endfunction
+
+  task automatic wait_host_idle(int extra);
+    while (main_queue.size() > 0 || side_queue.size() > 0 || host_busy) begin
+      @(posedge clk);
+    end
+    wait_cycles(extra);
+  endtask
+
+  task automatic check_issue_order(command_t first, command_t second, string what);
+    if (dop_cycle_of[int'(first.cid)] >= dop_cycle_of[int'(second.cid)]) begin
+      fail($sformatf("%s: cid %0d (die %0d block %0d) issued at %0d, not ahead of cid %0d (block %0d) at %0d", what,
+                     first.cid, first.die, first.block, dop_cycle_of[int'(first.cid)], second.cid, second.block,
+                     dop_cycle_of[int'(second.cid)]));
+    end
+  endtask
+
+  // room: six programs and two reads on every die, every hold queue full,
+  // and every die of a slice eligible at once behind a stalled port
+  task automatic test_room();
+    command_t programs [128][6];
+    command_t reads [128][2];
+    command_t held [4][10];
+    command_t passing [4];
+    command_t sweep [128];
+    logic [31:0] holds;
+    int die;
+    int hold_die [4] = '{9, 50, 83, 126};
+    watchdog_cycles = 20000;
+    for (int q = 0; q < 128; q++) begin
+      bind_queue(q, {25'd0, 7'(q)});
+    end
+
+    // the first program of each die stays out until its reads have arrived
+    for (int d = 0; d < 128; d++) begin
+      die_latency[d] = 1500;
+    end
+    reg_read(REG_CNT_HOLD, holds);
+    for (int k = 0; k < 6; k++) begin
+      for (int i = 0; i < 128; i++) begin
+        die = interleaved_die(i);
+        programs[die][k] = host_command(OPC_PROGRAM, die, 100 + k, k, GATE_NONE);
+        send(programs[die][k]);
+      end
+    end
+    for (int j = 0; j < 2; j++) begin
+      for (int i = 0; i < 128; i++) begin
+        die = interleaved_die(i);
+        reads[die][j] = host_command(OPC_READ, die, 200 + j, j, GATE_NONE);
+        send(reads[die][j]);
+      end
+    end
+    wait_host_idle(30);
+    reg_expect(REG_CNT_HOLD, holds, "CNT_HOLD after six programs and two reads on every die");
+    for (int d = 0; d < 128; d++) begin
+      die_latency[d] = 0;
+    end
+    wait_quiet(8000, "six programs and two reads on every die");
+    for (int d = 0; d < 128; d++) begin
+      for (int j = 0; j < 2; j++) begin
+        check_issue_order(reads[d][j], programs[d][1], "read in a slot kept for reads");
+      end
+      for (int k = 1; k < 6; k++) begin
+        check_issue_order(programs[d][k - 1], programs[d][k], "programs of one die");
+      end
+    end
+
+    // ten programs on one die of each slice: four wait in each hold queue,
+    // and a read to another block still passes
+    reg_read(REG_CNT_HOLD, holds);
+    for (int s = 0; s < 4; s++) begin
+      die_latency[hold_die[s]] = 800;
+    end
+    for (int k = 0; k < 10; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        held[s][k] = host_command(OPC_PROGRAM, hold_die[s], 300 + k, k, GATE_NONE);
+        send(held[s][k]);
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      passing[s] = host_command(OPC_READ, hold_die[s], 400, 0, GATE_NONE);
+      send(passing[s]);
+    end
+    wait_host_idle(30);
+    reg_expect(REG_CNT_HOLD, holds + 16, "CNT_HOLD with every hold queue full");
+    for (int s = 0; s < 4; s++) begin
+      die_latency[hold_die[s]] = 0;
+    end
+    wait_quiet(8000, "full hold queues");
+    for (int s = 0; s < 4; s++) begin
+      check_issue_order(passing[s], held[s][1], "read past a full hold queue");
+      for (int k = 1; k < 10; k++) begin
+        check_issue_order(held[s][k - 1], held[s][k], "held programs of one die");
+      end
+    end
+
+    // reads, then programs, then a mix on half the dies, queued on every die
+    // while the dop ports take nothing
+    for (int round = 0; round < 3; round++) begin
+      logic [7:0] opcode;
+      dop_ready_percent = 0;
+      for (int i = 0; i < 128; i++) begin
+        die = interleaved_die(i);
+        if (round < 2 || chance(50)) begin
+          opcode = round == 0 ? OPC_READ : (round == 1 ? OPC_PROGRAM : (chance(50) ? OPC_READ : OPC_ERASE));
+          sweep[die] = host_command(opcode, die, 500 + round, round, GATE_NONE);
+          send(sweep[die]);
+        end
+      end
+      wait_host_idle(40);
+      dop_ready_percent = 100;
+      wait_quiet(4000, "every die eligible at once");
+    end
+
+    // one read on each die of a slice with one latency, so that the die
+    // completions arrive back to back; the slice takes one a cycle
+    for (int s = 0; s < 4; s++) begin
+      for (int d = 0; d < 32; d++) begin
+        die_latency[32 * s + d] = 40;
+      end
+      burst_slice = s;
+      burst_stalls = 0;
+      burst_taken = 0;
+      for (int d = 0; d < 32; d++) begin
+        send(host_command(OPC_READ, 32 * s + d, 700 + s, d, GATE_NONE));
+      end
+      wait_quiet(2000, "back-to-back die completions");
+      if (burst_taken != 32 || burst_stalls > 4) begin
+        fail($sformatf("slice %0d took %0d back-to-back die completions with %0d cycles of cpl%0d_ready low", s,
+                       burst_taken, burst_stalls, s));
+      end
+      for (int d = 0; d < 32; d++) begin
+        die_latency[32 * s + d] = 0;
+      end
+    end
+    burst_slice = -1;
+  endtask
+
+  // copies: two copies of four ranges fill the hazard table, reads of every
+  // range pass and a write to every range waits for its copy; then reads to
+  // idle dies meet copy programs at the merge
+  task automatic test_copies();
+    int pair [2];
+    command_t writes [$];
+    command_t passing [$];
+    logic [31:0] holds;
+    int n;
+    longint page_end;
+    command_t probe;
+    watchdog_cycles = 40000;
+    for (int q = 0; q < 128; q++) begin
+      bind_queue(q, {25'd0, 7'(q)});
+    end
+
+    // sources in slices 0 to 2, destination in slice 3; slow source reads keep
+    // both copies running while the writes arrive
+    for (int k = 0; k < 2; k++) begin
+      logic [6:0] dies [3];
+      logic [11:0] blocks [3];
+      for (int r = 0; r < 3; r++) begin
+        dies[r] = 7'(8 + k + 32 * r);
+        blocks[r] = 12'(10 + 3 * k + r);
+        die_latency[dies[r]] = 500;
+      end
+      pair[k] = copy_new(dies[0], blocks[0], 8'd0, 3, 7'(104 + k), 12'(40 + k), 8'd0);
+      copy_spread(pair[k], 3, dies, blocks);
+      copy_finish(pair[k]);
+      send_copy(pair[k], 120 + k, k == 0 ? GATE_COPY : GATE_NONE);
+    end
+    reg_read(REG_CNT_HOLD, holds);
+    for (int k = 0; k < 2; k++) begin
+      n = pair[k];
+      writes.push_back(host_command(OPC_PROGRAM, copy_dst_die[n], copy_dst_lo[n], 200, GATE_NONE));
+      passing.push_back(host_command(OPC_READ, copy_dst_die[n], copy_dst_lo[n], 201, GATE_NONE));
+      for (int r = 0; r < 3; r++) begin
+        writes.push_back(host_command(r == 2 ? OPC_ERASE : OPC_PROGRAM, copy_src_die[n][r], copy_src_lo[n][r], 202,
+                                      GATE_NONE));
+        passing.push_back(host_command(OPC_READ, copy_src_die[n][r], copy_src_lo[n][r], 203, GATE_NONE));
+      end
+    end
+    foreach (passing[i]) begin
+      send(passing[i]);
+    end
+    foreach (writes[i]) begin
+      send(writes[i]);
+    end
+    wait_host_idle(40);
+    reg_expect(REG_CNT_HOLD, holds + 32'(writes.size()), "CNT_HOLD with a write on every range of two copies");
+    for (int r = 0; r < 3; r++) begin
+      for (int k = 0; k < 2; k++) begin
+        die_latency[8 + k + 32 * r] = 0;
+      end
+    end
+    wait_quiet(16000, "writes on every range of two copies");
+
+    // a copy within each slice, and a read to an idle die of that slice sent
+    // i + 1 cycles after page i left with page_good, so that for one of the
+    // five pages the read meets the page's program at the merge
+    latency_min = 4;
+    latency_max = 12;
+    for (int s = 0; s < 4; s++) begin
+      n = copy_new(7'(32 * s + 20), 12'(30 + s), 8'd0, 5, 7'(32 * s + 21), 12'(50 + s), 8'd0);
+      copy_finish(n);
+      send_copy(n, 124 + s, GATE_COPY);
+      for (int i = 0; i < 5; i++) begin
+        while (copy_good_cycle[n][i] < 0 && !copy_retired[n]) begin
+          @(posedge clk);
+        end
+        page_end = copy_good_cycle[n][i];
+        probe = host_command(OPC_READ, 32 * s + 2 + i, 60 + i, i, GATE_PROBE);
+        probe.not_before = page_end + 1 + i;
+        send_side(probe);
+      end
+      wait_copy(n, 12000);
+    end
+  endtask
+
   // four-state reset: reset from time zero, no traffic
   task automatic test_reset_x();
     watchdog_cycles = 2000;
@@ -1617,6 +1880,8 @@ module tb_tarazed_sqe;
       "resets": test_resets();
       "reset_x": test_reset_x();
       "stress": test_stress();
+      "room": test_room();
+      "copies": test_copies();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 
