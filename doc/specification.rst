@@ -273,9 +273,13 @@ operation, a hold-queue release and the stream command at C2. The copy path
 goes first, then the hold queue, then the stream, except that in the three
 cycles after the stream command lost a merge the stream goes first. The three
 cycles cover the stream command that lost and the two behind it in C0 and C1,
-which are each already one cycle late. A stream command for an idle die
-therefore loses at most one cycle in all, and ``cmd_to_dieop_cycles`` is at
-most 10. A command held in a hold queue, or stopped at C2 by a full hold
+which are each already one cycle late. A stream command for an empty die
+also goes ahead of a copy operation or hold release whose die may be empty,
+because that rival would take the slice's bypass and the stream command would
+lose a second cycle there. The stream sees its rivals as they were registered
+a cycle before, so a copy operation or hold head waits one cycle after it
+arrives. A stream command for an idle die therefore loses at most one cycle in
+all, and ``cmd_to_dieop_cycles`` is at most 10. A command held in a hold queue, or stopped at C2 by a full hold
 queue, a full C3 skid or a waiting copy, is not an idle-die case.
 
 Copy die operations enter the merge on their own path and never wait for the
