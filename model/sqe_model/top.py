@@ -44,6 +44,7 @@ class Top:
         self.pipe = deque()
         self.c2 = None
         self.stream_window = STREAM_WINDOW
+        self.empty_die_first = True
         self.since_loss = None
         self.c3 = [deque() for _ in range(SLICES)]
         self.to_slice = [deque() for _ in range(SLICES)]
@@ -176,7 +177,10 @@ class Top:
             hold_ready = release is not None
             stream_ready = stream[s] is not None
             stream_first = self.since_loss is not None and self.since_loss <= self.stream_window
-            pick = merge_pick(copy_ready, hold_ready, stream_ready, stream_first) if room else None
+            stream_empty = self.empty_die_first and stream_ready and self.occupancy.count[stream[s].die] == 0
+            rival_empty = (copy_ready and self.occupancy.count[self.copy_ops[s][0].die] == 0) or (
+                hold_ready and self.occupancy.count[self.hold[s].queue[release].die] == 0)
+            pick = merge_pick(copy_ready, hold_ready, stream_ready, stream_first, stream_empty, rival_empty) if room else None
             if pick == "copy":
                 routed = self.copy_ops[s].popleft()
             elif pick == "hold":

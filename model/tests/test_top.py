@@ -107,9 +107,10 @@ def test_full_die_holds_writes_not_reads():
     assert top.occupancy.count[40] == 0
 
 
-def releases_then_reads(window):
+def releases_then_reads(window, empty_die_first=True):
     top, channel = system(delay=3)
     top.stream_window = window
+    top.empty_die_first = empty_die_first
     top.send_copy(copy_command(1, 2, Range(10, 3, 3), Range(40, 0, 3)), 0)
     channel.run(3)
     for block in range(4):
@@ -129,7 +130,8 @@ def test_stream_loses_at_most_one_cycle_to_hold_releases():
 
 
 def test_one_cycle_priority_is_not_enough():
-    assert releases_then_reads(1) > 10
+    # the case as the pipeline model found it, before the empty-die rule joined the merge
+    assert releases_then_reads(1, empty_die_first=False) > 10
 
 
 def test_level_two_stops_programs_not_reads():
