@@ -1,0 +1,20 @@
+name,figure,value
+sqe_slice-full,bench_burst_mixed_dieops_per_kcycle,897
+sqe_slice-full,bench_burst_write_dieops_per_kcycle,1000
+sqe_slice-full,bench_dieops_per_kcycle,1000
+sqe_slice-full,bench_mixed_dieops_per_kcycle,474
+sqe_slice-full,bench_slice_batch_req_to_dop_cycles,6
+sqe_slice-full,bench_slice_req_to_dop_cycles,5
+sqe_slice-full,bench_workload_dieops_per_kcycle,384
+sqe_slice-full,cell_area_um2,4332.81
+sqe_slice-full,core_area_um2,11580.7
+sqe_slice-full,die_area_um2,12060.3
+sqe_slice-full,excepted_endpoints,10
+sqe_slice-full,exceptions,4
+sqe_slice-full,hold_slack_ns,0.010248
+sqe_slice-full,period_ns,1.111
+sqe_slice-full,power_mw,15.4864
+sqe_slice-full,setup_slack_ns,0.01239
+sqe_slice-full,synth_cells,18366
+sqe_slice-full,timed_endpoints,32464
+sqe_slice-full,wire_length_um,165449
