@@ -45,3 +45,4 @@ top-v6,2026-12-22,tarazed_sqe,5c9b205,eco,0.033,0.000,0.013,,0,5339.7,34487,part
 size-2,2026-12-22,tarazed_sqe,a861af2,synth,,,,,,43197.9,25225,HAZ_ENTRIES 8: 25225 cells (6861 registers) against 26523 (7349) at 16 from the same RTL; the top's own estimate is 12000 and 8 is the nearest value of the range
 eq-2,2026-12-22,sqe_copy,5c9b205,eqcheck,,,,,,,,placed netlist against RTL: INCONCLUSIVE in mode replace (618 s of 900) and with unset_registers chosen_after_reset (1038 s of 1500) and in mode settled; 710 netlist registers without partner; sign-off equiv and rtl pass
 signoff-1,2026-12-22,sqe_slice,e720e68 (layout of route-7),signoff,0.012,0.000,0.010,,0,4332.8,21771,SIGNOFF PASS sqe_slice-full: 28 checks pass; power 15.49 mW (6.34 mW without SRAMs) at TT; drop 0.25%; excerpt in runs/signoff/sqe_slice-full.txt
+signoff-1,2026-12-22,sqe_copy,e720e68 (layout of route-7),signoff,0.014,0.000,0.011,,0,2995.0,19357,SIGNOFF PASS sqe_copy-full: 28 checks pass; power 58.34 mW (10.06 mW without SRAMs) at TT; drop 0.74%; excerpt in runs/signoff/sqe_copy-full.txt

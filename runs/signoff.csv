@@ -1,4 +1,18 @@
 name,figure,value
+sqe_copy-full,bench_copy_in_words_per_kcycle,1000
+sqe_copy-full,bench_copy_out_words_per_kcycle,1000
+sqe_copy-full,cell_area_um2,2995.02
+sqe_copy-full,core_area_um2,27582.1
+sqe_copy-full,die_area_um2,28348.9
+sqe_copy-full,excepted_endpoints,8
+sqe_copy-full,exceptions,4
+sqe_copy-full,hold_slack_ns,0.010533
+sqe_copy-full,period_ns,1.111
+sqe_copy-full,power_mw,58.3365
+sqe_copy-full,setup_slack_ns,0.013663
+sqe_copy-full,synth_cells,11842
+sqe_copy-full,timed_endpoints,19708
+sqe_copy-full,wire_length_um,398520
 sqe_slice-full,bench_burst_mixed_dieops_per_kcycle,897
 sqe_slice-full,bench_burst_write_dieops_per_kcycle,1000
 sqe_slice-full,bench_dieops_per_kcycle,1000
