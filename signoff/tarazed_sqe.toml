@@ -54,6 +54,17 @@ gds = "build/sqe_copy/views/sqe_copy.gds"
 lib = { slow = "build/sqe_copy/views/sqe_copy_slow.lib", typical = "build/sqe_copy/views/sqe_copy_typical.lib", fast = "build/sqe_copy/views/sqe_copy_fast.lib" }
 report = "build/signoff/sqe_copy-full/report.json"
 
+# port bits that the interface defines as constant
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_bresp[1]", "axil_rresp[0]", "axil_rresp[1]"]
+reason = "every AXI4-Lite response is OKAY: writes to read-only or unmapped registers are ignored and reads of unmapped ones return 0"
+
+[[allow]]
+what = "constant_output"
+names = ["cmd_cpl_data[39]", "cmd_cpl_data[40]", "cmd_cpl_data[41]", "cmd_cpl_data[42]", "cmd_cpl_data[43]", "cmd_cpl_data[44]", "cmd_cpl_data[45]", "cmd_cpl_data[46]", "cmd_cpl_data[47]", "cmd_cpl_data[48]", "cmd_cpl_data[49]", "cmd_cpl_data[50]", "cmd_cpl_data[51]", "cmd_cpl_data[52]", "cmd_cpl_data[53]", "cmd_cpl_data[54]", "cmd_cpl_data[55]", "cmd_cpl_data[56]", "cmd_cpl_data[57]", "cmd_cpl_data[58]", "cmd_cpl_data[59]", "cmd_cpl_data[60]", "cmd_cpl_data[61]", "cmd_cpl_data[62]", "cmd_cpl_data[63]"]
+reason = "bits 63 to 39 of the host completion are 0; the word keeps the 64-bit width of the host's completion path"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tsense/strobe"]
