@@ -26,6 +26,8 @@ PNR_UNMATCHED := WARNING STA-[0-9]+\].* not found
 # simulation: a bench's file list names its sources and its top
 SEED ?= 1
 sim_run = $(SIM) sim -f $(1) --seed $(SEED)
+# routed netlists carry no delays, so the cell models' specify blocks are left out
+netlist_sim_run = $(SIM) sim -f $(1) --seed $(SEED) -nospecify
 
 # equivalence of a layout netlist with the RTL, scan held off and scan outputs taken away
 EQUIV_TEMPLATE := tools/eqcheck.yaml.in
