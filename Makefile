@@ -51,6 +51,8 @@ flow_env = LEVEL=$(1) DESIGN=$(1) STAGE_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFOR
 include tools/tools.mk
 # the protocol models (make model), outside CI
 include formal/model.mk
+# the project's own checks: scan shift through the routed netlists, known controls after reset, flat timing
+include mk/checks.mk
 
 # a stage reruns when the hash of its inputs changes, whatever the files' dates
 define write_hash
@@ -180,17 +182,21 @@ flow-ci:
 # checks and equivalence, early sign-off of every level, and the floorplan check on good and bad input
 SIGNOFF_LEVELS := sqe_slice sqe_copy tarazed_sqe
 CI_LOGS := $(BUILD)/ci
-.PHONY: ci ci-model ci-signoff ci-flow ci-early ci-floorplan $(addprefix ci-signoff-,$(SIGNOFF_LEVELS))
+.PHONY: ci ci-model ci-signoff ci-flow ci-early ci-floorplan ci-checks $(addprefix ci-signoff-,$(SIGNOFF_LEVELS))
 # the benches and mutants of the three levels and the copy partition's flow run side by side, each step
 # printing its whole log when it ends; early sign-off and the floorplan check follow on their results
 ci:
 	@mkdir -p $(CI_LOGS)
 	$(MAKE) -j 5 --no-print-directory ci-model ci-signoff ci-flow
-	$(MAKE) --no-print-directory ci-early ci-floorplan
+	$(MAKE) --no-print-directory ci-early ci-floorplan ci-checks
 	@echo "ci: every step passed or is a listed miss in signoff/pending"
 
 ci-model:
 	$(TEST_PYTHON) -m pytest -q model/tests
+
+# known controls after reset at every level, and the own checks on inputs that they must reject
+ci-checks:
+	$(MAKE) --no-print-directory xcheck xcheck-bad targets-bad
 
 ci-signoff: $(addprefix ci-signoff-,$(SIGNOFF_LEVELS))
 
@@ -230,3 +236,48 @@ TEST_PYTHON ?= /usr/bin/python3
 picture: $(BUILD)/tarazed_sqe/6_final.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/tarazed_sqe/6_final.def PNG=doc/images/tarazed_sqe_routed.png \
 		LEFS="$(MACRO_LEFS_tarazed_sqe)" openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+
+# hand-off views of every level: stream, abstract, Liberty and parasitics per corner, netlist and constraints
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
+	@set -e; for level in $(LEVELS); do \
+		mkdir -p $(HANDOFF)/$$level; \
+		cp $(BUILD)/$$level/views/$$level.gds $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level/; \
+		for corner in slow typical fast; do \
+			cp $(BUILD)/$$level/views/$${level}_$$corner.lib $(HANDOFF)/$$level/; \
+			cp $(BUILD)/$$level/views_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
+		done; \
+		cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+		echo "$(HANDOFF)/$$level: $$(ls $(HANDOFF)/$$level | wc -l) files"; \
+	done
+
+# every level rebuilt and signed off, partitions first, then the idle power runs and the project's own checks;
+# every step runs, and the target fails if any did
+SIGNOFF_OUT := $(BUILD)/signoff
+.PHONY: signoff
+signoff:
+	$(MAKE) sqe_slice-final sqe_copy-final
+	$(MAKE) tarazed_sqe-final handoff
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+		signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
+		signoff run signoff/$$level.toml -D variant=idle --only power -j $(THREADS) || status=1; \
+	done; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# targets that no single sign-off run measures, from the runs' reports and the final layouts; the script must
+# fail on made-up reports that miss every one
+.PHONY: targets targets-bad own-checks
+targets:
+	python3 scripts/targets.py --runs $(SIGNOFF_OUT) --build $(BUILD)
+targets-bad:
+	@if python3 scripts/targets.py --runs tests/cases/targets_bad/runs --build tests/cases/targets_bad/build; then \
+		echo "targets passed bad reports"; exit 1; else echo "targets failed the bad reports, as they must"; fi
+
+OWN_CHECKS := tarazed_sqe-route-check scan-shift scan-shift-bad xcheck xcheck-bad targets targets-bad flat-timing
+own-checks:
+	@status=0; for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
+	done; exit $$status

@@ -1,0 +1,52 @@
+# scan shift through the routed netlists, and known controls after reset in the RTL of each level
+CHECKS_OUT ?= $(BUILD)/checks
+SCAN_CHAINS := python3 scripts/scan_chains.py
+SCAN_MODELS = $(CHECKS_OUT)/scan/cells
+SCAN_SOURCES := --library tb/scan/scan_macros.sv --bench tb/scan/scan_shift.sv
+
+SCAN_NETLISTS_sqe_slice := $(BUILD)/sqe_slice/6_final.v
+SCAN_NETLISTS_sqe_copy := $(BUILD)/sqe_copy/6_final.v
+# the top's partitions are black boxes in its netlist: their own netlists carry its chains
+SCAN_NETLISTS_tarazed_sqe := $(BUILD)/tarazed_sqe/6_final.v $(SCAN_NETLISTS_sqe_slice) $(SCAN_NETLISTS_sqe_copy)
+
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad $(foreach level,$(LEVELS),$(level)-scan-shift $(level)-xcheck)
+
+scan-shift: $(addsuffix -scan-shift,$(LEVELS))
+xcheck: $(addsuffix -xcheck,$(LEVELS))
+
+define check_rules
+$(1)-scan-shift: $$(SCAN_NETLISTS_$(1))
+	$$(SCAN_CHAINS) --top $(1) $$(addprefix --netlist ,$$^) $$(SCAN_SOURCES) --bench tb/scan/tb_scan_$(1).sv \
+		--out $$(CHECKS_OUT)/scan/$(1) --models $$(SCAN_MODELS)
+	@$$(call netlist_sim_run,$$(CHECKS_OUT)/scan/$(1)/scan.f) > $$(CHECKS_OUT)/scan/$(1)/shift.log 2>&1; \
+		status=$$$$?; grep -E '^chain|^scan_out|scan shift|ERROR' $$(CHECKS_OUT)/scan/$(1)/shift.log; exit $$$$status
+
+$(1)-xcheck:
+	$$(call sim_run,tb/xcheck/$(1).f)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+# chain 1 of the copy partition fed from chain 0's input: the trace and the shift must both fail it
+SCAN_BAD = $(CHECKS_OUT)/scan/bad
+scan-shift-bad: $(SCAN_NETLISTS_sqe_copy)
+	@mkdir -p $(SCAN_BAD)
+	python3 tests/cases/scan_bad/cross_chains.py $< $(SCAN_BAD)/6_final.v --chain 1 --source 0
+	@if $(SCAN_CHAINS) --top sqe_copy --netlist $(SCAN_BAD)/6_final.v $(SCAN_SOURCES) --bench tb/scan/tb_scan_sqe_copy.sv \
+		--out $(SCAN_BAD) --models $(SCAN_MODELS); then echo "scan chains passed a crossed chain"; exit 1; fi
+	@$(call netlist_sim_run,$(SCAN_BAD)/scan.f) > $(SCAN_BAD)/shift.log 2>&1; status=$$?; \
+		grep -E '^chain|scan shift|ERROR' $(SCAN_BAD)/shift.log; \
+		if [ $$status -eq 0 ] || ! grep -q '^chain  1 .*FAIL' $(SCAN_BAD)/shift.log; then \
+		echo "scan shift did not fail the crossed chain"; exit 1; fi
+	@echo "scan chains and shift failed the crossed chain, as they must"
+
+# the request valid of each level left unknown must make a control output unknown
+xcheck-bad:
+	@mkdir -p $(CHECKS_OUT)/xcheck
+	@for level in $(LEVELS); do \
+		log=$(CHECKS_OUT)/xcheck/bad-$$level.log; \
+		$(call sim_run,tests/cases/xcheck_bad/$$level.f) > $$log 2>&1; status=$$?; \
+		grep 'FAIL control' $$log; \
+		if [ $$status -eq 0 ] || ! grep -q 'FAIL control' $$log; then echo "xcheck $$level passed an unknown valid"; exit 1; fi; \
+	done
+	@echo "xcheck failed every level with an unknown valid, as it must"
