@@ -65,10 +65,30 @@ what = "constant_output"
 names = ["cmd_cpl_data[39]", "cmd_cpl_data[40]", "cmd_cpl_data[41]", "cmd_cpl_data[42]", "cmd_cpl_data[43]", "cmd_cpl_data[44]", "cmd_cpl_data[45]", "cmd_cpl_data[46]", "cmd_cpl_data[47]", "cmd_cpl_data[48]", "cmd_cpl_data[49]", "cmd_cpl_data[50]", "cmd_cpl_data[51]", "cmd_cpl_data[52]", "cmd_cpl_data[53]", "cmd_cpl_data[54]", "cmd_cpl_data[55]", "cmd_cpl_data[56]", "cmd_cpl_data[57]", "cmd_cpl_data[58]", "cmd_cpl_data[59]", "cmd_cpl_data[60]", "cmd_cpl_data[61]", "cmd_cpl_data[62]", "cmd_cpl_data[63]"]
 reason = "bits 63 to 39 of the host completion are 0; the word keeps the 64-bit width of the host's completion path"
 
+# the sensor's interface between clk and sens_clk, and the reset of each clock's logic
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.meta", "u_sens_reset.u_sync.meta"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through a two-flop synchronizer in clk and in sens_clk"
+
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tsense/strobe"]
-reason = "the sensor's strobe is launched by sens_clk and enters clk through a two-flop synchronizer"
+from = ["u_regs.sens_enable", "u_therm.sensor_en", "u_therm.strobe_held"]
+reason = "the enable goes into sens_clk and comes back to clk as its acknowledge; the sensor's strobe, captured in sens_clk, enters clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.trim"]
+to = ["u_therm.sensor_trim"]
+reason = "sens_clk takes the trim only while its synchronized enable is low, and software writes trim only while the sensor is disabled"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_therm.code_held"]
+to = ["u_therm.code"]
+reason = "clk takes the held code on the rising edge of the synchronized strobe, which passes the two synchronizer stages after the code was held, and the code holds until the next strobe, 64 sens_clk periods later"
 
 [[inserted]]
 hold = { scan_en = 0 }
