@@ -542,6 +542,49 @@ macros take 70% of it, so its area is (4 x 9,465 + 29,600 + 2,853) / 0.70 =
 366 x 275 um for the top, 80 x 120 um for the slices and 243 x 122 um for the
 copy partition, and are set again from the first synthesis.
 
+Outlines from the routed partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The signed-off partitions (runs signoff-1) give the area that cells, taps and
+macros take after scan, clock tree and repair. Their outlines were sized
+before layout from the synthesized area with an allowance for growth, and they
+route at 53.0% (slice) and 53.1% (copy partition) utilization. At the target
+utilization and aspect, with the same core margins, the outlines become:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 18 16 28
+
+   * - Block
+     - Used (um2)
+     - Core (um2)
+     - Aspect
+     - Die (um), area (um2)
+   * - slice
+     - 6,134.0
+     - 6,134.0 / 0.55 = 11,152.7
+     - 2:3
+     - 88.39 x 131.50, 11,623
+   * - copy partition
+     - 14,634.9
+     - 14,634.9 / 0.52 = 28,143.9
+     - 2:1
+     - 239.41 x 120.79, 28,917
+   * - top
+     - the partitions, channels and the top's own region
+     -
+     - 4:3
+     - 403.9 x 302.9, 122,340
+
+The top's width is four slices, three channels of 10.1 um and the 20 um that
+the west edge's margin and the east strip of port buffers take. Its height
+at 4:3 holds the slice row, the 12 um channel and the copy partition
+(264.3 um) with the top's own region along the south edge. The current
+layouts keep the first outlines (slice 89.69 x 134.46 um, copy partition
+238.09 x 119.07 um, top 409.10 x 306.99 um); the outlines above are for the
+next layout, and their die areas can join the limits as goals on
+``die_area_um2``.
+
 The four slices form the north row, 4 x 79.4 + 3 x 12 = 353.7 um wide with
 12 um channels. The copy partition sits below them at the east edge, 12 um
 under the slice row. 119.2 + 12 + 121.7 = 252.9 um of height is used, and the
