@@ -164,6 +164,8 @@ module tb_sqe_slice;
   longint dop_handshakes;
   longint programs_shown;
   longint erases_shown;
+  bit     read_taken [longint];
+  bit     record_reads;
   longint grants_sent;
   longint prog_wait_cycles;
   int     worst_latency;
@@ -391,6 +393,7 @@ module tb_sqe_slice;
     dop_handshakes = 0;
     programs_shown = 0;
     erases_shown = 0;
+    record_reads = 1'b0;
     grants_sent = 0;
     prog_wait_cycles = 0;
     worst_latency = 0;
@@ -744,6 +747,9 @@ module tb_sqe_slice;
           dop_holding = 1'b0;
           dop_handshakes++;
           handshake_ring[(shown_ops - 1) % 16] = cycle;
+          if (dop_current >= 0 && record_reads && command_op[dop_current] == 1) begin
+            read_taken[cycle] = 1'b1;
+          end
           if (dop_current >= 0) begin
             int delay;
             delay = command_delay[dop_current] >= 0 ? command_delay[dop_current] : random_range(completion_min, completion_max);
@@ -1363,6 +1369,8 @@ module tb_sqe_slice;
     longint wait_start;
     longint grants_in_phase;
     longint programs_in_phase;
+    longint grant_cycle;
+    int held_program;
     completion_min = 4;
     completion_max = 12;
     grant_period = 8;
@@ -1430,6 +1438,54 @@ module tb_sqe_slice;
       fail($sformatf("only %0d erases issued at level 2", erases_shown - erases_start));
     end
     set_level(0);
+    wait_done(3000);
+
+    // one grant while every pick is a read: the credit must outlast the reads
+    set_level(2);
+    wait_cycles(20);
+    dop_ready_percent = 0;
+    completion_min = 4;
+    completion_max = 12;
+    held_program = make_command(3, 2, 7, 0, 1'b0);
+    send(held_program);
+    for (int round = 0; round < 4; round++) begin
+      for (int d = 8; d < DIE_COUNT; d++) begin
+        send(make_command(d, 1, 100 + round, round, 1'b0));
+      end
+    end
+    while (send_queue.size() > 0 || req_current >= 0) begin
+      wait_cycles(1);
+    end
+    wait_cycles(40);
+    read_taken.delete();
+    record_reads = 1'b1;
+    dop_ready_percent = 100;
+    wait_cycles(12);
+    grant_period = 1000000;
+    grants_start = grants_sent;
+    set_level(1);
+    wait_cycles(12);
+    grant_cycle = last_grant;
+    for (longint c = grant_cycle - 3; c <= grant_cycle + 6; c++) begin
+      if (!read_taken.exists(c)) begin
+        fail($sformatf("bench: the grant at cycle %0d did not meet a stream of reads (no read taken in cycle %0d)", grant_cycle, c));
+        break;
+      end
+    end
+    wait_start = cycle;
+    while (command_shown[held_program] == NEVER && cycle - wait_start < 800) begin
+      wait_cycles(1);
+    end
+    record_reads = 1'b0;
+    $display("grant at cycle %0d met reads; program issued at cycle %0d after %0d grants", grant_cycle,
+             command_shown[held_program], grants_sent - grants_start);
+    if (command_shown[held_program] == NEVER) begin
+      fail($sformatf("program not issued within 800 cycles of the grant at cycle %0d, which met a read pick", grant_cycle));
+    end else if (grants_sent - grants_start != 1) begin
+      fail($sformatf("bench: %0d grants instead of one", grants_sent - grants_start));
+    end
+    set_level(0);
+    grant_period = 8;
     wait_done(3000);
   endtask
 

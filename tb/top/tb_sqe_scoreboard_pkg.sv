@@ -37,6 +37,11 @@ package tb_sqe_scoreboard_pkg;
   int probe_latency_max = 0;
   int probe_count [4];
   int probe_limit = 10;
+  int probe_not_idle = 0;
+
+  // last cycle in which a host program or erase was taken, and cmd_wr_ready as each command was taken
+  longint last_write_sent = -1000;
+  bit sent_wr_ready [int];
 
   // throttle checks at the dop ports
   int throttle_mode = -1;
@@ -356,6 +361,15 @@ package tb_sqe_scoreboard_pkg;
         fail($sformatf("bench sent qid %0d without a binding", c.qid));
       end
       c.die = bind_model[c.qid][6:0];
+
+      // a stream read marked for latency counts only if its die is idle and empty as it is taken
+      if (c.probe && (die_busy[c.die] || die_pending[c.die] != 0 || at - die_idle_since[c.die] <= 8)) begin
+        c.probe = 0;
+        probe_not_idle++;
+      end
+      if (write_op(c.opcode)) begin
+        last_write_sent = at;
+      end
       die_pending[c.die]++;
       die_order[c.die].push_back(key);
       slice_pending[c.die[6:5]]++;
@@ -555,6 +569,13 @@ package tb_sqe_scoreboard_pkg;
     end
     die_copy[die] = n;
     copy_outstanding[n]++;
+    foreach (rec_state[key]) begin
+      if (rec_state[key] == REC_SENT && rec_command[key].kind == KIND_HOST && write_op(rec_command[key].opcode) &&
+          rec_command[key].die == die && rec_command[key].block == block && rec_sent[key] < copy_sent[n]) begin
+        fail($sformatf("copy %0d op %0d on die %0d block %0d issued ahead of qid %0d cid %0d, a write taken before the copy",
+                       n, op, die, block, rec_command[key].qid, rec_command[key].cid));
+      end
+    end
     if (trace) begin
       $display("cycle %0d: copy %0d id %0d op %0d entry %0d die %0d block %0d page %0d", at, n, d[47:40], op, index,
                die, block, page);

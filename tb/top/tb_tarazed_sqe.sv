@@ -398,6 +398,91 @@ module tb_tarazed_sqe;
     end
   end
 
+  // cmd_copy_ready must be low while a host write is in C1 or C2, because a copy
+  // taken then would reach C2 behind the write and could find it held
+  bit [2:0] write_recent = '0;
+  int copy_ready_early = 0;
+
+  initial forever begin
+    @(posedge clk);
+    #(period_ns * 0.2);
+    write_recent = {write_recent[1:0], last_write_sent == cycle};
+    if (rst_n === 1'b1 && !reset_low && (write_recent[1] || write_recent[2]) && cmd_copy_ready === 1'b1) begin
+      copy_ready_early++;
+      if (copy_ready_early <= 4) begin
+        fail($sformatf("cmd_copy_ready high %0d cycles after a host write was taken", write_recent[1] ? 1 : 2));
+      end
+    end
+  end
+
+  // a write taken after a running copy's beat 0 on one of its ranges is held
+  // until the copy retires, so cmd_copy_ready stays low. The copy cannot have
+  // retired before its last program completed at the die.
+  function automatic bit copy_running();
+    for (int n = 0; n < copy_total; n++) begin
+      if (copy_sent[n] >= 0 && copy_valid[n] && !copy_retired[n]) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int copy_holding(int key);
+    command_t c;
+    c = rec_command[key];
+    for (int n = 0; n < copy_total; n++) begin
+      if (copy_sent[n] >= 0 && copy_sent[n] < rec_sent[key] && copy_valid[n] && copy_expect[n] == ST_SUCCESS &&
+          !copy_retired[n] && copy_programs_done[n] < copy_count[n] && copy_covers(n, c.die, c.block)) begin
+        return n;
+      end
+    end
+    return -1;
+  endfunction
+
+  int copy_ready_held = 0;
+
+  initial forever begin
+    @(posedge clk);
+    #(period_ns * 0.2);
+    if (rst_n === 1'b1 && !reset_low && cmd_copy_ready === 1'b1 && copy_running()) begin
+      foreach (rec_state[key]) begin
+        if (rec_state[key] == REC_SENT && rec_command[key].kind == KIND_HOST && write_op(rec_command[key].opcode) &&
+            rec_sent[key] < cycle && copy_holding(key) >= 0) begin
+          copy_ready_held++;
+          if (copy_ready_held <= 4) begin
+            fail($sformatf("cmd_copy_ready high while qid %0d cid %0d (die %0d block %0d) is held on copy %0d",
+                           rec_command[key].qid, rec_command[key].cid, rec_command[key].die, rec_command[key].block,
+                           copy_holding(key)));
+          end
+        end
+      end
+    end
+  end
+
+  // at level 2 die 0 holds six stopped programs in its slots; four more fill
+  // the hold queue of slice 0, and from then on no write may be offered
+  bit full_watch = 0;
+  int stopped_reads [$];
+  int full_cycles = 0;
+  bit full_failed = 0;
+
+  initial forever begin
+    int programs;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    programs = die_pending[0];
+    foreach (stopped_reads[i]) begin
+      if (rec_state.exists(stopped_reads[i])) begin
+        programs--;
+      end
+    end
+    full_cycles = full_watch && programs >= 10 ? full_cycles + 1 : 0;
+    if (full_cycles > 1 && cmd_wr_ready !== 1'b0 && !full_failed) begin
+      fail($sformatf("cmd_wr_ready high with %0d programs for die 0 taken at level 2", programs));
+      full_failed = 1;
+    end
+  end
+
   // die completions offered to one slice and cycles in which it took none
   int burst_slice = -1;
   int burst_stalls = 0;
@@ -997,6 +1082,113 @@ module tb_tarazed_sqe;
     wait_quiet(12000, "two copies and a held erase");
   endtask
 
+  // level 2 on die 74: five host programs and a copy's programs take the write
+  // slots, reads of the die still find the two read slots, and a read held for
+  // room leaves past a program that cannot issue
+  task automatic throttle_read_reserve();
+    int reserve_copy;
+    int key;
+    longint start;
+    longint taken;
+    command_t reads [2];
+    command_t stopped;
+    command_t passing;
+    logic [31:0] holds_before;
+    logic [31:0] holds_after;
+    bind_queue(40, 32'd74);
+    bind_queue(41, 32'd75);
+    set_throttle_mode(2);
+    stream_watch = 1;
+    reserve_copy = copy_new(7'd75, 12'd20, 8'd0, 3, 7'd74, 12'd30, 8'd0);
+    copy_finish(reserve_copy);
+    send_copy(reserve_copy, 92, GATE_COPY);
+    for (int k = 0; k < 5; k++) begin
+      send(host_command(OPC_PROGRAM, 40, 40 + k, 0, GATE_WR));
+    end
+
+    // every page has drained, so one copy program holds the last write slot
+    // and two wait in the copy path
+    start = cycle;
+    while (copy_good_cycle[reserve_copy][2] < 0 && cycle - start < 8000) begin
+      @(posedge clk);
+    end
+    if (copy_good_cycle[reserve_copy][2] < 0) begin
+      fail("copy to die 74 did not drain its pages at level 2");
+    end
+    wait_cycles(60);
+    reg_read(REG_CNT_HOLD, holds_before);
+    for (int round = 0; round < 3; round++) begin
+      for (int j = 0; j < 2; j++) begin
+        reads[j] = host_command(OPC_READ, 40, 900 + 2 * round + j, j, GATE_NONE);
+        send(reads[j]);
+      end
+      for (int j = 0; j < 2; j++) begin
+        key = key_of(reads[j].qid, reads[j].cid);
+        start = cycle;
+        while (!rec_state.exists(key) && cycle - start < 200) begin
+          @(posedge clk);
+        end
+        taken = rec_sent.exists(key) ? rec_sent[key] : cycle;
+        while (rec_state.exists(key) && cycle - taken < 400) begin
+          @(posedge clk);
+        end
+        if (rec_state.exists(key)) begin
+          fail($sformatf("read cid %0d of die 74, whose write slots hold stopped programs, not done 400 cycles after it was taken",
+                         reads[j].cid));
+        end else if (dop_cycle_of[int'(reads[j].cid)] - taken > 60) begin
+          fail($sformatf("read cid %0d of die 74 took %0d cycles to issue at level 2", reads[j].cid,
+                         dop_cycle_of[int'(reads[j].cid)] - taken));
+        end
+      end
+    end
+    reg_read(REG_CNT_HOLD, holds_after);
+    if (holds_after != holds_before) begin
+      fail($sformatf("CNT_HOLD grew by %0d for reads of a die whose six write slots hold stopped programs",
+                     holds_after - holds_before));
+    end
+
+    // two reads fill the read slots, then a program and a read are held for
+    // room; the read leaves once the first read completes
+    die_latency[74] = 150;
+    reads[0] = host_command(OPC_READ, 40, 950, 0, GATE_NONE);
+    reads[1] = host_command(OPC_READ, 40, 951, 0, GATE_NONE);
+    send(reads[0]);
+    send(reads[1]);
+    while (main_queue.size() > 0 || host_busy) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+    reg_read(REG_CNT_HOLD, holds_before);
+    stopped = host_command(OPC_PROGRAM, 40, 960, 0, GATE_WR);
+    passing = host_command(OPC_READ, 40, 970, 0, GATE_NONE);
+    send(stopped);
+    send(passing);
+    key = key_of(passing.qid, passing.cid);
+    start = cycle;
+    while (!rec_state.exists(key) && cycle - start < 200) begin
+      @(posedge clk);
+    end
+    start = cycle;
+    while (rec_state.exists(key) && cycle - start < 1500) begin
+      @(posedge clk);
+    end
+    if (rec_state.exists(key)) begin
+      fail("read held for room behind a stopped program on die 74 did not complete at level 2");
+    end
+    reg_read(REG_CNT_HOLD, holds_after);
+    if (holds_after - holds_before != 2) begin
+      fail($sformatf("CNT_HOLD grew by %0d for a program and a read to die 74 with every slot taken, expected 2",
+                     holds_after - holds_before));
+    end
+    key = key_of(stopped.qid, stopped.cid);
+    if (!rec_state.exists(key) || rec_state[key] != REC_SENT) begin
+      fail("program to die 74 left its hold queue at level 2");
+    end
+    die_latency[74] = 0;
+    stream_watch = 0;
+    set_throttle_mode(-1);
+  endtask
+
   // throttle: step the code across both thresholds and count programs
   task automatic test_throttle();
     logic [31:0] throttle_before;
@@ -1005,7 +1197,12 @@ module tb_tarazed_sqe;
     bit bunched;
     bit level_two;
     int hot_copy;
-    watchdog_cycles = 32000;
+    command_t pair [2];
+    int key;
+    longint taken;
+    logic [31:0] holds_first;
+    logic [31:0] holds_last;
+    watchdog_cycles = 45000;
     bind_spread(32);
     reg_write(REG_RATE, 32'd40);
     throttle_rate = 40;
@@ -1062,6 +1259,7 @@ module tb_tarazed_sqe;
     end
     level_two = 1;
     probe_past_programs = 1;
+    full_watch = 1;
     fork
       begin
         sensor_code(10'h2E0);
@@ -1091,6 +1289,44 @@ module tb_tarazed_sqe;
       fail($sformatf("CNT_THROTTLE grew by %0d over %0d cycles of waiting programs", throttle_after - throttle_before,
                      cycle - start));
     end
+
+    // still at level 2: reads of die 0, two at a time, use the slots kept for
+    // reads beside its six stopped programs, and none enters a hold queue
+    reg_read(REG_CNT_HOLD, holds_first);
+    for (int round = 0; round < 5; round++) begin
+      for (int j = 0; j < 2; j++) begin
+        pair[j] = host_command(OPC_READ, 0, 900 + 2 * round + j, j, GATE_NONE);
+        stopped_reads.push_back(key_of(pair[j].qid, pair[j].cid));
+        send_side(pair[j]);
+      end
+      send_side(host_command(OPC_READ, 1 + 4 * round, 420 + round, 0, GATE_PROBE));
+      for (int j = 0; j < 2; j++) begin
+        key = key_of(pair[j].qid, pair[j].cid);
+        taken = cycle;
+        while (!rec_state.exists(key) && cycle - taken < 400) begin
+          @(posedge clk);
+        end
+        taken = rec_sent.exists(key) ? rec_sent[key] : cycle;
+        while (rec_state.exists(key) && cycle - taken < 400) begin
+          @(posedge clk);
+        end
+        if (rec_state.exists(key)) begin
+          fail($sformatf("read cid %0d of die 0, whose write slots hold stopped programs, not done 400 cycles after it was taken",
+                         pair[j].cid));
+        end else if (dop_cycle_of[int'(pair[j].cid)] - taken > 60) begin
+          fail($sformatf("read cid %0d of die 0 took %0d cycles to issue at level 2", pair[j].cid,
+                         dop_cycle_of[int'(pair[j].cid)] - taken));
+        end
+      end
+      wait_cycles(20);
+    end
+    reg_read(REG_CNT_HOLD, holds_last);
+    if (holds_last != holds_first) begin
+      fail($sformatf("CNT_HOLD grew by %0d while only reads of die 0 and probes were sent at level 2",
+                     holds_last - holds_first));
+    end
+    expect_level(2, "after the reads of die 0");
+    full_watch = 0;
     stream_watch = 0;
     probe_past_programs = 0;
 
@@ -1134,6 +1370,7 @@ module tb_tarazed_sqe;
     sensor_code(10'h300);
     wait_temp(10'h300, 2 * CONVERSION);
     expect_level(2, "upper threshold straight from level 0");
+    throttle_read_reserve();
     reg_write(REG_CTRL, 32'h1);
     expect_level(0, "throttle disabled");
   endtask
@@ -1826,6 +2063,290 @@ module tb_tarazed_sqe;
     end
   endtask
 
+  // cycle in which a command was taken, while it is outstanding
+  function automatic longint rec_sent_cycle(command_t c);
+    int key;
+    key = key_of(c.qid, c.cid);
+    return rec_sent.exists(key) ? rec_sent[key] : -1;
+  endfunction
+
+  // copies offered next to writes held for room or on a copy, a write held
+  // on two copies, and writes offered under cmd_wr_ready with a hold queue
+  // about to fill
+  task automatic hazards_held_writes();
+    int n;
+    int held_copy;
+    int quick_copy;
+    command_t write;
+    command_t later;
+    command_t reads [2];
+    command_t programs [2];
+    logic [31:0] holds_before;
+    logic [31:0] holds_after;
+    watchdog_cycles = cycle + 40000;
+    bind_queue(140, 32'd24);
+    bind_queue(142, 32'd26);
+    bind_queue(144, 32'd30);
+    bind_queue(145, 32'd21);
+    bind_queue(146, 32'd22);
+
+    // five programs and a read leave die 24 no room for writes, so the
+    // program to block 150 + v is held for room; copy v reads that block.
+    // The copy goes under cmd_copy_ready right behind the program (v = 0),
+    // ungated right behind it (v = 1), or ungated once it is held (v = 2).
+    die_latency[24] = 100;
+    for (int v = 0; v < 3; v++) begin
+      for (int k = 0; k < 5; k++) begin
+        send(host_command(OPC_PROGRAM, 140, 100 + 10 * v + k, 0, GATE_NONE));
+      end
+      send(host_command(OPC_READ, 140, 140 + v, 0, GATE_NONE));
+      wait_host_idle(20);
+      reg_read(REG_CNT_HOLD, holds_before);
+      write = host_command(OPC_PROGRAM, 140, 150 + v, 5, GATE_NONE);
+      n = copy_new(7'd24, 12'(150 + v), 8'd5, 1, 7'd25, 12'(160 + v), 8'd0);
+      copy_finish(n);
+      stream_watch = v == 0;
+      send(write);
+      if (v == 2) begin
+        wait_host_idle(20);
+      end
+      send_copy(n, 150 + v, v == 0 ? GATE_COPY : GATE_NONE);
+      wait_quiet(6000, $sformatf("copy %0d offered next to a write held for room", v));
+      stream_watch = 0;
+      reg_read(REG_CNT_HOLD, holds_after);
+      if (holds_after - holds_before != 1) begin
+        fail($sformatf("CNT_HOLD grew by %0d for a program to a die with six slots taken, expected 1",
+                       holds_after - holds_before));
+      end
+    end
+    die_latency[24] = 0;
+
+    // a program held on two copies; the second copy ends with COPY_RANGE
+    // long before the first has read die 26
+    die_latency[26] = 1500;
+    send(host_command(OPC_READ, 142, 200, 0, GATE_NONE));
+    wait_host_idle(20);
+    held_copy = copy_new(7'd26, 12'd210, 8'd0, 1, 7'd27, 12'd220, 8'd0);
+    copy_finish(held_copy);
+    quick_copy = copy_new(7'd28, 12'd230, 8'd0, 2, 7'd27, 12'd221, 8'd0);
+    copy_nsrc[quick_copy] = 2;
+    copy_src_die[quick_copy][1] = 7'd26;
+    copy_src_lo[quick_copy][1] = 12'd210;
+    copy_src_hi[quick_copy][1] = 12'd210;
+    copy_entry[quick_copy][1] = source_address(7'd29, 12'd240, 8'd0);
+    copy_finish(quick_copy);
+    if (copy_expect[quick_copy] != ST_COPY_RANGE || copy_expect[held_copy] != ST_SUCCESS) begin
+      fail("bench: copies for the write held on two copies not set up");
+    end
+    send_copy(held_copy, 153, GATE_COPY);
+    send_copy(quick_copy, 154, GATE_NONE);
+    write = host_command(OPC_PROGRAM, 142, 210, 3, GATE_NONE);
+    send(write);
+    n = 0;
+    while (!copy_retired[quick_copy] && n < 8000) begin
+      @(posedge clk);
+      n++;
+    end
+    if (copy_retired[held_copy] || !copy_retired[quick_copy]) begin
+      fail("bench: the copy ending with COPY_RANGE did not retire first");
+    end
+    wait_quiet(8000, "write held on two copies");
+    die_latency[26] = 0;
+
+    // a write held on a running copy, then a copy of that block offered
+    // ungated: it waits until the write has left, so the write goes first
+    die_latency[31] = 600;
+    held_copy = copy_new(7'd31, 12'd310, 8'd0, 2, 7'd30, 12'd300, 8'd0);
+    copy_finish(held_copy);
+    quick_copy = copy_new(7'd30, 12'd300, 8'd0, 1, 7'd29, 12'd320, 8'd0);
+    copy_finish(quick_copy);
+    send_copy(held_copy, 155, GATE_COPY);
+    write = host_command(OPC_PROGRAM, 144, 300, 7, GATE_NONE);
+    send(write);
+    wait_host_idle(20);
+    send_copy(quick_copy, 156, GATE_NONE);
+    wait_quiet(12000, "copy offered while a write is held on another copy");
+    die_latency[31] = 0;
+
+    // two programs held for room on die 21 leave two hold entries of slice 0.
+    // Then a read and a program of die 22 block 40 + r fill die 22 for writes
+    // and hold the program, and a second read of the block is held behind it,
+    // which fills the hold queue. Round 0 offers one more program under
+    // cmd_wr_ready, which must wait; round 1 offers it ungated while
+    // cmd_wr_ready is low, and it may stop C2 but must not be lost or passed.
+    die_latency[21] = 300;
+    die_latency[22] = 300;
+    for (int r = 0; r < 2; r++) begin
+      stream_watch = r == 0;
+      for (int k = 0; k < 8; k++) begin
+        send(host_command(OPC_PROGRAM, 145, 10 + 10 * r + k, 0, GATE_WR));
+      end
+      for (int k = 0; k < 5; k++) begin
+        send(host_command(OPC_PROGRAM, 146, 20 + 10 * r + k, 0, GATE_WR));
+      end
+      wait_host_idle(30);
+      if (cmd_wr_ready !== 1'b1) begin
+        fail("cmd_wr_ready low with two entries free in every hold queue and no command in C0 to C2");
+      end
+      reads[0] = host_command(OPC_READ, 146, 40 + r, 0, GATE_NONE);
+      programs[0] = host_command(OPC_PROGRAM, 146, 40 + r, 1, GATE_WR);
+      reads[1] = host_command(OPC_READ, 146, 40 + r, 2, GATE_NONE);
+      send(reads[0]);
+      send(programs[0]);
+      send(reads[1]);
+      if (r == 0) begin
+        programs[1] = host_command(OPC_PROGRAM, 146, 40 + r, 3, GATE_WR);
+        send(programs[1]);
+        wait_host_idle(0);
+        if (rec_sent_cycle(programs[1]) - rec_sent_cycle(reads[1]) < 10) begin
+          fail($sformatf("cmd_wr_ready let a program through %0d cycles after the hold queue of slice 0 was filled",
+                         rec_sent_cycle(programs[1]) - rec_sent_cycle(reads[1])));
+        end
+      end else begin
+        wait_host_idle(10);
+        if (cmd_wr_ready !== 1'b0) begin
+          fail("cmd_wr_ready high with the hold queue of slice 0 full");
+        end
+        programs[1] = host_command(OPC_PROGRAM, 146, 40 + r, 3, GATE_NONE);
+        later = host_command(OPC_READ, 146, 40 + r, 4, GATE_NONE);
+        send(programs[1]);
+        send(later);
+        send(host_command(OPC_PROGRAM, 146, 60, 0, GATE_NONE));
+        send(host_command(OPC_READ, 1, 61, 0, GATE_NONE));
+        wait_host_idle(0);
+        if (sent_wr_ready[key_of(programs[1].qid, programs[1].cid)]) begin
+          fail("bench: the ungated program was not offered while cmd_wr_ready was low");
+        end
+      end
+      wait_quiet(8000, $sformatf("programs behind a full hold queue, round %0d", r));
+      stream_watch = 0;
+      check_issue_order(reads[0], programs[0], "read ahead of a program of its block");
+      check_issue_order(programs[0], reads[1], "program ahead of a read of its block");
+      check_issue_order(reads[1], programs[1], "read ahead of a program of its block");
+      if (r == 1) begin
+        check_issue_order(programs[1], later, "program offered under a low cmd_wr_ready");
+      end
+    end
+    die_latency[21] = 0;
+    die_latency[22] = 0;
+  endtask
+
+  // a copy with ranges on dies 64 to 67 holds four writes to dies 64 to 66.
+  // When the copy's last program completes, 28 reads go one a cycle to the
+  // idle dies 68 to 95 while the writes leave slice 2's hold queue. With
+  // busy_rivals a long read keeps dies 64 to 66 from being empty, so the
+  // releases win the merge against the reads; without it the reads, which are
+  // for empty dies, go ahead of them. The reads' completions come after the
+  // run of reads, because a slice takes one access a cycle on each SRAM.
+  task automatic copies_release_burst(bit busy_rivals);
+    int burst_copy;
+    int dropped;
+    int late;
+    int base;
+    longint sent_at [28];
+    longint start;
+    command_t held [4];
+    command_t reads [28];
+    logic [6:0] dies [3] = '{7'd64, 7'd65, 7'd66};
+    logic [11:0] blocks [3];
+    watchdog_cycles = cycle + 20000;
+    base = busy_rivals ? 80 : 70;
+    wait_quiet(4000, "before the release burst");
+    for (int d = 64; d < 96; d++) begin
+      die_latency[d] = d < 67 ? 150 : (d == 67 ? 30 : 60);
+    end
+    for (int r = 0; r < 3; r++) begin
+      blocks[r] = 12'(base + r + 1);
+    end
+    burst_copy = copy_new(7'd64, 12'(base), 8'd0, 2, 7'd67, 12'(base + 5), 8'd0);
+    copy_spread(burst_copy, 3, dies, blocks);
+    copy_src_lo[burst_copy][0] = 12'(base);
+    copy_finish(burst_copy);
+    send_copy(burst_copy, 130 + busy_rivals, GATE_COPY);
+    held[0] = host_command(OPC_PROGRAM, 64, base, 9, GATE_NONE);
+    for (int k = 1; k < 4; k++) begin
+      held[k] = host_command(OPC_PROGRAM, 63 + k, base + k, 9, GATE_NONE);
+    end
+    for (int k = 0; k < 4; k++) begin
+      send(held[k]);
+    end
+    for (int k = 0; k < 28; k++) begin
+      reads[k] = host_command(OPC_READ, 68 + k, base, k, GATE_NONE);
+      reads[k].probe = 1;
+    end
+    start = cycle;
+    while (copy_good_cycle[burst_copy][1] < 0 && cycle - start < 8000) begin
+      @(posedge clk);
+    end
+    if (busy_rivals) begin
+      for (int k = 0; k < 3; k++) begin
+        send(host_command(OPC_READ, 64 + k, 500, 0, GATE_NONE));
+      end
+    end
+    while (copy_programs_done[burst_copy] < 2 && cycle - start < 8000) begin
+      @(posedge clk);
+    end
+    dropped = probe_not_idle;
+    for (int k = 0; k < 28; k++) begin
+      send(reads[k]);
+    end
+    wait_host_idle(0);
+    for (int k = 0; k < 28; k++) begin
+      sent_at[k] = rec_sent_cycle(reads[k]);
+    end
+    wait_quiet(4000, "reads streaming past a release burst");
+    for (int d = 64; d < 96; d++) begin
+      die_latency[d] = 0;
+    end
+    late = 0;
+    for (int k = 0; k < 28; k++) begin
+      if (dop_cycle_of[int'(reads[k].cid)] - sent_at[k] > 9) begin
+        late++;
+      end
+    end
+    $display("release burst %0s busy dies: 28 reads taken in cycles %0d to %0d, %0d of them late, writes issued at %0d %0d %0d %0d",
+             busy_rivals ? "with" : "without", sent_at[0], sent_at[27], late, dop_cycle_of[int'(held[0].cid)],
+             dop_cycle_of[int'(held[1].cid)], dop_cycle_of[int'(held[2].cid)], dop_cycle_of[int'(held[3].cid)]);
+    if (probe_not_idle != dropped) begin
+      fail($sformatf("bench: %0d streamed reads found their die busy", probe_not_idle - dropped));
+    end
+    if (busy_rivals && late == 0) begin
+      fail("bench: no streamed read met a hold release at the merge");
+    end
+  endtask
+
+  // two copies whose ranges cross: each one's destination is the other's
+  // source. The second copy reads die 81 only with its second entry, after
+  // the first copy has programmed the page.
+  task automatic copies_crossing();
+    int first;
+    int second;
+    bit overlapped;
+    bit program_first;
+    first = copy_new(7'd80, 12'd90, 8'd0, 3, 7'd81, 12'd91, 8'd0);
+    second = copy_new(7'd82, 12'd95, 8'd0, 2, 7'd80, 12'd90, 8'd0);
+    copy_nsrc[second] = 2;
+    copy_src_die[second][1] = 7'd81;
+    copy_src_lo[second][1] = 12'd91;
+    copy_src_hi[second][1] = 12'd91;
+    copy_entry[second][1] = source_address(7'd81, 12'd91, 8'd0);
+    copy_finish(first);
+    copy_finish(second);
+    send_copy(first, 132, GATE_COPY);
+    send_copy(second, 133, GATE_NONE);
+    while (!copy_read_seen[second][1] && !copy_retired[first] && !copy_retired[second]) begin
+      @(posedge clk);
+    end
+    overlapped = copy_read_seen[second][1] && !copy_retired[first];
+    program_first = copy_program_seen[first][0];
+    wait_quiet(16000, "crossing copies");
+    $display("crossing copies: second copy read die 81 while the first ran %b, after the first programmed that page %b",
+             overlapped, program_first);
+    if (!overlapped || !program_first) begin
+      fail("bench: the crossing copies did not meet on die 81 as intended");
+    end
+  endtask
+
   // four-state reset: reset from time zero, no traffic
   task automatic test_reset_x();
     watchdog_cycles = 2000;
@@ -1873,7 +2394,10 @@ module tb_tarazed_sqe;
     case (test_name)
       "workload": test_workload();
       "idle": test_idle();
-      "hazards": test_hazards();
+      "hazards": begin
+        test_hazards();
+        hazards_held_writes();
+      end
       "throttle": test_throttle();
       "sensor": test_sensor();
       "axi": test_axi();
@@ -1881,7 +2405,13 @@ module tb_tarazed_sqe;
       "reset_x": test_reset_x();
       "stress": test_stress();
       "room": test_room();
-      "copies": test_copies();
+      "copies": begin
+        test_copies();
+        copies_crossing();
+        copies_release_burst(0);
+        copies_release_burst(1);
+        $display("FIGURE cmd_to_dieop_cycles %0d", probe_latency_max);
+      end
       default: fail($sformatf("no run named %s", test_name));
     endcase
 
