@@ -53,6 +53,7 @@ include tools/tools.mk
 include formal/model.mk
 # the project's own checks: scan shift through the routed netlists, known controls after reset, flat timing
 include mk/checks.mk
+include mk/flat.mk
 
 # a stage reruns when the hash of its inputs changes, whatever the files' dates
 define write_hash
@@ -182,12 +183,12 @@ flow-ci:
 # checks and equivalence, early sign-off of every level, and the floorplan check on good and bad input
 SIGNOFF_LEVELS := sqe_slice sqe_copy tarazed_sqe
 CI_LOGS := $(BUILD)/ci
-.PHONY: ci ci-model ci-signoff ci-flow ci-early ci-floorplan ci-checks $(addprefix ci-signoff-,$(SIGNOFF_LEVELS))
+.PHONY: ci ci-model ci-signoff ci-flow ci-slice ci-early ci-floorplan ci-checks $(addprefix ci-signoff-,$(SIGNOFF_LEVELS))
 # the benches and mutants of the three levels and the copy partition's flow run side by side, each step
 # printing its whole log when it ends; early sign-off and the floorplan check follow on their results
 ci:
 	@mkdir -p $(CI_LOGS)
-	$(MAKE) -j 5 --no-print-directory ci-model ci-signoff ci-flow
+	$(MAKE) -j 6 --no-print-directory ci-model ci-signoff ci-flow ci-slice
 	$(MAKE) --no-print-directory ci-early ci-floorplan ci-checks
 	@echo "ci: every step passed or is a listed miss in signoff/pending"
 
@@ -218,9 +219,14 @@ ci-flow-steps:
 	elif grep -q '^sqe_copy-eqcheck ' signoff/pending; then echo "eqcheck sqe_copy: no proof; listed miss:"; grep '^sqe_copy-eqcheck ' signoff/pending; \
 	else exit 1; fi
 
-ci-early: $(BUILD)/sqe_slice/1_synth.v $(BUILD)/tarazed_sqe/1_synth.v
+# the slice through placement, so that its scan ports' exceptions meet stitched chains in the early run
+ci-slice:
+	@mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory sqe_slice-place > $(CI_LOGS)/slice.log 2>&1; status=$$?; cat $(CI_LOGS)/slice.log; exit $$status
+
+ci-early: $(BUILD)/tarazed_sqe/1_synth.v
 	signoff run signoff/sqe_copy.toml --early $(BUILD)/sqe_copy/3_place.def -j $(THREADS) --out $(BUILD)/signoff/early-sqe_copy
-	signoff run signoff/sqe_slice.toml --early $(BUILD)/sqe_slice/1_synth.v -j $(THREADS) --out $(BUILD)/signoff/early-sqe_slice
+	signoff run signoff/sqe_slice.toml --early $(BUILD)/sqe_slice/3_place.def -j $(THREADS) --out $(BUILD)/signoff/early-sqe_slice
 	signoff run signoff/tarazed_sqe.toml --early $(BUILD)/tarazed_sqe/1_synth.v -j $(THREADS) --out $(BUILD)/signoff/early-tarazed_sqe
 
 ci-floorplan: $(BUILD)/sqe_copy/3_place.odb
@@ -276,7 +282,7 @@ targets-bad:
 	@if python3 scripts/targets.py --runs tests/cases/targets_bad/runs --build tests/cases/targets_bad/build; then \
 		echo "targets passed bad reports"; exit 1; else echo "targets failed the bad reports, as they must"; fi
 
-OWN_CHECKS := tarazed_sqe-route-check scan-shift scan-shift-bad xcheck xcheck-bad targets targets-bad flat-timing
+OWN_CHECKS := tarazed_sqe-route-check scan-shift scan-shift-bad xcheck xcheck-bad targets targets-bad flat-timing flat-timing-bad
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \

@@ -14,7 +14,8 @@ import re
 import sys
 
 SLICES = 4
-LIMITS = {"idle_ratio_pct": 15.0, "slvt_pct": 35.0, "ir_sum_pct": 3.0, "sensor_drop_pct": 1.0}
+LIMITS = {"idle_ratio_pct": 15.0, "slvt_pct": 35.0, "ir_top_pct": 2.0, "ir_sum_pct": 3.0, "sensor_drop_pct": 1.0}
+PARTITIONS = r"u_slice[0-3]$|u_copy$"
 UTILIZATION = {"sqe_slice": 55.0, "sqe_copy": 52.0}
 SUPPLY_V = 0.7
 
@@ -67,6 +68,24 @@ def cell_counts(def_path):
             total += 1
             slvt += master.endswith("_SL")
     return total, slvt
+
+
+def own_drop(folder, net):
+    """Worst drop in per cent over the top's own instances, the partitions aside."""
+    path = os.path.join(folder, "ir", "%s.voltage.csv" % net)
+    if not os.path.exists(path):
+        raise FileNotFoundError(path)
+    worst = None
+    with open(path) as handle:
+        for row in csv.DictReader(handle):
+            if re.match(PARTITIONS, row["Instance"]):
+                continue
+            voltage = float(row["Voltage"])
+            drop = SUPPLY_V - voltage if net == "VDD" else voltage
+            worst = drop if worst is None else max(worst, drop)
+    if worst is None:
+        raise ValueError("no instance in %s" % path)
+    return 100.0 * worst / SUPPLY_V
 
 
 def sensor_drop(folder, instance):
@@ -138,8 +157,16 @@ def main():
         value = figure(runs[(level, "full")], "utilisation_pct")
         result.item("utilization %s" % level, abs(value - target) <= 3.0, "%.1f%% (target %.0f%%, within 3 points)" % (value, target))
 
-    # static drop: the top's own and the worst partition's add up on the way to a cell
-    top_drop = figure(runs[("tarazed_sqe", "full")], "ir_drop_pct")
+    # static drop: the top's grid and the worst partition's own add up on the way to a partition's cell. The
+    # top's figure is the worst of its own instances: the top's run sinks each partition's whole current at
+    # one row of its M5 pins, which the partition's own grid spreads in fact (signoff/pending)
+    try:
+        top_drop = max(own_drop(os.path.join(args.runs, "tarazed_sqe-full"), net) for net in ("VDD", "VSS"))
+    except (FileNotFoundError, ValueError, KeyError) as problem:
+        result.item("ir top", False, str(problem))
+        top_drop = float("inf")
+    else:
+        result.item("ir top", top_drop <= LIMITS["ir_top_pct"], "%.2f%% at the top's own instances (at most %.0f%%)" % (top_drop, LIMITS["ir_top_pct"]))
     part_drop = max(figure(runs[(level, "full")], "ir_drop_pct") for level in ("sqe_slice", "sqe_copy"))
     result.item("ir sum", top_drop + part_drop <= LIMITS["ir_sum_pct"],
                 "%.2f%% (top %.2f%% and partition %.2f%%; at most %.0f%%)" % (top_drop + part_drop, top_drop, part_drop, LIMITS["ir_sum_pct"]))
