@@ -270,17 +270,24 @@ Merge and latency
 
 Each slice's C3 skid takes one command a cycle from three sources: a copy die
 operation, a hold-queue release and the stream command at C2. The copy path
-goes first, then the hold queue, then the stream, except that in the three
-cycles after the stream command lost a merge the stream goes first. The three
-cycles cover the stream command that lost and the two behind it in C0 and C1,
-which are each already one cycle late. A stream command for an empty die
+goes first, then the hold queue, then the stream, except that a late stream
+command goes first. Each beat carries the cycle of its transfer at the port,
+and a command is late when it reaches C2 more than three cycles after that
+cycle, because it lost a merge or waited behind one in C0, C1 or their spare
+entries. Once a command has lost, every command that waited behind it is late
+and wins, until the gap that the input skid leaves at the port reaches C2. A
+fixed window of three cycles after a loss, as first planned, left late commands
+in the spare entries to lose a second cycle (top bench, copies run, release
+burst with busy dies). The age counts modulo 16 cycles, so a command stopped
+longer may count as on time. A stream command for an empty die
 also goes ahead of a copy operation or hold release whose die may be empty,
 because that rival would take the slice's bypass and the stream command would
 lose a second cycle there. The stream sees its rivals as they were registered
 a cycle before, so a copy operation or hold head waits one cycle after it
 arrives. A stream command for an idle die therefore loses at most one cycle in
-all, and ``cmd_to_dieop_cycles`` is at most 10. A command held in a hold queue, or stopped at C2 by a full hold
-queue, a full C3 skid or a waiting copy, is not an idle-die case.
+all, and ``cmd_to_dieop_cycles`` is at most 10. A command held in a hold
+queue, or stopped at C2 by a full hold queue, a full C3 skid or a waiting copy,
+is not an idle-die case.
 
 Copy die operations enter the merge on their own path and never wait for the
 stream, so a held write never blocks the copy that it waits for. A copy
@@ -746,7 +753,11 @@ stops C2, that a copy sent under ``cmd_copy_ready`` never waits, and that a
 stream command that met no other stop reaches C3 at most one cycle late.
 Liveness properties check that all work drains when the level can fall, and
 that reads drain while the level stays at 2. Each model runs in the two start
-states "free level" and "level latched at two".
+states "free level" and "level latched at two". The pipeline model has no
+input skid with a spare entry, and it keeps the merge's fixed three-cycle
+window of the first plan, under which its one-cycle bound holds. The late-first
+rule that replaced the window is checked by the top bench (copies run) and the
+reference model, not by the Murphi model.
 
 .. list-table::
    :header-rows: 1

@@ -45,6 +45,7 @@ class Top:
         self.c2 = None
         self.stream_window = STREAM_WINDOW
         self.empty_die_first = True
+        self.late_first = True
         self.since_loss = None
         self.c3 = [deque() for _ in range(SLICES)]
         self.to_slice = [deque() for _ in range(SLICES)]
@@ -176,7 +177,11 @@ class Top:
             release = self.hold[s].release_index(lambda held: may_leave(self.hazard, self.occupancy, held))
             hold_ready = release is not None
             stream_ready = stream[s] is not None
-            stream_first = self.since_loss is not None and self.since_loss <= self.stream_window
+            if self.late_first:
+                # a stream command that waited anywhere since its transfer goes first
+                stream_first = stream_ready and self.c2 is not None and self.cycle - self.c2[3] > BIND_TO_C2
+            else:
+                stream_first = self.since_loss is not None and self.since_loss <= self.stream_window
             stream_empty = self.empty_die_first and stream_ready and self.occupancy.count[stream[s].die] == 0
             rival_empty = (copy_ready and self.occupancy.count[self.copy_ops[s][0].die] == 0) or (
                 hold_ready and self.occupancy.count[self.hold[s].queue[release].die] == 0)

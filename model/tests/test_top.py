@@ -107,9 +107,11 @@ def test_full_die_holds_writes_not_reads():
     assert top.occupancy.count[40] == 0
 
 
-def releases_then_reads(window, empty_die_first=True):
+def releases_then_reads(window=None, empty_die_first=True):
     top, channel = system(delay=3)
-    top.stream_window = window
+    if window is not None:
+        top.late_first = False
+        top.stream_window = window
     top.empty_die_first = empty_die_first
     top.send_copy(copy_command(1, 2, Range(10, 3, 3), Range(40, 0, 3)), 0)
     channel.run(3)
@@ -126,11 +128,15 @@ def releases_then_reads(window, empty_die_first=True):
 
 
 def test_stream_loses_at_most_one_cycle_to_hold_releases():
+    assert releases_then_reads() <= 10
+
+
+def test_three_cycle_window_as_first_planned():
     assert releases_then_reads(3) <= 10
 
 
 def test_one_cycle_priority_is_not_enough():
-    # the case as the pipeline model found it, before the empty-die rule joined the merge
+    # the case as the pipeline model found it, with a fixed window and before the empty-die rule
     assert releases_then_reads(1, empty_die_first=False) > 10
 
 

@@ -8,6 +8,7 @@ module sqe_bind (
   input  logic [127:0] in_data,
   input  logic [7:0]   in_qid,
   input  logic [1:0]   in_kind,
+  input  logic [3:0]   in_stamp,
 
   // binding table window, toggle handshake with the register file
   input  logic         table_req,
@@ -31,6 +32,7 @@ module sqe_bind (
   output logic [127:0] c1_data,
   output logic [7:0]   c1_qid,
   output logic [1:0]   c1_kind,
+  output logic [3:0]   c1_stamp,
   output logic [6:0]   c1_die,
   output logic         c1_read,
   output logic         c1_write,
@@ -92,7 +94,7 @@ module sqe_bind (
   end
 
   // decoded fields
-  localparam int WORD = 128 + 8 + 2 + 5 + 3;
+  localparam int WORD = 128 + 8 + 2 + 5 + 3 + 4;
 
   logic [7:0]  opcode;
   logic [7:0]  count;
@@ -130,7 +132,7 @@ module sqe_bind (
     flags[4] = (count != 8'd0) && (count <= 8'd128) && (nsrc != 4'd0) && (nsrc <= 4'd3) && (dest_lo <= dest_hi) && ((page_end <= 9'd256) || (dest_lo < dest_hi));
   end
 
-  assign in_word = {slot_ok, flags, in_kind, in_qid, in_data};
+  assign in_word = {in_stamp, slot_ok, flags, in_kind, in_qid, in_data};
 
   // C1 holds two commands, so that a stop at C2 reaches C0 a cycle later
   logic       spare_valid;
@@ -200,5 +202,6 @@ module sqe_bind (
   assign c1_invalid = main_word[141];
   assign c1_header_ok = main_word[142];
   assign c1_slot_ok = main_word[145:143];
+  assign c1_stamp = main_word[149:146];
 
 endmodule

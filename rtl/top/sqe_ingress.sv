@@ -10,6 +10,8 @@ module sqe_ingress (
   output logic [127:0] out_data,
   output logic [7:0]   out_qid,
   output logic [1:0]   out_kind,
+  output logic [3:0]   out_stamp,
+  output logic [3:0]   cycle,
   output logic         host_accept,
   output logic         write_accept,
   output logic         copy_accept
@@ -67,15 +69,25 @@ module sqe_ingress (
     copy_accept = accept && (!is_head || (opcode == OPC_COPY));
   end
 
-  sqe_skid #(.WIDTH(138)) u_skid (
+  // each beat carries the cycle of its transfer, so that C2 can tell a
+  // command that has already waited
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle <= 4'd0;
+    end else begin
+      cycle <= cycle + 4'd1;
+    end
+  end
+
+  sqe_skid #(.WIDTH(142)) u_skid (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(cmd_valid),
     .in_ready(cmd_ready),
-    .in_data({kind, cmd_qid, cmd_data}),
+    .in_data({cycle, kind, cmd_qid, cmd_data}),
     .out_valid(out_valid),
     .out_ready(out_ready),
-    .out_data({out_kind, out_qid, out_data})
+    .out_data({out_stamp, out_kind, out_qid, out_data})
   );
 
 endmodule

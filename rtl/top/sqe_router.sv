@@ -10,6 +10,8 @@ module sqe_router #(
   input  logic [127:0]           c1_data,
   input  logic [7:0]             c1_qid,
   input  logic [1:0]             c1_kind,
+  input  logic [3:0]             c1_stamp,
+  input  logic [3:0]             cycle,
   input  logic [6:0]             c1_die,
   input  logic                   c1_read,
   input  logic                   c1_write,
@@ -93,7 +95,7 @@ module sqe_router #(
   logic         c2_invalid;
   logic         c2_header_ok;
   logic         c2_take;
-  logic         c2_lost;
+  logic         c2_late;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -120,6 +122,21 @@ module sqe_router #(
   end
 
   assign c1_advance = c1_valid && (!c2_valid || c2_take);
+
+  // a command that waited anywhere on its way, or lost a merge, is late. The
+  // age wraps after 16 cycles, so a command stopped that long may count as on
+  // time; it is then no command for an idle die.
+  localparam logic [3:0] C1_AGE = 4'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c2_late <= 1'b0;
+    end else if (c1_advance) begin
+      c2_late <= (cycle - c1_stamp) != C1_AGE;
+    end else if (c2_valid) begin
+      c2_late <= 1'b1;
+    end
+  end
 
   // partition outputs are registered before use; a late free only delays room
   logic [3:0] free_seen;
@@ -376,7 +393,7 @@ module sqe_router #(
     end
     assign op_ok = op_valid && (op_image[DOP_DIE_LSB+5 +: 2] == 2'(s)) && ((op_image[1:0] == 2'd2) ? (op_state <= 2'd1) : (op_state != 2'd3));
 
-    // copy first, then hold, then stream, but a stream command that lost once
+    // copy first, then hold, then stream, but a stream command that is late
     // goes first. A stream command for an empty die also goes ahead of a copy
     // operation or release that may be for an empty die: that one would take
     // the slice's bypass register, and the stream command would lose a second
@@ -403,7 +420,7 @@ module sqe_router #(
     end
 
     always_comb begin
-      pick_stream = direct[s] && (c2_lost || !rival || ((stream_state == 2'd0) && rival_empty));
+      pick_stream = direct[s] && (c2_late || !rival || ((stream_state == 2'd0) && rival_empty));
       pick_copy = !pick_stream && op_ok && !op_fresh;
       pick_hold = !pick_stream && !(op_ok && !op_fresh) && hold_ok && !head_fresh;
     end
@@ -489,21 +506,6 @@ module sqe_router #(
     end
   end
 
-  // after a stream command loses, the stream goes first for three cycles, so
-  // that the commands right behind it do not lose again
-  logic [1:0] stream_first;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stream_first <= 2'd0;
-    end else if (c2_host && !c2_take) begin
-      stream_first <= 2'd3;
-    end else if (stream_first != 2'd0) begin
-      stream_first <= stream_first - 2'd1;
-    end
-  end
-
-  assign c2_lost = (stream_first != 2'd0);
 
   assign copy_wake = copy_head || (c2_beat && copy_pass) || copy_skid_valid;
   assign command_event = c2_head && c2_take;

@@ -119,6 +119,8 @@ module tarazed_sqe #(
   logic [127:0] c0_data;
   logic [7:0]   c0_qid;
   logic [1:0]   c0_kind;
+  logic [3:0]   c0_stamp;
+  logic [3:0]   cycle;
   logic         host_accept;
   logic         write_accept;
   logic         copy_accept;
@@ -135,6 +137,8 @@ module tarazed_sqe #(
     .out_data(c0_data),
     .out_qid(c0_qid),
     .out_kind(c0_kind),
+    .out_stamp(c0_stamp),
+    .cycle(cycle),
     .host_accept(host_accept),
     .write_accept(write_accept),
     .copy_accept(copy_accept)
@@ -157,6 +161,7 @@ module tarazed_sqe #(
   logic [127:0] c1_data;
   logic [7:0]   c1_qid;
   logic [1:0]   c1_kind;
+  logic [3:0]   c1_stamp;
   logic [6:0]   c1_die;
   logic         c1_read;
   logic         c1_write;
@@ -176,6 +181,7 @@ module tarazed_sqe #(
     .in_data(c0_data),
     .in_qid(c0_qid),
     .in_kind(c0_kind),
+    .in_stamp(c0_stamp),
     .table_req(table_req),
     .table_open(axi_rst_n && core_up),
     .table_write(table_write),
@@ -193,6 +199,7 @@ module tarazed_sqe #(
     .c1_data(c1_data),
     .c1_qid(c1_qid),
     .c1_kind(c1_kind),
+    .c1_stamp(c1_stamp),
     .c1_die(c1_die),
     .c1_read(c1_read),
     .c1_write(c1_write),
@@ -284,6 +291,8 @@ module tarazed_sqe #(
     .c1_data(c1_data),
     .c1_qid(c1_qid),
     .c1_kind(c1_kind),
+    .c1_stamp(c1_stamp),
+    .cycle(cycle),
     .c1_die(c1_die),
     .c1_read(c1_read),
     .c1_write(c1_write),
