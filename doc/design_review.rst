@@ -8,7 +8,7 @@ formal models then found further faults in the changed rules. Each table gives
 the failing case, its severity, the fix now in the specification, and the run
 that covers it. Bench runs are named by testbench and ``+test`` name (for
 example ``top hazards``). Every bench run of the three sign-off lists passes at
-commit 4108f80, as do the model tests and both Murphi models. Where a named run
+commit a2cf52f, as do the model tests and both Murphi models. Where a named run
 does not drive the failing case, the result says so.
 
 First review
@@ -33,7 +33,7 @@ First review
        only replaces the C7 read and loads only while empty, and a completion
        frees the die's issued slot.
      - slice r1, slice order, model ``test_slice``
-     - passes, bench check at 4108f80, model passes
+     - passes, bench check at a2cf52f, model passes
    * - R2
      - The single-port slice SRAMs could not take the C5 write and the C7 read,
        or the context write and a completion read, in one cycle, so an access
@@ -42,7 +42,7 @@ First review
      - Reads go first, and C5 writes wait in a two-entry write buffer with
        forwarding, whose ready returns through C4 and C3.
      - slice burst (``dieops_per_kcycle`` at least 1,000), slice mixed
-     - passes, bench check at 4108f80
+     - passes, bench check at a2cf52f
    * - R3
      - A stall of a few cycles on ``cpi`` or ``cpo`` left fill and drain on
        the same staging bank for the rest of the page, corrupting data or
@@ -51,7 +51,7 @@ First review
      - A bank arbiter lets the drain go first and the fill wait one cycle.
        The fill never overtakes the drain.
      - copy stalls, copy workload (1,000 words a kilocycle each way)
-     - passes, bench check at 4108f80
+     - passes, bench check at a2cf52f
    * - R4
      - A copy declaring as many ranges as the table holds waited at C2 forever
        and froze all 256 queues.
@@ -59,7 +59,7 @@ First review
      - A copy has at most three source ranges. An invalid copy completes with
        COPY_RANGE and takes no entry.
      - top hazards with 8, 16 and 24 entries, Murphi case M9
-     - passes, bench check at 4108f80 with 8 entries, Murphi passes. No run
+     - passes, bench check at a2cf52f with 8 entries, Murphi passes. No run
        checks 16 or 24 entries yet.
    * - R5
      - A held write, a ninth command for a full die or a waiting copy's list
@@ -69,7 +69,7 @@ First review
        copy path after C2, ``cmd_copy_ready`` and a circular list RAM.
      - top hazards, top workload (``cmd_to_dieop_cycles`` at most 10),
        ``sqe_pipeline.m``
-     - passes, bench check at 4108f80, Murphi passes
+     - passes, bench check at a2cf52f, Murphi passes
    * - R6
      - Clock gates opened only by ``wake`` or outstanding operations, so
        partitions saw no clock in reset, slept with throttled programs queued,
@@ -78,7 +78,7 @@ First review
      - The enable is ``wake`` or busy, and no handshake completes while a gate
        is closed.
      - top reset_x, slice r6, copy gate, Murphi case M10
-     - passes, bench check at 4108f80, Murphi passes
+     - passes, bench check at a2cf52f, Murphi passes
    * - R7
      - A level ``prog_allow`` let five programs through per window, and a
        one-cycle pulse was lost when the pick was a read.
@@ -86,8 +86,9 @@ First review
      - A ``prog_grant`` pulse sets a one-bit credit that a program clears, and
        ``prog_stop`` clears it at level 2.
      - slice r7, top throttle, model ``test_throttle``
-     - passes, bench check at 4108f80 for the count of programs, model passes.
-       No bench run checks a grant that meets a read pick yet.
+     - passes, bench check at a2cf52f, model passes. Slice r7 sends one
+       grant in a cycle whose pick is a read, and the program issues later
+       with no further grant.
    * - R8
      - ``dop0`` crosses three slices in about 264 ps, so the 35% slice share
        missed the 555 ps port delay by 130 ps.
@@ -95,7 +96,8 @@ First review
      - The slices' edge flops are the port flops, and the slice budget is the
        port delay plus the crossing, about 260 ps inside the slice.
      - flat timing at SS with parasitics, top workload on dies of every slice
-     - top workload passes, bench check at 4108f80. Flat timing not yet run.
+     - passes: top workload at a2cf52f, and flat timing of the assembled top
+       (func SS setup +7.4 ps, worst on a copy port path).
    * - R9
      - An AXI4-Lite table access waited for a free C1 cycle, which a command
        burst never left.
@@ -103,13 +105,13 @@ First review
      - A pending access drops ``cmd_ready`` for one cycle and uses that bubble
        at C1.
      - top axi
-     - passes, bench check at 4108f80
+     - passes, bench check at a2cf52f
    * - R10
      - Counters in ``axi_clk`` missed every other core event.
      - minor
      - Counters count in ``clk`` and are read as a synchronous path.
      - top axi, top workload (counters against the model)
-     - passes in top axi, bench check at 4108f80. Top workload reads no
+     - passes in top axi, bench check at a2cf52f. Top workload reads no
        counter.
    * - R11
      - A core reset just after an ``axi_clk`` edge let the AXI side accept a
@@ -118,7 +120,7 @@ First review
      - The AXI reset comes from the core synchronizer and is released no
        earlier. AXI readies are low while either domain is in reset.
      - top resets
-     - passes, bench check at 4108f80
+     - passes, bench check at a2cf52f
    * - R12
      - Trim written just after disable reached the still-enabled sensor, and a
        stopped or disabled sensor left level 2 in force.
@@ -126,14 +128,14 @@ First review
      - Trim loads only while the synchronized enable is low, the first code
        is ignored, and a strobe watchdog sets a fault and level 1.
      - top sensor, model ``test_throttle``
-     - passes, bench check at 4108f80, model passes
+     - passes, bench check at a2cf52f, model passes
    * - R13
      - The list loader got two entries a beat but the list RAM takes one write
        a cycle, shared with the walker.
      - minor
      - The loader holds every other beat, and the walker shares the port.
      - copy list
-     - passes, bench check at 4108f80
+     - passes, bench check at a2cf52f
    * - R14
      - The 2% mesh share was allowed next to the sensor, whose pins need 1% in
        all, and a one-cut stack alone drops 5.7%.
@@ -141,7 +143,8 @@ First review
      - The sensor gets 0.7% on the mesh and 0.3% in its straps, at least 20
        cuts a rail, and a place between a VDD and a VSS bump site.
      - top static IR with the sensor pin drop
-     - not yet run
+     - passes: 0.94% (VDD) and 0.66% (VSS) at the sensor's pins in the top's
+       sign-off drop analysis, 1,040 cuts a rail.
    * - R15
      - With the copy partition on the south edge, a 33 um gap lay between it
        and the slices, over the 12 um channel limit.
@@ -149,8 +152,9 @@ First review
      - The copy partition sits 12 um under the slices, and the spare height
        lies along the south edge in the top region.
      - floorplan check in CI
-     - no run checks this yet. CI checks the copy partition and a bad
-       floorplan, not the placed top.
+     - passes on the routed top (``make tarazed_sqe-route-check``, channels
+       9.7 to 12.0 um). CI checks the copy partition and a bad floorplan,
+       since it places no top.
 
 One reading held that the kit ships a simulation model of ``fakeram7_128x64``.
 Its LEF and Liberty exist but its Verilog view is an empty stub, so the project
@@ -174,14 +178,15 @@ Second review
      - A held write records every matching entry and leaves only when none is
        valid. No copy is admitted while any write is held.
      - top hazards, Murphi cases M7 and M8
-     - passes, bench check at 4108f80 for a write held on two copies, Murphi
-       passes. No bench run sends a copy while a write is held yet.
+     - passes, bench check at a2cf52f, Murphi passes. Top hazards offers a
+       copy while a write is held on a running copy, and the write issues
+       before the new copy touches the block.
    * - 2
      - A destination program that failed at the die went unreported, and the
        copy completed with success.
      - Any nonzero die status of a destination program gives COPY_PROGRAM.
      - copy errors, model ``test_copy``
-     - passes, bench check at 4108f80, model passes
+     - passes, bench check at a2cf52f, model passes
    * - 3
      - After a reset with operations outstanding, a stale completion or page
        could meet a new operation of the same die or tag.
@@ -189,32 +194,36 @@ Second review
        operations, completions and pages before ``rst_n`` rises.
      - top resets, slice reset and copy reset, each with operations
        outstanding
-     - passes, bench check at 4108f80
+     - passes, bench check at a2cf52f
    * - 4
      - A CRC failure found at drain could not stop the page, which was already
        on ``cpo``, and its program followed.
      - ``cpo_page_good`` at the page end, and the program only after a good
        page end.
      - copy errors, model ``test_copy``
-     - passes, bench check at 4108f80 for a program only after a good page end,
-       model passes. No bench run makes a page fail at drain yet.
+     - passes, bench check at a2cf52f for a program only after a good page
+       end, model passes. A page fails at drain only through a fault inside a
+       staging bank, which no input at the ports can cause, so only the model
+       test drives that case.
    * - 5
      - At level 2 stopped programs filled a die's eight slots, and reads of
        that die then filled the hold queue and stopped C2.
      - ``WRITE_SLOTS`` = 6 keeps two slots for reads, with ``cmd_wr_ready``.
        The models added three rules (cases M1, M2 and M4).
      - top throttle, top hazards, ``sqe_pipeline.m``
-     - passes, bench check at 4108f80 for programs under ``cmd_wr_ready`` at
-       level 2, Murphi passes. No bench run reads the stopped die at level 2
-       yet. Top axi checks the two read slots at level 0.
+     - passes, bench check at a2cf52f, Murphi passes. Top throttle fills a
+       die with stopped programs at level 2, then reads it and other dies,
+       and ``cmd_wr_ready`` falls before the hold queue fills.
    * - 6
      - Hold releases could win the merge cycle after cycle, so a command for an
        idle die waited past ten cycles.
-     - The stream goes first after a lost merge. The models widened this to
-       three cycles (case M5).
-     - top hazards, top workload, model ``test_top``
-     - passes, bench check at 4108f80 for reads to idle dies within ten cycles,
-       model passes. No bench run drives a run of hold releases yet.
+     - A late stream command goes first. The models first widened a window
+       after a loss to three cycles (case M5), which still let reads waiting
+       in the input skid lose twice.
+     - top copies, top workload, model ``test_top``
+     - failed on the three-cycle window (11 cycles in top copies' release
+       burst with busy dies); passes with the late-first rule, bench check
+       at a2cf52f (10 cycles at worst), model passes.
 
 Case 5 keeps a known limit. Reads of the same die and block as a write held at
 level 2 are held behind it, so five such reads to one slice can fill its hold
@@ -325,19 +334,11 @@ reference model, which has full sizes.
      - The READ completes at level 2.
      - top throttle, model ``test_level_two_stops_programs_not_reads``
 
-The model tests of this table pass. Of the bench runs named, top hazards drives
-cases M9 and M11 and copy gate drives case M10, and all three pass at commit
-4108f80. No bench run drives the other cases yet:
-
-* Top throttle sends no read to a die whose write slots are full (cases M1, M2
-  and M12).
-* Top hazards sends no copy while a write is held or on its way to a hold queue
-  (cases M3 and M7), and no copy ends with COPY_RANGE while a write is held on
-  it (case M8).
-* Top hazards offers no write under ``cmd_wr_ready`` (case M4).
-* Top hazards has no two copies that cross (case M6).
-* Top hazards releases no run of held writes while reads stream (case M5),
-  although it checks the ten-cycle bound for every read to an idle die.
+The model tests of this table pass. Every case has a bench run that drives it,
+and all pass at commit a2cf52f: top hazards drives cases M3, M4, M7, M8, M9 and
+M11, top throttle cases M1, M2 and M12, top copies cases M5 and M6, and copy
+gate case M10. Case M5's release burst failed with the merge's fixed window
+(see case 6 of the second review) and passes with the late-first rule.
 
 Model runs
 ----------
