@@ -179,7 +179,7 @@ flow-ci:
 	$(MAKE) sqe_copy-checks
 	$(MAKE) sqe_copy-eqcheck
 
-# continuous integration: model, benches and mutants, the copy partition's flow through placement with its
+# continuous integration: model, benches, coverage and mutants, the copy partition's flow through placement with its
 # checks and equivalence, early sign-off of every level, and the floorplan check on good and bad input
 SIGNOFF_LEVELS := sqe_slice sqe_copy tarazed_sqe
 CI_LOGS := $(BUILD)/ci
@@ -203,7 +203,7 @@ ci-signoff: $(addprefix ci-signoff-,$(SIGNOFF_LEVELS))
 
 $(addprefix ci-signoff-,$(SIGNOFF_LEVELS)): ci-signoff-%:
 	@mkdir -p $(CI_LOGS)
-	@signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-$* \
+	@signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-$* \
 		> $(CI_LOGS)/signoff-$*.log 2>&1; status=$$?; cat $(CI_LOGS)/signoff-$*.log; exit $$status
 
 # an equivalence miss fails here unless signoff/pending lists it under its own key
