@@ -46,3 +46,6 @@ size-2,2026-12-22,tarazed_sqe,a861af2,synth,,,,,,43197.9,25225,HAZ_ENTRIES 8: 25
 eq-2,2026-12-22,sqe_copy,5c9b205,eqcheck,,,,,,,,placed netlist against RTL: INCONCLUSIVE in mode replace (618 s of 900) and with unset_registers chosen_after_reset (1038 s of 1500) and in mode settled; 710 netlist registers without partner; sign-off equiv and rtl pass
 signoff-1,2026-12-22,sqe_slice,e720e68 (layout of route-7),signoff,0.012,0.000,0.010,,0,4332.8,21771,SIGNOFF PASS sqe_slice-full: 28 checks pass; power 15.49 mW (6.34 mW without SRAMs) at TT; drop 0.25%; excerpt in runs/signoff/sqe_slice-full.txt
 signoff-1,2026-12-22,sqe_copy,e720e68 (layout of route-7),signoff,0.014,0.000,0.011,,0,2995.0,19357,SIGNOFF PASS sqe_copy-full: 28 checks pass; power 58.34 mW (10.06 mW without SRAMs) at TT; drop 0.74%; excerpt in runs/signoff/sqe_copy-full.txt
+top-v7,2026-12-22,tarazed_sqe,a2cf52f,eco,0.021,0.000,0.013,,0,5358.7,34918,late-first merge in the RTL; floorplan check passes on the routed top; flat timing func SS +18.6 ps and FF hold +10.2 ps with the sign-off runs' parasitics
+signoff-2,2026-12-22,tarazed_sqe,a2cf52f (layout of top-v7),signoff,0.037,0.000,0.011,,622,5358.7,34918,SIGNOFF FAIL: 26 checks pass; gatesim fails on the partitions' RTL assertions before the reset synchronizer falls; drc 569 M6.W.2 and 53 V7.M7.EN.1 markers at the grid's stacks; ir open (tool); excerpt in runs/signoff/tarazed_sqe-full.txt
+flat-1,2026-12-22,tarazed_sqe,a2cf52f,flat timing,0.019,0.000,0.010,,,,,func SS setup +18.6 ps and hold +38.6 ps; FF hold +10.2 ps; shift passes; runs/signoff/flat-timing.txt

@@ -32,3 +32,23 @@ sqe_slice-full,setup_slack_ns,0.01239
 sqe_slice-full,synth_cells,18366
 sqe_slice-full,timed_endpoints,32464
 sqe_slice-full,wire_length_um,165449
+tarazed_sqe-full,bench_cmd_to_dieop_cycles,9
+tarazed_sqe-full,bench_copy_in_words_per_kcycle,1000
+tarazed_sqe-full,bench_copy_out_words_per_kcycle,1000
+tarazed_sqe-full,bench_idle_end_ns,6015
+tarazed_sqe-full,bench_idle_start_ns,409
+tarazed_sqe-full,bench_workload_end_ns,16704
+tarazed_sqe-full,bench_workload_start_ns,1598
+tarazed_sqe-full,cell_area_um2,5358.67
+tarazed_sqe-full,core_area_um2,122516
+tarazed_sqe-full,die_area_um2,125591
+tarazed_sqe-full,excepted_endpoints,88
+tarazed_sqe-full,exceptions,14
+tarazed_sqe-full,hold_slack_ns,0.011051
+tarazed_sqe-full,max_delays_ns,3.111
+tarazed_sqe-full,period_ns,1.111
+tarazed_sqe-full,power_mw,135.394
+tarazed_sqe-full,setup_slack_ns,0.03685
+tarazed_sqe-full,synth_cells,25154
+tarazed_sqe-full,timed_endpoints,33068
+tarazed_sqe-full,wire_length_um,479001
