@@ -722,6 +722,17 @@ hold at most about 1,500 flops, and never end on a synchronizer's first stage.
 Partitions declare their scan ports in RTL, with outputs tied low until the
 chains are stitched.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit a2cf52f, the one the signed-off partitions and the
+top's sign-off run were built from. Its last change before the freeze, the
+merge's late-first rule, came from a failing top bench run. After the freeze an
+RTL change needs a reason from a sign-off report, a review or a failing test.
+The first such change asked for is the reset condition of the partitions'
+assertions, which fire in the top's gate simulation before the reset
+synchronizer has brought the partitions' reset low.
+
 Reference model
 ---------------
 
