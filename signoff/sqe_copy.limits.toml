@@ -33,3 +33,9 @@ min = 1000
 [[goal]]
 figure = "bench_copy_out_words_per_kcycle"
 min = 1000
+
+# outline at RTL freeze: 2:1 at 52% utilization (239.4 x 120.8 um, 28,917 um2), within about one point
+[[goal]]
+figure = "die_area_um2"
+min = 28400
+max = 29450

@@ -29,3 +29,9 @@ top_supply_layer = "M5"
 [[goal]]
 figure = "bench_dieops_per_kcycle"
 min = 1000
+
+# outline at RTL freeze: 2:3 at 55% utilization (88.4 x 131.5 um, 11,623 um2), within about one point
+[[goal]]
+figure = "die_area_um2"
+min = 11400
+max = 11850

@@ -84,3 +84,8 @@ min = 1000
 [[goal]]
 figure = "bench_copy_out_words_per_kcycle"
 min = 1000
+
+# outline at RTL freeze: 4:3 around the partitions at their target utilizations (403.9 x 302.9 um, 122,340 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 123500

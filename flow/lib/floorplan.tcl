@@ -23,11 +23,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
 
 # die of the given height over width, whose core inside the margin has that area, unless the level
-# derives its outline itself
+# derives its outline itself or gives it
 set a $aspect
 set m $core_margin
 if {[info procs level_outline] ne ""} {
   lassign [level_outline] die_width die_height
+} elseif {[info exists outline]} {
+  lassign $outline die_width die_height
 } else {
   set die_width [expr {(2 * $m * (1 + $a) + sqrt(4 * $m * $m * (1 + $a) ** 2 - 4 * $a * (4 * $m * $m - $core_area))) / (2 * $a)}]
   set die_width [expr {round($die_width / 0.054) * 0.054}]

@@ -1,4 +1,7 @@
-# outline: 2:1 at 52% of the core, with 15% growth through clock tree and repair
+# outline: 2:1 at 52% of the core. The specification derives it from the area that cells, taps and macros
+# took in the routed first outline (Outlines from the routed partitions); width on the 0.054 um site pitch,
+# height on the 0.27 um row pitch. utilization and growth size a first outline where none is given.
+set outline {239.382 120.69}
 set utilization 0.52
 set aspect 0.5
 set growth 1.15
