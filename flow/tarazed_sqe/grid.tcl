@@ -9,21 +9,26 @@ set mesh_x_offset [expr {fmod($bump_x - $core_margin, $mesh_pitch)}]
 set mesh_y_offset [expr {fmod($bump_y - $core_margin, $mesh_pitch)}]
 set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
 
-# rails and M5 straps in the top's own regions, the M8 and M9 mesh over the whole die
+# rails and M5 straps in the top's own regions, the M8 and M9 mesh over the whole die, each M8 strap a bundle
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 2}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_y_offset -extend_to_boundary
+set bundle_height [expr {$mesh_strap_count * $mesh_strap_width + ($mesh_strap_count - 1) * $mesh_strap_gap}]
+set bundle_offset [expr {$mesh_y_offset + ($mesh_width - $bundle_height) / 2.0}]
+for {set strap 0} {$strap < $mesh_strap_count} {incr strap} {
+  add_pdn_stripe -grid core -layer M8 -width $mesh_strap_width -spacing [expr {$mesh_pitch / 2.0 - $mesh_strap_width}] \
+    -pitch $mesh_pitch -offset [expr {$bundle_offset + $strap * ($mesh_strap_width + $mesh_strap_gap)}] -extend_to_boundary
+}
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_x_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_columns $stack_max_columns
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 
 # partitions and sensor: stacks from the mesh straight down to their M5 supply pins
 define_pdn_grid -name blocks -voltage_domains CORE -macro -cells [list $slice_cell $copy_cell tsense] -halo {0 0 0 0}
-add_pdn_connect -grid blocks -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid blocks -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_columns $stack_max_columns
 
 # binding RAM: its M4 supply bars under the top's M5 straps
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list $bind_ram_cell] -halo [lrepeat 4 $macro_halo]

@@ -39,6 +39,11 @@ $(TOP_PLACEHOLDERS)/sqe_copy.lib: $(TOP_PLACEHOLDERS)/sqe_copy.lef
 top-views: $(TOP_PLACEHOLDERS)/sqe_slice.lef $(TOP_PLACEHOLDERS)/sqe_copy.lef
 build/tarazed_sqe/synth.hash: $(TOP_PLACEHOLDERS)/sqe_slice.lef $(TOP_PLACEHOLDERS)/sqe_copy.lef
 
+# the blocks' abstracts and timing views are inputs of every stage of the top, so that a new partition layout
+# or sensor view reruns it
+build/tarazed_sqe/floorplan.hash: $(MACRO_LEFS_tarazed_sqe) $(MACRO_LIBS_tarazed_sqe)
+$(foreach stage,place cts route eco final,build/tarazed_sqe/$(stage).hash): $(MACRO_LIBS_tarazed_sqe)
+
 # the placed top against the floorplan and scan targets; the routed one also against the clock zone's wires
 # and with stitched chains
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py

@@ -165,8 +165,10 @@ MACRO tsense
     USE POWER ;
     PORT
       LAYER M5 ;
-        RECT 8.016 0.500 9.000 17.500 ;
-        RECT 16.080 0.500 17.064 17.500 ;
+        RECT 8.016 0.500 8.448 17.500 ;
+        RECT 8.568 0.500 9.000 17.500 ;
+        RECT 16.080 0.500 16.512 17.500 ;
+        RECT 16.632 0.500 17.064 17.500 ;
     END
   END VDD
   PIN VSS
@@ -174,8 +176,10 @@ MACRO tsense
     USE GROUND ;
     PORT
       LAYER M5 ;
-        RECT 12.048 0.500 13.032 17.500 ;
-        RECT 20.112 0.500 21.096 17.500 ;
+        RECT 12.048 0.500 12.480 17.500 ;
+        RECT 12.600 0.500 13.032 17.500 ;
+        RECT 20.112 0.500 20.544 17.500 ;
+        RECT 20.664 0.500 21.096 17.500 ;
     END
   END VSS
   OBS
