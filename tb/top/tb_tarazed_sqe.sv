@@ -2363,6 +2363,15 @@ module tb_tarazed_sqe;
     wait_cycles(40);
   endtask
 
+  // The partitions' checks sample their registers from the first clock edge, but from a random start
+  // their reset arrives only through the top's two-flop synchronizer, two edges after rst_n falls. The
+  // checks under dut start once that reset has reached them, while rst_n is still low.
+  initial begin
+    $assertoff(0, dut);
+    repeat (4) @(posedge clk);
+    $asserton(0, dut);
+  end
+
   // main sequence
   initial begin
     rst_n = 1'b0;
