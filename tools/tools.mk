@@ -28,6 +28,8 @@ SEED ?= 1
 sim_run = $(SIM) sim -f $(1) --seed $(SEED)
 # routed netlists carry no delays, so the cell models' specify blocks are left out
 netlist_sim_run = $(SIM) sim -f $(1) --seed $(SEED) -nospecify
+# the same from random contents of every register in one module (list, start, module)
+random_start_sim_run = $(SIM) sim -f $(1) --seed $(SEED) --two-state=random:$(2) --two-state-module $(3)
 
 # equivalence of a layout netlist with the RTL, scan held off and scan outputs taken away
 EQUIV_TEMPLATE := tools/eqcheck.yaml.in
