@@ -282,7 +282,7 @@ targets-bad:
 	@if python3 scripts/targets.py --runs tests/cases/targets_bad/runs --build tests/cases/targets_bad/build; then \
 		echo "targets passed bad reports"; exit 1; else echo "targets failed the bad reports, as they must"; fi
 
-OWN_CHECKS := tarazed_sqe-route-check scan-shift scan-shift-bad xcheck xcheck-bad targets targets-bad flat-timing flat-timing-bad
+OWN_CHECKS := tarazed_sqe-route-check scan-shift scan-shift-bad xcheck xcheck-bad random-start targets targets-bad flat-timing flat-timing-bad
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \

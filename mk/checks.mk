@@ -9,7 +9,7 @@ SCAN_NETLISTS_sqe_copy := $(BUILD)/sqe_copy/6_final.v
 # the top's partitions are black boxes in its netlist: their own netlists carry its chains
 SCAN_NETLISTS_tarazed_sqe := $(BUILD)/tarazed_sqe/6_final.v $(SCAN_NETLISTS_sqe_slice) $(SCAN_NETLISTS_sqe_copy)
 
-.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad $(foreach level,$(LEVELS),$(level)-scan-shift $(level)-xcheck)
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad random-start $(foreach level,$(LEVELS),$(level)-scan-shift $(level)-xcheck)
 
 scan-shift: $(addsuffix -scan-shift,$(LEVELS))
 xcheck: $(addsuffix -xcheck,$(LEVELS))
@@ -50,3 +50,13 @@ xcheck-bad:
 		if [ $$status -eq 0 ] || ! grep -q 'FAIL control' $$log; then echo "xcheck $$level passed an unknown valid"; exit 1; fi; \
 	done
 	@echo "xcheck failed every level with an unknown valid, as it must"
+
+# the top's bench from random contents of the design's registers, so that no check judges state before reset
+RANDOM_STARTS := 1 2 3 4 5 6
+random-start:
+	@mkdir -p $(CHECKS_OUT)/random
+	@for start in $(RANDOM_STARTS); do \
+		log=$(CHECKS_OUT)/random/idle-$$start.log; \
+		$(call random_start_sim_run,tb/top/tarazed_sqe.f,$$start,tarazed_sqe) +test=idle > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+		echo "random start $$start: $$(tail -1 $$log)"; \
+	done
