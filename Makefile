@@ -1,4 +1,8 @@
 THREADS ?= 4
+# layout threads of each level, fixed, because the router's results follow the thread count
+LAYOUT_THREADS_sqe_slice := 4
+LAYOUT_THREADS_sqe_copy := 4
+LAYOUT_THREADS_tarazed_sqe := 6
 BUILD := build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_HELPER_DIR := /opt/signoff
