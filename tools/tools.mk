@@ -13,11 +13,11 @@ synth_run = env $(call flow_env,$(1)) CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) SDC_HEL
 
 # layout: each stage is one session of flow/lib/STAGE.tcl
 PNR_HOOKS := tools/pnr_hooks.tcl
-pnr_run = env $(call flow_env,$(1)) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit -no_init -threads $(THREADS) \
+pnr_run = env $(call flow_env,$(1)) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit -no_init -threads $(LAYOUT_THREADS_$(1)) \
 	-log $(BUILD)/$(1)/$(2).log flow/lib/$(2).tcl > /dev/null
 
 # timing views, one session a corner
-view_run = env $(call flow_env,$(1)) PNR_HOOKS=$(PNR_HOOKS) VIEW_CORNER=$(2) $(PNR) -exit -no_init -threads $(THREADS) \
+view_run = env $(call flow_env,$(1)) PNR_HOOKS=$(PNR_HOOKS) VIEW_CORNER=$(2) $(PNR) -exit -no_init -threads $(LAYOUT_THREADS_$(1)) \
 	-log $(BUILD)/$(1)/views_$(2).log flow/lib/views.tcl > /dev/null
 
 # the router's warnings for a constraint that names nothing
