@@ -277,14 +277,26 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# targets that no single sign-off run measures, from the runs' reports and the final layouts; the script must
-# fail on made-up reports that miss every one
+# targets that no single sign-off run measures, from the runs' reports and the final layouts. The made-up runs
+# must fail the items named in TARGETS_BAD_FAIL and pass those in TARGETS_BAD_PASS (u_slice1's terminal is
+# over 2%, its stack landings are not), and an unparsed line in a current file must fail the rail's items.
+TARGETS_BAD_FAIL := 'utilization sqe_slice' 'ir top u_copy VDD' 'ir sum u_copy VDD' 'ir sum u_slice0 VSS' \
+	'ir own VDD' 'sensor VDD' 'idle power'
+TARGETS_BAD_PASS := 'utilization sqe_copy' 'ir top u_slice1 VDD' 'ir top u_slice0 VSS' 'ir top u_copy VSS' \
+	'ir sum u_slice1 VSS' 'ir own VSS' 'sensor VSS'
 .PHONY: targets targets-bad own-checks
 targets:
 	python3 scripts/targets.py --runs $(SIGNOFF_OUT) --build $(BUILD)
 targets-bad:
-	@if python3 scripts/targets.py --runs tests/cases/targets_bad/runs --build tests/cases/targets_bad/build; then \
-		echo "targets passed bad reports"; exit 1; else echo "targets failed the bad reports, as they must"; fi
+	@status=0; out=$$(python3 scripts/targets.py --runs tests/cases/targets_bad/runs --build tests/cases/targets_bad/build); \
+	code=$$?; echo "$$out"; [ $$code -ne 0 ] || { echo "targets passed bad reports"; status=1; }; \
+	for name in $(TARGETS_BAD_FAIL); do echo "$$out" | grep -q "^FAIL  $$name " || { echo "targets did not fail '$$name'"; status=1; }; done; \
+	for name in $(TARGETS_BAD_PASS); do echo "$$out" | grep -q "^PASS  $$name " || { echo "targets did not pass '$$name'"; status=1; }; done; \
+	rm -rf $(BUILD)/targets_bad && mkdir -p $(BUILD)/targets_bad && cp -r tests/cases/targets_bad/runs $(BUILD)/targets_bad/ && \
+	echo "M5,10.0000,46.0000,M5" >> $(BUILD)/targets_bad/runs/tarazed_sqe-full/ir/VDD.current.csv; \
+	out=$$(python3 scripts/targets.py --runs $(BUILD)/targets_bad/runs --build tests/cases/targets_bad/build); \
+	echo "$$out" | grep "ir top VDD"; echo "$$out" | grep -q "^FAIL  ir top VDD .*unparsed line" || { echo "targets read past an unparsed line"; status=1; }; \
+	if [ $$status -eq 0 ]; then echo "targets failed the bad reports, as they must"; fi; exit $$status
 
 OWN_CHECKS := tarazed_sqe-route-check scan-shift scan-shift-bad xcheck xcheck-bad random-start targets targets-bad flat-timing flat-timing-bad
 own-checks:
