@@ -37,3 +37,9 @@ EQUIV_WALL := 1800
 equiv_reference = $(SYNTH) ref --top $(1) $(foreach lib,$(LIBS_SLOW) $(MACRO_LIBS_$(1)),--lib $(lib)) \
 	--remove-port scan_out --findings $(2)/ref.found -o $(2)/ref.v $(RTL_$(1)) > $(2)/../ref.log 2>&1
 equiv_run = cd $(1) && $(EQUIV) --config job.yaml > check.log 2>&1
+
+# an x of the reference may take any value in the copy partition, as gatesyn ref asks where its findings
+# name x. There the drain buffer is read past its end (x Index), and with the x held free the search finds
+# no relation between the registers (runs eq-3)
+EQUIV_GOLDEN_X_sqe_copy := dont_care
+equiv_golden_x = $(or $(EQUIV_GOLDEN_X_$(1)),free)
