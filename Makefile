@@ -85,7 +85,7 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PL
 # a stage that fails leaves no result that looks finished
 .DELETE_ON_ERROR:
 
-.PHONY: FORCE all flow-ci $(foreach level,$(LEVELS),$(level) $(addprefix $(level)-,$(STAGES) eco checks eqcheck sim clean))
+.PHONY: FORCE all flow-ci $(foreach level,$(LEVELS),$(level) $(addprefix $(level)-,$(STAGES) eco checks equiv sim clean))
 
 all: sqe_slice sqe_copy
 
@@ -155,18 +155,19 @@ $(1)-checks: $(BUILD)/$(1)/3_place.odb
 
 # the last netlist of the flow against the RTL
 EQUIV_STAGE_$(1) ?= 3_place
-$(1)-eqcheck: $(BUILD)/$(1)/$$(EQUIV_STAGE_$(1)).odb
-	rm -rf $(BUILD)/$(1)/eqcheck
-	mkdir -p $(BUILD)/$(1)/eqcheck/in
-	$$(call equiv_reference,$(1),$(BUILD)/$(1)/eqcheck/in)
-	env $$(call flow_env,$(1)) NETLIST_STAGE=$$(EQUIV_STAGE_$(1)) NETLIST_OUT=$(BUILD)/$(1)/eqcheck/in/net.v \
-		$$(PNR) -exit -no_init -log $(BUILD)/$(1)/eqcheck/netlist.log flow/lib/netlist.tcl > /dev/null
-	cp -r $(BUILD)/$(1)/hints $(BUILD)/$(1)/eqcheck/in/hints
+$(1)-equiv: $(BUILD)/$(1)/$$(EQUIV_STAGE_$(1)).odb
+	rm -rf $(BUILD)/$(1)/equiv
+	mkdir -p $(BUILD)/$(1)/equiv/in
+	$$(call equiv_reference,$(1),$(BUILD)/$(1)/equiv/in)
+	env $$(call flow_env,$(1)) NETLIST_STAGE=$$(EQUIV_STAGE_$(1)) NETLIST_OUT=$(BUILD)/$(1)/equiv/in/net.v \
+		$$(PNR) -exit -no_init -log $(BUILD)/$(1)/equiv/netlist.log flow/lib/netlist.tcl > /dev/null
+	cp -r $(BUILD)/$(1)/hints $(BUILD)/$(1)/equiv/in/hints
 	sed -e 's|@TOP@|$(1)|' -e 's|@WALL@|$$(EQUIV_WALL)|' -e 's|@THREADS@|$$(THREADS)|' \
+		-e 's|@GOLDEN_X@|$$(call equiv_golden_x,$(1))|' \
 		-e "s|@LIBS@|$$(foreach lib,$$(LIBS_SLOW) $$(MACRO_LIBS_$(1)),'$$(lib)',)|" -e 's|,\]|]|' \
-		$$(EQUIV_TEMPLATE) > $(BUILD)/$(1)/eqcheck/job.yaml
-	$$(call equiv_run,$$(realpath $(BUILD))/$(1)/eqcheck)
-	@tail -3 $(BUILD)/$(1)/eqcheck/check.log
+		$$(EQUIV_TEMPLATE) > $(BUILD)/$(1)/equiv/job.yaml
+	$$(call equiv_run,$$(realpath $(BUILD))/$(1)/equiv)
+	@tail -3 $(BUILD)/$(1)/equiv/check.log
 
 $(1)-sim:
 	@set -e; for list in $$(sort $$(wildcard $$(BENCH_DIR_$(1))/*.f)); do echo "$$$$list"; $$(call sim_run,$$$$list); done
@@ -181,7 +182,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 flow-ci:
 	$(MAKE) sqe_copy-place
 	$(MAKE) sqe_copy-checks
-	$(MAKE) sqe_copy-eqcheck
+	$(MAKE) sqe_copy-equiv
 
 # continuous integration: model, benches, coverage and mutants, the copy partition's flow through placement with its
 # checks and equivalence, early sign-off of every level, and the floorplan check on good and bad input
@@ -219,8 +220,8 @@ ci-flow:
 ci-flow-steps:
 	$(MAKE) sqe_copy-place
 	$(MAKE) sqe_copy-checks
-	@if $(MAKE) sqe_copy-eqcheck EQUIV_WALL=$(CI_EQUIV_WALL); then echo "eqcheck sqe_copy: equivalent"; \
-	elif grep -q '^sqe_copy-eqcheck ' signoff/pending; then echo "eqcheck sqe_copy: no proof; listed miss:"; grep '^sqe_copy-eqcheck ' signoff/pending; \
+	@if $(MAKE) sqe_copy-equiv EQUIV_WALL=$(CI_EQUIV_WALL); then echo "equivalence sqe_copy: equivalent"; \
+	elif grep -q '^sqe_copy-equiv ' signoff/pending; then echo "equivalence sqe_copy: no proof; listed miss:"; grep '^sqe_copy-equiv ' signoff/pending; \
 	else exit 1; fi
 
 # the slice through placement, so that its scan ports' exceptions meet stitched chains in the early run

@@ -38,14 +38,17 @@ top-v5,2026-12-22,tarazed_sqe,working RTL (synth 0aaead184dba),route,0.017,0.000
 route-5,2026-12-22,sqe_copy,f9b45d8 + working RTL (synth 85e9a80aa984),route,-0.011,-0.021,0.011,,0,2994.3,19349,14 um channels with 6 um cell-free aprons under their exits; detailed route closes (3603 first-pass markers against 8135); 78 slew misses from hold cells on long wires
 route-6,2026-12-22,sqe_copy,f9b45d8 + working RTL (synth 85e9a80aa984),route,0.004,0.000,0.012,,0,2995.7,19413,route stage ends with a repair round on extracted wires (762 nets routed again); 9 slew misses left
 route-6,2026-12-22,sqe_slice,f9b45d8 + working RTL (synth df940d64d589),route,0.008,0.000,0.007,,0,3853.8,19736,same route stage (88 nets routed again); no slew misses
-eq-1,2026-12-22,sqe_copy,f9b45d8 + working RTL (synth 85e9a80aa984),eqcheck,,,,,,,,placed and synthesized netlists INCONCLUSIVE against the RTL (no relation found in 500 to 1500 s) since the RTL registers its reset; earlier RTL proved in seconds; flow-ci fails here
+eq-1,2026-12-22,sqe_copy,f9b45d8 + working RTL (synth 85e9a80aa984),equiv,,,,,,,,placed and synthesized netlists INCONCLUSIVE against the RTL (no relation found in 500 to 1500 s) since the RTL registers its reset; earlier RTL proved in seconds; flow-ci fails here
 route-7,2026-12-22,sqe_slice,5c9b205,eco,0.013,0.000,0.011,,0,4332.8,21771,five scan chains (1465 flops); repair after routing and the ECO round now time on the extraction read back as SPEF
 route-7,2026-12-22,sqe_copy,5c9b205,eco,0.005,0.000,0.011,,0,2995.0,19357,same flow; sign-off electrical passes (11 slew and one load miss gone)
 top-v6,2026-12-22,tarazed_sqe,5c9b205,eco,0.033,0.000,0.013,,0,5339.7,34487,partitions' views written on extracted wires; 32 scan ports; bump array moved with the sensor; floorplan check passes
 size-2,2026-12-22,tarazed_sqe,a861af2,synth,,,,,,43197.9,25225,HAZ_ENTRIES 8: 25225 cells (6861 registers) against 26523 (7349) at 16 from the same RTL; the top's own estimate is 12000 and 8 is the nearest value of the range
-eq-2,2026-12-22,sqe_copy,5c9b205,eqcheck,,,,,,,,placed netlist against RTL: INCONCLUSIVE in mode replace (618 s of 900) and with unset_registers chosen_after_reset (1038 s of 1500) and in mode settled; 710 netlist registers without partner; sign-off equiv and rtl pass
+eq-2,2026-12-22,sqe_copy,5c9b205,equiv,,,,,,,,placed netlist against RTL: INCONCLUSIVE in mode replace (618 s of 900) and with unset_registers chosen_after_reset (1038 s of 1500) and in mode settled; 710 netlist registers without partner; sign-off equiv and rtl pass
 signoff-1,2026-12-22,sqe_slice,e720e68 (layout of route-7),signoff,0.012,0.000,0.010,,0,4332.8,21771,SIGNOFF PASS sqe_slice-full: 28 checks pass; power 15.49 mW (6.34 mW without SRAMs) at TT; drop 0.25%; excerpt in runs/signoff/sqe_slice-full.txt
 signoff-1,2026-12-22,sqe_copy,e720e68 (layout of route-7),signoff,0.014,0.000,0.011,,0,2995.0,19357,SIGNOFF PASS sqe_copy-full: 28 checks pass; power 58.34 mW (10.06 mW without SRAMs) at TT; drop 0.74%; excerpt in runs/signoff/sqe_copy-full.txt
 top-v7,2026-12-22,tarazed_sqe,a2cf52f,eco,0.021,0.000,0.013,,0,5358.7,34918,late-first merge in the RTL; floorplan check passes on the routed top; flat timing func SS +18.6 ps and FF hold +10.2 ps with the sign-off runs' parasitics
 signoff-2,2026-12-22,tarazed_sqe,a2cf52f (layout of top-v7),signoff,0.037,0.000,0.011,,622,5358.7,34918,SIGNOFF FAIL: 26 checks pass; gatesim fails on the partitions' RTL assertions before the reset synchronizer falls; drc 569 M6.W.2 and 53 V7.M7.EN.1 markers at the grid's stacks; ir open (tool); excerpt in runs/signoff/tarazed_sqe-full.txt
 flat-1,2026-12-22,tarazed_sqe,a2cf52f,flat timing,0.019,0.000,0.010,,,,,func SS setup +18.6 ps and hold +38.6 ps; FF hold +10.2 ps; shift passes; runs/signoff/flat-timing.txt
+eq-3.1,2026-12-22,sqe_copy,3602072 (synth d17744a74b70),equiv,,,,,,,,placed netlist against RTL with the reference's x free to take any value: EQUIVALENT in 7 s on 3 threads; two altered netlists (the cpi_ready output buffer made an inverter and one XOR gate made an XNOR) NOT-EQUIVALENT in 29 and 34 s; now the project's job
+eq-3.2,2026-12-22,sqe_copy,3602072 (synth d17744a74b70),equiv,,,,,,,,two steps with the reference's x held free: RTL against synthesized netlist INCONCLUSIVE (637 s of 900; diagnosis at the data pins of u_drain.check_data) and synthesized against placed netlist EQUIVALENT in 2.2 s
+eq-3.3,2026-12-22,sqe_copy,3602072 (synth d17744a74b70),equiv,,,,,,,,placed netlist against RTL with both designs started from the reset and registers without a reset powering up alike: INCONCLUSIVE (647 s of 900)

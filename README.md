@@ -96,7 +96,7 @@ and the own checks' bad-input cases. It took 15 minutes on 15 cores.
 | `make ci` | the CI checks above |
 | `make <level>-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-eco`, `-final` | one stage of a level, saving `build/<level>/<n>_<stage>.odb` and `.def` |
 | `make <level>-sim` | the level's bench in the simulator |
-| `make <level>-eqcheck` | equivalence of a layout netlist with the RTL |
+| `make <level>-equiv` | equivalence of a layout netlist with the RTL |
 | `make tarazed_sqe-route-check`, `sqe_copy-floorplan-check` | floorplan, sensor and scan targets on a layout |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDCs of every level in `build/handoff` |
 | `make signoff` | every level rebuilt, the sign-off command at every level (full and idle power), and the own checks |
