@@ -266,14 +266,17 @@ handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
 # every level rebuilt and signed off, partitions first, then the idle power runs and the project's own checks;
 # every step runs, and the target fails if any did
 SIGNOFF_OUT := $(BUILD)/signoff
+# one whole run at a time, each with most of the cores; the runs' figures go to runs/signoff.csv
+SIGNOFF_JOBS ?= 10
+SIGNOFF_RECORD ?= --record
 .PHONY: signoff
 signoff:
-	$(MAKE) sqe_slice-final sqe_copy-final
+	$(MAKE) -j 2 sqe_slice-final sqe_copy-final
 	$(MAKE) tarazed_sqe-final handoff
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-		signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
-		signoff run signoff/$$level.toml -D variant=idle --only power -j $(THREADS) || status=1; \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+		signoff run signoff/$$level.toml -D variant=idle --only power -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
