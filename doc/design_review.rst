@@ -59,8 +59,11 @@ First review
      - A copy has at most three source ranges. An invalid copy completes with
        COPY_RANGE and takes no entry.
      - top hazards with 8, 16 and 24 entries, Murphi case M9
-     - passes, bench check at a2cf52f with 8 entries, Murphi passes. No run
-       checks 16 or 24 entries yet.
+     - passes, bench check at a2cf52f with 8 entries, Murphi passes. Runs
+       t-haz16 and t-haz24 pass top hazards with 16 and 24 entries, set with
+       ``+define+HAZ_ENTRIES`` on the simulator's command line (156 commands
+       each, in 62,985 and 63,034 cycles against 63,130 with 8 in run t-top), and
+       every other top run passes at both sizes.
    * - R5
      - A held write, a ninth command for a full die or a waiting copy's list
        beats stopped every queue at C2.
@@ -351,17 +354,29 @@ Model runs
      - States
      - Time
      - Result
-   * - ``make model``, ``sqe_pipeline.m``
+   * - ``make model``, ``sqe_pipeline.m`` with the fixed three-cycle window
      - 936,907
      - 92 s
      - no violation
+   * - ``make model``, ``sqe_pipeline.m`` with the late-first merge (run
+       t-formal, one thread)
+     - 1,042,785
+     - 122 s
+     - no violation. With the late rule taken out, the model finds a stream
+       command that reaches C3 more than one cycle late, the fault of case M5.
    * - ``make model``, ``sqe_messages.m``
      - 4,460,539
      - 117 s
      - no violation
-   * - ``sqe_pipeline.m`` at five commands, safety properties only
+   * - ``sqe_pipeline.m`` at five commands, safety properties only, with the
+       fixed three-cycle window
      - 18,167,815
      - 465 s
+     - no violation
+   * - ``sqe_pipeline.m`` at five commands, safety properties only, with the
+       late-first merge (run t-formal, one thread)
+     - 18,341,675
+     - 802 s
      - no violation
    * - ``sqe_messages.m`` at five commands, every property
      - 41,714,011

@@ -764,11 +764,16 @@ stops C2, that a copy sent under ``cmd_copy_ready`` never waits, and that a
 stream command that met no other stop reaches C3 at most one cycle late.
 Liveness properties check that all work drains when the level can fall, and
 that reads drain while the level stays at 2. Each model runs in the two start
-states "free level" and "level latched at two". The pipeline model has no
-input skid with a spare entry, and it keeps the merge's fixed three-cycle
-window of the first plan, under which its one-cycle bound holds. The late-first
-rule that replaced the window is checked by the top bench (copies run) and the
-reference model, not by the Murphi model.
+states "free level" and "level latched at two". The pipeline model holds the
+merge's late-first rule as the router has it. A stream command that waited
+anywhere goes first, one for an empty die goes ahead of a rival whose die may
+be empty, and the rivals are seen as registered a cycle before, so a copy
+operation or hold head is not taken in its first cycle. The model has no slice
+bypass, so its one-cycle bound is checked where a command enters C3. That a
+stream command for an empty die loses no cycle to a rival for an empty die is
+checked by the top bench (copies run, release bursts in slices 2 and 3). The
+model's command age stops at seven cycles where the router's wraps after 16,
+which changes only commands stopped longer.
 
 .. list-table::
    :header-rows: 1

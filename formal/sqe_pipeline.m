@@ -7,7 +7,6 @@ const
   HAZ: 2;
   COPY_ENTRIES: 2;
   CMDS: 4;
-  WINDOW: 3;
   MAX_AGE: 7;
 
 type
@@ -70,7 +69,12 @@ var
   hold: array [hold_t] of held_t;
   table: array [haz_t] of entry_t;
   occupancy: array [die_t] of 0..SLOTS;
-  since_loss: 0..WINDOW;
+
+  -- the merge's registered view of its rivals, and rivals in their first cycle
+  rival: boolean;
+  rival_empty: boolean;
+  op_fresh: boolean;
+  head_fresh: boolean;
 
   c3: array [0..1] of c3_t;
   slice_reads: array [die_t] of 0..SLOTS;
@@ -206,6 +210,19 @@ begin
          & forall d: die_t do occupancy[d] = 0 endforall;
 end;
 
+function op_waiting(): boolean;
+begin
+  return copy_state = CP_READ_WAIT | copy_state = CP_PROG_WAIT;
+end;
+
+-- die of the hold head as the merge sees it: the entry that may leave, else die 0
+function head_die(): die_t;
+var h: 0..HOLD;
+begin
+  h := release_index();
+  if h < HOLD then return hold[h].die; else return 0; endif;
+end;
+
 procedure push_c3(write: boolean; copy: boolean; die: die_t);
 begin
   if c3[0].valid then
@@ -270,7 +287,10 @@ begin
     slice_reads[d] := 0;
     slice_writes[d] := 0;
   endfor;
-  since_loss := WINDOW;
+  rival := false;
+  rival_empty := false;
+  op_fresh := false;
+  head_fresh := false;
   for i: 0..1 do undefine c3[i]; c3[i].valid := false; endfor;
   copy_state := CP_IDLE;
   copy_in_slice := false;
@@ -293,7 +313,10 @@ begin
     slice_reads[d] := 0;
     slice_writes[d] := 0;
   endfor;
-  since_loss := WINDOW;
+  rival := false;
+  rival_empty := false;
+  op_fresh := false;
+  head_fresh := false;
   for i: 0..1 do undefine c3[i]; c3[i].valid := false; endfor;
   copy_state := CP_IDLE;
   copy_in_slice := false;
@@ -341,7 +364,26 @@ var
   slot: 0..HOLD;
   free_slot: 0..HAZ;
   die: die_t;
+  op_seen: boolean;
+  op_ok: boolean;
+  head_ok: boolean;
+  held_before: 0..HOLD;
+  pushed: boolean;
+  empty_soon: array [die_t] of boolean;
+  rival_next: boolean;
+  rival_empty_next: boolean;
 begin
+  -- rivals as the cycle starts; a die is empty soon when its last slot frees now
+  op_seen := op_waiting();
+  held_before := hold_count();
+  pushed := false;
+  for d: die_t do
+    empty_soon[d] := occupancy[d] = 0
+                     | (occupancy[d] = 1 & ((finish >= 1 & finish <= 2 & finish - 1 = d)
+                                            | (finish >= 3 & finish <= 4 & finish - 3 = d)
+                                            | (finish = 5 & copy_die() = d)));
+  endfor;
+
   -- c2 decision
   leaves := false;
   stream := false;
@@ -391,6 +433,7 @@ begin
           hold[slot].block := c1.block;
           hold[slot].seq := c1.seq;
           hold[slot].mask := mask;
+          pushed := true;
           leaves := true;
         endif;
       else
@@ -399,20 +442,26 @@ begin
     endswitch;
   endif;
 
-  -- merge into the c3 skid
+  -- merge into the c3 skid: copy first, then hold, then stream, but a late
+  -- stream command goes first, and so does one for an empty die whose rival
+  -- may be for an empty die. The stream sees its rivals as registered a cycle
+  -- before, so a copy operation or hold head waits out its first cycle.
   room_c3 := !c3[1].valid;
+  op_ok := op_seen & copy_op_ready();
+  head_ok := release_index() < HOLD;
   pick := 0;
   if room_c3 then
-    if stream & since_loss < WINDOW then
+    if stream & (c1.age > 1 | !rival | (occupancy[c1.die] = 0 & rival_empty)) then
       pick := 3;
-    elsif copy_op_ready() then
+    elsif op_ok & !op_fresh then
       pick := 1;
-    elsif release_index() < HOLD then
+    elsif head_ok & !head_fresh then
       pick := 2;
-    elsif stream then
-      pick := 3;
     endif;
   endif;
+  rival_next := (op_ok & pick != 1) | (held_before > 0 & head_ok & pick != 2);
+  rival_empty_next := (op_seen & pick != 1 & empty_soon[copy_die()])
+                      | (held_before > 0 & pick != 2 & empty_soon[head_die()]);
   if pick = 1 then
     push_c3(copy_state = CP_PROG_WAIT, true, copy_die());
     if copy_state = CP_READ_WAIT then copy_state := CP_READ_OUT; else copy_state := CP_PROG_OUT; endif;
@@ -432,11 +481,6 @@ begin
     leaves := true;
   elsif stream then
     if room_c3 then lost := true; else stop := true; endif;
-  endif;
-  if lost then
-    since_loss := 0;
-  elsif since_loss < WINDOW then
-    since_loss := since_loss + 1;
   endif;
   if !leaves then stall_pipe(stop, lost); endif;
 
@@ -527,6 +571,11 @@ begin
     endif;
   endif;
   skid_ready := !skid_spare.valid;
+
+  rival := rival_next;
+  rival_empty := rival_empty_next;
+  op_fresh := op_waiting() & !op_seen;
+  head_fresh := pick = 2 | (held_before = 0 & pushed);
 end;
 endruleset;
 

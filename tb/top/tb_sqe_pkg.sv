@@ -16,7 +16,7 @@ package tb_sqe_pkg;
 
   localparam int PAGE_WORDS = 1024;
   localparam int SECTOR_WORDS = 256;
-  localparam int MAX_COPIES = 48;
+  localparam int MAX_COPIES = 320;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;

@@ -67,7 +67,12 @@ module tb_tarazed_sqe;
   logic         cpo_page_end;
   logic         cpo_page_good;
 
+  // a hazard table size other than the default comes from the command line (+define+HAZ_ENTRIES=16)
+`ifdef HAZ_ENTRIES
+  tarazed_sqe #(.HAZ_ENTRIES(`HAZ_ENTRIES)) dut (
+`else
   tarazed_sqe dut (
+`endif
     .clk(clk),
     .axi_clk(axi_clk),
     .sens_clk(sens_clk),
@@ -927,6 +932,83 @@ module tb_tarazed_sqe;
       fail($sformatf("idle status: en_sync %b fault %b level %0d code_valid %b", en_sync, fault, level, code_valid));
     end
     reg_expect(REG_CNT_CMD, 32'h0, "CNT_CMD after idle");
+    idle_sleeping_grants();
+  endtask
+
+  // an idle slice's clock is stopped, so a level 1 grant pulse that comes
+  // while it sleeps sets no program credit. Three programs a slice give the
+  // grant phase (the last two issue one grant apart); each slice then sleeps
+  // through a grant and is woken half an interval later by one program,
+  // which must wait for the next grant. A slice whose clock kept running
+  // would hold the credit and issue it at once.
+  task automatic idle_sleeping_grants();
+    localparam int RATE = 200;
+    command_t programs [3][4];
+    command_t wake_up [4];
+    longint grant_issue;
+    longint send_at;
+    longint taken [4];
+    int latency;
+    watchdog_cycles = cycle + 6000;
+    bind_spread(16);
+    reg_write(REG_RATE, RATE);
+    reg_write(REG_CTRL, 32'h2);
+    wait_cycles(300);
+    expect_level(1, "throttle on with the sensor off");
+    throttle_rate = RATE;
+    set_throttle_mode(1);
+    for (int k = 0; k < 3; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        programs[k][s] = host_command(OPC_PROGRAM, s + 4 * k, 30 + k, 0, GATE_NONE);
+        send(programs[k][s]);
+      end
+    end
+    wait_quiet(4 * RATE, "programs at level 1 before the slices sleep");
+    grant_issue = dop_cycle_of[int'(programs[2][0].cid)];
+    for (int s = 0; s < 4; s++) begin
+      if (dop_cycle_of[int'(programs[2][s].cid)] - dop_cycle_of[int'(programs[1][s].cid)] != RATE ||
+          dop_cycle_of[int'(programs[2][s].cid)] != grant_issue) begin
+        fail($sformatf("slice %0d issued its waiting programs in cycles %0d and %0d, expected one grant apart with the other slices",
+                       s, dop_cycle_of[int'(programs[1][s].cid)], dop_cycle_of[int'(programs[2][s].cid)]));
+      end
+    end
+
+    // the next grant that falls at least 40 cycles into the quiet spell
+    send_at = grant_issue + RATE;
+    while (send_at < cycle + 40) begin
+      send_at += RATE;
+    end
+    send_at += RATE / 2;
+    while (cycle < send_at) begin
+      @(posedge clk);
+    end
+    for (int s = 0; s < 4; s++) begin
+      wake_up[s] = host_command(OPC_PROGRAM, s + 12, 40, 0, GATE_NONE);
+      send(wake_up[s]);
+      taken[s] = -1;
+    end
+    while (taken[0] < 0 || taken[1] < 0 || taken[2] < 0 || taken[3] < 0) begin
+      @(posedge clk);
+      for (int s = 0; s < 4; s++) begin
+        if (taken[s] < 0) begin
+          taken[s] = rec_sent_cycle(wake_up[s]);
+        end
+      end
+    end
+    wait_quiet(2 * RATE, "programs that wake the slices");
+    for (int s = 0; s < 4; s++) begin
+      latency = int'(dop_cycle_of[int'(wake_up[s].cid)] - taken[s]);
+      $display("slice %0d: program sent half a grant interval after a grant it slept through issued after %0d cycles",
+               s, latency);
+      if (latency < RATE / 4) begin
+        fail($sformatf("slice %0d issued a program %0d cycles after waking at level 1, with no grant since it woke: its clock ran while it was idle",
+                       s, latency));
+      end else if (latency > RATE / 2 + 20) begin
+        fail($sformatf("slice %0d took %0d cycles to issue a program at level 1, past the next grant", s, latency));
+      end
+    end
+    set_throttle_mode(-1);
+    reg_write(REG_CTRL, 32'h0);
   endtask
 
   // hazards: invalid copies, held writes, full dies and back-to-back copies
@@ -2231,47 +2313,54 @@ module tb_tarazed_sqe;
     die_latency[22] = 0;
   endtask
 
-  // a copy with ranges on dies 64 to 67 holds four writes to dies 64 to 66.
+  // a copy with ranges on the first three dies of a slice (64 to 66 in slice
+  // 2) and its destination on the fourth holds four writes to the first three.
   // When the copy's last program completes, 28 reads go one a cycle to the
-  // idle dies 68 to 95 while the writes leave slice 2's hold queue. With
-  // busy_rivals a long read keeps dies 64 to 66 from being empty, so the
-  // releases win the merge against the reads; without it the reads, which are
-  // for empty dies, go ahead of them. The reads' completions come after the
-  // run of reads, because a slice takes one access a cycle on each SRAM.
-  task automatic copies_release_burst(bit busy_rivals);
+  // idle dies 4 to 31 of the slice while the writes leave its hold queue. With
+  // busy_rivals a long read keeps the first three dies from being empty, so the
+  // releases win the merge against the reads, and each read may lose one
+  // cycle (ten to its die operation). Without it the reads, which are for empty
+  // dies, go ahead of releases for empty dies and lose none (nine cycles). The
+  // reads' completions come after the run of reads, because a slice takes one
+  // access a cycle on each SRAM.
+  task automatic copies_release_burst(bit busy_rivals, int slice);
     int burst_copy;
     int dropped;
     int late;
+    int slowest;
     int base;
+    int first;
     longint sent_at [28];
     longint start;
     command_t held [4];
     command_t reads [28];
-    logic [6:0] dies [3] = '{7'd64, 7'd65, 7'd66};
+    logic [6:0] dies [3];
     logic [11:0] blocks [3];
     watchdog_cycles = cycle + 20000;
-    base = busy_rivals ? 80 : 70;
+    first = 32 * slice;
+    base = busy_rivals ? 80 : (slice == 2 ? 70 : 90);
     wait_quiet(4000, "before the release burst");
-    for (int d = 64; d < 96; d++) begin
-      die_latency[d] = d < 67 ? 150 : (d == 67 ? 30 : 60);
+    for (int d = first; d < first + 32; d++) begin
+      die_latency[d] = d < first + 3 ? 150 : (d == first + 3 ? 30 : 60);
     end
     for (int r = 0; r < 3; r++) begin
+      dies[r] = 7'(first + r);
       blocks[r] = 12'(base + r + 1);
     end
-    burst_copy = copy_new(7'd64, 12'(base), 8'd0, 2, 7'd67, 12'(base + 5), 8'd0);
+    burst_copy = copy_new(dies[0], 12'(base), 8'd0, 2, 7'(first + 3), 12'(base + 5), 8'd0);
     copy_spread(burst_copy, 3, dies, blocks);
     copy_src_lo[burst_copy][0] = 12'(base);
     copy_finish(burst_copy);
-    send_copy(burst_copy, 130 + busy_rivals, GATE_COPY);
-    held[0] = host_command(OPC_PROGRAM, 64, base, 9, GATE_NONE);
+    send_copy(burst_copy, slice == 2 ? 130 + busy_rivals : 134, GATE_COPY);
+    held[0] = host_command(OPC_PROGRAM, first, base, 9, GATE_NONE);
     for (int k = 1; k < 4; k++) begin
-      held[k] = host_command(OPC_PROGRAM, 63 + k, base + k, 9, GATE_NONE);
+      held[k] = host_command(OPC_PROGRAM, first + k - 1, base + k, 9, GATE_NONE);
     end
     for (int k = 0; k < 4; k++) begin
       send(held[k]);
     end
     for (int k = 0; k < 28; k++) begin
-      reads[k] = host_command(OPC_READ, 68 + k, base, k, GATE_NONE);
+      reads[k] = host_command(OPC_READ, first + 4 + k, base, k, GATE_NONE);
       reads[k].probe = 1;
     end
     start = cycle;
@@ -2280,7 +2369,7 @@ module tb_tarazed_sqe;
     end
     if (busy_rivals) begin
       for (int k = 0; k < 3; k++) begin
-        send(host_command(OPC_READ, 64 + k, 500, 0, GATE_NONE));
+        send(host_command(OPC_READ, first + k, 500, 0, GATE_NONE));
       end
     end
     while (copy_programs_done[burst_copy] < 2 && cycle - start < 8000) begin
@@ -2295,23 +2384,32 @@ module tb_tarazed_sqe;
       sent_at[k] = rec_sent_cycle(reads[k]);
     end
     wait_quiet(4000, "reads streaming past a release burst");
-    for (int d = 64; d < 96; d++) begin
+    for (int d = first; d < first + 32; d++) begin
       die_latency[d] = 0;
     end
     late = 0;
+    slowest = 0;
     for (int k = 0; k < 28; k++) begin
       if (dop_cycle_of[int'(reads[k].cid)] - sent_at[k] > 9) begin
         late++;
       end
+      if (dop_cycle_of[int'(reads[k].cid)] - sent_at[k] > slowest) begin
+        slowest = int'(dop_cycle_of[int'(reads[k].cid)] - sent_at[k]);
+      end
     end
-    $display("release burst %0s busy dies: 28 reads taken in cycles %0d to %0d, %0d of them late, writes issued at %0d %0d %0d %0d",
-             busy_rivals ? "with" : "without", sent_at[0], sent_at[27], late, dop_cycle_of[int'(held[0].cid)],
-             dop_cycle_of[int'(held[1].cid)], dop_cycle_of[int'(held[2].cid)], dop_cycle_of[int'(held[3].cid)]);
+    $display("release burst in slice %0d %0s busy dies: 28 reads taken in cycles %0d to %0d, %0d of them late, slowest %0d cycles, writes issued at %0d %0d %0d %0d",
+             slice, busy_rivals ? "with" : "without", sent_at[0], sent_at[27], late, slowest,
+             dop_cycle_of[int'(held[0].cid)], dop_cycle_of[int'(held[1].cid)], dop_cycle_of[int'(held[2].cid)],
+             dop_cycle_of[int'(held[3].cid)]);
     if (probe_not_idle != dropped) begin
       fail($sformatf("bench: %0d streamed reads found their die busy", probe_not_idle - dropped));
     end
     if (busy_rivals && late == 0) begin
       fail("bench: no streamed read met a hold release at the merge");
+    end
+    if (slowest > (busy_rivals ? 10 : 9)) begin
+      fail($sformatf("release burst in slice %0d %0s busy dies: a read to an idle, empty die took %0d cycles, more than %0d",
+                     slice, busy_rivals ? "with" : "without", slowest, busy_rivals ? 10 : 9));
     end
   endtask
 
@@ -2345,6 +2443,57 @@ module tb_tarazed_sqe;
     if (!overlapped || !program_first) begin
       fail("bench: the crossing copies did not meet on die 81 as intended");
     end
+  endtask
+
+  // copy ids count up by one for every admitted copy and wrap at 256. Copies
+  // whose only list entry lies outside their range end with COPY_RANGE and read
+  // nothing, so they move the id on quickly. Around ids 64, 128 and 0 two
+  // copies of three pages each run back to back, so that a page buffer drains
+  // a page of one id while the fill loads it with a page of the next, and the
+  // tag at cpo must stay that of the page it carries.
+  task automatic copies_tag_wrap();
+    int next_id;
+    int cheap;
+    int pair [2];
+    int boundaries [3] = '{64, 128, 256};
+    watchdog_cycles = cycle + 60000;
+    wait_quiet(4000, "before the copy id wrap");
+    next_id = 0;
+    for (int n = 0; n < copy_total; n++) begin
+      if (copy_sent[n] >= 0 && copy_valid[n]) begin
+        next_id++;
+      end
+    end
+    foreach (boundaries[b]) begin
+      while (next_id < boundaries[b] - 1) begin
+        cheap = copy_new(7'd44, 12'd900, 8'd0, 1, 7'd46, 12'd900, 8'd0);
+        copy_entry[cheap][0] = source_address(7'd45, 12'd900, 8'd0);
+        copy_finish(cheap);
+        if (copy_expect[cheap] != ST_COPY_RANGE) begin
+          fail("bench: a copy to move the id on should end with COPY_RANGE");
+        end
+        send_copy(cheap, 150, GATE_NONE);
+        next_id++;
+      end
+      for (int k = 0; k < 2; k++) begin
+        pair[k] = copy_new(7'(40 + 2 * k), 12'(920 + 10 * b + k), 8'd0, 3, 7'(41 + 2 * k), 12'(960 + 10 * b + k), 8'd0);
+        copy_finish(pair[k]);
+        send_copy(pair[k], 151 + k, GATE_NONE);
+        next_id++;
+      end
+      for (int k = 0; k < 2; k++) begin
+        wait_copy(pair[k], 12000);
+        if (copy_id[pair[k]] != (boundaries[b] - 1 + k) % 256) begin
+          fail($sformatf("copy %0d ran with id %0d, expected %0d", pair[k], copy_id[pair[k]],
+                         (boundaries[b] - 1 + k) % 256));
+        end
+        if (copy_out_total[pair[k]] != 3 * PAGE_WORDS) begin
+          fail($sformatf("copy with id %0d moved %0d words out, expected %0d", copy_id[pair[k]],
+                         copy_out_total[pair[k]], 3 * PAGE_WORDS));
+        end
+      end
+    end
+    wait_quiet(8000, "copy ids across 64, 128 and 0");
   endtask
 
   // four-state reset: reset from time zero, no traffic
@@ -2417,8 +2566,10 @@ module tb_tarazed_sqe;
       "copies": begin
         test_copies();
         copies_crossing();
-        copies_release_burst(0);
-        copies_release_burst(1);
+        copies_release_burst(0, 2);
+        copies_release_burst(1, 2);
+        copies_release_burst(0, 3);
+        copies_tag_wrap();
         $display("FIGURE cmd_to_dieop_cycles %0d", probe_latency_max);
       end
       default: fail($sformatf("no run named %s", test_name));
