@@ -57,6 +57,8 @@ include tools/tools.mk
 include formal/model.mk
 # the project's own checks: scan shift through the routed netlists, known controls after reset, flat timing
 include mk/checks.mk
+# hand-off views of every level, with constraints that stand alone
+include mk/handoff.mk
 include mk/flat.mk
 
 # a stage reruns when the hash of its inputs changes, whatever the files' dates
@@ -247,21 +249,6 @@ TEST_PYTHON ?= /usr/bin/python3
 picture: $(BUILD)/tarazed_sqe/6_final.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/tarazed_sqe/6_final.def PNG=doc/images/tarazed_sqe_routed.png \
 		LEFS="$(MACRO_LEFS_tarazed_sqe)" openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
-
-# hand-off views of every level: stream, abstract, Liberty and parasitics per corner, netlist and constraints
-HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
-	@set -e; for level in $(LEVELS); do \
-		mkdir -p $(HANDOFF)/$$level; \
-		cp $(BUILD)/$$level/views/$$level.gds $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level/; \
-		for corner in slow typical fast; do \
-			cp $(BUILD)/$$level/views/$${level}_$$corner.lib $(HANDOFF)/$$level/; \
-			cp $(BUILD)/$$level/views_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
-		done; \
-		cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
-		echo "$(HANDOFF)/$$level: $$(ls $(HANDOFF)/$$level | wc -l) files"; \
-	done
 
 # every level rebuilt and signed off, partitions first, then the idle power runs and the project's own checks;
 # every step runs, and the target fails if any did

@@ -3,10 +3,13 @@ Tarazed-SQE integration notes
 
 Tarazed-SQE sits between the host front end, which fetches commands from 256
 submission queues, and the channel controllers of the 128 dies. It is one hard
-block, ``tarazed_sqe``, about 366 x 275 um in ASAP7, with its command and
-AXI4-Lite ports on the west edge and its die-operation, completion and copy-data
-ports on the east edge. These notes list what the chip must provide and respect
-around it. Signals, formats and registers are in the interface specification.
+block, ``tarazed_sqe``, 409.1 x 307.0 um in ASAP7 (run top-v7), with its
+command, AXI4-Lite, clock, reset and scan ports on the west edge and its
+die-operation, completion and copy-data ports on the east edge. It holds four
+hardened slices (``sqe_slice``), a hardened copy partition (``sqe_copy``), the
+binding RAM and the thermal sensor ``u_tsense``. These notes give what the chip
+must provide and respect around it. Signals, formats, registers and the port
+delays of the block are in the interface specification (Ports, Port timing).
 
 Clocks
 ------
@@ -31,13 +34,16 @@ Clocks
      - 25 MHz chip reference, asynchronous to both
    * - all, ``shift`` mode
      - 10 ns
-     - scan shift with ``scan_en`` = 1
+     - scan shift with ``scan_en`` = 1, ``clk`` and ``axi_clk`` still with
+       aligned rising edges
 
 The block times ``clk`` and ``axi_clk`` as one synchronous pair. The skew
 between them at the pins must stay within the uncertainty of the block's
-constraints (33 ps setup, 8 ps hold). ``axi_clk`` must come from the divider and
-not be regenerated inside the block. The AXI4-Lite master on the chip side must
-run on ``axi_clk`` or its phase.
+constraints (33 ps setup, 8 ps hold). ``axi_clk`` must come from the divider,
+in the phase above, and must not be regenerated inside the block. The
+AXI4-Lite master on the chip side must run on ``axi_clk`` or its phase. The
+partitions see ``clk`` only, gated at each partition's root by its own clock
+gate.
 
 Reset
 -----
@@ -48,7 +54,9 @@ Hold it low for at least four ``sens_clk`` periods (160 ns) with all three
 clocks running, so that the sensor domain sees the reset as well. The core
 leaves reset two ``clk`` edges after the release and every ready rises two
 cycles later. An AXI4-Lite transaction in flight at reset gets no response and
-must be restarted by the master.
+must be restarted by the master. The partitions take the core synchronizer's
+output. In ``func`` mode ``rst_n`` has no hold check,
+and its delay to both synchronizers is bounded to one core period.
 
 Channel-side rules
 ------------------
@@ -73,11 +81,275 @@ Channel-side rules
   hints. Commands sent while they are low are still handled correctly.
 * Completions return to the host in any order across dies and copies.
 
+Partition budgets
+-----------------
+
+Each partition was hardened to the port delays below, counted from the mean
+clock arrival at its registers. Inside the partition a path has the period
+less the delay and the 33 ps setup uncertainty. A pin that meets top logic has
+one period, of which the partition takes 35% (389 ps) and the top the rest less
+a 10% margin of 111 ps (611 ps). In ``shift`` the same 65% of the 10 ns period
+lies outside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 11 11 17 17
+
+   * - Partition
+     - Port group
+     - ``func``
+     - ``shift``
+     - Split
+     - Left to the top
+   * - slice
+     - top logic, south edge: ``req_valid``, ``req_data``, ``req_ctx``,
+       ``wake``, ``rst_n``, ``prog_grant``, ``prog_stop``, ``rsp_ready`` in;
+       ``req_ready``, ``rsp_valid``, ``rsp_data``, ``free_valid``,
+       ``free_die``, ``prog_wait`` out
+     - 722 ps
+     - 6,500 ps
+     - 65% outside, 35% inside
+     - 611 ps of top logic and wire, 111 ps margin
+   * - slice
+     - scan: ``scan_in[4:0]``, ``scan_out[4:0]``
+     - hold only
+     - 6,500 ps
+     - as top logic
+     - the chain's wire to the block's scan port
+   * - slice
+     - channel, east edge: ``dop_ready``, ``cpl_valid``, ``cpl_data`` in;
+       ``dop_valid``, ``dop_data``, ``cpl_ready`` out
+     - 820 ps
+     - 2,265 ps
+     - port delay (555 ps, 2 ns in ``shift``) plus 265 ps crossing, 258 ps
+       inside
+     - the M6 crossing of the slices to the east, about 264 ps at SS, with a
+       repeater in each channel and no flop
+   * - copy
+     - top logic, north and west edges: ``req_valid``, ``req_data``,
+       ``req_copy``, ``req_qid``, ``req_first``, ``op_ready``,
+       ``opc_valid``, ``opc_data``, ``wake``, ``rst_n``, ``rsp_ready`` in;
+       ``req_ready``, ``list_free``, ``op_valid``, ``op_data``,
+       ``opc_ready``, ``rsp_valid``, ``rsp_data``, ``rsp_copy``,
+       ``crc_err``, ``dec_err`` out
+     - 722 ps
+     - 6,500 ps
+     - 65% outside, 35% inside
+     - 611 ps of top logic and wire, 111 ps margin
+   * - copy
+     - scan: ``scan_in[3:0]``, ``scan_out[3:0]``
+     - hold only
+     - 6,500 ps
+     - as top logic
+     - the chain's wire to the block's scan port
+   * - copy
+     - copy data, east edge: ``cpi_valid``, ``cpi_data``, ``cpi_tag``,
+       ``cpi_sector_end``, ``cpi_crc``, ``cpi_page_end``,
+       ``cpi_dec_status``, ``cpo_ready`` in; ``cpi_ready``, ``cpo_valid``,
+       ``cpo_data``, ``cpo_tag``, ``cpo_page_end``, ``cpo_page_good`` out
+     - 465 ps
+     - 2,020 ps
+     - port delay (445 ps, 2 ns in ``shift``) plus 20 ps, 613 ps inside
+     - 20 ps for the top's port buffer and wire
+
+In ``func`` the scan ports of the partitions have no setup check, because the
+scan inputs of the flops are not selected with ``scan_en`` low. A flat timing
+run of the assembled block with extracted parasitics (run flat-1: ``func`` SS
+setup +18.6 ps, FF hold +10.2 ps, ``shift`` met) is the arbiter of these
+budgets.
+
+Scan
+----
+
+``scan_en`` selects the scan inputs of every flop and holds every clock gate
+open. The block has 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]``.
+Each chain stays within one clock and never ends on a synchronizer's first
+stage. In ``func`` the tester holds the scan ports still, and they carry a
+token 50 ps outside. In ``shift`` every port has 2 ns outside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Chains
+     - Ports
+     - Clock
+     - Flops a chain
+   * - slice ``s``, five each
+     - [5s+4:5s]
+     - ``clk``
+     - 1,465
+   * - copy partition, four
+     - [23:20]
+     - ``clk``
+     - 978, 978, 978, 977
+   * - top, six
+     - [29:24]
+     - ``clk``
+     - 1,110 (five), 1,109
+   * - top, one
+     - [30]
+     - ``axi_clk``
+     - 199
+   * - top, one
+     - [31]
+     - ``sens_clk``
+     - 22
+
+The 40,091 scan flops were traced in the routed netlists by the chain script
+(run handoff-1, on the top of top-v7 and the partitions of the rebuild in
+progress). Every flop is in exactly one chain.
+
+Supply and bumps
+----------------
+
+The block has one always-on supply, ``VDD`` and ``VSS``, taken from the chip's
+bump array on its M8 and M9 mesh. The grid assumes this array, with the origin
+and mesh of the layout top-v7 that the drop analysis of signoff-2 read. The
+origin moves with the block's outline in the next layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - pitch of each rail
+     - 50 um in x and y
+   * - VSS against VDD
+     - offset by 25 um in x and in y
+   * - first VDD bump
+     - (24.1, 25.0) um from the block's lower-left corner
+   * - pad
+     - 16 um on M9
+   * - mesh
+     - M8 and M9 straps of each rail on a 10 um pitch, so that every bump
+       lies on a strap of its rail
+
+The array places the sensor's center midway between a VDD and a VSS bump site,
+within 5 um. A change of the bump array near the sensor
+must be analysed again.
+
+Static drop is at most 3% of each rail in all (21 mV at 0.7 V). The top takes
+at most 2% from the bumps to any partition pin and a partition at most 1%
+inside. At the sensor's pins the whole drop is at most 1%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 20 24
+
+   * - Level
+     - Limit
+     - Measured
+     - Run
+   * - top, own instances
+     - 2%
+     - 1.32%
+     - signoff-2, ``make targets``
+   * - slice
+     - 1%
+     - 0.25%
+     - signoff-1
+   * - copy partition
+     - 1%
+     - 0.74%
+     - signoff-1
+   * - top and worst partition
+     - 3%
+     - 2.06%
+     - signoff-2, ``make targets``
+   * - sensor pins, VDD and VSS
+     - 1%
+     - 0.94%, 0.66%
+     - sensor-1
+
+Power at TT, 0.7 V, 25 C:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Full load
+     - Idle
+     - Run
+   * - slice, each
+     - 15.49 mW
+     - 4.37 mW
+     - signoff-1
+   * - copy partition
+     - 58.34 mW
+     - 26.30 mW
+     - signoff-1
+   * - block, partitions included
+     - 135.4 mW
+     - 131.8 mW
+     - signoff-2
+   * - top's own cells, binding RAM and sensor
+     - 15.1 mW
+     -
+     - signoff-2 less its partitions
+
+Idle standard-cell power is 14.2% of full load over all levels, against 15%.
+Idle has empty queues with AXI4-Lite and the sensor live, and each partition
+stops its own clock at the root when it has no work. For drop analysis each
+256 x 128 SRAM takes 3 mW, each smaller SRAM 1 mW and the sensor 1 mW.
+
+Sensor
+------
+
+``u_tsense`` (24 x 18 um) is placed in the top's region against the copy
+partition's west edge, level with the staging bank ``u_bank0``, where the chip
+thermal model puts the hot spot. In top-v7 it stands at (124.608, 103.488) um,
+unmirrored, with its center at (136.608, 112.488) um. It draws 1 mW from the
+core supply through two VDD and two VSS bars on M5, fed by via stacks from the
+mesh, and has no bump of its own. Its signal pins are on M6 along its west
+edge.
+
+The block keeps these keep-outs around it:
+
+* A 4 um hard placement halo around the outline.
+* Routing blockages on M1 to M5 and M7 over the sensor and a 10 um margin,
+  and on M6 everywhere there but the corridor to the signal pins.
+* A 10 um zone from the outline in which no clock net other than
+  ``sens_clk`` is placed or routed, inside the copy partition as well.
+
+The chip must keep the same 10 um clock zone for its own nets above the block
+and must not route on M1 to M5 over the sensor and its halo.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item (run sensor-1, layout top-v7)
+     - Limit
+     - Measured
+   * - instances in the halo
+     - none
+     - none, nearest ``u_copy`` at 4.08 um
+   * - M1 to M5 wires over sensor and halo
+     - none
+     - none besides the sensor's own supply stacks, nearest at 7.86 um
+   * - other clock nets within 10 um
+     - none
+     - none, nearest ``clk`` net at 10.13 um and the copy partition's tree at
+       22.33 um
+   * - center to nearest staging bank's center
+     - 40 um
+     - 25.7 um (``u_bank0``)
+   * - drop at VDD and VSS pins
+     - 1%
+     - 0.94%, 0.66%
+
+The sensor's drop is shared as 0.7% on the mesh above it and 0.3% in its
+straps and via stacks, with at least 20 cuts a rail onto its bars.
+
 Hand-off views
 --------------
 
-The block is handed over with these views, built by ``make`` from a clean
-checkout.
+``make handoff`` writes one folder a level in ``build/handoff`` and one for the
+sensor. Every file is a view of the routed layouts, and nothing reads the
+sign-off installation.
 
 .. list-table::
    :header-rows: 1
@@ -86,84 +358,50 @@ checkout.
    * - View
      - Contents
    * - GDS
-     - merged layout of the top with its five partitions and the macros
+     - layout of each level; the top's holds the partitions' streams, and the
+       sensor and the kit's SRAMs are black boxes that the chip fills
    * - LEF
-     - abstract of the top with pins, obstructions on M1 to M7, and the M8
-       and M9 supply straps
+     - abstract of each level with pins and obstructions
    * - Liberty
-     - timing model of the top at SS (setup) and at SS and FF (hold), from
-       the routed database
+     - timing model of each level at slow (SS), typical (TT) and fast (FF),
+       from the routed database
    * - netlist
-     - Verilog of the routed top and partitions with scan stitched
+     - Verilog of each routed level with its scan chains stitched
    * - SPEF
-     - extracted parasitics of each level
+     - extracted parasitics of each level at the three corners
    * - SDC
-     - constraints of each level by mode, ``func`` and ``shift``
-   * - partition budgets
-     - the pin budgets each partition was hardened to
-   * - sensor views
-     - the project's LEF, Liberty and netlist views of ``tsense``
+     - constraints of each level in ``func`` and ``shift``, written by the
+       timer after the clock tree with every port delay a number against its
+       reference register
+   * - sensor
+     - ``tsense`` LEF (its abstract), Liberty at SS, TT and FF, LVS netlist and
+       behavioural model
 
-The SRAM views of the kit are typical-only. Timing figures that rest on them
-are estimates, and the chip team should repeat them with characterized views
-when those exist.
+Each SDC is read into a fresh timer session at each corner with the netlist,
+Liberty and SPEF of its folder, the partitions' and sensor's views, and the
+kit's cells and SRAMs. In run handoff-1 every constraint matched its object at
+every corner: 1,254 and 1,252 constraints in the slice, 2,316 and 2,314 in the
+copy partition and 4,117 in each mode of the top, with one clock in each
+partition and three in the top. The reference registers of the port delays
+were chosen at the slow corner.
 
-Sensor
-------
+The kit's SRAM views are typical-only, and the sensor's timing is its design
+estimate, so both carry a 10% derate. Timing figures that rest on them are
+estimates, and the chip team should repeat them with characterized views when
+those exist.
 
-``u_tsense`` is placed inside the block against the copy partition's west edge,
-with its center about 25 um from the staging banks, where the chip thermal
-model puts the hot spot. It draws 1 mW from the core supply through its M5
-pins and has no bump of its own. The block keeps a 4 um placement halo around
-it, keeps M1 to M5 free over the sensor and halo, and keeps every clock net
-other than ``sens_clk`` 10 um away from its outline. The chip must keep the
-same 10 um clock keep-out for its own nets above the block, and must not route
-on M1 to M5 over the sensor.
+Not checked
+-----------
 
-The sensor's supply drop must stay within 1% at its pins. The block's share of
-that is 0.7% on its M8 and M9 mesh and 0.3% in the straps and via stacks down
-to the pins. This assumes the chip's bump array as the block was analysed, with
-each rail on a 50 um pitch in both directions, the two rails offset by 25 um,
-and the sensor about midway between a VDD and a VSS bump site. A change of the
-bump array near the sensor must be checked again.
-
-What the top gives the partitions
----------------------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
-
-   * - Item
-     - Provided by the top
-   * - clock
-     - ``clk`` only, gated at each partition's root by the partition's own ICG
-   * - reset
-     - the core synchronizer's output, already synchronous to ``clk``
-   * - ``wake``
-     - one cycle before the partition's first input, high while work for it
-       is pending at C2 or C3
-   * - throttle
-     - ``prog_grant`` and ``prog_stop`` to every slice
-   * - scan
-     - ``scan_en`` and the partition's chains (five a slice, four in the copy
-       partition) on its ``scan_in`` and ``scan_out``
-   * - supply
-     - via stacks from the M8 and M9 mesh to every M5 strap of the partition
-   * - routing
-     - only M6 and M7 above a partition, and channels of at most 12 um between
-       partitions holding only repeaters and pipeline flops
-   * - budgets
-     - 35% of the period between pin and flop for pins that meet top logic,
-       and for the slices' ``dop`` and ``cpl`` pins the port delay plus the
-       crossing of the other slices, about 260 ps inside the slice
-
-Power
------
-
-The block has one always-on supply. Idle standard-cell power, with empty queues
-and AXI4-Lite and the sensor live, is at most 15% of full load at TT and 25 C,
-because each partition stops its own clock at the root when it has no work.
-Static IR drop is at most 3% of each rail in all, of which 2% is the top's and
-1% the partition's. For IR analysis each 256 x 128 SRAM takes 3 mW, each
-smaller SRAM 1 mW and the sensor 1 mW.
+* The hand-off views were not run through the sign-off command.
+* The block's own drop analysis sinks each partition's current at one row of
+  its pins and reads 3.90% (VDD) and 2.66% (VSS) there (signoff-2). The
+  figures above take the top's own instances from that analysis and add the
+  partitions' own runs.
+* The top has not passed sign-off, because its DRC (622 markers at the grid's
+  via stacks) and its gate simulation fail (signoff-2).
+* The hand-off streams are copies of the flow's. They were neither merged with
+  the chip nor compared.
+* Figures of top-v7, signoff-1 and signoff-2 are of the layouts before the
+  rebuild in progress, and the scan trace read the rebuild's partitions under
+  the top of top-v7.

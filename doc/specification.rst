@@ -78,10 +78,50 @@ Sizes
 
 The hazard table is the parameter that moves the size most. Each entry is a
 die, an inclusive block range, a source or destination mark and the copy
-number, compared in one cycle against every command. The top's own logic came out
-well above its estimate of 12,000 cells at 16 entries, so the table was set to
-8, the value of the range nearest that estimate; the counts at both sizes are
-in the run records (size runs).
+number, compared in one cycle against every command. An entry costs about 160
+cells, so the accepted range moves the top by about 2,600 cells (run size-2).
+The table has 8 entries, the smallest value of the range.
+
+The synthesized counts of the sign-off runs replace the planned estimates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Planned cells
+     - Synthesized cells
+     - Difference
+   * - slice, each of four
+     - 20,000
+     - 18,366
+     - -1,634
+   * - copy partition
+     - 22,000
+     - 11,842
+     - -10,158
+   * - top, own logic
+     - 12,000
+     - 25,154
+     - +13,154
+   * - all levels
+     - 114,000
+     - 110,460
+     - -3,540
+
+The partitions' counts come from run signoff-1 and the top's from signoff-2.
+The top's own logic is thus about 25,000 cells, twice its estimate. By register
+count in the 8-entry netlist of run size-2 (6,861 registers in all), its
+largest parts are the four hold queues with 2,176 (four entries each, holding
+the 128-bit command image with its masks and order flags), the completion
+merge with 1,084, the output stages towards the partitions with 972, the
+per-die occupancy counters with 512 and the hazard table with 380. The copy partition is about 12,000 cells, near half its estimate, and
+the total stays below the estimate of 114,000.
+
+These counts are what the RTL needs for the function in this document. No
+function was added or removed to bring a level to its estimate. The first
+outlines (Floorplan) were sized from the planned counts, and the outlines for
+the next layout (Outlines from the routed partitions) from the routed areas.
 
 Clocks and modes
 ----------------

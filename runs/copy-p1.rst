@@ -23,7 +23,7 @@ any logic. The plan also asks that no combinational path runs port to port.
 Fix
 ---
 
-The RTL engineers were told (the partition's finding list) and dropped the term, since ``ports_live``
+The finding went into the partition's finding list, and the RTL dropped the term, since ``ports_live``
 already holds the readies low in reset and two cycles after it. Nothing changed in the flow.
 
 =========  ========  ========  ========  ======  ========
