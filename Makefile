@@ -259,12 +259,13 @@ SIGNOFF_RECORD ?= --record
 .PHONY: signoff
 signoff:
 	$(MAKE) -j 2 sqe_slice-final sqe_copy-final
-	$(MAKE) tarazed_sqe-final handoff
+	$(MAKE) tarazed_sqe-final
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 		signoff run signoff/$$level.toml -D variant=idle --only power -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
@@ -289,7 +290,8 @@ targets-bad:
 	echo "$$out" | grep "ir top VDD"; echo "$$out" | grep -q "^FAIL  ir top VDD .*unparsed line" || { echo "targets read past an unparsed line"; status=1; }; \
 	if [ $$status -eq 0 ]; then echo "targets failed the bad reports, as they must"; fi; exit $$status
 
-OWN_CHECKS := tarazed_sqe-route-check scan-shift scan-shift-bad xcheck xcheck-bad random-start targets targets-bad flat-timing flat-timing-bad
+OWN_CHECKS := tarazed_sqe-route-check scan-shift scan-shift-bad xcheck xcheck-bad random-start targets targets-bad flat-timing flat-timing-bad \
+	sensor-measure sensor-measure-bad handoff-check-bad
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
