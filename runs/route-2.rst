@@ -37,7 +37,7 @@ attempt    floorplan                         place WNS  route     WNS      hold 
 route-2    RAM on the east edge, 13 um       -0.027     routed    -0.112   0.010   0
 =========  ================================  =========  ========  =======  ======  ===
 
-The routed misses are RTL paths, reported to the RTL engineers: the input ``rst_n`` into the enables of
+The routed misses are RTL paths, listed as RTL findings: the input ``rst_n`` into the enables of
 leaf clock gates (-112 ps), one drain flop to the address of all eight banks (-98 ps) and the fill word
 to the far banks' write data (-89 ps). Setup at the slow corner, hold at the fast, extracted, SRAMs on
 typical views (estimates).

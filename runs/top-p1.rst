@@ -47,7 +47,7 @@ What remains in the channel above the copy partition is logic that meets the sli
 register, and an OR takes every slice's ``prog_wait``. The check allows pipeline flops, their clock
 gates, the last gate before a flop or partition pin, and tie cells of the slices' constant pins, and
 counts the rest. The fix is in the RTL (a register behind each slice output that feeds logic), not in
-the floorplan; it is reported to the top's RTL engineer.
+the floorplan; it is listed as a finding against the top's RTL.
 
 =========  ========  ========  ========  ======  ========  ========================
 run        WNS ns    TNS ns    hold ns   cells   area um2  logic cells in channels
@@ -61,7 +61,7 @@ Open and unchecked
 ------------------
 
 - 29 cells drive nothing after repair (23 ``rebuffer`` cells, 6 inverters), which makes the library's
-  constraint check report open ends; the library's engineer has it.
+  constraint check report open ends; it is listed as a finding against the flow library.
 - Every figure on paths into and out of the partitions rests on placeholder views (35% of the period
   inside, 260 ps on the east pins, no internal clock latency). Hold at the fast corner starts with the
   clock tree stage. Clock wires in the sensor's zone are checked only after routing.

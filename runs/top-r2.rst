@@ -21,7 +21,7 @@ Cause and fix
 The router's repair also buffers against crosstalk, which no limit asks for, and at the top most nets run
 over the partitions on M6 and M7. With the router's own switch for those cures turned off after the
 database is read, the same repair inserted 75 buffers, and the stage routed in 53 s with no violation. The
-switch is the router's command, so it goes into the tools' hooks; the library's engineer has the request.
+switch is the router's command, so it goes into the tools' hooks, with the matching change of the flow library listed as open.
 
 =========  ========  ========  ========  ======  ========  ==========
 run        WNS ns    TNS ns    hold ns   cells   area um2  DRC

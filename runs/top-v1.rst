@@ -44,7 +44,7 @@ partition's slow view, whose hold at ``cpi_valid`` is 223 ps against 116 ps in t
 
 Hold repair therefore delayed every ``cpi_*`` input by about 230 ps, which is what made ``cpi_valid`` miss
 setup. Reading each macro's fast view at the fast corner (``*_fast.lib``, ``*_ff.lib`` where they exist,
-tried on copies of the library's stages; the request is with the library's engineer) and bringing the
+tried on copies of the library's stages; the change of the library is listed as open) and bringing the
 copy partition's clock pin in step with the registers through its 310 ps tree (``macro_clock_latency``)
 leaves only the east crossings into the placeholder ``u_slice0``:
 

@@ -65,6 +65,6 @@ final constraints) passes lock, placement and exceptions. Two faults remained:
   ``set_max_delay``; with the slices' views, sign-off held ``scan_in[0..19]`` (the partitions' chains) to a
   functional budget that the specification does not give. The scan ports now get a token 50 ps outside,
   and with a ``[[timing.port]]`` entry for ``scan_*`` in the functional mode (input_ns and output_ns
-  [0, 0.05]) in the sign-off configuration, ``sdc`` passes all 22 items. The entry is the lead's to add.
+  [0, 0.05]) in the sign-off configuration, ``sdc`` passes all 22 items. The entry was not yet in the configuration at this run.
 - ``constrained``: 76 top registers (``u_router.op_image[*]``) capture copy-operation bits that the copy
-  partition drives as constants, which its view leaves without arcs. Reported to the RTL engineers.
+  partition drives as constants, which its view leaves without arcs. Listed as an RTL finding.
