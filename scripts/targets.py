@@ -30,6 +30,8 @@ PIN_LAYER = "M5"
 # tied to the instance's terminal through 1 mohm. The row current must match the instance's power to within
 # this share, or the reading below no longer describes the analysis.
 ROW_CURRENT_TOLERANCE = 0.02
+# how far from a strap's centre a stack that spans it may have its M5 node (nm)
+STACK_REACH_NM = 500
 
 
 class Result:
@@ -285,6 +287,7 @@ def pin_drops(folder, rail):
     segments = strap_segments(os.path.join(folder, "ir", "%s.current.csv" % rail), columns)
 
     drops = {}
+    unchecked = []
     for instance, rects in sorted(straps.items()):
         if len(voltages.get(instance, [])) != 1:
             raise Unreadable("%s: %d %s terminals in the voltage file" % (instance, len(voltages.get(instance, [])), rail))
@@ -292,13 +295,31 @@ def pin_drops(folder, rail):
         if instance not in watts:
             raise Unreadable("%s has no power in the drop analysis" % instance)
         row_current = 0.0
+        loaded = stacked = 0
         worst = None
         for left, bottom, right, top in rects:
             column = (left + right) // 2
             width = right - left
-            centre = (PIN_LAYER, column, (bottom + top) // 2)
-            if centre not in segments:
-                raise Unreadable("%s: no node at the centre of its %s strap at x = %.3f" % (instance, rail, column / 1000))
+            # the analysis rounds a strap's centre after placing the block, so it may lie a few nm off ours
+            middle = (bottom + top) // 2
+            near = [(PIN_LAYER, column, middle + offset) for offset in (0, 1, -1, 2, -2)]
+            centre = next((node for node in near if node in segments), None)
+            if centre is None:
+                # Where one of the top's stacks spans the strap's centre, the analysis loads the stack's own
+                # M5 node, and the stack is the landing. Its currents carry no sign, so the load on it is not
+                # known, and the row current below counts the other straps.
+                stack = [node for node in segments if node[1] == column and bottom <= node[2] <= top
+                         and abs(node[2] - middle) <= STACK_REACH_NM
+                         and any(there[0] != PIN_LAYER for there, _ in segments[node])]
+                if not stack:
+                    raise Unreadable("%s: no node at the centre of its %s strap at x = %.3f" % (instance, rail, column / 1000))
+                node = min(stack, key=lambda each: abs(each[2] - middle))
+                drop = 100.0 * (SUPPLY_V - loaded_voltage if rail == "VDD" else loaded_voltage) / SUPPLY_V
+                if worst is None or drop > worst[0]:
+                    worst = (drop, node[1] / 1000, node[2] / 1000, len(rects))
+                stacked += 1
+                continue
+            loaded += 1
             row_current += sum(current for _, current in segments[centre])
             for direction in (-1, 1):
                 node = centre
@@ -319,12 +340,23 @@ def pin_drops(folder, rail):
                 drop = 100.0 * (SUPPLY_V - voltage if rail == "VDD" else voltage) / SUPPLY_V
                 if worst is None or drop > worst[0]:
                     worst = (drop, node[1] / 1000, node[2] / 1000, len(rects))
+        # the straps of a block take near equal shares of its current, so those that a stack spans are
+        # counted at the mean of the others
+        # counted at the mean of the others. Where stacks span every centre, the drop at the instance's
+        # terminal is the landing's, and the row current cannot be counted (said in the item).
+        if loaded == 0:
+            unchecked.append(instance)
+            drops[instance] = worst
+            continue
+        if loaded * 2 < len(rects):
+            raise Unreadable("%s: %d of %d %s straps have a loaded centre" % (instance, loaded, len(rects), rail))
+        row_current *= (loaded + stacked) / loaded
         expected = watts[instance] / volts
         if abs(row_current - expected) > ROW_CURRENT_TOLERANCE * expected:
             raise Unreadable("%s: %.2f mA at its %s pin centres against %.2f mA of power; the analysis no longer "
                              "loads one row" % (instance, 1e3 * row_current, rail, 1e3 * expected))
         drops[instance] = worst
-    return drops, found, voltages
+    return drops, found, voltages, unchecked
 
 
 def main():
@@ -403,16 +435,17 @@ def main():
     top = os.path.join(args.runs, "tarazed_sqe-full")
     for rail in RAILS:
         try:
-            drops, found, voltages = pin_drops(top, rail)
+            drops, found, voltages, unchecked = pin_drops(top, rail)
         except (Unreadable, OSError, ValueError, IndexError) as problem:
             for name in ("ir top", "ir sum", "ir own"):
                 result.item("%s %s" % (name, rail), False, str(problem))
             continue
 
         for instance, (drop, x, y, count) in sorted(drops.items()):
+            where = ("the stack landing on the loaded row, which stacks span on all %d straps (row current not counted)"
+                     if instance in unchecked else "the worst stack landing beside the loaded row, %d straps") % count
             result.item("ir top %s %s" % (instance, rail), drop <= LIMITS["ir_top_pct"],
-                        "%.2f%% at (%.3f, %.3f), the worst stack landing beside the loaded row, %d straps (at most %.0f%%)"
-                        % (drop, x, y, count, LIMITS["ir_top_pct"]))
+                        "%.2f%% at (%.3f, %.3f), %s (at most %.0f%%)" % (drop, x, y, where, LIMITS["ir_top_pct"]))
             level = found[instance][0]
             try:
                 if (level, "full") not in runs:

@@ -4,14 +4,15 @@ design = "designs/tarazed_sqe.json"
 patience = 3
 related_clocks = [["clk", "axi_clk"]]
 
-# the power run's variant: full (the workload) or idle
+# the power run's variant: full (the workload) or idle; the folder of the top's layout
 [vars]
 variant = "full"
+layouts = "build"
 
 [files]
-synth = "build/tarazed_sqe/1_synth.v"
-def = "build/tarazed_sqe/6_final.def"
-gds = "build/tarazed_sqe/views/tarazed_sqe.gds"
+synth = "$layouts/tarazed_sqe/1_synth.v"
+def = "$layouts/tarazed_sqe/6_final.def"
+gds = "$layouts/tarazed_sqe/views/tarazed_sqe.gds"
 
 [[mode]]
 name = "func"

@@ -44,17 +44,20 @@ set east_slice_ports {dop* cpl*}
 set east_copy_ports {cpi_* cpo_*}
 
 # supply bumps: each rail on a 50 um grid, VSS offset from VDD by 25 um in x and in y, 16 um pads on M9;
-# the array's origin puts the sensor midway between a VDD and a VSS bump (to be kept with the chip's bump map)
+# the array's origin puts the sensor midway between a VDD and a VSS bump (to be kept with the chip's bump map),
+# and its rows at y = 14 um leave both rails a row within 14 um of the die's south and north edges
 set bump_pitch 50.0
 set bump_offset 25.0
-set bump_first_vdd {17.58 25.0}
+set bump_first_vdd {17.58 14.0}
 set bump_pad 16.0
 set bump_midway_tolerance 5.0
 
-# grid: each rail's M8 and M9 straps on a 10 um pitch, so that every bump sits on a strap of its rail;
-# cut pitches that keep the deck's via spacing on V6 (0.078 um) and V8 (0.114 um)
+# grid: each rail's M8 and M9 straps a ninth of the bump pitch apart (5.556 um), so that the VSS bumps, four
+# and a half strap pitches from the VDD bumps, also sit on a strap of their rail; at 10 um the mesh carried
+# most of the drop to the partitions' pins. Cut pitches keep the deck's via spacing on V6 (0.078 um) and V8
+# (0.114 um).
 set mesh_width 1.6
-set mesh_pitch 10.0
+set mesh_pitch 5.556
 
 # A stack from M5 to M8 takes the M8 strap's width for its M6 and M7 pads, and the deck allows M6 at most
 # 0.64 um across. So each rail's M8 strap is three straps of 0.56 um; at that width V6 and V7 both get seven
