@@ -343,6 +343,98 @@ M11, top throttle cases M1, M2 and M12, top copies cases M5 and M6, and copy
 gate case M10. Case M5's release burst failed with the merge's fixed window
 (see case 6 of the second review) and passes with the late-first rule.
 
+Review of the late-first merge
+------------------------------
+
+The merge's late-first rule was reviewed by a reader who saw only the
+requirements and the specification (sections Merge and latency, Top pipeline,
+Hazard and hold rules, Queue slice and Formal models). Each case was then
+checked against the RTL. Where the RTL does what the case asks, the fix is to
+the specification's text. Runs ``top merge`` and ``top bound`` are the top
+bench's directed cases for this review and are not yet in the sign-off list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - Read as an age in every cycle at C2, "more than three cycles" lets a
+       READ lose to a copy operation and then to a hold release, 11 cycles.
+     - minor
+     - None in the RTL. The router calls a command on time only in its first
+       cycle at C2 and only when it reached C2 exactly three cycles after its
+       transfer, so it loses at most one merge. The text now says so. The
+       pipeline model already holds the spare entries and this rule.
+     - top copies, release burst with busy dies (19 reads late, slowest 10
+       cycles). No case drives a copy operation and a hold release at once.
+   * - F2
+     - Other rules delay a command for an idle die under the same conditions:
+       another die's READ eligible at the pick, throttle levels 1 and 2, copy
+       list beats ahead in C0 and C1.
+     - serious
+     - The bound's conditions are now stated. The pick case does not occur,
+       because a command for an idle die passes a waiting completion at C5,
+       so no die comes free in its pick cycle. Driving it found a case that
+       does break the bound: a completion passed over for three cycles takes
+       C5, and a run of reads to idle, empty dies among completions of other
+       dies of the slice takes 11 and 12 cycles. No RTL change at the freeze.
+     - top merge, 13 offsets, 9 cycles each, passes. Top bound fails (26
+       reads over 10 cycles, slowest 12), a listed miss.
+   * - F3
+     - "Never wait for the stream" contradicts late-first, and a write stopped
+       at C2 that counted as a rival would block the copy it waits for.
+     - minor
+     - Only a command that C2 sends to the C3 skid in that cycle competes, and
+       a copy operation waits for at most one run of late commands. The text
+       now says so.
+     - top merge, stopped write (four programs held on a copy fill the hold
+       queue of slice 0, the fifth stops C2, the copy retires, ``CNT_HOLD``
+       grows by 5), passes.
+   * - F4
+     - If the hold head left the same-die-and-block compare early, a READ of
+       its block would issue before the older PROGRAM.
+     - minor
+     - An entry stays in the queue and in the compare until the C3 skid
+       accepts it. The text now says so.
+     - top hazards (case M11). No case sends the READ in the cycle the head
+       becomes ready.
+   * - F5
+     - A command that lost a merge could use a stale room decision and send a
+       ninth command to a full die.
+     - minor
+     - The hold decision is made again in every cycle at C2 from that cycle's
+       occupancy. The text now says so.
+     - the slices' slot assertion in every bench run. No directed case.
+   * - F6
+     - The registered view of the rivals could hold a rival granted in that
+       cycle, so nothing would enter C3.
+     - minor
+     - A rival counts only when it was ready and not granted. The text now
+       says so.
+     - top copies, release bursts. No directed case.
+   * - F7
+     - "May be empty" is not defined, and the Queue slice section gives no
+       rule for the cycle lost behind a bypass load.
+     - minor
+     - "May be empty" is now defined (occupancy 0, or 1 with the die's free
+       pulse, in the previous cycle). The lost cycle at the bypass is still
+       not described.
+     - top copies, release bursts without busy dies (9 cycles). The case of a
+       release whose die empties before C5 is not driven, left open.
+
+The review's other cases passed: a command with no rival, a rival arriving or
+granted as the command reaches C2, two sources for one die, an empty-die
+command against rivals that may be empty, late runs on all four slices, a
+rival waiting against repeated late runs, the stream behind a waiting COPY,
+the wrap of the 4-bit count, reset in mid-traffic, throttle levels 0 to 2 for
+READs, the AXI4-Lite bubble, ``cmd_wr_ready`` and ``cmd_copy_ready``, and a
+host write against an admitted copy.
+
 Model runs
 ----------
 
@@ -364,9 +456,9 @@ Model runs
      - 122 s
      - no violation. With the late rule taken out, the model finds a stream
        command that reaches C3 more than one cycle late, the fault of case M5.
-   * - ``make model``, ``sqe_messages.m``
+   * - ``make model``, ``sqe_messages.m`` (run t-formal, one thread)
      - 4,460,539
-     - 117 s
+     - 138 s
      - no violation
    * - ``sqe_pipeline.m`` at five commands, safety properties only, with the
        fixed three-cycle window

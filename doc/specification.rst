@@ -242,10 +242,10 @@ The top moves one command a cycle through four stages.
      - channel skid
      - two-entry skid buffer for each slice and for the copy partition
 
-A command accepted in cycle 0 is at C2 in cycle 2, enters the slice's C3 skid
-at the end of cycle 2, and its die operation is valid at the ``dop`` port in
-cycle 9 for an idle, empty die with nothing else pending. That is nine flops,
-C0 to C8, for every slice.
+A command accepted in cycle 0 is in C0 in cycle 1, at C1 in cycle 2 and at C2
+in cycle 3, enters the slice's C3 skid at the end of cycle 3, and its die
+operation is valid at the ``dop`` port in cycle 9 for an idle, empty die with
+nothing else pending. That is nine flops, C0 to C8, for every slice.
 
 An AXI4-Lite access to the binding table travels through C0 and C1 as a bubble
 in the command stream. When an access is pending, ``cmd_ready`` is held low for
@@ -269,9 +269,13 @@ A command goes into the hold queue of its slice in three cases:
 * its die has no room. A PROGRAM or ERASE needs an occupancy below
   ``WRITE_SLOTS``, a READ below ``SLOTS``.
 * an entry of its slice's hold queue has the same die and block, so the two
-  stay in order.
+  stay in order. An entry stays in the queue, and in this compare, until the
+  slice's C3 skid accepts it.
 
-Reads are never held by the hazard table. A held command leaves when no entry
+The decision is made again, from the occupancy of that cycle, in every cycle
+that a command stands at C2. A command that lost a merge and now finds its die
+without room therefore goes into the hold queue. Reads are never held by the
+hazard table. A held command leaves when no entry
 of its mask is still valid, its die has room, and no older entry of the same
 die and block is in the queue. Of the entries that may leave, the oldest
 leaves, one a cycle. The queue is not first in, first out across dies and
@@ -309,29 +313,53 @@ Merge and latency
 -----------------
 
 Each slice's C3 skid takes one command a cycle from three sources: a copy die
-operation, a hold-queue release and the stream command at C2. The copy path
-goes first, then the hold queue, then the stream, except that a late stream
-command goes first. Each beat carries the cycle of its transfer at the port,
-and a command is late when it reaches C2 more than three cycles after that
-cycle, because it lost a merge or waited behind one in C0, C1 or their spare
-entries. Once a command has lost, every command that waited behind it is late
-and wins, until the gap that the input skid leaves at the port reaches C2. A
-fixed window of three cycles after a loss, as first planned, left late commands
-in the spare entries to lose a second cycle (top bench, copies run, release
-burst with busy dies). The age counts modulo 16 cycles, so a command stopped
-longer may count as on time. A stream command for an empty die
-also goes ahead of a copy operation or hold release whose die may be empty,
-because that rival would take the slice's bypass and the stream command would
-lose a second cycle there. The stream sees its rivals as they were registered
-a cycle before, so a copy operation or hold head waits one cycle after it
-arrives. A stream command for an idle die therefore loses at most one cycle in
-all, and ``cmd_to_dieop_cycles`` is at most 10. A command held in a hold
-queue, or stopped at C2 by a full hold queue, a full C3 skid or a waiting copy,
-is not an idle-die case.
+operation, a hold-queue release and the stream command at C2. The stream
+command competes only in a cycle in which C2 sends it to this slice's C3 skid,
+so a command that is held or stopped at C2 is no rival. The copy path goes
+first, then the hold queue, then the stream, except that the stream command
+goes first in two cases.
 
-Copy die operations enter the merge on their own path and never wait for the
-stream, so a held write never blocks the copy that it waits for. A copy
-operation for a die without room waits in the copy path.
+* It is late. Each beat carries the 4-bit cycle count of its transfer at the
+  port. A command is on time only in its first cycle at C2, and only when it
+  reached C2 exactly three cycles after its transfer, counted modulo 16. Every
+  command that waited on its way (in C0, C1 or their spare entries) is late,
+  and so is every command in its second and later cycles at C2. A command
+  therefore loses at most one merge, and every command that waited behind a
+  loser is late until the gap that the input skid leaves at the port reaches
+  C2. A command stopped for a multiple of 16 cycles may count as on time.
+* It is for an empty die (occupancy 0) and the rival may be for an empty die,
+  because that rival would take the slice's bypass and the stream command
+  would lose a second cycle there. A rival may be for an empty die when, in
+  the previous cycle, its die had an occupancy of 0, or of 1 with the die's
+  free pulse in that cycle. A command added to that die in the previous cycle
+  is not seen.
+
+The stream sees its rivals as registered a cycle before. A copy operation or
+hold head is a rival when in the previous cycle it had room and no hazard and
+was not granted. A copy operation is not taken in its first cycle in the copy
+path, and a hold head not in the cycle after the previous head left or after
+it was pushed into an empty queue, so that the registered view names the same
+rival. A hold head that becomes ready in place is first seen a cycle late, and
+in that cycle an on-time stream command goes first.
+
+A stream command thus loses at most one cycle at the merge. For a READ, an
+ERASE, or a PROGRAM at throttle level 0, sent to an idle, empty die,
+``cmd_to_dieop_cycles`` is at most 10 when ``dop_ready`` is high, no command
+ahead of it in C0 to C2 was stopped (a full hold queue, a full C3 skid, a
+waiting copy, or copy list beats, which the loader takes one every two
+cycles), and no completion of another die of the slice takes C5 ahead of it.
+A command held in a hold queue, or stopped at C2 itself, is not an idle-die
+case. The last condition narrows the requirement's bound of 10 cycles on an
+idle die. A completion passed over for three cycles takes C5 for a cycle, so
+a run of back-to-back reads to idle, empty dies among completions of other
+dies of the slice loses a cycle for each such completion (top bench run
+``bound``, 11 and 12 cycles).
+
+Copy die operations enter the merge on their own path. They wait for a late
+stream command and for a stream command for an empty die, at most for one run
+of late commands, but never for a command held or stopped at C2, so a held
+write never blocks the copy that it waits for. A copy operation for a die
+without room waits in the copy path.
 
 Completions
 -----------
@@ -855,8 +883,9 @@ the models give when an earlier fix is taken out, as test cases M1 to M12.
   loser, already one cycle late, could lose the next merge as well. The
   pipeline model shows it with a copy's operations and a held write against two
   READs, and the reference model at full size with four hold releases, where a
-  READ to an idle die took 12 cycles (11 with a two-cycle priority). The stream
-  now goes first for three cycles after a loss.
+  READ to an idle die took 12 cycles (11 with a two-cycle priority). A fixed
+  window of three cycles still let reads waiting in the input skid lose
+  twice. A late stream command now goes first (Merge and latency).
 * Two copies in flight where one's destination is the other's source do not
   order their die operations, and the second copy can read either the old or
   the copied data. The rules do not order copies against each other, and the
@@ -879,21 +908,24 @@ follow those decisions.
 
    * - Model
      - States
-     - Time (2 threads)
+     - Time (1 thread)
      - Result
    * - ``sqe_pipeline.m``
-     - 936,907
-     - 92 s
+     - 1,042,785
+     - 122 s
      - no violation
    * - ``sqe_messages.m``
      - 4,460,539
-     - 117 s
+     - 138 s
      - no violation
+
+Both figures are from ``make model`` in run t-formal.
 
 Both models were also run once at five commands, which takes longer than
 ``make model`` allows. ``sqe_messages.m`` with every property took 41,714,011
-states in 1,511 s, and ``sqe_pipeline.m`` with its safety properties only
-18,167,815 states in 465 s. Neither found a violation.
+states in 1,511 s, and ``sqe_pipeline.m`` with the late-first merge and its
+safety properties only 18,341,675 states in 802 s on one thread (run
+t-formal). Neither found a violation.
 
 The models leave out resets, the AXI4-Lite side, the slice's SRAM arbitration,
 the copy's staging banks and CRC arithmetic, and the exact level 1 grant timing,

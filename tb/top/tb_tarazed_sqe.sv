@@ -2496,6 +2496,145 @@ module tb_tarazed_sqe;
     wait_quiet(8000, "copy ids across 64, 128 and 0");
   endtask
 
+  // a read to the idle, empty die 52 while dies 42 to 44 of its slice, each
+  // with a read queued behind a long one, come free one a cycle. A read to
+  // die 41 leaves the scheduler's read pointer past it, so dies 42 to 44 would
+  // go ahead of die 52 at a shared pick. The read is sent at each offset of a
+  // window around the cycle in which the first queued read becomes eligible.
+  task automatic merge_pick();
+    command_t first [3];
+    command_t behind [3];
+    command_t probe;
+    longint start;
+    longint base;
+    longint sent_at;
+    int latency;
+    int slowest;
+    int pushed;
+    watchdog_cycles = cycle + 20000;
+    slowest = 0;
+    pushed = 0;
+    for (int offset = -6; offset <= 6; offset++) begin
+      wait_quiet(2000, "before a pick against dies coming free");
+      for (int k = 0; k < 3; k++) begin
+        die_latency[42 + k] = 40;
+        first[k] = host_command(OPC_READ, 42 + k, 100, 0, GATE_NONE);
+        behind[k] = host_command(OPC_READ, 42 + k, 101, 0, GATE_NONE);
+        send(first[k]);
+      end
+      for (int k = 0; k < 3; k++) begin
+        send(behind[k]);
+      end
+      die_latency[41] = 4;
+      send(host_command(OPC_READ, 41, 100, 0, GATE_NONE));
+      start = cycle;
+      while (!dop_cycle_of.exists(int'(first[0].cid)) && cycle - start < 200) begin
+        @(posedge clk);
+      end
+      base = dop_cycle_of[int'(first[0].cid)];
+      probe = host_command(OPC_READ, 52, 100 + offset, 0, GATE_NONE);
+      probe.probe = 1;
+      probe.not_before = base + 37 + offset;
+      send(probe);
+      wait_host_idle(0);
+      sent_at = rec_sent_cycle(probe);
+      wait_quiet(2000, "read to an idle die against dies coming free");
+      latency = int'(dop_cycle_of[int'(probe.cid)] - sent_at);
+      if (latency > slowest) begin
+        slowest = latency;
+      end
+      if (dop_cycle_of[int'(behind[2].cid)] - base > 47) begin
+        pushed++;
+      end
+      $display("pick against dies coming free, offset %0d: read to die 52 took %0d cycles, queued reads of dies 42 to 44 issued %0d %0d %0d cycles after the first long read",
+               offset, latency, dop_cycle_of[int'(behind[0].cid)] - base, dop_cycle_of[int'(behind[1].cid)] - base,
+               dop_cycle_of[int'(behind[2].cid)] - base);
+    end
+    for (int d = 41; d <= 44; d++) begin
+      die_latency[d] = 0;
+    end
+    if (pushed == 0) begin
+      fail("bench: the read to die 52 never met the dies coming free");
+    end
+    if (slowest > 9) begin
+      fail($sformatf("a read to an idle, empty die took %0d cycles against dies coming free, more than 9", slowest));
+    end
+  endtask
+
+  // a copy writes die 5, blocks 10 to 20, from a slow read of die 45. Five
+  // programs of die 5 block 12 follow: four are held on the copy and fill the
+  // hold queue of slice 0, and the fifth stops C2. The stopped program must
+  // not keep the copy's own program out of the merge.
+  task automatic merge_stopped_write();
+    int n;
+    command_t writes [5];
+    logic [31:0] holds_before;
+    logic [31:0] holds_after;
+    watchdog_cycles = cycle + 20000;
+    wait_quiet(2000, "before a write stopped behind a full hold queue");
+    reg_read(REG_CNT_HOLD, holds_before);
+    die_latency[45] = 300;
+    n = copy_new(7'd45, 12'd30, 8'd0, 1, 7'd5, 12'd10, 8'd0);
+    copy_dst_hi[n] = 12'd20;
+    copy_finish(n);
+    send_copy(n, 45, GATE_COPY);
+    for (int k = 0; k < 5; k++) begin
+      writes[k] = host_command(OPC_PROGRAM, 5, 12, k, GATE_NONE);
+      send(writes[k]);
+    end
+    wait_copy(n, 4000);
+    wait_quiet(4000, "writes held on a copy, one stopped at C2");
+    die_latency[45] = 0;
+    reg_read(REG_CNT_HOLD, holds_after);
+    if (holds_after - holds_before != 5) begin
+      fail($sformatf("CNT_HOLD grew by %0d for five programs on a running copy, expected 5", holds_after - holds_before));
+    end
+    for (int k = 1; k < 5; k++) begin
+      check_issue_order(writes[k - 1], writes[k], "programs of one block behind a copy");
+    end
+  endtask
+
+  // eight reads to dies 64 to 71 complete while 20 reads to the idle, empty
+  // dies 72 to 91 of the same slice follow one a cycle. Each completion that
+  // has waited three cycles at C5 takes that stage for a cycle, and the reads
+  // behind lose it. Every read is checked against the bound of 10 cycles.
+  task automatic bound_completions();
+    command_t reads [20];
+    longint sent_at [20];
+    int slowest;
+    int latency;
+    watchdog_cycles = cycle + 20000;
+    for (int delay = 8; delay <= 20; delay += 2) begin
+      wait_quiet(2000, "before reads among completions");
+      for (int d = 64; d < 72; d++) begin
+        die_latency[d] = delay;
+        send(host_command(OPC_READ, d, 300, 0, GATE_NONE));
+      end
+      for (int k = 0; k < 20; k++) begin
+        reads[k] = host_command(OPC_READ, 72 + k, 300, 0, GATE_NONE);
+        reads[k].probe = 1;
+        send(reads[k]);
+      end
+      wait_host_idle(0);
+      for (int k = 0; k < 20; k++) begin
+        sent_at[k] = rec_sent_cycle(reads[k]);
+      end
+      wait_quiet(2000, "reads among completions");
+      slowest = 0;
+      for (int k = 0; k < 20; k++) begin
+        latency = int'(dop_cycle_of[int'(reads[k].cid)] - sent_at[k]);
+        if (latency > slowest) begin
+          slowest = latency;
+        end
+      end
+      $display("reads among completions, die latency %0d: reads taken in cycles %0d to %0d, slowest %0d cycles",
+               delay, sent_at[0], sent_at[19], slowest);
+    end
+    for (int d = 64; d < 72; d++) begin
+      die_latency[d] = 0;
+    end
+  endtask
+
   // four-state reset: reset from time zero, no traffic
   task automatic test_reset_x();
     watchdog_cycles = 2000;
@@ -2570,6 +2709,20 @@ module tb_tarazed_sqe;
         copies_release_burst(1, 2);
         copies_release_burst(0, 3);
         copies_tag_wrap();
+        $display("FIGURE cmd_to_dieop_cycles %0d", probe_latency_max);
+      end
+      "merge": begin
+        for (int q = 0; q < 128; q++) begin
+          bind_queue(q, {25'd0, 7'(q)});
+        end
+        merge_pick();
+        merge_stopped_write();
+      end
+      "bound": begin
+        for (int q = 0; q < 128; q++) begin
+          bind_queue(q, {25'd0, 7'(q)});
+        end
+        bound_completions();
         $display("FIGURE cmd_to_dieop_cycles %0d", probe_latency_max);
       end
       default: fail($sformatf("no run named %s", test_name));
