@@ -58,7 +58,8 @@
       "+test=resets +seed=1",
       "+test=reset_x +seed=1",
       "+test=room +seed=1",
-      "+test=copies +seed=1"
+      "+test=copies +seed=1",
+      "+test=merge +seed=1"
     ]
   },
   "macros": [
