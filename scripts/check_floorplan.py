@@ -168,10 +168,12 @@ def read_def(path):
     section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.S | re.M)
     for entry in section.group(1).split(";") if section else []:
         name = re.search(r"-\s+(\S+)", entry)
-        rule = re.search(r"\+\s+LAYERS\s+(\S+)\s+(\S+)\s+(\S+).*?\+\s+ROWCOL\s+(\d+)\s+(\d+)", entry, re.S)
+        rule = re.search(r"\+\s+LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", entry)
+        # a generated via without ROWCOL has one cut
+        array = re.search(r"\+\s+ROWCOL\s+(\d+)\s+(\d+)", entry)
         layers = re.findall(r"RECT\s+(\S+)\s+\(", entry)
         if name and rule:
-            design["vias"][name.group(1)] = (rule.group(1), int(rule.group(4)) * int(rule.group(5)))
+            design["vias"][name.group(1)] = (rule.group(1), int(array.group(1)) * int(array.group(2)) if array else 1)
         elif name and layers:
             bottom = min((l for l in layers if l in LAYERS), key=LAYERS.index)
             design["vias"][name.group(1)] = (bottom, layers.count("V" + bottom[1:]))
