@@ -16,6 +16,7 @@ module tb_sqe_slice;
   localparam int STARVE_LIMIT = 40;
   localparam int IDLE_LIMIT = 8;
   localparam int FREE_WINDOW = 16;
+  localparam int COMPLETION_LIMIT = 8;
   localparam longint NEVER = -64'sd1000000000;
 
   logic         clk;
@@ -1191,6 +1192,55 @@ module tb_sqe_slice;
     end
     $display("FIGURE slice_batch_req_to_dop_cycles %0d", latest);
 
+    // with the port held and no completion, commands to empty dies enter one a cycle
+    dop_ready_percent = 0;
+    for (int d = 0; d < DIE_COUNT; d++) begin
+      batch[d] = make_command(d, 1, 200, d, 1'b0);
+      send(batch[d]);
+    end
+    while (send_queue.size() > 0 || req_current >= 0) begin
+      wait_cycles(1);
+    end
+    for (int d = 1; d < DIE_COUNT; d++) begin
+      if (command_accepted[batch[d]] != command_accepted[batch[d - 1]] + 1) begin
+        fail($sformatf("command %0d of a back-to-back run taken in cycle %0d, the one before it in cycle %0d",
+                       d, command_accepted[batch[d]], command_accepted[batch[d - 1]]));
+        break;
+      end
+    end
+    dop_ready_percent = 100;
+    wait_done(1000);
+
+    // a completion that arrives during a run of commands is passed over at most three times
+    first = make_command(0, 1, 300, 0, 1'b0);
+    command_delay[first] = 16;
+    send(first);
+    while (command_shown[first] == NEVER) begin
+      wait_cycles(1);
+    end
+    dop_ready_percent = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int d = 1; d < DIE_COUNT; d++) begin
+        send(make_command(d, 1, 310 + round, round, 1'b0));
+      end
+    end
+    while (last_completion[0] < command_shown[first]) begin
+      wait_cycles(1);
+    end
+    while (last_free[0] < last_completion[0] && cycle - last_completion[0] <= 4 * COMPLETION_LIMIT) begin
+      wait_cycles(1);
+    end
+    if (last_free[0] >= last_completion[0]) begin
+      $display("completion among commands freed %0d cycles after its handshake, %0d commands still to send",
+               last_free[0] - last_completion[0], send_queue.size());
+    end
+    if (last_free[0] < last_completion[0] || last_free[0] - last_completion[0] > COMPLETION_LIMIT) begin
+      fail($sformatf("completion of die 0 taken in cycle %0d was not freed within %0d cycles among back-to-back commands",
+                     last_completion[0], COMPLETION_LIMIT));
+    end
+    dop_ready_percent = 100;
+    wait_done(2000);
+
     // program, program, read on one die
     first = make_command(12, 2, 5, 0, 1'b0);
     second = make_command(12, 2, 9, 0, 1'b0);
@@ -1358,6 +1408,56 @@ module tb_sqe_slice;
     expect_gated = 1'b1;
     wait_cycles(30);
     expect_gated = 1'b0;
+
+    // level 1 with no grant; the first program spends whatever credit is left
+    grant_period = 1000000;
+    set_level(1);
+    // start the count past its first grant, so that no grant comes until one is asked for
+    grant_counter = 1;
+    stopped = make_command(10, 2, 40, 0, 1'b0);
+    send(stopped);
+    arrival = cycle;
+    while (command_shown[stopped] == NEVER && cycle - arrival < 40) begin
+      wait_cycles(1);
+    end
+    if (command_shown[stopped] == NEVER) begin
+      grant_counter = 0;
+    end
+    wait_done(500);
+
+    // a grant while the slice sleeps finds its clock stopped and is not kept
+    wait_cycles(20);
+    expect_gated = 1'b1;
+    grant_counter = 0;
+    wait_cycles(20);
+    expect_gated = 1'b0;
+    stopped = make_command(11, 2, 41, 0, 1'b0);
+    send(stopped);
+    while (command_accepted[stopped] == NEVER) begin
+      wait_cycles(1);
+    end
+    arrival = cycle;
+    while (command_shown[stopped] == NEVER && cycle - arrival < 60) begin
+      wait_cycles(1);
+      if (cycle - arrival > 16 && prog_wait !== 1'b1) begin
+        fail("prog_wait low while a program waits for a grant");
+        break;
+      end
+    end
+    if (command_shown[stopped] != NEVER) begin
+      fail($sformatf("program issued in cycle %0d on a grant sent in cycle %0d while the slice slept",
+                     command_shown[stopped], last_grant));
+    end
+    grant_counter = 0;
+    arrival = cycle;
+    while (command_shown[stopped] == NEVER && cycle - arrival < 32) begin
+      wait_cycles(1);
+    end
+    if (command_shown[stopped] == NEVER) begin
+      fail("program not issued within 32 cycles of a grant to an awake slice");
+    end
+    set_level(0);
+    wait_done(500);
   endtask
 
   task automatic test_r7();
