@@ -3,7 +3,7 @@ Tarazed-SQE integration notes
 
 Tarazed-SQE sits between the host front end, which fetches commands from 256
 submission queues, and the channel controllers of the 128 dies. It is one hard
-block, ``tarazed_sqe``, 409.1 x 307.0 um in ASAP7 (run top-v7), with its
+block, ``tarazed_sqe``, 403.9 x 302.9 um in ASAP7 (run signoff-3), with its
 command, AXI4-Lite, clock, reset and scan ports on the west edge and its
 die-operation, completion and copy-data ports on the east edge. It holds four
 hardened slices (``sqe_slice``), a hardened copy partition (``sqe_copy``), the
@@ -197,16 +197,15 @@ token 50 ps outside. In ``shift`` every port has 2 ns outside.
      - 22
 
 The 40,091 scan flops were traced in the routed netlists by the chain script
-(run handoff-1, on the top of top-v7 and the partitions of the rebuild in
-progress). Every flop is in exactly one chain.
+(``make scan-shift`` in signoff-3, and run handoff-1). Every flop is in exactly
+one chain, and every chain shifts intact.
 
 Supply and bumps
 ----------------
 
 The block has one always-on supply, ``VDD`` and ``VSS``, taken from the chip's
 bump array on its M8 and M9 mesh. The grid assumes this array, with the origin
-and mesh of the layout top-v7 that the drop analysis of signoff-2 read. The
-origin moves with the block's outline in the next layout.
+and mesh of the layout that the drop analysis of signoff-3 read.
 
 .. list-table::
    :header-rows: 1
@@ -219,11 +218,12 @@ origin moves with the block's outline in the next layout.
    * - VSS against VDD
      - offset by 25 um in x and in y
    * - first VDD bump
-     - (24.1, 25.0) um from the block's lower-left corner
+     - (17.58, 14.0) um from the block's lower-left corner
    * - pad
      - 16 um on M9
    * - mesh
-     - M8 and M9 straps of each rail on a 10 um pitch, so that every bump
+     - M9 straps of 1.6 um and M8 bundles of three 0.56 um straps, each
+       rail's 5.556 um apart (a ninth of the bump pitch), so that every bump
        lies on a strap of its rail
 
 The array places the sensor's center midway between a VDD and a VSS bump site,
@@ -242,26 +242,30 @@ inside. At the sensor's pins the whole drop is at most 1%.
      - Limit
      - Measured
      - Run
+   * - top, at the partitions' pin landings
+     - 2%
+     - 1.62% (u_copy, VDD)
+     - signoff-3, ``make targets``
    * - top, own instances
      - 2%
-     - 1.32%
-     - signoff-2, ``make targets``
+     - 1.24%
+     - signoff-3, ``make targets``
    * - slice
      - 1%
      - 0.25%
-     - signoff-1
+     - signoff-3
    * - copy partition
      - 1%
-     - 0.74%
-     - signoff-1
-   * - top and worst partition
+     - 0.75%
+     - signoff-3
+   * - top and partition, summed at the worst pin
      - 3%
-     - 2.06%
-     - signoff-2, ``make targets``
+     - 2.37% (u_copy, VDD)
+     - signoff-3, ``make targets``
    * - sensor pins, VDD and VSS
      - 1%
-     - 0.94%, 0.66%
-     - sensor-1
+     - 0.45%, 0.34%
+     - signoff-3, ``make sensor-measure``
 
 Power at TT, 0.7 V, 25 C:
 
@@ -274,23 +278,24 @@ Power at TT, 0.7 V, 25 C:
      - Idle
      - Run
    * - slice, each
-     - 15.49 mW
+     - 15.57 mW
      - 4.37 mW
-     - signoff-1
+     - signoff-3
    * - copy partition
-     - 58.34 mW
+     - 58.31 mW
      - 26.30 mW
-     - signoff-1
+     - signoff-3
    * - block, partitions included
-     - 135.4 mW
-     - 131.8 mW
-     - signoff-2
+     - 135.85 mW
+     - 132.13 mW
+     - signoff-3
    * - top's own cells, binding RAM and sensor
-     - 15.1 mW
+     - 15.3 mW
      -
-     - signoff-2 less its partitions
+     - signoff-3 less its partitions
 
-Idle standard-cell power is 14.2% of full load over all levels, against 15%.
+Idle standard-cell power is 14.3% of full load over all levels, against 15%
+(signoff-3, ``make targets``).
 Idle has empty queues with AXI4-Lite and the sensor live, and each partition
 stops its own clock at the root when it has no work. For drop analysis each
 256 x 128 SRAM takes 3 mW, each smaller SRAM 1 mW and the sensor 1 mW.
@@ -300,8 +305,9 @@ Sensor
 
 ``u_tsense`` (24 x 18 um) is placed in the top's region against the copy
 partition's west edge, level with the staging bank ``u_bank0``, where the chip
-thermal model puts the hot spot. In top-v7 it stands at (124.608, 103.488) um,
-unmirrored, with its center at (136.608, 112.488) um. It draws 1 mW from the
+thermal model puts the hot spot. In signoff-3 it stands at (118.080, 117.504) um,
+unmirrored, with its center at (130.080, 126.504) um, midway between a VDD and
+a VSS bump. It draws 1 mW from the
 core supply through two VDD and two VSS bars on M5, fed by via stacks from the
 mesh, and has no bump of its own. Its signal pins are on M6 along its west
 edge.
@@ -321,28 +327,29 @@ and must not route on M1 to M5 over the sensor and its halo.
    :header-rows: 1
    :widths: 40 20 40
 
-   * - Item (run sensor-1, layout top-v7)
+   * - Item (``make sensor-measure``, layout of signoff-3)
      - Limit
      - Measured
    * - instances in the halo
      - none
-     - none, nearest ``u_copy`` at 4.08 um
+     - none, nearest ``u_copy`` at 4.13 um
    * - M1 to M5 wires over sensor and halo
      - none
-     - none besides the sensor's own supply stacks, nearest at 7.86 um
+     - none besides the sensor's own supply stacks, nearest at 7.91 um
    * - other clock nets within 10 um
      - none
      - none, nearest ``clk`` net at 10.13 um and the copy partition's tree at
-       22.33 um
+       22.38 um
    * - center to nearest staging bank's center
      - 40 um
-     - 25.7 um (``u_bank0``)
+     - 28.4 um (``u_bank0``)
    * - drop at VDD and VSS pins
      - 1%
-     - 0.94%, 0.66%
+     - 0.45%, 0.34%
 
 The sensor's drop is shared as 0.7% on the mesh above it and 0.3% in its
-straps and via stacks, with at least 20 cuts a rail onto its bars.
+straps and via stacks, with at least 20 cuts a rail onto its bars (420 a rail
+in signoff-3).
 
 Hand-off views
 --------------
@@ -379,8 +386,8 @@ sign-off installation.
 
 Each SDC is read into a fresh timer session at each corner with the netlist,
 Liberty and SPEF of its folder, the partitions' and sensor's views, and the
-kit's cells and SRAMs. In run handoff-1 every constraint matched its object at
-every corner: 1,254 and 1,252 constraints in the slice, 2,316 and 2,314 in the
+kit's cells and SRAMs. In signoff-3 (as in run handoff-1) every constraint
+matched its object at every corner: 1,254 and 1,252 constraints in the slice, 2,316 and 2,314 in the
 copy partition and 4,117 in each mode of the top, with one clock in each
 partition and three in the top. The reference registers of the port delays
 were chosen at the slow corner.
@@ -394,14 +401,16 @@ Not checked
 -----------
 
 * The hand-off views were not run through the sign-off command.
-* The block's own drop analysis sinks each partition's current at one row of
-  its pins and reads 3.90% (VDD) and 2.66% (VSS) there (signoff-2). The
-  figures above take the top's own instances from that analysis and add the
-  partitions' own runs.
-* The top has not passed sign-off, because its DRC (622 markers at the grid's
-  via stacks) and its gate simulation fail (signoff-2).
+* The block's own drop analysis loads each partition's current at one row of
+  its pins and reads 2.36% (VSS) at the copy partition's row (signoff-3). The
+  figures above take the top's drop where its stacks land on the partitions'
+  pins from that analysis and add the partitions' own runs (run ir-2).
+* The top is not signed off: its sign-off drop check stands open under that
+  fault of the command, and the directed run ``bound`` misses the 10-cycle
+  bound from command to die operation by two cycles (12).
+* The sign-off DRC reads a drawn fifth of the top's 10 um windows (255 of
+  1,271); the rest of the die was not checked by a deck.
 * The hand-off streams are copies of the flow's. They were neither merged with
   the chip nor compared.
-* Figures of top-v7, signoff-1 and signoff-2 are of the layouts before the
-  rebuild in progress, and the scan trace read the rebuild's partitions under
-  the top of top-v7.
+* The figures of run handoff-1 are of the top of top-v7 with the partitions at
+  their target outlines; those of signoff-3 are of the release layouts.

@@ -9,78 +9,95 @@ way in and out. The top throttles programs on an on-die thermal sensor and is co
 AXI4-Lite. It is built in ASAP7 at 900 MHz as one top (`tarazed_sqe`) with four hardened slices
 (`sqe_slice`), a hardened copy partition (`sqe_copy`), 18 SRAMs and the sensor macro (`tsense`).
 
-![Routed top level, run top-v7](doc/images/tarazed_sqe_routed.png)
+![Routed top level, release run signoff-3 at cc7653e](doc/images/tarazed_sqe_routed.png)
 
-The routed top of run top-v7 (`make picture`, without the M8 and M9 supply mesh): the four slices in
-the north row, the copy partition south-east, and the top's logic, binding RAM and sensor (dark box,
+The routed top of the release run (`make picture`, without the M8 and M9 supply mesh): the four slices
+in the north row, the copy partition south-east, and the top's logic, binding RAM and sensor (dark box,
 against the copy partition's west edge) south-west.
 
-**Status:** both partitions are signed off (`SIGNOFF PASS`); the top is not, with its DRC and gate
-simulation failing and its drop analysis open (see Open items and `signoff/pending`).
+**Status:** both partitions are signed off (`SIGNOFF PASS`). The top passes 27 checks and is
+`SIGNOFF OPEN`, not signed off: its static drop check stands open under a fault of the sign-off command
+(`tool:` row), with the project's own drop check passing in its place. One listed miss against the
+specification remains: the 10-cycle bound from command to die operation on an idle die is missed by two
+cycles in the directed run `bound` (see Open items). Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
-All figures are from commit a2cf52f unless a row names another run. The partitions' sign-off runs
-(signoff-1) were made on the layouts of run route-7, whose RTL and constraints are unchanged since; the top's
-(signoff-2) on the layout of run top-v7. Excerpts of each run are in `runs/signoff/`.
+All figures come from one `make signoff` from a clean checkout at commit cc7653e, run signoff-3 (build folder empty,
+sign-off runs with `--record`, figures in `runs/signoff.csv`, excerpts in `runs/signoff/`). Later commits
+change documents, run records and tests only, and the parser of the floorplan and sensor checks: in
+signoff-3 `make sensor-measure` could not read the grid's one-cut vias and failed its 'wires read' item;
+with the parser fixed (e16a3cf) it passes every item on the same layout.
 
-| level | sign-off verdict | setup slack (SS) | hold slack (SS, FF) | DRC | power (TT) | own drop |
+| level | sign-off verdict | setup slack (SS) | hold slack (FF) | DRC | power (TT) | own drop |
 |---|---|---|---|---|---|---|
-| `sqe_slice` | **SIGNOFF PASS** (28 checks) | +12.4 ps | +10.2 ps | 0 | 15.49 mW | 0.25% |
-| `sqe_copy` | **SIGNOFF PASS** (28 checks) | +13.7 ps | +10.5 ps | 0 | 58.34 mW | 0.74% |
-| `tarazed_sqe` | SIGNOFF FAIL (26 checks pass; gatesim and drc fail, ir open) | +36.9 ps | +11.1 ps | 622 markers (open) | 135.4 mW with partitions | see below |
+| `sqe_slice` | **SIGNOFF PASS** (27 checks) | +22.1 ps | +11.4 ps | clean | 15.57 mW | 0.25% |
+| `sqe_copy` | **SIGNOFF PASS** (27 checks) | +31.3 ps | +10.0 ps | clean | 58.31 mW | 0.75% |
+| `tarazed_sqe` | SIGNOFF OPEN (27 checks pass; ir open, `tool:` row) | +28.1 ps | +14.1 ps | clean in the 255 of 1,271 windows drawn | 135.85 mW with partitions | see below |
 
 | target (specification) | limit | measured | source | state |
 |---|---|---|---|---|
-| clock `clk`, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns | every level meets it; flat top +18.6 ps | sign-off slack; `make flat-timing` | met |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | every level meets it; flat top +10.2 ps at FF | same | met |
-| port budgets (command 500 ps, die operation and completion 555 ps, copy data 445 ps, AXI4-Lite 1,000 ps) | as stated | constraints pass the sdc check at every level | sign-off sdc | met |
-| command to die operation, idle die | <= 10 cycles | 9 in the workload, 10 at worst in the release burst | top bench (workload, copies) | met |
+| clock `clk`, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns | every level meets it; flat top +25.2 ps | sign-off slack; `make flat-timing` | met |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | every level meets it; flat top +10.0 ps at FF | same | met |
+| port budgets | as stated | constraints pass the sdc check at every level; the hand-off SDCs stand alone (18 of 18 sessions) | sign-off sdc; `make handoff` | met |
+| command to die operation, idle die | <= 10 cycles | 9 in the workload, 10 at worst in the release bursts; 12 in the directed run `bound` | top bench; `make bound` | **missed** (listed) |
 | copy in and out | 1,000 words a kcycle | 1,000 and 1,000 | top and copy benches | met |
-| SLVT share | <= 35% of cells | 4.9% overall (top 3.7%, slice 4.7%, copy partition 8.0%) | `make targets` | met |
-| idle standard-cell power at TT | <= 15% of full load | 14.2% (6.40 of 44.97 mW, all levels) | `make targets` (full and idle power runs of every level) | met, with little margin |
-| utilization | slices 55%, copy partition 52% | 53.0% and 53.1% | sign-off placement | within 3 points; outlines for the next layout derived in the specification |
-| channels between partitions | <= 12 um | 10.1, 10.1, 9.7 um between slices, 12.0 um to the copy partition | `make tarazed_sqe-route-check` | met |
-| outlines | top 4:3, slices 2:3, copy partition 2:1 | 409.1 x 307.0, 89.7 x 134.5, 238.1 x 119.1 um | same | met |
+| SLVT share | <= 35% of cells | 5.7% overall (top 3.0%, slice 6.5%, copy partition 7.5%) | `make targets` | met |
+| idle standard-cell power at TT | <= 15% of full load | 14.3% (6.47 of 45.38 mW, all levels) | `make targets` (full and idle power runs of every level) | met, with little margin |
+| utilization | slices 55%, copy partition 52%, within one point | 55.0% and 51.8% | sign-off placement; `make targets` | met |
+| outlines | top 4:3 at most 123,500 um2, slices 2:3, copy partition 2:1 | 403.92 x 302.94 (122,363 um2), 88.40 x 131.49, 239.38 x 120.69 um | sign-off goals | met |
+| channels between partitions | <= 12 um | 10 um between slices, 12 um to the copy partition | `make tarazed_sqe-route-check` | met |
 | port edges and layers | command and AXI4-Lite west, channel ports east; partitions M1 to M5, top M1 to M7 | no port off its edge, no wire above its layer | same | met |
-| static drop per rail | 3% in all: top 2%, partition 1% | top's own instances 1.32%, partitions 0.25% and 0.74%, sum 2.06% | `make targets`; sign-off ir of the top is listed open (see below) | met by the own check |
-| sensor: halo, keep-off, clock zone, distance to the banks | 4 um, M1 to M5, 10 um, <= 40 um | free, blocked, no other clock, 25.7 um | `make tarazed_sqe-route-check` | met |
-| sensor supply drop | <= 1% | 0.94% VDD, 0.66% VSS | `make targets` | met |
-| scan chains | one clock each, about 1,500 flops at most | slices 5 x 1,465, copy partition 4 x 978, top 6 x 1,107, 199 and 22; every chain shifts intact | `make scan-shift` | met |
-| known controls after reset | no control output unknown | none at any level | `make xcheck` | met |
+| static drop per rail | 3% in all, top at most 2% | top at the partitions' pin landings at most 1.62% (u_copy VDD), sum with the partition's own at most 2.37%; top's own instances 1.24% | `make targets`; the sign-off drop of the top is open (`tool:` row) | met by the own check |
+| sensor: halo, keep-off, clock zone, distance to the banks | 4 um, M1 to M5, 10 um, <= 40 um | free, blocked, no other clock, 28.4 um | `make tarazed_sqe-route-check`, `make sensor-measure` | met |
+| sensor supply drop | <= 1% | 0.45% VDD, 0.34% VSS | `make targets` | met |
+| scan chains | one clock each, about 1,500 flops at most | slices 5 x 1,465, copy partition 4 x 978, top 6 x 1,110, 199 and 22; every chain shifts intact | `make scan-shift` | met |
+| known controls after reset | no control output unknown | none at any level; six random starts of the top pass | `make xcheck`, `make random-start` | met |
 | coverage | 90% lines and branches | slice 100% and 99.5%, copy partition 99.4% and 99.6%, top 99.7% and 98.8% | sign-off coverage | met |
-| mutants | 85% of 30, 70% of 20 control | slice 87% and 95%, copy partition 93% and 100%, top 90% and 95% | sign-off mutants | met |
-| cells (estimate) | slice 20,000, copy partition 22,000, top 12,000 own | synthesized 18,366, 11,842 and 25,154 (8 hazard entries) | sign-off size; run size-2 for 8 against 16 entries | top about twice its estimate |
+| mutants | 85% of 30, 70% of 20 control | slice 87% and 95%, copy partition 93% and 100%, top 97% and 100% | sign-off mutants | met |
+| equivalence | layout netlist equal to the RTL | slice proves; copy partition proves with the reference's x free (runs eq-3) | `make <level>-equiv` | met |
+| cells | slice 20,000, copy partition 22,000, top 12,000 own (planned) | synthesized 18,366, 11,842 and 25,047 | sign-off size; the specification's Sizes section | top about twice its plan |
 
 ## Open items
 
-- **Top DRC** (signoff-2): 569 M6.W.2 and 53 V7.M7.EN.1 markers in the 255 of 1,271 windows that the
-  deck ran, all at the M5-to-M8 via stacks of the top's grid under its 1.6 um M8 straps, whose M6 pads are
-  1.6 um tall against a 0.64 um maximum. The stacks need fewer cut rows or splitting, and the drop measured
-  again afterwards (the sensor's pins are at 0.94% of their 1% limit).
-- **Top gate simulation**: at the top the partitions run as their RTL, and their assertions fire at the first
-  two clock edges of every random start, before the top's reset synchronizer (random too) has brought
-  their reset low. Each partition's own gate simulation passes. The assertions should judge only after a
-  reset has been seen.
-- **Top static drop** (`tool:` row): the sign-off drop analysis sinks each hardened partition's whole current
-  at one row of its M5 pins across the block's centre, which reads 3.90% (VDD) and 2.66% (VSS) at those
-  rows. The project's `make targets` stands in: 1.32% at the top's own instances, plus the worst partition's
-  own 0.74%, is 2.06% of the 3% budget.
-- **Copy partition equivalence job**: the equivalence tool gives no answer on the placed copy partition
-  (runs eq-2); the sign-off command's own equiv and rtl checks pass on it.
-- **Top's own size**: 25,225 cells against the estimate of 12,000 (run size-2), with the hazard table at 8
-  entries, the smallest the range allows.
-- **Utilization**: the partitions route at 53.0% (slices, target 55%) and 53.1% (copy partition, target
-  52%). The outlines at the targets are derived in the specification for the next layout.
+- **Command to die operation, 10-cycle bound** (`tarazed_sqe-bound`): in the top bench's directed run
+  `bound`, back-to-back READs to idle, empty dies of one slice take 11 and 12 cycles while completions for
+  other dies of that slice arrive. A completion passed over at C5 for three cycles takes the stage for a
+  cycle, and every READ behind it loses that cycle. The fix is an RTL change of the slice's C5 choice
+  after the RTL freeze (a command for an empty die ahead of an urgent completion, whose wait the slice's
+  32 dies bound), which needs its own review, layouts and sign-off. `make bound` runs the case in CI and
+  passes only while the miss is listed.
+- **Top static drop** (`tool:` row, run record ir-2): the sign-off drop analysis loads each hardened
+  partition's whole current at one row of its M5 pins. With the release grid its drop/VDD passes (1.62%),
+  and drop/VSS reads 2.36% at u_copy's row, where the current runs along 0.12 um pin straps to the stacks.
+  `make targets` stands in and reads the top's drop where its stacks land on every partition's pins.
+- **DRC coverage**: the sign-off command runs the deck on a drawn fifth of the top's 10 um windows (255 of
+  1,271) and finds nothing beyond a stock block's classes. A whole-die run of the flow's KLayout deck on
+  the top's stream was stopped after 89 minutes at rule 186 of 272, at 22.7 GB, so the rest of the die is
+  not checked by a deck. Each partition's own run draws its windows the same way.
 - **Known limit** (design review, case 5): reads of the same die and block as a write held at throttle
   level 2 wait behind it and can fill a hold queue.
-- **Mutants that no port shows**: in the copy partition two survivors change only what follows a drain CRC
-  failure, which needs a fault inside a staging bank; at the top a partition clock gate stuck on changes
-  only power.
+- **Review of the late-first merge** (design review): six findings were faults of the text and are fixed
+  in the specification; the case in which a bypass load delays the next command (F7) is not driven by a
+  test.
+- **Mutants that no port shows**: the copy partition's survivors 14 and 15 change only what follows a
+  drain CRC failure, which needs a fault inside a staging bank; the top's survivor 14 (the copy walker's
+  count starting at 2) changes no decision, because an entry is present only while the true count is at
+  least one. In the release run the slice's mutants are 26 of 30 and 19 of 20. Tests added after it (run s-slice,
+same draw) catch survivors 5, 10, 14 and 24 (30 of 30). Survivor 96 lowers `cpl_ready` in the cycle after
+the completion inlet stalls, even with its spare entry empty, so a following completion is taken a cycle
+later. Neither the specification nor the interface specification states how many completions the slice
+holds at `cpl` or in which cycle `cpl_ready` must be high, so every port sequence of the mutant obeys the
+valid and ready rules, and no test can show it.
+- **Sensor power**: the drop analysis gives the sensor 2.0 mW, where its view states 1 mW; the drop
+  figures are pessimistic by that much at the sensor.
+- **Hand-off SDCs** are written by the timer, so the exceptions lose the committed files' comments; their
+  reasons stay in `constraints/`.
+- **Top's own size**: 25,047 cells against the plan of 12,000 (specification, Sizes).
 
-All open sign-off items stand in `signoff/pending` with their reasons. RTL freeze is declared at commit
-a2cf52f (specification, RTL freeze); the first change after it that a report asks for is the assertions'
-reset condition above.
+RTL freeze is declared at commit a2cf52f (specification, RTL freeze), and the RTL is unchanged since.
+The partitions' assertions now start once the top's reset has reached them, by the top bench (run record
+gatesim-1), with no RTL change.
 
 ## Building and testing
 
@@ -98,15 +115,15 @@ and the own checks' bad-input cases. It took 15 minutes on 15 cores.
 | `make <level>-sim` | the level's bench in the simulator |
 | `make <level>-equiv` | equivalence of a layout netlist with the RTL |
 | `make tarazed_sqe-route-check`, `sqe_copy-floorplan-check` | floorplan, sensor and scan targets on a layout |
-| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDCs of every level in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and stand-alone SDCs of every level and the sensor's views in `build/handoff`, each SDC read back with the hand-off views alone |
 | `make signoff` | every level rebuilt, the sign-off command at every level (full and idle power), and the own checks |
-| `make own-checks` | floorplan and sensor check of the routed top, scan shift, four-state checks, cross-level targets, flat timing, each with its bad input |
+| `make own-checks` | floorplan and sensor checks of the routed top, scan shift, four-state checks, random starts of the top's bench, cross-level targets, flat timing, the listed `bound` miss, each with its bad input |
 | `make model` | the protocol models (needs Debian's `rumur`; not in CI) |
 | `make picture` | the layout picture above |
 
 Levels are `sqe_slice`, `sqe_copy` and `tarazed_sqe`; the partitions come first, since the top reads
-their views. A stage reruns when the content of its inputs changes. `THREADS` (default 4) is pinned for
-repeatable runs.
+their views. A stage reruns when the content of its inputs changes. The layout's thread count is fixed per
+level (`LAYOUT_THREADS_*`), and `THREADS` (default 4) is pinned for repeatable runs.
 
 Tools the project needs: the `signoff` command, which is the project's sign-off (only `SIGNOFF PASS`
 counts as signed off); the synthesis, place-and-route, simulation and equivalence tools named in
