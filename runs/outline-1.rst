@@ -77,6 +77,10 @@ the row current cannot be counted there. drop/VSS stays listed as a fault of the
 signoff/pending. top-o2's figures come from ``signoff run ... --only ir,slack,electrical`` on the same
 scripts, in a build folder of its own; the whole runs of the committed layout are in the sign-off record.
 
-Not checked here: DRC beyond the 255 windows that the sign-off command draws (a fifth of the die's
-1,271). A whole-die run of the flow's KLayout deck on the top-o1 stream was started for that; its state
-is in the sign-off record.
+Not checked: DRC beyond the 255 windows that the sign-off command draws. On a die of over 36 windows of
+10 um it checks 36 or a fifth, whichever is more, by design, and ``--seed`` draws other windows; each of
+its windows took 3 to 5 minutes on one core, so the top's 1,271 would take about six hours on this
+machine. A whole-die run of the flow's KLayout deck (deep mode, eight threads) on the top-o1 stream was
+stopped after 89 minutes at rule 186 of 272, its front-end rules, holding 22.7 GB, so that it would not
+starve the release run. No marker of M6.W.2 or V7.M7.EN.1 was found in any window that ran, and the
+release run signoff-3 drew 255 windows of its own layout with no class beyond a stock block's.
