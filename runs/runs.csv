@@ -57,3 +57,4 @@ outline-1,2026-12-22,sqe_copy,3602072,signoff,0.031,0.000,0.010,,0,2934.3,18658,
 top-o1,2026-12-22,tarazed_sqe,c47cc7a,signoff,0.0185,0.000,0.014,,0,5396.6,35543,M8 bundles of three 0.56 um straps: no M6.W.2 or V7.M7.EN.1 marker in the 255 windows; gatesim 22 of 22; ir 4.33% and 4.18% at u_copy's loaded row; runs/outline-1.rst
 top-o2,2026-12-22,tarazed_sqe,78c97b3,ir slack electrical,0.028,0.000,0.014,,,5401.2,35010,mesh at 5.556 um a rail and bump rows from y = 14 um: drop/VDD passes (1.62%); drop/VSS 2.36% at u_copy's loaded row (tool row); own check top share at most 1.62%, sum 2.37%; runs/outline-1.rst
 signoff-3,2026-12-22,all levels,cc7653e,make signoff,0.022 / 0.031 / 0.028,0.000,0.011 / 0.010 / 0.014,,0,,,make signoff from a clean checkout: sqe_slice SIGNOFF PASS; sqe_copy SIGNOFF PASS; tarazed_sqe SIGNOFF OPEN (27 pass; ir drop/VSS tool row); own checks pass but sensor-measure (one-cut vias unread; parser fixed in e16a3cf); runs/signoff/
+signoff-4,2026-12-23,all levels,e16a3cf,make signoff,0.022 / 0.031 / 0.028,0.000,0.011 / 0.010 / 0.014,,0,,,make signoff from a clean checkout: sqe_slice SIGNOFF PASS; sqe_copy SIGNOFF PASS; tarazed_sqe SIGNOFF OPEN (27 pass; ir drop/VSS tool row); every own check passes (bound as a listed miss); the release figures of the README; runs/signoff/

@@ -9,7 +9,7 @@ way in and out. The top throttles programs on an on-die thermal sensor and is co
 AXI4-Lite. It is built in ASAP7 at 900 MHz as one top (`tarazed_sqe`) with four hardened slices
 (`sqe_slice`), a hardened copy partition (`sqe_copy`), 18 SRAMs and the sensor macro (`tsense`).
 
-![Routed top level, release run signoff-3 at cc7653e](doc/images/tarazed_sqe_routed.png)
+![Routed top level, release run signoff-4 at e16a3cf](doc/images/tarazed_sqe_routed.png)
 
 The routed top of the release run (`make picture`, without the M8 and M9 supply mesh): the four slices
 in the north row, the copy partition south-east, and the top's logic, binding RAM and sensor (dark box,
@@ -23,11 +23,11 @@ cycles in the directed run `bound` (see Open items). Every open item stands in `
 
 ## Targets and results
 
-All figures come from one `make signoff` from a clean checkout at commit cc7653e, run signoff-3 (build folder empty,
-sign-off runs with `--record`, figures in `runs/signoff.csv`, excerpts in `runs/signoff/`). Later commits
-change documents, run records and tests only, and the parser of the floorplan and sensor checks: in
-signoff-3 `make sensor-measure` could not read the grid's one-cut vias and failed its 'wires read' item;
-with the parser fixed (e16a3cf) it passes every item on the same layout.
+All figures come from one `make signoff` from a clean checkout at commit e16a3cf, run signoff-4 (build
+folder empty, sign-off runs with `--record`, figures in `runs/signoff.csv`, excerpts in `runs/signoff/`),
+which passed every own check. Later commits change documents, run records and tests only. The run before
+it (signoff-3, at cc7653e) gave the same figures, but its sensor measurement could not read the grid's
+one-cut vias, which e16a3cf mends.
 
 | level | sign-off verdict | setup slack (SS) | hold slack (FF) | DRC | power (TT) | own drop |
 |---|---|---|---|---|---|---|
