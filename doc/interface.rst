@@ -519,8 +519,13 @@ Where requests meet
    * - stream command, hold release and copy operation for one slice in a
        cycle
      - One enters the slice a cycle, the copy operation first, then the hold
-       release, then the stream, except that the stream goes first in the
-       three cycles after it lost.
+       release, then the stream, except that a late stream command, and one
+       for an empty die whose rival may be for an empty die, goes first
+       (specification, Merge and latency).
+   * - command and die completion of one slice at C5
+     - One a cycle, in the order of arrival, except that a command for a die
+       that was empty when it arrived goes ahead of a waiting completion
+       (specification, Queue slice).
    * - completions from several slices and the copy partition
      - Order free across sources, in order within each source.
    * - two completions for ``cmd_cpl_*`` in one cycle

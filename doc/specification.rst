@@ -347,13 +347,11 @@ ERASE, or a PROGRAM at throttle level 0, sent to an idle, empty die,
 ``cmd_to_dieop_cycles`` is at most 10 when ``dop_ready`` is high, no command
 ahead of it in C0 to C2 was stopped (a full hold queue, a full C3 skid, a
 waiting copy, or copy list beats, which the loader takes one every two
-cycles), and no completion of another die of the slice takes C5 ahead of it.
-A command held in a hold queue, or stopped at C2 itself, is not an idle-die
-case. The last condition narrows the requirement's bound of 10 cycles on an
-idle die. A completion passed over for three cycles takes C5 for a cycle, so
-a run of back-to-back reads to idle, empty dies among completions of other
-dies of the slice loses a cycle for each such completion (top bench run
-``bound``, 11 and 12 cycles).
+cycles). A command held in a hold queue, or stopped at C2 itself, is not an
+idle-die case. Completions of other dies of the slice never delay it at C5,
+since a command for an empty die goes ahead of a waiting completion there
+(Queue slice); the top bench's run ``bound`` sends back-to-back reads to idle,
+empty dies among such completions and measures 9 cycles.
 
 Copy die operations enter the merge on their own path. They wait for a late
 stream command and for a stream command for an empty die, at most for one run
@@ -434,6 +432,29 @@ candidate waiting for credit waits with it.
 A completion on ``cpl_*`` names the die. It frees exactly the die's issued
 slot, reads that slot's context from ``u_ctx_ram``, sends the completion to
 ``sqe_cplmux`` and pulses ``free_valid`` with the die, at most once a cycle.
+
+C5 takes one command or one completion a cycle, in the order in which they
+reached the slice's ports, with two exceptions. A command goes ahead of a
+completion that cannot be taken in that cycle (the response path full), and a
+command whose die was empty when the command entered the C4 skid goes ahead of
+any waiting completion, so that a completion never delays an idle die. A
+completion never goes ahead of an older command, whose free slot it would
+change. The choice is made from flops alone, because it steers the die
+multiplexer, and a command or completion for the die written in the previous
+cycle waits a cycle.
+
+A waiting completion's delay is bounded. No die empties while it waits, since
+only a completion empties a die and the slice takes its completions in order.
+Ahead of it go at most the three commands older than it, and for each of the
+other 31 dies at most four commands marked for an empty die: the one that
+fills the die, one in the skid's spare entry and one in each of the two
+cycles before the die's occupancy shows at C4. Each of those can wait a cycle
+for the die written before it, and C5 writes can wait for at most one C7 read
+of each die while no completion is taken. The wait is therefore at most
+3 + 31 x 7 + 32 = 252 cycles with the response path open. The slice bench's
+run ``r1`` sends a completion among two rounds of commands to the other 31
+dies, the first to empty dies, and checks that it is freed within 8 cycles
+of the first round's last command, ahead of the second round.
 
 Both slice SRAMs are single-port, so each has an arbiter. The C7 read and the
 completion's context read go first. A C5 write waits in a two-entry write

@@ -118,7 +118,6 @@ module sqe_slice
   logic                          retire_valid;
   logic                          retire_hold;
   logic                          retire_able;
-  logic                          retire_urgent;
   logic                          result_valid;
   logic [46:0]                   result_data;
   logic [46:0]                   response;
@@ -227,7 +226,6 @@ module sqe_slice
     .command_hold(command_hold),
     .command_first(command_first),
     .retire_able(retire_able),
-    .retire_urgent(retire_urgent),
     .retire_hold(retire_hold),
     .retire_valid(retire_valid),
     .retire_die(completion_data[4:0]),
@@ -374,7 +372,6 @@ module sqe_slice
     .completion_hold(retire_hold),
     .context_full(context_write_full),
     .completion_able(retire_able),
-    .completion_urgent(retire_urgent),
     .outstanding(outstanding),
     .retire_slot(retire_slot),
     .retire_op(retire_op),

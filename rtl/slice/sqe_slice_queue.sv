@@ -11,7 +11,6 @@ module sqe_slice_queue
   input  logic                          command_hold,
   input  logic                          command_first,
   input  logic                          retire_able,
-  input  logic                          retire_urgent,
   output logic                          retire_hold,
   input  logic                          retire_valid,
   input  logic [4:0]                    retire_die,
@@ -124,13 +123,13 @@ module sqe_slice_queue
 
   // one die a cycle, in the order of arrival. A command may pass a
   // completion that has to wait, and a command whose die was empty when it
-  // arrived may pass a waiting completion, which keeps an idle die at its
-  // latency and cannot change the slot it takes; a completion passed over
-  // for three cycles stops that. A completion never passes an older command,
-  // whose free slot it would change. The choice uses flops only, because it
-  // steers the wide die multiplexer; the die written in this cycle waits for
-  // the next.
-  assign command_turn = command_valid && (command_first || !retire_able || (command_idle && !retire_urgent));
+  // arrived always passes a waiting completion, which keeps an idle die at
+  // its latency and cannot change the slot it takes. No die empties while
+  // the completion waits, so the commands that pass it are bounded. A
+  // completion never passes an older command, whose free slot it would
+  // change. The choice uses flops only, because it steers the wide die
+  // multiplexer; the die written in this cycle waits for the next.
+  assign command_turn = command_valid && (command_first || !retire_able || command_idle);
   assign command_ready = command_turn && !command_hold && !(update_valid && (update_die == command_die));
   assign entry = command_valid && command_ready;
   assign retire_hold = command_turn || (update_valid && (update_die == retire_die));

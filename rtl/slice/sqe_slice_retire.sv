@@ -9,7 +9,6 @@ module sqe_slice_retire
   input  logic                          completion_hold,
   input  logic                          context_full,
   output logic                          completion_able,
-  output logic                          completion_urgent,
   input  logic [DIES_PER_SLICE-1:0]     outstanding,
   input  logic [DIES_PER_SLICE*3-1:0]   retire_slot,
   input  logic [DIES_PER_SLICE*2-1:0]   retire_op,
@@ -33,7 +32,6 @@ module sqe_slice_retire
   logic       take;
   logic       go;
   logic [1:0] in_flight;
-  logic [1:0] passed;
   logic [6:0] result_die;
   logic [3:0] result_status;
   logic [1:0] result_op;
@@ -50,20 +48,6 @@ module sqe_slice_retire
   assign take = completion_able && !completion_hold;
   assign go = take && expected;
   assign completion_ready = take || (completion_valid && !expected);
-
-  // cycles the waiting completion lost to new commands; after three it goes
-  // ahead of any command that arrived after it
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      passed <= '0;
-    end else if (!completion_able || completion_ready) begin
-      passed <= '0;
-    end else if (passed != 2'd3) begin
-      passed <= passed + 2'd1;
-    end
-  end
-
-  assign completion_urgent = passed == 2'd3;
 
   always_comb begin
     retire_die_valid = '0;

@@ -1211,7 +1211,9 @@ module tb_sqe_slice;
     dop_ready_percent = 100;
     wait_done(1000);
 
-    // a completion that arrives during a run of commands is passed over at most three times
+    // a completion that arrives during a run of commands waits only for the commands for dies that were
+    // empty when they arrived: it is freed within COMPLETION_LIMIT cycles of the later of its handshake and
+    // the last such command's, ahead of the second round, whose dies are no longer empty
     first = make_command(0, 1, 300, 0, 1'b0);
     command_delay[first] = 16;
     send(first);
@@ -1221,22 +1223,34 @@ module tb_sqe_slice;
     dop_ready_percent = 0;
     for (int round = 0; round < 2; round++) begin
       for (int d = 1; d < DIE_COUNT; d++) begin
-        send(make_command(d, 1, 310 + round, round, 1'b0));
+        batch[d] = make_command(d, 1, 310 + round, round, 1'b0);
+        send(batch[d]);
+        if (round == 0) begin
+          second = batch[d];
+        end
       end
     end
     while (last_completion[0] < command_shown[first]) begin
       wait_cycles(1);
     end
-    while (last_free[0] < last_completion[0] && cycle - last_completion[0] <= 4 * COMPLETION_LIMIT) begin
+    while (last_free[0] < last_completion[0] && cycle - last_completion[0] <= 8 * COMPLETION_LIMIT) begin
       wait_cycles(1);
     end
-    if (last_free[0] >= last_completion[0]) begin
-      $display("completion among commands freed %0d cycles after its handshake, %0d commands still to send",
-               last_free[0] - last_completion[0], send_queue.size());
+    while (command_accepted[second] == NEVER && cycle - last_completion[0] <= 8 * COMPLETION_LIMIT) begin
+      wait_cycles(1);
     end
-    if (last_free[0] < last_completion[0] || last_free[0] - last_completion[0] > COMPLETION_LIMIT) begin
-      fail($sformatf("completion of die 0 taken in cycle %0d was not freed within %0d cycles among back-to-back commands",
-                     last_completion[0], COMPLETION_LIMIT));
+    begin
+      longint start;
+      start = (command_accepted[second] > last_completion[0]) ? command_accepted[second] : last_completion[0];
+      if (last_free[0] >= last_completion[0]) begin
+        $display("completion among commands freed %0d cycles after its handshake, %0d after the last command for an empty die",
+                 last_free[0] - last_completion[0], last_free[0] - command_accepted[second]);
+      end
+      if (command_accepted[second] == NEVER || last_free[0] < last_completion[0]
+          || last_free[0] - start > COMPLETION_LIMIT) begin
+        fail($sformatf("completion of die 0 taken in cycle %0d was not freed within %0d cycles of the last command for an empty die (cycle %0d)",
+                       last_completion[0], COMPLETION_LIMIT, command_accepted[second]));
+      end
     end
     dop_ready_percent = 100;
     wait_done(2000);

@@ -2595,9 +2595,8 @@ module tb_tarazed_sqe;
   endtask
 
   // eight reads to dies 64 to 71 complete while 20 reads to the idle, empty
-  // dies 72 to 91 of the same slice follow one a cycle. Each completion that
-  // has waited three cycles at C5 takes that stage for a cycle, and the reads
-  // behind lose it. Every read is checked against the bound of 10 cycles.
+  // dies 72 to 91 of the same slice follow one a cycle, so completions and
+  // reads meet at C5. Every read is checked against the bound of 10 cycles.
   task automatic bound_completions();
     command_t reads [20];
     longint sent_at [20];
