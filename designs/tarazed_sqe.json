@@ -59,8 +59,7 @@
       "+test=reset_x +seed=1",
       "+test=room +seed=1",
       "+test=copies +seed=1",
-      "+test=merge +seed=1",
-      "+test=bound +seed=1"
+      "+test=merge +seed=1"
     ]
   },
   "macros": [

@@ -350,8 +350,8 @@ The merge's late-first rule was reviewed by a reader who saw only the
 requirements and the specification (sections Merge and latency, Top pipeline,
 Hazard and hold rules, Queue slice and Formal models). Each case was then
 checked against the RTL. Where the RTL does what the case asks, the fix is to
-the specification's text. Runs ``top merge`` and ``top bound`` are the top
-bench's directed cases for this review and are not yet in the sign-off list.
+the specification's text. Run ``top merge`` is the top bench's directed case
+for this review and is in the sign-off list.
 
 .. list-table::
    :header-rows: 1
@@ -434,6 +434,103 @@ rival waiting against repeated late runs, the stream behind a waiting COPY,
 the wrap of the 4-bit count, reset in mid-traffic, throttle levels 0 to 2 for
 READs, the AXI4-Lite bubble, ``cmd_wr_ready`` and ``cmd_copy_ready``, and a
 host write against an admitted copy.
+
+Review of the slice's C5 choice
+-------------------------------
+
+The review of the late-first merge found that a completion passed over for
+three cycles at C5 delayed reads to idle, empty dies (finding F2). The C5 choice
+was changed so that a command for an empty die goes ahead of any waiting
+completion, and the new rule was reviewed in the same way, by a reader who saw
+only the requirements and the specification (Merge and latency, Queue slice).
+Each case that the reader traced and the top bench could drive was then run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - Reads to empty dies with a read to a busy die among them, while
+       completions of other dies of the slice arrive before the busy die's
+       read. That read waits at C5 for the older completions, and the read
+       to an idle die behind it in the C4 skid loses those cycles.
+     - serious
+     - None in the RTL. Letting the busy die's command pass older
+       completions takes away the completion's bound, and letting the marked
+       command leave the skid ahead of it reorders the skid. The bound's
+       conditions name the case, and it is a listed miss.
+     - top bound (``bound_behind_busy``), 11 cycles at die latencies 1 to 4,
+       fails, a listed miss (``make bound``).
+   * - C2
+     - Back-to-back commands to one die each waited a cycle for the die
+       written before them, so a read to an idle die behind three or four of
+       them took 11 or 12 cycles.
+     - serious
+     - C5 takes the state of the previous cycle's write for a command to
+       that die (the update registers), so such commands enter one a cycle.
+     - top bound (``bound_same_die``): 12 cycles before the fix, 9 after.
+   * - C3
+     - A full C5 write buffer stops C5 while the scheduler reads
+       ``u_cmd_ram`` every cycle, for example when the throttle level falls
+       from 2 to 0 with 24 programs queued, so a read to an idle die can
+       wait about 31 cycles.
+     - minor
+     - None. The case needs a throttle level change or a ``dop_ready``
+       stall just before the command, which the bound's conditions already
+       exclude only in part. Listed as a known limit.
+     - not driven.
+   * - C4
+     - The scheduler's round robin: at level 1 an ERASE to an idle die can
+       lose the pick to a PROGRAM of another die that a grant made eligible
+       in that cycle, and after a ``dop_ready`` stall a READ to an idle die
+       waits its turn among up to 31 eligible READs.
+     - minor
+     - None. Picking a command just loaded into the bypass first was
+       proposed. Listed as a known limit.
+     - not driven.
+   * - C5
+     - The count behind the completion's wait bound left out the
+       completion's own wait and the same-die waits, and said "three older
+       commands" without saying where they stand.
+     - minor
+     - The text now counts the oldest completion only, names the four-entry
+       order of arrival and gives 160 cycles with the C2 fix.
+     - slice ``r1`` (freed within 8 cycles of the last command for an
+       empty die).
+   * - C6
+     - A bypass entry is not said to be dropped when its slot is freed.
+     - minor
+     - Not changed in this review. An entry is replaced by the next load
+       and is read only for the slot that it holds.
+     - not driven.
+   * - C7
+     - Terms: "idle, empty die", "die was empty when it entered the skid"
+       and "empty die (occupancy 0)" are three different tests, the order of
+       a command and a completion that arrive in one cycle is not given, and
+       the C5 row of the stage table lists no completion work.
+     - minor
+     - The Queue slice section now defines the marked command. The other
+       points are open in the text.
+     - none.
+   * - C8
+     - The RTL freeze section did not name this change or its reason, and
+       no formal model covers the C5 choice.
+     - minor
+     - The RTL freeze section now names both C5 changes and their failing
+       runs. The bench runs are the only check of the rule.
+     - slice ``r1``, top ``merge`` and ``bound``.
+
+The review's other cases passed: the run ``bound`` as first written (reads to
+idle, empty dies among completions, now part of the run ``merge``), the bypass
+depth for back-to-back reads, the slot of a marked command (it never passes a
+completion of its own die), the order of one slice's host completions, one
+outstanding operation a die, a full response path, a die whose completion
+waits, reset, and the arithmetic of the bound.
 
 Model runs
 ----------

@@ -62,6 +62,11 @@ module sqe_slice_queue
   logic [23:0]      die_seq;
   logic [95:0]      die_field;
   logic [19:0]      die_state;
+  logic [15:0]      mux_op;
+  logic [23:0]      mux_seq;
+  logic [95:0]      mux_field;
+  logic [19:0]      mux_state;
+  logic             forward;
 
   logic             outstanding_read;
   logic             read_any;
@@ -128,9 +133,9 @@ module sqe_slice_queue
   // the completion waits, so the commands that pass it are bounded. A
   // completion never passes an older command, whose free slot it would
   // change. The choice uses flops only, because it steers the wide die
-  // multiplexer; the die written in this cycle waits for the next.
+  // multiplexer.
   assign command_turn = command_valid && (command_first || !retire_able || command_idle);
-  assign command_ready = command_turn && !command_hold && !(update_valid && (update_die == command_die));
+  assign command_ready = command_turn && !command_hold;
   assign entry = command_valid && command_ready;
   assign retire_hold = command_turn || (update_valid && (update_die == retire_die));
   assign die = command_turn ? command_die : retire_die;
@@ -144,15 +149,33 @@ module sqe_slice_queue
 
   // the die's state, through an and-or multiplexer on the one-hot choice
   always_comb begin
-    die_op = '0;
-    die_seq = '0;
-    die_field = '0;
-    die_state = '0;
+    mux_op = '0;
+    mux_seq = '0;
+    mux_field = '0;
+    mux_state = '0;
     for (int d = 0; d < DIES_PER_SLICE; d++) begin
-      die_op = die_op | (slot_op[16*d +: 16] & {16{die_select[d]}});
-      die_seq = die_seq | (slot_seq[24*d +: 24] & {24{die_select[d]}});
-      die_field = die_field | (slot_field[96*d +: 96] & {96{die_select[d]}});
-      die_state = die_state | (state[20*d +: 20] & {20{die_select[d]}});
+      mux_op = mux_op | (slot_op[16*d +: 16] & {16{die_select[d]}});
+      mux_seq = mux_seq | (slot_seq[24*d +: 24] & {24{die_select[d]}});
+      mux_field = mux_field | (slot_field[96*d +: 96] & {96{die_select[d]}});
+      mux_state = mux_state | (state[20*d +: 20] & {20{die_select[d]}});
+    end
+  end
+
+  // a command for the die written in the previous cycle takes that write's
+  // state, which the die's flops only hold from the next cycle
+  assign forward = command_turn && update_valid && (update_die == command_die);
+
+  always_comb begin
+    die_op = mux_op;
+    die_seq = mux_seq;
+    die_field = mux_field;
+    die_state = forward ? {mux_state[19], update_state} : mux_state;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (forward && (update_slot == 3'(s))) begin
+        die_op[2*s +: 2] = update_op;
+        die_seq[3*s +: 3] = update_seq;
+        die_field[12*s +: 12] = update_field;
+      end
     end
   end
 

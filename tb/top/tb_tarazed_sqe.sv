@@ -2634,6 +2634,75 @@ module tb_tarazed_sqe;
     end
   endtask
 
+  // reads to one die back to back, then a read to an idle, empty die of the
+  // same slice: each read of the busy die after the first must not cost the
+  // idle die a cycle at C5
+  task automatic bound_same_die();
+    command_t probe;
+    longint sent_at;
+    int latency;
+    watchdog_cycles = cycle + 20000;
+    for (int run = 1; run <= 4; run++) begin
+      wait_quiet(2000, "before reads to one die");
+      for (int k = 0; k < run; k++) begin
+        send(host_command(OPC_READ, 96, 10 + k, k, GATE_NONE));
+      end
+      probe = host_command(OPC_READ, 97 + run, 40, 0, GATE_NONE);
+      probe.probe = 1;
+      send(probe);
+      wait_host_idle(0);
+      sent_at = rec_sent_cycle(probe);
+      wait_quiet(2000, "reads to one die");
+      latency = int'(dop_cycle_of[int'(probe.cid)] - sent_at);
+      $display("%0d reads to die 96, then die %0d: %0d cycles", run, 97 + run, latency);
+    end
+  endtask
+
+  // reads to empty dies with a read to a die that has a queued command among
+  // them, while completions of other dies of the slice arrive: the command
+  // for the busy die waits for the older completions, and the read to an
+  // idle, empty die behind it must not lose those cycles
+  task automatic bound_behind_busy();
+    command_t reads [6];
+    longint sent_cycle [6];
+    int latency;
+    int slowest;
+    watchdog_cycles = cycle + 40000;
+    for (int delay = 0; delay <= 20; delay += 1) begin
+      wait_quiet(2000, "before reads behind a busy die");
+      die_latency[110] = 200;
+      send(host_command(OPC_READ, 110, 1, 0, GATE_NONE));
+      wait_cycles(20);
+      for (int d = 102; d < 110; d++) begin
+        die_latency[d] = delay;
+        send(host_command(OPC_READ, d, 300, 0, GATE_NONE));
+      end
+      for (int k = 0; k < 6; k++) begin
+        reads[k] = host_command(OPC_READ, (k == 3) ? 110 : 116 + k, 301, 0, GATE_NONE);
+        reads[k].probe = k != 3;
+        send(reads[k]);
+      end
+      wait_host_idle(0);
+      for (int k = 0; k < 6; k++) begin
+        sent_cycle[k] = rec_sent_cycle(reads[k]);
+      end
+      wait_quiet(2000, "reads behind a busy die");
+      slowest = 0;
+      for (int k = 0; k < 6; k++) begin
+        if (k != 3) begin
+          latency = int'(dop_cycle_of[int'(reads[k].cid)] - sent_cycle[k]);
+          if (latency > slowest) begin
+            slowest = latency;
+          end
+        end
+      end
+      $display("reads behind a busy die among completions, die latency %0d: slowest %0d cycles", delay, slowest);
+    end
+    for (int d = 102; d < 111; d++) begin
+      die_latency[d] = 0;
+    end
+  endtask
+
   // four-state reset: reset from time zero, no traffic
   task automatic test_reset_x();
     watchdog_cycles = 2000;
@@ -2710,17 +2779,20 @@ module tb_tarazed_sqe;
         copies_tag_wrap();
         $display("FIGURE cmd_to_dieop_cycles %0d", probe_latency_max);
       end
+      "bound": begin
+        for (int q = 0; q < 128; q++) begin
+          bind_queue(q, {25'd0, 7'(q)});
+        end
+        bound_same_die();
+        bound_behind_busy();
+        $display("FIGURE cmd_to_dieop_cycles %0d", probe_latency_max);
+      end
       "merge": begin
         for (int q = 0; q < 128; q++) begin
           bind_queue(q, {25'd0, 7'(q)});
         end
         merge_pick();
         merge_stopped_write();
-      end
-      "bound": begin
-        for (int q = 0; q < 128; q++) begin
-          bind_queue(q, {25'd0, 7'(q)});
-        end
         bound_completions();
         $display("FIGURE cmd_to_dieop_cycles %0d", probe_latency_max);
       end
