@@ -440,10 +440,11 @@ Review of the slice's C5 choice
 
 The review of the late-first merge found that a completion passed over for
 three cycles at C5 delayed reads to idle, empty dies (finding F2). The C5 choice
-was changed so that a command for an empty die goes ahead of any waiting
-completion, and the new rule was reviewed in the same way, by a reader who saw
+was first changed so that a command for an empty die went ahead of any waiting
+completion, and that rule was reviewed in the same way, by a reader who saw
 only the requirements and the specification (Merge and latency, Queue slice).
-Each case that the reader traced and the top bench could drive was then run.
+Each case that the reader traced and the top bench could drive was then run,
+and cases C1 and C2 led to the rule that stands now.
 
 .. list-table::
    :header-rows: 1
@@ -457,15 +458,13 @@ Each case that the reader traced and the top bench could drive was then run.
    * - C1
      - Reads to empty dies with a read to a busy die among them, while
        completions of other dies of the slice arrive before the busy die's
-       read. That read waits at C5 for the older completions, and the read
-       to an idle die behind it in the C4 skid loses those cycles.
+       read. That read waited at C5 for the older completions, and the read
+       to an idle die behind it in the C4 skid lost those cycles.
      - serious
-     - None in the RTL. Letting the busy die's command pass older
-       completions takes away the completion's bound, and letting the marked
-       command leave the skid ahead of it reorders the skid. The bound's
-       conditions name the case, and it is a listed miss.
-     - top bound (``bound_behind_busy``), 11 cycles at die latencies 1 to 4,
-       fails, a listed miss (``make bound``).
+     - A command now goes ahead of a waiting completion of any other die, and
+       the mark of a command for an empty die is gone. The completion's wait
+       stays bounded by the slice's free slots (284 cycles).
+     - top merge (``bound_behind_busy``): 11 cycles before the fix, 9 after.
    * - C2
      - Back-to-back commands to one die each waited a cycle for the die
        written before them, so a read to an idle die behind three or four of
@@ -473,7 +472,7 @@ Each case that the reader traced and the top bench could drive was then run.
      - serious
      - C5 takes the state of the previous cycle's write for a command to
        that die (the update registers), so such commands enter one a cycle.
-     - top bound (``bound_same_die``): 12 cycles before the fix, 9 after.
+     - top merge (``bound_same_die``): 12 cycles before the fix, 9 after.
    * - C3
      - A full C5 write buffer stops C5 while the scheduler reads
        ``u_cmd_ram`` every cycle, for example when the throttle level falls
@@ -499,9 +498,10 @@ Each case that the reader traced and the top bench could drive was then run.
        commands" without saying where they stand.
      - minor
      - The text now counts the oldest completion only, names the four-entry
-       order of arrival and gives 160 cycles with the C2 fix.
-     - slice ``r1`` (freed within 8 cycles of the last command for an
-       empty die).
+       order of arrival and bounds the commands that pass it by the free
+       slots of the other dies (284 cycles with the C1 and C2 fixes).
+     - slice ``r1`` (freed within 8 cycles of the last command for another
+       die, and a later command to its own die takes the freed slot).
    * - C6
      - A bypass entry is not said to be dropped when its slot is freed.
      - minor
@@ -514,8 +514,8 @@ Each case that the reader traced and the top bench could drive was then run.
        a command and a completion that arrive in one cycle is not given, and
        the C5 row of the stage table lists no completion work.
      - minor
-     - The Queue slice section now defines the marked command. The other
-       points are open in the text.
+     - The C1 fix removed the mark, so the C5 choice needs no test of an
+       empty die. The other points are open in the text.
      - none.
    * - C8
      - The RTL freeze section did not name this change or its reason, and
@@ -523,11 +523,11 @@ Each case that the reader traced and the top bench could drive was then run.
      - minor
      - The RTL freeze section now names both C5 changes and their failing
        runs. The bench runs are the only check of the rule.
-     - slice ``r1``, top ``merge`` and ``bound``.
+     - slice ``r1``, top ``merge``.
 
 The review's other cases passed: the run ``bound`` as first written (reads to
 idle, empty dies among completions, now part of the run ``merge``), the bypass
-depth for back-to-back reads, the slot of a marked command (it never passes a
+depth for back-to-back reads, the slot of a command (it never passes a
 completion of its own die), the order of one slice's host completions, one
 outstanding operation a die, a full response path, a die whose completion
 waits, reset, and the arithmetic of the bound.

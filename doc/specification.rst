@@ -347,17 +347,13 @@ ERASE, or a PROGRAM at throttle level 0, sent to an idle, empty die,
 ``cmd_to_dieop_cycles`` is at most 10 when ``dop_ready`` is high, no command
 ahead of it in C0 to C2 was stopped (a full hold queue, a full C3 skid, a
 waiting copy, or copy list beats, which the loader takes one every two
-cycles), and no command ahead of it in the slice's C4 skid waits at C5 for an
-older completion. A command held in a hold queue, or stopped at C2 itself, is
-not an idle-die case. The last condition narrows the requirement's bound and
-is a listed miss: a command for a busy die waits at C5 for the completions
-that arrived before it, and a command for an idle die behind it in the skid
-loses those cycles (11 cycles in the top bench's run ``bound``). Completions
-alone do not delay it, since a command for an empty die goes ahead of a
-waiting completion at C5, nor do back-to-back commands to one die (Queue
-slice). The run ``merge`` sends back-to-back reads to idle, empty dies among
-completions of other dies of the slice, and the run ``bound`` sends one to
-four reads to one die ahead of a read to an idle, empty die. Both measure 9
+cycles). A command held in a hold queue, or stopped at C2 itself, is not an
+idle-die case. Completions of other dies of the slice do not delay it at C5,
+nor does a command ahead of it for a busy die, nor do back-to-back commands to
+one die (Queue slice). The top bench's run ``merge`` sends back-to-back reads
+to idle, empty dies among completions of other dies of the slice, one to four
+reads to one die ahead of a read to an idle, empty die, and reads to idle
+dies behind a read to a busy die while completions arrive. All measure 9
 cycles.
 
 Copy die operations enter the merge on their own path. They wait for a late
@@ -440,31 +436,31 @@ A completion on ``cpl_*`` names the die. It frees exactly the die's issued
 slot, reads that slot's context from ``u_ctx_ram``, sends the completion to
 ``sqe_cplmux`` and pulses ``free_valid`` with the die, at most once a cycle.
 
-C5 takes one command or one completion a cycle, in the order in which they
-reached the slice's ports, with two exceptions. A command goes ahead of a
-completion that cannot be taken in that cycle (the response path full), and a
-command whose die was empty when the command entered the C4 skid (a marked
-command) goes ahead of any waiting completion, so that a completion does not
-delay a command for an idle die at C5. A completion never goes ahead of an
-older command, whose free slot it would change. The choice is made from flops
-alone, because it steers the die multiplexer. A command for the die written
-in the previous cycle takes the state of that write, which the die's flops
-hold only from the next cycle, so back-to-back commands to one die enter one a
-cycle. A completion for that die waits a cycle.
+C5 takes one command or one completion a cycle. A command goes ahead of a
+waiting completion unless the command is for the completion's own die and
+arrived after it, since the completion frees the slot that such a command
+would take. A completion never goes ahead of an older command, for the same
+reason. A completion therefore delays only later commands for its own die,
+which is never an idle die. The choice is made from flops alone (the skid's
+die and the completion's die), because it steers the die multiplexer. A
+command for the die written in the previous cycle takes the state of that
+write, which the die's flops hold only from the next cycle, so back-to-back
+commands to one die enter one a cycle. A completion for that die waits a
+cycle.
 
-The wait of the oldest waiting completion is bounded. No die empties while it
-waits, since only a completion empties a die and the slice takes its
-completions in order. Ahead of it go at most the three commands older than it
-(the slice's order of arrival holds four entries), and for each of the other
-31 dies at most four marked commands: the one that fills the die, one in the
-skid's spare entry and one in each of the two cycles before the die's
-occupancy shows at C4. C5 writes wait for at most one C7 read of each die
-while no completion is taken, and the completion waits one cycle more for its
-own die's write. The wait is therefore at most 3 + 31 x 4 + 32 + 1 = 160
-cycles while the response path has room. The slice bench's run ``r1`` sends a
-completion among two rounds of commands to the other 31 dies, the first to
-empty dies, and checks that it is freed within 8 cycles of the first round's
-last command (the skid, C5 and the response stage), ahead of the second round.
+The wait of the oldest waiting completion is bounded. Every command that goes
+ahead of it takes a free slot of another die, and no slot is freed while it
+waits, because only a completion frees one and the slice takes its
+completions in order. At most 31 x 8 = 248 commands can therefore pass it,
+besides the three commands older than it (the slice's order of arrival holds
+four entries). C5 writes wait for at most one C7 read of each die while no
+completion is taken, and the completion waits one cycle more for its own
+die's write. The wait is thus at most 3 + 248 + 32 + 1 = 284 cycles while the
+response path has room. The slice bench's run ``r1`` sends a completion among
+two rounds of commands to the other 31 dies and then a command to its own
+die. It checks that the completion is freed within 8 cycles of the last
+command for another die (the skid, C5 and the response stage), and that the
+command to its own die takes the slot that the completion frees.
 
 The program credit is one bit. ``prog_grant`` sets it, a program issue clears
 it, and ``prog_stop`` clears it with priority. A grant in the cycle of an issue
@@ -823,13 +819,14 @@ merge's late-first rule, came from a failing top bench run. After the freeze an
 RTL change needs a reason from a sign-off report, a review or a failing test.
 The partitions' assertions that fired in the top's gate simulation before the
 reset synchronizer had brought the partitions' reset low were mended in the
-top bench, without an RTL change. The slice's choice at C5 changed twice, both
-times for a failing top bench run on the 10-cycle bound: a command for an empty
-die now goes ahead of any waiting completion (it gave way to a completion
-passed over for three cycles, 12 cycles in the run ``bound``), and a command for
+top bench, without an RTL change. The slice's choice at C5 changed three times, each for a failing top bench
+run on the 10-cycle bound. A completion passed over for three cycles no
+longer takes C5 ahead of reads to idle dies (12 cycles before), a command for
 the die written in the previous cycle takes that write's state instead of
-waiting a cycle (four reads to one die ahead of a read to an idle die, 12
-cycles). Both are in the design review's table of the C5 review.
+waiting a cycle (12 cycles before), and a command goes ahead of a waiting
+completion of another die, so that a read to an idle die no longer waits
+behind a command for a busy die (11 cycles before). All three are in the
+design review's table of the C5 review and in run record bound-1.
 
 Reference model
 ---------------

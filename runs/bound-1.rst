@@ -4,30 +4,44 @@ bound-1: command to die operation on an idle die, at the slice's C5
 The requirement allows at most 10 cycles from a command to the die operation on an idle die. The top
 bench's directed runs measure it for READs sent to idle, empty dies of one slice while other traffic
 reaches that slice's C5, where commands and completions take the die state one a cycle. All runs are
-the RTL simulation of the top bench, seed 1 (``make bound`` and the top's sign-off bench run ``merge``).
-Three cases missed the bound at the release RTL of the previous sign-off runs. Two are fixed in the RTL,
-and one is a listed miss.
+the RTL simulation of the top bench, seed 1 (the top's sign-off bench run ``merge``, and at the second
+change the run ``bound``). Three cases missed the bound at the release RTL of the previous sign-off runs. Three changes of the slice's
+choice at C5 fixed them, one at a time, and every case now measures 9 cycles.
 
 Cases and results
 -----------------
 
-==============================================  =============  ==========================  ===========
-case (slice 2 or 3, reads one a cycle)           release RTL    C5 change 1 (21c7dd7)       C5 change 2
-==============================================  =============  ==========================  ===========
-20 reads to idle dies among 8 completions        12             9                           9
-(``bound_completions``, run ``merge``)
-1 to 4 reads to die 96, then a read to an        9, 10, 11, 12  9, 10, 11, 12               9, 9, 9, 9
-idle die (``bound_same_die``, run ``bound``)
-reads to idle dies with one read to a busy die   not run        11 (die latencies 1 to 4)   11
-among them, 8 completions arriving
-(``bound_behind_busy``, run ``bound``)
-==============================================  =============  ==========================  ===========
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - case (slice 2 or 3, reads one a cycle)
+     - release RTL
+     - C5 change 1 (21c7dd7)
+     - C5 change 2 (7d5d885)
+     - C5 change 3 (ff7359a)
+   * - 20 reads to idle dies among 8 completions (``bound_completions``)
+     - 12
+     - 9
+     - 9
+     - 9
+   * - 1 to 4 reads to die 96, then a read to an idle die (``bound_same_die``)
+     - 9, 10, 11, 12
+     - 9, 10, 11, 12
+     - 9, 9, 9, 9
+     - 9, 9, 9, 9
+   * - reads to idle dies with one read to a busy die among them, 8 completions arriving
+       (``bound_behind_busy``)
+     - not run
+     - 11 (die latencies 1 to 4)
+     - 11
+     - 9
 
 Change 1: a completion passed over for three cycles took C5 for a cycle, and every READ behind it lost
 that cycle. A command whose die was empty when it entered the C4 skid now goes ahead of any waiting
 completion. The completion's wait stays bounded because no die empties while it waits (the
-specification's Queue slice derives at most 160 cycles), and the slice bench's run ``r1`` checks that a
-completion among commands is freed within 8 cycles of the last command for an empty die. A slice whose
+specification's Queue slice then derived at most 160 cycles), and the slice bench's run ``r1`` checked that
+a completion among commands was freed within 8 cycles of the last command for an empty die. A slice whose
 commands always go first fails that check (freed 34 cycles after it).
 
 Change 2: a command to the die that C5 wrote in the previous cycle waited a cycle, because the die's
@@ -39,22 +53,32 @@ cycle::
     3 reads to die 96, then die 100: 11 cycles      (change 1)
     3 reads to die 96, then die 100: 9 cycles       (change 2)
 
-The third case came from the review of the C5 rule (design review, case C1) and is not fixed. A command
-for a busy die (one with a queued command) is not marked, so it gives way at C5 to the completions that
-arrived before it, and a marked READ behind it in the C4 skid loses those cycles::
+The third case came from the review of the C5 rule (design review, case C1). A command for a busy die
+(one with a queued command) was not marked, so it gave way at C5 to the completions that arrived before
+it, and a marked READ behind it in the C4 skid lost those cycles::
 
     ERROR: ... qid 120 cid 42 to idle die 120 took 11 cycles to its die operation
     reads behind a busy die among completions, die latency 1: slowest 11 cycles
 
-A fix that keeps the completion's wait bounded must let the marked command leave the C4 skid's spare
-entry ahead of the busy die's command, for another die only. That changes the skid and adds a
-multiplexer level to the select of the die multiplexer, the slice's longest path (+47 ps after
-placement, +22 ps at the last sign-off). It was not tried. The case stands in ``signoff/pending`` as
-``tarazed_sqe-bound``, and ``make bound`` runs it in CI and passes only while it is listed.
+Change 3: a command now goes ahead of a waiting completion unless it is a later command for the
+completion's own die, whose slot the completion frees. The mark of a command for an empty die is no
+longer needed and is gone (one bit less in the C4 skid). The completion's wait stays bounded, because
+every command that passes it takes a free slot of another die and no slot frees while it waits: at most
+284 cycles (the specification's Queue slice). The slice bench's run ``r1`` now checks that a completion
+among two rounds of commands to the other dies is freed within 8 cycles of the last of them, and that a
+command to its own die sent after it takes the slot that it frees. A slice whose commands always go first
+fails it (command used slot 1, expected 0).
+
+The choice compares the skid's die with the completion's die, both from flops. The slice's layout with
+change 3 gave +13 ps setup and +4 ps hold at the end of the flow, against +8 ps and +12 ps with change 2,
+whose sign-off timing passed. Completions now wait longer under back-to-back commands, and the slice
+bench's mixed run reports 463 die operations a kcycle against 481 with change 2 (workload 389 against
+385).
 
 What was not run
 ----------------
 
 The review's cases C3 (a full C5 write buffer after the throttle level falls) and C4 (the scheduler's
 round robin at level 1 or after a ``dop_ready`` stall) have no directed run. They are known limits in the
-design review and the README.
+design review and the README. The directed cases of the run ``bound`` are now part of the run ``merge``,
+which keeps the top at the twelve bench runs that its limits allow.

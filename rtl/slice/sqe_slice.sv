@@ -42,9 +42,7 @@ module sqe_slice
   logic                          command_valid;
   logic                          command_ready;
   logic [DIES_PER_SLICE-1:0]     request_select;
-  logic                          request_idle;
   logic [DIES_PER_SLICE+152:0]   command_packed;
-  logic                          command_idle;
   logic [DIES_PER_SLICE-1:0]     command_select;
   logic [127:0]                  command_data;
   logic [31:0]                   command_context;
@@ -186,21 +184,18 @@ module sqe_slice
              || free_valid
              || (queued != '0);
 
-  // command input; the die also travels one-hot, with a mark that it was
-  // empty when the command arrived, for the choice at C5
+  // command input; the die also travels one-hot
   always_comb begin
     request_select = '0;
     request_select[req_data[DOP_DIE_LSB +: 5]] = 1'b1;
   end
 
-  assign request_idle = (request_select & queued) == '0;
-
-  sqe_skid #(.WIDTH(DIES_PER_SLICE + 153)) u_command_skid (
+  sqe_skid #(.WIDTH(DIES_PER_SLICE + 152)) u_command_skid (
     .clk(gated_clk),
     .rst_n(reset_n),
     .in_valid(req_valid && ports_open_inside),
     .in_ready(command_in_ready),
-    .in_data({request_idle, request_select, req_ctx, req_data[127:40], req_data[31:0]}),
+    .in_data({request_select, req_ctx, req_data[127:40], req_data[31:0]}),
     .out_valid(command_valid),
     .out_ready(command_ready),
     .out_data(command_packed)
@@ -210,7 +205,6 @@ module sqe_slice
   assign command_data = {command_packed[119:32], 8'd0, command_packed[31:0]};
   assign command_context = command_packed[151:120];
   assign command_select = command_packed[DIES_PER_SLICE+151:152];
-  assign command_idle = command_packed[DIES_PER_SLICE+152];
 
   // entry waits for room in both write buffers
   assign command_hold = command_write_full || context_write_full;
@@ -222,7 +216,6 @@ module sqe_slice
     .command_ready(command_ready),
     .command_data(command_data),
     .command_select(command_select),
-    .command_idle(command_idle),
     .command_hold(command_hold),
     .command_first(command_first),
     .retire_able(retire_able),

@@ -7,7 +7,6 @@ module sqe_slice_queue
   output logic                          command_ready,
   input  logic [127:0]                  command_data,
   input  logic [DIES_PER_SLICE-1:0]     command_select,
-  input  logic                          command_idle,
   input  logic                          command_hold,
   input  logic                          command_first,
   input  logic                          retire_able,
@@ -126,15 +125,13 @@ module sqe_slice_queue
     endcase
   end
 
-  // one die a cycle, in the order of arrival. A command may pass a
-  // completion that has to wait, and a command whose die was empty when it
-  // arrived always passes a waiting completion, which keeps an idle die at
-  // its latency and cannot change the slot it takes. No die empties while
-  // the completion waits, so the commands that pass it are bounded. A
-  // completion never passes an older command, whose free slot it would
-  // change. The choice uses flops only, because it steers the wide die
-  // multiplexer.
-  assign command_turn = command_valid && (command_first || !retire_able || command_idle);
+  // one die a cycle. A command goes ahead of a waiting completion unless it
+  // is for the completion's die and younger, because the completion would
+  // change the slot that it takes, and a completion never passes an older
+  // command. Every command that passes takes a free slot of another die and
+  // no slot frees while the completion waits, so the wait is bounded. The
+  // choice uses flops only, because it steers the wide die multiplexer.
+  assign command_turn = command_valid && (command_first || !retire_able || (command_die != retire_die));
   assign command_ready = command_turn && !command_hold;
   assign entry = command_valid && command_ready;
   assign retire_hold = command_turn || (update_valid && (update_die == retire_die));

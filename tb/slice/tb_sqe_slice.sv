@@ -1211,9 +1211,9 @@ module tb_sqe_slice;
     dop_ready_percent = 100;
     wait_done(1000);
 
-    // a completion that arrives during a run of commands waits only for the commands for dies that were
-    // empty when they arrived: it is freed within COMPLETION_LIMIT cycles of the later of its handshake and
-    // the last such command's, ahead of the second round, whose dies are no longer empty
+    // a completion that arrives during a run of commands to other dies waits at most for them: it is freed
+    // within COMPLETION_LIMIT cycles of the later of its handshake and the last such command's. A command to
+    // its own die sent after it never goes first, so it takes the slot that the completion frees.
     first = make_command(0, 1, 300, 0, 1'b0);
     command_delay[first] = 16;
     send(first);
@@ -1225,35 +1225,34 @@ module tb_sqe_slice;
       for (int d = 1; d < DIE_COUNT; d++) begin
         batch[d] = make_command(d, 1, 310 + round, round, 1'b0);
         send(batch[d]);
-        if (round == 0) begin
-          second = batch[d];
-        end
       end
     end
+    second = batch[DIE_COUNT - 1];
     while (last_completion[0] < command_shown[first]) begin
       wait_cycles(1);
     end
-    while (last_free[0] < last_completion[0] && cycle - last_completion[0] <= 8 * COMPLETION_LIMIT) begin
-      wait_cycles(1);
-    end
-    while (command_accepted[second] == NEVER && cycle - last_completion[0] <= 8 * COMPLETION_LIMIT) begin
+    third = make_command(0, 1, 320, 0, 1'b0);
+    send(third);
+    while ((last_free[0] < last_completion[0] || command_accepted[second] == NEVER)
+           && cycle - last_completion[0] <= 16 * COMPLETION_LIMIT) begin
       wait_cycles(1);
     end
     begin
       longint start;
       start = (command_accepted[second] > last_completion[0]) ? command_accepted[second] : last_completion[0];
       if (last_free[0] >= last_completion[0]) begin
-        $display("completion among commands freed %0d cycles after its handshake, %0d after the last command for an empty die",
+        $display("completion among commands freed %0d cycles after its handshake, %0d after the last command for another die",
                  last_free[0] - last_completion[0], last_free[0] - command_accepted[second]);
       end
       if (command_accepted[second] == NEVER || last_free[0] < last_completion[0]
           || last_free[0] - start > COMPLETION_LIMIT) begin
-        fail($sformatf("completion of die 0 taken in cycle %0d was not freed within %0d cycles of the last command for an empty die (cycle %0d)",
+        fail($sformatf("completion of die 0 taken in cycle %0d was not freed within %0d cycles of the last command for another die (cycle %0d)",
                        last_completion[0], COMPLETION_LIMIT, command_accepted[second]));
       end
     end
     dop_ready_percent = 100;
     wait_done(2000);
+    expect_slot(third, 0);
 
     // program, program, read on one die
     first = make_command(12, 2, 5, 0, 1'b0);
