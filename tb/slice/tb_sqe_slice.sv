@@ -1305,6 +1305,39 @@ module tb_sqe_slice;
       end
     end
     wait_done(2000);
+
+    // slot written again from the memory path
+    // The second of two back-to-back commands takes slot 0 of die 6, and a later command takes that
+    // slot again while the die is busy, so it issues from u_cmd_ram rather than a bypass entry.
+    first = make_command(4, 1, 400, 0, 1'b0);
+    second = make_command(6, 1, 401, 0, 1'b0);
+    third = make_command(6, 1, 402, 1, 1'b0);
+    fourth = make_command(6, 1, 403, 2, 1'b0);
+    command_delay[second] = 4;
+    command_delay[third] = 60;
+    send(first);
+    send(second);
+    while (command_accepted[second] == NEVER) begin
+      wait_cycles(1);
+    end
+    if (command_accepted[second] != command_accepted[first] + 1) begin
+      fail($sformatf("bench: commands %0d and %0d taken in cycles %0d and %0d, not back to back",
+                     first, second, command_accepted[first], command_accepted[second]));
+    end
+    wait_cycles(4);
+    send(third);
+    while ((command_shown[third] == NEVER || pending_free[6] > 0) && cycle - command_accepted[second] < 200) begin
+      wait_cycles(1);
+    end
+    send(fourth);
+    wait_done(500);
+    expect_slot(second, 0);
+    expect_slot(third, 1);
+    expect_slot(fourth, 0);
+    if (command_shown[fourth] == NEVER) begin
+      fail($sformatf("command %0d, written to slot 0 of die 6 after command %0d had left it, never issued as written",
+                     fourth, second));
+    end
   endtask
 
   task automatic test_order();
