@@ -406,8 +406,12 @@ Not checked
   figures above take the top's drop where its stacks land on the partitions'
   pins from that analysis and add the partitions' own runs (run ir-2).
 * The top is not signed off: its sign-off drop check stands open under that
-  fault of the command, and the directed run ``bound`` misses the 10-cycle
-  bound from command to die operation by two cycles (12).
+  fault of the command.
+* The 10-cycle bound from command to die operation on an idle die is measured
+  by the top bench's directed cases (9 cycles at worst). A full C5 write
+  buffer after the throttle level falls, and the scheduler's round robin at
+  level 1 or after a ``dop_ready`` stall, can delay such a command further
+  (design review, cases C3 and C4). Neither has a directed run.
 * The sign-off DRC reads a drawn fifth of the top's 10 um windows (255 of
   1,271); the rest of the die was not checked by a deck.
 * The hand-off streams are copies of the flow's. They were neither merged with

@@ -19,7 +19,7 @@ Cases and results
      - release RTL
      - C5 change 1 (21c7dd7)
      - C5 change 2 (7d5d885)
-     - C5 change 3 (ff7359a)
+     - C5 change 3 (e8c57b4)
    * - 20 reads to idle dies among 8 completions (``bound_completions``)
      - 12
      - 9
