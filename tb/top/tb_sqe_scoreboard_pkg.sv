@@ -17,6 +17,7 @@ package tb_sqe_scoreboard_pkg;
   longint rec_sent [int];
   logic [3:0] rec_die_status [int];
   longint dop_cycle_of [int];
+  logic [2:0] dop_slot_of [int];
   int outstanding = 0;
   int completed = 0;
   int sent_count = 0;
@@ -527,6 +528,7 @@ package tb_sqe_scoreboard_pkg;
       end
       rec_state[key] = REC_ISSUED;
       dop_cycle_of[int'(c.cid)] = at;
+      dop_slot_of[int'(c.cid)] = d[34:32];
       check_order(key, c);
       slice_pending[c.die[6:5]]--;
       if (c.opcode != OPC_PROGRAM) begin

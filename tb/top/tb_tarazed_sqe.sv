@@ -2066,6 +2066,42 @@ module tb_tarazed_sqe;
     burst_slice = -1;
   endtask
 
+  // a read behind writes of its die in slots 0 to k, the one in slot k to
+  // the read's block, whose twelve bits are all set: the read issues after
+  // that write. Every die, each write slot k in turn
+  task automatic room_read_behind_write();
+    command_t match [128];
+    command_t reads [128];
+    int die;
+    for (int slot = 0; slot < 6; slot++) begin
+      dop_ready_percent = 0;
+      for (int k = 0; k <= slot + 1; k++) begin
+        for (int i = 0; i < 128; i++) begin
+          die = interleaved_die(i);
+          if (k < slot) begin
+            send(host_command(OPC_PROGRAM, die, 3000 + k, k, GATE_NONE));
+          end else if (k == slot) begin
+            match[die] = host_command(OPC_ERASE, die, 4095, 0, GATE_NONE);
+            send(match[die]);
+          end else begin
+            reads[die] = host_command(OPC_READ, die, 4095, slot, GATE_NONE);
+            send(reads[die]);
+          end
+        end
+      end
+      wait_host_idle(40);
+      dop_ready_percent = 100;
+      wait_quiet(4000, "reads behind a write of their block");
+      for (int d = 0; d < 128; d++) begin
+        if (dop_slot_of[int'(match[d].cid)] != 3'(slot)) begin
+          fail($sformatf("die %0d: cid %0d took slot %0d, not the lowest free slot %0d", d, match[d].cid,
+                         dop_slot_of[int'(match[d].cid)], slot));
+        end
+        check_issue_order(match[d], reads[d], $sformatf("read behind a write of its block in slot %0d", slot));
+      end
+    end
+  endtask
+
   // copies: two copies of four ranges fill the hazard table, reads of every
   // range pass and a write to every range waits for its copy; then reads to
   // idle dies meet copy programs at the merge
@@ -2769,7 +2805,10 @@ module tb_tarazed_sqe;
       "resets": test_resets();
       "reset_x": test_reset_x();
       "stress": test_stress();
-      "room": test_room();
+      "room": begin
+        test_room();
+        room_read_behind_write();
+      end
       "copies": begin
         test_copies();
         copies_crossing();
