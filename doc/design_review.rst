@@ -505,18 +505,31 @@ and cases C1 and C2 led to the rule that stands now.
    * - C6
      - A bypass entry is not said to be dropped when its slot is freed.
      - minor
-     - Not changed in this review. An entry is replaced by the next load
-       and is read only for the slot that it holds.
-     - not driven.
+     - The text now states that an issue reads the entry that holds its slot
+       and drops it, and that a load replaces the oldest entry. A slot is
+       freed only by the completion of its issued operation, so its entry is
+       gone by then and a later command in that slot is never read from it.
+     - slice ``r1`` (a command written to slot 0 of die 6 after a command
+       served from a bypass entry left that slot must issue as written, from
+       ``u_cmd_ram``).
    * - C7
      - Terms: "idle, empty die", "die was empty when it entered the skid"
        and "empty die (occupancy 0)" are three different tests, the order of
        a command and a completion that arrive in one cycle is not given, and
        the C5 row of the stage table lists no completion work.
      - minor
-     - The C1 fix removed the mark, so the C5 choice needs no test of an
-       empty die. The other points are open in the text.
-     - none.
+     - The text now defines an empty die once, as occupancy 0 in the top
+       (Hazard and hold rules), and uses it for the merge and for the
+       latency bound, where it is the requirement's idle die. The C5 choice
+       tests no empty die. The bypass takes a command when no slot of its die
+       is in use at C5, which every command that entered C3 for an empty die
+       meets. A command and a completion accepted in the same cycle are
+       recorded command first, so the command takes C5 first, also for one
+       die. The C5 row now lists a completion's work. Left open: the
+       interface specification's table of where requests meet still gives
+       the removed rule for a command whose die was empty when it arrived.
+     - not driven by a directed case. Whether the random runs meet a
+       command and a completion accepted in one cycle was not checked.
    * - C8
      - The RTL freeze section did not name this change or its reason, and
        no formal model covers the C5 choice.

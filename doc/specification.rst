@@ -244,8 +244,8 @@ The top moves one command a cycle through four stages.
 
 A command accepted in cycle 0 is in C0 in cycle 1, at C1 in cycle 2 and at C2
 in cycle 3, enters the slice's C3 skid at the end of cycle 3, and its die
-operation is valid at the ``dop`` port in cycle 9 for an idle, empty die with
-nothing else pending. That is nine flops, C0 to C8, for every slice.
+operation is valid at the ``dop`` port in cycle 9 for an empty die with nothing
+else pending. That is nine flops, C0 to C8, for every slice.
 
 An AXI4-Lite access to the binding table travels through C0 and C1 as a bubble
 in the command stream. When an access is pending, ``cmd_ready`` is held low for
@@ -286,11 +286,13 @@ admission.
 
 Per-die occupancy (0 to 8 for each of 128 dies) lives in the top. It rises
 when a slice's C3 skid accepts a command for the die, from the stream, a hold
-release or the copy path, and falls on the slice's ``free_valid`` pulse.
-Because every route into a slice checks room first, a slice never receives a
-command for a full die. Copy programs count against ``WRITE_SLOTS`` like host
-programs, and copy reads need an occupancy below ``SLOTS``. At most six slots
-of a die can therefore hold programs and erases, and two always stay for reads.
+release or the copy path, and falls on the slice's ``free_valid`` pulse. A die
+is empty while its occupancy is 0. An empty die has no command queued or
+outstanding and none on its way from C3. Because every route into a slice
+checks room first, a slice never receives a command for a full die. Copy
+programs count against ``WRITE_SLOTS`` like host programs, and copy reads need
+an occupancy below ``SLOTS``. At most six slots of a die can therefore hold
+programs and erases, and two always stay for reads.
 
 A COPY is checked for validity at C2. A copy that fails completes at once with
 COPY_RANGE and takes no hazard entry, and its later beats are dropped. A valid
@@ -327,12 +329,11 @@ goes first in two cases.
   therefore loses at most one merge, and every command that waited behind a
   loser is late until the gap that the input skid leaves at the port reaches
   C2. A command stopped for a multiple of 16 cycles may count as on time.
-* It is for an empty die (occupancy 0) and the rival may be for an empty die,
-  because that rival would take the slice's bypass and the stream command
-  would lose a second cycle there. A rival may be for an empty die when, in
-  the previous cycle, its die had an occupancy of 0, or of 1 with the die's
-  free pulse in that cycle. A command added to that die in the previous cycle
-  is not seen.
+* It is for an empty die and the rival may be for an empty die, because that
+  rival would take the slice's bypass and the stream command would lose a
+  second cycle there. A rival may be for an empty die when, in the previous
+  cycle, its die had an occupancy of 0, or of 1 with the die's free pulse in
+  that cycle. A command added to that die in the previous cycle is not seen.
 
 The stream sees its rivals as registered a cycle before. A copy operation or
 hold head is a rival when in the previous cycle it had room and no hazard and
@@ -343,18 +344,18 @@ rival. A hold head that becomes ready in place is first seen a cycle late, and
 in that cycle an on-time stream command goes first.
 
 A stream command thus loses at most one cycle at the merge. For a READ, an
-ERASE, or a PROGRAM at throttle level 0, sent to an idle, empty die,
-``cmd_to_dieop_cycles`` is at most 10 when ``dop_ready`` is high, no command
-ahead of it in C0 to C2 was stopped (a full hold queue, a full C3 skid, a
-waiting copy, or copy list beats, which the loader takes one every two
-cycles). A command held in a hold queue, or stopped at C2 itself, is not an
-idle-die case. Completions of other dies of the slice do not delay it at C5,
-nor does a command ahead of it for a busy die, nor do back-to-back commands to
-one die (Queue slice). The top bench's run ``merge`` sends back-to-back reads
-to idle, empty dies among completions of other dies of the slice, one to four
-reads to one die ahead of a read to an idle, empty die, and reads to idle
-dies behind a read to a busy die while completions arrive. All measure 9
-cycles.
+ERASE, or a PROGRAM at throttle level 0, sent to an empty die (the
+requirement's idle die), ``cmd_to_dieop_cycles`` is at most 10 when
+``dop_ready`` is high, no command ahead of it in C0 to C2 was stopped (a full
+hold queue, a full C3 skid, a waiting copy, or copy list beats, which the
+loader takes one every two cycles). A command held in a hold queue, or stopped
+at C2 itself, is not a case of this bound. Completions of other dies of the
+slice do not delay it at C5, nor does a command ahead of it for a busy die,
+nor do back-to-back commands to one die (Queue slice). The top bench's run
+``merge`` sends back-to-back reads to empty dies among completions of other
+dies of the slice, one to four reads to one die ahead of a read to an empty
+die, and reads to empty dies behind a read to a busy die while completions
+arrive. All measure 9 cycles.
 
 Copy die operations enter the merge on their own path. They wait for a late
 stream command and for a stream command for an empty die, at most for one run
@@ -394,10 +395,12 @@ Queue slice
    * - C4
      - input skid of the routed command, whose ready returns through C3
    * - C5
-     - allocate the die's lowest free slot, write the command into
-       ``u_cmd_ram`` and its context into ``u_ctx_ram``, and append the slot to
-       the die's age order, and copy a command for an idle, empty die into
-       the next of four bypass entries as well
+     - for a command, allocate the die's lowest free slot, write the command
+       into ``u_cmd_ram`` and its context into ``u_ctx_ram``, append the slot
+       to the die's age order, and copy the command into the next of four
+       bypass entries when no slot of its die is in use. For a completion,
+       free the die's issued slot and read that slot's context from
+       ``u_ctx_ram``
    * - C6
      - scheduler picks one die
    * - C7
@@ -409,10 +412,14 @@ Queue slice
 
 Every command takes a slot and writes its context at C5, also when it uses the
 bypass. Each die keeps an 8-bit valid mask, the age order of its slots and the
-slot of its one outstanding operation. The bypass has four entries, loaded in
-turn; a load replaces the oldest entry, which is safe because the command is
-also in ``u_cmd_ram``. An issue reads the entry that holds its slot, else the
-memory.
+slot of its one outstanding operation. A command that enters the C3 skid while
+its die is empty finds no slot of the die in use at C5 and takes the bypass.
+The four bypass entries are loaded in turn, and a load replaces the oldest
+entry, which is safe because the command is also in ``u_cmd_ram``. An issue
+reads the entry that holds its slot, else the memory, and drops that entry. A
+slot is freed only by the completion of its issued operation, so by then its
+entry has been dropped or replaced, and a later command in that slot is never
+read from it.
 
 An operation that reaches C8 while the port flop is full waits in one of three
 spare entries, and operations leave in the order the scheduler picked them; an
@@ -436,17 +443,21 @@ A completion on ``cpl_*`` names the die. It frees exactly the die's issued
 slot, reads that slot's context from ``u_ctx_ram``, sends the completion to
 ``sqe_cplmux`` and pulses ``free_valid`` with the die, at most once a cycle.
 
-C5 takes one command or one completion a cycle. A command goes ahead of a
-waiting completion unless the command is for the completion's own die and
-arrived after it, since the completion frees the slot that such a command
-would take. A completion never goes ahead of an older command, for the same
-reason. A completion therefore delays only later commands for its own die,
-which is never an idle die. The choice is made from flops alone (the skid's
-die and the completion's die), because it steers the die multiplexer. A
-command for the die written in the previous cycle takes the state of that
-write, which the die's flops hold only from the next cycle, so back-to-back
-commands to one die enter one a cycle. A completion for that die waits a
-cycle.
+C5 takes one command or one completion a cycle. The slice records their order
+of arrival at its ports, and a command and a completion accepted in the same
+cycle are recorded with the command first. A command goes ahead of a waiting
+completion unless the command is for the completion's own die and arrived
+after it, since the completion frees the slot that such a command would take.
+A completion never goes ahead of an older command, for the same reason. Of a
+command and a completion that arrive in the same cycle, the command thus takes
+C5 first, also when both are for one die, and then takes a free slot other
+than the one that the completion frees. A completion delays only later
+commands for its own die, which is never an empty die. The choice is made from
+flops alone (the skid's die and the completion's die), because it steers the
+die multiplexer. A command for the die written in the previous cycle takes the
+state of that write, which the die's flops hold only from the next cycle, so
+back-to-back commands to one die enter one a cycle. A completion for that die
+waits a cycle.
 
 The wait of the oldest waiting completion is bounded. Every command that goes
 ahead of it takes a free slot of another die, and no slot is freed while it
