@@ -2739,6 +2739,62 @@ module tb_tarazed_sqe;
     end
   endtask
 
+  // two reads to die 122 reach slice 3 as the die's operation completes,
+  // and a read to the idle, empty die 123 follows them. The offset moves the
+  // pair across the completion, so that at some offset the first read and the
+  // completion are taken in one cycle and the second read a cycle later.
+  task automatic bound_own_die();
+    command_t first;
+    command_t own [2];
+    command_t probe;
+    longint base;
+    longint own_sent [2];
+    longint sent_at;
+    longint start;
+    int latency;
+    int slowest;
+    int dropped;
+    watchdog_cycles = cycle + 40000;
+    slowest = 0;
+    dropped = probe_not_idle;
+    for (int offset = -16; offset <= 4; offset++) begin
+      wait_quiet(2000, "before reads to a die coming free");
+      die_latency[122] = 40;
+      first = host_command(OPC_READ, 122, 200, 0, GATE_NONE);
+      send(first);
+      start = cycle;
+      while (!dop_cycle_of.exists(int'(first.cid)) && cycle - start < 200) begin
+        @(posedge clk);
+      end
+      base = dop_cycle_of[int'(first.cid)];
+
+      own[0] = host_command(OPC_READ, 122, 201, 0, GATE_NONE);
+      own[0].not_before = base + 40 + offset;
+      own[1] = host_command(OPC_READ, 122, 202, 0, GATE_NONE);
+      probe = host_command(OPC_READ, 123, 200, 0, GATE_NONE);
+      probe.probe = 1;
+      send(own[0]);
+      send(own[1]);
+      send(probe);
+      wait_host_idle(0);
+      own_sent[0] = rec_sent_cycle(own[0]);
+      own_sent[1] = rec_sent_cycle(own[1]);
+      sent_at = rec_sent_cycle(probe);
+      wait_quiet(2000, "reads to a die coming free");
+      latency = int'(dop_cycle_of[int'(probe.cid)] - sent_at);
+      if (latency > slowest) begin
+        slowest = latency;
+      end
+      $display("reads to die 122 coming free, offset %0d: completion at cycle %0d, reads taken in %0d %0d and %0d, read to die 123 issued after %0d cycles",
+               offset, base + 40, own_sent[0], own_sent[1], sent_at, latency);
+    end
+    die_latency[122] = 0;
+    if (probe_not_idle != dropped) begin
+      fail($sformatf("bench: %0d reads to die 123 found their die busy", probe_not_idle - dropped));
+    end
+    $display("reads behind two reads to a die coming free: slowest %0d cycles", slowest);
+  endtask
+
   // four-state reset: reset from time zero, no traffic
   task automatic test_reset_x();
     watchdog_cycles = 2000;
@@ -2816,6 +2872,13 @@ module tb_tarazed_sqe;
         copies_release_burst(1, 2);
         copies_release_burst(0, 3);
         copies_tag_wrap();
+        $display("FIGURE cmd_to_dieop_cycles %0d", probe_latency_max);
+      end
+      "bound": begin
+        for (int q = 0; q < 128; q++) begin
+          bind_queue(q, {25'd0, 7'(q)});
+        end
+        bound_own_die();
         $display("FIGURE cmd_to_dieop_cycles %0d", probe_latency_max);
       end
       "merge": begin
