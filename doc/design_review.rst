@@ -422,8 +422,12 @@ for this review and is in the sign-off list.
        rule for the cycle lost behind a bypass load.
      - minor
      - "May be empty" is now defined (occupancy 0, or 1 with the die's free
-       pulse, in the previous cycle). The lost cycle at the bypass is still
-       not described.
+       pulse, in the previous cycle). No cycle is lost at the bypass, whose
+       four entries take back-to-back commands for empty dies one a cycle.
+       The text now says so, and says that the rule is kept from the
+       single-register bypass of the first design, saves the stream command
+       its merge cycle at the rival's cost and keeps a rival for its own die
+       from taking that die first.
      - top copies, release bursts without busy dies (9 cycles). The case of a
        release whose die empties before C5 is not driven, left open.
 
@@ -525,18 +529,31 @@ and cases C1 and C2 led to the rule that stands now.
        is in use at C5, which every command that entered C3 for an empty die
        meets. A command and a completion accepted in the same cycle are
        recorded command first, so the command takes C5 first, also for one
-       die. The C5 row now lists a completion's work. Left open: the
-       interface specification's table of where requests meet still gives
-       the removed rule for a command whose die was empty when it arrived.
+       die. The C5 row now lists a completion's work, and the interface
+       specification's table of where requests meet gives the current rule
+       in place of the removed one for a command whose die was empty when it
+       arrived.
      - not driven by a directed case. Whether the random runs meet a
        command and a completion accepted in one cycle was not checked.
    * - C8
      - The RTL freeze section did not name this change or its reason, and
        no formal model covers the C5 choice.
      - minor
-     - The RTL freeze section now names both C5 changes and their failing
-       runs. The bench runs are the only check of the rule.
+     - The RTL freeze section now names the three C5 changes and their
+       failing runs. The bench runs are the only check of the rule.
      - slice ``r1``, top ``merge``.
+   * - C9
+     - A command for a busy die that arrived after a completion of its own
+       die waits at C5 for that completion, and the commands behind it in the
+       C4 skid wait with it. A command W for die D and D's completion are
+       accepted in cycle t, a command X for D in t+1 and a READ Y to an empty
+       die in t+2. C5 takes W in t+1, nothing in t+2 (the completion waits a
+       cycle for W's write of D), the completion in t+3, X in t+4 and Y in
+       t+5, so Y reaches its die operation in about 11 cycles.
+     - serious
+     - None in this release. The specification states the case as a known
+       limit of the 10-cycle bound (Merge and latency, Queue slice).
+     - top ``bound``
 
 The review's other cases passed: the run ``bound`` as first written (reads to
 idle, empty dies among completions, now part of the run ``merge``), the bypass
@@ -544,6 +561,9 @@ depth for back-to-back reads, the slot of a command (it never passes a
 completion of its own die), the order of one slice's host completions, one
 outstanding operation a die, a full response path, a die whose completion
 waits, reset, and the arithmetic of the bound.
+
+Case C9 was found later, by reading the slice's RTL against the
+specification, and its cycles are traced from the RTL.
 
 Model runs
 ----------

@@ -523,9 +523,11 @@ Where requests meet
        for an empty die whose rival may be for an empty die, goes first
        (specification, Merge and latency).
    * - command and die completion of one slice at C5
-     - One a cycle, in the order of arrival, except that a command for a die
-       that was empty when it arrived goes ahead of a waiting completion
-       (specification, Queue slice).
+     - One a cycle. A command goes ahead of a waiting completion unless it is
+       for the completion's die and arrived after it, and even then while the
+       response path holds three completions. A completion never goes ahead of
+       an older command, and of the two accepted in one cycle the command goes
+       first (specification, Queue slice).
    * - completions from several slices and the copy partition
      - Order free across sources, in order within each source.
    * - two completions for ``cmd_cpl_*`` in one cycle

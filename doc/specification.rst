@@ -329,11 +329,10 @@ goes first in two cases.
   therefore loses at most one merge, and every command that waited behind a
   loser is late until the gap that the input skid leaves at the port reaches
   C2. A command stopped for a multiple of 16 cycles may count as on time.
-* It is for an empty die and the rival may be for an empty die, because that
-  rival would take the slice's bypass and the stream command would lose a
-  second cycle there. A rival may be for an empty die when, in the previous
-  cycle, its die had an occupancy of 0, or of 1 with the die's free pulse in
-  that cycle. A command added to that die in the previous cycle is not seen.
+* It is for an empty die and the rival may be for an empty die. A rival may be
+  for an empty die when, in the previous cycle, its die had an occupancy of 0,
+  or of 1 with the die's free pulse in that cycle. A command added to that die
+  in the previous cycle is not seen.
 
 The stream sees its rivals as registered a cycle before. A copy operation or
 hold head is a rival when in the previous cycle it had room and no hazard and
@@ -343,6 +342,14 @@ it was pushed into an empty queue, so that the registered view names the same
 rival. A hold head that becomes ready in place is first seen a cycle late, and
 in that cycle an on-time stream command goes first.
 
+The empty-die rule is kept from the first design, whose slice had a single
+bypass register that such a rival would have taken. The four bypass entries
+take back-to-back commands for empty dies one a cycle, so a rival for an empty
+die no longer costs the stream command a cycle in the slice. The rule now
+spares the stream command its cycle at the merge, which the rival loses
+instead, and keeps a rival for the stream command's own die from taking that
+die first.
+
 A stream command thus loses at most one cycle at the merge. For a READ, an
 ERASE, or a PROGRAM at throttle level 0, sent to an empty die (the
 requirement's idle die), ``cmd_to_dieop_cycles`` is at most 10 when
@@ -350,12 +357,15 @@ requirement's idle die), ``cmd_to_dieop_cycles`` is at most 10 when
 hold queue, a full C3 skid, a waiting copy, or copy list beats, which the
 loader takes one every two cycles). A command held in a hold queue, or stopped
 at C2 itself, is not a case of this bound. Completions of other dies of the
-slice do not delay it at C5, nor does a command ahead of it for a busy die,
-nor do back-to-back commands to one die (Queue slice). The top bench's run
-``merge`` sends back-to-back reads to empty dies among completions of other
-dies of the slice, one to four reads to one die ahead of a read to an empty
-die, and reads to empty dies behind a read to a busy die while completions
-arrive. All measure 9 cycles.
+slice do not delay it at C5, nor do back-to-back commands to one die (Queue
+slice). A command ahead of it for a busy die does not delay it either, unless
+that command arrived after a completion of its own die. It then waits at C5
+for that completion, and the commands behind it in the C4 skid wait with it.
+That case is a known limit of the bound (design review, Review of the slice's
+C5 choice, case C9). The top bench's run ``merge`` sends back-to-back reads to
+empty dies among completions of other dies of the slice, one to four reads to
+one die ahead of a read to an empty die, and reads to empty dies behind a read
+to a busy die while completions arrive. All measure 9 cycles.
 
 Copy die operations enter the merge on their own path. They wait for a late
 stream command and for a stream command for an empty die, at most for one run
@@ -451,8 +461,13 @@ after it, since the completion frees the slot that such a command would take.
 A completion never goes ahead of an older command, for the same reason. Of a
 command and a completion that arrive in the same cycle, the command thus takes
 C5 first, also when both are for one die, and then takes a free slot other
-than the one that the completion frees. A completion delays only later
-commands for its own die, which is never an empty die. The choice is made from
+than the one that the completion frees. While the completion cannot be taken,
+because the response path holds three completions, a command goes first
+whatever its die, and a later command for the completion's own die then also
+takes a free slot other than the one that the completion frees. A completion
+delays only later commands for its own die, which is never an empty die, and
+the commands behind them in the C4 skid, which may be for an empty die (a
+known limit given in Merge and latency). The choice is made from
 flops alone (the skid's die and the completion's die), because it steers the
 die multiplexer. A command for the die written in the previous cycle takes the
 state of that write, which the die's flops hold only from the next cycle, so
@@ -472,6 +487,20 @@ two rounds of commands to the other 31 dies and then a command to its own
 die. It checks that the completion is freed within 8 cycles of the last
 command for another die (the skid, C5 and the response stage), and that the
 command to its own die takes the slot that the completion frees.
+
+Both slice SRAMs are single-port, and each has a port arbiter with a
+two-entry write buffer. A read goes first (the C7 read of ``u_cmd_ram`` and the
+completion's context read of ``u_ctx_ram``), and the oldest buffered C5 write
+is made in a cycle without a read. A C7 read served from a bypass entry does
+not use the memory. A read of a slot that is still in the buffer is taken from
+the buffer, from the younger entry when both hold that slot. C5 takes no
+command while either buffer is full, so the C4 skid fills and its ready falls
+back through C3. While the command buffer is full the scheduler makes no pick,
+which leaves the next cycle to the write, and while the context buffer is full
+no completion is taken. From queued work the slice issues one operation a
+cycle. With arrivals, issues and completions together each SRAM gives one
+access a cycle, and the slice bench's run ``mixed`` reports the rate that this
+allows.
 
 The program credit is one bit. ``prog_grant`` sets it, a program issue clears
 it, and ``prog_stop`` clears it with priority. A grant in the cycle of an issue
@@ -836,8 +865,9 @@ longer takes C5 ahead of reads to idle dies (12 cycles before), a command for
 the die written in the previous cycle takes that write's state instead of
 waiting a cycle (12 cycles before), and a command goes ahead of a waiting
 completion of another die, so that a read to an idle die no longer waits
-behind a command for a busy die (11 cycles before). All three are in the
-design review's table of the C5 review and in run record bound-1.
+behind a command for a busy die that gives way to completions of other dies
+(11 cycles before). All three are in the design review's table of the C5
+review and in run record bound-1.
 
 Reference model
 ---------------
