@@ -549,11 +549,15 @@ and cases C1 and C2 led to the rule that stands now.
        accepted in cycle t, a command X for D in t+1 and a READ Y to an empty
        die in t+2. C5 takes W in t+1, nothing in t+2 (the completion waits a
        cycle for W's write of D), the completion in t+3, X in t+4 and Y in
-       t+5, so Y reaches its die operation in about 11 cycles.
+       t+5, so Y reaches C5 two cycles late. The scheduler loses a third
+       cycle when the C7 read of ``u_cmd_ram`` holds the two pending C5 writes
+       and the full command write buffer stops its pick (the effect of C3).
      - serious
      - None in this release. The specification states the case as a known
-       limit of the 10-cycle bound (Merge and latency, Queue slice).
-     - top ``bound``
+       limit of the 10-cycle bound (Merge and latency, Queue slice), and
+       ``signoff/pending`` lists the miss.
+     - top ``bound`` (``make bound``): 12 cycles at one timing offset of 21,
+       9 at the others. Not one of the sign-off bench runs.
 
 The review's other cases passed: the run ``bound`` as first written (reads to
 idle, empty dies among completions, now part of the run ``merge``), the bypass
@@ -563,7 +567,10 @@ outstanding operation a die, a full response path, a die whose completion
 waits, reset, and the arithmetic of the bound.
 
 Case C9 was found later, by reading the slice's RTL against the
-specification, and its cycles are traced from the RTL.
+specification. The top bench's run ``bound`` then drove it from the top's
+ports: the read to an idle die took 12 cycles where the reading had
+traced 11, and a trace of the slice's C5 and scheduler signals showed the
+third cycle.
 
 Model runs
 ----------

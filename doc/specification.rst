@@ -361,8 +361,9 @@ slice do not delay it at C5, nor do back-to-back commands to one die (Queue
 slice). A command ahead of it for a busy die does not delay it either, unless
 that command arrived after a completion of its own die. It then waits at C5
 for that completion, and the commands behind it in the C4 skid wait with it.
-That case is a known limit of the bound (design review, Review of the slice's
-C5 choice, case C9). The top bench's run ``merge`` sends back-to-back reads to
+That case is a known limit of the bound and misses it by two cycles (12 in the
+top bench's run ``bound``; design review, Review of the slice's C5 choice, case
+C9). The top bench's run ``merge`` sends back-to-back reads to
 empty dies among completions of other dies of the slice, one to four reads to
 one die ahead of a read to an empty die, and reads to empty dies behind a read
 to a busy die while completions arrive. All measure 9 cycles.

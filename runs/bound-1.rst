@@ -6,7 +6,8 @@ bench's directed runs measure it for READs sent to idle, empty dies of one slice
 reaches that slice's C5, where commands and completions take the die state one a cycle. All runs are
 the RTL simulation of the top bench, seed 1 (the top's sign-off bench run ``merge``, and at the second
 change the run ``bound``). Three cases missed the bound at the release RTL of the previous sign-off runs. Three changes of the slice's
-choice at C5 fixed them, one at a time, and every case now measures 9 cycles.
+choice at C5 fixed them, one at a time, and each now measures 9 cycles. A fourth case, found later, misses
+the bound at 12 cycles and is listed (see Case C9).
 
 Cases and results
 -----------------
@@ -74,6 +75,34 @@ change 3 gave +13 ps setup and +4 ps hold at the end of the flow, against +8 ps 
 whose sign-off timing passed. Completions now wait longer under back-to-back commands, and the slice
 bench's mixed run reports 463 die operations a kcycle against 481 with change 2 (workload 389 against
 385).
+
+Case C9
+-------
+
+A reading of the slice's RTL after change 3 found a case that no run drove (design review, case C9). A
+command for a die whose completion arrived just before it waits at C5 for that completion, because it must
+not take the slot that the completion frees, and the C4 skid holds everything behind it. The top bench's
+run ``bound`` (``make bound``, not one of the twelve sign-off runs) now sends a read to die 122, then two
+more reads to die 122 and a probed read to the idle die 123 one a cycle, and sweeps the first read's
+arrival against die 122's completion over 21 offsets. At offset -4 the first read and the completion are
+accepted by slice 3 in one cycle::
+
+    3243  C5 takes the first read (older than the completion)
+    3244  C5 idle: the second read waits for the completion, which waits for the first read's die write
+    3245  C5 takes the completion
+    3246  C5 takes the second read
+    3247  C5 takes the read to die 123, two cycles late
+    3248  command write buffer full after the first read's u_cmd_ram read: no pick
+    3250  the read to die 123 issues; its die operation is valid in 3252
+
+==========  ==========  ===========
+offset       -16 to -5   -4          -3 to +4
+slowest      9           12          9
+==========  ==========  ===========
+
+No RTL change was made for it. The miss stands in the sign-off's open items as ``tarazed_sqe-bound``, and
+``make bound`` passes only while that row lists it (it fails with the row removed). The trace was taken
+with a probe module bound to the slice in a scratch build and is not committed.
 
 What was not run
 ----------------
