@@ -555,7 +555,10 @@ and cases C1 and C2 led to the rule that stands now.
      - serious
      - None in this release. The specification states the case as a known
        limit of the 10-cycle bound (Merge and latency, Queue slice), and
-       ``signoff/pending`` lists the miss.
+       ``signoff/pending`` lists the miss. A fix that lets the later command
+       go first while the completion cannot take C5 measured 9 cycles, but
+       its slice layout missed sign-off hold at input ports and was not
+       landed (run record bound-1).
      - top ``bound`` (``make bound``): 12 cycles at one timing offset of 21,
        9 at the others. Not one of the sign-off bench runs.
 

@@ -95,19 +95,51 @@ accepted by slice 3 in one cycle::
     3248  command write buffer full after the first read's u_cmd_ram read: no pick
     3250  the read to die 123 issues; its die operation is valid in 3252
 
-==========  ==========  ===========
-offset       -16 to -5   -4          -3 to +4
-slowest      9           12          9
-==========  ==========  ===========
+=========  =========  ====  ========
+offset     -16 to -5  -4    -3 to +4
+slowest    9          12    9
+=========  =========  ====  ========
 
-No RTL change was made for it. The miss stands in the sign-off's open items as ``tarazed_sqe-bound``, and
-``make bound`` passes only while that row lists it (it fails with the row removed). The trace was taken
-with a probe module bound to the slice in a scratch build and is not committed.
+The miss stands in the sign-off's open items as ``tarazed_sqe-bound``, and ``make bound`` passes only
+while that row lists it (it fails with the row removed). The trace was taken with a probe module bound to
+the slice in a scratch build and is not committed.
+
+Attempt: change 4
+-----------------
+
+A later command for the completion's own die could go first while the completion cannot take C5 anyway,
+because C5 wrote its die in the previous cycle. It then takes another free slot, as it already does while
+the response path is full, so C5 never stands idle with a command waiting. The completion's wait bound
+grows by the die's 7 other slots, to 291 cycles. The change is one term of the C5 choice in the slice's
+queue::
+
+    assign command_turn = command_valid && (command_first || !retire_able || (command_die != retire_die) ||
+                                            (update_valid && (update_die == retire_die)));
+
+With it, every one of the 21 offsets of the run ``bound`` measured 9 cycles, and the top bench's twelve
+sign-off runs passed with ``bound_own_die`` added to the run ``merge`` (17 of 17 items; every case of
+``merge`` at 9 cycles). The slice bench's fifteen runs, its coverage and its mutants passed (survivor 96
+only; workload 387 die operations a kcycle against 389, mixed 463).
+
+The slice's layout with the change ended the flow at +0.2 ps setup (the ``dop_data`` output budgets) and
++10.4 ps hold. Its sign-off timing then failed hold in both modes at every corner, on input ports only::
+
+    fail hold/func/TT: -0.008401 ns (at least 0), cpl_data[11] to u_completion_inlet.spare_data[10]$_DFFE_PP_/D; 17 of 16040 endpoints miss, by 0.08506 ns in all
+    fail hold/func/FF: -0.006517 ns (at least 0), req_data[87] to u_command_skid.out_data[79]$_DFFE_PP_/D; 16 of 16040 endpoints miss, by 0.04416 ns in all
+
+The sign-off times these inputs from the register at the mean clock arrival (g_die[23].u_die.field[5][6],
+193 ps at TT), and the capturing flops sit on a branch 46 ps later. The flow's ECO stage reported no input
+path among its worst hold paths, so it reads these budgets differently from the sign-off. The change was
+not landed: a new slice layout, the top and a release run from a clean checkout did not fit in the time
+left for this release. What it needs next is hold repair of the slice's input paths against the sign-off's
+reference (or the flow's reading of that reference made equal to it), then the slice's and the top's
+sign-off.
 
 What was not run
 ----------------
 
 The review's cases C3 (a full C5 write buffer after the throttle level falls) and C4 (the scheduler's
 round robin at level 1 or after a ``dop_ready`` stall) have no directed run. They are known limits in the
-design review and the README. The directed cases of the run ``bound`` are now part of the run ``merge``,
-which keeps the top at the twelve bench runs that its limits allow.
+design review and the README. The first directed cases of the run ``bound`` are now part of the run
+``merge``, and the run ``bound`` holds case C9 alone, outside the twelve bench runs that the top's limits
+allow for sign-off.
