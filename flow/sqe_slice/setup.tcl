@@ -11,3 +11,6 @@ set macro_halo 2.0
 set strap_pitch 5.4
 set scan_chains 5
 set place_density 0.62
+
+# the edits on the routed layout see the typical corner too, where the inputs' hold is tightest
+set eco_corners {slow typical fast}
