@@ -539,7 +539,7 @@ and cases C1 and C2 led to the rule that stands now.
      - The RTL freeze section did not name this change or its reason, and
        no formal model covers the C5 choice.
      - minor
-     - The RTL freeze section now names the three C5 changes and their
+     - The RTL freeze section now names the four C5 changes and their
        failing runs. The bench runs are the only check of the rule.
      - slice ``r1``, top ``merge``.
    * - C9
@@ -553,14 +553,14 @@ and cases C1 and C2 led to the rule that stands now.
        cycle when the C7 read of ``u_cmd_ram`` holds the two pending C5 writes
        and the full command write buffer stops its pick (the effect of C3).
      - serious
-     - None in this release. The specification states the case as a known
-       limit of the 10-cycle bound (Merge and latency, Queue slice), and
-       ``signoff/pending`` lists the miss. A fix that lets the later command
-       go first while the completion cannot take C5 measured 9 cycles, but
-       its slice layout missed sign-off hold at input ports and was not
-       landed (run record bound-1).
-     - top ``bound`` (``make bound``): 12 cycles at one timing offset of 21,
-       9 at the others. Not one of the sign-off bench runs.
+     - A later command for the completion's own die now also goes first
+       while the completion cannot take C5 because its die was written in the
+       previous cycle. It takes another free slot, as it does while the
+       response path is full, so C5 never idles with a command waiting. The
+       completion's wait bound grows by the die's 7 other slots to 291
+       cycles (specification, Queue slice).
+     - top ``merge`` (``bound_own_die``, 21 offsets): 12 cycles at one
+       offset before the fix, 9 at every offset after it.
 
 The review's other cases passed: the run ``bound`` as first written (reads to
 idle, empty dies among completions, now part of the run ``merge``), the bypass
@@ -570,10 +570,10 @@ outstanding operation a die, a full response path, a die whose completion
 waits, reset, and the arithmetic of the bound.
 
 Case C9 was found later, by reading the slice's RTL against the
-specification. The top bench's run ``bound`` then drove it from the top's
+specification. A directed case of the top bench then drove it from the top's
 ports: the read to an idle die took 12 cycles where the reading had
 traced 11, and a trace of the slice's C5 and scheduler signals showed the
-third cycle.
+third cycle, which the fix removes with the other two.
 
 Model runs
 ----------

@@ -407,14 +407,11 @@ Not checked
   pins from that analysis and add the partitions' own runs (run ir-2).
 * The top is not signed off: its sign-off drop check stands open under that
   fault of the command.
-* The 10-cycle bound from command to die operation on an idle die is missed
-  by two cycles when a read to the idle die follows two commands for a die
-  whose completion arrives with the first of them (12 cycles in the top
-  bench's run ``bound``, a listed miss; design review, case C9). The other
-  directed cases measure 9 cycles. A full C5 write buffer after the throttle
-  level falls, and the scheduler's round robin at level 1 or after a
-  ``dop_ready`` stall, can delay such a command further (design review,
-  cases C3 and C4). Neither has a directed run.
+* The 10-cycle bound from command to die operation on an idle die is measured
+  by the top bench's directed cases (9 cycles at worst). A full C5 write
+  buffer after the throttle level falls, and the scheduler's round robin at
+  level 1 or after a ``dop_ready`` stall, can delay such a command further
+  (design review, cases C3 and C4). Neither has a directed run.
 * The sign-off DRC reads a drawn fifth of the top's 10 um windows (255 of
   1,271); the rest of the die was not checked by a deck.
 * The hand-off streams are copies of the flow's. They were neither merged with

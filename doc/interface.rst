@@ -465,9 +465,7 @@ For a READ, PROGRAM or ERASE on an idle, empty die with nothing else pending,
 ``dop<s>_valid`` rises nine cycles after the cycle of the command handshake.
 A command that meets copy operations or hold releases at the merge reaches its
 die operation within ten cycles. ``cmd_to_dieop_cycles`` is the largest such
-count on idle dies over a run and must be at most 10. This release misses it
-by two cycles in one case, a read behind a command for a die whose completion
-arrived just before that command (specification, Merge and latency).
+count on idle dies over a run and must be at most 10.
 
 Every accepted command completes exactly once on ``cmd_cpl_*``. A COPY
 completes once, when it retires or at C2 when it is invalid.

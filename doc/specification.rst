@@ -357,16 +357,14 @@ requirement's idle die), ``cmd_to_dieop_cycles`` is at most 10 when
 hold queue, a full C3 skid, a waiting copy, or copy list beats, which the
 loader takes one every two cycles). A command held in a hold queue, or stopped
 at C2 itself, is not a case of this bound. Completions of other dies of the
-slice do not delay it at C5, nor do back-to-back commands to one die (Queue
-slice). A command ahead of it for a busy die does not delay it either, unless
-that command arrived after a completion of its own die. It then waits at C5
-for that completion, and the commands behind it in the C4 skid wait with it.
-That case is a known limit of the bound and misses it by two cycles (12 in the
-top bench's run ``bound``; design review, Review of the slice's C5 choice, case
-C9). The top bench's run ``merge`` sends back-to-back reads to
+slice do not delay it at C5, nor do back-to-back commands to one die, nor a
+command ahead of it for a busy die, also one that arrived just after a
+completion of its own die (Queue slice). The top bench's run ``merge`` sends back-to-back reads to
 empty dies among completions of other dies of the slice, one to four reads to
 one die ahead of a read to an empty die, and reads to empty dies behind a read
-to a busy die while completions arrive. All measure 9 cycles.
+to a busy die while completions arrive, and a read to an empty die behind two
+reads to a die whose completion arrives with the first of them, at 21 offsets.
+All measure 9 cycles.
 
 Copy die operations enter the merge on their own path. They wait for a late
 stream command and for a stream command for an empty die, at most for one run
@@ -463,27 +461,27 @@ A completion never goes ahead of an older command, for the same reason. Of a
 command and a completion that arrive in the same cycle, the command thus takes
 C5 first, also when both are for one die, and then takes a free slot other
 than the one that the completion frees. While the completion cannot be taken,
-because the response path holds three completions, a command goes first
-whatever its die, and a later command for the completion's own die then also
-takes a free slot other than the one that the completion frees. A completion
-delays only later commands for its own die, which is never an empty die, and
-the commands behind them in the C4 skid, which may be for an empty die (a
-known limit given in Merge and latency). The choice is made from
-flops alone (the skid's die and the completion's die), because it steers the
-die multiplexer. A command for the die written in the previous cycle takes the
+because the response path holds three completions or because C5 wrote its die
+in the previous cycle, a command goes first whatever its die, and a later
+command for the completion's own die then also takes a free slot other than
+the one that the completion frees. C5 thus never stands idle while a command
+waits in the C4 skid, and a completion delays only later commands for its own
+die in a cycle in which it takes C5 itself. The choice is made from flops alone
+(the skid's die, the completion's die and the update registers' die), because
+it steers the die multiplexer. A command for the die written in the previous cycle takes the
 state of that write, which the die's flops hold only from the next cycle, so
 back-to-back commands to one die enter one a cycle. A completion for that die
 waits a cycle.
 
 The wait of the oldest waiting completion is bounded. Every command that goes
-ahead of it takes a free slot of another die, and no slot is freed while it
-waits, because only a completion frees one and the slice takes its
-completions in order. At most 31 x 8 = 248 commands can therefore pass it,
-besides the three commands older than it (the slice's order of arrival holds
-four entries). C5 writes wait for at most one C7 read of each die while no
-completion is taken, and the completion waits one cycle more for its own
-die's write. The wait is thus at most 3 + 248 + 32 + 1 = 284 cycles while the
-response path has room. The slice bench's run ``r1`` sends a completion among
+ahead of it takes a free slot, and no slot is freed while it waits, because
+only a completion frees one and the slice takes its completions in order. At
+most 31 x 8 = 248 commands for other dies and 7 for its own die can therefore
+pass it, besides the three commands older than it (the slice's order of
+arrival holds four entries). C5 writes wait for at most one C7 read of each
+die while no completion is taken, and the completion waits one cycle more for
+its own die's write. The wait is thus at most 3 + 248 + 7 + 32 + 1 = 291
+cycles while the response path has room. The slice bench's run ``r1`` sends a completion among
 two rounds of commands to the other 31 dies and then a command to its own
 die. It checks that the completion is freed within 8 cycles of the last
 command for another die (the skid, C5 and the response stage), and that the
@@ -860,15 +858,17 @@ merge's late-first rule, came from a failing top bench run. After the freeze an
 RTL change needs a reason from a sign-off report, a review or a failing test.
 The partitions' assertions that fired in the top's gate simulation before the
 reset synchronizer had brought the partitions' reset low were mended in the
-top bench, without an RTL change. The slice's choice at C5 changed three times, each for a failing top bench
-run on the 10-cycle bound. A completion passed over for three cycles no
-longer takes C5 ahead of reads to idle dies (12 cycles before), a command for
-the die written in the previous cycle takes that write's state instead of
-waiting a cycle (12 cycles before), and a command goes ahead of a waiting
-completion of another die, so that a read to an idle die no longer waits
-behind a command for a busy die that gives way to completions of other dies
-(11 cycles before). All three are in the design review's table of the C5
-review and in run record bound-1.
+top bench, without an RTL change. The slice's choice at C5 changed four times,
+each for a failing top bench run on the 10-cycle bound. A completion passed
+over for three cycles no longer takes C5 ahead of reads to idle dies (12
+cycles before), a command for the die written in the previous cycle takes
+that write's state instead of waiting a cycle (12 cycles before), a command
+goes ahead of a waiting completion of another die, so that a read to an idle
+die no longer waits behind a command for a busy die that gives way to
+completions of other dies (11 cycles before), and a later command for the
+completion's own die goes first while the completion cannot take C5 (12
+cycles before). All four are in the design review's table of the C5 review
+and in run record bound-1.
 
 Reference model
 ---------------

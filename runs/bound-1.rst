@@ -6,23 +6,25 @@ bench's directed runs measure it for READs sent to idle, empty dies of one slice
 reaches that slice's C5, where commands and completions take the die state one a cycle. All runs are
 the RTL simulation of the top bench, seed 1 (the top's sign-off bench run ``merge``, and at the second
 change the run ``bound``). Three cases missed the bound at the release RTL of the previous sign-off runs. Three changes of the slice's
-choice at C5 fixed them, one at a time, and each now measures 9 cycles. A fourth case, found later, misses
-the bound at 12 cycles and is listed (see Case C9).
+choice at C5 fixed them, one at a time. A fourth case, found later, missed the bound at 12 cycles, and a
+fourth change fixed it (see Case C9). Every case now measures 9 cycles.
 
 Cases and results
 -----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 16 16 16
+   :widths: 36 11 13 13 13 13
 
    * - case (slice 2 or 3, reads one a cycle)
      - release RTL
      - C5 change 1 (21c7dd7)
      - C5 change 2 (7d5d885)
      - C5 change 3 (e8c57b4)
+     - C5 change 4
    * - 20 reads to idle dies among 8 completions (``bound_completions``)
      - 12
+     - 9
      - 9
      - 9
      - 9
@@ -31,11 +33,20 @@ Cases and results
      - 9, 10, 11, 12
      - 9, 9, 9, 9
      - 9, 9, 9, 9
+     - 9, 9, 9, 9
    * - reads to idle dies with one read to a busy die among them, 8 completions arriving
        (``bound_behind_busy``)
      - not run
      - 11 (die latencies 1 to 4)
      - 11
+     - 9
+     - 9
+   * - two reads to die 122 around its completion, then a read to idle die 123, 21 offsets
+       (``bound_own_die``)
+     - not run
+     - not run
+     - not run
+     - 12 (offset -4)
      - 9
 
 Change 1: a completion passed over for three cycles took C5 for a cycle, and every READ behind it lost
@@ -100,46 +111,36 @@ offset     -16 to -5  -4    -3 to +4
 slowest    9          12    9
 =========  =========  ====  ========
 
-The miss stands in the sign-off's open items as ``tarazed_sqe-bound``, and ``make bound`` passes only
-while that row lists it (it fails with the row removed). The trace was taken with a probe module bound to
-the slice in a scratch build and is not committed.
+The miss was first listed in the sign-off's open items as ``tarazed_sqe-bound`` (99b8b86), and ``make
+bound`` passed only while that row listed it (it failed with the row removed). The trace was taken with a
+probe module bound to the slice in a scratch build and is not committed.
 
-Attempt: change 4
------------------
+Change 4
+--------
 
-A later command for the completion's own die could go first while the completion cannot take C5 anyway,
-because C5 wrote its die in the previous cycle. It then takes another free slot, as it already does while
-the response path is full, so C5 never stands idle with a command waiting. The completion's wait bound
+A later command for the completion's own die now also goes first while the completion cannot take C5
+anyway, because C5 wrote its die in the previous cycle. It takes another free slot, as it already did while
+the response path was full, so C5 never stands idle with a command waiting. The completion's wait bound
 grows by the die's 7 other slots, to 291 cycles. The change is one term of the C5 choice in the slice's
 queue::
 
     assign command_turn = command_valid && (command_first || !retire_able || (command_die != retire_die) ||
                                             (update_valid && (update_die == retire_die)));
 
-With it, every one of the 21 offsets of the run ``bound`` measured 9 cycles, and the top bench's twelve
-sign-off runs passed with ``bound_own_die`` added to the run ``merge`` (17 of 17 items; every case of
-``merge`` at 9 cycles). The slice bench's fifteen runs, its coverage and its mutants passed (survivor 96
-only; workload 387 die operations a kcycle against 389, mixed 463).
+Every one of the 21 offsets now measures 9 cycles, so ``bound_own_die`` joins the run ``merge``, and the
+run ``bound``, its make target and the pending row are gone again. The top bench's twelve sign-off runs
+pass (every case of ``merge`` at 9 cycles), as do the slice bench's fifteen runs, its coverage and its
+mutants (survivor 96 only; workload 387 die operations a kcycle against 389, mixed 463).
 
-The slice's layout with the change ended the flow at +0.2 ps setup (the ``dop_data`` output budgets) and
-+10.4 ps hold. Its sign-off timing then failed hold in both modes at every corner, on input ports only::
-
-    fail hold/func/TT: -0.008401 ns (at least 0), cpl_data[11] to u_completion_inlet.spare_data[10]$_DFFE_PP_/D; 17 of 16040 endpoints miss, by 0.08506 ns in all
-    fail hold/func/FF: -0.006517 ns (at least 0), req_data[87] to u_command_skid.out_data[79]$_DFFE_PP_/D; 16 of 16040 endpoints miss, by 0.04416 ns in all
-
-The sign-off times these inputs from the register at the mean clock arrival (g_die[23].u_die.field[5][6],
-193 ps at TT), and the capturing flops sit on a branch 46 ps later. The flow's ECO stage reported no input
-path among its worst hold paths, so it reads these budgets differently from the sign-off. The change was
-not landed: a new slice layout, the top and a release run from a clean checkout did not fit in the time
-left for this release. What it needs next is hold repair of the slice's input paths against the sign-off's
-reference (or the flow's reading of that reference made equal to it), then the slice's and the top's
-sign-off.
+The first slice layout with the change failed sign-off hold at input ports (-8.4 ps at TT, cpl_data[11]
+to u_completion_inlet.spare_data[10]), while the flow's ECO stage saw +10.4 ps. Run record eco-3 gives the
+cause, a flow fault, and its fix. With it the slice's sign-off timing passes at +4.1 ps setup and +9.3 ps
+hold (run c9-slack).
 
 What was not run
 ----------------
 
 The review's cases C3 (a full C5 write buffer after the throttle level falls) and C4 (the scheduler's
 round robin at level 1 or after a ``dop_ready`` stall) have no directed run. They are known limits in the
-design review and the README. The first directed cases of the run ``bound`` are now part of the run
-``merge``, and the run ``bound`` holds case C9 alone, outside the twelve bench runs that the top's limits
-allow for sign-off.
+design review and the README. The directed cases of the run ``bound`` are now part of the run ``merge``,
+which keeps the top at the twelve bench runs that its limits allow.

@@ -128,10 +128,14 @@ module sqe_slice_queue
   // one die a cycle. A command goes ahead of a waiting completion unless it
   // is for the completion's die and younger, because the completion would
   // change the slot that it takes, and a completion never passes an older
-  // command. Every command that passes takes a free slot of another die and
-  // no slot frees while the completion waits, so the wait is bounded. The
-  // choice uses flops only, because it steers the wide die multiplexer.
-  assign command_turn = command_valid && (command_first || !retire_able || (command_die != retire_die));
+  // command. A younger command for the completion's die still goes first
+  // while the completion cannot go (its die written in the previous cycle),
+  // so that C5 never idles with a command waiting, and takes another free
+  // slot. Every command that passes takes a free slot and no slot frees while
+  // the completion waits, so the wait is bounded. The choice uses flops only,
+  // because it steers the wide die multiplexer.
+  assign command_turn = command_valid && (command_first || !retire_able || (command_die != retire_die) ||
+                                          (update_valid && (update_die == retire_die)));
   assign command_ready = command_turn && !command_hold;
   assign entry = command_valid && command_ready;
   assign retire_hold = command_turn || (update_valid && (update_die == retire_die));

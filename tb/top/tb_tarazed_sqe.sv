@@ -2874,13 +2874,6 @@ module tb_tarazed_sqe;
         copies_tag_wrap();
         $display("FIGURE cmd_to_dieop_cycles %0d", probe_latency_max);
       end
-      "bound": begin
-        for (int q = 0; q < 128; q++) begin
-          bind_queue(q, {25'd0, 7'(q)});
-        end
-        bound_own_die();
-        $display("FIGURE cmd_to_dieop_cycles %0d", probe_latency_max);
-      end
       "merge": begin
         for (int q = 0; q < 128; q++) begin
           bind_queue(q, {25'd0, 7'(q)});
@@ -2890,6 +2883,7 @@ module tb_tarazed_sqe;
         bound_completions();
         bound_same_die();
         bound_behind_busy();
+        bound_own_die();
         $display("FIGURE cmd_to_dieop_cycles %0d", probe_latency_max);
       end
       default: fail($sformatf("no run named %s", test_name));
