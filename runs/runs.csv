@@ -58,3 +58,17 @@ top-o1,2026-12-22,tarazed_sqe,c47cc7a,signoff,0.0185,0.000,0.014,,0,5396.6,35543
 top-o2,2026-12-22,tarazed_sqe,78c97b3,ir slack electrical,0.028,0.000,0.014,,,5401.2,35010,mesh at 5.556 um a rail and bump rows from y = 14 um: drop/VDD passes (1.62%); drop/VSS 2.36% at u_copy's loaded row (tool row); own check top share at most 1.62%, sum 2.37%; runs/outline-1.rst
 signoff-3,2026-12-22,all levels,cc7653e,make signoff,0.022 / 0.031 / 0.028,0.000,0.011 / 0.010 / 0.014,,0,,,make signoff from a clean checkout: sqe_slice SIGNOFF PASS; sqe_copy SIGNOFF PASS; tarazed_sqe SIGNOFF OPEN (27 pass; ir drop/VSS tool row); own checks pass but sensor-measure (one-cut vias unread; parser fixed in e16a3cf); runs/signoff/
 signoff-4,2026-12-23,all levels,e16a3cf,make signoff,0.022 / 0.031 / 0.028,0.000,0.011 / 0.010 / 0.014,,0,,,make signoff from a clean checkout: sqe_slice SIGNOFF PASS; sqe_copy SIGNOFF PASS; tarazed_sqe SIGNOFF OPEN (27 pass; ir drop/VSS tool row); every own check passes (bound as a listed miss); the release figures of the README; runs/signoff/
+s-mut,2026-12-23,sqe_slice,c00618c,mutants,,,,,,,,slice bench r1 drives a command written again to a slot served from the command RAM: mutant 3 caught; 30 of 30 and 19 of 20 in control logic (survivor 96)
+t-mut,2026-12-23,tarazed_sqe,f64fa7f,mutants,,,,,,,,top bench room drives a read behind writes in slots 0 to 5 of every die: mutant 3 caught; 29 of 30 and 20 of 20 (survivor 14)
+n3-ir,2026-12-23,tarazed_sqe,7a4310c,ir,,,,,,,,sign-off drop tried again: drop/VDD passes; drop/VSS 2.3641% at u_copy's loaded row (266.088 96.914) as before; the tool row stands
+bound-c9,2026-12-23,tarazed_sqe,99b8b86,bench,,,,,,,,case C9 (bound_own_die): 12 cycles at offset -4 of 21 and 9 at the others; listed as tarazed_sqe-bound; runs/bound-1.rst
+c9-slack-1,2026-12-23,sqe_slice,fd63821 + C5 change 4,slack,,,-0.0084,,,,,ECO budgets read on ideal clocks: sign-off hold fails at input ports (TT -8.4 ps; 17 endpoints); runs/eco-3.rst
+c9-slack-2,2026-12-23,sqe_slice,fd63821 + change 4 + ECO budget fix,slack,-0.0022,,,,,,,budgets fixed with slow and fast: hold passes; setup func SS -2.2 ps at cpl_data[9]; runs/eco-3.rst
+c9-slack,2026-12-23,sqe_slice,2829068 + change 4,slack,0.0041,0.000,0.0093,,,4379.3,22255,slice ECO times slow typical fast: sign-off slack 36 of 36; runs/eco-3.rst
+signoff-5,2026-12-23,all levels,f64fa7f,make signoff,0.022 / 0.031 / 0.028,,,,0,,,make signoff from a clean checkout: sqe_slice SIGNOFF PASS; sqe_copy SIGNOFF PASS; tarazed_sqe SIGNOFF OPEN (27 pass; ir drop/VSS tool row); own check flat-timing FAIL (func SS -9.9 ps; cpo_ready into u_copy's drain counters); superseded; runs/flat-2.rst
+signoff-6,2026-12-23,all levels,edd931f,make signoff,0.0041 / 0.031 / ,,,,0,,,make signoff from a clean checkout: sqe_slice SIGNOFF PASS (+4.1 ps setup; +9.3 ps hold); sqe_copy SIGNOFF PASS; stopped in the top's sign-off for the flat-timing fix (flat-1); superseded
+flat-2a,2026-12-23,tarazed_sqe,edd931f,flat timing (flow parasitics),-0.0030,-0.0076,,,,,,func SS: cpl3_data into u_slice3's completion inlet; 4 endpoints; runs/flat-2.rst
+flat-2b,2026-12-23,tarazed_sqe,edd931f + top ECO setup margin 10 ps,flat timing (flow parasitics),0.0090,0.000,0.0104,,,,36079,func SS +9.0 ps; func FF hold +10.4 ps; top sign-off slack 36 of 36 (run t-slack2); runs/flat-2.rst
+c-slack,2026-12-23,sqe_copy,2829068 (ECO budget fix),slack,,,,,,2935.6,18694,copy partition's ECO with the budgets read on the propagated tree (slow and fast): sign-off slack 36 of 36; runs/eco-3.rst
+t-slack,2026-12-23,tarazed_sqe,edd931f,slack,,,,,,5418.0,36035,top on the change-4 slice views with the ECO budget fix: sign-off slack 36 of 36; flat func SS -3.0 ps (flat-2a)
+t-slack2,2026-12-23,tarazed_sqe,edd931f + top ECO setup margin 10 ps,slack,,,,,,5424.4,36079,sign-off slack 36 of 36; runs/flat-2.rst

@@ -1,4 +1,4 @@
-flat-1: the assembled top's setup at the slices' completion inputs
+flat-2: the assembled top's setup at the slices' completion inputs
 ==================================================================
 
 The flat timing of the assembled top (``make flat-timing``: every netlist and its parasitics in one

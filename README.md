@@ -60,44 +60,43 @@ one-cut vias, which e16a3cf mends.
 
 ## Open items
 
-- **Command to die operation, 10-cycle bound** (`tarazed_sqe-bound`): in the top bench's directed run
-  `bound`, back-to-back READs to idle, empty dies of one slice take 11 and 12 cycles while completions for
-  other dies of that slice arrive. A completion passed over at C5 for three cycles takes the stage for a
-  cycle, and every READ behind it loses that cycle. The fix is an RTL change of the slice's C5 choice
-  after the RTL freeze (a command for an empty die ahead of an urgent completion, whose wait the slice's
-  32 dies bound), which needs its own review, layouts and sign-off. `make bound` runs the case in CI and
-  passes only while the miss is listed.
 - **Top static drop** (`tool:` row, run record ir-2): the sign-off drop analysis loads each hardened
-  partition's whole current at one row of its M5 pins. With the release grid its drop/VDD passes (1.62%),
-  and drop/VSS reads 2.36% at u_copy's row, where the current runs along 0.12 um pin straps to the stacks.
-  `make targets` stands in and reads the top's drop where its stacks land on every partition's pins.
+  partition's whole current at one row of its M5 pins. With the release grid its drop/VDD passes, and
+  drop/VSS reads @IRVSS@ at u_copy's row, where the current runs along 0.12 um pin straps to the stacks.
+  The row was tried again this release (run n3-ir, and the release run) with the same result. `make
+  targets` stands in and reads the top's drop where its stacks land on every partition's pins.
 - **DRC coverage**: the sign-off command runs the deck on a drawn fifth of the top's 10 um windows (255 of
   1,271) and finds nothing beyond a stock block's classes. A whole-die run of the flow's KLayout deck on
-  the top's stream was stopped after 89 minutes at rule 186 of 272, at 22.7 GB, so the rest of the die is
-  not checked by a deck. Each partition's own run draws its windows the same way.
-- **Known limit** (design review, case 5): reads of the same die and block as a write held at throttle
-  level 2 wait behind it and can fill a hold queue.
-- **Review of the late-first merge** (design review): six findings were faults of the text and are fixed
-  in the specification; the case in which a bypass load delays the next command (F7) is not driven by a
-  test.
-- **Mutants that no port shows**: the copy partition's survivors 14 and 15 change only what follows a
-  drain CRC failure, which needs a fault inside a staging bank; the top's survivor 14 (the copy walker's
-  count starting at 2) changes no decision, because an entry is present only while the true count is at
-  least one. In the release run the slice's mutants are 26 of 30 and 19 of 20. Tests added after it (run s-slice,
-same draw) catch survivors 5, 10, 14 and 24 (30 of 30). Survivor 96 lowers `cpl_ready` in the cycle after
-the completion inlet stalls, even with its spare entry empty, so a following completion is taken a cycle
-later. Neither the specification nor the interface specification states how many completions the slice
-holds at `cpl` or in which cycle `cpl_ready` must be high, so every port sequence of the mutant obeys the
-valid and ready rules, and no test can show it.
+  the top's stream was stopped after 89 minutes at rule 186 of 272, at 22.7 GB (run outline-1), so the rest
+  of the die is not checked by a deck. Each partition's own run draws its windows the same way.
+- **Known limits** (design review):
+  - case 5: reads of the same die and block as a write held at throttle level 2 wait behind it and can
+    fill a hold queue;
+  - C3: by the review's tracing, a full C5 write buffer (for example after the throttle level falls from
+    2 to 0 with 24 programs queued) can hold a read to an idle die about 31 cycles; the bound's conditions
+    exclude this case only in part;
+  - C4: by the same tracing, the scheduler's round robin can delay an ERASE to an idle die at level 1, and
+    a READ to an idle die after a `dop_ready` stall, beyond 10 cycles;
+  - F7: the case of a hold release whose die empties before C5 is not driven.
+  
+  None of C3, C4 and F7 has a directed run, so their cycle counts are traced, not measured.
+- **Mutants that no port shows**: in the release run the slice's only survivor is 96, which lowers
+  `cpl_ready` in the cycle after the completion inlet stalls, even with its spare entry empty. Neither
+  the specification nor the interface specification states how many completions the slice holds at `cpl`
+  or in which cycle `cpl_ready` must be high, so every port sequence of the mutant obeys the valid and
+  ready rules. The copy partition's survivors 14 and 15 change only what follows a drain CRC failure,
+  which needs a fault inside a staging bank. The top's survivor 14 (the copy walker's count starting at 2)
+  changes no decision, because an entry is present only while the true count is at least one.
 - **Sensor power**: the drop analysis gives the sensor 2.0 mW, where its view states 1 mW; the drop
   figures are pessimistic by that much at the sensor.
 - **Hand-off SDCs** are written by the timer, so the exceptions lose the committed files' comments; their
   reasons stay in `constraints/`.
-- **Top's own size**: 25,047 cells against the plan of 12,000 (specification, Sizes).
+- **Top's own size**: @TOPCELLS@ cells against the plan of 12,000 (specification, Sizes).
 
-RTL freeze is declared at commit a2cf52f (specification, RTL freeze), and the RTL is unchanged since.
-The partitions' assertions now start once the top's reset has reached them, by the top bench (run record
-gatesim-1), with no RTL change.
+The RTL was frozen at commit a2cf52f (specification, RTL freeze). The slice's choice at C5 has changed
+four times since, each for a failing top bench run on the 10-cycle bound (run record bound-1, design
+review C1, C2 and C9), and no other RTL has changed. The partitions' assertions start once the top's reset
+has reached them, by the top bench (run record gatesim-1).
 
 ## Building and testing
 
@@ -117,7 +116,7 @@ and the own checks' bad-input cases. It took 15 minutes on 15 cores.
 | `make tarazed_sqe-route-check`, `sqe_copy-floorplan-check` | floorplan, sensor and scan targets on a layout |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and stand-alone SDCs of every level and the sensor's views in `build/handoff`, each SDC read back with the hand-off views alone |
 | `make signoff` | every level rebuilt, the sign-off command at every level (full and idle power), and the own checks |
-| `make own-checks` | floorplan and sensor checks of the routed top, scan shift, four-state checks, random starts of the top's bench, cross-level targets, flat timing, the listed `bound` miss, each with its bad input |
+| `make own-checks` | floorplan and sensor checks of the routed top, scan shift, four-state checks, random starts of the top's bench, cross-level targets, flat timing, each with its bad input |
 | `make model` | the protocol models (needs Debian's `rumur`; not in CI) |
 | `make picture` | the layout picture above |
 
