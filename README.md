@@ -62,7 +62,7 @@ one-cut vias, which e16a3cf mends.
 
 - **Top static drop** (`tool:` row, run record ir-2): the sign-off drop analysis loads each hardened
   partition's whole current at one row of its M5 pins. With the release grid its drop/VDD passes, and
-  drop/VSS reads @IRVSS@ at u_copy's row, where the current runs along 0.12 um pin straps to the stacks.
+  drop/VSS reads 2.36% at u_copy's row, where the current runs along 0.12 um pin straps to the stacks.
   The row was tried again this release (run n3-ir, and the release run) with the same result. `make
   targets` stands in and reads the top's drop where its stacks land on every partition's pins.
 - **DRC coverage**: the sign-off command runs the deck on a drawn fifth of the top's 10 um windows (255 of
@@ -91,7 +91,7 @@ one-cut vias, which e16a3cf mends.
   figures are pessimistic by that much at the sensor.
 - **Hand-off SDCs** are written by the timer, so the exceptions lose the committed files' comments; their
   reasons stay in `constraints/`.
-- **Top's own size**: @TOPCELLS@ cells against the plan of 12,000 (specification, Sizes).
+- **Top's own size**: 25,047 cells against the plan of 12,000 (specification, Sizes).
 
 The RTL was frozen at commit a2cf52f (specification, RTL freeze). The slice's choice at C5 has changed
 four times since, each for a failing top bench run on the 10-cycle bound (run record bound-1, design
