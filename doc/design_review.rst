@@ -8,7 +8,8 @@ formal models then found further faults in the changed rules. Each table gives
 the failing case, its severity, the fix now in the specification, and the run
 that covers it. Bench runs are named by testbench and ``+test`` name (for
 example ``top hazards``). Every bench run of the three sign-off lists passes at
-commit a2cf52f, as do the model tests and both Murphi models. Where a named run
+commit a2cf52f, as do the model tests and both Murphi models, and the bench runs
+pass again in the release run signoff-7 (commit 77229a6). Where a named run
 does not drive the failing case, the result says so.
 
 First review

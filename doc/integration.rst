@@ -3,7 +3,7 @@ Tarazed-SQE integration notes
 
 Tarazed-SQE sits between the host front end, which fetches commands from 256
 submission queues, and the channel controllers of the 128 dies. It is one hard
-block, ``tarazed_sqe``, 403.9 x 302.9 um in ASAP7 (run signoff-4), with its
+block, ``tarazed_sqe``, 403.9 x 302.9 um in ASAP7 (run signoff-7), with its
 command, AXI4-Lite, clock, reset and scan ports on the west edge and its
 die-operation, completion and copy-data ports on the east edge. It holds four
 hardened slices (``sqe_slice``), a hardened copy partition (``sqe_copy``), the
@@ -154,8 +154,8 @@ lies outside.
 
 In ``func`` the scan ports of the partitions have no setup check, because the
 scan inputs of the flops are not selected with ``scan_en`` low. A flat timing
-run of the assembled block with extracted parasitics (run flat-1: ``func`` SS
-setup +18.6 ps, FF hold +10.2 ps, ``shift`` met) is the arbiter of these
+run of the assembled block with extracted parasitics (run signoff-7: ``func`` SS
+setup +19.7 ps, FF hold +9.3 ps, ``shift`` met) is the arbiter of these
 budgets.
 
 Scan
@@ -178,7 +178,7 @@ token 50 ps outside. In ``shift`` every port has 2 ns outside.
    * - slice ``s``, five each
      - [5s+4:5s]
      - ``clk``
-     - 1,465
+     - 1,465 (four), 1,461
    * - copy partition, four
      - [23:20]
      - ``clk``
@@ -196,8 +196,8 @@ token 50 ps outside. In ``shift`` every port has 2 ns outside.
      - ``sens_clk``
      - 22
 
-The 40,091 scan flops were traced in the routed netlists by the chain script
-(``make scan-shift`` in signoff-4, and run handoff-1). Every flop is in exactly
+The 40,075 scan flops were traced in the routed netlists by the chain script
+(``make scan-shift`` in signoff-7). Every flop is in exactly
 one chain, and every chain shifts intact.
 
 Supply and bumps
@@ -205,7 +205,7 @@ Supply and bumps
 
 The block has one always-on supply, ``VDD`` and ``VSS``, taken from the chip's
 bump array on its M8 and M9 mesh. The grid assumes this array, with the origin
-and mesh of the layout that the drop analysis of signoff-4 read.
+and mesh of the layout that the drop analysis of signoff-7 read.
 
 .. list-table::
    :header-rows: 1
@@ -245,27 +245,27 @@ inside. At the sensor's pins the whole drop is at most 1%.
    * - top, at the partitions' pin landings
      - 2%
      - 1.62% (u_copy, VDD)
-     - signoff-4, ``make targets``
+     - signoff-7, ``make targets``
    * - top, own instances
      - 2%
      - 1.24%
-     - signoff-4, ``make targets``
+     - signoff-7, ``make targets``
    * - slice
      - 1%
-     - 0.25%
-     - signoff-4
+     - 0.31%
+     - signoff-7
    * - copy partition
      - 1%
      - 0.75%
-     - signoff-4
+     - signoff-7
    * - top and partition, summed at the worst pin
      - 3%
      - 2.37% (u_copy, VDD)
-     - signoff-4, ``make targets``
+     - signoff-7, ``make targets``
    * - sensor pins, VDD and VSS
      - 1%
      - 0.45%, 0.34%
-     - signoff-4, ``make sensor-measure``
+     - signoff-7, ``make sensor-measure``
 
 Power at TT, 0.7 V, 25 C:
 
@@ -278,24 +278,24 @@ Power at TT, 0.7 V, 25 C:
      - Idle
      - Run
    * - slice, each
-     - 15.57 mW
+     - 15.56 mW
      - 4.37 mW
-     - signoff-4
+     - signoff-7
    * - copy partition
      - 58.31 mW
      - 26.30 mW
-     - signoff-4
+     - signoff-7
    * - block, partitions included
-     - 135.85 mW
-     - 132.13 mW
-     - signoff-4
+     - 135.88 mW
+     - 132.18 mW
+     - signoff-7
    * - top's own cells, binding RAM and sensor
      - 15.3 mW
      -
-     - signoff-4 less its partitions
+     - signoff-7 less its partitions
 
-Idle standard-cell power is 14.3% of full load over all levels, against 15%
-(signoff-4, ``make targets``).
+Idle standard-cell power is 14.5% of full load over all levels, against 15%
+(signoff-7, ``make targets``).
 Idle has empty queues with AXI4-Lite and the sensor live, and each partition
 stops its own clock at the root when it has no work. For drop analysis each
 256 x 128 SRAM takes 3 mW, each smaller SRAM 1 mW and the sensor 1 mW.
@@ -305,7 +305,7 @@ Sensor
 
 ``u_tsense`` (24 x 18 um) is placed in the top's region against the copy
 partition's west edge, level with the staging bank ``u_bank0``, where the chip
-thermal model puts the hot spot. In signoff-4 it stands at (118.080, 117.504) um,
+thermal model puts the hot spot. In signoff-7 it stands at (118.080, 117.504) um,
 unmirrored, with its center at (130.080, 126.504) um, midway between a VDD and
 a VSS bump. It draws 1 mW from the
 core supply through two VDD and two VSS bars on M5, fed by via stacks from the
@@ -327,7 +327,7 @@ and must not route on M1 to M5 over the sensor and its halo.
    :header-rows: 1
    :widths: 40 20 40
 
-   * - Item (``make sensor-measure``, layout of signoff-4)
+   * - Item (``make sensor-measure``, layout of signoff-7)
      - Limit
      - Measured
    * - instances in the halo
@@ -349,7 +349,7 @@ and must not route on M1 to M5 over the sensor and its halo.
 
 The sensor's drop is shared as 0.7% on the mesh above it and 0.3% in its
 straps and via stacks, with at least 20 cuts a rail onto its bars (420 a rail
-in signoff-4).
+in signoff-7).
 
 Hand-off views
 --------------
@@ -386,7 +386,7 @@ sign-off installation.
 
 Each SDC is read into a fresh timer session at each corner with the netlist,
 Liberty and SPEF of its folder, the partitions' and sensor's views, and the
-kit's cells and SRAMs. In signoff-4 (as in run handoff-1) every constraint
+kit's cells and SRAMs. In signoff-7 (as in run handoff-1) every constraint
 matched its object at every corner: 1,254 and 1,252 constraints in the slice, 2,316 and 2,314 in the
 copy partition and 4,117 in each mode of the top, with one clock in each
 partition and three in the top. The reference registers of the port delays
@@ -402,7 +402,7 @@ Not checked
 
 * The hand-off views were not run through the sign-off command.
 * The block's own drop analysis loads each partition's current at one row of
-  its pins and reads 2.36% (VSS) at the copy partition's row (signoff-4). The
+  its pins and reads 2.36% (VSS) at the copy partition's row (signoff-7). The
   figures above take the top's drop where its stacks land on the partitions'
   pins from that analysis and add the partitions' own runs (run ir-2).
 * The top is not signed off: its sign-off drop check stands open under that
@@ -413,8 +413,10 @@ Not checked
   level 1 or after a ``dop_ready`` stall, can delay such a command further
   (design review, cases C3 and C4). Neither has a directed run.
 * The sign-off DRC reads a drawn fifth of the top's 10 um windows (255 of
-  1,271); the rest of the die was not checked by a deck.
+  1,271). A second draw of 255 windows (run drc-s2) passed as well; the two
+  draws cover at most 510 windows, and the rest of the die was not checked by
+  a deck.
 * The hand-off streams are copies of the flow's. They were neither merged with
   the chip nor compared.
 * The figures of run handoff-1 are of the top of top-v7 with the partitions at
-  their target outlines; those of signoff-4 are of the release layouts.
+  their target outlines; those of signoff-7 are of the release layouts.

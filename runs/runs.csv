@@ -72,3 +72,5 @@ flat-2b,2026-12-23,tarazed_sqe,edd931f + top ECO setup margin 10 ps,flat timing 
 c-slack,2026-12-23,sqe_copy,2829068 (ECO budget fix),slack,,,,,,2935.6,18694,copy partition's ECO with the budgets read on the propagated tree (slow and fast): sign-off slack 36 of 36; runs/eco-3.rst
 t-slack,2026-12-23,tarazed_sqe,edd931f,slack,,,,,,5418.0,36035,top on the change-4 slice views with the ECO budget fix: sign-off slack 36 of 36; flat func SS -3.0 ps (flat-2a)
 t-slack2,2026-12-23,tarazed_sqe,edd931f + top ECO setup margin 10 ps,slack,,,,,,5424.4,36079,sign-off slack 36 of 36; runs/flat-2.rst
+signoff-7,2026-12-23,all levels,77229a6,make signoff,0.0041 / 0.0308 / 0.0243,0.000,0.0093 / 0.0100 / 0.0112,,0,,143793,make signoff from a clean checkout: sqe_slice SIGNOFF PASS; sqe_copy SIGNOFF PASS; tarazed_sqe SIGNOFF OPEN (27 pass; ir drop/VSS tool row); every own check passes (flat func SS +19.7 ps and FF hold +9.3 ps; idle power 14.5%; SLVT 6.7%); the release figures of the README; runs/signoff/
+drc-s2,2026-12-23,tarazed_sqe,77229a6 flow (second build folder),drc --seed 2,,,,,0,,,a second draw of 255 of 1271 windows: drc passes (3 of 3 items); overlap with the release run's draw not measured

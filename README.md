@@ -36,8 +36,8 @@ which passed every own check (the target ended with status 0). Later commits cha
 
 | target (specification) | limit | measured | source | state |
 |---|---|---|---|---|
-| clock `clk`, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns | every level meets it; flat top +25.2 ps | sign-off slack; `make flat-timing` | met |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | every level meets it; flat top +10.0 ps at FF | same | met |
+| clock `clk`, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns | every level meets it; flat top +19.7 ps | sign-off slack; `make flat-timing` | met |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | every level meets it; flat top +9.3 ps at FF | same | met |
 | port budgets | as stated | constraints pass the sdc check at every level; the hand-off SDCs stand alone (18 of 18 sessions) | sign-off sdc; `make handoff` | met |
 | command to die operation, idle die | <= 10 cycles | 9 in the workload and in every directed case of the run `merge` (completions, back-to-back commands to one die, a busy die, a die whose completion meets its own later commands at 21 offsets) | top bench | met in every run; cases C3 and C4 of the design review are traced, not run |
 | copy in and out | 1,000 words a kcycle | 1,000 and 1,000 | top and copy benches | met |
@@ -50,7 +50,7 @@ which passed every own check (the target ended with status 0). Later commits cha
 | static drop per rail | 3% in all, top at most 2% | top at the partitions' pin landings at most 1.62% (u_copy VDD), sum with the partition's own at most 2.37%; top's own instances 1.24% | `make targets`; the sign-off drop of the top is open (`tool:` row) | met by the own check |
 | sensor: halo, keep-off, clock zone, distance to the banks | 4 um, M1 to M5, 10 um, <= 40 um | free, blocked, no other clock, 28.4 um | `make tarazed_sqe-route-check`, `make sensor-measure` | met |
 | sensor supply drop | <= 1% | 0.45% VDD, 0.34% VSS | `make targets` | met |
-| scan chains | one clock each, about 1,500 flops at most | slices 5 x 1,465, copy partition 4 x 978, top 6 x 1,110, 199 and 22; every chain shifts intact | `make scan-shift` | met |
+| scan chains | one clock each, about 1,500 flops at most | slices 4 x 1,465 and 1,461, copy partition 3 x 978 and 977, top 5 x 1,110 and 1,109, 199 and 22; every chain shifts intact | `make scan-shift` | met |
 | known controls after reset | no control output unknown | none at any level; six random starts of the top pass | `make xcheck`, `make random-start` | met |
 | coverage | 90% lines and branches | slice 100% and 99.5%, copy partition 99.4% and 99.6%, top 99.7% and 98.8% | sign-off coverage | met |
 | mutants | 85% of 30, 70% of 20 control | slice 100% and 95%, copy partition 93% and 95%, top 97% and 100% | sign-off mutants | met |
@@ -65,7 +65,9 @@ which passed every own check (the target ended with status 0). Later commits cha
   The row was tried again this release (run n3-ir, and the release run) with the same result. `make
   targets` stands in and reads the top's drop where its stacks land on every partition's pins.
 - **DRC coverage**: the sign-off command runs the deck on a drawn fifth of the top's 10 um windows (255 of
-  1,271) and finds nothing beyond a stock block's classes. A whole-die run of the flow's KLayout deck on
+  1,271) and finds nothing beyond a stock block's classes. A second draw (`--seed 2`, run drc-s2, on the
+  release commit's layout built in a second build folder) passed too; the two draws cover at most 510
+  windows. A whole-die run of the flow's KLayout deck on
   the top's stream was stopped after 89 minutes at rule 186 of 272, at 22.7 GB (run outline-1), so the rest
   of the die is not checked by a deck. Each partition's own run draws its windows the same way.
 - **Known limits** (design review):
@@ -79,6 +81,10 @@ which passed every own check (the target ended with status 0). Later commits cha
   - F7: the case of a hold release whose die empties before C5 is not driven.
   
   None of C3, C4 and F7 has a directed run, so their cycle counts are traced, not measured.
+- **Mutants**: in the release run the copy partition's control mutant 103 (`u_drain.busy`'s
+  `access_valid` term stuck at 0) counts as a survivor because its proof did not finish in time. In run
+  signoff-6, at the same copy RTL and bench, the proof showed it changes no output. Another sign-off ran
+  beside the release run, so the time-out depends on the machine's load.
 - **Mutants that no port shows**: in the release run the slice's only survivor is 96, which lowers
   `cpl_ready` in the cycle after the completion inlet stalls, even with its spare entry empty. Neither
   the specification nor the interface specification states how many completions the slice holds at `cpl`
