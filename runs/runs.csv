@@ -74,3 +74,4 @@ t-slack,2026-12-23,tarazed_sqe,edd931f,slack,,,,,,5418.0,36035,top on the change
 t-slack2,2026-12-23,tarazed_sqe,edd931f + top ECO setup margin 10 ps,slack,,,,,,5424.4,36079,sign-off slack 36 of 36; runs/flat-2.rst
 signoff-7,2026-12-23,all levels,77229a6,make signoff,0.0041 / 0.0308 / 0.0243,0.000,0.0093 / 0.0100 / 0.0112,,0,,143793,make signoff from a clean checkout: sqe_slice SIGNOFF PASS; sqe_copy SIGNOFF PASS; tarazed_sqe SIGNOFF OPEN (27 pass; ir drop/VSS tool row); every own check passes (flat func SS +19.7 ps and FF hold +9.3 ps; idle power 14.5%; SLVT 6.7%); the release figures of the README; runs/signoff/
 drc-s2,2026-12-23,tarazed_sqe,77229a6 flow (second build folder),drc --seed 2,,,,,0,,,a second draw of 255 of 1271 windows: drc passes (3 of 3 items); overlap with the release run's draw not measured
+release-1,2026-12-23,all levels,0e24801,signoff run --release,,,,,0,,,on the build of signoff-7: sqe_slice SIGNOFF PASS (29); sqe_copy SIGNOFF PASS (29); tarazed_sqe SIGNOFF FAIL (29 pass; ir drop/VSS open as the tool row and a release allows nothing open); runs/signoff/release.txt

@@ -18,7 +18,8 @@ against the copy partition's west edge) south-west.
 **Status:** both partitions are signed off (`SIGNOFF PASS`). The top passes 27 checks and is
 `SIGNOFF OPEN`, not signed off: its static drop check stands open under a fault of the sign-off command
 (`tool:` row), with the project's own drop check passing in its place. Every target of the specification
-is met, the top's sign-off drop by the own check only. Release 1.0 is tagged at the release commit with
+is met in the measured runs, the top's sign-off drop by the own check only; two traced cases of the design
+review (C3 and C4, without a run) can delay a command to an idle die past its bound. Release 1.0 is tagged at the release commit with
 that item open, and `signoff run --release` fails at the top on it, since a release allows nothing open.
 Every open item stands in `signoff/pending` and under Open items below.
 
@@ -26,7 +27,11 @@ Every open item stands in `signoff/pending` and under Open items below.
 
 All figures come from one `make signoff` from a clean checkout at commit 77229a6, run signoff-7 (build
 folder empty, sign-off runs with `--record`, figures in `runs/signoff.csv`, excerpts in `runs/signoff/`),
-which passed every own check (the target ended with status 0). Later commits change documents, run records and tests only.
+which passed every own check (the target ended with status 0). Its recorded figures were committed at
+0e24801, the release commit (tag `v1.0`), and `signoff run --release` then ran at that commit on the
+same build at every level: `sqe_slice` and `sqe_copy` give SIGNOFF PASS (29 checks each,
+the lock compared), and `tarazed_sqe` gives SIGNOFF FAIL with 29 checks passed and ir failed, its
+`tool:` row being open (`runs/signoff/release.txt`). Later commits change documents and run records only.
 
 | level | sign-off verdict | setup slack (SS) | hold slack (FF) | DRC | power (TT) | own drop |
 |---|---|---|---|---|---|---|
