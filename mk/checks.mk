@@ -9,7 +9,7 @@ SCAN_NETLISTS_sqe_copy := $(BUILD)/sqe_copy/6_final.v
 # the top's partitions are black boxes in its netlist: their own netlists carry its chains
 SCAN_NETLISTS_tarazed_sqe := $(BUILD)/tarazed_sqe/6_final.v $(SCAN_NETLISTS_sqe_slice) $(SCAN_NETLISTS_sqe_copy)
 
-.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad random-start $(foreach level,$(LEVELS),$(level)-scan-shift $(level)-xcheck)
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad random-start drc-whole drc-whole-bad $(foreach level,$(LEVELS),$(level)-scan-shift $(level)-xcheck)
 
 scan-shift: $(addsuffix -scan-shift,$(LEVELS))
 xcheck: $(addsuffix -xcheck,$(LEVELS))
@@ -60,3 +60,18 @@ random-start:
 		$(call random_start_sim_run,tb/top/tarazed_sqe.f,$$start,tarazed_sqe) +test=idle > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
 		echo "random start $$start: $$(tail -1 $$log)"; \
 	done
+
+# the kit's deck on the whole top: the sign-off draws a fifth of the windows, this covers the rest (over two
+# hours, so not in ci); a class beyond those that the same level's sign-off run counts as stock fails
+DRC_WHOLE := $(CHECKS_OUT)/drc-whole
+drc-whole: $(BUILD)/tarazed_sqe/6_final.odb
+	@mkdir -p $(DRC_WHOLE)
+	sha256sum $(BUILD)/tarazed_sqe/views/tarazed_sqe.gds > $(DRC_WHOLE)/gds.sha256
+	klayout -b -r $(PLATFORM_DIR)/drc/asap7.lydrc -rd in_gds=$(BUILD)/tarazed_sqe/views/tarazed_sqe.gds \
+		-rd report_file=$(DRC_WHOLE)/tarazed_sqe.lyrdb > $(DRC_WHOLE)/deck.log 2>&1
+	python3 scripts/drc_rules.py $(DRC_WHOLE)/tarazed_sqe.lyrdb --stock $(BUILD)/signoff/tarazed_sqe-full/drc/violations.txt
+
+drc-whole-bad:
+	@if python3 scripts/drc_rules.py tests/cases/drc_bad/whole.lyrdb --stock tests/cases/drc_bad/stock.txt; then \
+		echo "drc-whole passed a class beyond the stock ones"; exit 1; fi
+	@echo "drc-whole failed the made-up report, as it must"
