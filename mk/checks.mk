@@ -9,7 +9,7 @@ SCAN_NETLISTS_sqe_copy := $(BUILD)/sqe_copy/6_final.v
 # the top's partitions are black boxes in its netlist: their own netlists carry its chains
 SCAN_NETLISTS_tarazed_sqe := $(BUILD)/tarazed_sqe/6_final.v $(SCAN_NETLISTS_sqe_slice) $(SCAN_NETLISTS_sqe_copy)
 
-.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad random-start $(foreach level,$(LEVELS),$(level)-scan-shift $(level)-xcheck)
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad random-start limits $(foreach level,$(LEVELS),$(level)-scan-shift $(level)-xcheck)
 
 scan-shift: $(addsuffix -scan-shift,$(LEVELS))
 xcheck: $(addsuffix -xcheck,$(LEVELS))
@@ -60,3 +60,21 @@ random-start:
 		$(call random_start_sim_run,tb/top/tarazed_sqe.f,$$start,tarazed_sqe) +test=idle > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
 		echo "random start $$start: $$(tail -1 $$log)"; \
 	done
+
+# the top bench's directed cases of the known limits C3, C4 and F7 against the specification's 10-cycle
+# bound. A case that misses it passes here only while signoff/pending lists its row tarazed_sqe-limits-<case>,
+# and any other failure of the run fails the target.
+LIMITS_MISS := : limits \([a-z_]*\): .*, more than 10$$
+limits:
+	@mkdir -p $(CHECKS_OUT)
+	@log=$(CHECKS_OUT)/limits.log; \
+	if $(call sim_run,tb/top/tarazed_sqe.f) +test=limits > $$log 2>&1; then grep -h '^FIGURE' $$log; echo "limits: BENCH PASS"; exit 0; fi; \
+	grep -h '^FIGURE' $$log; \
+	if grep 'ERROR' $$log | grep -v '$(LIMITS_MISS)' | grep .; then tail -5 $$log; exit 1; fi; \
+	status=0; for case in $$(sed -n 's/.*$(LIMITS_MISS)/\1/p' $$log | sort -u); do \
+		if grep -q "^tarazed_sqe-limits-$$case " signoff/pending; then \
+			echo "limits $$case: listed miss:"; grep "^tarazed_sqe-limits-$$case " signoff/pending; \
+		else echo "limits $$case: a miss that signoff/pending does not list"; status=1; fi; \
+	done; \
+	if ! grep -q '$(LIMITS_MISS)' $$log; then tail -5 $$log; status=1; fi; \
+	exit $$status

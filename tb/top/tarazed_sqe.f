@@ -54,3 +54,4 @@ tb/top/tb_die_channel.sv
 tb/top/tb_copy_channel.sv
 tb/top/tb_axil_master.sv
 tb/top/tb_tarazed_sqe.sv
+tb/top/tb_limits_watch.sv

@@ -778,4 +778,47 @@ package tb_sqe_scoreboard_pkg;
     copy_out_total[n]++;
   endfunction
 
+  // run limits: what the watcher saw of each measured command's way (by key), of the throttle, and of
+  // the state that each case must reach. The watcher is bound into the bench only where the file list
+  // names it.
+  bit limits_watching = 0;
+  bit limits_watch [int];
+  longint limits_sent [int];
+  string limits_broken [int];
+  bit limits_beyond_c2 [int];
+  bit limits_trace = 0;
+  int limits_level = 0;
+  longint limits_fall = -1;
+  longint limits_grant = -1;
+
+  // case C3: cycles in which the read waits with a full command write buffer, before C5 and at the pick
+  int limits_buffer_key = -1;
+  int limits_buffer_entry_stops = 0;
+  int limits_buffer_pick_stops = 0;
+
+  // case C4: picks that went to another die while the measured command's die asked
+  int limits_pick_key = -1;
+  int limits_pick_lost = 0;
+  int limits_pick_lost_to_program = 0;
+
+  // case F7: the released erase's merge and C5, and the completion that empties its die
+  int limits_release_key = -1;
+  int limits_release_busy_key = -1;
+  int limits_release_die = -1;
+  longint limits_release_ready = -1;
+  longint limits_release_win = -1;
+  bit limits_release_busy = 0;
+  bit limits_release_beat_stream = 0;
+  longint limits_release_c5 = -1;
+  bit limits_release_bypass = 0;
+  longint limits_release_emptied = -1;
+
+  function automatic void limits_measure(command_t c);
+    int key;
+    key = key_of(c.qid, c.cid);
+    limits_watch[key] = 1;
+    limits_broken[key] = "";
+    limits_beyond_c2[key] = 0;
+  endfunction
+
 endpackage

@@ -2795,6 +2795,405 @@ module tb_tarazed_sqe;
     $display("reads behind two reads to a die coming free: slowest %0d cycles", slowest);
   endtask
 
+  // latency of a measured command, failed only when its way met every condition of the bound. The
+  // message names the case, which make limits matches against signoff/pending.
+  function automatic int limits_judge(command_t c, string name);
+    int key;
+    int latency;
+    key = key_of(c.qid, c.cid);
+    latency = int'(dop_cycle_of[int'(c.cid)] - limits_sent[key]);
+    if (limits_broken[key] == "" && latency > 10) begin
+      fail($sformatf("limits %s: %s cid %0d to the idle, empty die %0d took %0d cycles within the bound's conditions, more than 10",
+                     name, c.opcode == OPC_READ ? "READ" : (c.opcode == OPC_ERASE ? "ERASE" : "PROGRAM"), c.cid,
+                     c.die, latency));
+    end
+    return latency;
+  endfunction
+
+  function automatic string limits_verdict(command_t c);
+    int key;
+    key = key_of(c.qid, c.cid);
+    return limits_broken[key] == "" ? "within the bound's conditions" : {"outside the bound: ", limits_broken[key]};
+  endfunction
+
+  // a clk edge that is also a rising edge of axi_clk, so that a register write lands at a fixed delay
+  task automatic wait_axi_edge(longint at);
+    do begin
+      @(posedge clk);
+      #(period_ns * 0.05);
+    end while (cycle < at || axi_clk !== 1'b1);
+  endtask
+
+  // worst latency of a case's measured commands, within the bound's conditions [0] and outside them [1]
+  int limits_worst [2];
+  string limits_worst_at [2];
+
+  function automatic void limits_start();
+    for (int i = 0; i < 2; i++) begin
+      limits_worst[i] = -1;
+      limits_worst_at[i] = "";
+    end
+  endfunction
+
+  function automatic void limits_tally(command_t c, int latency, string at);
+    int outside;
+    outside = limits_broken[key_of(c.qid, c.cid)] != "";
+    if (latency > limits_worst[outside]) begin
+      limits_worst[outside] = latency;
+      limits_worst_at[outside] = outside ? {at, ", ", limits_broken[key_of(c.qid, c.cid)]} : at;
+    end
+  endfunction
+
+  // the figure is the worst within the bound's conditions, or the worst outside them where none was within
+  function automatic void limits_summary(string name, string what);
+    if (limits_worst[0] >= 0) begin
+      $display("%s: slowest within the bound's conditions %0d cycles (%s)", what, limits_worst[0], limits_worst_at[0]);
+    end
+    if (limits_worst[1] >= 0) begin
+      $display("%s: slowest outside them %0d cycles (%s)", what, limits_worst[1], limits_worst_at[1]);
+    end
+    $display("FIGURE limits_%s_cycles %0d", name, limits_worst[0] >= 0 ? limits_worst[0] : limits_worst[1]);
+  endfunction
+
+  // C5 review, case C3: 24 programs wait at level 2 on dies 32 to 55 of slice 1. When the level falls
+  // to 0 the scheduler issues them one a cycle, each read from u_cmd_ram, so C5 writes wait in the
+  // command write buffer. One to six programs for dies 32 to 37 and a read to the idle, empty die 63
+  // follow one a cycle, from 8 cycles before the fall to 24 cycles after it. Five programs fit in the
+  // skids between C2 and C5, and a sixth can stop C2, which takes the read out of the bound.
+  task automatic limits_write_buffer();
+    command_t ahead [6];
+    command_t probe;
+    longint write_at;
+    longint fall;
+    int lag;
+    int latency;
+    int full_rounds;
+    int dropped;
+    watchdog_cycles = cycle + 120000;
+    limits_start();
+    full_rounds = 0;
+    dropped = probe_not_idle;
+    sensor_code(10'h3C0);
+    reg_write(REG_CTRL, 32'h3);
+    wait_temp(10'h3C0, 3 * CONVERSION);
+    expect_level(2, "code above the upper threshold");
+
+    // delay from a CTRL write to the fall of prog_stop
+    wait_axi_edge(cycle + 4);
+    write_at = cycle;
+    reg_write(REG_CTRL, 32'h1);
+    wait_cycles(4);
+    lag = int'(limits_fall - write_at);
+    if (limits_fall < write_at || lag > 40) begin
+      fail($sformatf("bench: prog_stop did not fall after the CTRL write in cycle %0d", write_at));
+      return;
+    end
+
+    for (int count = 1; count <= 6; count++) begin
+      for (int offset = -8; offset <= 24; offset++) begin
+        reg_write(REG_CTRL, 32'h3);
+        wait_cycles(4);
+        if (limits_level != 2) begin
+          fail("bench: throttle level 2 did not return");
+        end
+        set_throttle_mode(2);
+        for (int d = 32; d < 56; d++) begin
+          send(host_command(OPC_PROGRAM, d, 100 + offset + 8, 0, GATE_NONE));
+        end
+        wait_host_idle(30);
+        set_throttle_mode(-1);
+
+        // the fall lands lag cycles after a write on an axi_clk edge
+        wait_axi_edge(cycle);
+        write_at = cycle + 20;
+        fall = write_at + lag;
+        for (int k = 0; k < count; k++) begin
+          ahead[k] = host_command(OPC_PROGRAM, 32 + k, 200, 0, GATE_NONE);
+        end
+        ahead[0].not_before = fall + offset;
+        probe = host_command(OPC_READ, 63, 300 + offset + 8, 0, GATE_NONE);
+        probe.probe = 1;
+        for (int k = 0; k < count; k++) begin
+          send(ahead[k]);
+        end
+        send(probe);
+        limits_measure(probe);
+        limits_buffer_key = key_of(probe.qid, probe.cid);
+        limits_buffer_entry_stops = 0;
+        limits_buffer_pick_stops = 0;
+        limits_trace = 1;
+        wait_axi_edge(write_at);
+        reg_write(REG_CTRL, 32'h1);
+        wait_quiet(4000, "programs released by a fall to level 0");
+        limits_trace = 0;
+        if (limits_fall != fall) begin
+          fail($sformatf("bench: prog_stop fell in cycle %0d, expected %0d", limits_fall, fall));
+        end
+        latency = limits_judge(probe, "write_buffer");
+        limits_tally(probe, latency, $sformatf("%0d programs ahead, offset %0d", count, offset));
+        if (limits_buffer_entry_stops + limits_buffer_pick_stops > 0) begin
+          full_rounds++;
+        end
+        $display("write buffer, %0d ahead, offset %0d: level fell in cycle %0d, read to die 63 taken in %0d, issued after %0d cycles; with the command buffer full it waited %0d cycles for C5 and %0d at the pick, %s",
+                 count, offset, fall, limits_sent[key_of(probe.qid, probe.cid)], latency, limits_buffer_entry_stops,
+                 limits_buffer_pick_stops, limits_verdict(probe));
+      end
+    end
+    limits_buffer_key = -1;
+    reg_write(REG_CTRL, 32'h0);
+    if (probe_not_idle != dropped) begin
+      fail($sformatf("bench: %0d reads to die 63 found their die busy", probe_not_idle - dropped));
+    end
+    if (full_rounds == 0) begin
+      fail("write buffer: the read to die 63 never waited while the command write buffer was full");
+    end
+    $display("write buffer: the read waited on a full command write buffer in %0d rounds", full_rounds);
+    limits_summary("write_buffer", "write buffer");
+  endtask
+
+  // C5 review, case C4, first part: at level 1 (RATE 64, sensor off) programs for dies 42 and 43 are
+  // sent just after a grant. The first takes that grant's credit or the next one, and the second
+  // waits for the grant after it, with the other class's pointer past die 42, so that die 43 goes
+  // ahead of die 52 when both ask in one cycle. An erase to the idle, empty die 52 is sent from 12
+  // cycles before that grant to the grant itself.
+  task automatic limits_round_robin_erase();
+    command_t first;
+    command_t waiting;
+    command_t erase;
+    longint grant;
+    longint start;
+    int latency;
+    int lost_rounds;
+    int dropped;
+    watchdog_cycles = cycle + 40000;
+    limits_start();
+    lost_rounds = 0;
+    dropped = probe_not_idle;
+    reg_write(REG_RATE, 32'd64);
+    throttle_rate = 64;
+    reg_write(REG_CTRL, 32'h2);
+    wait_cycles(200);
+    expect_level(1, "throttle on with the sensor off");
+    set_throttle_mode(1);
+    for (int offset = -12; offset <= 0; offset++) begin
+      wait_quiet(2000, "before an erase against a granted program");
+      grant = limits_grant;
+      while (limits_grant == grant) begin
+        @(posedge clk);
+      end
+      first = host_command(OPC_PROGRAM, 42, 100 + offset + 12, 0, GATE_NONE);
+      waiting = host_command(OPC_PROGRAM, 43, 100 + offset + 12, 0, GATE_NONE);
+      send(first);
+      send(waiting);
+
+      // a slice keeps a credit while it sleeps, so the first program may issue at once
+      start = cycle;
+      while (!dop_cycle_of.exists(int'(first.cid)) && cycle - start < 200) begin
+        @(posedge clk);
+      end
+      grant = limits_grant + 64;
+      erase = host_command(OPC_ERASE, 52, 300 + offset + 12, 0, GATE_NONE);
+      erase.not_before = grant + offset;
+      erase.probe = 1;
+      send(erase);
+      limits_measure(erase);
+      limits_pick_key = key_of(erase.qid, erase.cid);
+      limits_pick_lost = 0;
+      limits_pick_lost_to_program = 0;
+      limits_trace = 1;
+      wait_quiet(2000, "an erase against a granted program");
+      limits_trace = 0;
+      if (dop_cycle_of[int'(waiting.cid)] <= grant || dop_cycle_of[int'(waiting.cid)] > grant + 10) begin
+        fail($sformatf("bench: program for die 43 issued in cycle %0d, expected just after the grant in cycle %0d",
+                       dop_cycle_of[int'(waiting.cid)], grant));
+      end
+      latency = limits_judge(erase, "round_robin_erase");
+      limits_tally(erase, latency, $sformatf("offset %0d", offset));
+      if (limits_pick_lost_to_program > 0) begin
+        lost_rounds++;
+      end
+      $display("round robin at level 1, offset %0d: grant in cycle %0d, erase to die 52 taken in %0d, issued after %0d cycles, program for die 43 issued in %0d, %0d picks lost to a program, %s",
+               offset, grant, limits_sent[key_of(erase.qid, erase.cid)], latency, dop_cycle_of[int'(waiting.cid)],
+               limits_pick_lost_to_program, limits_verdict(erase));
+    end
+    limits_pick_key = -1;
+    set_throttle_mode(-1);
+    reg_write(REG_CTRL, 32'h0);
+    if (probe_not_idle != dropped) begin
+      fail($sformatf("bench: %0d erases to die 52 found their die busy", probe_not_idle - dropped));
+    end
+    if (lost_rounds == 0) begin
+      fail("round robin at level 1: the erase to die 52 never lost a pick to a program");
+    end
+    $display("round robin at level 1: the erase lost a pick to a program in %0d rounds", lost_rounds);
+    limits_summary("round_robin_erase", "round robin at level 1");
+  endtask
+
+  // C5 review, case C4, second part: the dop ports take nothing while one read queues on each of dies
+  // 32 to 62. dop_ready returns in cycle D, and a read to the idle, empty die 63, last in the read
+  // pointer's order, is sent from 3 cycles before D to 24 cycles after it.
+  task automatic limits_round_robin_stall();
+    command_t queued [31];
+    command_t probe;
+    longint resume;
+    int latency;
+    int lost_rounds;
+    int dropped;
+    watchdog_cycles = cycle + 40000;
+    limits_start();
+    lost_rounds = 0;
+    dropped = probe_not_idle;
+    for (int offset = -3; offset <= 24; offset++) begin
+      wait_quiet(2000, "before reads queued behind a stall");
+      dop_ready_percent = 0;
+      wait_cycles(2);
+      for (int k = 0; k < 31; k++) begin
+        queued[k] = host_command(OPC_READ, 32 + k, 500 + offset + 3, 0, GATE_NONE);
+        send(queued[k]);
+      end
+      wait_host_idle(20);
+      resume = cycle + 8;
+      probe = host_command(OPC_READ, 63, 600 + offset + 3, 0, GATE_NONE);
+      probe.not_before = resume + offset;
+      probe.probe = 1;
+      send(probe);
+      limits_measure(probe);
+      limits_pick_key = key_of(probe.qid, probe.cid);
+      limits_pick_lost = 0;
+      limits_trace = 1;
+
+      // the channels draw dop_ready later in the cycle
+      do begin
+        @(posedge clk);
+        #(period_ns * 0.05);
+      end while (cycle < resume);
+      dop_ready_percent = 100;
+      wait_quiet(2000, "reads queued behind a stall");
+      limits_trace = 0;
+      latency = limits_judge(probe, "round_robin_stall");
+      limits_tally(probe, latency, $sformatf("offset %0d", offset));
+      if (limits_pick_lost > 0) begin
+        lost_rounds++;
+      end
+      $display("round robin after a stall, offset %0d: dop_ready back in cycle %0d, read to die 63 taken in %0d, issued after %0d cycles, %0d picks lost to other reads, %s",
+               offset, resume, limits_sent[key_of(probe.qid, probe.cid)], latency, limits_pick_lost,
+               limits_verdict(probe));
+    end
+    limits_pick_key = -1;
+    if (probe_not_idle != dropped) begin
+      fail($sformatf("bench: %0d reads to die 63 found their die busy", probe_not_idle - dropped));
+    end
+    if (lost_rounds == 0) begin
+      fail("round robin after a stall: the read to die 63 never lost a pick to another read");
+    end
+    $display("round robin after a stall: the read lost picks to other reads in %0d rounds", lost_rounds);
+    limits_summary("round_robin_stall", "round robin after a stall");
+  endtask
+
+  // late-first merge review, case F7: a copy reads die 36 and writes die 70, and an erase of its source
+  // block waits on it in the hold queue of slice 1. A read of die 36 keeps the die busy while the
+  // released erase wins the merge over a run of reads to the idle, empty dies 40 to 49, and the read's
+  // completion reaches slice 1 from 12 cycles before that merge to 6 cycles after it. A first round
+  // without them finds the cycle in which the erase becomes ready, counted from the copy's program.
+  task automatic limits_release_empties();
+    command_t held;
+    command_t busy;
+    command_t run [10];
+    longint program_at;
+    longint merge_at;
+    int ready_lag;
+    int n;
+    int latency;
+    int round_slowest;
+    int empty_rounds;
+    int dropped;
+    watchdog_cycles = cycle + 60000;
+    limits_start();
+    empty_rounds = 0;
+    ready_lag = -1;
+    dropped = probe_not_idle;
+    limits_release_die = 36;
+    for (int offset = -13; offset <= 6; offset++) begin
+      wait_quiet(4000, "before a release whose die empties");
+      die_latency[36] = 20;
+      die_latency[70] = 60;
+      n = copy_new(7'd36, 12'(610 + offset), 8'd0, 1, 7'd70, 12'(630 + offset), 8'd0);
+      copy_finish(n);
+      send_copy(n, 140, GATE_COPY);
+      held = host_command(OPC_ERASE, 36, 610 + offset, 0, GATE_NONE);
+      send(held);
+      limits_release_key = key_of(held.qid, held.cid);
+      limits_release_ready = -1;
+      limits_release_win = -1;
+      limits_release_c5 = -1;
+      limits_release_emptied = -1;
+      while (!copy_program_seen[n][0] && !copy_retired[n]) begin
+        @(posedge clk);
+      end
+      program_at = cycle;
+
+      // first round: no busy read and no run
+      if (ready_lag < 0) begin
+        wait_quiet(4000, "a release alone");
+        ready_lag = int'(limits_release_ready - program_at);
+        $display("release alone: the held erase became ready %0d cycles after the copy's program was seen", ready_lag);
+        if (limits_release_ready < 0) begin
+          fail("bench: the erase held on the copy never became ready");
+          return;
+        end
+        continue;
+      end
+
+      // the head is first a rival a cycle after it becomes ready, when run[4] is on time at C2
+      merge_at = program_at + ready_lag + 1;
+      // the busy read's completion reaches slice 1 about 29 cycles after it is taken: 9 to the die and
+      // 20 there
+      busy = host_command(OPC_READ, 36, 700, 0, GATE_NONE);
+      busy.not_before = merge_at + offset - 29;
+      send(busy);
+      limits_release_busy_key = key_of(busy.qid, busy.cid);
+      for (int k = 0; k < 10; k++) begin
+        run[k] = host_command(OPC_READ, 40 + k, 800 + offset, 0, GATE_NONE);
+        run[k].probe = 1;
+        limits_measure(run[k]);
+      end
+      run[0].not_before = merge_at - 7;
+      for (int k = 0; k < 10; k++) begin
+        send(run[k]);
+      end
+      limits_trace = 1;
+      wait_quiet(4000, "a release whose die empties");
+      limits_trace = 0;
+      round_slowest = 0;
+      for (int k = 0; k < 10; k++) begin
+        latency = limits_judge(run[k], "release_empties");
+        limits_tally(run[k], latency, $sformatf("offset %0d, read to die %0d", offset, 40 + k));
+        if (latency > round_slowest) begin
+          round_slowest = latency;
+        end
+      end
+      if (limits_release_win >= 0 && limits_release_busy && limits_release_bypass && limits_release_beat_stream) begin
+        empty_rounds++;
+      end
+      $display("release whose die empties, offset %0d: erase ready in cycle %0d, won the merge in %0d %s with die 36 %s, the busy read's completion taken %0d cycles from that merge, erase at C5 in %0d %s; reads to dies 40 to 49 slowest %0d cycles",
+               offset, limits_release_ready, limits_release_win,
+               limits_release_beat_stream ? "over an on-time read" : "with no on-time read",
+               limits_release_busy ? "busy" : "empty", limits_release_emptied - limits_release_win, limits_release_c5,
+               limits_release_bypass ? "into a bypass entry" : "behind a slot in use", round_slowest);
+    end
+    limits_release_key = -1;
+    die_latency[36] = 0;
+    die_latency[70] = 0;
+    if (probe_not_idle != dropped) begin
+      fail($sformatf("bench: %0d reads to dies 40 to 49 found their die busy", probe_not_idle - dropped));
+    end
+    if (empty_rounds == 0) begin
+      fail("release whose die empties: the erase never won the merge over an on-time read with its die busy and then found its die empty at C5");
+    end
+    $display("release whose die empties: the erase's die emptied between its merge and C5 in %0d rounds", empty_rounds);
+    limits_summary("release_empties", "release whose die empties");
+  endtask
+
   // four-state reset: reset from time zero, no traffic
   task automatic test_reset_x();
     watchdog_cycles = 2000;
@@ -2885,6 +3284,21 @@ module tb_tarazed_sqe;
         bound_behind_busy();
         bound_own_die();
         $display("FIGURE cmd_to_dieop_cycles %0d", probe_latency_max);
+      end
+      "limits": begin
+        if (!limits_watching) begin
+          fail("run limits needs tb/top/tb_limits_watch.sv in the file list");
+        end else begin
+          // each case judges its own commands against the bound's conditions
+          probe_limit = 1000;
+          for (int q = 0; q < 128; q++) begin
+            bind_queue(q, {25'd0, 7'(q)});
+          end
+          limits_write_buffer();
+          limits_round_robin_erase();
+          limits_round_robin_stall();
+          limits_release_empties();
+        end
       end
       default: fail($sformatf("no run named %s", test_name));
     endcase
