@@ -429,8 +429,12 @@ for this review and is in the sign-off list.
        single-register bypass of the first design, saves the stream command
        its merge cycle at the rival's cost and keeps a rival for its own die
        from taking that die first.
-     - top copies, release bursts without busy dies (9 cycles). The case of a
-       release whose die empties before C5 is not driven, left open.
+     - top copies, release bursts without busy dies (9 cycles). top limits
+       (``limits_release_empties``): a released ERASE whose die empties
+       just before C5 wins the merge over a READ to an empty die, the
+       die's completion then takes C5 ahead of the ERASE, and the READ
+       behind it takes 11 cycles. Listed as an open item
+       (``tarazed_sqe-limits-release_empties``).
 
 The review's other cases passed: a command with no rival, a rival arriving or
 granted as the command reaches C2, two sources for one die, an empty-die
@@ -483,20 +487,30 @@ and cases C1 and C2 led to the rule that stands now.
        ``u_cmd_ram`` every cycle, for example when the throttle level falls
        from 2 to 0 with 24 programs queued, so a read to an idle die can
        wait about 31 cycles.
-     - minor
+     - serious (minor until measured)
      - None. The case needs a throttle level change or a ``dop_ready``
-       stall just before the command, which the bound's conditions already
-       exclude only in part. Listed as a known limit.
-     - not driven.
+       stall just before the command, which the bound's conditions do not
+       exclude. Each stop of the pick lasts two cycles, because the C7 read
+       of the last pick still takes the port in the first. Listed as an
+       open item (``tarazed_sqe-limits-write_buffer``).
+     - top limits (``limits_write_buffer``): a READ behind five programs
+       released by the level's fall takes 16 cycles, and 11 to 13 behind one
+       to four. A sixth program stops C2 at a full C3 skid, outside the
+       bound's conditions, so the traced 31 cycles was not reached.
    * - C4
      - The scheduler's round robin: at level 1 an ERASE to an idle die can
        lose the pick to a PROGRAM of another die that a grant made eligible
        in that cycle, and after a ``dop_ready`` stall a READ to an idle die
        waits its turn among up to 31 eligible READs.
-     - minor
+     - serious (minor until measured)
      - None. Picking a command just loaded into the bypass first was
-       proposed. Listed as a known limit.
-     - not driven.
+       proposed. The READ after a stall is listed as an open item
+       (``tarazed_sqe-limits-round_robin_stall``).
+     - top limits: the ERASE at level 1 takes 10 cycles at worst
+       (``limits_round_robin_erase``, offsets -12 to 0). A READ to an empty
+       die sent from one cycle before ``dop_ready`` returns to 20 cycles
+       after it waits behind the READs above the pointer and takes up to
+       32 cycles (``limits_round_robin_stall``).
    * - C5
      - The count behind the completion's wait bound left out the
        completion's own wait and the same-die waits, and said "three older

@@ -358,13 +358,46 @@ hold queue, a full C3 skid, a waiting copy, or copy list beats, which the
 loader takes one every two cycles). A command held in a hold queue, or stopped
 at C2 itself, is not a case of this bound. Completions of other dies of the
 slice do not delay it at C5, nor do back-to-back commands to one die, nor a
-command ahead of it for a busy die, also one that arrived just after a
-completion of its own die (Queue slice). The top bench's run ``merge`` sends back-to-back reads to
+command ahead of it for a busy die. A command ahead of it that arrived just
+after a completion of its own die waits while that completion takes C5, which
+costs one cycle (Queue slice). That cycle fits the bound unless the command
+also lost its merge (the third case below). The top bench's run ``merge`` sends back-to-back reads to
 empty dies among completions of other dies of the slice, one to four reads to
 one die ahead of a read to an empty die, and reads to empty dies behind a read
 to a busy die while completions arrive, and a read to an empty die behind two
 reads to a die whose completion arrives with the first of them, at 21 offsets.
 All measure 9 cycles.
+
+Three cases meet these conditions and still miss the bound. They are open
+items, and the top bench's run ``limits`` measures each over a sweep of the
+offset that decides it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 38
+
+   * - Case
+     - Worst
+     - Cause
+   * - A READ behind five PROGRAMs that a fall of the throttle level from 2
+       to 0 released, while the slice issues 24 queued PROGRAMs from
+       ``u_cmd_ram``
+     - 16 cycles
+     - The full command write buffer stops C5 and the pick, two cycles for
+       every two commands.
+   * - A READ sent between one cycle before ``dop_ready`` returns from a
+       stall and 20 cycles after, while every other die of the slice holds
+       a READ
+     - 32 cycles
+     - The read class's round robin serves the dies above its pointer
+       first.
+   * - A READ behind a released ERASE whose die empties just before C5
+     - 11 cycles
+     - The ERASE wins the merge, and the die's completion takes C5 ahead of
+       it.
+
+An ERASE at level 1 that loses the pick to a PROGRAM made eligible by a grant
+in the same cycle takes 10 cycles at worst in the same run.
 
 Copy die operations enter the merge on their own path. They wait for a late
 stream command and for a stream command for an empty die, at most for one run
@@ -495,8 +528,9 @@ not use the memory. A read of a slot that is still in the buffer is taken from
 the buffer, from the younger entry when both hold that slot. C5 takes no
 command while either buffer is full, so the C4 skid fills and its ready falls
 back through C3. While the command buffer is full the scheduler makes no pick,
-which leaves the next cycle to the write, and while the context buffer is full
-no completion is taken. From queued work the slice issues one operation a
+and while the context buffer is full no completion is taken. The C7 read of the
+last pick still takes the port in the first cycle of a stop, so the write is
+made in the second and a stop of the pick lasts two cycles. From queued work the slice issues one operation a
 cycle. With arrivals, issues and completions together each SRAM gives one
 access a cycle, and the slice bench's run ``mixed`` reports the rate that this
 allows.
