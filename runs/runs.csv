@@ -75,3 +75,6 @@ t-slack2,2026-12-23,tarazed_sqe,edd931f + top ECO setup margin 10 ps,slack,,,,,,
 signoff-7,2026-12-23,all levels,77229a6,make signoff,0.0041 / 0.0308 / 0.0243,0.000,0.0093 / 0.0100 / 0.0112,,0,,143793,make signoff from a clean checkout: sqe_slice SIGNOFF PASS; sqe_copy SIGNOFF PASS; tarazed_sqe SIGNOFF OPEN (27 pass; ir drop/VSS tool row); every own check passes (flat func SS +19.7 ps and FF hold +9.3 ps; idle power 14.5%; SLVT 6.7%); the release figures of the README; runs/signoff/
 drc-s2,2026-12-23,tarazed_sqe,77229a6 flow (second build folder),drc --seed 2,,,,,0,,,a second draw of 255 of 1271 windows: drc passes (3 of 3 items); overlap with the release run's draw not measured
 release-1,2026-12-23,all levels,0e24801,signoff run --release,,,,,0,,,on the build of signoff-7: sqe_slice SIGNOFF PASS (29); sqe_copy SIGNOFF PASS (29); tarazed_sqe SIGNOFF FAIL (29 pass; ir drop/VSS open as the tool row and a release allows nothing open); runs/signoff/release.txt
+ir-s12,2026-12-23,tarazed_sqe,77229a6 layout (release build),ir,,,,,,,,the drop tool row tried again with signoff 1.6d: drop/VDD passes; drop/VSS 2.3641% (16.5 mV) at u_copy's row (266.088 96.914) as in signoff-7; the row stands
+limits-1,2026-12-23,tarazed_sqe,8b71487 (release RTL),top bench run limits,,,,,,,,design review C3 16 cycles; C4 ERASE at level 1 10; C4 READ after a dop_ready stall 32; F7 11; three misses listed as tarazed_sqe-limits-*; runs/limits-1.rst
+lim-top,2026-12-23,tarazed_sqe,8b71487,lock design bench coverage mutants,,,,,,,,sign-off checks on the bench with the run limits added: 5 of 5 pass; coverage 99.7% lines 98.8% branches; mutants 29 of 30 and 20 of 20 (survivor 14)

@@ -17,11 +17,13 @@ against the copy partition's west edge) south-west.
 
 **Status:** both partitions are signed off (`SIGNOFF PASS`). The top passes 27 checks and is
 `SIGNOFF OPEN`, not signed off: its static drop check stands open under a fault of the sign-off command
-(`tool:` row), with the project's own drop check passing in its place. Every target of the specification
-is met in the measured runs, the top's sign-off drop by the own check only; two traced cases of the design
-review (C3 and C4, without a run) can delay a command to an idle die past its bound. Release 1.0 is tagged at the release commit with
-that item open, and `signoff run --release` fails at the top on it, since a release allows nothing open.
-Every open item stands in `signoff/pending` and under Open items below.
+(`tool:` row), with the project's own drop check passing in its place. The requirement's 10-cycle bound
+from command to die operation on an idle die is missed in three directed cases of the top bench's run
+`limits` (16, 32 and 11 cycles, design review C3, C4 and F7), which stand as listed misses with no RTL
+change. Every other target of the specification is met in the measured runs, the top's sign-off drop by
+the own check only. Release 1.0 is tagged at the release commit with the drop item open, and `signoff
+run --release` fails at the top on it, since a release allows nothing open. Every open item stands in
+`signoff/pending` and under Open items below.
 
 ## Targets and results
 
@@ -44,7 +46,7 @@ the lock compared), and `tarazed_sqe` gives SIGNOFF FAIL with 29 checks passed a
 | clock `clk`, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns | every level meets it; flat top +19.7 ps | sign-off slack; `make flat-timing` | met |
 | hold at SS and FF, 8 ps uncertainty | >= 0 | every level meets it; flat top +9.3 ps at FF | same | met |
 | port budgets | as stated | constraints pass the sdc check at every level; the hand-off SDCs stand alone (18 of 18 sessions) | sign-off sdc; `make handoff` | met |
-| command to die operation, idle die | <= 10 cycles | 9 in the workload and in every directed case of the run `merge` (completions, back-to-back commands to one die, a busy die, a die whose completion meets its own later commands at 21 offsets) | top bench | met in every run; cases C3 and C4 of the design review are traced, not run |
+| command to die operation, idle die | <= 10 cycles | 9 in the workload and in every directed case of the run `merge` (completions, back-to-back commands to one die, a busy die, a die whose completion meets its own later commands at 21 offsets); in the run `limits` 16 (C3), 10 and 32 (C4), 11 (F7) | top bench, `make limits` (run limits-1) | **missed** in three cases of `limits`, listed in `signoff/pending` |
 | copy in and out | 1,000 words a kcycle | 1,000 and 1,000 | top and copy benches | met |
 | SLVT share | <= 35% of cells | 6.7% overall (top 6.3%, slice 6.7%, copy partition 7.5%) | `make targets` | met |
 | idle standard-cell power at TT | <= 15% of full load | 14.5% (6.57 of 45.41 mW, all levels) | `make targets` (full and idle power runs of every level) | met, with little margin |
@@ -75,17 +77,21 @@ the lock compared), and `tarazed_sqe` gives SIGNOFF FAIL with 29 checks passed a
   windows. A whole-die run of the flow's KLayout deck on
   the top's stream was stopped after 89 minutes at rule 186 of 272, at 22.7 GB (run outline-1), so the rest
   of the die is not checked by a deck. Each partition's own run draws its windows the same way.
-- **Known limits** (design review):
-  - case 5: reads of the same die and block as a write held at throttle level 2 wait behind it and can
-    fill a hold queue;
-  - C3: by the review's tracing, a full C5 write buffer (for example after the throttle level falls from
-    2 to 0 with 24 programs queued) can hold a read to an idle die about 31 cycles; the bound's conditions
-    exclude this case only in part;
-  - C4: by the same tracing, the scheduler's round robin can delay an ERASE to an idle die at level 1, and
-    a READ to an idle die after a `dop_ready` stall, beyond 10 cycles;
-  - F7: the case of a hold release whose die empties before C5 is not driven.
-  
-  None of C3, C4 and F7 has a directed run, so their cycle counts are traced, not measured.
+- **Command to die operation on an idle die** (run record limits-1, rows `tarazed_sqe-limits-*`): the
+  top bench's run `limits` drives the design review's traced cases, and three of them miss the 10-cycle
+  bound while meeting every condition that the specification gives for it:
+  - C3: a READ behind five PROGRAMs that a fall of the throttle level from 2 to 0 released takes 16
+    cycles, because the full command write buffer stops C5 and the pick two cycles for every two
+    commands;
+  - C4: a READ to an empty die after a `dop_ready` stall, with a READ on every other die of the slice,
+    takes up to 32 cycles, because the read class's round robin serves the dies above its pointer
+    first (the ERASE case of C4 takes 10);
+  - F7: a READ behind a released ERASE whose die empties just before C5 takes 11 cycles.
+
+  No RTL was changed for them, since each fix changes the slice's order of work. The fixes that the
+  record names were not written or run.
+- **Case 5** (design review): reads of the same die and block as a write held at throttle level 2 wait
+  behind it and can fill a hold queue.
 - **Mutants**: in the release run the copy partition's control mutant 103 (`u_drain.busy`'s
   `access_valid` term stuck at 0) counts as a survivor because its proof did not finish in time. In run
   signoff-6, at the same copy RTL and bench, the proof showed it changes no output. Another sign-off ran
@@ -115,7 +121,7 @@ command's lock, design, bench, coverage and mutants checks at every level side b
 partition's flow through global placement, its constraint, macro and supply checks and its equivalence
 job, and the slice through placement; then an early sign-off of every level, the floorplan check on the
 placed copy partition and on a bad floorplan that it must reject, the four-state checks of every level,
-and the own checks' bad-input cases. It took 15 minutes on 15 cores.
+the own checks' bad-input cases and the top bench's run `limits`. It took 15 minutes on 15 cores.
 
 | command | does |
 |---|---|
@@ -126,7 +132,9 @@ and the own checks' bad-input cases. It took 15 minutes on 15 cores.
 | `make tarazed_sqe-route-check`, `sqe_copy-floorplan-check` | floorplan, sensor and scan targets on a layout |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and stand-alone SDCs of every level and the sensor's views in `build/handoff`, each SDC read back with the hand-off views alone |
 | `make signoff` | every level rebuilt, the sign-off command at every level (full and idle power), and the own checks |
-| `make own-checks` | floorplan and sensor checks of the routed top, scan shift, four-state checks, random starts of the top's bench, cross-level targets, flat timing, each with its bad input |
+| `make own-checks` | floorplan and sensor checks of the routed top, scan shift, four-state checks, random starts of the top's bench, cross-level targets, flat timing, each with its bad input, the run `limits` and the whole-die DRC script's bad input |
+| `make limits` | the top bench's run `limits` (design review C3, C4, F7); passes while each miss is listed in `signoff/pending` |
+| `make drc-whole` | the kit's DRC deck on the whole top stream, by rule, against the stock classes of the top's sign-off run (over two hours; not in `make ci`) |
 | `make model` | the protocol models (needs Debian's `rumur`; not in CI) |
 | `make picture` | the layout picture above |
 
