@@ -61,15 +61,34 @@ random-start:
 		echo "random start $$start: $$(tail -1 $$log)"; \
 	done
 
-# the kit's deck on the whole top: the sign-off draws a fifth of the windows, this covers the rest (over two
-# hours, so not in ci); a class beyond those that the same level's sign-off run counts as stock fails
+# the kit's deck on the whole top: the sign-off draws a fifth of the windows, this covers the rest. The
+# stream is cut into three columns, each with 32 um beyond its core (the deck's widest reach is 30 um),
+# and the deck runs flat in tiles on each, side by side; markers count only in their column's core. A class
+# beyond those that the top's sign-off run counts as stock fails. Over an hour, so not in ci.
 DRC_WHOLE := $(CHECKS_OUT)/drc-whole
+DRC_GDS := $(BUILD)/tarazed_sqe/views/tarazed_sqe.gds
+DRC_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
+DRC_PARTS := 0:0,-40,170,350:0,-40,135,350 1:103,-40,305,350:135,-40,270,350 2:238,-40,450,350:270,-40,450,350
+DRC_THREADS ?= 5
+PYTHON_EXE ?= python3
 drc-whole: $(BUILD)/tarazed_sqe/6_final.odb
-	@mkdir -p $(DRC_WHOLE)
-	sha256sum $(BUILD)/tarazed_sqe/views/tarazed_sqe.gds > $(DRC_WHOLE)/gds.sha256
-	klayout -b -r $(PLATFORM_DIR)/drc/asap7.lydrc -rd in_gds=$(BUILD)/tarazed_sqe/views/tarazed_sqe.gds \
-		-rd report_file=$(DRC_WHOLE)/tarazed_sqe.lyrdb > $(DRC_WHOLE)/deck.log 2>&1
-	python3 scripts/drc_rules.py $(DRC_WHOLE)/tarazed_sqe.lyrdb --stock $(BUILD)/signoff/tarazed_sqe-full/drc/violations.txt
+	@rm -rf $(DRC_WHOLE) && mkdir -p $(DRC_WHOLE)
+	sha256sum $(DRC_GDS) > $(DRC_WHOLE)/gds.sha256
+	@for part in $(DRC_PARTS); do \
+		name=$${part%%:*}; clip=$$(echo $$part | cut -d: -f2 | tr , ' '); \
+		$(PYTHON_EXE) scripts/drc_clip.py $(DRC_GDS) $$clip -o $(DRC_WHOLE)/part$$name.gds || exit 1; \
+	done
+	@for part in $(DRC_PARTS); do \
+		name=$${part%%:*}; \
+		klayout -b -r scripts/drc_tiled.drc -rd deck=$(DRC_DECK) -rd tile_um=100 -rd border_um=32 \
+			-rd thread_count=$(DRC_THREADS) -rd in_gds=$(DRC_WHOLE)/part$$name.gds \
+			-rd report_file=$(DRC_WHOLE)/part$$name.lyrdb > $(DRC_WHOLE)/part$$name.log 2>&1 & \
+	done; wait
+	@for part in $(DRC_PARTS); do \
+		name=$${part%%:*}; grep -q '^DECK FINISHED' $(DRC_WHOLE)/part$$name.log || { echo "part $$name did not finish"; exit 1; }; \
+	done
+	python3 scripts/drc_rules.py $(foreach part,$(DRC_PARTS),$(DRC_WHOLE)/part$(firstword $(subst :, ,$(part))).lyrdb@$(lastword $(subst :, ,$(part)))) \
+		--stock $(BUILD)/signoff/tarazed_sqe-full/drc/violations.txt
 
 drc-whole-bad:
 	@if python3 scripts/drc_rules.py tests/cases/drc_bad/whole.lyrdb --stock tests/cases/drc_bad/stock.txt; then \

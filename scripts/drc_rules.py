@@ -3,17 +3,35 @@
 
 A rule passes when it has no marker, or when the sign-off run of the same level listed it among the
 markers that stock blocks break too (its drc/violations.txt, which holds only those). Any other rule
-with a marker fails, and so does a report that is missing, does not parse or holds no rule.
+with a marker fails, and so does a report that is missing, does not parse or holds no rule. A run split
+into parts gives each report as PATH@LEFT,BOTTOM,RIGHT,TOP (um): only markers that touch that core
+count, since the part's stream was cut outside it, and a marker found by two parts counts once.
 """
 
 import argparse
 import collections
+import re
 import sys
 import xml.etree.ElementTree as ElementTree
 
 
-def read_report(path):
+NUMBER = r"-?[0-9.]+(?:e-?[0-9]+)?"
+
+
+def touches(value, core):
+    points = [(float(x), float(y)) for x, y in re.findall(f"({NUMBER}),({NUMBER})", value)]
+    if not points:
+        raise ValueError(f"a marker without coordinates: {value!r}")
+    if core is None:
+        return True
+    left, bottom, right, top = core
+    xs, ys = [x for x, _ in points], [y for _, y in points]
+    return min(xs) <= right and max(xs) >= left and min(ys) <= top and max(ys) >= bottom
+
+
+def read_report(path, core, seen, markers, cells):
     root = ElementTree.parse(path).getroot()
+
     # one rule of the deck has a blank name: its description starts with the rule's name
     listing = root.find("categories")
     names = {}
@@ -24,19 +42,29 @@ def read_report(path):
         names[name] = name.strip() or text.split(" :")[0].strip()
     if not names or "" in names.values():
         raise ValueError(f"{path}: no rule categories, or one without a name")
-    rules = set(names.values())
 
-    markers = collections.Counter()
-    cells = collections.defaultdict(set)
     for item in root.iter("item"):
         category = (item.findtext("category") or "").strip("'")
         if category not in names:
             raise ValueError(f"{path}: marker of an unknown rule {category!r}")
-        rule = names[category]
-        count = int(item.findtext("multiplicity") or "1")
-        markers[rule] += count
-        cells[rule].add(item.findtext("cell") or "?")
-    return rules, markers, cells
+        rule, cell = names[category], item.findtext("cell") or "?"
+        value = " ".join(each.text or "" for each in item.iter("value"))
+        if not touches(value, core) or (rule, cell, value) in seen:
+            continue
+        seen.add((rule, cell, value))
+        markers[rule] += int(item.findtext("multiplicity") or "1")
+        cells[rule].add(cell)
+    return set(names.values())
+
+
+def report_argument(text):
+    path, _, core = text.partition("@")
+    if not core:
+        return path, None
+    box = [float(each) for each in core.split(",")]
+    if len(box) != 4 or box[0] >= box[2] or box[1] >= box[3]:
+        raise argparse.ArgumentTypeError(f"not a core box: {core!r}")
+    return path, box
 
 
 def read_stock(path):
@@ -52,12 +80,18 @@ def read_stock(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("report", help="the deck's marker database (.lyrdb)")
+    parser.add_argument("reports", nargs="+", type=report_argument,
+                        help="the deck's marker databases (.lyrdb), each PATH or PATH@LEFT,BOTTOM,RIGHT,TOP")
     parser.add_argument("--stock", required=True, help="the sign-off run's drc/violations.txt")
     args = parser.parse_args()
 
+    seen, markers, cells, rules = set(), collections.Counter(), collections.defaultdict(set), set()
     try:
-        rules, markers, cells = read_report(args.report)
+        for path, core in args.reports:
+            found = read_report(path, core, seen, markers, cells)
+            if rules and found != rules:
+                raise ValueError(f"{path}: ran other rules than the first report")
+            rules = found
         stock = read_stock(args.stock)
     except (OSError, ValueError, ElementTree.ParseError) as error:
         print(f"FAIL  {error}")
