@@ -9,7 +9,7 @@ SCAN_NETLISTS_sqe_copy := $(BUILD)/sqe_copy/6_final.v
 # the top's partitions are black boxes in its netlist: their own netlists carry its chains
 SCAN_NETLISTS_tarazed_sqe := $(BUILD)/tarazed_sqe/6_final.v $(SCAN_NETLISTS_sqe_slice) $(SCAN_NETLISTS_sqe_copy)
 
-.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad random-start limits drc-whole drc-whole-bad $(foreach level,$(LEVELS),$(level)-scan-shift $(level)-xcheck)
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad random-start limits drc-whole drc-from-m2 drc-from-m4 drc-whole-bad $(foreach level,$(LEVELS),$(level)-scan-shift $(level)-xcheck)
 
 scan-shift: $(addsuffix -scan-shift,$(LEVELS))
 xcheck: $(addsuffix -xcheck,$(LEVELS))
@@ -61,34 +61,29 @@ random-start:
 		echo "random start $$start: $$(tail -1 $$log)"; \
 	done
 
-# the kit's deck on the whole top: the sign-off draws a fifth of the windows, this covers the rest. The
-# stream is cut into three columns, each with 32 um beyond its core (the deck's widest reach is 30 um),
-# and the deck runs flat in tiles on each, side by side; markers count only in their column's core. A class
-# beyond those that the top's sign-off run counts as stock fails. Over an hour, so not in ci.
-DRC_WHOLE := $(CHECKS_OUT)/drc-whole
+# the kit's deck on the whole top stream: the sign-off draws a fifth of the windows, this covers them all.
+# The deck runs flat in 100 um tiles with 32 um borders (its widest reach is 30 um). A class beyond those
+# that the top's sign-off run counts as stock fails. drc-from-m2 and drc-from-m4 read every layer below
+# that metal as empty, the via just below it too, so that only the rules of that metal and above find
+# anything. The whole deck takes hours, so none of these is in ci.
+DRC_OUT := $(CHECKS_OUT)/drc
 DRC_GDS := $(BUILD)/tarazed_sqe/views/tarazed_sqe.gds
 DRC_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
-DRC_PARTS := 0:0,-40,170,350:0,-40,135,350 1:103,-40,305,350:135,-40,270,350 2:238,-40,450,350:270,-40,450,350
-DRC_THREADS ?= 5
-PYTHON_EXE ?= python3
+DRC_THREADS ?= 14
+DRC_BELOW_M1 := 1,2,7,8,10,11,12,13,16,17,18,88,97,98,99,110
+DRC_BELOW_M2 := $(DRC_BELOW_M1),19,21
+DRC_BELOW_M4 := $(DRC_BELOW_M2),20,25,30,35
+drc_run = rm -rf $(DRC_OUT)/$(1) && mkdir -p $(DRC_OUT)/$(1) && sha256sum $(DRC_GDS) > $(DRC_OUT)/$(1)/gds.sha256 && \
+	klayout -b -r scripts/drc_tiled.drc -rd deck=$(DRC_DECK) -rd tile_um=100 -rd border_um=32 -rd thread_count=$(DRC_THREADS) \
+		-rd skip_layers=$(2) -rd in_gds=$(DRC_GDS) -rd report_file=$(DRC_OUT)/$(1)/tarazed_sqe.lyrdb > $(DRC_OUT)/$(1)/deck.log 2>&1 && \
+	grep -q '^DECK FINISHED' $(DRC_OUT)/$(1)/deck.log && \
+	python3 scripts/drc_rules.py $(DRC_OUT)/$(1)/tarazed_sqe.lyrdb --stock $(BUILD)/signoff/tarazed_sqe-full/drc/violations.txt
 drc-whole: $(BUILD)/tarazed_sqe/6_final.odb
-	@rm -rf $(DRC_WHOLE) && mkdir -p $(DRC_WHOLE)
-	sha256sum $(DRC_GDS) > $(DRC_WHOLE)/gds.sha256
-	@for part in $(DRC_PARTS); do \
-		name=$${part%%:*}; clip=$$(echo $$part | cut -d: -f2 | tr , ' '); \
-		$(PYTHON_EXE) scripts/drc_clip.py $(DRC_GDS) $$clip -o $(DRC_WHOLE)/part$$name.gds || exit 1; \
-	done
-	@for part in $(DRC_PARTS); do \
-		name=$${part%%:*}; \
-		klayout -b -r scripts/drc_tiled.drc -rd deck=$(DRC_DECK) -rd tile_um=100 -rd border_um=32 \
-			-rd thread_count=$(DRC_THREADS) -rd in_gds=$(DRC_WHOLE)/part$$name.gds \
-			-rd report_file=$(DRC_WHOLE)/part$$name.lyrdb > $(DRC_WHOLE)/part$$name.log 2>&1 & \
-	done; wait
-	@for part in $(DRC_PARTS); do \
-		name=$${part%%:*}; grep -q '^DECK FINISHED' $(DRC_WHOLE)/part$$name.log || { echo "part $$name did not finish"; exit 1; }; \
-	done
-	python3 scripts/drc_rules.py $(foreach part,$(DRC_PARTS),$(DRC_WHOLE)/part$(firstword $(subst :, ,$(part))).lyrdb@$(lastword $(subst :, ,$(part)))) \
-		--stock $(BUILD)/signoff/tarazed_sqe-full/drc/violations.txt
+	$(call drc_run,whole,)
+drc-from-m2: $(BUILD)/tarazed_sqe/6_final.odb
+	$(call drc_run,from-m2,$(DRC_BELOW_M2))
+drc-from-m4: $(BUILD)/tarazed_sqe/6_final.odb
+	$(call drc_run,from-m4,$(DRC_BELOW_M4))
 
 drc-whole-bad:
 	@if python3 scripts/drc_rules.py tests/cases/drc_bad/whole.lyrdb --stock tests/cases/drc_bad/stock.txt; then \

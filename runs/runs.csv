@@ -78,3 +78,9 @@ release-1,2026-12-23,all levels,0e24801,signoff run --release,,,,,0,,,on the bui
 ir-s12,2026-12-23,tarazed_sqe,77229a6 layout (release build),ir,,,,,,,,the drop tool row tried again with signoff 1.6d: drop/VDD passes; drop/VSS 2.3641% (16.5 mV) at u_copy's row (266.088 96.914) as in signoff-7; the row stands
 limits-1,2026-12-23,tarazed_sqe,8b71487 (release RTL),top bench run limits,,,,,,,,design review C3 16 cycles; C4 ERASE at level 1 10; C4 READ after a dop_ready stall 32; F7 11; three misses listed as tarazed_sqe-limits-*; runs/limits-1.rst
 lim-top,2026-12-23,tarazed_sqe,8b71487,lock design bench coverage mutants,,,,,,,,sign-off checks on the bench with the run limits added: 5 of 5 pass; coverage 99.7% lines 98.8% branches; mutants 29 of 30 and 20 of 20 (survivor 14)
+drc-whole-1,2026-12-23,tarazed_sqe,77229a6 layout (release build),deck as shipped (deep; 8 threads),,,,,,,,stopped after 2 h 55 min at 43 of 272 outputs; two hours at ACTIVE.LUP.1; 38 GB; runs/drc-whole-1.rst
+drc-whole-2,2026-12-23,tarazed_sqe,77229a6 layout,deck flat in tiles (14 threads),,,,,,,,stopped after 14 min at 15 outputs (front-end rules)
+drc-whole-3,2026-12-23,tarazed_sqe,77229a6 layout,deck flat in tiles on three columns,,,,,,,,stopped after 30 min at 15 outputs each; half the pace of drc-whole-2; 37 GB
+drc-whole-4,2026-12-23,tarazed_sqe,77229a6 layout,deck from M1 (front end read empty),,,,,,,,stopped after 21 min at 115 outputs in the M1 spacing rules
+drc-whole-6,2026-12-23,tarazed_sqe,77229a6 layout,deck from M4 (M3 and V3 kept),,,,,0,,,finished in 8 min 25 s: stock classes only; V3.AUX.1 on every V3 from the empty M3
+drc-whole-7,2026-12-23,tarazed_sqe,77229a6 layout,deck from M4 (make drc-from-m4),,,,,0,,,finished in 5 min 48 s: 258 rules; 250 without a marker; 8 stock classes; 0 beyond

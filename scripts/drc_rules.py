@@ -32,14 +32,17 @@ def touches(value, core):
 def read_report(path, core, seen, markers, cells):
     root = ElementTree.parse(path).getroot()
 
-    # one rule of the deck has a blank name: its description starts with the rule's name
+    # one rule of the deck has a blank name: its description starts with the rule's name, and
     listing = root.find("categories")
     names = {}
     for category in listing.iter("category") if listing is not None else []:
         name, text = category.findtext("name"), category.findtext("description") or ""
         if name is None:
             raise ValueError(f"{path}: a rule category without a name")
-        names[name] = name.strip() or text.split(" :")[0].strip()
+        # others run the name into the description, once or twice
+        rule = (name.strip() or text).split(" :")[0].strip()
+        half = len(rule) // 2
+        names[name] = rule[:half] if len(rule) % 2 == 0 and rule[:half] == rule[half:] else rule
     if not names or "" in names.values():
         raise ValueError(f"{path}: no rule categories, or one without a name")
 

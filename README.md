@@ -39,7 +39,7 @@ the lock compared), and `tarazed_sqe` gives SIGNOFF FAIL with 29 checks passed a
 |---|---|---|---|---|---|---|
 | `sqe_slice` | **SIGNOFF PASS** (27 checks) | +4.1 ps | +9.3 ps | clean | 15.56 mW | 0.31% |
 | `sqe_copy` | **SIGNOFF PASS** (27 checks) | +30.8 ps | +10.0 ps | clean | 58.31 mW | 0.75% |
-| `tarazed_sqe` | SIGNOFF OPEN (27 checks pass; ir open, `tool:` row) | +24.3 ps | +11.2 ps | clean in the windows drawn | 135.88 mW with partitions | see below |
+| `tarazed_sqe` | SIGNOFF OPEN (27 checks pass; ir open, `tool:` row) | +24.3 ps | +11.2 ps | clean in the windows drawn; M4 to M9 clean on the whole die | 135.88 mW with partitions | see below |
 
 | target (specification) | limit | measured | source | state |
 |---|---|---|---|---|
@@ -72,11 +72,13 @@ the lock compared), and `tarazed_sqe` gives SIGNOFF FAIL with 29 checks passed a
   The row was tried again this release (run n3-ir, and the release run) with the same result. `make
   targets` stands in and reads the top's drop where its stacks land on every partition's pins.
 - **DRC coverage**: the sign-off command runs the deck on a drawn fifth of the top's 10 um windows (255 of
-  1,271) and finds nothing beyond a stock block's classes. A second draw (`--seed 2`, run drc-s2, on the
-  release commit's layout built in a second build folder) passed too; the two draws cover at most 510
-  windows. A whole-die run of the flow's KLayout deck on
-  the top's stream was stopped after 89 minutes at rule 186 of 272, at 22.7 GB (run outline-1), so the rest
-  of the die is not checked by a deck. Each partition's own run draws its windows the same way.
+  1,271) and finds nothing beyond a stock block's classes, and a second draw (`--seed 2`, run drc-s2)
+  passed too. On the whole die, the deck's rules of M4 to M9 and their vias find only stock classes (run
+  drc-whole-7, `make drc-from-m4`, 6 minutes), so the supply grid and the upper routing are checked
+  everywhere. No whole-die run of the front end, V0 and M1 to M3 finished (runs drc-whole-1 to -5): the
+  deck's own hierarchical mode stood two hours at its 30 um latch-up rule, and its spacing rules on the
+  dense lower layers run on one thread. Those layers are checked only in the drawn windows. Each
+  partition's own run draws its windows the same way.
 - **Command to die operation on an idle die** (run record limits-1, rows `tarazed_sqe-limits-*`): the
   top bench's run `limits` drives the design review's traced cases, and three of them miss the 10-cycle
   bound while meeting every condition that the specification gives for it:
@@ -134,7 +136,7 @@ the own checks' bad-input cases and the top bench's run `limits`. It took 15 min
 | `make signoff` | every level rebuilt, the sign-off command at every level (full and idle power), and the own checks |
 | `make own-checks` | floorplan and sensor checks of the routed top, scan shift, four-state checks, random starts of the top's bench, cross-level targets, flat timing, each with its bad input, the run `limits` and the whole-die DRC script's bad input |
 | `make limits` | the top bench's run `limits` (design review C3, C4, F7); passes while each miss is listed in `signoff/pending` |
-| `make drc-whole` | the kit's DRC deck on the whole top stream, by rule, against the stock classes of the top's sign-off run (over two hours; not in `make ci`) |
+| `make drc-whole`, `drc-from-m2`, `drc-from-m4` | the kit's DRC deck on the whole top stream, flat in tiles, by rule, against the stock classes of the top's sign-off run; the last two read the layers below that metal as empty (`drc-from-m4` takes 6 minutes, the whole deck hours; not in `make ci`) |
 | `make model` | the protocol models (needs Debian's `rumur`; not in CI) |
 | `make picture` | the layout picture above |
 
