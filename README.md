@@ -33,7 +33,7 @@ which passed every own check (the target ended with status 0). Its recorded figu
 0e24801, the release commit (tag `v1.0`), and `signoff run --release` then ran at that commit on the
 same build at every level: `sqe_slice` and `sqe_copy` give SIGNOFF PASS (29 checks each,
 the lock compared), and `tarazed_sqe` gives SIGNOFF FAIL with 29 checks passed and ir failed, its
-`tool:` row being open (`runs/signoff/release.txt`). Later commits change documents and run records only.
+`tool:` row being open (`runs/signoff/release.txt`). Later commits add the top bench run `limits`, the whole-die DRC scripts, run records and documents; the RTL, constraints, flow and layouts are those of 77229a6.
 
 | level | sign-off verdict | setup slack (SS) | hold slack (FF) | DRC | power (TT) | own drop |
 |---|---|---|---|---|---|---|
