@@ -39,9 +39,9 @@ Runs
      - 115 outputs; the M1 spacing rules had run 15 minutes on one thread.
    * - drc-whole-5
      - as run 2, 8 threads, with the layers below M2 read as empty (V1 kept)
-     - over 45 min
-     - in the V1 rules when this record was written, after the M2 and M3 rules had taken about 40
-       minutes.
+     - stopped after 1 h 45 min
+     - 144 outputs, in the V1 rules (about 30 minutes on one enclosure rule) after the M2 and M3 rules
+       had taken about 40 minutes; stopped at the end of the session with no report.
    * - drc-whole-6
      - as run 2, 8 threads, with the layers below M4 read as empty (M3 and V3 kept)
      - 8 min 25 s, 3.2 GB

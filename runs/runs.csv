@@ -84,3 +84,4 @@ drc-whole-3,2026-12-23,tarazed_sqe,77229a6 layout,deck flat in tiles on three co
 drc-whole-4,2026-12-23,tarazed_sqe,77229a6 layout,deck from M1 (front end read empty),,,,,,,,stopped after 21 min at 115 outputs in the M1 spacing rules
 drc-whole-6,2026-12-23,tarazed_sqe,77229a6 layout,deck from M4 (M3 and V3 kept),,,,,0,,,finished in 8 min 25 s: stock classes only; V3.AUX.1 on every V3 from the empty M3
 drc-whole-7,2026-12-23,tarazed_sqe,77229a6 layout,deck from M4 (make drc-from-m4),,,,,0,,,finished in 5 min 48 s: 258 rules; 250 without a marker; 8 stock classes; 0 beyond
+drc-whole-5,2026-12-23,tarazed_sqe,77229a6 layout,deck from M2 (V1 kept; 8 threads),,,,,,,,stopped after 1 h 45 min at 144 outputs in the V1 rules; no report
