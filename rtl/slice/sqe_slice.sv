@@ -89,6 +89,9 @@ module sqe_slice
   logic                          fetch_valid;
   logic                          issue_room;
   logic                          held_valid;
+  logic                          memory_free;
+  logic                          issue_memory;
+  logic [DIES_PER_SLICE-1:0]     bypass_ready;
 
   logic                          command_read_valid;
   logic [7:0]                    command_read_addr;
@@ -206,8 +209,10 @@ module sqe_slice
   assign command_context = command_packed[151:120];
   assign command_select = command_packed[DIES_PER_SLICE+151:152];
 
-  // entry waits for room in both write buffers
-  assign command_hold = command_write_full || context_write_full;
+  // entry waits for room in both write buffers. A full command buffer writes
+  // its head in any cycle without a C7 read, and takes the new write there;
+  // only an issue picked with the memory open may read it.
+  assign command_hold = (command_write_full && issue_memory) || context_write_full;
 
   sqe_slice_queue u_queue (
     .clk(gated_clk),
@@ -275,8 +280,11 @@ module sqe_slice
     );
   end
 
-  // scheduler; it leaves a cycle to a full command write buffer, and waits
-  // while the spares at the port could not take one more pick
+  // scheduler; it waits while the spares at the port could not take one more
+  // pick. The command write buffer leaves room for a memory read while it is
+  // empty, or holds one write and no read is made in this cycle.
+  assign memory_free = !command_write_pending || (!command_write_full && !issue_valid);
+
   sqe_slice_sched u_sched (
     .clk(gated_clk),
     .rst_n(reset_n),
@@ -284,13 +292,16 @@ module sqe_slice
     .pick_read(pick_read),
     .pick_program(pick_program),
     .pick_slot(pick_slot),
-    .pick_enable(!command_write_full && issue_room),
+    .pick_enable(issue_room),
+    .memory_free(memory_free),
+    .bypass_ready(bypass_ready),
     .prog_grant(prog_grant),
     .prog_stop(prog_stop),
     .issue_die_valid(issue_die_valid),
     .issue_valid(issue_valid),
     .issue_die(issue_die),
     .issue_slot(issue_slot),
+    .issue_memory(issue_memory),
     .prog_wait(prog_wait)
   );
 
@@ -304,6 +315,9 @@ module sqe_slice
     .issue_valid(issue_valid),
     .issue_die(issue_die),
     .issue_slot(issue_slot),
+    .command_entry(write_valid),
+    .command_die(write_addr[7:3]),
+    .bypass_ready(bypass_ready),
     .read_valid(command_read_valid),
     .read_addr(command_read_addr),
     .read_data(command_read_data),

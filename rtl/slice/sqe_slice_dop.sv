@@ -11,6 +11,9 @@ module sqe_slice_dop
   input  logic                      issue_valid,
   input  logic [4:0]                issue_die,
   input  logic [2:0]                issue_slot,
+  input  logic                      command_entry,
+  input  logic [4:0]                command_die,
+  output logic [DIES_PER_SLICE-1:0] bypass_ready,
   output logic                      read_valid,
   output logic [7:0]                read_addr,
   input  logic [127:0]              read_data,
@@ -30,6 +33,8 @@ module sqe_slice_dop
   logic [127:0]              bypass_data [BYPASS_ENTRIES];
   logic [BYPASS_BITS-1:0]    bypass_pointer;
   logic [BYPASS_ENTRIES-1:0] bypass_hit;
+  logic [BYPASS_ENTRIES-1:0] bypass_alone;
+  logic [BYPASS_ENTRIES-1:0] bypass_kept;
   logic [127:0]              bypass_pick;
   logic [127:0]              bypass_fetch;
   logic                      fetch_bypass;
@@ -82,6 +87,32 @@ module sqe_slice_dop
       if (bypass_load && (bypass_pointer == BYPASS_BITS'(e))) begin
         bypass_addr[e] <= bypass_load_addr;
         bypass_data[e] <= bypass_load_data;
+      end
+    end
+  end
+
+  // dies whose candidate an entry holds, for a pick that needs no memory read.
+  // An entry is its die's candidate until C5 takes another command for that
+  // die. The entry that the next load replaces is left out, because a load in
+  // the pick cycle would take it before the C7 read.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < BYPASS_ENTRIES; e++) begin
+      if (bypass_load && (bypass_pointer == BYPASS_BITS'(e))) begin
+        bypass_alone[e] <= 1'b1;
+      end else if (command_entry && (command_die == bypass_addr[e][7:3])) begin
+        bypass_alone[e] <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < BYPASS_ENTRIES; e++) begin
+      bypass_kept[e] = bypass_valid[e] && bypass_alone[e] && (bypass_pointer != BYPASS_BITS'(e));
+    end
+    for (int d = 0; d < DIES_PER_SLICE; d++) begin
+      bypass_ready[d] = 1'b0;
+      for (int e = 0; e < BYPASS_ENTRIES; e++) begin
+        bypass_ready[d] = bypass_ready[d] || (bypass_kept[e] && (bypass_addr[e][7:3] == 5'(d)));
       end
     end
   end

@@ -53,7 +53,8 @@ module sqe_slice_ram_port #(
   assign ram_addr = ram_read ? read_addr : entry_addr[head];
   assign ram_wdata = entry_data[head];
 
-  assign tail = entry_valid[head] ? !head : head;
+  // a write that arrives while the buffer is full takes the entry that the head leaves
+  assign tail = (entry_valid[head] && !(full && pop)) ? !head : head;
   assign full = entry_valid == 2'b11;
   assign pending = entry_valid != 2'b00;
 

@@ -1,6 +1,8 @@
 module sqe_slice_sched
   import sqe_pkg::*;
-(
+#(
+  parameter int MEMORY_WAIT = 3
+) (
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic [DIES_PER_SLICE-1:0]     pick_ready,
@@ -8,16 +10,25 @@ module sqe_slice_sched
   input  logic [DIES_PER_SLICE-1:0]     pick_program,
   input  logic [DIES_PER_SLICE*3-1:0]   pick_slot,
   input  logic                          pick_enable,
+  input  logic                          memory_free,
+  input  logic [DIES_PER_SLICE-1:0]     bypass_ready,
   input  logic                          prog_grant,
   input  logic                          prog_stop,
   output logic [DIES_PER_SLICE-1:0]     issue_die_valid,
   output logic                          issue_valid,
   output logic [4:0]                    issue_die,
   output logic [2:0]                    issue_slot,
+  output logic                          issue_memory,
   output logic                          prog_wait
 );
 
   logic                      credit;
+  logic [DIES_PER_SLICE-1:0] allowed;
+  logic                      held_back;
+  logic                      memory_turn;
+  logic [2:0]                wait_count;
+  logic [DIES_PER_SLICE-1:0] read_asks;
+  logic [DIES_PER_SLICE-1:0] other_asks;
   logic [DIES_PER_SLICE-1:0] read_request;
   logic [DIES_PER_SLICE-1:0] other_request;
   logic [DIES_PER_SLICE-1:0] waiting_program;
@@ -32,9 +43,29 @@ module sqe_slice_sched
   logic                      grant_program;
 
   // requests by class; programs only with the credit
-  assign read_request = pick_ready & pick_read;
+  assign read_asks = pick_ready & pick_read;
   assign waiting_program = pick_ready & ~pick_read & pick_program;
-  assign other_request = pick_ready & ~pick_read & ~(waiting_program & {DIES_PER_SLICE{!credit}});
+  assign other_asks = pick_ready & ~pick_read & ~(waiting_program & {DIES_PER_SLICE{!credit}});
+
+  // a pick read from u_cmd_ram must leave the command write buffer room for
+  // the C5 write of its C7 read, while a pick from a bypass entry reads no
+  // memory. A die held back MEMORY_WAIT cycles in a row gets its read at the
+  // cost of a C5 cycle, so that a long run of C5 writes never stops the pick.
+  assign held_back = !memory_free && (((read_asks | other_asks) & ~bypass_ready) != '0);
+  assign memory_turn = wait_count == 3'(MEMORY_WAIT);
+  assign allowed = (memory_free || memory_turn) ? '1 : bypass_ready;
+  assign read_request = read_asks & allowed;
+  assign other_request = other_asks & allowed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_count <= '0;
+    end else if (held_back && !memory_turn) begin
+      wait_count <= wait_count + 3'd1;
+    end else begin
+      wait_count <= '0;
+    end
+  end
 
   sqe_slice_arbiter #(.WIDTH(DIES_PER_SLICE)) u_read_arbiter (
     .clk(clk),
@@ -73,10 +104,12 @@ module sqe_slice_sched
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
+      issue_memory <= 1'b0;
       issue_die <= '0;
       issue_slot <= '0;
     end else begin
       issue_valid <= go;
+      issue_memory <= go && (memory_free || memory_turn);
       issue_die <= grant_die;
       issue_slot <= grant_slot;
     end
@@ -99,7 +132,7 @@ module sqe_slice_sched
     if (!rst_n) begin
       prog_wait <= 1'b0;
     end else begin
-      prog_wait <= !credit && (waiting_program != '0) && !any_read && !any_other;
+      prog_wait <= !credit && (waiting_program != '0) && (read_asks == '0) && (other_asks == '0);
     end
   end
 
