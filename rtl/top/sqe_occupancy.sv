@@ -5,8 +5,7 @@ module sqe_occupancy (
   input  logic [4:0]  add_die,
   input  logic        free,
   input  logic [4:0]  free_die,
-  output logic [1:0]  state [32],
-  output logic [31:0] empty_soon
+  output logic [1:0]  state [32]
 );
 
   import sqe_pkg::*;
@@ -27,9 +26,6 @@ module sqe_occupancy (
         used[d] <= used[d] + (up ? 4'd1 : 4'd15);
       end
     end
-
-    // empty next cycle unless a command is added to it
-    assign empty_soon[d] = (used[d] == 4'd0) || ((used[d] == 4'd1) && down);
 
     // 0 empty, 1 room for a write, 2 room for a read only, 3 full
     always_comb begin

@@ -336,14 +336,11 @@ module sqe_router #(
     logic [1:0]               die_state [32];
     logic [1:0]               stream_state;
     logic [1:0]               op_state;
-    logic [31:0]              empty_soon;
     logic                     op_here;
     logic                     op_stays;
     logic                     head_stays;
     logic                     rival_next;
-    logic                     rival_empty_next;
     logic                     rival;
-    logic                     rival_empty;
     logic                     head_fresh;
     logic [HOLD_ENTRIES-1:0]  held_valid;
     logic [16:0]              held_key [HOLD_ENTRIES];
@@ -394,33 +391,30 @@ module sqe_router #(
     assign op_ok = op_valid && (op_image[DOP_DIE_LSB+5 +: 2] == 2'(s)) && ((op_image[1:0] == 2'd2) ? (op_state <= 2'd1) : (op_state != 2'd3));
 
     // copy first, then hold, then stream, but a stream command that is late
-    // goes first. A stream command for an empty die also goes ahead of a copy
-    // operation or release that may be for an empty die: that one would take
-    // the slice's bypass register, and the stream command would lose a second
-    // cycle there. To keep the rivals' room lookups off the stall path, the
-    // stream sees its rivals as registered in the cycle before, and a copy
+    // or for an empty die goes first. A rival whose die has an operation
+    // outstanding may meet that operation's completion at the slice's C5,
+    // which goes ahead of it, so a stream command behind it would lose a
+    // second cycle there. To keep the rivals' room lookups off the stall path,
+    // the stream sees its rivals as registered in the cycle before, and a copy
     // operation or hold head waits one cycle after it arrives, so that the
     // registered view names the same rival.
     assign op_here = op_valid && (op_image[DOP_DIE_LSB+5 +: 2] == 2'(s));
     assign op_stays = op_here && !(|op_take);
     assign head_stays = head_valid && !(pick_hold && skid_ready);
     assign rival_next = (op_stays && op_ok) || (head_stays && hold_ok);
-    assign rival_empty_next = (op_stays && empty_soon[op_image[DOP_DIE_LSB +: 5]]) || (head_stays && empty_soon[head_image[DOP_DIE_LSB +: 5]]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         rival <= 1'b0;
-        rival_empty <= 1'b0;
         head_fresh <= 1'b0;
       end else begin
         rival <= rival_next;
-        rival_empty <= rival_empty_next;
         head_fresh <= (pick_hold && skid_ready) || (push[s] && !head_valid);
       end
     end
 
     always_comb begin
-      pick_stream = direct[s] && (c2_late || !rival || ((stream_state == 2'd0) && rival_empty));
+      pick_stream = direct[s] && (c2_late || !rival || (stream_state == 2'd0));
       pick_copy = !pick_stream && op_ok && !op_fresh;
       pick_hold = !pick_stream && !(op_ok && !op_fresh) && hold_ok && !head_fresh;
     end
@@ -470,8 +464,7 @@ module sqe_router #(
       .add_die(add_die),
       .free(free_seen[s]),
       .free_die(free_die_seen[s]),
-      .state(die_state),
-      .empty_soon(empty_soon)
+      .state(die_state)
     );
 
     sqe_skid #(.WIDTH(128)) u_channel (

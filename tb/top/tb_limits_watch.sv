@@ -152,6 +152,13 @@ module tb_limits_watch;
           limits_matches(dut.u_router.g_lane[1].head_image, limits_release_key)) begin
         limits_release_ready = cycle;
       end
+      // the first cycle in which the erase stands as a rival against an on-time stream command
+      if (limits_release_met < 0 && dut.u_router.g_lane[1].rival === 1'b1 && dut.u_router.g_lane[1].head_valid === 1'b1 &&
+          limits_matches(dut.u_router.g_lane[1].head_image, limits_release_key) &&
+          dut.u_router.direct[1] === 1'b1 && dut.u_router.c2_late !== 1'b1) begin
+        limits_release_met = cycle;
+        limits_release_met_busy = !router_empty[1][limits_release_die % 32];
+      end
       if (dut.u_router.g_lane[1].pick_hold === 1'b1 && dut.u_router.g_lane[1].skid_ready === 1'b1 &&
           limits_matches(dut.u_router.g_lane[1].head_image, limits_release_key)) begin
         limits_release_win = cycle;
@@ -170,9 +177,9 @@ module tb_limits_watch;
     end
 
     if (trace && limits_trace) begin
-      $display("cycle %0d: c2 %b cid %0d late %b take %b | lane1 rival %b empty %b stream %b hold %b copy %b | s1 c4 %b cid %0d die %0d ready %b | c5 entry %b bypass %b completion %b die %0d | buffer %b | pick %b die %0d class %s | issue %b die %0d memory %b",
+      $display("cycle %0d: c2 %b cid %0d late %b take %b | lane1 rival %b stream %b hold %b copy %b | s1 c4 %b cid %0d die %0d ready %b | c5 entry %b bypass %b completion %b die %0d | buffer %b | pick %b die %0d class %s | issue %b die %0d memory %b",
                cycle, dut.u_router.c2_valid, dut.u_router.c2_data[sqe_pkg::CMD_CID_LSB +: 16], dut.u_router.c2_late,
-               dut.u_router.c2_take, dut.u_router.g_lane[1].rival, dut.u_router.g_lane[1].rival_empty,
+               dut.u_router.c2_take, dut.u_router.g_lane[1].rival,
                dut.u_router.g_lane[1].pick_stream, dut.u_router.g_lane[1].pick_hold, dut.u_router.g_lane[1].pick_copy,
                dut.u_slice1.command_valid, dut.u_slice1.command_data[sqe_pkg::DOP_TAG1_LSB +: 16],
                dut.u_slice1.command_data[sqe_pkg::DOP_DIE_LSB +: 5], dut.u_slice1.command_ready, dut.u_slice1.u_queue.entry,

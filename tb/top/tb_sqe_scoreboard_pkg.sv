@@ -807,6 +807,8 @@ package tb_sqe_scoreboard_pkg;
   int limits_release_die = -1;
   longint limits_release_ready = -1;
   longint limits_release_win = -1;
+  longint limits_release_met = -1;
+  bit limits_release_met_busy = 0;
   bit limits_release_busy = 0;
   bit limits_release_beat_stream = 0;
   longint limits_release_c5 = -1;

@@ -2353,12 +2353,12 @@ module tb_tarazed_sqe;
   // 2) and its destination on the fourth holds four writes to the first three.
   // When the copy's last program completes, 28 reads go one a cycle to the
   // idle dies 4 to 31 of the slice while the writes leave its hold queue. With
-  // busy_rivals a long read keeps the first three dies from being empty, so the
-  // releases win the merge against the reads, and each read may lose one
-  // cycle (ten to its die operation). Without it the reads, which are for empty
-  // dies, go ahead of releases for empty dies and lose none (nine cycles). The
-  // reads' completions come after the run of reads, because a slice takes one
-  // access a cycle on each SRAM.
+  // busy_rivals a long read keeps the first three dies from being empty, and
+  // the copy retires before the last read is sent, so the releases stand as
+  // rivals for busy dies while the reads stream. The reads, which are for empty
+  // dies, go ahead of every release and lose no cycle (nine to their die
+  // operations). The reads' completions come after the run of reads, because a
+  // slice takes one access a cycle on each SRAM.
   task automatic copies_release_burst(bit busy_rivals, int slice);
     int burst_copy;
     int dropped;
@@ -2368,6 +2368,7 @@ module tb_tarazed_sqe;
     int first;
     longint sent_at [28];
     longint start;
+    bit retired_in_run;
     command_t held [4];
     command_t reads [28];
     logic [6:0] dies [3];
@@ -2416,6 +2417,7 @@ module tb_tarazed_sqe;
       send(reads[k]);
     end
     wait_host_idle(0);
+    retired_in_run = copy_retired[burst_copy];
     for (int k = 0; k < 28; k++) begin
       sent_at[k] = rec_sent_cycle(reads[k]);
     end
@@ -2440,12 +2442,12 @@ module tb_tarazed_sqe;
     if (probe_not_idle != dropped) begin
       fail($sformatf("bench: %0d streamed reads found their die busy", probe_not_idle - dropped));
     end
-    if (busy_rivals && late == 0) begin
-      fail("bench: no streamed read met a hold release at the merge");
+    if (busy_rivals && !retired_in_run) begin
+      fail("bench: the copy had not retired when the last streamed read was sent, so no release met the reads at the merge");
     end
-    if (slowest > (busy_rivals ? 10 : 9)) begin
-      fail($sformatf("release burst in slice %0d %0s busy dies: a read to an idle, empty die took %0d cycles, more than %0d",
-                     slice, busy_rivals ? "with" : "without", slowest, busy_rivals ? 10 : 9));
+    if (slowest > 9) begin
+      fail($sformatf("release burst in slice %0d %0s busy dies: a read to an idle, empty die took %0d cycles, more than 9",
+                     slice, busy_rivals ? "with" : "without", slowest));
     end
   endtask
 
@@ -3125,6 +3127,7 @@ module tb_tarazed_sqe;
       limits_release_key = key_of(held.qid, held.cid);
       limits_release_ready = -1;
       limits_release_win = -1;
+      limits_release_met = -1;
       limits_release_c5 = -1;
       limits_release_emptied = -1;
       while (!copy_program_seen[n][0] && !copy_retired[n]) begin
@@ -3172,12 +3175,12 @@ module tb_tarazed_sqe;
           round_slowest = latency;
         end
       end
-      if (limits_release_win >= 0 && limits_release_busy && limits_release_bypass && limits_release_beat_stream) begin
+      if (limits_release_met >= 0 && limits_release_met_busy && limits_release_bypass) begin
         empty_rounds++;
       end
-      $display("release whose die empties, offset %0d: erase ready in cycle %0d, won the merge in %0d %s with die 36 %s, the busy read's completion taken %0d cycles from that merge, erase at C5 in %0d %s; reads to dies 40 to 49 slowest %0d cycles",
-               offset, limits_release_ready, limits_release_win,
-               limits_release_beat_stream ? "over an on-time read" : "with no on-time read",
+      $display("release whose die empties, offset %0d: erase ready in cycle %0d, met an on-time read in %0d with die 36 %s, won the merge in %0d %s with die 36 %s, the busy read's completion taken %0d cycles from that merge, erase at C5 in %0d %s; reads to dies 40 to 49 slowest %0d cycles",
+               offset, limits_release_ready, limits_release_met, limits_release_met_busy ? "busy" : "empty",
+               limits_release_win, limits_release_beat_stream ? "over an on-time read" : "with no on-time read",
                limits_release_busy ? "busy" : "empty", limits_release_emptied - limits_release_win, limits_release_c5,
                limits_release_bypass ? "into a bypass entry" : "behind a slot in use", round_slowest);
     end
@@ -3188,7 +3191,7 @@ module tb_tarazed_sqe;
       fail($sformatf("bench: %0d reads to dies 40 to 49 found their die busy", probe_not_idle - dropped));
     end
     if (empty_rounds == 0) begin
-      fail("release whose die empties: the erase never won the merge over an on-time read with its die busy and then found its die empty at C5");
+      fail("release whose die empties: the erase never met an on-time read at the merge with its die busy and then found its die empty at C5");
     end
     $display("release whose die empties: the erase's die emptied between its merge and C5 in %0d rounds", empty_rounds);
     limits_summary("release_empties", "release whose die empties");
