@@ -72,7 +72,6 @@ var
 
   -- the merge's registered view of its rivals, and rivals in their first cycle
   rival: boolean;
-  rival_empty: boolean;
   op_fresh: boolean;
   head_fresh: boolean;
 
@@ -288,7 +287,6 @@ begin
     slice_writes[d] := 0;
   endfor;
   rival := false;
-  rival_empty := false;
   op_fresh := false;
   head_fresh := false;
   for i: 0..1 do undefine c3[i]; c3[i].valid := false; endfor;
@@ -314,7 +312,6 @@ begin
     slice_writes[d] := 0;
   endfor;
   rival := false;
-  rival_empty := false;
   op_fresh := false;
   head_fresh := false;
   for i: 0..1 do undefine c3[i]; c3[i].valid := false; endfor;
@@ -369,20 +366,12 @@ var
   head_ok: boolean;
   held_before: 0..HOLD;
   pushed: boolean;
-  empty_soon: array [die_t] of boolean;
   rival_next: boolean;
-  rival_empty_next: boolean;
 begin
-  -- rivals as the cycle starts; a die is empty soon when its last slot frees now
+  -- rivals as the cycle starts
   op_seen := op_waiting();
   held_before := hold_count();
   pushed := false;
-  for d: die_t do
-    empty_soon[d] := occupancy[d] = 0
-                     | (occupancy[d] = 1 & ((finish >= 1 & finish <= 2 & finish - 1 = d)
-                                            | (finish >= 3 & finish <= 4 & finish - 3 = d)
-                                            | (finish = 5 & copy_die() = d)));
-  endfor;
 
   -- c2 decision
   leaves := false;
@@ -443,15 +432,15 @@ begin
   endif;
 
   -- merge into the c3 skid: copy first, then hold, then stream, but a late
-  -- stream command goes first, and so does one for an empty die whose rival
-  -- may be for an empty die. The stream sees its rivals as registered a cycle
-  -- before, so a copy operation or hold head waits out its first cycle.
+  -- stream command goes first, and so does one for an empty die. The stream
+  -- sees its rivals as registered a cycle before, so a copy operation or hold
+  -- head waits out its first cycle.
   room_c3 := !c3[1].valid;
   op_ok := op_seen & copy_op_ready();
   head_ok := release_index() < HOLD;
   pick := 0;
   if room_c3 then
-    if stream & (c1.age > 1 | !rival | (occupancy[c1.die] = 0 & rival_empty)) then
+    if stream & (c1.age > 1 | !rival | occupancy[c1.die] = 0) then
       pick := 3;
     elsif op_ok & !op_fresh then
       pick := 1;
@@ -460,8 +449,6 @@ begin
     endif;
   endif;
   rival_next := (op_ok & pick != 1) | (held_before > 0 & head_ok & pick != 2);
-  rival_empty_next := (op_seen & pick != 1 & empty_soon[copy_die()])
-                      | (held_before > 0 & pick != 2 & empty_soon[head_die()]);
   if pick = 1 then
     push_c3(copy_state = CP_PROG_WAIT, true, copy_die());
     if copy_state = CP_READ_WAIT then copy_state := CP_READ_OUT; else copy_state := CP_PROG_OUT; endif;
@@ -573,7 +560,6 @@ begin
   skid_ready := !skid_spare.valid;
 
   rival := rival_next;
-  rival_empty := rival_empty_next;
   op_fresh := op_waiting() & !op_seen;
   head_fresh := pick = 2 | (held_before = 0 & pushed);
 end;

@@ -139,14 +139,15 @@ def copy_admissible(table, list_free, hold_queues, ahead=()):
     return not any(queue.holds_write() for queue in hold_queues)
 
 
-def merge_pick(copy_ready, hold_ready, stream_ready, stream_first, stream_empty=False, rival_empty=False):
+def merge_pick(copy_ready, hold_ready, stream_ready, stream_first, stream_empty=False):
     """Per-slice C2 to C3 merge. Returns 'copy', 'hold', 'stream' or None.
 
     stream_first is set in the three cycles after the stream lost a merge, because the two
     commands behind the loser are already one cycle late. A stream command for an empty die
-    also passes a rival whose die is empty, which would take the slice's bypass first.
+    also passes every rival: one for an empty die would take the slice's bypass first, and one
+    for a busy die may meet that die's completion at C5, which goes ahead of it.
     """
-    if stream_ready and (stream_first or (stream_empty and rival_empty)):
+    if stream_ready and (stream_first or stream_empty):
         return "stream"
     if copy_ready:
         return "copy"

@@ -183,9 +183,7 @@ class Top:
             else:
                 stream_first = self.since_loss is not None and self.since_loss <= self.stream_window
             stream_empty = self.empty_die_first and stream_ready and self.occupancy.count[stream[s].die] == 0
-            rival_empty = (copy_ready and self.occupancy.count[self.copy_ops[s][0].die] == 0) or (
-                hold_ready and self.occupancy.count[self.hold[s].queue[release].die] == 0)
-            pick = merge_pick(copy_ready, hold_ready, stream_ready, stream_first, stream_empty, rival_empty) if room else None
+            pick = merge_pick(copy_ready, hold_ready, stream_ready, stream_first, stream_empty) if room else None
             if pick == "copy":
                 routed = self.copy_ops[s].popleft()
             elif pick == "hold":

@@ -83,6 +83,7 @@ def test_merge_priority_and_lost_once():
     assert merge_pick(False, False, True, False) == "stream"
     assert merge_pick(True, True, True, True) == "stream"
     assert merge_pick(True, False, False, True) == "copy"
+    assert merge_pick(True, True, True, False, stream_empty=True) == "stream"
 
 
 def test_oldest_ready_entry_leaves_in_block_order():
