@@ -2352,13 +2352,14 @@ module tb_tarazed_sqe;
   // a copy with ranges on the first three dies of a slice (64 to 66 in slice
   // 2) and its destination on the fourth holds four writes to the first three.
   // When the copy's last program completes, 28 reads go one a cycle to the
-  // idle dies 4 to 31 of the slice while the writes leave its hold queue. With
-  // busy_rivals a long read keeps the first three dies from being empty, and
-  // the copy retires before the last read is sent, so the releases stand as
-  // rivals for busy dies while the reads stream. The reads, which are for empty
-  // dies, go ahead of every release and lose no cycle (nine to their die
-  // operations). The reads' completions come after the run of reads, because a
-  // slice takes one access a cycle on each SRAM.
+  // idle dies 4 to 31 of the slice while the writes leave its hold queue. The
+  // reads, which are for empty dies, go ahead of every release and lose no
+  // cycle (nine to their die operations). With busy_rivals a long read keeps
+  // the first three dies from being empty, and every fourth read of the run
+  // goes to one of them instead. Such a read is on time for a busy die, so a
+  // release wins the merge against it, and each read behind it may lose one
+  // cycle (ten). The reads' completions come after the run of reads, because
+  // a slice takes one access a cycle on each SRAM.
   task automatic copies_release_burst(bit busy_rivals, int slice);
     int burst_copy;
     int dropped;
@@ -2397,8 +2398,12 @@ module tb_tarazed_sqe;
       send(held[k]);
     end
     for (int k = 0; k < 28; k++) begin
-      reads[k] = host_command(OPC_READ, first + 4 + k, base, k, GATE_NONE);
-      reads[k].probe = 1;
+      if (busy_rivals && k % 4 == 2) begin
+        reads[k] = host_command(OPC_READ, first + (k / 4) % 3, 600 + k, 0, GATE_NONE);
+      end else begin
+        reads[k] = host_command(OPC_READ, first + 4 + k, base, k, GATE_NONE);
+        reads[k].probe = 1;
+      end
     end
     start = cycle;
     while (copy_good_cycle[burst_copy][1] < 0 && cycle - start < 8000) begin
@@ -2428,6 +2433,9 @@ module tb_tarazed_sqe;
     late = 0;
     slowest = 0;
     for (int k = 0; k < 28; k++) begin
+      if (!reads[k].probe) begin
+        continue;
+      end
       if (dop_cycle_of[int'(reads[k].cid)] - sent_at[k] > 9) begin
         late++;
       end
@@ -2443,11 +2451,14 @@ module tb_tarazed_sqe;
       fail($sformatf("bench: %0d streamed reads found their die busy", probe_not_idle - dropped));
     end
     if (busy_rivals && !retired_in_run) begin
-      fail("bench: the copy had not retired when the last streamed read was sent, so no release met the reads at the merge");
+      fail("bench: the copy had not retired when the last streamed read was sent");
     end
-    if (slowest > 9) begin
-      fail($sformatf("release burst in slice %0d %0s busy dies: a read to an idle, empty die took %0d cycles, more than 9",
-                     slice, busy_rivals ? "with" : "without", slowest));
+    if (busy_rivals && late == 0) begin
+      fail("bench: no streamed read met a hold release at the merge");
+    end
+    if (slowest > (busy_rivals ? 10 : 9)) begin
+      fail($sformatf("release burst in slice %0d %0s busy dies: a read to an idle, empty die took %0d cycles, more than %0d",
+                     slice, busy_rivals ? "with" : "without", slowest, busy_rivals ? 10 : 9));
     end
   endtask
 
@@ -2745,6 +2756,55 @@ module tb_tarazed_sqe;
   // and a read to the idle, empty die 123 follows them. The offset moves the
   // pair across the completion, so that at some offset the first read and the
   // completion are taken in one cycle and the second read a cycle later.
+  // erases queued on dies 0 to 23 of a slice behind a dop_ready stall issue one a cycle from u_cmd_ram
+  // when dop_ready returns, while five erases for those busy dies and a read to the idle, empty die 31
+  // arrive. The C5 writes of the erases go ahead of the scheduler's reads, so neither C5 nor the read's
+  // pick waits for the command write buffer (design review C3).
+  task automatic bound_write_buffer();
+    command_t probe;
+    longint sent_at;
+    int first;
+    int latency;
+    int slowest;
+    watchdog_cycles = cycle + 80000;
+    slowest = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      first = 32 * slice;
+      for (int offset = 0; offset <= 8; offset += 2) begin
+        wait_quiet(4000, "before erases queued behind a stall");
+        for (int d = first; d < first + 24; d++) begin
+          die_latency[d] = 200;
+        end
+        dop_ready_percent = 0;
+        wait_cycles(2);
+        // the last four loads stay in bypass entries, so the order turns from round to round
+        for (int k = 0; k < 24; k++) begin
+          send(host_command(OPC_ERASE, first + (k + 3 * offset) % 24, 20 + offset, 0, GATE_NONE));
+        end
+        wait_host_idle(20);
+        dop_ready_percent = 100;
+        wait_cycles(offset);
+        for (int k = 0; k < 5; k++) begin
+          send(host_command(OPC_ERASE, first + k, 40 + offset, 0, GATE_NONE));
+        end
+        probe = host_command(OPC_READ, first + 31, 60 + offset, 0, GATE_NONE);
+        probe.probe = 1;
+        send(probe);
+        wait_host_idle(0);
+        sent_at = rec_sent_cycle(probe);
+        wait_quiet(4000, "erases queued behind a stall");
+        for (int d = first; d < first + 24; d++) begin
+          die_latency[d] = 0;
+        end
+        latency = int'(dop_cycle_of[int'(probe.cid)] - sent_at);
+        if (latency > slowest) begin
+          slowest = latency;
+        end
+      end
+    end
+    $display("read behind erases for busy dies while queued erases issue from u_cmd_ram: slowest %0d cycles", slowest);
+  endtask
+
   task automatic bound_own_die();
     command_t first;
     command_t own [2];
@@ -3286,6 +3346,7 @@ module tb_tarazed_sqe;
         bound_same_die();
         bound_behind_busy();
         bound_own_die();
+        bound_write_buffer();
         $display("FIGURE cmd_to_dieop_cycles %0d", probe_latency_max);
       end
       "limits": begin
