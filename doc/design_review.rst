@@ -372,7 +372,9 @@ for this review and is in the sign-off list.
        transfer, so it loses at most one merge. The text now says so. The
        pipeline model already holds the spare entries and this rule.
      - top copies, release burst with busy dies (19 reads late, slowest 10
-       cycles). No case drives a copy operation and a hold release at once.
+       cycles, at a2cf52f; since the empty-die rule of F7 only reads behind a
+       read to a busy die can be late, 7 of 28 at 10 cycles). No case drives
+       a copy operation and a hold release at once.
    * - F2
      - Other rules delay a command for an idle die under the same conditions:
        another die's READ eligible at the pick, throttle levels 1 and 2, copy
@@ -422,23 +424,28 @@ for this review and is in the sign-off list.
      - "May be empty" is not defined, and the Queue slice section gives no
        rule for the cycle lost behind a bypass load.
      - minor
-     - "May be empty" is now defined (occupancy 0, or 1 with the die's free
-       pulse, in the previous cycle). No cycle is lost at the bypass, whose
-       four entries take back-to-back commands for empty dies one a cycle.
-       The text now says so, and says that the rule is kept from the
-       single-register bypass of the first design, saves the stream command
-       its merge cycle at the rival's cost and keeps a rival for its own die
-       from taking that die first.
-     - top copies, release bursts without busy dies (9 cycles). top limits
-       (``limits_release_empties``): a released ERASE whose die empties
-       just before C5 wins the merge over a READ to an empty die, the
-       die's completion then takes C5 ahead of the ERASE, and the READ
-       behind it takes 11 cycles. Listed as an open item
-       (``tarazed_sqe-limits-release_empties``).
+     - "May be empty" was defined (occupancy 0, or 1 with the die's free
+       pulse, in the previous cycle), and no cycle is lost at the bypass,
+       whose four entries take back-to-back commands for empty dies one a
+       cycle. The run ``limits`` then found the case below, and a stream
+       command for an empty die now goes ahead of every rival, so the term
+       is gone. The rule saves the stream command its merge cycle at the
+       rival's cost, keeps a rival for its own die from taking that die
+       first, and keeps a rival whose die has an operation outstanding from
+       meeting that operation's completion at C5 ahead of the stream
+       command.
+     - top copies, release bursts (9 cycles; with busy dies every fourth
+       read of the run goes to a busy die, loses the merge to a release, and
+       the reads behind it take 10). top limits (``limits_release_empties``): a
+       released ERASE whose die emptied just before C5 won the merge over a
+       READ to an empty die, the die's completion then took C5 ahead of the
+       ERASE, and the READ behind it took 11 cycles. The ERASE now loses the
+       merge to the run of READs and meets its die's completion behind
+       them, and the READs take 9 cycles at every offset (run limits-2).
 
 The review's other cases passed: a command with no rival, a rival arriving or
 granted as the command reaches C2, two sources for one die, an empty-die
-command against rivals that may be empty, late runs on all four slices, a
+command against rivals, late runs on all four slices, a
 rival waiting against repeated late runs, the stream behind a waiting COPY,
 the wrap of the 4-bit count, reset in mid-traffic, throttle levels 0 to 2 for
 READs, the AXI4-Lite bubble, ``cmd_wr_ready`` and ``cmd_copy_ready``, and a
@@ -488,29 +495,45 @@ and cases C1 and C2 led to the rule that stands now.
        from 2 to 0 with 24 programs queued, so a read to an idle die can
        wait about 31 cycles.
      - serious (minor until measured)
-     - None. The case needs a throttle level change or a ``dop_ready``
-       stall just before the command, which the bound's conditions do not
-       exclude. Each stop of the pick lasts two cycles, because the C7 read
-       of the last pick still takes the port in the first. Listed as an
-       open item (``tarazed_sqe-limits-write_buffer``).
+     - C5 writes now go ahead of the scheduler's reads. A die whose
+       candidate needs a memory read is picked only while the buffer will
+       have room for the C5 write of the read's cycle, a die whose candidate
+       sits in a bypass entry at any time, and after three cycles of a die
+       held back the scheduler reads once at the cost of a C5 cycle, which
+       keeps the slice bench's 8-cycle work check. A full buffer takes a new
+       write in the cycle that it writes its head. C5 waits only when a read
+       picked with the memory open meets a full buffer (``issue_memory``).
      - top limits (``limits_write_buffer``): a READ behind five programs
-       released by the level's fall takes 16 cycles, and 11 to 13 behind one
-       to four. A sixth program stops C2 at a full C3 skid, outside the
-       bound's conditions, so the traced 31 cycles was not reached.
+       released by the level's fall took 16 cycles, and 11 to 13 behind one
+       to four. It now takes 10 cycles at worst behind one to six programs
+       (run limits-2). The one cycle over nine goes to the completion of a
+       die of the programs ahead, or to a read that the scheduler makes after
+       holding a die back for three cycles. top merge
+       (``bound_write_buffer``, every slice): a read behind five erases for
+       busy dies while queued erases issue from the memory takes 10 cycles,
+       15 before the change.
    * - C4
      - The scheduler's round robin: at level 1 an ERASE to an idle die can
        lose the pick to a PROGRAM of another die that a grant made eligible
        in that cycle, and after a ``dop_ready`` stall a READ to an idle die
        waits its turn among up to 31 eligible READs.
      - serious (minor until measured)
-     - None. Picking a command just loaded into the bypass first was
-       proposed. The READ after a stall is listed as an open item
-       (``tarazed_sqe-limits-round_robin_stall``).
+     - None. While the READ's C5 write stands in the command write buffer,
+       only dies in bypass entries are picked (case C3), which brings the
+       stall case from 32 to 11 cycles. No scheduler with one operation a
+       cycle can meet the bound for every stream of commands for empty dies
+       without starving older commands, because each older operation that
+       it issues makes every later command of the stream a cycle late.
+       Picking a command just loaded into a bypass entry first, with a
+       limit on the passes, was tried: the stall case took 9 cycles. It is
+       left out, as its limit has no test yet. The READ after a stall is
+       listed as an open item (``tarazed_sqe-limits-round_robin_stall``).
      - top limits: the ERASE at level 1 takes 10 cycles at worst
        (``limits_round_robin_erase``, offsets -12 to 0). A READ to an empty
        die sent from one cycle before ``dop_ready`` returns to 20 cycles
-       after it waits behind the READs above the pointer and takes up to
-       32 cycles (``limits_round_robin_stall``).
+       after it took up to 32 cycles, and now takes 11, behind the two
+       older READs that still sit in bypass entries
+       (``limits_round_robin_stall``, run limits-2).
    * - C5
      - The count behind the completion's wait bound left out the
        completion's own wait and the same-die waits, and said "three older
@@ -628,6 +651,11 @@ Model runs
    * - ``sqe_messages.m`` at five commands, every property
      - 41,714,011
      - 1,511 s
+     - no violation
+   * - ``make model``, ``sqe_pipeline.m`` with a stream command for an
+       empty die ahead of every rival (run limits-2, two threads)
+     - 1,007,123
+     - 80 s
      - no violation
    * - ``python3 -m pytest model/tests``
      - 55 tests

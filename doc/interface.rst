@@ -520,8 +520,7 @@ Where requests meet
        cycle
      - One enters the slice a cycle, the copy operation first, then the hold
        release, then the stream, except that a late stream command, and one
-       for an empty die whose rival may be for an empty die, goes first
-       (specification, Merge and latency).
+       for an empty die, goes first (specification, Merge and latency).
    * - command and die completion of one slice at C5
      - One a cycle. A command goes ahead of a waiting completion unless it is
        for the completion's die and arrived after it, and even then while the

@@ -329,10 +329,7 @@ goes first in two cases.
   therefore loses at most one merge, and every command that waited behind a
   loser is late until the gap that the input skid leaves at the port reaches
   C2. A command stopped for a multiple of 16 cycles may count as on time.
-* It is for an empty die and the rival may be for an empty die. A rival may be
-  for an empty die when, in the previous cycle, its die had an occupancy of 0,
-  or of 1 with the die's free pulse in that cycle. A command added to that die
-  in the previous cycle is not seen.
+* It is for an empty die.
 
 The stream sees its rivals as registered a cycle before. A copy operation or
 hold head is a rival when in the previous cycle it had room and no hazard and
@@ -342,35 +339,45 @@ it was pushed into an empty queue, so that the registered view names the same
 rival. A hold head that becomes ready in place is first seen a cycle late, and
 in that cycle an on-time stream command goes first.
 
-The empty-die rule is kept from the first design, whose slice had a single
-bypass register that such a rival would have taken. The four bypass entries
-take back-to-back commands for empty dies one a cycle, so a rival for an empty
-die no longer costs the stream command a cycle in the slice. The rule now
-spares the stream command its cycle at the merge, which the rival loses
-instead, and keeps a rival for the stream command's own die from taking that
-die first.
+The empty-die rule spares the stream command its cycle at the merge, which the
+rival loses instead. A rival whose die still has an operation outstanding may
+meet that operation's completion at the slice's C5, where the completion goes
+ahead of it (Queue slice), and a stream command that had lost the merge to it
+would then lose a second cycle there. The rule also keeps a rival for the
+stream command's own die from taking that die first. The first design applied
+the rule only against a rival whose die might be empty, which then would have
+taken the slice's single bypass register.
 
-A stream command thus loses at most one cycle at the merge. For a READ, an
-ERASE, or a PROGRAM at throttle level 0, sent to an empty die (the
-requirement's idle die), ``cmd_to_dieop_cycles`` is at most 10 when
-``dop_ready`` is high, no command ahead of it in C0 to C2 was stopped (a full
-hold queue, a full C3 skid, a waiting copy, or copy list beats, which the
-loader takes one every two cycles). A command held in a hold queue, or stopped
-at C2 itself, is not a case of this bound. Completions of other dies of the
-slice do not delay it at C5, nor do back-to-back commands to one die, nor a
-command ahead of it for a busy die. A command ahead of it that arrived just
-after a completion of its own die waits while that completion takes C5, which
-costs one cycle (Queue slice). That cycle fits the bound unless the command
-also lost its merge (the third case below). The top bench's run ``merge`` sends back-to-back reads to
-empty dies among completions of other dies of the slice, one to four reads to
-one die ahead of a read to an empty die, and reads to empty dies behind a read
-to a busy die while completions arrive, and a read to an empty die behind two
-reads to a die whose completion arrives with the first of them, at 21 offsets.
-All measure 9 cycles.
+A stream command for an empty die thus loses no cycle at the merge, and a
+command ahead of it at most one. For a READ, an ERASE, or a PROGRAM at throttle
+level 0, sent to an empty die (the requirement's idle die),
+``cmd_to_dieop_cycles`` is at most 10 when ``dop_ready`` is high, no command
+ahead of it in C0 to C2 was stopped (a full hold queue, a full C3 skid, a
+waiting copy, or copy list beats, which the loader takes one every two cycles).
+A command held in a hold queue, or stopped at C2 itself, is not a case of this
+bound. Completions of other dies of the slice do not delay it at C5, nor do
+back-to-back commands to one die, nor a command ahead of it for a busy die. A
+command ahead of it that arrived just after a completion of its own die waits
+while that completion takes C5, which costs one cycle (Queue slice). A read of
+``u_cmd_ram`` that the scheduler makes after holding a die back for three
+cycles also costs a cycle when the command write buffer is full (Queue slice).
+The bound leaves room for one such cycle, not for both. The top bench's run
+``merge`` sends back-to-back reads to empty dies among completions of other
+dies of the slice, one to four reads to one die ahead of a read to an empty
+die, and reads to empty dies behind a read to a busy die while completions
+arrive, and a read to an empty die behind two reads to a die whose completion
+arrives with the first of them, at 21 offsets. All measure 9 cycles. It also
+sends, in every slice, a read to an empty die behind five erases for busy dies
+while erases queued behind a ``dop_ready`` stall issue from ``u_cmd_ram`` (10
+cycles). The run ``limits`` measures, over a sweep of the offset that decides
+each, a READ behind one to six PROGRAMs that a fall of the throttle level from
+2 to 0 released while the slice issues 24 queued PROGRAMs from ``u_cmd_ram``
+(10 cycles at worst), a READ behind a released ERASE whose die empties just
+before C5 (9 cycles), and an ERASE at level 1 that loses the pick to a PROGRAM
+made eligible by a grant in the same cycle (10 cycles).
 
-Three cases meet these conditions and still miss the bound. They are open
-items, and the top bench's run ``limits`` measures each over a sweep of the
-offset that decides it.
+One case meets these conditions and still misses the bound. It is an open
+item, and the run ``limits`` measures it.
 
 .. list-table::
    :header-rows: 1
@@ -379,25 +386,19 @@ offset that decides it.
    * - Case
      - Worst
      - Cause
-   * - A READ behind five PROGRAMs that a fall of the throttle level from 2
-       to 0 released, while the slice issues 24 queued PROGRAMs from
-       ``u_cmd_ram``
-     - 16 cycles
-     - The full command write buffer stops C5 and the pick, two cycles for
-       every two commands.
    * - A READ sent between one cycle before ``dop_ready`` returns from a
        stall and 20 cycles after, while every other die of the slice holds
        a READ
-     - 32 cycles
-     - The read class's round robin serves the dies above its pointer
-       first.
-   * - A READ behind a released ERASE whose die empties just before C5
      - 11 cycles
-     - The ERASE wins the merge, and the die's completion takes C5 ahead of
-       it.
+     - The scheduler serves older eligible dies first.
 
-An ERASE at level 1 that loses the pick to a PROGRAM made eligible by a grant
-in the same cycle takes 10 cycles at worst in the same run.
+No scheduler that issues one die operation a cycle can meet the bound in
+this case for every stream of commands without starving the older commands.
+While commands for empty dies reach C5 one a cycle, each operation issued for
+an older command makes every later command of the stream a cycle late, and
+the bound leaves one cycle. A rule that puts a command just loaded into a
+bypass entry first must therefore be limited, and a stream longer than its
+limit misses the bound behind the older commands that the limit lets through.
 
 Copy die operations enter the merge on their own path. They wait for a late
 stream command and for a stream command for an empty die, at most for one run
@@ -479,7 +480,10 @@ holds a program credit. The scheduler picks among dies whose candidate is a
 READ first, then among the others, round robin in each class with a pointer of
 its own that moves past the die it picked. The slice issues at most one
 operation a cycle. Note that a command of a die that stands behind a program
-candidate waiting for credit waits with it.
+candidate waiting for credit waits with it. While the command write buffer
+could not take a C5 write in the cycle of a memory read (Queue slice, SRAM
+ports), only dies whose candidate sits in a bypass entry are picked, and the
+same round robin runs among them.
 
 A completion on ``cpl_*`` names the die. It frees exactly the die's issued
 slot, reads that slot's context from ``u_ctx_ram``, sends the completion to
@@ -525,15 +529,27 @@ two-entry write buffer. A read goes first (the C7 read of ``u_cmd_ram`` and the
 completion's context read of ``u_ctx_ram``), and the oldest buffered C5 write
 is made in a cycle without a read. A C7 read served from a bypass entry does
 not use the memory. A read of a slot that is still in the buffer is taken from
-the buffer, from the younger entry when both hold that slot. C5 takes no
-command while either buffer is full, so the C4 skid fills and its ready falls
-back through C3. While the command buffer is full the scheduler makes no pick,
-and while the context buffer is full no completion is taken. The C7 read of the
-last pick still takes the port in the first cycle of a stop, so the write is
-made in the second and a stop of the pick lasts two cycles. From queued work the slice issues one operation a
-cycle. With arrivals, issues and completions together each SRAM gives one
-access a cycle, and the slice bench's run ``mixed`` reports the rate that this
-allows.
+the buffer, from the younger entry when both hold that slot. A full buffer
+that writes its oldest entry takes a new write in the same cycle.
+
+C5 writes go ahead of the scheduler's reads of ``u_cmd_ram``, so that commands
+for busy dies do not hold C5 while the slice issues queued work. The scheduler
+picks a die whose candidate must be read from the memory only while the command
+write buffer is empty, or holds one write and no operation is at C7 in that
+cycle. The buffer then has room for the C5 write of the read's cycle. A die
+whose candidate sits in a bypass entry is picked at any time. An entry counts
+for this until C5 takes another command for its die, and the entry that the
+next load replaces does not count. After three cycles in a row in which a die
+that needs the memory was held back (``MEMORY_WAIT``), the scheduler picks
+among all eligible dies for one cycle. Its read may then meet a full buffer,
+and C5 takes no command in that cycle, so a run of C5 writes never stops the
+scheduler for more than three cycles. The choice is made from flops, and
+whether C5 must wait is read from a flop set with the pick.
+
+C5 takes no command while the context buffer is full, and no completion is
+taken either. From queued work the slice issues one operation a cycle. With
+arrivals, issues and completions together each SRAM gives one access a cycle,
+and the slice bench's run ``mixed`` reports the rate that this allows.
 
 The program credit is one bit. ``prog_grant`` sets it, a program issue clears
 it, and ``prog_stop`` clears it with priority. A grant in the cycle of an issue
@@ -904,6 +920,13 @@ completion's own die goes first while the completion cannot take C5 (12
 cycles before). All four are in the design review's table of the C5 review
 and in run record bound-1.
 
+Two changes followed release 1.0 for the top bench's run ``limits``. In the
+slice, C5 writes of ``u_cmd_ram`` go ahead of the scheduler's reads, and a die
+whose candidate sits in a bypass entry is picked while the write buffer is
+busy (16 cycles before, 10 after). In the router, a stream command for an
+empty die goes ahead of every rival (11 cycles before, 9 after). Both are in
+the design review (C3 and F7) and in run record limits-2.
+
 Reference model
 ---------------
 
@@ -937,12 +960,12 @@ Liveness properties check that all work drains when the level can fall, and
 that reads drain while the level stays at 2. Each model runs in the two start
 states "free level" and "level latched at two". The pipeline model holds the
 merge's late-first rule as the router has it. A stream command that waited
-anywhere goes first, one for an empty die goes ahead of a rival whose die may
-be empty, and the rivals are seen as registered a cycle before, so a copy
-operation or hold head is not taken in its first cycle. The model has no slice
-bypass, so its one-cycle bound is checked where a command enters C3. That a
-stream command for an empty die loses no cycle to a rival for an empty die is
-checked by the top bench (copies run, release bursts in slices 2 and 3). The
+anywhere goes first, and so does one for an empty die, and the rivals are seen
+as registered a cycle before, so a copy operation or hold head is not taken in
+its first cycle. The model has no slice bypass, so its one-cycle bound is
+checked where a command enters C3. That a stream command for an empty die
+loses no cycle to a rival in the slice is checked by the top bench (copies
+run, release bursts in slices 2 and 3, and the run ``limits``). The
 model's command age stops at seven cycles where the router's wraps after 16,
 which changes only commands stopped longer.
 
@@ -1022,7 +1045,10 @@ follow those decisions.
      - 138 s
      - no violation
 
-Both figures are from ``make model`` in run t-formal.
+Both figures are from ``make model`` in run t-formal. With the empty-die rule
+as it stands now (a stream command for an empty die goes ahead of every rival),
+``sqe_pipeline.m`` explores 1,007,123 states in 80 s on two threads and
+``sqe_messages.m`` is unchanged, neither with a violation (run limits-2).
 
 Both models were also run once at five commands, which takes longer than
 ``make model`` allows. ``sqe_messages.m`` with every property took 41,714,011

@@ -85,3 +85,5 @@ drc-whole-4,2026-12-23,tarazed_sqe,77229a6 layout,deck from M1 (front end read e
 drc-whole-6,2026-12-23,tarazed_sqe,77229a6 layout,deck from M4 (M3 and V3 kept),,,,,0,,,finished in 8 min 25 s: stock classes only; V3.AUX.1 on every V3 from the empty M3
 drc-whole-7,2026-12-23,tarazed_sqe,77229a6 layout,deck from M4 (make drc-from-m4),,,,,0,,,finished in 5 min 48 s: 258 rules; 250 without a marker; 8 stock classes; 0 beyond
 drc-whole-5,2026-12-23,tarazed_sqe,77229a6 layout,deck from M2 (V1 kept; 8 threads),,,,,,,,stopped after 1 h 45 min at 144 outputs in the V1 rules; no report
+limits-2,2026-12-23,tarazed_sqe,latency branch RTL,top bench run limits,,,,,,,,design review C3 10 cycles (16 before); C4 ERASE at level 1 10; C4 READ after a dop_ready stall 11 (32); F7 9 (11); one miss listed as tarazed_sqe-limits-round_robin_stall; runs/limits-2.rst
+limits-2-place,2026-12-23,sqe_slice,latency branch RTL,place,0.020,0.000,0.030,,,4271.6,21230,worst path dop_ready to u_dop.spare_count[1] as on main (+22.6 ps there); 54.5% utilization (54.0%)
