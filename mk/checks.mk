@@ -9,7 +9,7 @@ SCAN_NETLISTS_sqe_copy := $(BUILD)/sqe_copy/6_final.v
 # the top's partitions are black boxes in its netlist: their own netlists carry its chains
 SCAN_NETLISTS_tarazed_sqe := $(BUILD)/tarazed_sqe/6_final.v $(SCAN_NETLISTS_sqe_slice) $(SCAN_NETLISTS_sqe_copy)
 
-.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad random-start limits drc-whole drc-from-m2 drc-from-m4 drc-whole-bad $(foreach level,$(LEVELS),$(level)-scan-shift $(level)-xcheck)
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad random-start limits drc-whole drc-whole-bad $(foreach level,$(LEVELS),$(level)-scan-shift $(level)-xcheck)
 
 scan-shift: $(addsuffix -scan-shift,$(LEVELS))
 xcheck: $(addsuffix -xcheck,$(LEVELS))
@@ -62,33 +62,52 @@ random-start:
 	done
 
 # the kit's deck on the whole top stream: the sign-off draws a fifth of the windows, this covers them all.
-# The deck runs flat in 100 um tiles with 32 um borders (its widest reach is 30 um). A class beyond those
-# that the top's sign-off run counts as stock fails. drc-from-m2 and drc-from-m4 read every layer below
-# that metal as empty, the via just below it too, so that only the rules of that metal and above find
-# anything. The whole deck takes hours, so none of these is in ci.
+# The deck's rules are split into parts by layer, which run side by side. A part runs in the deck's own
+# hierarchical mode, or flat in 100 um tiles where one of its rules stood for an hour in that mode (run
+# record drc-whole-1). The latch-up rule ACTIVE.LUP.1 sizes every device by 30 um, so its tiles get 32 um
+# borders and the others 2 um. A marker of a rule beyond the classes that the top's sign-off run counts as
+# stock fails, and so does a rule of the deck that no part ran. The whole deck takes over an hour, so it is
+# not in ci.
 DRC_OUT := $(CHECKS_OUT)/drc
 DRC_GDS := $(BUILD)/tarazed_sqe/views/tarazed_sqe.gds
 DRC_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
-DRC_THREADS ?= 14
-DRC_BELOW_M1 := 1,2,7,8,10,11,12,13,16,17,18,88,97,98,99,110
-DRC_BELOW_M2 := $(DRC_BELOW_M1),19,21
-DRC_BELOW_M4 := $(DRC_BELOW_M2),20,25,30,35
-drc_run = rm -rf $(DRC_OUT)/$(1) && mkdir -p $(DRC_OUT)/$(1) && sha256sum $(DRC_GDS) > $(DRC_OUT)/$(1)/gds.sha256 && \
-	klayout -b -r scripts/drc_tiled.drc -rd deck=$(DRC_DECK) -rd tile_um=100 -rd border_um=32 -rd thread_count=$(DRC_THREADS) \
-		-rd skip_layers=$(2) -rd in_gds=$(DRC_GDS) -rd report_file=$(DRC_OUT)/$(1)/tarazed_sqe.lyrdb > $(DRC_OUT)/$(1)/deck.log 2>&1 && \
-	grep -q '^DECK FINISHED' $(DRC_OUT)/$(1)/deck.log && \
-	python3 scripts/drc_rules.py $(DRC_OUT)/$(1)/tarazed_sqe.lyrdb --stock $(BUILD)/signoff/tarazed_sqe-full/drc/violations.txt
-drc-whole: $(BUILD)/tarazed_sqe/6_final.odb
-	$(call drc_run,whole,)
-drc-from-m2: $(BUILD)/tarazed_sqe/6_final.odb
-	$(call drc_run,from-m2,$(DRC_BELOW_M2))
-drc-from-m4: $(BUILD)/tarazed_sqe/6_final.odb
-	$(call drc_run,from-m4,$(DRC_BELOW_M4))
+DRC_THREADS ?= 2
+DRC_PARTS := well_fin_gate active select local_v0 m1 v1_m2 v2_m3_v3 upper latchup
+DRC_RULES_well_fin_gate := ^(WELL|FIN|GATE)\.
+DRC_RULES_active := ^(ACTIVE\.(?!LUP)|SRAM\.ACTIVE)
+DRC_RULES_select := ^((GCUT|NSELECT|PSELECT|VT|SDT)\.|SRAM\.(?!ACTIVE))
+DRC_RULES_local_v0 := ^(LISD|LIG|V0)\.
+DRC_RULES_m1 := ^M1\.
+DRC_RULES_v1_m2 := ^(V1|M2)\.
+DRC_RULES_v2_m3_v3 := ^(V2|M3|V3)\.
+DRC_RULES_upper := ^(M[4-9]|V[4-9]|PAD|GRID)
+DRC_RULES_latchup := ^ACTIVE\.LUP\.
+DRC_TILES := -rd mode=tiles -rd tile_um=100 -rd border_um=2
+DRC_MODE_select := $(DRC_TILES)
+DRC_MODE_local_v0 := $(DRC_TILES)
+DRC_MODE_v1_m2 := $(DRC_TILES)
+DRC_MODE_latchup := -rd mode=tiles -rd tile_um=100 -rd border_um=32
+.PHONY: $(addprefix drc-part-,$(DRC_PARTS))
+$(addprefix drc-part-,$(DRC_PARTS)): drc-part-%: $(BUILD)/tarazed_sqe/6_final.odb
+	@rm -rf $(DRC_OUT)/$* && mkdir -p $(DRC_OUT)/$*
+	@cd $(DRC_OUT)/$* && sha256sum $(abspath $(DRC_GDS)) > gds.sha256 && \
+	/usr/bin/time -v klayout -b -r $(CURDIR)/scripts/drc_deck.drc -rd deck=$(DRC_DECK) -rd 'rules=$(DRC_RULES_$*)' \
+		$(or $(DRC_MODE_$*),-rd mode=deep) -rd thread_count=$(DRC_THREADS) -rd in_gds=$(abspath $(DRC_GDS)) \
+		-rd report_file=$(abspath $(DRC_OUT))/$*/tarazed_sqe.lyrdb > deck.log 2> time.log && \
+	grep -q '^DECK FINISHED' deck.log && echo "drc part $*: $$(grep -c '^RULE RAN' deck.log) rules run" || \
+	{ echo "drc part $*: the deck did not finish, see $(DRC_OUT)/$*/deck.log"; exit 1; }
+drc-whole:
+	$(MAKE) -j $(words $(DRC_PARTS)) --no-print-directory $(addprefix drc-part-,$(DRC_PARTS))
+	python3 scripts/drc_rules.py $(foreach part,$(DRC_PARTS),$(DRC_OUT)/$(part)/tarazed_sqe.lyrdb) \
+		--logs $(foreach part,$(DRC_PARTS),$(DRC_OUT)/$(part)/deck.log) --stock $(BUILD)/signoff/tarazed_sqe-full/drc/violations.txt
 
 drc-whole-bad:
 	@if python3 scripts/drc_rules.py tests/cases/drc_bad/whole.lyrdb --stock tests/cases/drc_bad/stock.txt; then \
 		echo "drc-whole passed a class beyond the stock ones"; exit 1; fi
-	@echo "drc-whole failed the made-up report, as it must"
+	@if python3 scripts/drc_rules.py $(addprefix tests/cases/drc_bad/parts/,lower.lyrdb upper.lyrdb) \
+		--logs $(addprefix tests/cases/drc_bad/parts/,lower.log upper.log) --stock tests/cases/drc_bad/stock.txt; then \
+		echo "drc-whole passed a split run that left a rule unrun"; exit 1; fi
+	@echo "drc-whole failed the made-up reports, as it must"
 
 # the top bench's directed cases of the known limits C3, C4 and F7 against the specification's 10-cycle
 # bound. A case that misses it passes here only while signoff/pending lists its row tarazed_sqe-limits-<case>,

@@ -6,6 +6,8 @@ markers that stock blocks break too (its drc/violations.txt, which holds only th
 with a marker fails, and so does a report that is missing, does not parse or holds no rule. A run split
 into parts gives each report as PATH@LEFT,BOTTOM,RIGHT,TOP (um): only markers that touch that core
 count, since the part's stream was cut outside it, and a marker found by two parts counts once.
+A run split by rules instead gives the deck log of each part (--logs): each log lists every rule of the
+deck as run or left, and a rule that no part ran fails.
 """
 
 import argparse
@@ -70,6 +72,26 @@ def report_argument(text):
     return path, box
 
 
+def read_parts(paths):
+    deck, ran = None, set()
+    for path in paths:
+        rules = {}
+        with open(path) as log:
+            for line in log:
+                if line.startswith("RULE "):
+                    fields = line.split()
+                    if len(fields) != 4 or fields[1] not in ("RAN", "LEFT"):
+                        raise ValueError(f"{path}: not a rule line: {line.strip()!r}")
+                    rules[(int(fields[2]), fields[3])] = fields[1]
+        if not rules:
+            raise ValueError(f"{path}: no rule lines")
+        if deck is not None and set(rules) != deck:
+            raise ValueError(f"{path}: another deck than {paths[0]}")
+        deck = set(rules)
+        ran |= {rule for rule, state in rules.items() if state == "RAN"}
+    return sorted(deck - ran)
+
+
 def read_stock(path):
     stock = set()
     with open(path) as listing:
@@ -86,15 +108,19 @@ def main():
     parser.add_argument("reports", nargs="+", type=report_argument,
                         help="the deck's marker databases (.lyrdb), each PATH or PATH@LEFT,BOTTOM,RIGHT,TOP")
     parser.add_argument("--stock", required=True, help="the sign-off run's drc/violations.txt")
+    parser.add_argument("--logs", nargs="+", help="the deck logs of a run split by rules, one per report")
     args = parser.parse_args()
 
     seen, markers, cells, rules = set(), collections.Counter(), collections.defaultdict(set), set()
     try:
         for path, core in args.reports:
             found = read_report(path, core, seen, markers, cells)
-            if rules and found != rules:
+            if rules and found != rules and not args.logs:
                 raise ValueError(f"{path}: ran other rules than the first report")
-            rules = found
+            rules |= found
+        if args.logs and len(args.logs) != len(args.reports):
+            raise ValueError("one deck log is needed for every report")
+        unrun = read_parts(args.logs) if args.logs else []
         stock = read_stock(args.stock)
     except (OSError, ValueError, ElementTree.ParseError) as error:
         print(f"FAIL  {error}")
@@ -110,10 +136,13 @@ def main():
             failed += 1
         print(f"{verdict} {rule:24s} {markers[rule]:8d}  in {where}")
 
+    for line, rule in unrun:
+        print(f"FAIL  {rule:24s} no part ran it (deck line {line})")
+
     clean = len(rules) - len(markers)
     print(f"{len(rules)} rules: {clean} without a marker, {len(markers) - failed} with stock markers only, "
-          f"{failed} beyond the stock classes")
-    return 1 if failed else 0
+          f"{failed} beyond the stock classes" + (f", {len(unrun)} not run" if args.logs else ""))
+    return 1 if failed or unrun else 0
 
 
 if __name__ == "__main__":

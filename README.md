@@ -136,7 +136,7 @@ the own checks' bad-input cases and the top bench's run `limits`. It took 15 min
 | `make signoff` | every level rebuilt, the sign-off command at every level (full and idle power), and the own checks |
 | `make own-checks` | floorplan and sensor checks of the routed top, scan shift, four-state checks, random starts of the top's bench, cross-level targets, flat timing, each with its bad input, the run `limits` and the whole-die DRC script's bad input |
 | `make limits` | the top bench's run `limits` (design review C3, C4, F7); passes while each miss is listed in `signoff/pending` |
-| `make drc-whole`, `drc-from-m2`, `drc-from-m4` | the kit's DRC deck on the whole top stream, flat in tiles, by rule, against the stock classes of the top's sign-off run; the last two read the layers below that metal as empty (`drc-from-m4` takes 6 minutes, the whole deck hours; not in `make ci`) |
+| `make drc-whole` | the kit's DRC deck on the whole top stream in nine parts by layer side by side, each in the deck's hierarchical mode or flat in tiles, by rule, against the stock classes of the top's sign-off run; a rule that no part ran fails (over an hour; not in `make ci`) |
 | `make model` | the protocol models (needs Debian's `rumur`; not in CI) |
 | `make picture` | the layout picture above |
 
