@@ -204,7 +204,7 @@ ci-model:
 
 # known controls after reset at every level, and the own checks on inputs that they must reject
 ci-checks:
-	$(MAKE) --no-print-directory xcheck xcheck-bad targets-bad drc-whole-bad limits
+	$(MAKE) --no-print-directory xcheck xcheck-bad targets-bad drc-whole-bad latchup-reach-bad limits
 
 ci-signoff: $(addprefix ci-signoff-,$(SIGNOFF_LEVELS))
 

@@ -63,16 +63,16 @@ random-start:
 
 # the kit's deck on the whole top stream: the sign-off draws a fifth of the windows, this covers them all.
 # The deck's rules are split into parts by layer, which run side by side. A part runs in the deck's own
-# hierarchical mode, or flat in 100 um tiles where one of its rules stood for an hour in that mode (run
-# record drc-whole-1). The latch-up rule ACTIVE.LUP.1 sizes every device by 30 um, so its tiles get 32 um
-# borders and the others 2 um. A marker of a rule beyond the classes that the top's sign-off run counts as
-# stock fails, and so does a rule of the deck that no part ran. The whole deck takes over an hour, so it is
-# not in ci.
+# hierarchical mode, or flat in 100 um tiles with 2 um borders where one of its rules stood for an hour in
+# that mode (run record drc-whole-1). The latch-up rule ACTIVE.LUP.1 did not finish on the whole top in
+# either mode, so the stricter latch-up reach check runs in its place. A marker of a rule beyond the
+# classes that the top's sign-off run counts as stock fails, and so does a rule of the deck that no part
+# ran. The whole deck takes over an hour, so it is not in ci.
 DRC_OUT := $(CHECKS_OUT)/drc
 DRC_GDS := $(BUILD)/tarazed_sqe/views/tarazed_sqe.gds
 DRC_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
 DRC_THREADS ?= 2
-DRC_PARTS := well_fin_gate active select local_v0 m1 v1_m2 v2_m3_v3 upper latchup
+DRC_PARTS := well_fin_gate active select local_v0 m1 v1_m2 v2_m3_v3 upper
 DRC_RULES_well_fin_gate := ^(WELL|FIN|GATE)\.
 DRC_RULES_active := ^(ACTIVE\.(?!LUP)|SRAM\.ACTIVE)
 DRC_RULES_select := ^((GCUT|NSELECT|PSELECT|VT|SDT)\.|SRAM\.(?!ACTIVE))
@@ -81,13 +81,11 @@ DRC_RULES_m1 := ^M1\.
 DRC_RULES_v1_m2 := ^(V1|M2)\.
 DRC_RULES_v2_m3_v3 := ^(V2|M3|V3)\.
 DRC_RULES_upper := ^(M[4-9]|V[4-9]|PAD|GRID)
-DRC_RULES_latchup := ^ACTIVE\.LUP\.
 DRC_TILES := -rd mode=tiles -rd tile_um=100 -rd border_um=2
 DRC_MODE_select := $(DRC_TILES)
 DRC_MODE_local_v0 := $(DRC_TILES)
 DRC_MODE_v1_m2 := $(DRC_TILES)
-DRC_MODE_latchup := -rd mode=tiles -rd tile_um=100 -rd border_um=32
-.PHONY: $(addprefix drc-part-,$(DRC_PARTS))
+.PHONY: $(addprefix drc-part-,$(DRC_PARTS)) latchup-reach latchup-reach-bad
 $(addprefix drc-part-,$(DRC_PARTS)): drc-part-%: $(BUILD)/tarazed_sqe/6_final.odb
 	@rm -rf $(DRC_OUT)/$* && mkdir -p $(DRC_OUT)/$*
 	@cd $(DRC_OUT)/$* && sha256sum $(abspath $(DRC_GDS)) > gds.sha256 && \
@@ -96,10 +94,31 @@ $(addprefix drc-part-,$(DRC_PARTS)): drc-part-%: $(BUILD)/tarazed_sqe/6_final.od
 		-rd report_file=$(abspath $(DRC_OUT))/$*/tarazed_sqe.lyrdb > deck.log 2> time.log && \
 	grep -q '^DECK FINISHED' deck.log && echo "drc part $*: $$(grep -c '^RULE RAN' deck.log) rules run" || \
 	{ echo "drc part $*: the deck did not finish, see $(DRC_OUT)/$*/deck.log"; exit 1; }
+latchup-reach: $(BUILD)/tarazed_sqe/6_final.odb
+	@rm -rf $(DRC_OUT)/latchup && mkdir -p $(DRC_OUT)/latchup
+	@cd $(DRC_OUT)/latchup && sha256sum $(abspath $(DRC_GDS)) > gds.sha256 && \
+	/usr/bin/time -v klayout -b -r $(CURDIR)/scripts/latchup_reach.drc -rd thread_count=$(DRC_THREADS) \
+		-rd in_gds=$(abspath $(DRC_GDS)) -rd report_file=$(abspath $(DRC_OUT))/latchup/tarazed_sqe.lyrdb > check.log 2> time.log && \
+	grep -q '^LATCHUP FINISHED' check.log && echo "latch-up reach: $$(grep -c '<item>' tarazed_sqe.lyrdb) markers" || \
+	{ echo "latch-up reach: the check did not finish, see $(DRC_OUT)/latchup/check.log"; exit 1; }
 drc-whole:
-	$(MAKE) -j $(words $(DRC_PARTS)) --no-print-directory $(addprefix drc-part-,$(DRC_PARTS))
+	$(MAKE) -j $(words $(DRC_PARTS) latchup) --no-print-directory $(addprefix drc-part-,$(DRC_PARTS)) latchup-reach
 	python3 scripts/drc_rules.py $(foreach part,$(DRC_PARTS),$(DRC_OUT)/$(part)/tarazed_sqe.lyrdb) \
-		--logs $(foreach part,$(DRC_PARTS),$(DRC_OUT)/$(part)/deck.log) --stock $(BUILD)/signoff/tarazed_sqe-full/drc/violations.txt
+		--logs $(foreach part,$(DRC_PARTS),$(DRC_OUT)/$(part)/deck.log) --stand-in ACTIVE.LUP.1=$(DRC_OUT)/latchup/tarazed_sqe.lyrdb \
+		--stock $(BUILD)/signoff/tarazed_sqe-full/drc/violations.txt
+
+# a made-up layout with an n and a p device 45 um from their taps, and two within 10 um: exactly the far two fail
+latchup-reach-bad:
+	@mkdir -p $(CHECKS_OUT)/latchup-bad && cd $(CHECKS_OUT)/latchup-bad && \
+	klayout -b -r $(CURDIR)/scripts/latchup_case.rb -rd out=$(abspath $(CHECKS_OUT))/latchup-bad/case.gds && \
+	klayout -b -r $(CURDIR)/scripts/latchup_reach.drc -rd thread_count=1 -rd in_gds=$(abspath $(CHECKS_OUT))/latchup-bad/case.gds \
+		-rd report_file=$(abspath $(CHECKS_OUT))/latchup-bad/case.lyrdb > check.log 2>&1 && grep -q '^LATCHUP FINISHED' check.log
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	found = sorted(set(re.findall(r"<category>.(LATCHUP\.[NP]).</category>.*?polygon: \((-?[0-9.]+),", text, re.S))); \
+	print("latch-up reach on the made-up layout:", found); \
+	sys.exit(0 if found == [("LATCHUP.N", "45"), ("LATCHUP.P", "45")] else 1)' $(CHECKS_OUT)/latchup-bad/case.lyrdb || \
+		{ echo "latch-up reach did not fail exactly the two far devices"; exit 1; }
+	@echo "latch-up reach failed the made-up layout's far devices, as it must"
 
 drc-whole-bad:
 	@if python3 scripts/drc_rules.py tests/cases/drc_bad/whole.lyrdb --stock tests/cases/drc_bad/stock.txt; then \

@@ -7,7 +7,8 @@ with a marker fails, and so does a report that is missing, does not parse or hol
 into parts gives each report as PATH@LEFT,BOTTOM,RIGHT,TOP (um): only markers that touch that core
 count, since the part's stream was cut outside it, and a marker found by two parts counts once.
 A run split by rules instead gives the deck log of each part (--logs): each log lists every rule of the
-deck as run or left, and a rule that no part ran fails.
+deck as run or left, and a rule that no part ran fails. A rule that a stricter own check stands in for
+(--stand-in RULE=REPORT) counts as run when that check's report holds no marker, and fails otherwise.
 """
 
 import argparse
@@ -92,6 +93,17 @@ def read_parts(paths):
     return sorted(deck - ran)
 
 
+def read_stand_in(text):
+    rule, _, path = text.partition("=")
+    if not rule or not path:
+        raise ValueError(f"not RULE=REPORT: {text!r}")
+    root = ElementTree.parse(path).getroot()
+    listing = root.find("categories")
+    if listing is None or not list(listing.iter("category")):
+        raise ValueError(f"{path}: no rule categories")
+    return rule, path, sum(int(item.findtext("multiplicity") or "1") for item in root.iter("item"))
+
+
 def read_stock(path):
     stock = set()
     with open(path) as listing:
@@ -109,6 +121,7 @@ def main():
                         help="the deck's marker databases (.lyrdb), each PATH or PATH@LEFT,BOTTOM,RIGHT,TOP")
     parser.add_argument("--stock", required=True, help="the sign-off run's drc/violations.txt")
     parser.add_argument("--logs", nargs="+", help="the deck logs of a run split by rules, one per report")
+    parser.add_argument("--stand-in", action="append", default=[], help="RULE=REPORT of an own check in its place")
     args = parser.parse_args()
 
     seen, markers, cells, rules = set(), collections.Counter(), collections.defaultdict(set), set()
@@ -121,6 +134,7 @@ def main():
         if args.logs and len(args.logs) != len(args.reports):
             raise ValueError("one deck log is needed for every report")
         unrun = read_parts(args.logs) if args.logs else []
+        stand_ins = [read_stand_in(each) for each in args.stand_in]
         stock = read_stock(args.stock)
     except (OSError, ValueError, ElementTree.ParseError) as error:
         print(f"FAIL  {error}")
@@ -136,12 +150,21 @@ def main():
             failed += 1
         print(f"{verdict} {rule:24s} {markers[rule]:8d}  in {where}")
 
+    beyond = failed
+    for rule, path, count in stand_ins:
+        if count:
+            print(f"FAIL  {rule:24s} {count:8d}  markers of the own check in its place ({path})")
+            failed += 1
+        else:
+            print(f"OWN   {rule:24s} {count:8d}  the own check in its place ({path})")
+        unrun = [(line, name) for line, name in unrun if name != rule]
     for line, rule in unrun:
         print(f"FAIL  {rule:24s} no part ran it (deck line {line})")
 
     clean = len(rules) - len(markers)
-    print(f"{len(rules)} rules: {clean} without a marker, {len(markers) - failed} with stock markers only, "
-          f"{failed} beyond the stock classes" + (f", {len(unrun)} not run" if args.logs else ""))
+    print(f"{len(rules)} rules: {clean} without a marker, {len(markers) - beyond} with stock markers only, "
+          f"{beyond} beyond the stock classes" + (f", {len(unrun)} not run" if args.logs else "")
+          + (f", {failed - beyond} failed in the own check in place of a rule" if stand_ins else ""))
     return 1 if failed or unrun else 0
 
 
