@@ -67,7 +67,8 @@ random-start:
 # that mode (run record drc-whole-1). The latch-up rule ACTIVE.LUP.1 did not finish on the whole top in
 # either mode, so the stricter latch-up reach check runs in its place. A marker of a rule beyond the
 # classes that the top's sign-off run counts as stock fails, and so does a rule of the deck that no part
-# ran. The whole deck takes over an hour, so it is not in ci.
+# ran. The whole deck takes over an hour, so it is not in ci. These targets read the stream that is there
+# and never rebuild it, so that they can run beside the sign-off on its build.
 DRC_OUT := $(CHECKS_OUT)/drc
 DRC_GDS := $(BUILD)/tarazed_sqe/views/tarazed_sqe.gds
 DRC_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
@@ -86,7 +87,8 @@ DRC_MODE_select := $(DRC_TILES)
 DRC_MODE_local_v0 := $(DRC_TILES)
 DRC_MODE_v1_m2 := $(DRC_TILES)
 .PHONY: $(addprefix drc-part-,$(DRC_PARTS)) latchup-reach latchup-reach-bad
-$(addprefix drc-part-,$(DRC_PARTS)): drc-part-%: $(BUILD)/tarazed_sqe/6_final.odb
+$(addprefix drc-part-,$(DRC_PARTS)): drc-part-%:
+	@test -f $(DRC_GDS) || { echo "drc part $*: no top stream $(DRC_GDS)"; exit 1; }
 	@rm -rf $(DRC_OUT)/$* && mkdir -p $(DRC_OUT)/$*
 	@cd $(DRC_OUT)/$* && sha256sum $(abspath $(DRC_GDS)) > gds.sha256 && \
 	/usr/bin/time -v klayout -b -r $(CURDIR)/scripts/drc_deck.drc -rd deck=$(DRC_DECK) -rd 'rules=$(DRC_RULES_$*)' \
@@ -94,7 +96,8 @@ $(addprefix drc-part-,$(DRC_PARTS)): drc-part-%: $(BUILD)/tarazed_sqe/6_final.od
 		-rd report_file=$(abspath $(DRC_OUT))/$*/tarazed_sqe.lyrdb > deck.log 2> time.log && \
 	grep -q '^DECK FINISHED' deck.log && echo "drc part $*: $$(grep -c '^RULE RAN' deck.log) rules run" || \
 	{ echo "drc part $*: the deck did not finish, see $(DRC_OUT)/$*/deck.log"; exit 1; }
-latchup-reach: $(BUILD)/tarazed_sqe/6_final.odb
+latchup-reach:
+	@test -f $(DRC_GDS) || { echo "latch-up reach: no top stream $(DRC_GDS)"; exit 1; }
 	@rm -rf $(DRC_OUT)/latchup && mkdir -p $(DRC_OUT)/latchup
 	@cd $(DRC_OUT)/latchup && sha256sum $(abspath $(DRC_GDS)) > gds.sha256 && \
 	/usr/bin/time -v klayout -b -r $(CURDIR)/scripts/latchup_reach.drc -rd thread_count=$(DRC_THREADS) \
