@@ -1,3 +1,49 @@
+# The tree builder balances an isolated register with a chain of single-load buffers, which can clock it
+# far later than the rest of its clock (run record clocks-1). Such a register takes its clock from the
+# node of its chain nearest the clock's mean register arrival, and the buffers left without a load go.
+proc trim_clock_chains {clock limit} {
+  set target [mean_clock_arrival $clock slow]
+  set trimmed 0
+  foreach register [all_registers -clock $clock -edge_triggered] {
+    if {![regexp {DFF|SDF} [get_property $register ref_name]]} continue
+    set pin [get_pins [get_full_name $register]/CLK]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival - $target <= $limit} continue
+    set net [get_nets -of_objects $pin]
+    set best $net
+    set best_gap [expr {$arrival - $target}]
+    set chain {}
+    while {[llength [get_pins -of_objects $net -filter "direction==input"]] == 1} {
+      set driver [get_pins -of_objects $net -filter "direction==output"]
+      if {[llength $driver] != 1 || ![regexp {^BUF} [get_property [get_cells -of_objects $driver] ref_name]]} break
+      set buffer [get_cells -of_objects $driver]
+      set input [get_pins -of_objects $buffer -filter "direction==input"]
+      lappend chain $buffer
+      set net [get_nets -of_objects $input]
+      set gap [expr {abs([get_property $input arrival_max_rise] - $target)}]
+      if {$gap < $best_gap} {
+        set best $net
+        set best_gap $gap
+        set cut [llength $chain]
+      }
+    }
+    if {$best eq [get_nets -of_objects $pin]} continue
+    set old [get_nets -of_objects $pin]
+    disconnect_pin [get_full_name $old] $pin
+    connect_pin [get_full_name $best] $pin
+    foreach buffer [lrange $chain 0 [expr {$cut - 1}]] {
+      set output [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]
+      delete_instance $buffer
+      delete_net $output
+    }
+    puts [format "clock: %s from %.0f ps to %s, %d buffers removed, %.0f ps from the mean %.0f ps" \
+      [get_full_name $pin] $arrival [get_full_name $best] $cut $best_gap $target]
+    incr trimmed
+  }
+  puts "clock: $trimmed registers of $clock trimmed"
+}
+trim_clock_chains clk 20.0
+
 # slew, load and timing on the extracted wires; cells that the edits add stay out of the sensor's halo and
 # clock zone, whose placement blockages hold for them too
 repair_design
