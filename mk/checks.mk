@@ -86,14 +86,17 @@ DRC_TILES := -rd mode=tiles -rd tile_um=100 -rd border_um=2
 DRC_MODE_select := $(DRC_TILES)
 DRC_MODE_local_v0 := $(DRC_TILES)
 DRC_MODE_v1_m2 := $(DRC_TILES)
+DRC_THREADS_select := 4
+DRC_THREADS_local_v0 := 4
+DRC_THREADS_v1_m2 := 4
 .PHONY: $(addprefix drc-part-,$(DRC_PARTS)) latchup-reach latchup-reach-bad
 $(addprefix drc-part-,$(DRC_PARTS)): drc-part-%:
 	@test -f $(DRC_GDS) || { echo "drc part $*: no top stream $(DRC_GDS)"; exit 1; }
 	@rm -rf $(DRC_OUT)/$* && mkdir -p $(DRC_OUT)/$*
 	@cd $(DRC_OUT)/$* && sha256sum $(abspath $(DRC_GDS)) > gds.sha256 && \
 	/usr/bin/time -v klayout -b -r $(CURDIR)/scripts/drc_deck.drc -rd deck=$(DRC_DECK) -rd 'rules=$(DRC_RULES_$*)' \
-		$(or $(DRC_MODE_$*),-rd mode=deep) -rd thread_count=$(DRC_THREADS) -rd in_gds=$(abspath $(DRC_GDS)) \
-		-rd report_file=$(abspath $(DRC_OUT))/$*/tarazed_sqe.lyrdb > deck.log 2> time.log && \
+		$(or $(DRC_MODE_$*),-rd mode=deep) -rd thread_count=$(or $(DRC_THREADS_$*),$(DRC_THREADS)) \
+		-rd in_gds=$(abspath $(DRC_GDS)) -rd report_file=$(abspath $(DRC_OUT))/$*/tarazed_sqe.lyrdb > deck.log 2> time.log && \
 	grep -q '^DECK FINISHED' deck.log && echo "drc part $*: $$(grep -c '^RULE RAN' deck.log) rules run" || \
 	{ echo "drc part $*: the deck did not finish, see $(DRC_OUT)/$*/deck.log"; exit 1; }
 latchup-reach:

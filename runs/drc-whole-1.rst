@@ -1,4 +1,4 @@
-drc-whole-1 to -7: the kit's DRC deck on the whole top stream
+drc-whole-1 to -9: the kit's DRC deck on the whole top stream
 ==============================================================
 
 The sign-off's drc runs the flow's KLayout deck on a drawn fifth of the top's 10 um windows (255 of
@@ -75,13 +75,68 @@ so the classes that the grid's stacks once broke are absent everywhere, not only
 The same eight classes appear in the sign-off's windows. Run drc-whole-6 gave the same markers on these
 layers.
 
-Front end, M1 to M3
--------------------
+Runs by part
+------------
 
-No run finished the rules of the front end, LIG, LISD, V0 and M1. These layers hold the kit's cells and
-their abutment, and the router's M1 to M3 wiring. The deck's spacing rules on them select markers by the
-length of their edges on the whole layer, which the tiles do not split, so they run on one thread for
-many minutes each. For these layers the top is checked only in the windows that the sign-off draws.
+Run drc-whole-8 splits the deck's rules into parts by layer and runs the parts side by side on the same
+release stream (``scripts/drc_deck.drc``). Each part keeps the deck's lines that define layers and the
+rule lines of its own layers, and blanks the others. On a sign-off window the parts together gave the
+same 384 markers as one run of the whole deck. The deck's hierarchical mode handles most parts in
+minutes, since the kit's cells are checked once per cell, but three rules that relate a cell's layers to
+the top's wiring stood for over an hour in it. Those parts run flat in 100 um tiles with 2 um borders
+instead, where these rules are split by tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 22 40
+
+   * - part (rules)
+     - mode
+     - time, memory
+     - result
+   * - ``well_fin_gate`` (WELL, FIN, GATE)
+     - hierarchical, 2 threads
+     - 42 min, 7.8 GB
+     - 24 rules; GATE.S.1 only, a stock class
+   * - ``active`` (ACTIVE but the latch-up rule, SRAM.ACTIVE)
+     - hierarchical, 2 threads
+     - 2 min
+     - 19 rules, no marker
+   * - ``m1`` (M1)
+     - hierarchical, 2 threads
+     - 35 min, 2.1 GB
+     - 7 rules; M1.S.2 only, inside the kit's scan flops, a stock class
+   * - ``v2_m3_v3`` (V2, M3, V3)
+     - hierarchical, 2 threads
+     - 10 min, 1.6 GB
+     - 25 rules; V2.M3.AUX.2 only, a stock class
+   * - ``upper`` (M4 to M9, V4 to V9, pad)
+     - hierarchical, 1 thread
+     - 8 min, 1.1 GB
+     - 100 rules; the eight stock classes of run drc-whole-7
+   * - ``select``, ``local_v0``, ``v1_m2``
+     - hierarchical
+     - stopped after 60 to 90 min
+     - stood at GCUT.GATE.EX.1, LIG.LISD.S.9B and V1.M1.EN.1; moved to tiles
+   * - ACTIVE.LUP.1, the deck's latch-up rule
+     - tiles with 32 um borders, 2 threads
+     - stopped after 1 h 25 min
+     - stood in its interaction test of the 30 um sized device regions. On an 84 um clip alone the rule
+       took 4 min 12 s flat, 230 s of it in that test.
+
+Latch-up reach
+--------------
+
+The deck's latch-up rule sizes the merged devices of one type by 30 um and flags a sized region that
+holds no tap. The regions merge across the whole die, and the test of each large region against the
+taps did not finish (above). The project's latch-up reach check (``scripts/latchup_reach.drc``) runs in
+its place: every point of every device must lie within 30 um of a tap of its well, which is a boolean
+of the devices against the taps sized by 30 um and runs in tiles. The sizing is symmetric, so a device
+within reach of a tap puts that tap inside its own sized region, and a pass of the check is a pass of the
+deck's rule. The converse does not hold: on the made-up layout of ``make latchup-reach-bad`` the check
+fails the two devices placed 45 um from their taps, while the deck's rule passes them because their
+regions merge with those of nearer devices. On the release stream the check found no marker in 23 min
+37 s on one thread (2.6 GB).
 
 What was not checked
 --------------------

@@ -87,3 +87,5 @@ drc-whole-7,2026-12-23,tarazed_sqe,77229a6 layout,deck from M4 (make drc-from-m4
 drc-whole-5,2026-12-23,tarazed_sqe,77229a6 layout,deck from M2 (V1 kept; 8 threads),,,,,,,,stopped after 1 h 45 min at 144 outputs in the V1 rules; no report
 limits-2,2026-12-23,tarazed_sqe,latency branch RTL,top bench run limits,,,,,,,,design review C3 10 cycles (16 before); C4 ERASE at level 1 10; C4 READ after a dop_ready stall 11 (32); F7 9 (11); one miss listed as tarazed_sqe-limits-round_robin_stall; runs/limits-2.rst
 limits-2-place,2026-12-23,sqe_slice,latency branch RTL,place,0.020,0.000,0.030,,,4271.6,21230,worst path dop_ready to u_dop.spare_count[1] as on main (+22.6 ps there); 54.5% utilization (54.0%)
+drc-whole-8,2026-12-23,tarazed_sqe,77229a6 layout,deck in parts by layer (scripts/drc_deck.drc),,,,,0,,,well/fin/gate 42 min; active 2 min; M1 35 min; V2 to V3 10 min; M4 up 8 min: stock classes only; select; LIG/LISD/V0 and V1/M2 stood over an hour in hierarchical mode and were stopped; ACTIVE.LUP.1 stopped after 1 h 25 min in tiles
+latchup-1,2026-12-23,tarazed_sqe,77229a6 layout,latch-up reach on the whole die (scripts/latchup_reach.drc),,,,,0,,,no device beyond 30 um of its tap; 23 min 37 s on one thread; 2.6 GB
