@@ -72,6 +72,8 @@ if {[catch {
   foreach name [lmap text [split $annotation \n] { if {![regexp {^ (\S+)$} $text -> pin]} continue; set pin }] {
     set pin [get_pins -quiet $name]
     set net [expr {$pin ne "" ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+    # a cell output that the netlist leaves out of the instance has no net, which the timer gives as NULL
+    if {$pin ne "" && $net in {"" NULL}} continue
     if {$net ne ""} {
       set pins [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet [get_full_name $net]]]}]
       if {$pins < 2} continue
