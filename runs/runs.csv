@@ -89,3 +89,6 @@ limits-2,2026-12-23,tarazed_sqe,latency branch RTL,top bench run limits,,,,,,,,d
 limits-2-place,2026-12-23,sqe_slice,latency branch RTL,place,0.020,0.000,0.030,,,4271.6,21230,worst path dop_ready to u_dop.spare_count[1] as on main (+22.6 ps there); 54.5% utilization (54.0%)
 drc-whole-8,2026-12-23,tarazed_sqe,77229a6 layout,deck in parts by layer (scripts/drc_deck.drc),,,,,0,,,well/fin/gate 42 min; active 2 min; M1 35 min; V2 to V3 10 min; M4 up 8 min: stock classes only; select; LIG/LISD/V0 and V1/M2 stood over an hour in hierarchical mode and were stopped; ACTIVE.LUP.1 stopped after 1 h 25 min in tiles
 latchup-1,2026-12-23,tarazed_sqe,77229a6 layout,latch-up reach on the whole die (scripts/latchup_reach.drc),,,,,0,,,no device beyond 30 um of its tap; 23 min 37 s on one thread; 2.6 GB
+signoff-8,2026-12-23,all,c0848bd (make signoff from a clean checkout),sign-off,0.0053,0.000,0.0026,,0,,,sqe_slice SIGNOFF PASS (+19.1 ps setup; 55.7%); sqe_copy SIGNOFF PASS; tarazed_sqe SIGNOFF OPEN on the ir tool row (clocks pass after the ECO of clocks-1); own checks pass but flat timing (func SS -34.1 ps; listed)
+clocks-1,2026-12-23,tarazed_sqe,8aaf26a then c0848bd,sign-off clocks,,,,,,,,port register skew 96.1 ps over 55.5 ps from a chain of single-load tree buffers; ECO trims it to 10.8 ps
+drc-whole-9,2026-12-23,tarazed_sqe,c0848bd layout (run signoff-8),make drc-whole,,,,,0,,,six of eight parts and the latch-up reach finished: 206 rules and ACTIVE.LUP.1; 12 stock classes; 0 beyond; local_v0 and v1_m2 still running at the commit

@@ -9,48 +9,48 @@ way in and out. The top throttles programs on an on-die thermal sensor and is co
 AXI4-Lite. It is built in ASAP7 at 900 MHz as one top (`tarazed_sqe`) with four hardened slices
 (`sqe_slice`), a hardened copy partition (`sqe_copy`), 18 SRAMs and the sensor macro (`tsense`).
 
-![Routed top level, release run signoff-7 at 77229a6](doc/images/tarazed_sqe_routed.png)
+![Routed top level, run signoff-8 at c0848bd](doc/images/tarazed_sqe_routed.png)
 
-The routed top of the release run (`make picture`, without the M8 and M9 supply mesh): the four slices
+The routed top of run signoff-8 (`make picture`, without the M8 and M9 supply mesh): the four slices
 in the north row, the copy partition south-east, and the top's logic, binding RAM and sensor (dark box,
 against the copy partition's west edge) south-west.
 
 **Status:** both partitions are signed off (`SIGNOFF PASS`). The top passes 27 checks and is
 `SIGNOFF OPEN`, not signed off: its static drop check stands open under a fault of the sign-off command
-(`tool:` row), with the project's own drop check passing in its place. The requirement's 10-cycle bound
-from command to die operation on an idle die is missed in three directed cases of the top bench's run
-`limits` (16, 32 and 11 cycles, design review C3, C4 and F7), which stand as listed misses with no RTL
-change. Every other target of the specification is met in the measured runs, the top's sign-off drop by
-the own check only. Release 1.0 is tagged at the release commit with the drop item open, and `signoff
-run --release` fails at the top on it, since a release allows nothing open. Every open item stands in
-`signoff/pending` and under Open items below.
+(`tool:` row), with the project's own drop check passing in its place. Since release 1.0 the slice and
+router were changed for the requirement's 10-cycle bound (run record limits-2): the write-buffer and
+release cases now take 10 and 9 cycles, and one case stays a listed miss at 11 cycles. On the new
+layouts the flat timing across the levels misses setup at SS by 34.1 ps on paths from the top's
+`cpo_ready` and `dop3_ready` ports into the partitions, though every level meets its own budgets; this is
+listed and not yet fixed. Release 1.0 (tag `v1.0`, run signoff-7) is the last layout on which flat timing
+passed. Every open item stands in `signoff/pending` and under Open items below.
 
 ## Targets and results
 
-All figures come from one `make signoff` from a clean checkout at commit 77229a6, run signoff-7 (build
-folder empty, sign-off runs with `--record`, figures in `runs/signoff.csv`, excerpts in `runs/signoff/`),
-which passed every own check (the target ended with status 0). Its recorded figures were committed at
-0e24801, the release commit (tag `v1.0`), and `signoff run --release` then ran at that commit on the
-same build at every level: `sqe_slice` and `sqe_copy` give SIGNOFF PASS (29 checks each,
-the lock compared), and `tarazed_sqe` gives SIGNOFF FAIL with 29 checks passed and ir failed, its
-`tool:` row being open (`runs/signoff/release.txt`). Later commits add the top bench run `limits`, the whole-die DRC scripts, run records and documents; the RTL, constraints, flow and layouts are those of 77229a6.
+All figures come from one `make signoff` from a clean checkout at commit c0848bd, run signoff-8 (build
+folder empty, sign-off runs with `--record`, figures in `runs/signoff.csv`, excerpts in `runs/signoff/`).
+The target failed: every sign-off run gave the verdicts below and every own check passed
+but flat timing, which first stopped on a fault of its own script (fixed at b44b8ca) and then, run
+again on the same build, missed by 34.1 ps. The lock was not compared in this run. The whole-die DRC
+(run drc-whole-9) ran on this run's top stream beside it. Later commits change only documents and run
+records.
 
 | level | sign-off verdict | setup slack (SS) | hold slack (FF) | DRC | power (TT) | own drop |
 |---|---|---|---|---|---|---|
-| `sqe_slice` | **SIGNOFF PASS** (27 checks) | +4.1 ps | +9.3 ps | clean | 15.56 mW | 0.31% |
+| `sqe_slice` | **SIGNOFF PASS** (27 checks) | +19.1 ps | +11.2 ps | clean | 15.69 mW | 0.21% |
 | `sqe_copy` | **SIGNOFF PASS** (27 checks) | +30.8 ps | +10.0 ps | clean | 58.31 mW | 0.75% |
-| `tarazed_sqe` | SIGNOFF OPEN (27 checks pass; ir open, `tool:` row) | +24.3 ps | +11.2 ps | clean in the windows drawn; M4 to M9 clean on the whole die | 135.88 mW with partitions | see below |
+| `tarazed_sqe` | SIGNOFF OPEN (27 checks pass; ir open, `tool:` row) | +5.3 ps | +2.6 ps | clean in the windows drawn; on the whole die 206 of 261 rules and the latch-up reach run, stock classes only | 136.18 mW with partitions | see below |
 
 | target (specification) | limit | measured | source | state |
 |---|---|---|---|---|
-| clock `clk`, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns | every level meets it; flat top +19.7 ps | sign-off slack; `make flat-timing` | met |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | every level meets it; flat top +9.3 ps at FF | same | met |
+| clock `clk`, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns | every level meets it; flat top -34.1 ps (66 endpoints from `cpo_ready` and `dop3_ready`) | sign-off slack; `make flat-timing` | **missed** flat, listed |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | every level meets it; flat top +10.0 ps at FF | same | met |
 | port budgets | as stated | constraints pass the sdc check at every level; the hand-off SDCs stand alone (18 of 18 sessions) | sign-off sdc; `make handoff` | met |
-| command to die operation, idle die | <= 10 cycles | 9 in the workload and in every directed case of the run `merge` (completions, back-to-back commands to one die, a busy die, a die whose completion meets its own later commands at 21 offsets); in the run `limits` 16 (C3), 10 and 32 (C4), 11 (F7) | top bench, `make limits` (run limits-1) | **missed** in three cases of `limits`, listed in `signoff/pending` |
+| command to die operation, idle die | <= 10 cycles | 9 in the workload, 10 in the run `merge`; in the run `limits` 10 (C3), 10 and 11 (C4), 9 (F7) | top bench, `make limits` (run limits-2) | **missed** by one cycle in one case (C4 after a stall), listed |
 | copy in and out | 1,000 words a kcycle | 1,000 and 1,000 | top and copy benches | met |
-| SLVT share | <= 35% of cells | 6.7% overall (top 6.3%, slice 6.7%, copy partition 7.5%) | `make targets` | met |
-| idle standard-cell power at TT | <= 15% of full load | 14.5% (6.57 of 45.41 mW, all levels) | `make targets` (full and idle power runs of every level) | met, with little margin |
-| utilization | slices 55%, copy partition 52%, within one point | 55.5% and 51.8% | sign-off placement; `make targets` | met |
+| SLVT share | <= 35% of cells | 6.6% overall (top 8.5%, slice 5.7%, copy partition 7.5%) | `make targets` | met |
+| idle standard-cell power at TT | <= 15% of full load | 13.9% (6.35 of 45.69 mW, all levels) | `make targets` (full and idle power runs of every level) | met, with little margin |
+| utilization | slices 55%, copy partition 52%, within one point | 55.7% and 51.8% | sign-off placement; `make targets` | met |
 | outlines | top 4:3 at most 123,500 um2, slices 2:3, copy partition 2:1 | 403.92 x 302.94 (122,363 um2), 88.40 x 131.49, 239.38 x 120.69 um | sign-off goals | met |
 | channels between partitions | <= 12 um | 10 um between slices, 12 um to the copy partition | `make tarazed_sqe-route-check` | met |
 | port edges and layers | command and AXI4-Lite west, channel ports east; partitions M1 to M5, top M1 to M7 | no port off its edge, no wire above its layer | same | met |
@@ -62,7 +62,7 @@ the lock compared), and `tarazed_sqe` gives SIGNOFF FAIL with 29 checks passed a
 | coverage | 90% lines and branches | slice 100% and 99.5%, copy partition 99.4% and 99.6%, top 99.7% and 98.8% | sign-off coverage | met |
 | mutants | 85% of 30, 70% of 20 control | slice 100% and 95%, copy partition 93% and 95%, top 97% and 100% | sign-off mutants | met |
 | equivalence | layout netlist equal to the RTL | slice proves; copy partition proves with the reference's x free (runs eq-3) | `make <level>-equiv` | met |
-| cells | slice 20,000, copy partition 22,000, top 12,000 own (planned) | synthesized 18,689, 11,842 and 25,173 | sign-off size; the specification's Sizes section | top about twice its plan |
+| cells | slice 20,000, copy partition 22,000, top 12,000 own (planned) | synthesized 18,925, 11,842 and 24,467 | sign-off size; the specification's Sizes section | top about twice its plan |
 
 ## Open items
 
@@ -71,27 +71,34 @@ the lock compared), and `tarazed_sqe` gives SIGNOFF FAIL with 29 checks passed a
   drop/VSS reads 2.36% at u_copy's row, where the current runs along 0.12 um pin straps to the stacks.
   The row was tried again this release (run n3-ir, and the release run) with the same result. `make
   targets` stands in and reads the top's drop where its stacks land on every partition's pins.
-- **DRC coverage**: the sign-off command runs the deck on a drawn fifth of the top's 10 um windows (255 of
-  1,271) and finds nothing beyond a stock block's classes, and a second draw (`--seed 2`, run drc-s2)
-  passed too. On the whole die, the deck's rules of M4 to M9 and their vias find only stock classes (run
-  drc-whole-7, `make drc-from-m4`, 6 minutes), so the supply grid and the upper routing are checked
-  everywhere. No whole-die run of the front end, V0 and M1 to M3 finished (runs drc-whole-1 to -5): the
-  deck's own hierarchical mode stood two hours at its 30 um latch-up rule, and its spacing rules on the
-  dense lower layers run on one thread. Those layers are checked only in the drawn windows. Each
-  partition's own run draws its windows the same way.
-- **Command to die operation on an idle die** (run record limits-1, rows `tarazed_sqe-limits-*`): the
-  top bench's run `limits` drives the design review's traced cases, and three of them miss the 10-cycle
-  bound while meeting every condition that the specification gives for it:
-  - C3: a READ behind five PROGRAMs that a fall of the throttle level from 2 to 0 released takes 16
-    cycles, because the full command write buffer stops C5 and the pick two cycles for every two
-    commands;
-  - C4: a READ to an empty die after a `dop_ready` stall, with a READ on every other die of the slice,
-    takes up to 32 cycles, because the read class's round robin serves the dies above its pointer
-    first (the ERASE case of C4 takes 10);
-  - F7: a READ behind a released ERASE whose die empties just before C5 takes 11 cycles.
-
-  No RTL was changed for them, since each fix changes the slice's order of work. The fixes that the
-  record names were not written or run.
+- **DRC coverage**: the sign-off command runs the deck on a drawn fifth of the top's 10 um windows. The
+  project runs the whole deck on the whole top stream in eight parts by layer side by side (`make
+  drc-whole`, run record drc-whole-1), with the project's latch-up reach check in place of the deck's
+  latch-up rule ACTIVE.LUP.1, which did not finish on the whole die in the deck's hierarchical mode nor
+  in tiles. The reach check is stricter than that rule (every device within 30 um of its tap), so its
+  pass is a pass of the rule. On the stream of run signoff-8, six parts and the reach check finished
+  (206 rules and the latch-up rule, twelve stock classes, none beyond); the parts of LIG, LISD and V0 and
+  of V1 and M2 (55 rules) were still running when the figures were committed, so on this layout those
+  rules are checked only in the drawn windows (row `tarazed_sqe-drc-whole`).
+- **Flat timing** (row `tarazed_sqe-flat-timing`): on the layouts of run signoff-8 the flat func SS
+  setup misses by 34.1 ps on 66 endpoints, all on paths from the top's input ports `cpo_ready` and
+  `dop3_ready` into `u_copy` and `u_slice3`, while the top (+5.3 ps), the copy partition (+30.8 ps) and the
+  slice (+19.1 ps) meet their own budgets. The copy partition's layout is unchanged since release 1.0,
+  where flat timing passed at +19.7 ps, so the top's new path from these ports to the partitions' pins
+  takes more than its share. The cause is not traced and no fix was made. The top's own setup and hold
+  margins (+5.3 ps and +2.6 ps) are thin too.
+- **Top clock ECO** (run record clocks-1): the tree builder clocked a port register of the top 96 ps late
+  through a chain of single-load buffers; the top's ECO stage now trims such chains (10.8 ps after).
+- **Command to die operation on an idle die** (run records limits-1 and limits-2, row
+  `tarazed_sqe-limits-round_robin_stall`): the top bench's run `limits` drives the design review's
+  traced cases. The slice now gives C5 writes the command memory ahead of the scheduler's reads and
+  picks dies held in bypass entries while the write buffer is busy, and the router lets a stream command
+  for an empty die go ahead of every rival, so the write-buffer case (C3) takes 10 cycles instead of 16
+  and the release case (F7) 9 instead of 11. A READ to an empty die after a `dop_ready` stall, with a
+  READ queued on every other die of the slice, takes 11 cycles (32 before). No scheduler that issues
+  one die operation a cycle can meet the bound there for every stream of commands without starving the
+  older ones (specification, Merge and latency), so it stays a listed miss. The fresh-first rule that
+  took 9 cycles there is not in the RTL, since its limit has no test.
 - **Case 5** (design review): reads of the same die and block as a write held at throttle level 2 wait
   behind it and can fill a hold queue.
 - **Mutants**: in the release run the copy partition's control mutant 103 (`u_drain.busy`'s
@@ -109,11 +116,12 @@ the lock compared), and `tarazed_sqe` gives SIGNOFF FAIL with 29 checks passed a
   figures are pessimistic by that much at the sensor.
 - **Hand-off SDCs** are written by the timer, so the exceptions lose the committed files' comments; their
   reasons stay in `constraints/`.
-- **Top's own size**: 25,173 cells against the plan of 12,000 (specification, Sizes).
+- **Top's own size**: 24,467 cells against the plan of 12,000 (specification, Sizes).
 
 The RTL was frozen at commit a2cf52f (specification, RTL freeze). The slice's choice at C5 has changed
 four times since, each for a failing top bench run on the 10-cycle bound (run record bound-1, design
-review C1, C2 and C9), and no other RTL has changed. The partitions' assertions start once the top's reset
+review C1, C2 and C9), and the slice's memory port, scheduler and the router's merge once more for the
+failing run `limits` (run record limits-2). No other RTL has changed. The partitions' assertions start once the top's reset
 has reached them, by the top bench (run record gatesim-1).
 
 ## Building and testing
@@ -123,7 +131,8 @@ command's lock, design, bench, coverage and mutants checks at every level side b
 partition's flow through global placement, its constraint, macro and supply checks and its equivalence
 job, and the slice through placement; then an early sign-off of every level, the floorplan check on the
 placed copy partition and on a bad floorplan that it must reject, the four-state checks of every level,
-the own checks' bad-input cases and the top bench's run `limits`. It took 15 minutes on 15 cores.
+the own checks' bad-input cases and the top bench's run `limits`. It took 17 minutes on 15 cores, beside
+other runs.
 
 | command | does |
 |---|---|
@@ -136,7 +145,8 @@ the own checks' bad-input cases and the top bench's run `limits`. It took 15 min
 | `make signoff` | every level rebuilt, the sign-off command at every level (full and idle power), and the own checks |
 | `make own-checks` | floorplan and sensor checks of the routed top, scan shift, four-state checks, random starts of the top's bench, cross-level targets, flat timing, each with its bad input, the run `limits` and the whole-die DRC script's bad input |
 | `make limits` | the top bench's run `limits` (design review C3, C4, F7); passes while each miss is listed in `signoff/pending` |
-| `make drc-whole` | the kit's DRC deck on the whole top stream in nine parts by layer side by side, each in the deck's hierarchical mode or flat in tiles, by rule, against the stock classes of the top's sign-off run; a rule that no part ran fails (over an hour; not in `make ci`) |
+| `make drc-whole` | the kit's DRC deck on the whole top stream in eight parts by layer side by side, each in the deck's hierarchical mode or flat in tiles, and the latch-up reach check in place of the deck's latch-up rule, by rule against the stock classes of the top's sign-off run; a rule that no part ran fails (over an hour; not in `make ci`) |
+| `make latchup-reach` | the latch-up reach check alone on the top stream (`latchup-reach-bad`, its made-up failing layout, is in `make ci`) |
 | `make model` | the protocol models (needs Debian's `rumur`; not in CI) |
 | `make picture` | the layout picture above |
 
