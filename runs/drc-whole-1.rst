@@ -138,10 +138,54 @@ fails the two devices placed 45 um from their taps, while the deck's rule passes
 regions merge with those of nearer devices. On the release stream the check found no marker in 23 min
 37 s on one thread (2.6 GB).
 
+Run on the layout of signoff-8
+------------------------------
+
+Run drc-whole-9 is ``make drc-whole`` on the top stream of run signoff-8 at c0848bd (SHA-256
+``0a356629...``), with the parts as the make file now sets them: ``select``, ``local_v0`` and ``v1_m2`` in
+tiles on four threads, the others hierarchical on two, all nine processes beside the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - part
+     - time
+     - result
+   * - ``active``
+     - 8 min
+     - no marker
+   * - ``upper``
+     - 23 min
+     - the eight stock classes of M4 to M8
+   * - ``v2_m3_v3``
+     - 39 min
+     - V2.M3.AUX.2 only, stock
+   * - latch-up reach
+     - 39 min
+     - no marker
+   * - ``select``
+     - 1 h 8 min
+     - no marker
+   * - ``m1``
+     - 1 h 17 min
+     - M1.S.2 only, stock
+   * - ``well_fin_gate``
+     - 1 h 27 min
+     - GATE.S.1 and GATE.ACTIVE.S.4, both stock in this run's sign-off
+   * - ``local_v0``, ``v1_m2``
+     - over 1 h 55 min
+     - still running at LIG and V1.M1.EN.1 when the figures were committed
+
+Together: 206 rules with markers of twelve stock classes only and none beyond them, and ACTIVE.LUP.1
+by the reach check with no marker. The 55 rules of LIG, LISD, V0, V1 and M2 have no whole-die result on
+this layout; ``scripts/drc_rules.py`` lists each of them as not run, so ``make drc-whole`` fails until
+both parts finish.
+
 What was not checked
 --------------------
 
-* The front end, LIG, LISD, V0 and M1 on the whole die (above).
+* LIG, LISD, V0, V1 and M2 on the whole die of the signoff-8 layout (above).
 * The sensor and the binding RAM are black boxes with no layout in the stream, so spacing between the
   top's wires and their pins is left to the router's own check, which the sign-off's routing passes.
 * A rule that selects polygons by their extent can differ in a tile where a long wire is cut at the tile's
