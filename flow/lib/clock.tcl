@@ -24,6 +24,7 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+clock_cells_placement LOCKED
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 # RVT delay cells for hold: one takes the place of several buffers before an SRAM input
@@ -33,6 +34,7 @@ repair_timing -hold -hold_margin $hold_margin
 # hold cells on long wires can leave slews that the first pass never saw, and their repair can cost hold
 repair_design
 repair_timing -hold -hold_margin $hold_margin
+clock_cells_placement PLACED
 detailed_placement
 check_placement -verbose
 

@@ -16,6 +16,7 @@ source $flow_dir/$level/clock.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_route_congestion.rpt
 estimate_parasitics -global_routing
+clock_cells_placement LOCKED
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 # RVT delay cells for hold: one takes the place of several buffers before an SRAM input
@@ -25,6 +26,7 @@ repair_timing -hold -hold_margin $hold_margin
 # hold cells on long wires can leave slews that the first pass never saw, and their repair can cost hold
 repair_design
 repair_timing -hold -hold_margin $hold_margin
+clock_cells_placement PLACED
 detailed_placement
 check_placement -verbose
 global_route -congestion_iterations 50
@@ -38,9 +40,11 @@ global_connect
 # slew and timing again on extracted wires: delay cells for hold can end up driving long wires
 extract_for_timing 5_route_pre
 rework {
+  clock_cells_placement LOCKED
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin 0
   repair_design
+  clock_cells_placement PLACED
 } $report_dir/5_route_drc.rpt
 
 # the database is written before extraction, which drops the router's patches

@@ -107,6 +107,27 @@ proc level_script {name} {
   return $flow_dir/lib/$name
 }
 
+# A level that keeps its clock tree as built locks the tree's cells while repairs run. Repair otherwise moves
+# tree buffers to gain setup, which at the top put whole partitions up to 80 ps behind the top's registers.
+set keep_clock_tree 0
+proc clock_cells_placement {status} {
+  global keep_clock_tree
+  if {!$keep_clock_tree} return
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    foreach term [$inst getITerms] {
+      if {![$term isOutputSignal]} continue
+      set pin [get_pins -quiet [$inst getName]/[[$term getMTerm] getName]]
+      if {$pin eq "" || ![sta::is_clock $pin]} continue
+      $inst setPlacementStatus $status
+      incr count
+      break
+    }
+  }
+  puts "clock: $count tree cells [string tolower $status]"
+}
+
 # options that only the router in use understands
 set clock_tree_options {}
 if {[info exists env(PNR_HOOKS)]} {

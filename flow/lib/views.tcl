@@ -15,3 +15,8 @@ set_propagated_clock [all_clocks]
 extract_for_timing views_$corner
 file mkdir $stage_dir/views
 write_timing_model -library_name ${design}_$corner $stage_dir/views/${design}_$corner.lib
+
+# the mean latency of the level's registers, by which the level above brings them in step with its own
+set channel [open $stage_dir/views/${design}_$corner.latency w]
+puts $channel [format %.1f [mean_clock_arrival clk]]
+close $channel

@@ -9,7 +9,8 @@ proc pin_arrival {pin} {
   get_property $pin arrival_max_rise
 }
 
-# the latency of a block's own tree, from the max_clock_tree_path of its slow view (first entry); 0 without one
+# the mean register latency of a block's own tree, from the file beside its slow view, else the
+# max_clock_tree_path of that view (first entry); 0 without either
 proc view_clock_latency {master} {
   global env
   foreach file $env(MACRO_LIBS) {
@@ -20,6 +21,10 @@ proc view_clock_latency {master} {
       set start [string first "cell ($master)" $text]
     }
     if {$start < 0} continue
+    set mean [file rootname $file].latency
+    if {[file exists $mean]} {
+      return [string trim [read [set channel [open $mean]]][close $channel]]
+    }
     if {[regexp -start $start {max_clock_tree_path;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"([-\d.]+)} $text -> latency]} {
       return $latency
     }

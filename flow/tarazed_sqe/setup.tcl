@@ -88,6 +88,7 @@ set utilization_tolerance 5
 # macros whose clock pin is brought in step with the registers around them after the tree: the binding RAM;
 # partitions join by the latency of their own tree that their views give (placeholder views give none)
 set clock_balanced_macros {fakeram7_256x32}
+set keep_clock_tree 1
 
 # repair margins in ps, for the tree and routing; hold keeps 15 ps, since the extracted wires of the routed
 # top read up to 4 ps worse than the estimates that routing repairs against
