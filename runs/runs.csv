@@ -92,3 +92,4 @@ latchup-1,2026-12-23,tarazed_sqe,77229a6 layout,latch-up reach on the whole die 
 signoff-8,2026-12-23,all,c0848bd (make signoff from a clean checkout),sign-off,0.0053,0.000,0.0026,,0,,,sqe_slice SIGNOFF PASS (+19.1 ps setup; 55.7%); sqe_copy SIGNOFF PASS; tarazed_sqe SIGNOFF OPEN on the ir tool row (clocks pass after the ECO of clocks-1); own checks pass but flat timing (func SS -34.1 ps; listed)
 clocks-1,2026-12-23,tarazed_sqe,8aaf26a then c0848bd,sign-off clocks,,,,,,,,port register skew 96.1 ps over 55.5 ps from a chain of single-load tree buffers; ECO trims it to 10.8 ps
 drc-whole-9,2026-12-23,tarazed_sqe,c0848bd layout (run signoff-8),make drc-whole,,,,,0,,,six of eight parts and the latch-up reach finished: 206 rules and ACTIVE.LUP.1; 12 stock classes; 0 beyond; local_v0 and v1_m2 still running at the commit
+clocks-2,2026-12-23,tarazed_sqe,1492905 then the tree lock,flat timing (flow parasitics) and top slack,0.0391,0.000,0.0134,,,,,slices 1 to 3 up to 82 ps behind the top registers after repair moved tree buffers; tree cells locked during repair and partitions balanced by their mean latency; flat func SS -28.9 ps to +28.6 ps

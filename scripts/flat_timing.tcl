@@ -121,6 +121,23 @@ if {[catch {
     report_checks -path_delay $side -group_path_count 5 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 4 > $out/$check.rpt
   }
 
+  # mean clock latency of the top's own registers and of each block's, midway between early and late; a
+  # block far from the others moves the die's mean, from which the port budgets count
+  set groups {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      set block [lindex [split [get_full_name $pin] /] 0]
+      if {![dict exists $block_spefs $block]} { set block $top }
+      dict lappend groups [list $clock $block] [expr {[lindex [dict values $corners] 0] * 1e12}]
+    }
+  }
+  set listing [open $out/clock_latency.txt w]
+  dict for {key values} [lsort -stride 2 -index 0 $groups] {
+    puts $listing [format "%-8s %-12s %6d registers  mean %6.1f ps  min %6.1f  max %6.1f" {*}$key [llength $values] \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  close $listing
+
   append line [format "  unannotated %d  %s" $unannotated [expr {$failed ? "FAIL" : "PASS"}]]
   puts $summary $line
   puts $line
