@@ -91,5 +91,11 @@ checks for the top):
      - +10 ps
      - +34 ps
 
-The top's SLVT share after the ECO stage rose from 8.5% to 9.2% of its cells. The figures of the
-sign-off run with all checks come from the next ``make signoff``.
+The top's SLVT share after the ECO stage rose from 8.5% to 9.2% of its cells.
+
+The ``make signoff`` from a clean checkout at 1492905 on this machine (run signoff-9, before the fix)
+repeated signoff-8's verdicts and its flat miss exactly (-34.1 ps). The one at 8bb3d9a (run signoff-10,
+with the fix) built the same top layout as the rebuild above and gave, on the sign-off command's own
+parasitics: top setup +39.1 ps and hold +13.4 ps, port register skew 30.3 ps, and flat timing
+passing in every mode and corner (func SS setup +29.4 ps, func FF hold +10.0 ps). Its listing of mean
+latency at SS: top 603.8 ps, copy partition 638.8 ps, slices 622.3, 603.6, 613.5 and 612.1 ps.

@@ -93,3 +93,5 @@ signoff-8,2026-12-23,all,c0848bd (make signoff from a clean checkout),sign-off,0
 clocks-1,2026-12-23,tarazed_sqe,8aaf26a then c0848bd,sign-off clocks,,,,,,,,port register skew 96.1 ps over 55.5 ps from a chain of single-load tree buffers; ECO trims it to 10.8 ps
 drc-whole-9,2026-12-23,tarazed_sqe,c0848bd layout (run signoff-8),make drc-whole,,,,,0,,,six of eight parts and the latch-up reach finished: 206 rules and ACTIVE.LUP.1; 12 stock classes; 0 beyond; local_v0 and v1_m2 still running at the commit
 clocks-2,2026-12-23,tarazed_sqe,1492905 then the tree lock,flat timing (flow parasitics) and top slack,0.0391,0.000,0.0134,,,,,slices 1 to 3 up to 82 ps behind the top registers after repair moved tree buffers; tree cells locked during repair and partitions balanced by their mean latency; flat func SS -28.9 ps to +28.6 ps
+signoff-9,2026-12-23,all,1492905 (make signoff from a clean checkout; sign-off command 1.6d),sign-off,0.0053,0.000,0.0026,,0,,,repeats signoff-8: slice and copy SIGNOFF PASS; tarazed_sqe SIGNOFF OPEN on the ir tool row (drop/VSS 2.3641%); flat timing func SS -34.1 ps (own checks fail there)
+signoff-10,2026-12-23,all,8bb3d9a (make signoff from a clean checkout),sign-off,0.0391,0.000,0.0134,,0,,,slice and copy SIGNOFF PASS; tarazed_sqe SIGNOFF OPEN on the ir tool row alone (drop/VSS 2.3643%); every own check passes; flat func SS +29.4 ps; lock compared

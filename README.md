@@ -9,9 +9,9 @@ way in and out. The top throttles programs on an on-die thermal sensor and is co
 AXI4-Lite. It is built in ASAP7 at 900 MHz as one top (`tarazed_sqe`) with four hardened slices
 (`sqe_slice`), a hardened copy partition (`sqe_copy`), 18 SRAMs and the sensor macro (`tsense`).
 
-![Routed top level, run signoff-8 at c0848bd](doc/images/tarazed_sqe_routed.png)
+![Routed top level, run signoff-10 at 8bb3d9a](doc/images/tarazed_sqe_routed.png)
 
-The routed top of run signoff-8 (`make picture`, without the M8 and M9 supply mesh): the four slices
+The routed top of run signoff-10 (`make picture`, without the M8 and M9 supply mesh): the four slices
 in the north row, the copy partition south-east, and the top's logic, binding RAM and sensor (dark box,
 against the copy partition's west edge) south-west.
 
@@ -19,37 +19,33 @@ against the copy partition's west edge) south-west.
 `SIGNOFF OPEN`, not signed off: its static drop check stands open under a fault of the sign-off command
 (`tool:` row), with the project's own drop check passing in its place. Since release 1.0 the slice and
 router were changed for the requirement's 10-cycle bound (run record limits-2): the write-buffer and
-release cases now take 10 and 9 cycles, and one case stays a listed miss at 11 cycles. On the new
-layouts the flat timing across the levels misses setup at SS by 34.1 ps on paths from the top's
-`cpo_ready` and `dop3_ready` ports into the partitions, though every level meets its own budgets; this is
-listed and not yet fixed. Release 1.0 (tag `v1.0`, run signoff-7) is the last layout on which flat timing
-passed. Every open item stands in `signoff/pending` and under Open items below.
+release cases now take 10 and 9 cycles, and one case stays a listed miss at 11 cycles. The top's flow now keeps its clock tree as built
+while it repairs timing, so that the partitions' registers stay in step with the top's (run record
+clocks-2); flat timing across the levels passes again (+29.4 ps at SS) and the top's own margins rose to
++39.1 ps setup and +13.4 ps hold. Every open item stands in `signoff/pending` and under Open items below.
 
 ## Targets and results
 
-All figures come from one `make signoff` from a clean checkout at commit c0848bd, run signoff-8 (build
-folder empty, sign-off runs with `--record`, figures in `runs/signoff.csv`, excerpts in `runs/signoff/`).
-The target failed: every sign-off run gave the verdicts below and every own check passed
-but flat timing, which first stopped on a fault of its own script (fixed at b44b8ca) and then, run
-again on the same build, missed by 34.1 ps. The lock was not compared in this run. The whole-die DRC
-(run drc-whole-9) ran on this run's top stream beside it. Later commits change only documents and run
-records.
+All figures come from one `make signoff` from a clean checkout at commit 8bb3d9a, run signoff-10 (build
+folder empty, sign-off runs with `--record`, the lock compared, figures in `runs/signoff.csv`, excerpts in
+`runs/signoff/`). Every sign-off run gave the verdict below, every own check passed and `make signoff`
+ended without error. The whole-die DRC runs on this run's top stream beside it (see Open items).
 
 | level | sign-off verdict | setup slack (SS) | hold slack (FF) | DRC | power (TT) | own drop |
 |---|---|---|---|---|---|---|
-| `sqe_slice` | **SIGNOFF PASS** (27 checks) | +19.1 ps | +11.2 ps | clean | 15.69 mW | 0.21% |
-| `sqe_copy` | **SIGNOFF PASS** (27 checks) | +30.8 ps | +10.0 ps | clean | 58.31 mW | 0.75% |
-| `tarazed_sqe` | SIGNOFF OPEN (27 checks pass; ir open, `tool:` row) | +5.3 ps | +2.6 ps | clean in the windows drawn; on the whole die 206 of 261 rules and the latch-up reach run, stock classes only | 136.18 mW with partitions | see below |
+| `sqe_slice` | **SIGNOFF PASS** (28 checks) | +19.1 ps | +11.2 ps | clean | 15.69 mW | 0.21% |
+| `sqe_copy` | **SIGNOFF PASS** (28 checks) | +30.8 ps | +10.0 ps | clean | 58.31 mW | 0.75% |
+| `tarazed_sqe` | SIGNOFF OPEN (28 checks pass; ir open, `tool:` row) | +39.1 ps | +13.4 ps | clean in the windows drawn; whole die see Open items | 136.16 mW with partitions | see below |
 
 | target (specification) | limit | measured | source | state |
 |---|---|---|---|---|
-| clock `clk`, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns | every level meets it; flat top -34.1 ps (66 endpoints from `cpo_ready` and `dop3_ready`) | sign-off slack; `make flat-timing` | **missed** flat, listed |
+| clock `clk`, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns | every level meets it; flat top +29.4 ps (`cpo_ready` to `u_copy`) | sign-off slack; `make flat-timing` | met |
 | hold at SS and FF, 8 ps uncertainty | >= 0 | every level meets it; flat top +10.0 ps at FF | same | met |
 | port budgets | as stated | constraints pass the sdc check at every level; the hand-off SDCs stand alone (18 of 18 sessions) | sign-off sdc; `make handoff` | met |
 | command to die operation, idle die | <= 10 cycles | 9 in the workload, 10 in the run `merge`; in the run `limits` 10 (C3), 10 and 11 (C4), 9 (F7) | top bench, `make limits` (run limits-2) | **missed** by one cycle in one case (C4 after a stall), listed |
 | copy in and out | 1,000 words a kcycle | 1,000 and 1,000 | top and copy benches | met |
-| SLVT share | <= 35% of cells | 6.6% overall (top 8.5%, slice 5.7%, copy partition 7.5%) | `make targets` | met |
-| idle standard-cell power at TT | <= 15% of full load | 13.9% (6.35 of 45.69 mW, all levels) | `make targets` (full and idle power runs of every level) | met, with little margin |
+| SLVT share | <= 35% of cells | 6.8% overall (top 9.2%, slice 5.7%, copy partition 7.5%) | `make targets` | met |
+| idle standard-cell power at TT | <= 15% of full load | 13.9% (6.36 of 45.67 mW, all levels) | `make targets` (full and idle power runs of every level) | met, with little margin |
 | utilization | slices 55%, copy partition 52%, within one point | 55.7% and 51.8% | sign-off placement; `make targets` | met |
 | outlines | top 4:3 at most 123,500 um2, slices 2:3, copy partition 2:1 | 403.92 x 302.94 (122,363 um2), 88.40 x 131.49, 239.38 x 120.69 um | sign-off goals | met |
 | channels between partitions | <= 12 um | 10 um between slices, 12 um to the copy partition | `make tarazed_sqe-route-check` | met |
@@ -69,7 +65,8 @@ records.
 - **Top static drop** (`tool:` row, run record ir-2): the sign-off drop analysis loads each hardened
   partition's whole current at one row of its M5 pins. With the release grid its drop/VDD passes, and
   drop/VSS reads 2.36% at u_copy's row, where the current runs along 0.12 um pin straps to the stacks.
-  The row was tried again this release (run n3-ir, and the release run) with the same result. `make
+  The row was tried again (run n3-ir, the release run, and with the sign-off command's version 1.6d in
+  runs signoff-9 and signoff-10) with the same result, 2.3643% in signoff-10. `make
   targets` stands in and reads the top's drop where its stacks land on every partition's pins.
 - **DRC coverage**: the sign-off command runs the deck on a drawn fifth of the top's 10 um windows. The
   project runs the whole deck on the whole top stream in eight parts by layer side by side (`make
@@ -78,17 +75,15 @@ records.
   in tiles. The reach check is stricter than that rule (every device within 30 um of its tap), so its
   pass is a pass of the rule. On the stream of run signoff-8, six parts and the reach check finished
   (206 rules and the latch-up rule, twelve stock classes, none beyond); the parts of LIG, LISD and V0 and
-  of V1 and M2 (55 rules) were still running when the figures were committed, so on this layout those
-  rules are checked only in the drawn windows (row `tarazed_sqe-drc-whole`).
-- **Flat timing** (row `tarazed_sqe-flat-timing`): on the layouts of run signoff-8 the flat func SS
-  setup misses by 34.1 ps on 66 endpoints, all on paths from the top's input ports `cpo_ready` and
-  `dop3_ready` into `u_copy` and `u_slice3`, while the top (+5.3 ps), the copy partition (+30.8 ps) and the
-  slice (+19.1 ps) meet their own budgets. The copy partition's layout is unchanged since release 1.0,
-  where flat timing passed at +19.7 ps, so the top's new path from these ports to the partitions' pins
-  takes more than its share. The cause is not traced and no fix was made. The top's own setup and hold
-  margins (+5.3 ps and +2.6 ps) are thin too.
-- **Top clock ECO** (run record clocks-1): the tree builder clocked a port register of the top 96 ps late
-  through a chain of single-load buffers; the top's ECO stage now trims such chains (10.8 ps after).
+  of V1 and M2 (55 rules) did not finish in over two hours. On the stream of run signoff-10 the parts
+  are running again, and until each has finished its rules are checked only in the drawn windows (row
+  `tarazed_sqe-drc-whole`).
+- **Top clock tree** (run records clocks-1 and clocks-2): the tree builder clocked a port register of
+  the top 96 ps late through a chain of single-load buffers, which the top's ECO stage now trims; and
+  timing repair moved tree buffers so that three slices ran up to 82 ps behind the top's registers,
+  which broke flat timing at the ports. The top's tree cells now stay locked while repair runs. The
+  partitions are balanced on the tree stage's estimated wires, and in run signoff-10 the copy partition's
+  registers sit 35 ps after the top's mean (flat timing's listing), which the flat check passes.
 - **Command to die operation on an idle die** (run records limits-1 and limits-2, row
   `tarazed_sqe-limits-round_robin_stall`): the top bench's run `limits` drives the design review's
   traced cases. The slice now gives C5 writes the command memory ahead of the scheduler's reads and
@@ -105,12 +100,12 @@ records.
   `access_valid` term stuck at 0) counts as a survivor because its proof did not finish in time. In run
   signoff-6, at the same copy RTL and bench, the proof showed it changes no output. Another sign-off ran
   beside the release run, so the time-out depends on the machine's load.
-- **Mutants that no port shows**: in the release run the slice's only survivor is 96, which lowers
+- **Mutants that no port shows**: in runs signoff-8 to signoff-10 the slice's only survivor is 96, which lowers
   `cpl_ready` in the cycle after the completion inlet stalls, even with its spare entry empty. Neither
   the specification nor the interface specification states how many completions the slice holds at `cpl`
   or in which cycle `cpl_ready` must be high, so every port sequence of the mutant obeys the valid and
   ready rules. The copy partition's survivors 14 and 15 change only what follows a drain CRC failure,
-  which needs a fault inside a staging bank. The top's survivor 14 (the copy walker's count starting at 2)
+  which needs a fault inside a staging bank. The top's survivor 15 (the copy walker's count starting at 2)
   changes no decision, because an entry is present only while the true count is at least one.
 - **Sensor power**: the drop analysis gives the sensor 2.0 mW, where its view states 1 mW; the drop
   figures are pessimistic by that much at the sensor.
