@@ -222,9 +222,14 @@ and mesh of the layout that the drop analysis of signoff-7 read.
    * - pad
      - 16 um on M9
    * - mesh
-     - M9 straps of 1.6 um and M8 bundles of three 0.56 um straps, each
-       rail's 5.556 um apart (a ninth of the bump pitch), so that every bump
-       lies on a strap of its rail
+     - M9 straps of 1.6 um and M8 straps of 0.56 um, each rail's 5.556 um
+       apart (a ninth of the bump pitch), so that every bump lies on a strap
+       of its rail
+
+The grid script asks for a bundle of three 0.56 um M8 straps a rail, but the
+grid generator keeps one strap set a layer, so only the last strap of each
+bundle is built (seen on the floorplan database of run signoff-10). Every drop
+figure is measured on the grid as built.
 
 The array places the sensor's center midway between a VDD and a VSS bump site,
 within 5 um. A change of the bump array near the sensor

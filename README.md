@@ -107,6 +107,10 @@ ended without error. The whole-die DRC runs on this run's top stream beside it (
   ready rules. The copy partition's survivors 14 and 15 change only what follows a drain CRC failure,
   which needs a fault inside a staging bank. The top's survivor 15 (the copy walker's count starting at 2)
   changes no decision, because an entry is present only while the true count is at least one.
+- **M8 mesh**: the grid script asks for a bundle of three 0.56 um M8 straps a rail in each 5.556 um
+  pitch, but the grid generator keeps one strap set a layer, so only one strap a rail is built (seen on
+  the top's floorplan database; a script that asks for the last strap alone gave other via sets, so the
+  script was left as it is). All drop figures are of the grid as built.
 - **Sensor power**: the drop analysis gives the sensor 2.0 mW, where its view states 1 mW; the drop
   figures are pessimistic by that much at the sensor.
 - **Hand-off SDCs** are written by the timer, so the exceptions lose the committed files' comments; their
