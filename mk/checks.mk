@@ -69,26 +69,39 @@ random-start:
 # classes that the top's sign-off run counts as stock fails, and so does a rule of the deck that no part
 # ran. The whole deck takes over an hour, so it is not in ci. These targets read the stream that is there
 # and never rebuild it, so that they can run beside the sign-off on its build.
+# The enclosure rules of V0 and V1 on M1 and M2 and the LIG to gate spacing pair thousands of vias or
+# contacts with one long supply rail or gate line, and their time grows faster than the length of rail
+# in one tile. The parts of LISD, LIG, V0 and M2 run in 20 um tiles, the other V1 rules in 10 um and
+# V1.M1.EN.1 on its own in 5 um tiles. Every border is at least 0.5 um, far above the 31 nm that the
+# widest of these rules measures.
 DRC_OUT := $(CHECKS_OUT)/drc
 DRC_GDS := $(BUILD)/tarazed_sqe/views/tarazed_sqe.gds
 DRC_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
 DRC_THREADS ?= 2
-DRC_PARTS := well_fin_gate active select local_v0 m1 v1_m2 v2_m3_v3 upper
+DRC_PARTS := well_fin_gate active select lisd_lig v0_space v0_enclosure m1 m2 v1 v1_m1 v2_m3_v3 upper
 DRC_RULES_well_fin_gate := ^(WELL|FIN|GATE)\.
 DRC_RULES_active := ^(ACTIVE\.(?!LUP)|SRAM\.ACTIVE)
 DRC_RULES_select := ^((GCUT|NSELECT|PSELECT|VT|SDT)\.|SRAM\.(?!ACTIVE))
-DRC_RULES_local_v0 := ^(LISD|LIG|V0)\.
+DRC_RULES_lisd_lig := ^(LISD|LIG)\.
+DRC_RULES_v0_space := ^V0\.[WS]\.
+DRC_RULES_v0_enclosure := ^V0\.(?![WS]\.)
 DRC_RULES_m1 := ^M1\.
-DRC_RULES_v1_m2 := ^(V1|M2)\.
+DRC_RULES_m2 := ^M2\.
+DRC_RULES_v1 := ^V1\.(?!M1\.)
+DRC_RULES_v1_m1 := ^V1\.M1\.
 DRC_RULES_v2_m3_v3 := ^(V2|M3|V3)\.
 DRC_RULES_upper := ^(M[4-9]|V[4-9]|PAD|GRID)
 DRC_TILES := -rd mode=tiles -rd tile_um=100 -rd border_um=2
+DRC_TILES_20 := -rd mode=tiles -rd tile_um=20 -rd border_um=1
 DRC_MODE_select := $(DRC_TILES)
-DRC_MODE_local_v0 := $(DRC_TILES)
-DRC_MODE_v1_m2 := $(DRC_TILES)
+DRC_MODE_lisd_lig := $(DRC_TILES_20)
+DRC_MODE_v0_space := $(DRC_TILES_20)
+DRC_MODE_v0_enclosure := $(DRC_TILES_20)
+DRC_MODE_m2 := $(DRC_TILES_20)
+DRC_MODE_v1 := -rd mode=tiles -rd tile_um=10 -rd border_um=1
+DRC_MODE_v1_m1 := -rd mode=tiles -rd tile_um=5 -rd border_um=0.5
 DRC_THREADS_select := 4
-DRC_THREADS_local_v0 := 4
-DRC_THREADS_v1_m2 := 4
+$(foreach part,lisd_lig v0_space v0_enclosure m2 v1 v1_m1,$(eval DRC_THREADS_$(part) := 4))
 .PHONY: $(addprefix drc-part-,$(DRC_PARTS)) latchup-reach latchup-reach-bad
 $(addprefix drc-part-,$(DRC_PARTS)): drc-part-%:
 	@test -f $(DRC_GDS) || { echo "drc part $*: no top stream $(DRC_GDS)"; exit 1; }
