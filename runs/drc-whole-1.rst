@@ -1,4 +1,4 @@
-drc-whole-1 to -9: the kit's DRC deck on the whole top stream
+drc-whole-1 to -10: the kit's DRC deck on the whole top stream
 ==============================================================
 
 The sign-off's drc runs the flow's KLayout deck on a drawn fifth of the top's 10 um windows (255 of
@@ -190,3 +190,206 @@ What was not checked
   top's wires and their pins is left to the router's own check, which the sign-off's routing passes.
 * A rule that selects polygons by their extent can differ in a tile where a long wire is cut at the tile's
   border; such a marker would be false, and none was found.
+
+Slow parts split
+----------------
+
+The parts ``local_v0`` (LISD, LIG, V0) and ``v1_m2`` (V1, M2) never finished on the whole die, neither in
+the deck's hierarchical mode nor in 100 um tiles. Their rules were timed one by one on a 60 x 60 um
+clip of the top stream, from (20, 210) to (80, 270) um inside the leftmost ``sqe_slice``, on one thread,
+with the time of each deck line summed from the deck's own log. The clip holds 610,000 V1 and 2.04
+million V0, about a twentieth of the die's. On the whole die the same lines took 23 to 26 times the
+clip's processor time (below).
+
+.. list-table:: Time of the slow rules on the clip, one thread (s)
+   :header-rows: 1
+   :widths: 26 12 14 12 12 12
+
+   * - rule (deck line)
+     - deep
+     - flat, one tile
+     - 20 um tiles
+     - 10 um tiles
+     - 5 um tiles
+   * - V1.M1.EN.1 (339)
+     - 405
+     - 406
+     - 232
+     - 190
+     - 125
+   * - V1.M1.EN.1 (340)
+     - 407
+     - 450
+     -
+     -
+     - 146
+   * - V1.M2.AUX.2 (345)
+     - 221
+     - 214
+     -
+     -
+     -
+   * - V0.M1.AUX.3 (290)
+     - 90
+     - 116
+     - 73
+     - 55
+     -
+   * - LIG.LISD.S.9B (258)
+     - 76
+     - 70
+     - 31
+     - 27
+     -
+   * - LISD.S.1 (242), for comparison
+     - 11
+     - 21
+     - 22
+     - 26
+     -
+   * - V0.S.1 (275 and 277), for comparison
+     - 70
+     - 125
+     - 125
+     - 145
+     -
+   * - part ``local_v0``
+     - 9 min 27 s
+     - 14 min 10 s
+     - 13 min 53 s
+     -
+     -
+   * - part ``v1_m2``
+     - 20 min 41 s
+     - 23 min 21 s
+     -
+     -
+     -
+
+The slow rules relate many small shapes to one long line. The supply rows carry the router's V1
+arrays, a V1 every 36 nm of rail where the M1 and M2 rails are both 18 nm wide (8.9 of the die's 12.3
+million V1). Every such via is flush with its rail on two sides, so each enclosure check of V1.M1.EN.1
+returns 865,000 edge pairs on the clip, and the difference of the deck's two checks leaves 222 of them.
+The checks are shielded, and the time of the shielding test per pair grows with the length of rail in
+one tile. With the region API of the same KLayout the two-connected-sides check of V1 in M1 takes 0.64 s
+on a 10 um square and 6.9 s on a 20 um square, and 0.08 s and 0.51 s with shielding off. V1.M2.AUX.2
+checks the same vias against the M2 rail, V0.M1.AUX.3 the V0 of every cell's supply contacts against the
+M1 rail, and LIG.LISD.S.9B returns 458,000 edge pairs of LIG against the gate lines before its angle
+filter drops them all. In the hierarchical mode a top-level rail runs the whole 400 um width of the die,
+and in 100 um tiles it is 104 um long. The spacing rules, which make up the rest of the time, grow with
+the number of shapes alone and gain nothing from smaller tiles.
+
+The two parts are split into six by rule, each in tiles on four threads. The deck's rules and the
+script are unchanged, and the 55 rules of the two old parts each run in exactly one new part.
+
+.. list-table:: New parts
+   :header-rows: 1
+   :widths: 18 36 12 12 8
+
+   * - part
+     - pattern
+     - tile
+     - border
+     - rules
+   * - ``lisd_lig``
+     - ``^(LISD|LIG)\.``
+     - 20 um
+     - 1 um
+     - 24
+   * - ``v0_space``
+     - ``^V0\.[WS]\.``
+     - 20 um
+     - 1 um
+     - 6
+   * - ``v0_enclosure``
+     - ``^V0\.(?![WS]\.)``
+     - 20 um
+     - 1 um
+     - 7
+   * - ``m2``
+     - ``^M2\.``
+     - 20 um
+     - 1 um
+     - 7
+   * - ``v1``
+     - ``^V1\.(?!M1\.)``
+     - 10 um
+     - 1 um
+     - 9
+   * - ``v1_m1``
+     - ``^V1\.M1\.``
+     - 5 um
+     - 0.5 um
+     - 2
+
+The widest distance that any of these rules measures is 31 nm, far inside the borders. Shapes are cut
+at the border, so an edge at the cut is short, but a marker that such an edge changes lies outside the
+tile's core and is dropped. On the clip, ``local_v0`` in 20 um tiles and V1.M1.EN.1 in 5 um tiles gave
+the same rules with markers as one tile. The counts differ by a few where a marker crosses a tile edge
+and is reported in two pieces (LIG.S.4-5 2,958 against 2,953).
+
+Run drc-whole-10 runs the new parts one after another on four threads on a copy of the current top
+stream (SHA-256 ``af74193e...``), beside the other long runs of the machine, with
+``make drc-part-<part> DRC_GDS=... DRC_OUT=...``.
+
+.. list-table:: Whole-die results of run drc-whole-10
+   :header-rows: 1
+   :widths: 18 8 16 12 46
+
+   * - part
+     - rules
+     - time
+     - memory
+     - markers
+   * - ``v1_m1``
+     - 2
+     - 38 min 7 s
+     - 8.4 GB
+     - none
+   * - ``lisd_lig``
+     - 24
+     - 25 min 50 s
+     - 6.5 GB
+     - LIG.S.4-5 (40,270), LIG.LISD.S.7 (1,884)
+   * - ``v0_enclosure``
+     - 7
+     - 28 min 36 s
+     - 9.3 GB
+     - none
+   * - ``v1``
+     - 9
+     - 31 min 34 s
+     - 11.1 GB
+     - none
+   * - ``v0_space``, ``m2``
+     - 13
+     - not run
+     -
+     -
+
+The old parts ``local_v0`` and ``v1_m2`` stood unfinished after 1 h 55 min in run drc-whole-9, and
+each new part finished in under 40 minutes, ``v1_m1`` being the longest. The four threads of a part kept
+about 3.6 processors busy beside the other runs of the machine (load 13 to 14 on 15 processors). On the
+whole die LIG.LISD.S.9B took 913 s of processor time, V0.M1.AUX.3 1,728 s, and each of the four
+enclosure checks of V1.M1.EN.1 about 1,500 s. V1.M2.AUX.2 took 1,826 s in 10 um tiles.
+
+The LIG markers are counted by rule only. Their numbers follow the kit's cells: about one LIG.S.4-5
+marker for each of the 40,103 scan flops (SDFHx1 to SDFHx3) and four LIG.LISD.S.7 markers for each of
+the 469 TIELOx1, and on the clip in the hierarchical mode both sat inside these cells. Whether they
+are stock classes was not checked, because no stock list of a sign-off run of this stream was at hand,
+so ``make drc-whole`` was not run on it either.
+
+The deck logs of all twelve parts, taken on a stream of one shape, pass the rule coverage check of
+``scripts/drc_rules.py`` with the latch-up reach in place of ACTIVE.LUP.1. ``make drc-whole-bad`` still
+fails both made-up reports.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* ``v0_space`` (V0.W.1, V0.S.1 on two lines, V0.S.2, V0.S.3 and V0.S.4) and ``m2`` (the seven M2
+  rules) did not run on the whole die in the time of this change. On the clip in 20 um tiles
+  ``v0_space`` takes 325 s of one thread, and ``v0_enclosure`` took 23 times its clip time on the whole
+  die, which for ``v0_space`` on 3.6 processors comes to about 35 minutes. The M2 rules take 140 s on
+  the clip in one tile, and the die holds 12 times the clip's M2 shapes, which comes to about 8 minutes.
+  Both parts hold width and spacing rules only, whose time grows with the number of shapes.
+* The other six parts were not run again on this stream.

@@ -69,7 +69,7 @@ ended without error. The whole-die DRC runs on this run's top stream beside it (
   runs signoff-9 and signoff-10) with the same result, 2.3643% in signoff-10. `make
   targets` stands in and reads the top's drop where its stacks land on every partition's pins.
 - **DRC coverage**: the sign-off command runs the deck on a drawn fifth of the top's 10 um windows. The
-  project runs the whole deck on the whole top stream in eight parts by layer side by side (`make
+  project runs the whole deck on the whole top stream in twelve parts by layer and rule side by side (`make
   drc-whole`, run record drc-whole-1), with the project's latch-up reach check in place of the deck's
   latch-up rule ACTIVE.LUP.1, which did not finish on the whole die in the deck's hierarchical mode nor
   in tiles. The reach check is stricter than that rule (every device within 30 um of its tap), so its
@@ -144,7 +144,7 @@ other runs.
 | `make signoff` | every level rebuilt, the sign-off command at every level (full and idle power), and the own checks |
 | `make own-checks` | floorplan and sensor checks of the routed top, scan shift, four-state checks, random starts of the top's bench, cross-level targets, flat timing, each with its bad input, the run `limits` and the whole-die DRC script's bad input |
 | `make limits` | the top bench's run `limits` (design review C3, C4, F7); passes while each miss is listed in `signoff/pending` |
-| `make drc-whole` | the kit's DRC deck on the whole top stream in eight parts by layer side by side, each in the deck's hierarchical mode or flat in tiles, and the latch-up reach check in place of the deck's latch-up rule, by rule against the stock classes of the top's sign-off run; a rule that no part ran fails (over an hour; not in `make ci`) |
+| `make drc-whole` | the kit's DRC deck on the whole top stream in twelve parts by layer and rule side by side, each in the deck's hierarchical mode or flat in tiles, and the latch-up reach check in place of the deck's latch-up rule, by rule against the stock classes of the top's sign-off run; a rule that no part ran fails (over an hour; not in `make ci`) |
 | `make latchup-reach` | the latch-up reach check alone on the top stream (`latchup-reach-bad`, its made-up failing layout, is in `make ci`) |
 | `make model` | the protocol models (needs Debian's `rumur`; not in CI) |
 | `make picture` | the layout picture above |
