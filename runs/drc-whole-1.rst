@@ -361,8 +361,13 @@ stream (SHA-256 ``af74193e...``), beside the other long runs of the machine, wit
      - 31 min 34 s
      - 11.1 GB
      - none
-   * - ``v0_space``, ``m2``
-     - 13
+   * - ``m2``
+     - 7
+     - 7 min 20 s
+     - 1.2 GB
+     - none
+   * - ``v0_space``
+     - 6
      - not run
      -
      -
@@ -386,10 +391,8 @@ fails both made-up reports.
 What was not run
 ~~~~~~~~~~~~~~~~
 
-* ``v0_space`` (V0.W.1, V0.S.1 on two lines, V0.S.2, V0.S.3 and V0.S.4) and ``m2`` (the seven M2
-  rules) did not run on the whole die in the time of this change. On the clip in 20 um tiles
-  ``v0_space`` takes 325 s of one thread, and ``v0_enclosure`` took 23 times its clip time on the whole
-  die, which for ``v0_space`` on 3.6 processors comes to about 35 minutes. The M2 rules take 140 s on
-  the clip in one tile, and the die holds 12 times the clip's M2 shapes, which comes to about 8 minutes.
-  Both parts hold width and spacing rules only, whose time grows with the number of shapes.
+* ``v0_space`` (V0.W.1, V0.S.1 on two lines, V0.S.2, V0.S.3 and V0.S.4) did not run on the whole die in
+  the time of this change. On the clip in 20 um tiles it takes 325 s of one thread, and ``v0_enclosure``
+  took 23 times its clip time on the whole die, which for ``v0_space`` on 3.6 processors comes to about
+  35 minutes. It holds width and spacing rules only, whose time grows with the number of shapes.
 * The other six parts were not run again on this stream.
