@@ -330,7 +330,7 @@ and is reported in two pieces (LIG.S.4-5 2,958 against 2,953).
 
 Run drc-whole-10 runs the new parts one after another on four threads on a copy of the current top
 stream (SHA-256 ``af74193e...``), beside the other long runs of the machine, with
-``make drc-part-<part> DRC_GDS=... DRC_OUT=...``.
+``make drc-part-<part> DRC_GDS=... CHECKS_OUT=...``.
 
 .. list-table:: Whole-die results of run drc-whole-10
    :header-rows: 1
@@ -396,3 +396,87 @@ What was not run
   took 23 times its clip time on the whole die, which for ``v0_space`` on 3.6 processors comes to about
   35 minutes. It holds width and spacing rules only, whose time grows with the number of shapes.
 * The other six parts were not run again on this stream.
+
+Run on the layout of signoff-10
+-------------------------------
+
+Run drc-whole-11 is every part of ``make drc-whole`` with the twelve parts above, and the latch-up reach
+check, on the top stream of run signoff-10 at 8bb3d9a (SHA-256 ``77ecc45a...``, the same file for all
+thirteen runs), then the make file's summary line of ``scripts/drc_rules.py`` against the stock list of
+that run's top sign-off. The stream of drc-whole-10 is the same layout: its top DEF is the same file, and
+the two streams hash alike once the GDS date fields are zeroed. The parts ran in three groups beside the
+end of the sign-off run and other jobs: the nine old parts and the reach check first (hierarchical parts
+on one thread), then ``v0_space``, ``m2`` and ``v1``, then ``lisd_lig``, ``v0_enclosure`` and
+``v1_m1``, each of these on four threads.
+
+.. list-table:: Whole-die results of run drc-whole-11
+   :header-rows: 1
+   :widths: 30 20 15 35
+
+   * - part
+     - time
+     - memory
+     - markers
+   * - ``active``
+     - 3 min
+     - 1.2 GB
+     - none
+   * - ``m2``
+     - 8 min
+     - 1.2 GB
+     - none
+   * - ``upper``
+     - 9 min
+     - 1.1 GB
+     - the eight stock classes of M4 to M8
+   * - ``v2_m3_v3``
+     - 13 min
+     - 1.5 GB
+     - V2.M3.AUX.2, stock
+   * - latch-up reach
+     - 19 min
+     - 2.6 GB
+     - none
+   * - ``lisd_lig``
+     - 29 min
+     - 6.6 GB
+     - LIG.S.4-5 and LIG.LISD.S.7, stock
+   * - ``select``
+     - 30 min
+     - 6.9 GB
+     - none
+   * - ``v0_enclosure``
+     - 30 min
+     - 10.1 GB
+     - none
+   * - ``v1``
+     - 33 min
+     - 11.0 GB
+     - none
+   * - ``v0_space``
+     - 35 min
+     - 9.9 GB
+     - V0.S.1, stock
+   * - ``v1_m1``
+     - 40 min
+     - 9.9 GB
+     - none
+   * - ``well_fin_gate``
+     - 56 min
+     - 8.0 GB
+     - GATE.S.1 and GATE.ACTIVE.S.4, stock
+   * - ``m1``
+     - 57 min
+     - 1.8 GB
+     - M1.S.2, stock
+
+The summary::
+
+    OWN   ACTIVE.LUP.1                    0  the own check in its place
+    257 rules: 242 without a marker, 15 with stock markers only, 0 beyond the stock classes, 0 not run, 0 failed in the own check in place of a rule
+
+Every rule of the deck ran on the whole die of this layout, and no marker is of a class beyond those
+that the top's sign-off counts as stock. The LIG markers that drc-whole-10 could not class are stock
+classes of this run's sign-off. The figures were taken from the parts' own make targets, not from one
+``make drc-whole`` call, so the parts did not all start together.
+

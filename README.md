@@ -29,13 +29,14 @@ clocks-2); flat timing across the levels passes again (+29.4 ps at SS) and the t
 All figures come from one `make signoff` from a clean checkout at commit 8bb3d9a, run signoff-10 (build
 folder empty, sign-off runs with `--record`, the lock compared, figures in `runs/signoff.csv`, excerpts in
 `runs/signoff/`). Every sign-off run gave the verdict below, every own check passed and `make signoff`
-ended without error. The whole-die DRC runs on this run's top stream beside it (see Open items).
+ended without error. The whole-die DRC ran on this run's top stream after it (run drc-whole-11):
+every rule of the deck ran, with markers of stock classes only.
 
 | level | sign-off verdict | setup slack (SS) | hold slack (FF) | DRC | power (TT) | own drop |
 |---|---|---|---|---|---|---|
 | `sqe_slice` | **SIGNOFF PASS** (28 checks) | +19.1 ps | +11.2 ps | clean | 15.69 mW | 0.21% |
 | `sqe_copy` | **SIGNOFF PASS** (28 checks) | +30.8 ps | +10.0 ps | clean | 58.31 mW | 0.75% |
-| `tarazed_sqe` | SIGNOFF OPEN (28 checks pass; ir open, `tool:` row) | +39.1 ps | +13.4 ps | clean in the windows drawn; whole die see Open items | 136.16 mW with partitions | see below |
+| `tarazed_sqe` | SIGNOFF OPEN (28 checks pass; ir open, `tool:` row) | +39.1 ps | +13.4 ps | clean in the windows drawn; whole die stock classes only (run drc-whole-11) | 136.16 mW with partitions | see below |
 
 | target (specification) | limit | measured | source | state |
 |---|---|---|---|---|
@@ -73,11 +74,10 @@ ended without error. The whole-die DRC runs on this run's top stream beside it (
   drc-whole`, run record drc-whole-1), with the project's latch-up reach check in place of the deck's
   latch-up rule ACTIVE.LUP.1, which did not finish on the whole die in the deck's hierarchical mode nor
   in tiles. The reach check is stricter than that rule (every device within 30 um of its tap), so its
-  pass is a pass of the rule. On the stream of run signoff-8, six parts and the reach check finished
-  (206 rules and the latch-up rule, twelve stock classes, none beyond); the parts of LIG, LISD and V0 and
-  of V1 and M2 (55 rules) did not finish in over two hours. On the stream of run signoff-10 the parts
-  are running again, and until each has finished its rules are checked only in the drawn windows (row
-  `tarazed_sqe-drc-whole`).
+  pass is a pass of the rule. The parts of LIG, LISD, V0, V1 and M2, which did not finish in over two
+  hours in run drc-whole-9, now run split by rule in 5 to 20 um tiles (run drc-whole-10). On the stream
+  of run signoff-10 every part finished in under an hour (run drc-whole-11): all 257 rules ran, 15 with
+  markers of stock classes only, none beyond them.
 - **Top clock tree** (run records clocks-1 and clocks-2): the tree builder clocked a port register of
   the top 96 ps late through a chain of single-load buffers, which the top's ECO stage now trims; and
   timing repair moved tree buffers so that three slices ran up to 82 ps behind the top's registers,
