@@ -28,6 +28,8 @@ SEED ?= 1
 sim_run = $(SIM) sim -f $(1) --seed $(SEED)
 # routed netlists carry no delays, so the cell models' specify blocks are left out
 netlist_sim_run = $(SIM) sim -f $(1) --seed $(SEED) -nospecify
+# the same with a parameter of the bench's top set (list, NAME=VALUE)
+param_sim_run = $(SIM) sim -f $(1) --seed $(SEED) -G $(2)
 # the same from random contents of every register in one module (list, start, module)
 random_start_sim_run = $(SIM) sim -f $(1) --seed $(SEED) --two-state=random:$(2) --two-state-module $(3)
 
