@@ -204,7 +204,7 @@ ci-model:
 
 # known controls after reset at every level, and the own checks on inputs that they must reject
 ci-checks:
-	$(MAKE) --no-print-directory xcheck xcheck-bad targets-bad drc-whole-bad latchup-reach-bad limits
+	$(MAKE) --no-print-directory xcheck xcheck-bad targets-bad drc-whole-bad latchup-reach-bad limits fresh-limit fresh-limit-bad
 
 ci-signoff: $(addprefix ci-signoff-,$(SIGNOFF_LEVELS))
 
@@ -291,7 +291,7 @@ targets-bad:
 	if [ $$status -eq 0 ]; then echo "targets failed the bad reports, as they must"; fi; exit $$status
 
 OWN_CHECKS := tarazed_sqe-route-check scan-shift scan-shift-bad xcheck xcheck-bad random-start targets targets-bad flat-timing flat-timing-bad \
-	sensor-measure sensor-measure-bad handoff-check-bad drc-whole-bad limits
+	sensor-measure sensor-measure-bad handoff-check-bad drc-whole-bad limits fresh-limit fresh-limit-bad
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \

@@ -518,22 +518,27 @@ and cases C1 and C2 led to the rule that stands now.
        in that cycle, and after a ``dop_ready`` stall a READ to an idle die
        waits its turn among up to 31 eligible READs.
      - serious (minor until measured)
-     - None. While the READ's C5 write stands in the command write buffer,
-       only dies in bypass entries are picked (case C3), which brings the
-       stall case from 32 to 11 cycles. No scheduler with one operation a
-       cycle can meet the bound for every stream of commands for empty dies
-       without starving older commands, because each older operation that
-       it issues makes every later command of the stream a cycle late.
-       Picking a command just loaded into a bypass entry first, with a
-       limit on the passes, was tried: the stall case took 9 cycles. It is
-       left out, as its limit has no test yet. The READ after a stall is
-       listed as an open item (``tarazed_sqe-limits-round_robin_stall``).
+     - While the READ's C5 write stands in the command write buffer, only
+       dies in bypass entries are picked (case C3), which brings the stall
+       case from 32 to 11 cycles. The READ last loaded into a bypass entry
+       is then picked ahead of the read round robin, without moving its
+       pointer, for at most 31 passes in a row (``FRESH_PASSES``). No
+       scheduler with one operation a cycle can meet the bound for every
+       stream of commands for empty dies without starving older commands,
+       because each older operation that it issues makes every later command
+       of the stream a cycle late. The limit equals the number of other dies,
+       so it never holds back a READ of a stream of loads one a cycle. The same turn for
+       PROGRAMs and ERASEs was tried and left out: it moved the issue times
+       of the PROGRAMs released at a fall of the level, and a READ behind six
+       of them took 11 cycles (case C3).
      - top limits: the ERASE at level 1 takes 10 cycles at worst
        (``limits_round_robin_erase``, offsets -12 to 0). A READ to an empty
-       die sent from one cycle before ``dop_ready`` returns to 20 cycles
-       after it took up to 32 cycles, and now takes 11, behind the two
-       older READs that still sit in bypass entries
-       (``limits_round_robin_stall``, run limits-2).
+       die sent from three cycles before ``dop_ready`` returns to 24 cycles
+       after it took up to 32 cycles, then 11 behind the two older READs
+       still in bypass entries (run limits-2), and now 9
+       (``limits_round_robin_stall``, run limits-3). The scheduler's unit
+       bench (``make fresh-limit``) checks the limit of 31 passes, the
+       pointer and that an ERASE takes no such turn.
    * - C5
      - The count behind the completion's wait bound left out the
        completion's own wait and the same-die waits, and said "three older

@@ -373,32 +373,27 @@ cycles). The run ``limits`` measures, over a sweep of the offset that decides
 each, a READ behind one to six PROGRAMs that a fall of the throttle level from
 2 to 0 released while the slice issues 24 queued PROGRAMs from ``u_cmd_ram``
 (10 cycles at worst), a READ behind a released ERASE whose die empties just
-before C5 (9 cycles), and an ERASE at level 1 that loses the pick to a PROGRAM
-made eligible by a grant in the same cycle (10 cycles).
+before C5 (9 cycles), an ERASE at level 1 that loses the pick to a PROGRAM
+made eligible by a grant in the same cycle (10 cycles), and a READ sent from
+three cycles before ``dop_ready`` returns from a stall to 24 cycles after it,
+while every other die of the slice holds a READ (9 cycles).
 
-One case meets these conditions and still misses the bound. It is an open
-item, and the run ``limits`` measures it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 12 38
-
-   * - Case
-     - Worst
-     - Cause
-   * - A READ sent between one cycle before ``dop_ready`` returns from a
-       stall and 20 cycles after, while every other die of the slice holds
-       a READ
-     - 11 cycles
-     - The scheduler serves older eligible dies first.
-
-No scheduler that issues one die operation a cycle can meet the bound in
-this case for every stream of commands without starving the older commands.
-While commands for empty dies reach C5 one a cycle, each operation issued for
-an older command makes every later command of the stream a cycle late, and
-the bound leaves one cycle. A rule that puts a command just loaded into a
-bypass entry first must therefore be limited, and a stream longer than its
-limit misses the bound behind the older commands that the limit lets through.
+In the last case the older READs are read from ``u_cmd_ram`` while the READ's
+C5 write waits in the command write buffer, so only dies whose candidate sits
+in a bypass entry can be picked, and under the round robin alone the READ
+waited for older READs still held in bypass entries (11 cycles). The scheduler
+therefore picks the READ last loaded into a bypass entry ahead of the read
+round robin (Queue slice). This rule is limited to 31 passes in a row, and 31
+is the number of other dies of a slice. While commands for empty dies reach C5
+one a cycle, each die can be loaded once before a completion takes C5, so the
+limit holds a READ back only where port stalls leave C5 time for completions
+between loads. The scheduler's unit bench (``make fresh-limit``) checks that
+exactly 31 fresh READs pass a waiting READ, that fresh picks with no other
+READ asking do not count, that the pointer stays, and that an ERASE takes no
+such turn. A stream of commands longer than the limit would miss the bound behind
+the older READs that the limit lets through, and no scheduler that issues one
+die operation a cycle can serve such a stream within the bound without
+starving the older commands.
 
 Copy die operations enter the merge on their own path. They wait for a late
 stream command and for a stream command for an empty die, at most for one run
@@ -478,8 +473,12 @@ for the same block. In that case, and when the die has no READ, the candidate
 is its oldest command. A PROGRAM candidate is eligible only while the slice
 holds a program credit. The scheduler picks among dies whose candidate is a
 READ first, then among the others, round robin in each class with a pointer of
-its own that moves past the die it picked. The slice issues at most one
-operation a cycle. Note that a command of a die that stands behind a program
+its own that moves past the die it picked. The READ of the die whose command
+was last loaded into a bypass entry goes ahead of the read round robin while
+its entry counts (``bypass_fresh``), and the pointer stays where it was. After
+31 such picks in a row that passed another die with a READ asking
+(``FRESH_PASSES``), the round robin picks once. PROGRAMs and ERASEs take no
+such turn. The slice issues at most one operation a cycle. Note that a command of a die that stands behind a program
 candidate waiting for credit waits with it. While the command write buffer
 could not take a C5 write in the cycle of a memory read (Queue slice, SRAM
 ports), only dies whose candidate sits in a bypass entry are picked, and the
@@ -925,7 +924,10 @@ slice, C5 writes of ``u_cmd_ram`` go ahead of the scheduler's reads, and a die
 whose candidate sits in a bypass entry is picked while the write buffer is
 busy (16 cycles before, 10 after). In the router, a stream command for an
 empty die goes ahead of every rival (11 cycles before, 9 after). Both are in
-the design review (C3 and F7) and in run record limits-2.
+the design review (C3 and F7) and in run record limits-2. A third change, for
+the READ after a stall (C4), picks the READ last loaded into a bypass entry
+ahead of the read round robin, for at most 31 passes in a row (11 cycles
+before, 9 after, run record limits-3).
 
 Reference model
 ---------------
@@ -934,7 +936,8 @@ The Python model in ``model/`` is the executable form of this specification. It
 holds the formats and validity checks, the hazard table and hold-queue rules,
 per-die occupancy, the merge, the slice's slots and scheduler, the copy walk,
 destination addresses, CRC-32 checks, retirement and status, the throttle and
-the register file. It is cycle-approximate where this document leaves timing
+the register file. It has no bypass entries, so its scheduler picks by round
+robin alone. It is cycle-approximate where this document leaves timing
 free, but its decisions (held or not, order within a die and block, status,
 destination address, level) follow the rules above exactly. Its tests run with
 ``python3 -m pytest model/tests``.

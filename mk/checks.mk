@@ -147,6 +147,21 @@ drc-whole-bad:
 		echo "drc-whole passed a split run that left a rule unrun"; exit 1; fi
 	@echo "drc-whole failed the made-up reports, as it must"
 
+# the scheduler's limit on picks of the READ last loaded into a bypass entry; the bad input is a
+# scheduler built with a limit of 30, which the bench must fail
+.PHONY: fresh-limit fresh-limit-bad
+fresh-limit:
+	@mkdir -p $(CHECKS_OUT)
+	@$(call sim_run,tb/slice/sqe_slice_sched.f) > $(CHECKS_OUT)/fresh-limit.log 2>&1 && grep -q '^BENCH PASS' $(CHECKS_OUT)/fresh-limit.log || \
+		{ tail -5 $(CHECKS_OUT)/fresh-limit.log; echo "fresh-limit: FAIL"; exit 1; }
+	@grep '^passes\|^alone\|^pointer\|^erase' $(CHECKS_OUT)/fresh-limit.log; echo "fresh-limit: BENCH PASS"
+fresh-limit-bad:
+	@mkdir -p $(CHECKS_OUT)
+	@if $(call param_sim_run,tb/slice/sqe_slice_sched.f,DUT_FRESH_PASSES=30) > $(CHECKS_OUT)/fresh-limit-bad.log 2>&1; then \
+		echo "fresh-limit passed a scheduler with a limit of 30"; exit 1; fi
+	@grep -q 'expected 31' $(CHECKS_OUT)/fresh-limit-bad.log || { tail -5 $(CHECKS_OUT)/fresh-limit-bad.log; exit 1; }
+	@echo "fresh-limit failed a scheduler with a limit of 30, as it must"
+
 # the top bench's directed cases of the known limits C3, C4 and F7 against the specification's 10-cycle
 # bound. A case that misses it passes here only while signoff/pending lists its row tarazed_sqe-limits-<case>,
 # and any other failure of the run fails the target.

@@ -92,6 +92,7 @@ module sqe_slice
   logic                          memory_free;
   logic                          issue_memory;
   logic [DIES_PER_SLICE-1:0]     bypass_ready;
+  logic [DIES_PER_SLICE-1:0]     bypass_fresh;
 
   logic                          command_read_valid;
   logic [7:0]                    command_read_addr;
@@ -295,6 +296,7 @@ module sqe_slice
     .pick_enable(issue_room),
     .memory_free(memory_free),
     .bypass_ready(bypass_ready),
+    .bypass_fresh(bypass_fresh),
     .prog_grant(prog_grant),
     .prog_stop(prog_stop),
     .issue_die_valid(issue_die_valid),
@@ -318,6 +320,7 @@ module sqe_slice
     .command_entry(write_valid),
     .command_die(write_addr[7:3]),
     .bypass_ready(bypass_ready),
+    .bypass_fresh(bypass_fresh),
     .read_valid(command_read_valid),
     .read_addr(command_read_addr),
     .read_data(command_read_data),

@@ -14,6 +14,7 @@ module sqe_slice_dop
   input  logic                      command_entry,
   input  logic [4:0]                command_die,
   output logic [DIES_PER_SLICE-1:0] bypass_ready,
+  output logic [DIES_PER_SLICE-1:0] bypass_fresh,
   output logic                      read_valid,
   output logic [7:0]                read_addr,
   input  logic [127:0]              read_data,
@@ -35,6 +36,7 @@ module sqe_slice_dop
   logic [BYPASS_ENTRIES-1:0] bypass_hit;
   logic [BYPASS_ENTRIES-1:0] bypass_alone;
   logic [BYPASS_ENTRIES-1:0] bypass_kept;
+  logic [BYPASS_BITS-1:0]    bypass_last;
   logic [127:0]              bypass_pick;
   logic [127:0]              bypass_fetch;
   logic                      fetch_bypass;
@@ -114,6 +116,15 @@ module sqe_slice_dop
       for (int e = 0; e < BYPASS_ENTRIES; e++) begin
         bypass_ready[d] = bypass_ready[d] || (bypass_kept[e] && (bypass_addr[e][7:3] == 5'(d)));
       end
+    end
+  end
+
+  // the die of the last load, while its entry still counts
+  assign bypass_last = (bypass_pointer == '0) ? BYPASS_BITS'(BYPASS_ENTRIES - 1) : bypass_pointer - 1'b1;
+
+  always_comb begin
+    for (int d = 0; d < DIES_PER_SLICE; d++) begin
+      bypass_fresh[d] = bypass_kept[bypass_last] && (bypass_addr[bypass_last][7:3] == 5'(d));
     end
   end
 

@@ -1,7 +1,8 @@
 module sqe_slice_sched
   import sqe_pkg::*;
 #(
-  parameter int MEMORY_WAIT = 3
+  parameter int MEMORY_WAIT = 3,
+  parameter int FRESH_PASSES = 31
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -12,6 +13,7 @@ module sqe_slice_sched
   input  logic                          pick_enable,
   input  logic                          memory_free,
   input  logic [DIES_PER_SLICE-1:0]     bypass_ready,
+  input  logic [DIES_PER_SLICE-1:0]     bypass_fresh,
   input  logic                          prog_grant,
   input  logic                          prog_stop,
   output logic [DIES_PER_SLICE-1:0]     issue_die_valid,
@@ -34,6 +36,11 @@ module sqe_slice_sched
   logic [DIES_PER_SLICE-1:0] waiting_program;
   logic [DIES_PER_SLICE-1:0] read_grant;
   logic [DIES_PER_SLICE-1:0] other_grant;
+  logic [DIES_PER_SLICE-1:0] class_grant;
+  logic [DIES_PER_SLICE-1:0] fresh;
+  logic                      take_fresh;
+  logic                      passed;
+  logic [4:0]                pass_count;
   logic [DIES_PER_SLICE-1:0] grant;
   logic                      any_read;
   logic                      any_other;
@@ -71,7 +78,7 @@ module sqe_slice_sched
     .clk(clk),
     .rst_n(rst_n),
     .request(read_request),
-    .advance(go && any_read),
+    .advance(go && any_read && !take_fresh),
     .grant(read_grant),
     .any_request(any_read)
   );
@@ -80,14 +87,35 @@ module sqe_slice_sched
     .clk(clk),
     .rst_n(rst_n),
     .request(other_request),
-    .advance(go && !any_read),
+    .advance(go && !any_read && !take_fresh),
     .grant(other_grant),
     .any_request(any_other)
   );
 
   // reads before programs and erases
-  assign grant = any_read ? read_grant : other_grant;
+  assign class_grant = any_read ? read_grant : other_grant;
   assign go = pick_enable && (any_read || any_other);
+
+  // The READ last loaded into a bypass entry goes ahead of the read round
+  // robin, which keeps its pointer, so that a read for an idle, empty die
+  // meets the 10-cycle bound behind older reads. After FRESH_PASSES such picks
+  // in a row that passed another die's read, the round robin picks once, so
+  // older reads are not starved while dies keep emptying.
+  assign fresh = read_request & bypass_fresh;
+  assign take_fresh = (fresh != '0) && (pass_count != 5'(FRESH_PASSES));
+  assign passed = take_fresh && ((read_request & ~fresh) != '0);
+  assign grant = take_fresh ? fresh : class_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_count <= '0;
+    end else if (go && passed) begin
+      pass_count <= pass_count + 5'd1;
+    end else if (go && !take_fresh) begin
+      pass_count <= '0;
+    end
+  end
+
   assign issue_die_valid = grant & {DIES_PER_SLICE{go}};
 
   always_comb begin
@@ -99,7 +127,7 @@ module sqe_slice_sched
     end
   end
 
-  assign grant_program = !any_read && ((other_grant & pick_program) != '0);
+  assign grant_program = !any_read && ((grant & pick_program) != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,5 +169,7 @@ module sqe_slice_sched
     (go && grant_program) |-> credit);
   one_grant: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     go |-> $onehot(grant));
+  fresh_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    pass_count <= 5'(FRESH_PASSES));
 
 endmodule

@@ -144,6 +144,12 @@ module tb_limits_watch;
           limits_pick_lost_to_program++;
         end
       end
+      // picked while another die of its class was eligible
+      if (asks && dut.u_slice1.u_sched.go === 1'b1 && dut.u_slice1.u_sched.grant[index] === 1'b1 &&
+          (((rec_command[limits_pick_key].opcode == OPC_READ ? dut.u_slice1.u_sched.read_asks :
+             dut.u_slice1.u_sched.other_asks) & ~dut.u_slice1.u_sched.grant) != '0)) begin
+        limits_pick_passed++;
+      end
     end
 
     // case F7

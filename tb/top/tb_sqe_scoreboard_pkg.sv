@@ -800,6 +800,7 @@ package tb_sqe_scoreboard_pkg;
   int limits_pick_key = -1;
   int limits_pick_lost = 0;
   int limits_pick_lost_to_program = 0;
+  int limits_pick_passed = 0;
 
   // case F7: the released erase's merge and C5, and the completion that empties its die
   int limits_release_key = -1;

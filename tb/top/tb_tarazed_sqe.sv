@@ -3093,17 +3093,18 @@ module tb_tarazed_sqe;
 
   // C5 review, case C4, second part: the dop ports take nothing while one read queues on each of dies
   // 32 to 62. dop_ready returns in cycle D, and a read to the idle, empty die 63, last in the read
-  // pointer's order, is sent from 3 cycles before D to 24 cycles after it.
+  // pointer's order, is sent from 3 cycles before D to 24 cycles after it. The read is the last load
+  // of a bypass entry, so the scheduler should pick it ahead of the older reads that still ask.
   task automatic limits_round_robin_stall();
     command_t queued [31];
     command_t probe;
     longint resume;
     int latency;
-    int lost_rounds;
+    int passed_rounds;
     int dropped;
     watchdog_cycles = cycle + 40000;
     limits_start();
-    lost_rounds = 0;
+    passed_rounds = 0;
     dropped = probe_not_idle;
     for (int offset = -3; offset <= 24; offset++) begin
       wait_quiet(2000, "before reads queued behind a stall");
@@ -3122,6 +3123,7 @@ module tb_tarazed_sqe;
       limits_measure(probe);
       limits_pick_key = key_of(probe.qid, probe.cid);
       limits_pick_lost = 0;
+      limits_pick_passed = 0;
       limits_trace = 1;
 
       // the channels draw dop_ready later in the cycle
@@ -3134,21 +3136,21 @@ module tb_tarazed_sqe;
       limits_trace = 0;
       latency = limits_judge(probe, "round_robin_stall");
       limits_tally(probe, latency, $sformatf("offset %0d", offset));
-      if (limits_pick_lost > 0) begin
-        lost_rounds++;
+      if (limits_pick_passed > 0) begin
+        passed_rounds++;
       end
-      $display("round robin after a stall, offset %0d: dop_ready back in cycle %0d, read to die 63 taken in %0d, issued after %0d cycles, %0d picks lost to other reads, %s",
+      $display("round robin after a stall, offset %0d: dop_ready back in cycle %0d, read to die 63 taken in %0d, issued after %0d cycles, %0d picks lost to other reads, %s other reads, %s",
                offset, resume, limits_sent[key_of(probe.qid, probe.cid)], latency, limits_pick_lost,
-               limits_verdict(probe));
+               limits_pick_passed > 0 ? "picked ahead of eligible" : "picked with no eligible", limits_verdict(probe));
     end
     limits_pick_key = -1;
     if (probe_not_idle != dropped) begin
       fail($sformatf("bench: %0d reads to die 63 found their die busy", probe_not_idle - dropped));
     end
-    if (lost_rounds == 0) begin
-      fail("round robin after a stall: the read to die 63 never lost a pick to another read");
+    if (passed_rounds == 0) begin
+      fail("round robin after a stall: the read to die 63 was never picked while older reads were eligible");
     end
-    $display("round robin after a stall: the read lost picks to other reads in %0d rounds", lost_rounds);
+    $display("round robin after a stall: the read was picked ahead of older reads in %0d rounds", passed_rounds);
     limits_summary("round_robin_stall", "round robin after a stall");
   endtask
 

@@ -18,8 +18,9 @@ against the copy partition's west edge) south-west.
 **Status:** both partitions are signed off (`SIGNOFF PASS`). The top passes 27 checks and is
 `SIGNOFF OPEN`, not signed off: its static drop check stands open under a fault of the sign-off command
 (`tool:` row), with the project's own drop check passing in its place. Since release 1.0 the slice and
-router were changed for the requirement's 10-cycle bound (run record limits-2): the write-buffer and
-release cases now take 10 and 9 cycles, and one case stays a listed miss at 11 cycles. The top's flow now keeps its clock tree as built
+router were changed for the requirement's 10-cycle bound (run records limits-2 and limits-3): the
+scheduler now picks the READ last loaded into a bypass entry ahead of the read round robin, for at most
+31 passes in a row, and every case of the run `limits` meets the bound (10 cycles at worst). The top's flow now keeps its clock tree as built
 while it repairs timing, so that the partitions' registers stay in step with the top's (run record
 clocks-2); flat timing across the levels passes again (+29.4 ps at SS) and the top's own margins rose to
 +39.1 ps setup and +13.4 ps hold. Every open item stands in `signoff/pending` and under Open items below.
@@ -30,7 +31,9 @@ All figures come from one `make signoff` from a clean checkout at commit 8bb3d9a
 folder empty, sign-off runs with `--record`, the lock compared, figures in `runs/signoff.csv`, excerpts in
 `runs/signoff/`). Every sign-off run gave the verdict below, every own check passed and `make signoff`
 ended without error. The whole-die DRC ran on this run's top stream after it (run drc-whole-11):
-every rule of the deck ran, with markers of stock classes only.
+every rule of the deck ran, with markers of stock classes only. The slice's scheduler changed after
+this run (run record limits-3): the bound's row below comes from that record, and the sign-off and layout
+figures are of the scheduler before it.
 
 | level | sign-off verdict | setup slack (SS) | hold slack (FF) | DRC | power (TT) | own drop |
 |---|---|---|---|---|---|---|
@@ -43,7 +46,7 @@ every rule of the deck ran, with markers of stock classes only.
 | clock `clk`, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns | every level meets it; flat top +29.4 ps (`cpo_ready` to `u_copy`) | sign-off slack; `make flat-timing` | met |
 | hold at SS and FF, 8 ps uncertainty | >= 0 | every level meets it; flat top +10.0 ps at FF | same | met |
 | port budgets | as stated | constraints pass the sdc check at every level; the hand-off SDCs stand alone (18 of 18 sessions) | sign-off sdc; `make handoff` | met |
-| command to die operation, idle die | <= 10 cycles | 9 in the workload, 10 in the run `merge`; in the run `limits` 10 (C3), 10 and 11 (C4), 9 (F7) | top bench, `make limits` (run limits-2) | **missed** by one cycle in one case (C4 after a stall), listed |
+| command to die operation, idle die | <= 10 cycles | 9 in the workload, 10 in the run `merge`; in the run `limits` 10 (C3), 10 and 9 (C4), 9 (F7) | top bench, `make limits` (run limits-3) | met |
 | copy in and out | 1,000 words a kcycle | 1,000 and 1,000 | top and copy benches | met |
 | SLVT share | <= 35% of cells | 6.8% overall (top 9.2%, slice 5.7%, copy partition 7.5%) | `make targets` | met |
 | idle standard-cell power at TT | <= 15% of full load | 13.9% (6.36 of 45.67 mW, all levels) | `make targets` (full and idle power runs of every level) | met, with little margin |
@@ -84,16 +87,6 @@ every rule of the deck ran, with markers of stock classes only.
   which broke flat timing at the ports. The top's tree cells now stay locked while repair runs. The
   partitions are balanced on the tree stage's estimated wires, and in run signoff-10 the copy partition's
   registers sit 35 ps after the top's mean (flat timing's listing), which the flat check passes.
-- **Command to die operation on an idle die** (run records limits-1 and limits-2, row
-  `tarazed_sqe-limits-round_robin_stall`): the top bench's run `limits` drives the design review's
-  traced cases. The slice now gives C5 writes the command memory ahead of the scheduler's reads and
-  picks dies held in bypass entries while the write buffer is busy, and the router lets a stream command
-  for an empty die go ahead of every rival, so the write-buffer case (C3) takes 10 cycles instead of 16
-  and the release case (F7) 9 instead of 11. A READ to an empty die after a `dop_ready` stall, with a
-  READ queued on every other die of the slice, takes 11 cycles (32 before). No scheduler that issues
-  one die operation a cycle can meet the bound there for every stream of commands without starving the
-  older ones (specification, Merge and latency), so it stays a listed miss. The fresh-first rule that
-  took 9 cycles there is not in the RTL, since its limit has no test.
 - **Case 5** (design review): reads of the same die and block as a write held at throttle level 2 wait
   behind it and can fill a hold queue.
 - **Mutants**: in the release run the copy partition's control mutant 103 (`u_drain.busy`'s
@@ -119,8 +112,9 @@ every rule of the deck ran, with markers of stock classes only.
 
 The RTL was frozen at commit a2cf52f (specification, RTL freeze). The slice's choice at C5 has changed
 four times since, each for a failing top bench run on the 10-cycle bound (run record bound-1, design
-review C1, C2 and C9), and the slice's memory port, scheduler and the router's merge once more for the
-failing run `limits` (run record limits-2). No other RTL has changed. The partitions' assertions start once the top's reset
+review C1, C2 and C9), the slice's memory port, scheduler and the router's merge once more for the
+failing run `limits` (run record limits-2), and the slice's scheduler again for that run's last miss
+(run record limits-3). No other RTL has changed. The partitions' assertions start once the top's reset
 has reached them, by the top bench (run record gatesim-1).
 
 ## Building and testing
@@ -130,7 +124,7 @@ command's lock, design, bench, coverage and mutants checks at every level side b
 partition's flow through global placement, its constraint, macro and supply checks and its equivalence
 job, and the slice through placement; then an early sign-off of every level, the floorplan check on the
 placed copy partition and on a bad floorplan that it must reject, the four-state checks of every level,
-the own checks' bad-input cases and the top bench's run `limits`. It took 17 minutes on 15 cores, beside
+the own checks' bad-input cases, the scheduler's unit bench and the top bench's run `limits`. It took 17 minutes on 15 cores, beside
 other runs.
 
 | command | does |
@@ -142,8 +136,9 @@ other runs.
 | `make tarazed_sqe-route-check`, `sqe_copy-floorplan-check` | floorplan, sensor and scan targets on a layout |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and stand-alone SDCs of every level and the sensor's views in `build/handoff`, each SDC read back with the hand-off views alone |
 | `make signoff` | every level rebuilt, the sign-off command at every level (full and idle power), and the own checks |
-| `make own-checks` | floorplan and sensor checks of the routed top, scan shift, four-state checks, random starts of the top's bench, cross-level targets, flat timing, each with its bad input, the run `limits` and the whole-die DRC script's bad input |
+| `make own-checks` | floorplan and sensor checks of the routed top, scan shift, four-state checks, random starts of the top's bench, cross-level targets, flat timing, each with its bad input, the run `limits`, the scheduler's unit bench and the whole-die DRC script's bad input |
 | `make limits` | the top bench's run `limits` (design review C3, C4, F7); passes while each miss is listed in `signoff/pending` |
+| `make fresh-limit`, `make fresh-limit-bad` | the scheduler's unit bench: the limit of 31 passes of the READ last loaded into a bypass entry, and the same bench failing a scheduler built with 30 |
 | `make drc-whole` | the kit's DRC deck on the whole top stream in twelve parts by layer and rule side by side, each in the deck's hierarchical mode or flat in tiles, and the latch-up reach check in place of the deck's latch-up rule, by rule against the stock classes of the top's sign-off run; a rule that no part ran fails (over an hour; not in `make ci`) |
 | `make latchup-reach` | the latch-up reach check alone on the top stream (`latchup-reach-bad`, its made-up failing layout, is in `make ci`) |
 | `make model` | the protocol models (needs Debian's `rumur`; not in CI) |
