@@ -111,6 +111,8 @@ What was run
      - +16.7 ps, hold +10 ps, 55.7% (run signoff-10)
      - +6 ps, hold +9 ps, 55.9%
 
-The sign-off runs, coverage and mutants of every level, and the layouts, come from the next ``make
-signoff`` (README). The reference model has no bypass entries and was not changed, and the formal
-models do not hold the slice's scheduler, so neither was run again.
+The sign-off runs, coverage and mutants of every level and the layouts at this RTL are those of run
+signoff-11 (``make signoff`` at 8d56d7c): both partitions SIGNOFF PASS, the slice at +7.7 ps setup, +8.7
+ps hold and 55.9% utilization, with 100% lines, 99.5% branches and mutants at 100% and 95% (survivor 96,
+as before). Its ``make limits`` gave the figures above. The reference model has no bypass entries and
+was not changed, and the formal models do not hold the slice's scheduler, so neither was run again.

@@ -98,3 +98,4 @@ signoff-10,2026-12-23,all,8bb3d9a (make signoff from a clean checkout),sign-off,
 drc-whole-10,2026-12-24,tarazed_sqe,current top stream (SHA-256 af74193e),deck parts of LISD to M2 split by rule in 5 to 20 um tiles,,,,,,,,v1_m1 38 min; lisd_lig 26 min with LIG.S.4-5 and LIG.LISD.S.7 markers (stock not checked); v0_enclosure 29 min; v1 32 min and m2 7 min without markers; v0_space not run
 drc-whole-11,2026-12-24,tarazed_sqe,8bb3d9a layout (run signoff-10),make drc-whole parts and summary,,,,,0,,,twelve parts and the latch-up reach on the whole die in 3 to 57 min each; 257 rules ran; 15 with stock markers only; 0 beyond the stock classes
 limits-3,2026-12-24,sqe_slice,1e2f203 + READ last loaded into a bypass entry picked first (at most 31 passes),top bench run limits and slice flow to the ECO stage,0.006,0.000,0.009,,,4428.5,22173,C4 after a stall 11 to 9 cycles; C3 10; C4 erase 10; F7 9; the same turn for PROGRAMs and ERASEs gave C3 11 and was left out; slice ECO-stage margins from the flow report (ideal-clock placement +28 ps; 55.9% utilization; worst path dop_ready to u_dop.spare_read as before)
+signoff-11,2026-12-24,all,8d56d7c (make signoff from a clean checkout),sign-off,0.0400,0.000,0.0134,,0,,,slice and copy SIGNOFF PASS (slice +7.7 ps setup and +8.7 ps hold); tarazed_sqe SIGNOFF OPEN on the ir tool row alone (drop/VSS 2.3643%); every own check passes; flat func SS +8.2 ps and FF hold +8.7 ps; make limits without a miss; lock compared

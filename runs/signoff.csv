@@ -19,19 +19,19 @@ sqe_slice-full,bench_dieops_per_kcycle,1000
 sqe_slice-full,bench_mixed_dieops_per_kcycle,499
 sqe_slice-full,bench_slice_batch_req_to_dop_cycles,5
 sqe_slice-full,bench_slice_req_to_dop_cycles,5
-sqe_slice-full,bench_workload_dieops_per_kcycle,399
-sqe_slice-full,cell_area_um2,4409.43
+sqe_slice-full,bench_workload_dieops_per_kcycle,395
+sqe_slice-full,cell_area_um2,4428.46
 sqe_slice-full,core_area_um2,11153.2
 sqe_slice-full,die_area_um2,11623.5
 sqe_slice-full,excepted_endpoints,10
 sqe_slice-full,exceptions,4
-sqe_slice-full,hold_slack_ns,0.011166
+sqe_slice-full,hold_slack_ns,0.00872
 sqe_slice-full,period_ns,1.111
-sqe_slice-full,power_mw,15.6945
-sqe_slice-full,setup_slack_ns,0.019083
-sqe_slice-full,synth_cells,18925
-sqe_slice-full,timed_endpoints,32484
-sqe_slice-full,wire_length_um,179246
+sqe_slice-full,power_mw,15.6705
+sqe_slice-full,setup_slack_ns,0.007674
+sqe_slice-full,synth_cells,19207
+sqe_slice-full,timed_endpoints,32506
+sqe_slice-full,wire_length_um,185034
 tarazed_sqe-full,bench_cmd_to_dieop_cycles,9
 tarazed_sqe-full,bench_copy_in_words_per_kcycle,1000
 tarazed_sqe-full,bench_copy_out_words_per_kcycle,1000
@@ -39,16 +39,16 @@ tarazed_sqe-full,bench_idle_end_ns,6015
 tarazed_sqe-full,bench_idle_start_ns,409
 tarazed_sqe-full,bench_workload_end_ns,16754
 tarazed_sqe-full,bench_workload_start_ns,1598
-tarazed_sqe-full,cell_area_um2,5348.26
+tarazed_sqe-full,cell_area_um2,5320.48
 tarazed_sqe-full,core_area_um2,119329
 tarazed_sqe-full,die_area_um2,122364
 tarazed_sqe-full,excepted_endpoints,88
 tarazed_sqe-full,exceptions,14
-tarazed_sqe-full,hold_slack_ns,0.013434
+tarazed_sqe-full,hold_slack_ns,0.013346
 tarazed_sqe-full,max_delays_ns,3.111
 tarazed_sqe-full,period_ns,1.111
-tarazed_sqe-full,power_mw,136.161
-tarazed_sqe-full,setup_slack_ns,0.039073
-tarazed_sqe-full,synth_cells,24467
+tarazed_sqe-full,power_mw,135.892
+tarazed_sqe-full,setup_slack_ns,0.040006
+tarazed_sqe-full,synth_cells,24279
 tarazed_sqe-full,timed_endpoints,33064
-tarazed_sqe-full,wire_length_um,489116
+tarazed_sqe-full,wire_length_um,482332

@@ -9,60 +9,59 @@ way in and out. The top throttles programs on an on-die thermal sensor and is co
 AXI4-Lite. It is built in ASAP7 at 900 MHz as one top (`tarazed_sqe`) with four hardened slices
 (`sqe_slice`), a hardened copy partition (`sqe_copy`), 18 SRAMs and the sensor macro (`tsense`).
 
-![Routed top level, run signoff-10 at 8bb3d9a](doc/images/tarazed_sqe_routed.png)
+![Routed top level, run signoff-11 at 8d56d7c](doc/images/tarazed_sqe_routed.png)
 
-The routed top of run signoff-10 (`make picture`, without the M8 and M9 supply mesh): the four slices
+The routed top of run signoff-11 (`make picture`, without the M8 and M9 supply mesh): the four slices
 in the north row, the copy partition south-east, and the top's logic, binding RAM and sensor (dark box,
 against the copy partition's west edge) south-west.
 
-**Status:** both partitions are signed off (`SIGNOFF PASS`). The top passes 27 checks and is
+**Status:** both partitions are signed off (`SIGNOFF PASS`). The top passes 28 checks and is
 `SIGNOFF OPEN`, not signed off: its static drop check stands open under a fault of the sign-off command
 (`tool:` row), with the project's own drop check passing in its place. Since release 1.0 the slice and
 router were changed for the requirement's 10-cycle bound (run records limits-2 and limits-3): the
 scheduler now picks the READ last loaded into a bypass entry ahead of the read round robin, for at most
 31 passes in a row, and every case of the run `limits` meets the bound (10 cycles at worst). The top's flow now keeps its clock tree as built
 while it repairs timing, so that the partitions' registers stay in step with the top's (run record
-clocks-2); flat timing across the levels passes again (+29.4 ps at SS) and the top's own margins rose to
-+39.1 ps setup and +13.4 ps hold. Every open item stands in `signoff/pending` and under Open items below.
+clocks-2); flat timing across the levels passes (+8.2 ps at SS, +8.7 ps hold at FF), and the top's own
+margins are +40.0 ps setup and +13.4 ps hold. Every open item stands in `signoff/pending` and under Open items below.
 
 ## Targets and results
 
-All figures come from one `make signoff` from a clean checkout at commit 8bb3d9a, run signoff-10 (build
+All figures come from one `make signoff` from a clean checkout at commit 8d56d7c, run signoff-11 (build
 folder empty, sign-off runs with `--record`, the lock compared, figures in `runs/signoff.csv`, excerpts in
 `runs/signoff/`). Every sign-off run gave the verdict below, every own check passed and `make signoff`
-ended without error. The whole-die DRC ran on this run's top stream after it (run drc-whole-11):
-every rule of the deck ran, with markers of stock classes only. The slice's scheduler changed after
-this run (run record limits-3): the bound's row below comes from that record, and the sign-off and layout
-figures are of the scheduler before it.
+ended without error. The whole-die DRC of this run's top stream (run drc-whole-12) was still running
+at this commit; the last finished one is of run signoff-10 (run drc-whole-11). The bound's row comes from run record
+limits-3 and from this run's `make limits`, at the same RTL.
 
 | level | sign-off verdict | setup slack (SS) | hold slack (FF) | DRC | power (TT) | own drop |
 |---|---|---|---|---|---|---|
-| `sqe_slice` | **SIGNOFF PASS** (28 checks) | +19.1 ps | +11.2 ps | clean | 15.69 mW | 0.21% |
+| `sqe_slice` | **SIGNOFF PASS** (28 checks) | +7.7 ps | +8.7 ps | clean | 15.67 mW | 0.28% |
 | `sqe_copy` | **SIGNOFF PASS** (28 checks) | +30.8 ps | +10.0 ps | clean | 58.31 mW | 0.75% |
-| `tarazed_sqe` | SIGNOFF OPEN (28 checks pass; ir open, `tool:` row) | +39.1 ps | +13.4 ps | clean in the windows drawn; whole die stock classes only (run drc-whole-11) | 136.16 mW with partitions | see below |
+| `tarazed_sqe` | SIGNOFF OPEN (28 checks pass; ir open, `tool:` row) | +40.0 ps | +13.4 ps | clean in the windows drawn; whole die of run signoff-10 stock classes only (run drc-whole-11) | 135.89 mW with partitions | see below |
 
 | target (specification) | limit | measured | source | state |
 |---|---|---|---|---|
-| clock `clk`, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns | every level meets it; flat top +29.4 ps (`cpo_ready` to `u_copy`) | sign-off slack; `make flat-timing` | met |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | every level meets it; flat top +10.0 ps at FF | same | met |
+| clock `clk`, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns | every level meets it; flat top +8.2 ps (`cpo_ready` to `u_copy`) | sign-off slack; `make flat-timing` | met |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | every level meets it; flat top +8.7 ps at FF | same | met |
 | port budgets | as stated | constraints pass the sdc check at every level; the hand-off SDCs stand alone (18 of 18 sessions) | sign-off sdc; `make handoff` | met |
 | command to die operation, idle die | <= 10 cycles | 9 in the workload, 10 in the run `merge`; in the run `limits` 10 (C3), 10 and 9 (C4), 9 (F7) | top bench, `make limits` (run limits-3) | met |
 | copy in and out | 1,000 words a kcycle | 1,000 and 1,000 | top and copy benches | met |
-| SLVT share | <= 35% of cells | 6.8% overall (top 9.2%, slice 5.7%, copy partition 7.5%) | `make targets` | met |
-| idle standard-cell power at TT | <= 15% of full load | 13.9% (6.36 of 45.67 mW, all levels) | `make targets` (full and idle power runs of every level) | met, with little margin |
-| utilization | slices 55%, copy partition 52%, within one point | 55.7% and 51.8% | sign-off placement; `make targets` | met |
+| SLVT share | <= 35% of cells | 7.5% overall (top 3.4%, slice 9.1%, copy partition 7.5%) | `make targets` | met |
+| idle standard-cell power at TT | <= 15% of full load | 13.7% (6.24 of 45.43 mW, all levels) | `make targets` (full and idle power runs of every level) | met, with little margin |
+| utilization | slices 55%, copy partition 52%, within one point | 55.9% and 51.8% | sign-off placement; `make targets` | met |
 | outlines | top 4:3 at most 123,500 um2, slices 2:3, copy partition 2:1 | 403.92 x 302.94 (122,363 um2), 88.40 x 131.49, 239.38 x 120.69 um | sign-off goals | met |
 | channels between partitions | <= 12 um | 10 um between slices, 12 um to the copy partition | `make tarazed_sqe-route-check` | met |
 | port edges and layers | command and AXI4-Lite west, channel ports east; partitions M1 to M5, top M1 to M7 | no port off its edge, no wire above its layer | same | met |
 | static drop per rail | 3% in all, top at most 2% | top at the partitions' pin landings at most 1.62% (u_copy VDD), sum with the partition's own at most 2.37%; top's own instances 1.24% | `make targets`; the sign-off drop of the top is open (`tool:` row) | met by the own check |
 | sensor: halo, keep-off, clock zone, distance to the banks | 4 um, M1 to M5, 10 um, <= 40 um | free, blocked, no other clock, 28.4 um | `make tarazed_sqe-route-check`, `make sensor-measure` | met |
 | sensor supply drop | <= 1% | 0.45% VDD, 0.34% VSS | `make targets` | met |
-| scan chains | one clock each, about 1,500 flops at most | slices 4 x 1,465 and 1,461, copy partition 3 x 978 and 977, top 5 x 1,110 and 1,109, 199 and 22; every chain shifts intact | `make scan-shift` | met |
+| scan chains | one clock each, about 1,500 flops at most | slices 4 x 1,467 and 1,466, copy partition 3 x 978 and 977, top 5 x 1,110 and 1,105, 199 and 22; every chain shifts intact | `make scan-shift` | met |
 | known controls after reset | no control output unknown | none at any level; six random starts of the top pass | `make xcheck`, `make random-start` | met |
 | coverage | 90% lines and branches | slice 100% and 99.5%, copy partition 99.4% and 99.6%, top 99.7% and 98.8% | sign-off coverage | met |
 | mutants | 85% of 30, 70% of 20 control | slice 100% and 95%, copy partition 93% and 95%, top 97% and 100% | sign-off mutants | met |
 | equivalence | layout netlist equal to the RTL | slice proves; copy partition proves with the reference's x free (runs eq-3) | `make <level>-equiv` | met |
-| cells | slice 20,000, copy partition 22,000, top 12,000 own (planned) | synthesized 18,925, 11,842 and 24,467 | sign-off size; the specification's Sizes section | top about twice its plan |
+| cells | slice 20,000, copy partition 22,000, top 12,000 own (planned) | synthesized 19,207, 11,842 and 24,279 | sign-off size; the specification's Sizes section | top about twice its plan |
 
 ## Open items
 
@@ -70,7 +69,7 @@ figures are of the scheduler before it.
   partition's whole current at one row of its M5 pins. With the release grid its drop/VDD passes, and
   drop/VSS reads 2.36% at u_copy's row, where the current runs along 0.12 um pin straps to the stacks.
   The row was tried again (run n3-ir, the release run, and with the sign-off command's version 1.6d in
-  runs signoff-9 and signoff-10) with the same result, 2.3643% in signoff-10. `make
+  runs signoff-9 to signoff-11) with the same result, 2.3643% in signoff-11. `make
   targets` stands in and reads the top's drop where its stacks land on every partition's pins.
 - **DRC coverage**: the sign-off command runs the deck on a drawn fifth of the top's 10 um windows. The
   project runs the whole deck on the whole top stream in twelve parts by layer and rule side by side (`make
@@ -85,15 +84,19 @@ figures are of the scheduler before it.
   the top 96 ps late through a chain of single-load buffers, which the top's ECO stage now trims; and
   timing repair moved tree buffers so that three slices ran up to 82 ps behind the top's registers,
   which broke flat timing at the ports. The top's tree cells now stay locked while repair runs. The
-  partitions are balanced on the tree stage's estimated wires, and in run signoff-10 the copy partition's
-  registers sit 35 ps after the top's mean (flat timing's listing), which the flat check passes.
+  partitions are balanced on the tree stage's estimated wires. In run signoff-11 the copy partition's
+  registers sit 33 ps after the top's mean, slices 0 and 1 30 ps and slices 2 and 3 57 ps after it, and
+  `axi_clk`'s registers 72 ps after `clk`'s (flat timing's listing). The flat check passes, but its
+  setup margin fell from +29.4 ps (run signoff-10) to +8.2 ps, on the same `cpo_ready` path into the copy
+  partition. That port's input delay counts from the clock at a register of `u_slice1` (639 ps after the
+  edge), and the capturing register in the copy partition is clocked at 559 ps.
 - **Case 5** (design review): reads of the same die and block as a write held at throttle level 2 wait
   behind it and can fill a hold queue.
 - **Mutants**: in the release run the copy partition's control mutant 103 (`u_drain.busy`'s
   `access_valid` term stuck at 0) counts as a survivor because its proof did not finish in time. In run
   signoff-6, at the same copy RTL and bench, the proof showed it changes no output. Another sign-off ran
   beside the release run, so the time-out depends on the machine's load.
-- **Mutants that no port shows**: in runs signoff-8 to signoff-10 the slice's only survivor is 96, which lowers
+- **Mutants that no port shows**: in runs signoff-8 to signoff-11 the slice's only survivor is 96, which lowers
   `cpl_ready` in the cycle after the completion inlet stalls, even with its spare entry empty. Neither
   the specification nor the interface specification states how many completions the slice holds at `cpl`
   or in which cycle `cpl_ready` must be high, so every port sequence of the mutant obeys the valid and
