@@ -480,3 +480,83 @@ that the top's sign-off counts as stock. The LIG markers that drc-whole-10 could
 classes of this run's sign-off. The figures were taken from the parts' own make targets, not from one
 ``make drc-whole`` call, so the parts did not all start together.
 
+
+Run on the layout of signoff-11
+-------------------------------
+
+Run drc-whole-12 is every part of ``make drc-whole`` and the latch-up reach check on the top stream of
+run signoff-11 at 8d56d7c (SHA-256 ``7f8fa63f...``), copied out of the run's build folder as soon as the
+top's final stage had written it and checked against that file again after the run ended. The parts
+ran from their own make targets in five groups beside the sign-off runs, the hand-off views and the own
+checks (load average up to about 20 on the 15 cores), and then the make file's summary line against the
+stock list of that run's top sign-off.
+
+.. list-table:: Whole-die results of run drc-whole-12
+   :header-rows: 1
+   :widths: 30 20 15 35
+
+   * - part
+     - time
+     - memory
+     - markers
+   * - ``active``
+     - 4 min
+     - 1.2 GB
+     - none
+   * - ``upper``
+     - 9 min
+     - 1.2 GB
+     - the eight stock classes of M4 to M8
+   * - ``m2``
+     - 11 min
+     - 1.3 GB
+     - none
+   * - latch-up reach
+     - 12 min
+     - 4.0 GB
+     - none
+   * - ``v2_m3_v3``
+     - 12 min
+     - 1.6 GB
+     - V2.M3.AUX.2, stock
+   * - ``lisd_lig``
+     - 31 min
+     - 6.8 GB
+     - LIG.S.4-5 and LIG.LISD.S.7, stock
+   * - ``v0_enclosure``
+     - 31 min
+     - 11.0 GB
+     - none
+   * - ``v1``
+     - 33 min
+     - 10.2 GB
+     - none
+   * - ``v0_space``
+     - 38 min
+     - 9.9 GB
+     - V0.S.1, stock
+   * - ``select``
+     - 38 min
+     - 6.8 GB
+     - none
+   * - ``v1_m1``
+     - 43 min
+     - 8.9 GB
+     - none
+   * - ``m1``
+     - 44 min
+     - 2.2 GB
+     - M1.S.2, stock
+   * - ``well_fin_gate``
+     - 53 min
+     - 7.8 GB
+     - GATE.S.1, stock
+
+The summary::
+
+    OWN   ACTIVE.LUP.1                    0  the own check in its place
+    257 rules: 243 without a marker, 14 with stock markers only, 0 beyond the stock classes, 0 not run, 0 failed in the own check in place of a rule
+
+Every rule of the deck ran on the whole die of this layout, and no marker is of a class beyond those
+that the top's sign-off counts as stock. GATE.ACTIVE.S.4, which had stock markers in drc-whole-11, has
+none here. The times were taken while the machine was shared with the sign-off run.

@@ -30,15 +30,15 @@ margins are +40.0 ps setup and +13.4 ps hold. Every open item stands in `signoff
 All figures come from one `make signoff` from a clean checkout at commit 8d56d7c, run signoff-11 (build
 folder empty, sign-off runs with `--record`, the lock compared, figures in `runs/signoff.csv`, excerpts in
 `runs/signoff/`). Every sign-off run gave the verdict below, every own check passed and `make signoff`
-ended without error. The whole-die DRC of this run's top stream (run drc-whole-12) was still running
-at this commit; the last finished one is of run signoff-10 (run drc-whole-11). The bound's row comes from run record
+ended without error. The whole-die DRC ran on this run's top stream beside it (run drc-whole-12):
+every rule of the deck ran, with markers of stock classes only. The bound's row comes from run record
 limits-3 and from this run's `make limits`, at the same RTL.
 
 | level | sign-off verdict | setup slack (SS) | hold slack (FF) | DRC | power (TT) | own drop |
 |---|---|---|---|---|---|---|
 | `sqe_slice` | **SIGNOFF PASS** (28 checks) | +7.7 ps | +8.7 ps | clean | 15.67 mW | 0.28% |
 | `sqe_copy` | **SIGNOFF PASS** (28 checks) | +30.8 ps | +10.0 ps | clean | 58.31 mW | 0.75% |
-| `tarazed_sqe` | SIGNOFF OPEN (28 checks pass; ir open, `tool:` row) | +40.0 ps | +13.4 ps | clean in the windows drawn; whole die of run signoff-10 stock classes only (run drc-whole-11) | 135.89 mW with partitions | see below |
+| `tarazed_sqe` | SIGNOFF OPEN (28 checks pass; ir open, `tool:` row) | +40.0 ps | +13.4 ps | clean in the windows drawn; whole die stock classes only (run drc-whole-12) | 135.89 mW with partitions | see below |
 
 | target (specification) | limit | measured | source | state |
 |---|---|---|---|---|
@@ -78,8 +78,9 @@ limits-3 and from this run's `make limits`, at the same RTL.
   in tiles. The reach check is stricter than that rule (every device within 30 um of its tap), so its
   pass is a pass of the rule. The parts of LIG, LISD, V0, V1 and M2, which did not finish in over two
   hours in run drc-whole-9, now run split by rule in 5 to 20 um tiles (run drc-whole-10). On the stream
-  of run signoff-10 every part finished in under an hour (run drc-whole-11): all 257 rules ran, 15 with
-  markers of stock classes only, none beyond them.
+  of run signoff-11 every part finished in under an hour (run drc-whole-12): all 257 rules ran, 14 with
+  markers of stock classes only, none beyond them (15 and none on the stream of run signoff-10, run
+  drc-whole-11).
 - **Top clock tree** (run records clocks-1 and clocks-2): the tree builder clocked a port register of
   the top 96 ps late through a chain of single-load buffers, which the top's ECO stage now trims; and
   timing repair moved tree buffers so that three slices ran up to 82 ps behind the top's registers,
