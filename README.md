@@ -162,7 +162,7 @@ pytest; rumur for `make model`.
 | folder | holds |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file (`common`, `mem`, `slice`, `copy`, `top`) |
-| `tb/` | benches per level and simulation models of the SRAMs and clock gate |
+| `tb/` | benches per level, the slice scheduler's unit bench, and simulation models of the SRAMs and clock gate |
 | `model/` | Python reference model with its tests |
 | `formal/` | Murphi models of the hazard, hold and copy-retire protocol |
 | `constraints/` | SDC per level and mode |
