@@ -410,17 +410,13 @@ Not checked
   its pins and reads 2.36% (VSS) at the copy partition's row (signoff-7). The
   figures above take the top's drop where its stacks land on the partitions'
   pins from that analysis and add the partitions' own runs (run ir-2).
-* The top is not signed off: its sign-off drop check stands open under that
-  fault of the command.
-* The 10-cycle bound from command to die operation on an idle die is measured
-  by the top bench's directed cases (9 cycles at worst). A full C5 write
-  buffer after the throttle level falls, and the scheduler's round robin at
-  level 1 or after a ``dop_ready`` stall, can delay such a command further
-  (design review, cases C3 and C4). Neither has a directed run.
+* The top is not signed off: its sign-off drop check fails on VSS with the
+  M8 mesh as built, one strap a rail. A grid with a second VSS strap a pitch
+  passes it (run record ir-3) but has had no whole sign-off.
 * The sign-off DRC reads a drawn fifth of the top's 10 um windows (255 of
-  1,271). A second draw of 255 windows (run drc-s2) passed as well; the two
-  draws cover at most 510 windows, and the rest of the die was not checked by
-  a deck.
+  1,271). The project's ``make drc-whole`` runs every rule of the deck on the
+  whole top stream in parts, with its own latch-up reach check in place of
+  ACTIVE.LUP.1 (run drc-whole-12 on the layout of signoff-11).
 * The hand-off streams are copies of the flow's. They were neither merged with
   the chip nor compared.
 * The figures of run handoff-1 are of the top of top-v7 with the partitions at

@@ -196,3 +196,7 @@ Unchecked
 * The check reads vertical pin straps and the orientations N, S, FN and FS, and fails on anything else.
 * The analysis gives the sensor 2.0 mW where the specification takes 1 mW. Its pins read 0.94% with that.
 * The spread-load figures and the grid changes are estimates. Neither was run through the sign-off.
+
+Run record ir-3 later built more M8 straps: every grid with a second VSS strap near u_copy's loaded row
+passes the analysis's drop under the same load model. The row is therefore a listed miss of the grid as
+built, and no longer a ``tool:`` row.

@@ -100,3 +100,4 @@ drc-whole-11,2026-12-24,tarazed_sqe,8bb3d9a layout (run signoff-10),make drc-who
 limits-3,2026-12-24,sqe_slice,1e2f203 + READ last loaded into a bypass entry picked first (at most 31 passes),top bench run limits and slice flow to the ECO stage,0.006,0.000,0.009,,,4428.5,22173,C4 after a stall 11 to 9 cycles; C3 10; C4 erase 10; F7 9; the same turn for PROGRAMs and ERASEs gave C3 11 and was left out; slice ECO-stage margins from the flow report (ideal-clock placement +28 ps; 55.9% utilization; worst path dop_ready to u_dop.spare_read as before)
 signoff-11,2026-12-24,all,8d56d7c (make signoff from a clean checkout),sign-off,0.0400,0.000,0.0134,,0,,,slice and copy SIGNOFF PASS (slice +7.7 ps setup and +8.7 ps hold); tarazed_sqe SIGNOFF OPEN on the ir tool row alone (drop/VSS 2.3643%); every own check passes; flat func SS +8.2 ps and FF hold +8.7 ps; make limits without a miss; lock compared
 drc-whole-12,2026-12-24,tarazed_sqe,8d56d7c layout (run signoff-11),make drc-whole parts and summary,,,,,0,,,twelve parts and the latch-up reach on the whole die in 4 to 53 min each beside the sign-off run; 257 rules ran; 14 with stock markers only; 0 beyond the stock classes
+ir-3,2026-12-24,tarazed_sqe,8d56d7c build with more M8 straps (flow on main unchanged),top floorplan to final; sign-off ir and slack; DRC part upper,0.0462,0.000,0.0123,,,5262.5,34419,one VDD and two VSS M8 straps a pitch: drop VDD 1.62% VSS 1.71% and M4 to M8 stock DRC classes only; two straps a rail (VSS 1.66%) break M8.S.8; three straps a rail (VSS 1.41%) -8.2 ps setup at the ECO stage; figures of the last grid

@@ -16,8 +16,9 @@ in the north row, the copy partition south-east, and the top's logic, binding RA
 against the copy partition's west edge) south-west.
 
 **Status:** both partitions are signed off (`SIGNOFF PASS`). The top passes 28 checks and is
-`SIGNOFF OPEN`, not signed off: its static drop check stands open under a fault of the sign-off command
-(`tool:` row), with the project's own drop check passing in its place. Since release 1.0 the slice and
+`SIGNOFF OPEN`, not signed off: its static drop check fails on VSS and stands as a listed miss, with the
+project's own drop check passing in its place. The cause is the top's M8 mesh as built, and a grid with a
+second VSS strap passes that check in run record ir-3 but has not had a whole sign-off yet. Since release 1.0 the slice and
 router were changed for the requirement's 10-cycle bound (run records limits-2 and limits-3): the
 scheduler now picks the READ last loaded into a bypass entry ahead of the read round robin, for at most
 31 passes in a row, and every case of the run `limits` meets the bound (10 cycles at worst). The top's flow now keeps its clock tree as built
@@ -38,7 +39,7 @@ limits-3 and from this run's `make limits`, at the same RTL.
 |---|---|---|---|---|---|---|
 | `sqe_slice` | **SIGNOFF PASS** (28 checks) | +7.7 ps | +8.7 ps | clean | 15.67 mW | 0.28% |
 | `sqe_copy` | **SIGNOFF PASS** (28 checks) | +30.8 ps | +10.0 ps | clean | 58.31 mW | 0.75% |
-| `tarazed_sqe` | SIGNOFF OPEN (28 checks pass; ir open, `tool:` row) | +40.0 ps | +13.4 ps | clean in the windows drawn; whole die stock classes only (run drc-whole-12) | 135.89 mW with partitions | see below |
+| `tarazed_sqe` | SIGNOFF OPEN (28 checks pass; ir open, listed) | +40.0 ps | +13.4 ps | clean in the windows drawn; whole die stock classes only (run drc-whole-12) | 135.89 mW with partitions | see below |
 
 | target (specification) | limit | measured | source | state |
 |---|---|---|---|---|
@@ -53,7 +54,7 @@ limits-3 and from this run's `make limits`, at the same RTL.
 | outlines | top 4:3 at most 123,500 um2, slices 2:3, copy partition 2:1 | 403.92 x 302.94 (122,363 um2), 88.40 x 131.49, 239.38 x 120.69 um | sign-off goals | met |
 | channels between partitions | <= 12 um | 10 um between slices, 12 um to the copy partition | `make tarazed_sqe-route-check` | met |
 | port edges and layers | command and AXI4-Lite west, channel ports east; partitions M1 to M5, top M1 to M7 | no port off its edge, no wire above its layer | same | met |
-| static drop per rail | 3% in all, top at most 2% | top at the partitions' pin landings at most 1.62% (u_copy VDD), sum with the partition's own at most 2.37%; top's own instances 1.24% | `make targets`; the sign-off drop of the top is open (`tool:` row) | met by the own check |
+| static drop per rail | 3% in all, top at most 2% | top at the partitions' pin landings at most 1.62% (u_copy VDD), sum with the partition's own at most 2.37%; top's own instances 1.24% | `make targets`; the sign-off drop of the top fails on VSS (listed, run record ir-3) | met by the own check; sign-off drop missed |
 | sensor: halo, keep-off, clock zone, distance to the banks | 4 um, M1 to M5, 10 um, <= 40 um | free, blocked, no other clock, 28.4 um | `make tarazed_sqe-route-check`, `make sensor-measure` | met |
 | sensor supply drop | <= 1% | 0.45% VDD, 0.34% VSS | `make targets` | met |
 | scan chains | one clock each, about 1,500 flops at most | slices 4 x 1,467 and 1,466, copy partition 3 x 978 and 977, top 5 x 1,110 and 1,105, 199 and 22; every chain shifts intact | `make scan-shift` | met |
@@ -65,12 +66,16 @@ limits-3 and from this run's `make limits`, at the same RTL.
 
 ## Open items
 
-- **Top static drop** (`tool:` row, run record ir-2): the sign-off drop analysis loads each hardened
+- **Top static drop** (run records ir-2 and ir-3): the sign-off drop analysis loads each hardened
   partition's whole current at one row of its M5 pins. With the release grid its drop/VDD passes, and
-  drop/VSS reads 2.36% at u_copy's row, where the current runs along 0.12 um pin straps to the stacks.
-  The row was tried again (run n3-ir, the release run, and with the sign-off command's version 1.6d in
-  runs signoff-9 to signoff-11) with the same result, 2.3643% in signoff-11. `make
-  targets` stands in and reads the top's drop where its stacks land on every partition's pins.
+  drop/VSS reads 2.36% at u_copy's row, where the current runs along 0.12 um pin straps to the stacks
+  (2.3643% in runs signoff-9 to signoff-11). The row was listed as a fault of the analysis until run
+  record ir-3 built more M8 straps: every grid with a second VSS strap near that row passes the drop,
+  and one that keeps the VDD strap and adds a second VSS strap a pitch (gaps of 1.292 um) passed the
+  drop (1.62% and 1.71%), the top's sign-off timing and the deck's M4 to M8 rules with stock classes
+  only. It has had no whole sign-off, so the flow keeps the grid of run signoff-11 and the miss stays
+  listed. `make targets` stands in and reads the top's drop where its stacks land on every partition's
+  pins.
 - **DRC coverage**: the sign-off command runs the deck on a drawn fifth of the top's 10 um windows. The
   project runs the whole deck on the whole top stream in twelve parts by layer and rule side by side (`make
   drc-whole`, run record drc-whole-1), with the project's latch-up reach check in place of the deck's
@@ -106,8 +111,9 @@ limits-3 and from this run's `make limits`, at the same RTL.
   changes no decision, because an entry is present only while the true count is at least one.
 - **M8 mesh**: the grid script asks for a bundle of three 0.56 um M8 straps a rail in each 5.556 um
   pitch, but the grid generator keeps one strap set a layer, so only one strap a rail is built (seen on
-  the top's floorplan database; a script that asks for the last strap alone gave other via sets, so the
-  script was left as it is). All drop figures are of the grid as built.
+  the top's floorplan database). All drop figures are of the grid as built. A set whose nets repeat
+  draws every strap (run record ir-3), and bundles of two or three 0.56 um straps a rail break the deck's
+  M8.S.8 (1 um between long M8 edges).
 - **Sensor power**: the drop analysis gives the sensor 2.0 mW, where its view states 1 mW; the drop
   figures are pessimistic by that much at the sensor.
 - **Hand-off SDCs** are written by the timer, so the exceptions lose the committed files' comments; their
