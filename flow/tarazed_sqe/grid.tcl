@@ -3,23 +3,24 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# the mesh follows the bumps: VDD straps on the VDD bump columns and rows, VSS straps half a strap pitch beside them
+# the mesh follows the bumps: VDD straps on the VDD bump columns and rows; VSS M9 straps half a strap pitch
+# beside them, VSS M8 straps a third and two thirds of a pitch
 lassign $bump_first_vdd bump_x bump_y
 set mesh_x_offset [expr {fmod($bump_x - $core_margin, $mesh_pitch)}]
 set mesh_y_offset [expr {fmod($bump_y - $core_margin, $mesh_pitch)}]
 set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
 
-# rails and M5 straps in the top's own regions, the M8 and M9 mesh over the whole die, each M8 strap a bundle
+# rails and M5 straps in the top's own regions, the M8 and M9 mesh over the whole die
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 2}]
-set bundle_height [expr {$mesh_strap_count * $mesh_strap_width + ($mesh_strap_count - 1) * $mesh_strap_gap}]
-set bundle_offset [expr {$mesh_y_offset + ($mesh_width - $bundle_height) / 2.0}]
-for {set strap 0} {$strap < $mesh_strap_count} {incr strap} {
-  add_pdn_stripe -grid core -layer M8 -width $mesh_strap_width -spacing [expr {$mesh_pitch / 2.0 - $mesh_strap_width}] \
-    -pitch $mesh_pitch -offset [expr {$bundle_offset + $strap * ($mesh_strap_width + $mesh_strap_gap)}] -extend_to_boundary
-}
+# The grid generator keeps one strap set a layer, so the set names its nets in turn: per mesh pitch one VDD strap
+# and two VSS straps, 1.292 um apart (the deck wants 1 um between long M8 edges). The second VSS strap brings
+# VSS stacks nearer the partitions' pin rows, where the drop analysis loads their current (run record ir-3).
+set vdd_offset [expr {$mesh_y_offset - 0.24}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_strap_width -spacing [expr {$mesh_pitch / 3.0 - $mesh_strap_width}] \
+  -pitch $mesh_pitch -offset $vdd_offset -extend_to_boundary -nets {VDD VSS VSS}
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_x_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -60,12 +60,10 @@ set mesh_width 1.6
 set mesh_pitch 5.556
 
 # A stack from M5 to M8 takes the M8 strap's width for its M6 and M7 pads, and the deck allows M6 at most
-# 0.64 um across. So each rail's M8 strap is three straps of 0.56 um; at that width V6 and V7 both get seven
-# rows, which keeps every V7 cut enclosed by M7 above and below. Stacks onto wider M5 pins (the sensor's)
-# keep to five columns, within the deck's 0.48 um for M5 and 0.64 um for M7.
+# 0.64 um across. So the M8 straps are 0.56 um wide, one VDD and two VSS straps a mesh pitch (grid.tcl); at
+# that width V6 and V7 both get seven rows, which keeps every V7 cut enclosed by M7 above and below. Stacks
+# onto wider M5 pins (the sensor's) keep to five columns, within the deck's 0.48 um for M5 and 0.64 um for M7.
 set mesh_strap_width 0.56
-set mesh_strap_count 3
-set mesh_strap_gap 0.2
 set stack_max_columns 5
 set top_strap_pitch 10.8
 set stack_cut_pitch 0.078
