@@ -222,14 +222,13 @@ and mesh of the layout that the drop analysis of signoff-7 read.
    * - pad
      - 16 um on M9
    * - mesh
-     - M9 straps of 1.6 um and M8 straps of 0.56 um, each rail's 5.556 um
-       apart (a ninth of the bump pitch), so that every bump lies on a strap
-       of its rail
+     - M9 straps of 1.6 um, each rail's 5.556 um apart (a ninth of the bump
+       pitch), so that every bump lies on a strap of its rail; M8 straps of
+       0.56 um, one VDD and two VSS in each 5.556 um pitch, 1.292 um apart
 
-The grid script asks for a bundle of three 0.56 um M8 straps a rail, but the
-grid generator keeps one strap set a layer, so only the last strap of each
-bundle is built (seen on the floorplan database of run signoff-10). Every drop
-figure is measured on the grid as built.
+The grid generator keeps one strap set a layer, so the M8 straps are drawn as
+one set whose nets repeat. An earlier grid script asked for a bundle of three
+straps a rail and got one (run record ir-3).
 
 The array places the sensor's center midway between a VDD and a VSS bump site,
 within 5 um. A change of the bump array near the sensor
@@ -247,30 +246,34 @@ inside. At the sensor's pins the whole drop is at most 1%.
      - Limit
      - Measured
      - Run
+   * - top, sign-off analysis (each partition loaded at one pin row)
+     - 2%
+     - 1.62% VDD, 1.71% VSS (u_copy)
+     - signoff-12
    * - top, at the partitions' pin landings
      - 2%
      - 1.62% (u_copy, VDD)
-     - signoff-7, ``make targets``
+     - signoff-12, ``make targets``
    * - top, own instances
      - 2%
      - 1.24%
-     - signoff-7, ``make targets``
+     - signoff-12, ``make targets``
    * - slice
      - 1%
-     - 0.31%
-     - signoff-7
+     - 0.28%
+     - signoff-12
    * - copy partition
      - 1%
      - 0.75%
-     - signoff-7
+     - signoff-12
    * - top and partition, summed at the worst pin
      - 3%
      - 2.37% (u_copy, VDD)
-     - signoff-7, ``make targets``
+     - signoff-12, ``make targets``
    * - sensor pins, VDD and VSS
      - 1%
-     - 0.45%, 0.34%
-     - signoff-7, ``make sensor-measure``
+     - 0.45%, 0.24%
+     - signoff-12, ``make targets``
 
 Power at TT, 0.7 V, 25 C:
 
@@ -283,24 +286,24 @@ Power at TT, 0.7 V, 25 C:
      - Idle
      - Run
    * - slice, each
-     - 15.56 mW
-     - 4.37 mW
-     - signoff-7
+     - 15.67 mW
+     - 4.39 mW
+     - signoff-12
    * - copy partition
      - 58.31 mW
      - 26.30 mW
-     - signoff-7
+     - signoff-12
    * - block, partitions included
-     - 135.88 mW
-     - 132.18 mW
-     - signoff-7
+     - 136.10 mW
+     - 132.6 mW
+     - signoff-12
    * - top's own cells, binding RAM and sensor
-     - 15.3 mW
+     - 15.1 mW
      -
-     - signoff-7 less its partitions
+     - signoff-12 less its partitions
 
-Idle standard-cell power is 14.5% of full load over all levels, against 15%
-(signoff-7, ``make targets``).
+Idle standard-cell power is 14.4% of full load over all levels, against 15%
+(signoff-12, ``make targets``).
 Idle has empty queues with AXI4-Lite and the sensor live, and each partition
 stops its own clock at the root when it has no work. For drop analysis each
 256 x 128 SRAM takes 3 mW, each smaller SRAM 1 mW and the sensor 1 mW.
@@ -406,17 +409,14 @@ Not checked
 -----------
 
 * The hand-off views were not run through the sign-off command.
-* The block's own drop analysis loads each partition's current at one row of
-  its pins and reads 2.36% (VSS) at the copy partition's row (signoff-7). The
-  figures above take the top's drop where its stacks land on the partitions'
-  pins from that analysis and add the partitions' own runs (run ir-2).
-* The top is not signed off: its sign-off drop check fails on VSS with the
-  M8 mesh as built, one strap a rail. A grid with a second VSS strap a pitch
-  passes it (run record ir-3) but has had no whole sign-off.
+* The sign-off drop analysis loads each partition's current at one row of its
+  pins (run ir-2). The figures above also take the top's drop where its stacks
+  land on the partitions' pins from that analysis and add the partitions' own
+  runs.
 * The sign-off DRC reads a drawn fifth of the top's 10 um windows (255 of
   1,271). The project's ``make drc-whole`` runs every rule of the deck on the
   whole top stream in parts, with its own latch-up reach check in place of
-  ACTIVE.LUP.1 (run drc-whole-12 on the layout of signoff-11).
+  ACTIVE.LUP.1 (run drc-whole-13 on the layout of signoff-12).
 * The hand-off streams are copies of the flow's. They were neither merged with
   the chip nor compared.
 * The figures of run handoff-1 are of the top of top-v7 with the partitions at

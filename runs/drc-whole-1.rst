@@ -560,3 +560,85 @@ The summary::
 Every rule of the deck ran on the whole die of this layout, and no marker is of a class beyond those
 that the top's sign-off counts as stock. GATE.ACTIVE.S.4, which had stock markers in drc-whole-11, has
 none here. The times were taken while the machine was shared with the sign-off run.
+
+Run on the layout of signoff-12
+-------------------------------
+
+Run drc-whole-13 is every part of ``make drc-whole`` and the latch-up reach check on the top stream of
+the grid with one VDD and two VSS M8 straps a pitch (run record ir-3). The stream (SHA-256
+``1329c239...``) was copied from a ``make signoff`` at 710a0fe, which was stopped once the top's drop
+check had passed, and the parts ran on the copy beside run signoff-12. That run, at 2e10d0d, differs only
+in ``signoff/pending``, and its top stream differs from the copy only in the dates of its library and
+structure records (a record-by-record comparison of the two files). The summary ran against the stock
+list of signoff-12's top sign-off.
+
+.. list-table:: Whole-die results of run drc-whole-13
+   :header-rows: 1
+   :widths: 30 20 15 35
+
+   * - part
+     - time
+     - memory
+     - markers
+   * - ``active``
+     - 2 min
+     - 1.2 GB
+     - none
+   * - ``m2``
+     - 7 min
+     - 1.2 GB
+     - none
+   * - ``upper``
+     - 8 min
+     - 1.2 GB
+     - the eight stock classes of M4 to M8
+   * - ``v2_m3_v3``
+     - 9 min
+     - 1.6 GB
+     - V2.M3.AUX.2, stock
+   * - latch-up reach
+     - 10 min
+     - 4.0 GB
+     - none
+   * - ``v0_enclosure``
+     - 28 min
+     - 11.2 GB
+     - none
+   * - ``lisd_lig``
+     - 30 min
+     - 6.5 GB
+     - LIG.S.4-5 and LIG.LISD.S.7, stock
+   * - ``select``
+     - 32 min
+     - 7.0 GB
+     - none
+   * - ``v0_space``
+     - 33 min
+     - 9.2 GB
+     - V0.S.1, stock
+   * - ``m1``
+     - 35 min
+     - 2.2 GB
+     - M1.S.2, stock
+   * - ``v1``
+     - 40 min
+     - 10.7 GB
+     - none
+   * - ``well_fin_gate``
+     - 44 min
+     - 8.0 GB
+     - GATE.S.1, stock
+   * - ``v1_m1``
+     - 46 min
+     - 9.8 GB
+     - none
+
+The summary::
+
+    OWN   ACTIVE.LUP.1                    0  the own check in its place
+    257 rules: 243 without a marker, 14 with stock markers only, 0 beyond the stock classes, 0 not run, 0 failed in the own check in place of a rule
+
+The new M8 straps add no class: the upper part shows the same eight stock classes as in drc-whole-12,
+with V7.M8.AUX.2 at 50 markers (43) and V5.M6.AUX.2 at 49 (43), and no M8.S.8. GATE.S.1 rose from 121 to
+176 markers, in the same cells as before (the partitions' and the top's); the rise was not traced. The
+times were taken while the machine was shared with the sign-off run.

@@ -101,3 +101,45 @@ What was not run
 No whole sign-off, gate simulation, equivalence, flat timing, own drop check, hand-off views or
 whole-die DRC part other than ``upper`` ran on any of the new grids, and the three-strap grid had only
 the drop. The grid of the last column is the candidate for the next ``make signoff``.
+
+The grid on main
+----------------
+
+The grid of the last column went into the top's grid script at 710a0fe, as one M8 strap set with the
+nets ``VDD VSS VSS``. A ``make signoff`` from a clean checkout there reported the top's drop check as
+passing and the pending row as having nothing under it, and was stopped. With the row removed (2e10d0d),
+run signoff-12 gave ``SIGNOFF PASS`` at every level, and every own check passed.
+
+.. list-table:: Top figures of run signoff-12 against run signoff-11
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - signoff-11 (one strap a rail)
+     - signoff-12 (one VDD, two VSS straps)
+   * - sign-off drop, VDD and VSS
+     - 1.62%, 2.36% (fails)
+     - 1.62%, 1.71%
+   * - top setup and hold slack
+     - +40.0 ps, +13.4 ps
+     - +46.2 ps, +12.3 ps
+   * - flat timing, SS setup and FF hold
+     - +8.2 ps, +8.7 ps
+     - +34.8 ps, +8.7 ps
+   * - own drop check, worst VSS sum and sensor VSS
+     - 1.92%, 0.34%
+     - 1.69%, 0.24%
+   * - own drop check, worst VDD sum
+     - 2.37%
+     - 2.37%
+   * - idle power ratio, SLVT share of all cells
+     - 13.7%, 7.5%
+     - 14.4%, 8.1%
+   * - whole-die DRC
+     - stock classes only (drc-whole-12)
+     - stock classes only (drc-whole-13)
+
+The VDD figures are those of signoff-11, since the VDD straps did not move. The flat margin rose because
+the partitions' registers now sit 12 to 26 ps after the top's mean latency (up to 57 ps in signoff-11),
+which the grid changed only by moving the top's cells and tree. That effect was read from flat timing's
+latency listing and not traced further.

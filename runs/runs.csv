@@ -33,7 +33,7 @@ route-4,2026-12-22,sqe_slice,f9b45d8 + working RTL (synth e3238d44478f),route,0.
 top-v2,2026-12-22,tarazed_sqe,f9b45d8 + working RTL (synth 631c8f68aa8b),route,-0.084,-3.610,0.010,,0,5590.4,35584,fast views at the fast corner (library copies) and the copy partition's clock in step; misses only cpl0/dop0_ready into placeholder u_slice0
 top-v3,2026-12-22,tarazed_sqe,working RTL (synth 0aaead184dba),route,0.045,0.000,0.010,,0,5348.1,33403,both partitions' own views; M6 blockage along the slices' south pins (6 DRC without); floorplan check passes
 top-e2,2026-12-22,tarazed_sqe,working RTL (synth 0aaead184dba),place (early sign-off),-0.083,-0.150,0.030,,,5488.0,33643,signoff --early with the partitions' views: sdc passes with a scan_* func port entry; constrained fails on 76 op_image registers fed by constant copy outputs
-top-v4,2026-12-22,tarazed_sqe,working RTL (synth 0aaead184dba),route,0.015,0.000,-0.004,,0,5353.1,33103,final functional constraints; floorplan check passes; early sign-off: sdc 22/22 with the scan_* func entry, constrained fails on the 76 op_image registers
+top-v4,2026-12-22,tarazed_sqe,working RTL (synth 0aaead184dba),route,0.015,0.000,-0.004,,0,5353.1,33103,final functional constraints; floorplan check passes; early sign-off: sdc 22/22 with the scan_* func entry; constrained fails on the 76 op_image registers
 top-v5,2026-12-22,tarazed_sqe,working RTL (synth 0aaead184dba),route,0.017,0.000,0.015,,0,5363.9,33277,hold margin 15 ps for the top (extracted hold read 4 ps worse than routing's estimate); setup and hold met on extracted wires; floorplan check passes with stitched chains
 route-5,2026-12-22,sqe_copy,f9b45d8 + working RTL (synth 85e9a80aa984),route,-0.011,-0.021,0.011,,0,2994.3,19349,14 um channels with 6 um cell-free aprons under their exits; detailed route closes (3603 first-pass markers against 8135); 78 slew misses from hold cells on long wires
 route-6,2026-12-22,sqe_copy,f9b45d8 + working RTL (synth 85e9a80aa984),route,0.004,0.000,0.012,,0,2995.7,19413,route stage ends with a repair round on extracted wires (762 nets routed again); 9 slew misses left
@@ -55,7 +55,7 @@ eq-3.3,2026-12-22,sqe_copy,3602072 (synth d17744a74b70),equiv,,,,,,,,placed netl
 outline-1,2026-12-22,sqe_slice,3602072,signoff,0.022,0.000,0.011,,0,4326.5,21573,target outline 88.40 x 131.49 um at 55.0%; whole sign-off run passes every check but record (figures of the old layout); runs/outline-1.rst
 outline-1,2026-12-22,sqe_copy,3602072,signoff,0.031,0.000,0.010,,0,2934.3,18658,target outline 239.38 x 120.69 um at 51.8%; whole sign-off run passes every check but record; runs/outline-1.rst
 top-o1,2026-12-22,tarazed_sqe,c47cc7a,signoff,0.0185,0.000,0.014,,0,5396.6,35543,M8 bundles of three 0.56 um straps: no M6.W.2 or V7.M7.EN.1 marker in the 255 windows; gatesim 22 of 22; ir 4.33% and 4.18% at u_copy's loaded row; runs/outline-1.rst
-top-o2,2026-12-22,tarazed_sqe,78c97b3,ir slack electrical,0.028,0.000,0.014,,,5401.2,35010,mesh at 5.556 um a rail and bump rows from y = 14 um: drop/VDD passes (1.62%); drop/VSS 2.36% at u_copy's loaded row (tool row); own check top share at most 1.62%, sum 2.37%; runs/outline-1.rst
+top-o2,2026-12-22,tarazed_sqe,78c97b3,ir slack electrical,0.028,0.000,0.014,,,5401.2,35010,mesh at 5.556 um a rail and bump rows from y = 14 um: drop/VDD passes (1.62%); drop/VSS 2.36% at u_copy's loaded row (tool row); own check top share at most 1.62% and sum 2.37%; runs/outline-1.rst
 signoff-3,2026-12-22,all levels,cc7653e,make signoff,0.022 / 0.031 / 0.028,0.000,0.011 / 0.010 / 0.014,,0,,,make signoff from a clean checkout: sqe_slice SIGNOFF PASS; sqe_copy SIGNOFF PASS; tarazed_sqe SIGNOFF OPEN (27 pass; ir drop/VSS tool row); own checks pass but sensor-measure (one-cut vias unread; parser fixed in e16a3cf); runs/signoff/
 signoff-4,2026-12-23,all levels,e16a3cf,make signoff,0.022 / 0.031 / 0.028,0.000,0.011 / 0.010 / 0.014,,0,,,make signoff from a clean checkout: sqe_slice SIGNOFF PASS; sqe_copy SIGNOFF PASS; tarazed_sqe SIGNOFF OPEN (27 pass; ir drop/VSS tool row); every own check passes (bound as a listed miss); the release figures of the README; runs/signoff/
 s-mut,2026-12-23,sqe_slice,c00618c,mutants,,,,,,,,slice bench r1 drives a command written again to a slot served from the command RAM: mutant 3 caught; 30 of 30 and 19 of 20 in control logic (survivor 96)
@@ -101,3 +101,6 @@ limits-3,2026-12-24,sqe_slice,1e2f203 + READ last loaded into a bypass entry pic
 signoff-11,2026-12-24,all,8d56d7c (make signoff from a clean checkout),sign-off,0.0400,0.000,0.0134,,0,,,slice and copy SIGNOFF PASS (slice +7.7 ps setup and +8.7 ps hold); tarazed_sqe SIGNOFF OPEN on the ir tool row alone (drop/VSS 2.3643%); every own check passes; flat func SS +8.2 ps and FF hold +8.7 ps; make limits without a miss; lock compared
 drc-whole-12,2026-12-24,tarazed_sqe,8d56d7c layout (run signoff-11),make drc-whole parts and summary,,,,,0,,,twelve parts and the latch-up reach on the whole die in 4 to 53 min each beside the sign-off run; 257 rules ran; 14 with stock markers only; 0 beyond the stock classes
 ir-3,2026-12-24,tarazed_sqe,8d56d7c build with more M8 straps (flow on main unchanged),top floorplan to final; sign-off ir and slack; DRC part upper,0.0462,0.000,0.0123,,,5262.5,34419,one VDD and two VSS M8 straps a pitch: drop VDD 1.62% VSS 1.71% and M4 to M8 stock DRC classes only; two straps a rail (VSS 1.66%) break M8.S.8; three straps a rail (VSS 1.41%) -8.2 ps setup at the ECO stage; figures of the last grid
+signoff-12-stopped,2026-12-24,all,710a0fe (make signoff from a clean checkout),sign-off,,,,,,,,stopped in the top's sign-off run once ir reported both drops passing and nothing failing under the pending row (the row must then be removed); both partitions SIGNOFF PASS before that
+signoff-12,2026-12-24,all,2e10d0d (make signoff from a clean checkout),sign-off,0.0462,0.000,0.0123,,0,5262.5,34419,SIGNOFF PASS at sqe_slice sqe_copy and tarazed_sqe with signoff/pending empty; top drop VDD 1.62% VSS 1.71%; every own check passes; flat func SS +34.8 ps and FF hold +8.7 ps; idle 14.4%; SLVT 8.1%; make limits without a miss; lock compared; 101 min
+drc-whole-13,2026-12-24,tarazed_sqe,710a0fe layout (stream equal to signoff-12's but for record dates),make drc-whole parts and summary,,,,,0,,,twelve parts and the latch-up reach on the whole die in 2 to 46 min each beside the sign-off run; 257 rules ran; 14 with stock markers only; 0 beyond the stock classes; no M8.S.8

@@ -39,16 +39,16 @@ tarazed_sqe-full,bench_idle_end_ns,6015
 tarazed_sqe-full,bench_idle_start_ns,409
 tarazed_sqe-full,bench_workload_end_ns,16754
 tarazed_sqe-full,bench_workload_start_ns,1598
-tarazed_sqe-full,cell_area_um2,5320.48
+tarazed_sqe-full,cell_area_um2,5262.53
 tarazed_sqe-full,core_area_um2,119329
 tarazed_sqe-full,die_area_um2,122364
 tarazed_sqe-full,excepted_endpoints,88
 tarazed_sqe-full,exceptions,14
-tarazed_sqe-full,hold_slack_ns,0.013346
+tarazed_sqe-full,hold_slack_ns,0.012311
 tarazed_sqe-full,max_delays_ns,3.111
 tarazed_sqe-full,period_ns,1.111
-tarazed_sqe-full,power_mw,135.892
-tarazed_sqe-full,setup_slack_ns,0.040006
+tarazed_sqe-full,power_mw,136.102
+tarazed_sqe-full,setup_slack_ns,0.046236
 tarazed_sqe-full,synth_cells,24279
 tarazed_sqe-full,timed_endpoints,33064
-tarazed_sqe-full,wire_length_um,482332
+tarazed_sqe-full,wire_length_um,484227
