@@ -33,7 +33,8 @@ under Open items below.
 All figures come from one `make signoff` from a clean checkout at commit 2e10d0d, run signoff-12 (build
 folder empty, sign-off runs with `--record`, the lock compared, figures in `runs/signoff.csv`, excerpts in
 `runs/signoff/`). Every sign-off run gave the verdict below, every own check passed and `make signoff`
-ended without error in 101 minutes. The whole-die DRC ran beside it on the top stream of the same
+ended without error in 101 minutes. Release runs (`signoff run --release`, which allows nothing open)
+at commit f9a1746 on that build gave `SIGNOFF PASS` at every level (`runs/signoff/release.txt`). The whole-die DRC ran beside it on the top stream of the same
 commit's flow (run drc-whole-13): every rule of the deck ran, with markers of stock classes only. The
 bound's row comes from run record limits-3 and from this run's `make limits`, at the same RTL.
 
@@ -92,10 +93,9 @@ bound's row comes from run record limits-3 and from this run's `make limits`, at
   (+8.2 ps in run signoff-11, where slices 2 and 3 sat 57 ps after the top's mean).
 - **Case 5** (design review): reads of the same die and block as a write held at throttle level 2 wait
   behind it and can fill a hold queue.
-- **Mutants**: in the release run the copy partition's control mutant 103 (`u_drain.busy`'s
-  `access_valid` term stuck at 0) counts as a survivor because its proof did not finish in time. In run
-  signoff-6, at the same copy RTL and bench, the proof showed it changes no output. Another sign-off ran
-  beside the release run, so the time-out depends on the machine's load.
+- **Mutants**: in the release run of 1.0 the copy partition's control mutant 103 (`u_drain.busy`'s
+  `access_valid` term stuck at 0) counted as a survivor because its proof did not finish in time, with
+  another sign-off beside it. In runs signoff-6 and signoff-12 the proof showed it changes no output.
 - **Mutants that no port shows**: in runs signoff-8 to signoff-12 the slice's only survivor is 96, which lowers
   `cpl_ready` in the cycle after the completion inlet stalls, even with its spare entry empty. Neither
   the specification nor the interface specification states how many completions the slice holds at `cpl`
