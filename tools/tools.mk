@@ -45,3 +45,13 @@ equiv_run = cd $(1) && $(EQUIV) --config job.yaml > check.log 2>&1
 # no relation between the registers (runs eq-3)
 EQUIV_GOLDEN_X_sqe_copy := dont_care
 equiv_golden_x = $(or $(EQUIV_GOLDEN_X_$(1)),free)
+
+# the same steps with their results in another folder, for a release's ECO (level, folder, more environment)
+synth_run_in = env $(call flow_env,$(1)) STAGE_DIR=$(2) $(3) CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	LATE_INPUTS="$(LATE_INPUTS_$(1))" $(SYNTH) $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1; \
+	status=$$?; grep -h -E 'FLOW-040|ERROR' $(2)/synth.log; exit $$status
+pnr_run_in = env $(call flow_env,$(1)) STAGE_DIR=$(2) $(4) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit -no_init \
+	-threads $(LAYOUT_THREADS_$(1)) -log $(2)/$(3).log flow/lib/$(3).tcl > /dev/null
+view_run_in = $(call pnr_run_in,$(1),$(2),views,VIEW_CORNER=$(3)) && mv $(2)/views.log $(2)/views_$(3).log
+# the simulator in another folder, on the file lists found there
+sim_run_at = cd $(1) && $(SIM) sim -f $(2) --seed $(SEED)
