@@ -461,6 +461,13 @@ more than the number of READ, PROGRAM and ERASE commands in C0 to C2. A
 PROGRAM or ERASE accepted while it is high never stops C2. One accepted while it
 is low may stop C2 until room appears.
 
+At throttle level 2, a READ that needs a full hold queue, or that waits in one
+behind a write of its die and block, stops C2 for at most
+3 x (32 x ``RATE`` + t_op) + 40 cycles, where t_op is the die's longest
+operation time (release 1.2; the conditions of the bound are in the
+specification, section Reads held at level 2). In release 1.1 such a stop
+lasted until the level fell.
+
 For a READ, PROGRAM or ERASE on an idle, empty die with nothing else pending,
 ``dop<s>_valid`` rises nine cycles after the cycle of the command handshake.
 A command that meets copy operations or hold releases at the merge reaches its
@@ -559,7 +566,12 @@ programs are not limited. At level 1 each slice may issue one PROGRAM (host or
 copy) per grant, and grants come every ``RATE`` cycles (0 taken as 1), the
 first one ``RATE`` cycles after level 1 begins. Over any stretch at level 1 a
 slice issues at most the number of grants plus one programs. At level 2 no
-PROGRAM issues. READs and ERASEs are never throttled. ``CNT_THROTTLE`` counts
+PROGRAM issues while no READ is held. A READ is held while it stands in a hold
+queue, or at C2 for a slice whose hold queue is full. While one is, the grants
+of level 1 run at level 2 too, counted from the first held READ, and each slice
+issues at most one PROGRAM per grant (release 1.2; in release 1.1 no PROGRAM
+issued at level 2). No grant comes in the cycle of a level change. READs and
+ERASEs are never throttled. ``CNT_THROTTLE`` counts
 the cycles in which at least one slice has a PROGRAM as its only eligible work
 and no credit. The level rules are in the specification, section Throttle and
 sensor.
@@ -634,7 +646,7 @@ synchronous path.
      - RATE
      - RW
      - 64
-     - [15:0] N, cycles between grants at level 1
+     - [15:0] N, cycles between grants at level 1, and at level 2 while a READ is held
    * - 0x030
      - CNT_CMD
      - RO

@@ -656,11 +656,94 @@ taken from level 1.
 
 At level 0 ``prog_grant`` is held high to every slice. At level 1 it is a
 one-cycle pulse every N cycles (``RATE``, 0 taken as 1), the first one N cycles
-after level 1 begins. At level 2 ``prog_stop`` is high. Reads and erases are
-never throttled. Every program that a slice issues at level 1 uses a grant, so
-a slice issues at most one program per grant plus the one credit it may hold
+after level 1 begins. At level 2 ``prog_stop`` is high while no READ is held,
+and while one is, the level-1 grant runs (release 1.2, Reads held at level 2
+below). Reads and erases are never throttled. Every program that a slice issues at level 1 uses a grant,
+so a slice issues at most one program per grant plus the one credit it may hold
 when level 1 begins. ``CNT_THROTTLE`` counts the cycles in which any slice
 raises ``prog_wait``.
+
+Reads held at level 2
+~~~~~~~~~~~~~~~~~~~~~
+
+This rule is new in release 1.2. Release 1.1 held ``prog_stop`` high for the
+whole of level 2. Reads of the same die and block as a write held for room then
+waited behind that write in the hold queue until the level fell (the second
+review's case 5): a write and three such reads filled a slice's hold queue, and
+the fourth read stopped C2 for all 128 dies on the sensor's time scale (one
+conversion is 2.56 us, and the die cools far more slowly). A read that needed a
+hold queue already full of writes stopped C2 in the same way.
+
+*Rule.* A READ is held while it stands in a hold queue, or at C2 for a slice
+whose hold queue is full. While the level is 2 and a READ is held, the throttle
+gives the level-1 grant to every slice: ``prog_stop`` is low, and
+``prog_grant`` pulses once every N cycles (N = ``RATE``, 0 taken as 1). The
+count starts when a READ is first held, and starts again whenever the level
+changes and whenever no READ is held. No grant pulses in the cycle in which the
+level changes, at any level but 0, so the first grant of a level comes N cycles
+after it begins. Each slice then issues at most one PROGRAM per grant, exactly
+as at level 1. ``prog_stop`` and ``prog_grant`` are registered from the held
+state of the cycle before, so ``prog_stop`` is high again two cycles after the
+last held READ has left (one cycle of registered state, one of the flop), and
+clears every unused credit there. A credit of the last grant can be used in the
+cycle between. ``prog_stop`` and ``prog_grant`` stay one signal each for the
+four slices.
+
+*Why it is enough.* A READ is never held by the hazard table, so it waits only
+for room of its die, behind an older entry of its die and block, or for a free
+entry. Each of these waits for the die of some held entry to complete
+operations. With the 1.1 rule that die's queued work could be stopped programs
+alone, and nothing completed them. With the grant running, its programs issue in
+turn, its occupancy falls and the entry leaves. Ordering is unchanged: a held
+READ still leaves only when no older entry of its die and block is in the queue,
+and in the slice it still waits behind an older PROGRAM or ERASE of its die and
+block (Queue slice), so a READ never goes ahead of an earlier write to its die
+and block.
+
+*Bound on the C2 stop.* Let C2 stop at level 2 for a full hold queue while a
+READ is held, and let no entry of that queue wait for a copy (a hazard mask bit).
+The oldest entry of some die D then waits for room alone, and leaves once D's
+occupancy is below what it needs: below ``SLOTS`` (8) for a READ, below
+``WRITE_SLOTS`` (6) for a PROGRAM or ERASE. D's occupancy is at most 8, so at
+most three of D's operations must complete. A READ or ERASE of D issues without
+a grant. A PROGRAM of D is picked within 32 grants of D becoming eligible, since
+the slice's round robin of PROGRAMs and ERASEs passes each of the other 31 dies
+at most once. The bound holds while ``dop_ready`` and ``cmd_cpl_ready`` stay
+high, the slice has no READ or ERASE of another die to issue, and no copy
+operation of die D is waiting. With t_op the die's longest operation time, C2
+then stops for at most
+
+    3 x (32 x N + t_op) + 40 cycles
+
+where the 40 cycles cover three turns of pick, port, completion, occupancy update
+and hold release, and the restart of C2. Each ERASE of another die that the
+round robin picks ahead of D can add up to 31 x N, each READ of another die one
+cycle, and each copy operation of D one operation of D. A held entry that waits
+for a copy waits until the copy retires; the grant reaches every slice, so the
+copy's own programs issue, but that wait has no bound of its own here (up to one
+program a grant for each page of the copy). The bound grows with N: at
+``RATE`` = 65535 it is about 6.3 million cycles (7 ms) plus three operation
+times.
+
+*Cost to the thermal control.* Programs issue at level 2 only while a READ is
+held, and then at most one a slice per N cycles, which is the level-1 rate. Over
+T cycles of held reads the four slices issue at most 4 x (floor(T / N) + 1)
+programs, the one more for a credit of the last grant used after the last READ
+left. Over one C2 stop of the bound above that is at most
+4 x (97 + (3 x t_op + 40) / N) programs. While no READ is held, level 2 lets no
+program through. A workload that keeps reads held at level 2 (reads of blocks
+just written, or reads of dies whose two read slots are busy) therefore sees
+level 2 act as level 1. A larger ``RATE`` stops programs harder at level 2 and
+lengthens the bound on the C2 stop in proportion.
+
+*What stays.* A READ that has entered the slice behind a PROGRAM of its die and
+block waits in the slice with it at level 2 (Queue slice). It holds one of its
+die's slots but no hold entry, so it does not stop C2. It issues once that
+PROGRAM has issued: when the level falls, or after enough grants while other
+reads are held. In case 5 the last reads leave the hold queue as the die's
+occupancy falls, and then wait in the slice until the level falls. The die is
+full at that point, so a further READ of it is held and starts the grant again,
+and C2 never stops past the bound because of it.
 
 Power and clock gating
 ----------------------
@@ -934,10 +1017,12 @@ Reference model
 
 The Python model in ``model/`` is the executable form of this specification. It
 holds the formats and validity checks, the hazard table and hold-queue rules,
-per-die occupancy, the merge, the slice's slots and scheduler, the copy walk,
-destination addresses, CRC-32 checks, retirement and status, the throttle and
-the register file. It has no bypass entries, so its scheduler picks by round
-robin alone. It is cycle-approximate where this document leaves timing
+per-die occupancy, the merge, the slice's slots, bypass entries and scheduler
+(the READ last loaded into a bypass entry first, for at most 31 passes in a
+row), the copy walk, destination addresses, CRC-32 checks, retirement and
+status, the throttle with the rule of release 1.2 for held reads and the
+register file. A flag restores the throttle of release 1.1, for the tests that
+show its case 5. It is cycle-approximate where this document leaves timing
 free, but its decisions (held or not, order within a die and block, status,
 destination address, level) follow the rules above exactly. Its tests run with
 ``python3 -m pytest model/tests``.
