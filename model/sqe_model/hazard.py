@@ -71,6 +71,9 @@ class HoldQueue:
     def holds_write(self):
         return any(held.is_write for held in self.queue)
 
+    def holds_read(self):
+        return any(not held.is_write for held in self.queue)
+
     def holds_block(self, die, block):
         return any(held.die == die and held.block == block for held in self.queue)
 

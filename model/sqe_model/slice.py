@@ -5,6 +5,10 @@ from .fields import (DIES_PER_SLICE, DOP_PROGRAM, DOP_READ, SLOTS, bits, dop_fie
                      slice_response)
 from .throttle import next_credit
 
+BYPASS_ENTRIES = 4
+FRESH_PASSES = 31
+MEMORY_WAIT = 3
+
 
 @dataclass
 class Die:
@@ -45,6 +49,14 @@ def die_candidate(die):
     return queued[0]
 
 
+@dataclass
+class BypassEntry:
+    die: int
+    slot: int
+    valid: bool = True
+    alone: bool = True
+
+
 def round_robin(candidates, pointer):
     for step in range(DIES_PER_SLICE):
         die = (pointer + step) % DIES_PER_SLICE
@@ -54,7 +66,7 @@ def round_robin(candidates, pointer):
 
 
 class Slice:
-    """Queue slice at transaction level: slots, age order, scheduler, credit, completions."""
+    """Queue slice at transaction level: slots, age order, bypass entries, scheduler, credit, completions."""
 
     def __init__(self):
         self.dies = [Die() for _ in range(DIES_PER_SLICE)]
@@ -65,6 +77,10 @@ class Slice:
         self.responses = deque()
         self.frees = deque()
         self.prog_wait = False
+        self.bypass = [None] * BYPASS_ENTRIES
+        self.bypass_pointer = 0
+        self.pass_count = 0
+        self.wait_count = 0
 
     def occupancy(self, local_die):
         die = self.dies[local_die]
@@ -77,13 +93,37 @@ class Slice:
         slot = die.free_slot()
         if slot is None:
             raise AssertionError("command for a die with no free slot")
+        idle = all(entry is None for entry in die.slots)
+
+        # bypass load, and the die's older entry stops counting
+        for entry in self.bypass:
+            if entry is not None and entry.die == local_die:
+                entry.alone = False
+        if idle:
+            self.bypass[self.bypass_pointer] = BypassEntry(local_die, slot)
+            self.bypass_pointer = (self.bypass_pointer + 1) % BYPASS_ENTRIES
+
         fields["context"] = context
         fields["image"] = dop
         die.slots[slot] = fields
         die.age.append(slot)
         return slot
 
-    def schedule(self, grant=False, stop=False, output_free=True):
+    def kept_entries(self):
+        """Bypass entries that still hold their die's candidate. The entry at the load
+        pointer is left out, since a load in the pick cycle would replace it before C7."""
+        return {index: entry for index, entry in enumerate(self.bypass)
+                if entry is not None and entry.valid and entry.alone and index != self.bypass_pointer}
+
+    def bypass_ready(self):
+        return {entry.die for entry in self.kept_entries().values()}
+
+    def bypass_fresh(self):
+        """Die of the last bypass load while that entry counts, else None."""
+        entry = self.kept_entries().get((self.bypass_pointer - 1) % BYPASS_ENTRIES)
+        return None if entry is None else entry.die
+
+    def schedule(self, grant=False, stop=False, output_free=True, memory_free=True):
         """One C6 decision. Returns the issued die operation image or None."""
         reads = {}
         writes = {}
@@ -99,8 +139,25 @@ class Slice:
                 blocked_program = True
             else:
                 writes[local_die] = slot
+
+        # memory reads wait while the write buffer is busy
+        ready = self.bypass_ready()
+        held_back = not memory_free and bool((set(reads) | set(writes)) - ready)
+        memory_turn = self.wait_count == MEMORY_WAIT
+        if not memory_free and not memory_turn:
+            reads = {local_die: slot for local_die, slot in reads.items() if local_die in ready}
+            writes = {local_die: slot for local_die, slot in writes.items() if local_die in ready}
+        self.wait_count = self.wait_count + 1 if held_back and not memory_turn else 0
+
+        # fresh read ahead of the read round robin
+        fresh = self.bypass_fresh()
+        take_fresh = fresh in reads and self.pass_count != FRESH_PASSES
+        passed = take_fresh and len(reads) > 1
+
         chosen = None
-        if output_free and reads:
+        if output_free and take_fresh:
+            chosen = (fresh, reads[fresh])
+        elif output_free and reads:
             local_die = round_robin(reads, self.read_pointer)
             self.read_pointer = (local_die + 1) % DIES_PER_SLICE
             chosen = (local_die, reads[local_die])
@@ -109,12 +166,20 @@ class Slice:
             self.write_pointer = (local_die + 1) % DIES_PER_SLICE
             chosen = (local_die, writes[local_die])
         self.prog_wait = chosen is None and blocked_program
+
         program_issued = False
         image = None
         if chosen is not None:
+            if passed:
+                self.pass_count += 1
+            elif not take_fresh:
+                self.pass_count = 0
             local_die, slot = chosen
             die = self.dies[local_die]
             die.outstanding = slot
+            for entry in self.bypass:
+                if entry is not None and entry.die == local_die and entry.slot == slot:
+                    entry.valid = False
             entry = die.slots[slot]
             program_issued = entry["op"] == DOP_PROGRAM
             image = (entry["image"] & ~(0x7 << 32)) | (slot << 32)

@@ -31,6 +31,8 @@ class Throttle:
     level_state: int = 1
     watchdog: int = 0
     grant_count: int = 0
+    last_level: int = None
+    grant_for_held_reads: bool = True
 
     def set_enable(self, enable):
         if enable and not self.sens_en:
@@ -60,7 +62,7 @@ class Throttle:
             return 1
         return self.level_state
 
-    def tick(self):
+    def tick(self, read_held=False):
         """One clk cycle. Returns (prog_grant, prog_stop) sent to every slice."""
         if self.sens_en and not self.fault:
             self.watchdog += 1
@@ -69,12 +71,16 @@ class Throttle:
         if not self.sens_en or self.fault or not self.code_valid:
             self.level_state = 1
         level = self.level()
+        changed = level != self.last_level
+        self.last_level = level
         if level == 0:
             self.grant_count = 0
             return True, False
-        if level == 2:
+        if level == 2 and not (read_held and self.grant_for_held_reads):
             self.grant_count = 0
             return False, True
+        if changed:
+            self.grant_count = 0
         period = max(self.rate, 1)
         self.grant_count += 1
         if self.grant_count >= period:

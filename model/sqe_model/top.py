@@ -114,6 +114,18 @@ class Top:
         self.next_copy_id = (self.next_copy_id + 1) % 256
         return copy_id
 
+    def _read_held(self):
+        """A READ in a hold queue, or at C2 for a slice whose hold queue is full."""
+        if any(queue.holds_read() for queue in self.hold):
+            return True
+        if self.c2 is None or self.c2[0] != "host":
+            return False
+        command = HostCommand.decode(self.c2[1])
+        if OPCODE_TO_OP.get(command.opcode) != DOP_READ:
+            return False
+        die = self.binding[self.c2[2]] & 0x7F
+        return self.hold[die // DIES_PER_SLICE].full()
+
     def _stage_c2(self):
         """One C2 decision. Returns the per-slice stream candidate."""
         stream = [None] * SLICES
@@ -203,7 +215,7 @@ class Top:
 
     def step(self, dop_ready=None, cpl_ready=True):
         """Advances one clk cycle."""
-        grant, stop = self.throttle.tick()
+        grant, stop = self.throttle.tick(self._read_held())
 
         for s in range(SLICES):
             while self.slices[s].frees:

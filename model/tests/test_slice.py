@@ -1,6 +1,6 @@
 from sqe_model.fields import (DOP_ERASE, DOP_PROGRAM, DOP_READ, bits, die_completion, dop_fields,
                               dop_image, host_context)
-from sqe_model.slice import Slice
+from sqe_model.slice import FRESH_PASSES, Slice
 
 
 def command(op, die, block, cid):
@@ -95,3 +95,70 @@ def test_completion_context_and_copy_flag():
     assert bits(response, 36, 7) == 4
     assert bits(response, 43, 3) == DOP_READ
     assert bits(response, 46, 1) == 1
+
+
+def test_fresh_read_goes_first_and_keeps_the_pointer():
+    slice_ = Slice()
+    slice_.read_pointer = 5
+    for cid, die in enumerate((3, 7, 9)):
+        slice_.accept(*command(DOP_READ, die, 1, cid))
+    assert slice_.bypass_fresh() == 9
+    assert dop_fields(slice_.schedule())["die"] == 9
+    assert slice_.read_pointer == 5 and slice_.pass_count == 1
+    assert slice_.bypass_fresh() is None
+    assert [fields["die"] for fields in issue_all(slice_, 2)] == [7, 3]
+
+
+def test_fresh_entry_stops_counting_with_a_second_command():
+    slice_ = Slice()
+    slice_.read_pointer = 5
+    slice_.accept(*command(DOP_READ, 8, 1, 1))
+    slice_.accept(*command(DOP_READ, 3, 1, 2))
+    slice_.accept(*command(DOP_PROGRAM, 3, 2, 3))
+    assert slice_.bypass_fresh() is None
+    assert dop_fields(slice_.schedule())["die"] == 8
+
+
+def fresh_pick(slice_, die, cid):
+    slice_.accept(*command(DOP_READ, die, 1, cid))
+    fields = dop_fields(slice_.schedule())
+    if fields["die"] == die:
+        slice_.complete(die_completion(die, 0))
+    return fields["die"]
+
+
+def test_round_robin_picks_after_31_passes():
+    slice_ = Slice()
+    for cid in range(40):
+        assert fresh_pick(slice_, 1 + cid % 31, cid) == 1 + cid % 31
+    assert slice_.pass_count == 0
+
+    slice_.accept(*command(DOP_READ, 0, 1, 100))
+    picks = [fresh_pick(slice_, 1 + cid % 31, cid) for cid in range(FRESH_PASSES + 1)]
+    assert picks[:FRESH_PASSES] == [1 + cid % 31 for cid in range(FRESH_PASSES)]
+    assert slice_.pass_count == 0
+    assert picks[FRESH_PASSES] == 0
+    assert dop_fields(slice_.schedule())["die"] == 1 + FRESH_PASSES % 31
+
+
+def test_programs_and_erases_take_no_fresh_turn():
+    slice_ = Slice()
+    slice_.pass_count = 7
+    slice_.accept(*command(DOP_ERASE, 4, 1, 1))
+    slice_.accept(*command(DOP_PROGRAM, 9, 1, 2))
+    assert slice_.bypass_fresh() == 9
+    assert dop_fields(slice_.schedule())["die"] == 4
+    assert slice_.pass_count == 0
+    slice_.accept(*command(DOP_ERASE, 12, 1, 3))
+    assert slice_.bypass_fresh() == 12
+    assert dop_fields(slice_.schedule())["die"] == 9
+    assert slice_.write_pointer == 10
+
+
+def test_busy_memory_picks_kept_bypass_entries():
+    slice_ = Slice()
+    for cid, die in enumerate((1, 2, 3, 4)):
+        slice_.accept(*command(DOP_READ, die, 1, cid))
+    assert slice_.bypass_ready() == {2, 3, 4}
+    order = [dop_fields(slice_.schedule(memory_free=False))["die"] for _ in range(4)]
+    assert order == [4, 2, 3, 1]

@@ -58,3 +58,42 @@ def test_credit():
     assert not next_credit(True, False, True, False)
     assert not next_credit(True, False, False, True)
     assert next_credit(True, True, False, True)
+
+
+def at_level_two(**arguments):
+    throttle = Throttle(throttle_en=True, **arguments)
+    throttle.set_enable(True)
+    throttle.strobe(0)
+    throttle.strobe(0x3FF)
+    assert throttle.level() == 2
+    return throttle
+
+
+def test_level_two_grants_while_a_read_is_held():
+    throttle = at_level_two(rate=5)
+    assert all(throttle.tick(False) == (False, True) for _ in range(8))
+    outputs = [throttle.tick(True) for _ in range(12)]
+    assert not any(stop for _, stop in outputs)
+    assert [i for i, (grant, _) in enumerate(outputs) if grant] == [4, 9]
+    assert throttle.tick(False) == (False, True)
+    outputs = [throttle.tick(True) for _ in range(5)]
+    assert [i for i, (grant, _) in enumerate(outputs) if grant] == [4]
+
+
+def test_level_two_rule_of_release_1_1():
+    throttle = at_level_two(rate=1, grant_for_held_reads=False)
+    assert all(throttle.tick(True) == (False, True) for _ in range(8))
+
+
+def test_grant_count_restarts_at_level_changes():
+    throttle = at_level_two(rate=5)
+    throttle.strobe(0x300)
+    assert throttle.level() == 1
+    assert not any(throttle.tick(True)[0] for _ in range(3))
+    throttle.strobe(0x3FF)
+    outputs = [throttle.tick(True)[0] for _ in range(10)]
+    assert [i for i, grant in enumerate(outputs) if grant] == [4, 9]
+    assert not any(throttle.tick(True)[0] for _ in range(3))
+    throttle.strobe(0x300)
+    outputs = [throttle.tick(False)[0] for _ in range(5)]
+    assert [i for i, grant in enumerate(outputs) if grant] == [4]

@@ -289,3 +289,166 @@ def test_overlapping_copies_both_retire():
     statuses = {entry["cid"]: entry["status"] for entry in completions(top)}
     assert statuses == {1: ST_SUCCESS, 2: ST_SUCCESS}
     assert top.hazard.free_count() == HAZ_ENTRIES
+
+
+def at_level_two(top, rate, grant_for_held_reads=True):
+    top.throttle.throttle_en = True
+    top.throttle.rate = rate
+    top.throttle.grant_for_held_reads = grant_for_held_reads
+    top.throttle.set_enable(True)
+    top.throttle.strobe(0)
+    top.throttle.strobe(0x3FF)
+
+
+def test_level_two_grants_programs_while_a_read_is_held():
+    rate = 20
+    top, channel = system(delay=1500)
+    at_level_two(top, rate)
+    for qid in range(128):
+        if qid != 40:
+            top.send_host(OPC_PROGRAM, qid, 0, 0, 0, qid)
+    for block in range(7):
+        top.send_host(OPC_PROGRAM, 200 + block, block, 0, 0, 40)
+    top.send_host(OPC_READ, 300, 6, 0, 0, 40)
+    held = []
+    for _ in range(3000):
+        top.step()
+        channel.step()
+        if any(queue.holds_read() for queue in top.hold):
+            held.append(top.cycle)
+    assert held == list(range(held[0], held[-1] + 1))
+    span = held[-1] - held[0]
+    assert span > 32 * rate
+
+    per_slice = {}
+    for cycle, s, fields in channel.log:
+        if fields["op"] == DOP_PROGRAM:
+            per_slice.setdefault(s, []).append(cycle)
+    for cycles in per_slice.values():
+        assert cycles[0] >= held[0] + rate - 1 and cycles[-1] <= held[-1] + 1
+        assert all(later - earlier >= rate for earlier, later in zip(cycles, cycles[1:]))
+        assert len(cycles) <= span // rate + 1
+    assert sum(len(cycles) for cycles in per_slice.values()) >= 100
+    assert top.throttle.level() == 2
+    assert 300 not in {entry["cid"] for entry in completions(top)}
+
+
+def held_read_case(reads, rate, t_op, grant_for_held_reads=True):
+    top, channel = system(delay=t_op)
+    at_level_two(top, rate, grant_for_held_reads)
+    cid = 0
+    for block in range(3):
+        for die in range(32, 64):
+            if die != 40:
+                top.send_host(OPC_PROGRAM, cid, block, 0, 0, die)
+                cid += 1
+    for block in range(7):
+        top.send_host(OPC_PROGRAM, 1000 + block, block, 0, 0, 40)
+    other = 0
+    for index in range(reads):
+        top.send_host(OPC_READ, 2000 + index, 6, 0, 0, 40)
+        for _ in range(3):
+            die = (33 + 7 * other) % 128
+            other += 1
+            top.send_host(OPC_READ, 3000 + other, 9, 0, 0, 39 if die == 40 else die)
+    return top, channel
+
+
+def run_watching_intake(top, channel, cycles):
+    stopped = longest = 0
+    for _ in range(cycles):
+        waiting = bool(top.front)
+        taken = top.counters["cmd"]
+        top.step()
+        channel.step()
+        stopped = stopped + 1 if waiting and top.counters["cmd"] == taken else 0
+        longest = max(longest, stopped)
+    return longest
+
+
+def test_reads_held_at_level_two_complete():
+    rate, t_op, reads = 16, 40, 8
+    top, channel = held_read_case(reads, rate, t_op)
+    longest = run_watching_intake(top, channel, 6000)
+    assert top.counters["hold"] >= reads + 1
+    assert rate < longest <= 3 * (32 * rate + t_op) + 40
+    assert not top.front and top.throttle.level() == 2
+
+    done = {entry["cid"] for entry in completions(top)}
+    assert set(range(2000, 2000 + reads)) <= done
+    assert len([cid for cid in done if cid >= 3000]) == 3 * reads
+    same_block = dop_log(channel, die=40, block=6)
+    assert same_block[0][1]["op"] == DOP_PROGRAM
+    assert [fields["op"] for _, fields in same_block[1:]] == [DOP_READ] * reads
+
+
+def test_last_reads_wait_in_the_slice_at_level_two():
+    rate, t_op, reads = 16, 40, 5
+    top, channel = held_read_case(reads, rate, t_op)
+    longest = run_watching_intake(top, channel, 6000)
+    assert longest <= 3 * (32 * rate + t_op) + 40
+    assert not top.front and not any(queue.holds_read() for queue in top.hold)
+    assert top.occupancy.count[40] > 6 and dop_log(channel, die=40, block=6) == []
+    top.throttle.strobe(0)
+    channel.run(400)
+    done = {entry["cid"] for entry in completions(top)}
+    assert set(range(2000, 2000 + reads)) <= done
+    same_block = dop_log(channel, die=40, block=6)
+    assert [fields["op"] for _, fields in same_block] == [DOP_PROGRAM] + [DOP_READ] * reads
+
+
+def test_release_1_1_rule_stops_intake_until_the_level_falls():
+    rate, t_op, reads = 16, 40, 8
+    bound = 3 * (32 * rate + t_op) + 40
+    top, channel = held_read_case(reads, rate, t_op, grant_for_held_reads=False)
+    channel.run(200)
+    taken = top.counters["cmd"]
+    queue = top.hold[1]
+    for _ in range(bound + 200):
+        top.step()
+        channel.step()
+        assert queue.full() and queue.holds_read()
+    assert top.counters["cmd"] == taken and top.front
+    assert dop_log(channel, die=40, block=6) == []
+
+    top.throttle.strobe(0)
+    channel.run(1500)
+    done = {entry["cid"] for entry in completions(top)}
+    assert set(range(2000, 2000 + reads)) <= done
+    same_block = dop_log(channel, die=40, block=6)
+    assert [fields["op"] for _, fields in same_block] == [DOP_PROGRAM] + [DOP_READ] * reads
+
+
+def full_queue_case(rate, t_op, grant_for_held_reads=True):
+    top, channel = system(delay=t_op)
+    at_level_two(top, rate, grant_for_held_reads)
+    for block in range(10):
+        top.send_host(OPC_PROGRAM, 1000 + block, block, 0, 0, 40)
+    top.send_host(OPC_READ, 2000, 7, 0, 0, 40)
+    for index in range(6):
+        top.send_host(OPC_READ, 3000 + index, 9, 0, 0, 50 + 9 * index)
+    return top, channel
+
+
+def test_read_at_c2_for_a_queue_full_of_writes():
+    rate, t_op = 16, 40
+    top, channel = full_queue_case(rate, t_op)
+    longest = run_watching_intake(top, channel, 6000)
+    assert rate < longest <= 3 * (32 * rate + t_op) + 40
+    assert not top.front
+    done = {entry["cid"] for entry in completions(top)}
+    assert {3000 + index for index in range(6)} <= done
+    assert not any(queue.holds_read() for queue in top.hold)
+    top.throttle.strobe(0)
+    channel.run(1500)
+    assert 2000 in {entry["cid"] for entry in completions(top)}
+    same_block = dop_log(channel, die=40, block=7)
+    assert [fields["op"] for _, fields in same_block] == [DOP_PROGRAM, DOP_READ]
+
+
+def test_release_1_1_rule_stops_a_read_at_c2_for_a_queue_full_of_writes():
+    rate, t_op = 16, 40
+    top, channel = full_queue_case(rate, t_op, grant_for_held_reads=False)
+    longest = run_watching_intake(top, channel, 3000)
+    assert longest > 3 * (32 * rate + t_op) + 40
+    assert top.front and top.hold[1].full() and not top.hold[1].holds_read()
