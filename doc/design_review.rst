@@ -229,10 +229,10 @@ Second review
        burst with busy dies); passes with the late-first rule, bench check
        at a2cf52f (10 cycles at worst), model passes.
 
-Case 5 keeps a known limit. Reads of the same die and block as a write held at
-level 2 are held behind it, so five such reads to one slice can fill its hold
-queue and stop C2 until the level falls. The front end avoids it by not reading
-a block that it has just written while ``STATUS`` shows level 2.
+Case 5 kept a known limit in releases 1.0 and 1.1. Reads of the same die and
+block as a write held at level 2 were held behind it, so a write and three such
+reads filled a slice's hold queue and the fourth read stopped C2 until the level
+fell. Release 1.2 removes it (Review of release 1.2 below).
 
 Formal model cases
 ------------------
@@ -618,6 +618,97 @@ ports: the read to an idle die took 12 cycles where the reading had
 traced 11, and a trace of the slice's C5 and scheduler signals showed the
 third cycle, which the fix removes with the other two.
 
+Review of release 1.2
+---------------------
+
+Release 1.2 lets the level-1 grant run at level 2 while a READ is held
+(specification, section Reads held at level 2). The change was reviewed by a
+reader who had only the specification, the interface specification and the
+change (text and RTL), and who worked the cases by hand and with a small model
+of the throttle's registers. No bench or RTL simulation was part of the review.
+The table gives case 5 itself and the faults that the review found in the first
+text of the rule, which are all fixed in the specification and the patch of
+release 1.2. Runs are the top bench's ``case5`` run (in the sign-off list as part
+of ``throttle``) and the reference model's tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L0
+     - Case 5 (second review): at level 2, a write held for room and three
+       READs of its die and block fill a hold queue, and the fourth READ stops
+       C2 for every die until the level falls.
+     - serious
+     - While a READ is held, the level-1 grant runs at level 2, so the die's
+       programs issue and the held entries leave. C2 stops for at most
+       3 x (32 x N + t_op) + 40 cycles.
+     - top ``case5`` (main case), model
+       ``test_reads_held_at_level_two_complete`` and
+       ``test_release_1_1_rule_stops_intake_until_the_level_falls``
+   * - L1
+     - A hold queue filled by four writes, each sent while ``cmd_wr_ready`` was
+       high, and then a READ of one of their blocks: the READ waits at C2, no
+       READ is in a hold queue, so no grant starts and C2 stops until the
+       level falls.
+     - serious
+     - A READ at C2 for a slice whose hold queue is full counts as held.
+     - top ``case5`` (full queue), model
+       ``test_read_at_c2_for_a_queue_full_of_writes``
+   * - L2
+     - The interface specification still said that no PROGRAM issues at
+       level 2, against the RTL.
+     - serious
+     - The interface's Throttle and Host command flow sections and the
+       ``RATE`` row state the rule.
+     - reading
+   * - L3
+     - A grant pulsed in the cycle of a level change, computed from the old
+       level's count: at 2 to 1 the first level-1 grant came at once, not N
+       cycles after level 1 began, and at 1 to 2 a slice could issue two
+       programs where the cost allowed one.
+     - minor
+     - No grant pulses in the cycle of a level change, at any level but 0.
+     - top ``case5`` (level changes), model
+       ``test_grant_count_restarts_at_level_changes``
+   * - L4
+     - The text put the return of ``prog_stop`` one cycle early: it is
+       registered from the held state, so it rises two cycles after the last
+       held READ left, and a credit can be used in between.
+     - minor
+     - The text and the cost (one more program a slice) say so.
+     - model ``test_level_two_grants_programs_while_a_read_is_held``
+   * - L5
+     - The bound on the C2 stop did not hold for ERASEs of other dies, which
+       share the round robin with PROGRAMs, nor for copy operations of the
+       same die, which go first at the merge.
+     - minor
+     - The text states the bound's conditions and what each of these adds,
+       that a wait for a copy has no bound of its own, and that the bound
+       grows with ``RATE``.
+     - reading
+   * - L6
+     - ``read_held`` was used in the top before its declaration.
+     - minor
+     - Declared with the router's other outputs.
+     - the simulator and synthesis read the patched RTL without a warning
+
+The review's other cases came out as the specification states: the order of
+reads behind a write of their die and block, in the hold queue and in the slice;
+reads held for room behind reads that wait in the slice (the residual case); a
+write held for a copy whose programs are in another slice; copies at level 2
+with no held READ; the level falling to 0, a sensor fault and ``throttle_en``
+= 0 while a READ is held; level 1 without a change; ``RATE`` = 0, 1 and 65535;
+a gap of one cycle between held reads; the ``cmd_wr_ready`` and
+``cmd_copy_ready`` promises; the 10-cycle bound; ``CNT_THROTTLE`` and
+``prog_wait``; and the arithmetic of the cost. The residual case, the copy and
+``RATE`` = 0 are runs of ``case5`` too.
+
 Model runs
 ----------
 
@@ -662,7 +753,25 @@ Model runs
      - 1,007,123
      - 80 s
      - no violation
+   * - ``make model``, ``sqe_messages.m`` with the level-2 rule of release
+       1.2 (run eco-1, four threads)
+     - 4,460,539
+     - 81 s
+     - no violation. With the rule's first text (only READs in the hold queue
+       held) the read liveness property fails after 17 steps (case L1); with
+       the rule of release 1.1, after 28.
+   * - ``make model``, ``sqe_pipeline.m`` with the level-2 rule of release
+       1.2 (run eco-1, four threads)
+     - 1,019,243
+     - 137 s
+     - no violation. With the rule's first text the read liveness property
+       fails after 11 cycles (case L1); with the rule of release 1.1, 7 cycles
+       after the rise.
    * - ``python3 -m pytest model/tests``
      - 55 tests
      - about 2 s
+     - pass
+   * - ``python3 -m pytest model/tests``, release 1.2
+     - 70 tests
+     - about 4 s
      - pass

@@ -675,7 +675,12 @@ conversion is 2.56 us, and the die cools far more slowly). A read that needed a
 hold queue already full of writes stopped C2 in the same way.
 
 *Rule.* A READ is held while it stands in a hold queue, or at C2 for a slice
-whose hold queue is full. While the level is 2 and a READ is held, the throttle
+whose hold queue is full. The second counts every READ at C2 for such a slice,
+also one that passes C2 in that cycle, because it is made from registers alone
+(the C2 command's kind, opcode and slice, and the queue's valid bits). In the
+cycle in which a READ moves from C2 into the queue, the queue is no longer full
+and the READ is not yet in it, so no READ is held for that cycle. That happens
+as a C2 stop ends, so it does not lengthen the stop. While the level is 2 and a READ is held, the throttle
 gives the level-1 grant to every slice: ``prog_stop`` is low, and
 ``prog_grant`` pulses once every N cycles (N = ``RATE``, 0 taken as 1). The
 count starts when a READ is first held, and starts again whenever the level
@@ -1114,7 +1119,10 @@ follow those decisions.
 * An AXI4-Lite table access is a bubble in the command stream.
 * A hold entry behind an older entry of its die and block stays behind it.
 * A read of the same die and block as a write that waits at level 2 waits
-  with it. The read liveness property allows this case.
+  with it. Since release 1.2 a held READ runs the level-2 grant, and the read
+  liveness property allows only a READ that has entered the slice behind a
+  program of its die and block while no READ is held (Reads held at level 2,
+  What stays).
 
 .. list-table::
    :header-rows: 1
@@ -1136,7 +1144,10 @@ follow those decisions.
 Both figures are from ``make model`` in run t-formal. With the empty-die rule
 as it stands now (a stream command for an empty die goes ahead of every rival),
 ``sqe_pipeline.m`` explores 1,007,123 states in 80 s on two threads and
-``sqe_messages.m`` is unchanged, neither with a violation (run limits-2).
+``sqe_messages.m`` is unchanged, neither with a violation (run limits-2). With
+the level-2 rule of release 1.2, ``make model`` with four threads, beside other
+runs, gives ``sqe_pipeline.m`` 1,019,243 states in 137 s and ``sqe_messages.m``
+4,460,539 states in 81 s, neither with a violation (run eco-1).
 
 Both models were also run once at five commands, which takes longer than
 ``make model`` allows. ``sqe_messages.m`` with every property took 41,714,011
@@ -1145,8 +1156,20 @@ safety properties only 18,341,675 states in 802 s on one thread (run
 t-formal). Neither found a violation.
 
 The models leave out resets, the AXI4-Lite side, the slice's SRAM arbitration,
-the copy's staging banks and CRC arithmetic, and the exact level 1 grant timing,
-as ``formal/README.rst`` sets out. The known limit of the second review's case
-5 (reads of the same die and block as a write held at level 2 can fill a hold
-queue and stop C2 until the level falls) needs more commands than the models
-send and is covered by a directed run instead.
+the copy's staging banks and CRC arithmetic, and the exact grant timing, as
+``formal/README.rst`` sets out.
+
+Both models hold the throttle rule of release 1.2. At level 2 a program, host
+or copy, may issue only while a READ is held (in the hold queue, or at C2 while
+the hold queue is full), as a free choice, since grant timing is left out. The
+read liveness property has one exception: a READ that has entered the slice
+behind a program of its die and block waits while the level is 2 and no READ is
+held. It arises only in ``sqe_messages.m``, since ``sqe_pipeline.m`` does not
+order work inside the slice. Reads in the hold queue, at C2 and on their way to
+the slice must drain while the level stays at 2. With the first text of the
+rule, which counted only READs in the hold queue, both models found a READ
+stopped at C2 by a hold queue full of writes (sent while ``cmd_wr_ready`` was
+high) or of writes held for a copy, which started no grant and waited until the
+level fell; that is the review's case L1. With the rule of release 1.1 both
+models find a held READ that waits for good (28 steps after the rise in
+``sqe_messages.m``, 7 cycles in ``sqe_pipeline.m``).

@@ -144,6 +144,11 @@ begin
   return exists h: hold_t do hold[h].valid & hold[h].write endexists;
 end;
 
+function holds_read(): boolean;
+begin
+  return exists h: hold_t do hold[h].valid & !hold[h].write endexists;
+end;
+
 function has_room(die: die_t; write: boolean): boolean;
 begin
   if write then return occupancy[die] < WRITE_SLOTS; endif;
@@ -199,6 +204,13 @@ begin
          | !has_room(stream.die, stream_kind = WRITE);
 end;
 
+-- level 1 grant timing is left out, so level 1 is level 0 and a grant is a free choice. A read at C2
+-- counts as held while the hold queue is full, whether or not it needs an entry
+function program_allowed(): boolean;
+begin
+  return level = 0 | holds_read() | (stream.valid & stream_kind = READ & hold_count() = HOLD);
+end;
+
 function copy_admissible(): boolean;
 begin
   return free_entries() >= COPY_ENTRIES & !holds_write();
@@ -233,15 +245,6 @@ begin
   return SLOTS;
 end;
 
--- a read waits behind any older write of its die and block, a known limit at level two
-function behind_write(die: die_t; seq: seq_t): boolean;
-begin
-  return (exists h: hold_t do hold[h].valid & hold[h].write & hold[h].die = die & hold[h].seq < seq endexists)
-         | (exists i: 0..C3_DEPTH-1 do c3[i].valid & is_write(c3[i].op) & c3[i].die = die endexists)
-         | (exists s: slot_t do queue[die][s].valid & is_write(queue[die][s].op) endexists)
-         | (active[die].valid & is_write(active[die].op));
-end;
-
 function older_write(die: die_t; seq: seq_t): boolean;
 begin
   return (exists h: hold_t do hold[h].valid & hold[h].write & hold[h].die = die & hold[h].seq < seq endexists)
@@ -249,13 +252,20 @@ begin
          | (exists s: slot_t do queue[die][s].valid & queue[die][s].op = HOST_WRITE & queue[die][s].seq < seq endexists);
 end;
 
+-- a read in the slice behind a program of its die and block waits at level two while no read is held
+function read_waits(die: die_t; s: slot_t): boolean;
+begin
+  return level = 2 & !holds_read()
+         & exists j: slot_t do j < s & queue[die][j].valid & is_write(queue[die][j].op) endexists;
+end;
+
 function reads_drained(): boolean;
 begin
   return (forall d: die_t do forall s: slot_t do
-            queue[d][s].valid & queue[d][s].op = HOST_READ -> behind_write(d, queue[d][s].seq) endforall endforall)
-         & (forall i: 0..C3_DEPTH-1 do c3[i].valid & c3[i].op = HOST_READ -> behind_write(c3[i].die, c3[i].seq) endforall)
-         & (forall h: hold_t do hold[h].valid & !hold[h].write -> behind_write(hold[h].die, hold[h].seq) endforall)
-         & (stream.valid & stream_kind = READ -> behind_write(stream.die, stream.seq));
+            queue[d][s].valid & queue[d][s].op = HOST_READ -> read_waits(d, s) endforall endforall)
+         & (forall i: 0..C3_DEPTH-1 do c3[i].valid -> c3[i].op != HOST_READ endforall)
+         & (forall h: hold_t do hold[h].valid -> hold[h].write endforall)
+         & !(stream.valid & stream_kind = READ);
 end;
 
 function quiet(): boolean;
@@ -553,7 +563,7 @@ end;
 ruleset die: die_t do
 rule "slice issues"
   slice_awake & !active[die].valid & pick_slot(die) < SLOTS
-  & (!is_write(queue[die][pick_slot(die)].op) | level = 0)
+  & (!is_write(queue[die][pick_slot(die)].op) | program_allowed())
 ==>
 var
   slot: slot_t;

@@ -81,6 +81,10 @@ var
   copy_state: copy_state_t;
   copy_in_slice: boolean;
 
+  -- programs that the slice issued under the level-2 grant
+  issued: array [die_t] of boolean;
+  copy_issued: boolean;
+
 procedure clear_command(var command: command_t);
 begin
   undefine command;
@@ -118,6 +122,11 @@ begin
   return exists h: hold_t do hold[h].valid & hold[h].write endexists;
 end;
 
+function holds_read(): boolean;
+begin
+  return exists h: hold_t do hold[h].valid & !hold[h].write endexists;
+end;
+
 function in_pipe(kind: kind_t): boolean;
 begin
   return (skid_out.valid & skid_out.kind = kind) | (skid_spare.valid & skid_spare.kind = kind)
@@ -125,6 +134,12 @@ begin
 end;
 
 -- a write or copy still ahead in C0 to C2 can make the copy wait, so it counts as held
+-- a read at C2 counts as held while the hold queue is full, whether or not it needs an entry
+function read_stopped(): boolean;
+begin
+  return c1.valid & c1.kind = READ & hold_count() = HOLD;
+end;
+
 function copy_ready(): boolean;
 begin
   return free_entries() >= COPY_ENTRIES & !holds_write() & copy_state = CP_IDLE
@@ -194,12 +209,6 @@ end;
 function older_pending(die: die_t; block: block_t; seq: seq_t): boolean;
 begin
   return exists h: hold_t do hold[h].valid & hold[h].die = die & hold[h].block = block & hold[h].seq < seq endexists;
-end;
-
--- a read of the same die and block as a held write waits with it, a known limit at level two
-function behind_write(die: die_t; block: block_t): boolean;
-begin
-  return exists h: hold_t do hold[h].valid & hold[h].write & hold[h].die = die & hold[h].block = block endexists;
 end;
 
 function quiet(): boolean;
@@ -292,6 +301,8 @@ begin
   for i: 0..1 do undefine c3[i]; c3[i].valid := false; endfor;
   copy_state := CP_IDLE;
   copy_in_slice := false;
+  for d: die_t do issued[d] := false; endfor;
+  copy_issued := false;
 end;
 
 startstate "level latched at two"
@@ -317,6 +328,8 @@ begin
   for i: 0..1 do undefine c3[i]; c3[i].valid := false; endfor;
   copy_state := CP_IDLE;
   copy_in_slice := false;
+  for d: die_t do issued[d] := false; endfor;
+  copy_issued := false;
 end;
 
 -- thermal level
@@ -337,15 +350,18 @@ begin
 end;
 
 -- choice: 0 none, 1 to 4 read, 5 to 8 write, 9 copy, 10 oversize copy
--- finish: 0 none, 1 to 2 read of a die, 3 to 4 write of a die, 5 copy operation
-ruleset choice: 0..10; take: boolean; finish: 0..5 do
+-- finish: 0 none, 1 to 2 read of a die, 3 to 4 write of a die, 5 copy operation,
+-- 6 to 7 a write of a die issues at level 2, 8 the copy program issues at level 2
+ruleset choice: 0..10; take: boolean; finish: 0..8 do
 rule "clock"
   (choice = 0 | sent < CMDS)
   & (!latched | choice = 0 | (choice >= 5 & choice <= 8 -> wr_ready()))
   & (!latched | choice < 9 | copy_ready())
   & (finish = 0 | (finish <= 2 & slice_reads[finish-1] > 0)
-     | (finish >= 3 & finish <= 4 & slice_writes[finish-3] > 0 & level = 0)
-     | (finish = 5 & copy_in_slice & (copy_state = CP_READ_OUT | level = 0)))
+     | (finish >= 3 & finish <= 4 & slice_writes[finish-3] > 0 & (level = 0 | issued[finish-3]))
+     | (finish = 5 & copy_in_slice & (copy_state = CP_READ_OUT | level = 0 | copy_issued))
+     | (finish >= 6 & finish <= 7 & level = 2 & (holds_read() | read_stopped()) & slice_writes[finish-6] > 0 & !issued[finish-6])
+     | (finish = 8 & level = 2 & (holds_read() | read_stopped()) & copy_in_slice & copy_state = CP_PROG_OUT & !copy_issued))
   & (take -> c3[0].valid)
 ==>
 var
@@ -486,22 +502,28 @@ begin
     c3[1].valid := false;
   endif;
 
-  -- die completions free a slot
+  -- die completions free a slot, and a program issued under the grant completes later
   if finish >= 1 & finish <= 2 then
     slice_reads[finish-1] := slice_reads[finish-1] - 1;
     occupancy[finish-1] := occupancy[finish-1] - 1;
   elsif finish >= 3 & finish <= 4 then
     slice_writes[finish-3] := slice_writes[finish-3] - 1;
     occupancy[finish-3] := occupancy[finish-3] - 1;
+    issued[finish-3] := false;
   elsif finish = 5 then
     occupancy[copy_die()] := occupancy[copy_die()] - 1;
     copy_in_slice := false;
+    copy_issued := false;
     if copy_state = CP_READ_OUT then
       copy_state := CP_PROG_WAIT;
     else
       copy_state := CP_IDLE;
       for e: haz_t do undefine table[e]; table[e].valid := false; endfor;
     endif;
+  elsif finish >= 6 & finish <= 7 then
+    issued[finish-6] := true;
+  elsif finish = 8 then
+    copy_issued := true;
   endif;
 
   -- c1 and the c0 skid
@@ -582,7 +604,7 @@ liveness "work drains unless the level stays at two"
 
 liveness "reads drain at level two"
   forall d: die_t do slice_reads[d] = 0 endforall
-  & forall h: hold_t do hold[h].valid & !hold[h].write -> behind_write(hold[h].die, hold[h].block) endforall
-  & (c1.valid & c1.kind = READ -> behind_write(c1.die, c1.block))
-  & (skid_out.valid & skid_out.kind = READ -> behind_write(skid_out.die, skid_out.block))
-  & (skid_spare.valid & skid_spare.kind = READ -> behind_write(skid_spare.die, skid_spare.block));
+  & forall h: hold_t do hold[h].valid -> hold[h].write endforall
+  & !(c1.valid & c1.kind = READ)
+  & !(skid_out.valid & skid_out.kind = READ)
+  & !(skid_spare.valid & skid_spare.kind = READ);
