@@ -247,10 +247,10 @@ CI_EQUIV_WALL ?= 900
 # the system's Python, with pytest from the distribution's package
 TEST_PYTHON ?= /usr/bin/python3
 
-# the README's picture of the routed top (drawn by OpenROAD from the final DEF)
+# the README's picture of the routed top of release 1.2 (drawn by OpenROAD from the final DEF)
 .PHONY: picture
-picture: $(BUILD)/tarazed_sqe/6_final.odb
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/tarazed_sqe/6_final.def PNG=doc/images/tarazed_sqe_routed.png \
+picture: $(ECO_TOP)/6_final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_TOP)/6_final.def PNG=doc/images/tarazed_sqe_routed.png \
 		LEFS="$(MACRO_LEFS_tarazed_sqe)" openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 
 # every level rebuilt and signed off, partitions first, then the ECO of release 1.2 on the top of release 1.1,

@@ -140,3 +140,10 @@ eco-own-checks:
 	@status=0; for check in $(ECO_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; exit $$status
+
+# the ECO's cells in their places, for the README
+.PHONY: eco-picture
+eco-picture: $(ECO_TOP)/6_final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_TOP)/6_final.def PNG=doc/images/tarazed_sqe_eco.png PATTERN='eco12_*' \
+		AREA="0 70 110 105" LEFS="$(MACRO_LEFS_tarazed_sqe)" openroad -exit -no_init scripts/eco_picture.tcl \
+		> $(ECO)/picture.log 2>&1
