@@ -147,3 +147,20 @@ eco-picture: $(ECO_TOP)/6_final.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(ECO_TOP)/6_final.def PNG=doc/images/tarazed_sqe_eco.png PATTERN='eco12_*' \
 		AREA="0 70 110 105" LEFS="$(MACRO_LEFS_tarazed_sqe)" openroad -exit -no_init scripts/eco_picture.tcl \
 		> $(ECO)/picture.log 2>&1
+
+# The deck's parts on a window around the ECO's cells, in the streams of releases 1.1 and 1.2; a rule whose
+# markers grow must be of a stock class of the ECO's sign-off run. The sign-off draws a fifth of the die's
+# windows, which need not include the ECO's.
+ECO_DRC_BOX := 0 70 120 110
+ECO_DRC_STOCK ?= $(BUILD)/signoff/tarazed_sqe_eco-full/drc/violations.txt
+.PHONY: eco-drc-window
+eco-drc-window: eco
+	@mkdir -p $(ECO)/drc
+	python3 scripts/gds_window.py $(ECO_TOP)/views/tarazed_sqe.gds --box $(ECO_DRC_BOX) -o $(ECO)/drc/eco_window.gds
+	python3 scripts/gds_window.py $(BUILD)/tarazed_sqe/views/tarazed_sqe.gds --box $(ECO_DRC_BOX) -o $(ECO)/drc/release_window.gds
+	@for window in eco release; do \
+		$(MAKE) -j 4 --no-print-directory $(addprefix drc-part-,$(DRC_PARTS)) DRC_GDS=$(ECO)/drc/$${window}_window.gds \
+			DRC_OUT=$(ECO)/drc/$$window DRC_THREADS=1 $(foreach part,$(DRC_PARTS),DRC_THREADS_$(part)=1) || exit 1; \
+	done
+	python3 scripts/drc_compare.py --before $(foreach part,$(DRC_PARTS),$(ECO)/drc/release/$(part)/tarazed_sqe.lyrdb) \
+		--after $(foreach part,$(DRC_PARTS),$(ECO)/drc/eco/$(part)/tarazed_sqe.lyrdb) --stock $(ECO_DRC_STOCK)
