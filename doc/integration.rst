@@ -11,6 +11,16 @@ binding RAM and the thermal sensor ``u_tsense``. These notes give what the chip
 must provide and respect around it. Signals, formats, registers and the port
 delays of the block are in the interface specification (Ports, Port timing).
 
+The views handed off are those of release 1.2 (``make handoff``). Its top is
+release 1.1's routed top with an ECO in the throttle and router, and its
+partitions are those of release 1.1, so their views are unchanged. For the
+firmware the ECO changes one behaviour: at throttle level 2, while a READ is
+held in a hold queue (or waits at C2 for a full one), programs issue at the
+level-1 rate of ``RATE``, so that reads of blocks just written no longer stop
+the command stream until the die cools (interface specification, Throttle). A
+larger ``RATE`` lets fewer programs through at level 2 and lengthens, in
+proportion, the longest stop of the command stream that such reads can cause.
+
 Clocks
 ------
 

@@ -94,23 +94,26 @@ The synthesized counts of the sign-off runs replace the planned estimates:
      - Difference
    * - slice, each of four
      - 20,000
-     - 18,366
-     - -1,634
+     - 19,207
+     - -793
    * - copy partition
      - 22,000
      - 11,842
      - -10,158
    * - top, own logic
      - 12,000
-     - 25,154
-     - +13,154
+     - 24,350
+     - +12,350
    * - all levels
      - 114,000
-     - 110,460
-     - -3,540
+     - 113,020
+     - -980
 
-The partitions' counts come from run signoff-1 and the top's from signoff-2.
-The top's own logic is thus about 25,000 cells, twice its estimate. By register
+The counts are the sign-off's ``synth_cells`` of run signoff-13, the top's of
+release 1.2, whose patched RTL adds 71 cells to release 1.1's 24,279 (run
+signoff-12) and no register (6,876 in both). After the tree, repair and scan
+the routed top of release 1.2 holds 34,485 cells.
+The top's own logic is thus about 24,000 cells, twice its estimate. By register
 count in the 8-entry netlist of run size-2 (6,861 registers in all), its
 largest parts are the four hold queues with 2,176 (four entries each, holding
 the 128-bit command image with its masks and order flags), the completion

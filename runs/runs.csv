@@ -104,3 +104,11 @@ ir-3,2026-12-24,tarazed_sqe,8d56d7c build with more M8 straps (flow on main unch
 signoff-12-stopped,2026-12-24,all,710a0fe (make signoff from a clean checkout),sign-off,,,,,,,,stopped in the top's sign-off run once ir reported both drops passing and nothing failing under the pending row (the row must then be removed); both partitions SIGNOFF PASS before that
 signoff-12,2026-12-24,all,2e10d0d (make signoff from a clean checkout),sign-off,0.0462,0.000,0.0123,,0,5262.5,34419,SIGNOFF PASS at sqe_slice sqe_copy and tarazed_sqe with signoff/pending empty; top drop VDD 1.62% VSS 1.71%; every own check passes; flat func SS +34.8 ps and FF hold +8.7 ps; idle 14.4%; SLVT 8.1%; make limits without a miss; lock compared; 101 min
 drc-whole-13,2026-12-24,tarazed_sqe,710a0fe layout (stream equal to signoff-12's but for record dates),make drc-whole parts and summary,,,,,0,,,twelve parts and the latch-up reach on the whole die in 2 to 46 min each beside the sign-off run; 257 rules ran; 14 with stock markers only; 0 beyond the stock classes; no M8.S.8
+eco-1,2026-12-24,tarazed_sqe,f167750 + ECO (first patch),ECO stage,-0.044,-0.383,0.010,,0,5265.5,34461,first patch: 122 cells added and 80 removed as estimated; 207 nets routed again; the count's compare missed setup before repair; repair of the new cells with a 10 ps margin +0.012 and with 40 ps +0.048 (8 VT swaps)
+eco-1,2026-12-24,tarazed_sqe,f167750 + ECO (second patch),ECO stage,-0.007,-0.007,0.010,,0,5371.4,35657,READ waiting at C2 counted through the C2 hold decision: 1318 cells added (629 leaves); missed setup after repair; replaced by a term of registers only
+eco-1,2026-12-24,tarazed_sqe,16aab1b (release 1.2 patch),ECO stage,0.046,0.000,0.010,,0,5267.4,34485,146 added and 80 removed as estimated; 238 nets routed again; 8 cells resized by repair
+eco-frozen-1,2026-12-24,tarazed_sqe,first patch,sign-off frozen,,,,,,,,placement failed on the 80 removed cells; cells_added 122 removed 80 moved 0 nets_rerouted 291
+eco-frozen-2,2026-12-24,tarazed_sqe,release 1.2 patch,sign-off frozen,,,,,,,,PASS with the 80 removed cells excepted; cells_added 146 removed 80 resized 0 moved 0 nets_rerouted 327
+eco-early-1,2026-12-24,tarazed_sqe_eco,16aab1b,sign-off without bench coverage mutants gatesim,0.0454,0.000,0.0125,,0,5267.4,34485,every check run passed (frozen equiv rtl slack ir 1.71% drc lvs); goals failed only for bench figures that the run left out
+signoff-13,2026-12-24,all,d4d9c88 (make signoff from a clean checkout),sign-off,0.0454,0.000,0.0125,,0,5267.4,34485,release 1.2: SIGNOFF PASS at sqe_slice sqe_copy tarazed_sqe_eco (frozen; added 146 removed 80 moved 0 rerouted 327) and tarazed_sqe of 1.1; every own check on 1.2 passes; flat SS +34.4 ps FF hold +8.7 ps; idle 14.4%; SLVT 8.1%; case5 224 cycles against 2176
+eco-drc-window,2026-12-24,tarazed_sqe,d4d9c88 layouts of 1.1 and 1.2,deck parts on a 120 x 40 um window,,,,,0,,,281 rule runs on both windows; 10754 markers on 1.1 and 10760 on 1.2; the six more all M4.S.5 (stock)
