@@ -259,31 +259,31 @@ inside. At the sensor's pins the whole drop is at most 1%.
    * - top, sign-off analysis (each partition loaded at one pin row)
      - 2%
      - 1.62% VDD, 1.71% VSS (u_copy)
-     - signoff-12
+     - signoff-13
    * - top, at the partitions' pin landings
      - 2%
      - 1.62% (u_copy, VDD)
-     - signoff-12, ``make targets``
+     - signoff-13, ``make eco-targets``
    * - top, own instances
      - 2%
      - 1.24%
-     - signoff-12, ``make targets``
+     - signoff-13, ``make eco-targets``
    * - slice
      - 1%
      - 0.28%
-     - signoff-12
+     - signoff-13
    * - copy partition
      - 1%
      - 0.75%
-     - signoff-12
+     - signoff-13
    * - top and partition, summed at the worst pin
      - 3%
      - 2.37% (u_copy, VDD)
-     - signoff-12, ``make targets``
+     - signoff-13, ``make eco-targets``
    * - sensor pins, VDD and VSS
      - 1%
      - 0.45%, 0.24%
-     - signoff-12, ``make targets``
+     - signoff-13, ``make eco-targets``
 
 Power at TT, 0.7 V, 25 C:
 
@@ -298,22 +298,22 @@ Power at TT, 0.7 V, 25 C:
    * - slice, each
      - 15.67 mW
      - 4.39 mW
-     - signoff-12
+     - signoff-13
    * - copy partition
      - 58.31 mW
      - 26.30 mW
-     - signoff-12
+     - signoff-13
    * - block, partitions included
-     - 136.10 mW
+     - 136.11 mW
      - 132.6 mW
-     - signoff-12
+     - signoff-13
    * - top's own cells, binding RAM and sensor
      - 15.1 mW
      -
-     - signoff-12 less its partitions
+     - signoff-13 less its partitions
 
 Idle standard-cell power is 14.4% of full load over all levels, against 15%
-(signoff-12, ``make targets``).
+(signoff-13, ``make eco-targets``).
 Idle has empty queues with AXI4-Lite and the sensor live, and each partition
 stops its own clock at the root when it has no work. For drop analysis each
 256 x 128 SRAM takes 3 mW, each smaller SRAM 1 mW and the sensor 1 mW.
