@@ -52,3 +52,29 @@ tarazed_sqe-full,setup_slack_ns,0.046236
 tarazed_sqe-full,synth_cells,24279
 tarazed_sqe-full,timed_endpoints,33064
 tarazed_sqe-full,wire_length_um,484227
+tarazed_sqe_eco-full,bench_case5_c2_stop_cycles,272
+tarazed_sqe_eco-full,bench_case5_copy_hold_cycles,5236
+tarazed_sqe_eco-full,bench_case5_full_queue_c2_stop_cycles,211
+tarazed_sqe_eco-full,bench_case5_level_step_gap_cycles,65
+tarazed_sqe_eco-full,bench_case5_rate0_c2_stop_cycles,209
+tarazed_sqe_eco-full,bench_case5_residual_c2_stop_cycles,231
+tarazed_sqe_eco-full,bench_cmd_to_dieop_cycles,9
+tarazed_sqe_eco-full,bench_copy_in_words_per_kcycle,1000
+tarazed_sqe_eco-full,bench_copy_out_words_per_kcycle,1000
+tarazed_sqe_eco-full,bench_idle_end_ns,6015
+tarazed_sqe_eco-full,bench_idle_start_ns,409
+tarazed_sqe_eco-full,bench_workload_end_ns,16754
+tarazed_sqe_eco-full,bench_workload_start_ns,1598
+tarazed_sqe_eco-full,cell_area_um2,5267.4
+tarazed_sqe_eco-full,core_area_um2,119329
+tarazed_sqe_eco-full,die_area_um2,122364
+tarazed_sqe_eco-full,excepted_endpoints,88
+tarazed_sqe_eco-full,exceptions,14
+tarazed_sqe_eco-full,hold_slack_ns,0.012547
+tarazed_sqe_eco-full,max_delays_ns,3.111
+tarazed_sqe_eco-full,period_ns,1.111
+tarazed_sqe_eco-full,power_mw,136.107
+tarazed_sqe_eco-full,setup_slack_ns,0.045354
+tarazed_sqe_eco-full,synth_cells,24350
+tarazed_sqe_eco-full,timed_endpoints,33064
+tarazed_sqe_eco-full,wire_length_um,484915
