@@ -112,3 +112,4 @@ eco-frozen-2,2026-12-24,tarazed_sqe,release 1.2 patch,sign-off frozen,,,,,,,,PAS
 eco-early-1,2026-12-24,tarazed_sqe_eco,16aab1b,sign-off without bench coverage mutants gatesim,0.0454,0.000,0.0125,,0,5267.4,34485,every check run passed (frozen equiv rtl slack ir 1.71% drc lvs); goals failed only for bench figures that the run left out
 signoff-13,2026-12-24,all,d4d9c88 (make signoff from a clean checkout),sign-off,0.0454,0.000,0.0125,,0,5267.4,34485,release 1.2: SIGNOFF PASS at sqe_slice sqe_copy tarazed_sqe_eco (frozen; added 146 removed 80 moved 0 rerouted 327) and tarazed_sqe of 1.1; every own check on 1.2 passes; flat SS +34.4 ps FF hold +8.7 ps; idle 14.4%; SLVT 8.1%; case5 224 cycles against 2176; top of 1.1 +46.2 ps and +12.3 ps; lock compared; exit 0 in 168 min
 eco-drc-window,2026-12-24,tarazed_sqe,d4d9c88 layouts of 1.1 and 1.2,deck parts on a 120 x 40 um window,,,,,0,,,281 rule runs on both windows; 10754 markers on 1.1 and 10760 on 1.2; the six more all M4.S.5 (stock)
+release-13,2026-12-24,all,d4d9c88 on the build of signoff-13,signoff run --release,,,,,,,,SIGNOFF PASS at sqe_slice (29) sqe_copy (29) and tarazed_sqe_eco (31 with frozen and goals); lock compared
