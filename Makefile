@@ -57,8 +57,8 @@ include tools/tools.mk
 include formal/model.mk
 # the project's own checks: scan shift through the routed netlists, known controls after reset, flat timing
 include mk/checks.mk
-# release 1.2, a functional ECO on the routed top of release 1.1
-include mk/eco.mk
+# release 1.2 was an ECO on the routed top of release 1.1; its steps (mk/eco.mk, eco/) ran at commit 26a0969
+# and are no longer part of the build, since the tree holds the RTL of the current release
 # hand-off views of every level, with constraints that stand alone
 include mk/handoff.mk
 include mk/flat.mk
@@ -207,7 +207,7 @@ ci-model:
 # known controls after reset at every level, and the own checks on inputs that they must reject
 ci-checks:
 	$(MAKE) --no-print-directory xcheck xcheck-bad targets-bad drc-whole-bad latchup-reach-bad limits fresh-limit fresh-limit-bad \
-		eco-case5 eco-case5-frozen
+		case5
 
 ci-signoff: $(addprefix ci-signoff-,$(SIGNOFF_LEVELS))
 
@@ -247,36 +247,29 @@ CI_EQUIV_WALL ?= 900
 # the system's Python, with pytest from the distribution's package
 TEST_PYTHON ?= /usr/bin/python3
 
-# the README's picture of the routed top of release 1.2 (drawn by OpenROAD from the final DEF)
+# the README's picture of the routed top (drawn by OpenROAD from the final DEF)
 .PHONY: picture
-picture: $(ECO_TOP)/6_final.odb
-	QT_QPA_PLATFORM=offscreen DEF=$(ECO_TOP)/6_final.def PNG=doc/images/tarazed_sqe_routed.png \
+picture: $(BUILD)/tarazed_sqe/6_final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/tarazed_sqe/6_final.def PNG=doc/images/tarazed_sqe_routed.png \
 		LEFS="$(MACRO_LEFS_tarazed_sqe)" openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 
-# every level rebuilt and signed off, partitions first, then the ECO of release 1.2 on the top of release 1.1,
-# its sign-off and the idle power runs, the hand-off views of 1.2, and the project's own checks on the
-# assembled top of 1.2; the top of release 1.1 is signed off last. Every step runs, and the target fails if
-# any did
+# every level rebuilt and signed off, partitions first, then the idle power runs, the hand-off views and the
+# project's own checks; every step runs, and the target fails if any did
 SIGNOFF_OUT := $(BUILD)/signoff
 # one whole run at a time, each with most of the cores; the runs' figures go to runs/signoff.csv
 SIGNOFF_JOBS ?= 10
 SIGNOFF_RECORD ?= --record
-SIGNOFF_PARTITIONS := sqe_slice sqe_copy
-.PHONY: signoff release-checks
+.PHONY: signoff
 signoff:
 	$(MAKE) -j 2 sqe_slice-final sqe_copy-final
 	$(MAKE) tarazed_sqe-final
-	$(MAKE) eco
 	@status=0; \
-	for level in $(SIGNOFF_PARTITIONS); do \
+	for level in $(SIGNOFF_LEVELS); do \
 		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 		signoff run signoff/$$level.toml -D variant=idle --only power -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
-	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) release-checks || status=1; \
-	signoff run signoff/tarazed_sqe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
-	signoff run signoff/tarazed_sqe.toml -D variant=idle --only power -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 # targets that no single sign-off run measures, from the runs' reports and the final layouts. The made-up runs
@@ -300,17 +293,9 @@ targets-bad:
 	echo "$$out" | grep "ir top VDD"; echo "$$out" | grep -q "^FAIL  ir top VDD .*unparsed line" || { echo "targets read past an unparsed line"; status=1; }; \
 	if [ $$status -eq 0 ]; then echo "targets failed the bad reports, as they must"; fi; exit $$status
 
-# own-checks judges the top of release 1.1, release-checks the assembled top of release 1.2 (the partitions'
-# checks and the checks' bad inputs are the same for both)
 OWN_CHECKS := tarazed_sqe-route-check scan-shift scan-shift-bad xcheck xcheck-bad random-start targets targets-bad flat-timing flat-timing-bad \
-	sensor-measure sensor-measure-bad handoff-check-bad drc-whole-bad limits fresh-limit fresh-limit-bad
-RELEASE_CHECKS := sqe_slice-scan-shift sqe_copy-scan-shift scan-shift-bad sqe_slice-xcheck sqe_copy-xcheck xcheck-bad targets-bad \
-	flat-timing-bad sensor-measure-bad handoff-check-bad drc-whole-bad fresh-limit-bad $(ECO_OWN_CHECKS)
+	sensor-measure sensor-measure-bad handoff-check-bad drc-whole-bad limits fresh-limit fresh-limit-bad case5
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
-	done; exit $$status
-release-checks:
-	@status=0; for check in $(RELEASE_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; exit $$status

@@ -1,6 +1,11 @@
 Release 1.2 ECO
 ===============
 
+These steps ran at commit 26a0969 (``make eco`` and its checks from
+``mk/eco.mk``). Since then the tree holds the RTL of the release after 1.2, the
+patch is part of it, and the build no longer includes ``mk/eco.mk``; the files
+stay as the record of how release 1.2 was made.
+
 Release 1.2 changes the throttle's level 2 (specification, section Reads held
 at level 2) as a functional ECO on the routed top of release 1.1. The tree
 keeps the RTL, constraints and flow scripts of release 1.1, so ``make`` still

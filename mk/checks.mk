@@ -179,3 +179,10 @@ limits:
 	done; \
 	if ! grep -q '$(LIMITS_MISS)' $$log; then tail -5 $$log; status=1; fi; \
 	exit $$status
+
+# the top bench's run case5 alone (reads held at throttle level 2, with its figures)
+.PHONY: case5
+case5:
+	@mkdir -p $(CHECKS_OUT)
+	@$(call sim_run,tb/top/tarazed_sqe.f) +test=case5 +seed=1 > $(CHECKS_OUT)/case5.log 2>&1; status=$$?; \
+		grep -h '^FIGURE\|ERROR' $(CHECKS_OUT)/case5.log; tail -1 $(CHECKS_OUT)/case5.log; exit $$status

@@ -75,7 +75,10 @@ module sqe_router #(
 
   // counter events
   output logic                   command_event,
-  output logic                   hold_event
+  output logic                   hold_event,
+
+  // a READ in a hold queue, or at C2 for a slice whose hold queue is full, for the throttle's level 2
+  output logic                   read_held
 );
 
   import sqe_pkg::*;
@@ -311,6 +314,7 @@ module sqe_router #(
   logic [3:0] stream_lane;
   logic [3:0] direct;
   logic [3:0] lane_writes;
+  logic [3:0] lane_reads;
   logic [2:0] hold_count [4];
   logic       hazard;
 
@@ -457,6 +461,8 @@ module sqe_router #(
       .has_write(lane_writes[s])
     );
 
+    assign lane_reads[s] = |(held_valid & ~held_write) || (stream && c2_read && full);
+
     sqe_occupancy u_occupancy (
       .clk(clk),
       .rst_n(rst_n),
@@ -484,6 +490,7 @@ module sqe_router #(
   end
 
   assign hold_writes = |lane_writes;
+  assign read_held = |lane_reads;
 
   // C2 outcome
   always_comb begin

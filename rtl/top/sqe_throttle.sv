@@ -11,6 +11,7 @@ module sqe_throttle (
   input  logic [9:0]  threshold2,
   input  logic [9:0]  hysteresis,
   input  logic [15:0] rate,
+  input  logic        read_held,
   output logic [1:0]  level,
   output logic        prog_grant,
   output logic        prog_stop
@@ -61,21 +62,37 @@ module sqe_throttle (
   end
 
   // level in force
-  always_ff @(posedge clk) begin
-    if (!rst_n || !throttle_enable) begin
-      level <= 2'd0;
+  logic [1:0] level_next;
+
+  always_comb begin
+    if (!throttle_enable) begin
+      level_next = 2'd0;
     end else if (!enable_seen || fault || !code_valid) begin
-      level <= 2'd1;
+      level_next = 2'd1;
     end else begin
-      level <= thermal;
+      level_next = thermal;
     end
   end
 
-  // grants every rate cycles at level 1; held at level 0
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      level <= 2'd0;
+    end else begin
+      level <= level_next;
+    end
+  end
+
+  // grants every rate cycles at level 1, and at level 2 while a READ is held;
+  // held at level 0. The count restarts with each new level and no pulse
+  // comes in the cycle of a change, so the first grant of a level comes rate
+  // cycles after it begins.
   logic [15:0] interval;
+  logic        granting;
+
+  assign granting = (level == 2'd1) || ((level == 2'd2) && read_held);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || (level != 2'd1)) begin
+    if (!rst_n || !granting || (level_next != level)) begin
       interval <= 16'd1;
     end else if (interval >= rate) begin
       interval <= 16'd1;
@@ -89,8 +106,8 @@ module sqe_throttle (
       prog_grant <= 1'b0;
       prog_stop <= 1'b0;
     end else begin
-      prog_grant <= (level == 2'd0) || ((level == 2'd1) && (interval >= rate));
-      prog_stop <= (level == 2'd2);
+      prog_grant <= (level == 2'd0) || (granting && (interval >= rate) && (level_next == level));
+      prog_stop <= (level == 2'd2) && !read_held;
     end
   end
 

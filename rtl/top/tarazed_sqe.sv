@@ -282,6 +282,7 @@ module tarazed_sqe #(
   logic [38:0]  own_data;
   logic         command_event;
   logic         hold_event;
+  logic         read_held;
 
   sqe_router #(.HAZ_ENTRIES(HAZ_ENTRIES)) u_router (
     .clk(clk),
@@ -342,7 +343,8 @@ module tarazed_sqe #(
     .cmd_copy_ready(cmd_copy_ready),
     .cmd_wr_ready(cmd_wr_ready),
     .command_event(command_event),
-    .hold_event(hold_event)
+    .hold_event(hold_event),
+    .read_held(read_held)
   );
 
   // completions
@@ -528,6 +530,7 @@ module tarazed_sqe #(
     .threshold2(threshold2),
     .hysteresis(hysteresis),
     .rate(rate),
+    .read_held(read_held),
     .level(level),
     .prog_grant(prog_grant),
     .prog_stop(prog_stop)

@@ -51,6 +51,11 @@ package tb_sqe_scoreboard_pkg;
   int program_count [4];
   int program_total = 0;
   int read_total = 0;
+  int level2_programs [4];
+
+  // host reads taken and not yet issued, and the last cycle in which one issued
+  int reads_waiting = 0;
+  longint last_read_issue = -1000;
 
   // copies
   int copy_total = 0;
@@ -99,6 +104,7 @@ package tb_sqe_scoreboard_pkg;
     rec_sent.delete();
     rec_die_status.delete();
     outstanding = 0;
+    reads_waiting = 0;
     for (int d = 0; d < 128; d++) begin
       die_busy[d] = 0;
       die_order[d].delete();
@@ -135,6 +141,7 @@ package tb_sqe_scoreboard_pkg;
     for (int s = 0; s < 4; s++) begin
       probe_count[s] = 0;
       program_count[s] = 0;
+      level2_programs[s] = 0;
     end
     copy_total = 0;
     scoreboard_clear();
@@ -377,6 +384,9 @@ package tb_sqe_scoreboard_pkg;
       if (c.opcode != OPC_PROGRAM) begin
         slice_pending_other[c.die[6:5]]++;
       end
+      if (c.opcode == OPC_READ) begin
+        reads_waiting++;
+      end
     end
     if (c.kind == KIND_COPY) begin
       copy_sent[c.copy] = at;
@@ -407,12 +417,18 @@ package tb_sqe_scoreboard_pkg;
     program_times[slice].push_back(at);
     program_count[slice]++;
     program_total++;
+    // at level 2 a program needs a held read, seen here as a host read not yet issued. One issued in the
+    // previous cycle still counts, for the cycle of slack that the rule allows.
     if (throttle_mode == 2) begin
-      fail($sformatf("slice %0d issued a program at throttle level 2", slice));
+      level2_programs[slice]++;
+      if (reads_waiting == 0 && at - last_read_issue > 1) begin
+        fail($sformatf("slice %0d issued a program at throttle level 2 with no host read waiting", slice));
+      end
     end
-    if (throttle_mode == 1 && program_history[slice][0] >= 0 && at - program_history[slice][0] < throttle_rate) begin
-      fail($sformatf("slice %0d issued three programs within %0d cycles at level 1 (cycles %0d, %0d, %0d)",
-                     slice, throttle_rate, program_history[slice][0], program_history[slice][1], at));
+    if ((throttle_mode == 1 || throttle_mode == 2) && program_history[slice][0] >= 0 &&
+        at - program_history[slice][0] < throttle_rate) begin
+      fail($sformatf("slice %0d issued three programs within %0d cycles at level %0d (cycles %0d, %0d, %0d)",
+                     slice, throttle_rate, throttle_mode, program_history[slice][0], program_history[slice][1], at));
     end
     program_history[slice][0] = program_history[slice][1];
     program_history[slice][1] = at;
@@ -533,6 +549,10 @@ package tb_sqe_scoreboard_pkg;
       slice_pending[c.die[6:5]]--;
       if (c.opcode != OPC_PROGRAM) begin
         slice_pending_other[c.die[6:5]]--;
+      end
+      if (c.opcode == OPC_READ) begin
+        reads_waiting--;
+        last_read_issue = at;
       end
       latency = int'(at - rec_sent[key]);
       if (c.probe) begin
