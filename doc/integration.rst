@@ -62,8 +62,9 @@ Reset
 synchronizes it in each domain, so the chip needs no synchronizer of its own.
 Hold it low for at least four ``sens_clk`` periods (160 ns) with all three
 clocks running, so that the sensor domain sees the reset as well. The core
-leaves reset two ``clk`` edges after the release and every ready rises two
-cycles later. An AXI4-Lite transaction in flight at reset gets no response and
+leaves reset two ``clk`` edges after the release, and ``cmd_ready`` is first
+high after the third (the other readies are in the interface specification,
+section Resets). An AXI4-Lite transaction in flight at reset gets no response and
 must be restarted by the master. The partitions take the core synchronizer's
 output. In ``func`` mode ``rst_n`` has no hold check,
 and its delay to both synchronizers is bounded to one core period.

@@ -279,8 +279,8 @@ Copy
 ~~~~
 
 A COPY (opcode 0x10) is beat 0, then beat 1, then ceil(count / 2) list beats,
-all with the same ``cmd_qid`` and back to back on the stream. The front end
-sends nothing between them. Only beat 0 carries an opcode.
+all with the same ``cmd_qid``. Idle cycles may fall between the beats, but no
+other command may. Only beat 0 carries an opcode.
 
 .. list-table::
    :header-rows: 1
@@ -447,17 +447,22 @@ Host command flow
 ``cmd_ready`` is registered. It is low in reset, for the two cycles after, for
 one cycle for each AXI4-Lite access to the binding table, and while C0 is full
 because C2 stops. C2 stops when a command needs a full hold queue, when the C3
-skid of its target is full, or while a COPY waits for admission.
+skid of its target is full, while a COPY waits for admission, or while a
+completion of the top's own (INVALID or COPY_RANGE) cannot be handed to the
+completion merge, which happens after a few of them while ``cmd_cpl_ready``
+stays low.
 
-``cmd_copy_ready`` is high while at least four hazard entries are free, the
-list RAM has 128 free entries, no hold queue holds a PROGRAM or ERASE, and no
+``cmd_copy_ready`` is high while fewer than four copies are live, at least
+four hazard entries are free, the list RAM has 128 free entries, no hold queue
+holds a PROGRAM or ERASE, and no
 COPY, PROGRAM or ERASE is in C0 to C2 (a COPY waiting at C2 included). A COPY
 whose beat 0 is accepted while it is high is admitted when beat 0 reaches C2. A
 COPY sent while it is low may wait at C2 and stop the stream until it is
 admitted, and no later COPY is admitted ahead of it.
 
-``cmd_wr_ready`` is high while every hold queue has at least one free entry
-more than the number of READ, PROGRAM and ERASE commands in C0 to C2. A
+``cmd_wr_ready`` is registered. It is high in the cycle after every hold queue
+had at least one free entry more than the host commands in C0, those in C1 and
+C2 bound for its slice, and one more while ``cmd_ready`` was high. A
 PROGRAM or ERASE accepted while it is high never stops C2. One accepted while it
 is low may stop C2 until room appears.
 
@@ -468,7 +473,8 @@ operation time (release 1.2; the conditions of the bound are in the
 specification, section Reads held at level 2). In release 1.1 such a stop
 lasted until the level fell.
 
-For a READ, PROGRAM or ERASE on an idle, empty die with nothing else pending,
+For a READ, PROGRAM or ERASE on an idle, empty die with nothing else pending
+(``cmd_cpl_ready`` high, so that no completion of the top's own stops C2),
 ``dop<s>_valid`` rises nine cycles after the cycle of the command handshake.
 A command that meets copy operations or hold releases at the merge reaches its
 die operation within ten cycles. ``cmd_to_dieop_cycles`` is the largest such
@@ -494,8 +500,9 @@ Where requests meet
      - The read takes a bubble in the same way and returns the binding as
        left by every write whose bubble came earlier.
    * - AXI4-Lite write and read of one binding entry
-     - They are served in the order of their handshakes on ``axi_clk``. A read
-       accepted after a write's response returns the written value.
+     - A read accepted after the write's response returns the written value.
+       A read outstanding at the same time as the write returns the old or the
+       written value (order free).
    * - PROGRAM or ERASE and a copy's source or destination range
      - A write accepted after the copy's beat 0 (same die, block in range) is
        held and issues only after every copy that covered it at C2 has
@@ -646,12 +653,13 @@ synchronous path.
      - RATE
      - RW
      - 64
-     - [15:0] N, cycles between grants at level 1, and at level 2 while a READ is held
+     - [15:0] N, cycles between grants at level 1, and at level 2 while a READ is held.
+       A write takes effect at once, since the running count is compared with the new value
    * - 0x030
      - CNT_CMD
      - RO
      - 0
-     - commands accepted, a COPY counted once
+     - commands that left C2, a COPY counted once
    * - 0x034
      - CNT_HOLD
      - RO
@@ -684,13 +692,15 @@ binding RAM is not initialized, so software writes every entry it uses.
 ``clk``. Software waits for it to read 0 before it writes ``TRIM``. A TRIM
 write while the synchronized enable is high is stored and reaches the sensor at
 the next disable. ``code_valid`` is 1 once a code has been accepted since the
-last enable. ``sens_fault`` is set when no strobe arrives for 9,216 ``clk``
+last enable, and 0 while ``sens_en_sync`` is 0, so a disable clears it.
+``STATUS.level`` follows ``sens_en_sync`` one cycle later, so one read can
+show ``sens_en_sync`` = 0 with the old level. ``sens_fault`` is set when no strobe arrives for 9,216 ``clk``
 cycles while the synchronized enable is high, and is cleared by writing
 ``sens_en`` = 0.
 
 A counter read returns the count of the ``clk`` cycle in which the read is
-sampled. ``CNT_CMD`` counts at the handshake of every one-beat command (an
-invalid opcode included) and of every COPY beat 0. ``CNT_HOLD`` counts when
+sampled. ``CNT_CMD`` counts every one-beat command (an invalid opcode included) and
+every COPY beat 0 as it leaves C2. ``CNT_HOLD`` counts when
 a command enters a hold queue. ``CNT_CRC_ERR`` counts every failing sector of
 every page that arrives, also pages dropped after a copy's first failure, and
 sectors failing at drain. ``CNT_DEC_ERR`` counts every arriving page with
@@ -710,7 +720,11 @@ Resets
    * - Reset
      - Seen at the ports
    * - ``rst_n`` low (core and AXI)
-     - Every ready is low (``cmd_ready``, ``cmd_copy_ready``,
+     - Hold ``rst_n`` low for at least four ``sens_clk`` periods with
+       ``sens_clk`` running. Readies and valids can stay high up to the fourth
+       ``clk`` edge after ``rst_n`` falls, and a transfer at one of those
+       edges completes (the channel-side reset rule below discards it). After
+       the fourth edge every ready is low (``cmd_ready``, ``cmd_copy_ready``,
        ``cmd_wr_ready``, ``cpl<s>_ready``, ``cpi_ready`` and the AXI readies),
        and every valid is low (``cmd_cpl_valid``, ``dop<s>_valid``,
        ``cpo_valid``, ``axil_bvalid``, ``axil_rvalid``). Registers, counters,
@@ -719,14 +733,23 @@ Resets
    * - release of ``rst_n``
      - The core leaves reset two ``clk`` edges after the release, the AXI
        domain one ``axi_clk`` edge after the core and the sensor domain two
-       ``sens_clk`` edges after the release. Readies rise two cycles after
-       their domain leaves reset.
+       ``sens_clk`` edges after the release. Counted in ``clk`` edges after the
+       release, ``cmd_ready`` and ``cmd_wr_ready`` are first high after the
+       third, ``cmd_copy_ready`` and ``cpl<s>_ready`` after the fourth,
+       ``cpi_ready`` after the fifth, and the AXI readies after the sixth or
+       seventh, depending on the phase of ``axi_clk`` (top bench run ``resets``).
    * - AXI4-Lite transaction in flight at reset
      - It gets no response, and the master restarts it after the reset.
    * - sensor domain alone
-     - The sensor is disabled, no code is taken, the watchdog stops and
-       ``STATUS.sens_en_sync`` reads 0. The throttle applies level 1 if
-       ``throttle_en`` is set. Nothing else changes.
+     - For the two ``sens_clk`` edges by which its release trails the
+       core's, the sensor is disabled, no code is taken, the watchdog stops
+       and ``STATUS.sens_en_sync`` reads 0. The throttle applies level 1 if
+       ``throttle_en`` is set. Nothing else changes. The sensor domain's flops
+       reset only while ``sens_clk`` runs. With ``sens_clk`` stopped through a
+       reset, or idle from power-up, they keep their state
+       (``STATUS.sens_en_sync`` can read 1 with ``CTRL`` = 0, and after
+       ``sens_en`` is set the watchdog can set ``sens_fault``) until
+       ``sens_clk`` runs.
    * - AXI domain alone
      - Does not occur, because the AXI domain is reset only with the core.
    * - core domain alone

@@ -59,7 +59,9 @@ Sizes
      - Meaning
    * - ``HAZ_ENTRIES``
      - 8
-     - hazard-table entries (accepted range 8 to 24; started at 16)
+     - hazard-table entries (accepted range 8 to 24; started at 16). At most
+       four copies are live with four entries each, so entries above 16 are
+       never used
    * - ``SLOTS``
      - 8
      - command slots of a die (256 a slice)
@@ -168,12 +170,16 @@ The partitions receive the core synchronizer's output and keep no synchronizer
 of their own. Every ready at every port is low while the logic behind it is in
 reset and for two cycles of the partition after.
 
-The sensor domain alone is in reset when ``sens_clk`` is stopped or slow while
-``rst_n`` pulses, and for the two ``sens_clk`` edges by which its release
-trails the core's. During that time the synchronized enable is low, so the
-sensor is disabled, no code is taken and the strobe watchdog does not run. The
-throttle then applies level 1 if ``CTRL.throttle_en`` is set, as for a disabled
-sensor. A sensor-domain reset changes nothing else.
+``rst_n`` must stay low for at least four ``sens_clk`` periods with
+``sens_clk`` running, so that the sensor domain is reset too. Because its flops
+reset synchronously, the sensor domain is reset only while ``sens_clk`` runs.
+With ``sens_clk`` stopped through a reset, or idle from power-up, its flops keep
+their state until ``sens_clk`` runs. The sensor domain alone is in reset for the
+two ``sens_clk`` edges by which its release trails the core's. During that time
+the synchronized enable is low, so the sensor is disabled, no code is taken and
+the strobe watchdog does not run. The throttle then applies level 1 if
+``CTRL.throttle_en`` is set, as for a disabled sensor. A sensor-domain reset
+changes nothing else.
 
 Before ``rst_n`` is released, the channel controllers and the host front end
 must discard every die operation, completion and copy page from before the
@@ -284,8 +290,10 @@ die and block is in the queue. Of the entries that may leave, the oldest
 leaves, one a cycle. The queue is not first in, first out across dies and
 blocks, because a write held at throttle level 2 must not block a read behind
 it (see Formal models). C2 stops only when the command needs the hold queue and
-it is full, when the target C3 skid is full, or when a copy waits for
-admission.
+it is full, when the target C3 skid is full, when a copy waits for admission,
+or when a completion of the top's own (INVALID or COPY_RANGE) cannot be handed
+to the completion merge, which happens after a few of them while
+``cmd_cpl_ready`` stays low.
 
 Per-die occupancy (0 to 8 for each of 128 dies) lives in the top. It rises
 when a slice's C3 skid accepts a command for the die, from the stream, a hold
@@ -299,8 +307,9 @@ programs and erases, and two always stay for reads.
 
 A COPY is checked for validity at C2. A copy that fails completes at once with
 COPY_RANGE and takes no hazard entry, and its later beats are dropped. A valid
-copy is admitted when at least four entries are free, the list RAM has 128 free
-entries and no hold queue holds a PROGRAM or ERASE. It then takes one entry for
+copy is admitted when fewer than four copies are live, at least four entries
+are free, the list RAM has 128 free entries and no hold queue holds a PROGRAM
+or ERASE. It then takes one entry for
 its destination range and one for each source range. A copy that cannot be
 admitted waits at C2 and stops the stream, and no later copy is admitted ahead
 of it. Because no write is held at admission, a held write can never be
@@ -310,9 +319,10 @@ leaves only when all of them have retired.
 ``cmd_copy_ready`` is high while the admission condition holds and, in
 addition, no COPY and no host PROGRAM or ERASE is in C0 to C2. A copy sent
 while it is high is then admitted in its first C2 cycle. ``cmd_wr_ready`` is
-high while every hold queue has room for one more command beyond every host
-command in C0 to C2, reads included. A write sent while it is high therefore
-never stops C2. Both are registered.
+high in the cycle after every hold queue had at least one free entry more than
+the host commands in C0, those in C1 and C2 bound for its slice, and one more
+while ``cmd_ready`` was high. A write sent while it is high therefore never
+stops C2. Both are registered.
 
 Merge and latency
 -----------------
@@ -356,7 +366,8 @@ command ahead of it at most one. For a READ, an ERASE, or a PROGRAM at throttle
 level 0, sent to an empty die (the requirement's idle die),
 ``cmd_to_dieop_cycles`` is at most 10 when ``dop_ready`` is high, no command
 ahead of it in C0 to C2 was stopped (a full hold queue, a full C3 skid, a
-waiting copy, or copy list beats, which the loader takes one every two cycles).
+waiting copy, a completion of the top's own that the completion merge cannot
+take, or copy list beats, which the loader takes one every two cycles).
 A command held in a hold queue, or stopped at C2 itself, is not a case of this
 bound. Completions of other dies of the slice do not delay it at C5, nor do
 back-to-back commands to one die, nor a command ahead of it for a busy die. A
@@ -555,8 +566,8 @@ and the slice bench's run ``mixed`` reports the rate that this allows.
 
 The program credit is one bit. ``prog_grant`` sets it, a program issue clears
 it, and ``prog_stop`` clears it with priority. A grant in the cycle of an issue
-leaves it set. ``prog_wait`` is high in a cycle in which nothing issued and at
-least one die's candidate was a PROGRAM without credit.
+leaves it set. ``prog_wait`` is high in the cycle after one in which the slice
+had a PROGRAM as its only eligible work and no credit.
 
 Copy partition
 --------------
@@ -571,7 +582,8 @@ marks the first entry that lies outside all of them.
 
 The walker issues the source READ of each list entry in list order, with the
 copy flag and the tag ``{copy id, list index}``, as long as a page buffer is
-free for the page. It stops at the first entry that the loader marked, and at
+free for the page. It may issue an entry's READ as soon as the loader has
+written the entry, before the copy's last list beat is taken. It stops at the first entry that the loader marked, and at
 the first page that fails. Source pages return on ``cpi_*`` in the order of
 their reads.
 
