@@ -632,6 +632,12 @@ module tb_sqe_copy;
       if (page_programmed[c][index]) begin
         fail($sformatf("copy %0d second destination program for list index %0d", c, index));
       end
+      for (int j = 0; j < index; j++) begin
+        if (!page_programmed[c][j]) begin
+          fail($sformatf("copy %0d destination program for list index %0d before that of index %0d", c, index, j));
+          break;
+        end
+      end
       if (die != dest_die[c] || block != dest_lo[c] + (position >> 8) || page != (position & 255)) begin
         fail($sformatf("copy %0d program %0d at die %0d block %0d page %0d, expected die %0d block %0d page %0d",
                        c, index, die, block, page, dest_die[c], dest_lo[c] + (position >> 8), position & 255));
@@ -701,6 +707,15 @@ module tb_sqe_copy;
       if (page_drained[c][i] && !page_programmed[c][i]) begin
         fail($sformatf("copy %0d retired without programming page %0d, which ended good on cpo", c, i));
       end
+      if (i >= fail_first[c] && (page_drained[c][i] || page_programmed[c][i])) begin
+        fail($sformatf("copy %0d ended page %0d good on cpo or programmed it, though page %0d failed before it", c, i, fail_first[c]));
+      end
+    end
+    for (int k = drain_order_copy.size() - 1; k >= 0; k--) begin
+      if (drain_order_copy[k] == c) begin
+        drain_order_copy.delete(k);
+        drain_order_index.delete(k);
+      end
     end
     if (pages_in[c] != reads_issued[c]) begin
       fail($sformatf("copy %0d retired with %0d of its %0d source pages still on cpi", c, reads_issued[c] - pages_in[c], reads_issued[c]));
@@ -724,6 +739,7 @@ module tb_sqe_copy;
     logic [127:0] expected;
     int c;
     int index;
+    int position;
     if (drain_word == 0) begin
       c = find_copy(cpo_tag[15:8]);
       index = int'(cpo_tag[7:0]);
@@ -731,19 +747,19 @@ module tb_sqe_copy;
         fail($sformatf("cpo page with tag %h belongs to no running copy", cpo_tag));
         drain_copy = -1;
       end else begin
-        while (drain_order_copy.size() > 0 && !(drain_order_copy[0] == c && drain_order_index[0] == index)) begin
-          if (expected_status(drain_order_copy[0]) == ST_SUCCESS && range_bad_index[drain_order_copy[0]] < 0) begin
-            fail($sformatf("copy %0d page %0d passed its checks but was skipped on cpo", drain_order_copy[0], drain_order_index[0]));
+        position = -1;
+        for (int k = 0; k < drain_order_copy.size(); k++) begin
+          if (drain_order_copy[k] == c && drain_order_index[k] == index) begin
+            position = k;
+            break;
           end
-          void'(drain_order_copy.pop_front());
-          void'(drain_order_index.pop_front());
         end
-        if (drain_order_copy.size() == 0) begin
+        if (position < 0) begin
           fail($sformatf("cpo sends copy %0d page %0d, which did not arrive whole and clean on cpi", c, index));
           drain_copy = -1;
         end else begin
-          void'(drain_order_copy.pop_front());
-          void'(drain_order_index.pop_front());
+          drain_order_copy.delete(position);
+          drain_order_index.delete(position);
           drain_copy = c;
           drain_index = index;
           if (page_in_end[c][index] >= cycle) begin
@@ -751,6 +767,13 @@ module tb_sqe_copy;
           end
           if (index >= fail_first[c]) begin
             fail($sformatf("copy %0d page %0d drained after page %0d failed, which drops every later page", c, index, fail_first[c]));
+          end else begin
+            for (int j = 0; j < index; j++) begin
+              if (!page_drained[c][j]) begin
+                fail($sformatf("copy %0d page %0d drained before page %0d of its list ended good on cpo", c, index, j));
+                break;
+              end
+            end
           end
         end
       end
@@ -1395,10 +1418,11 @@ module tb_sqe_copy;
   endtask
 
   // failures that arrive behind a failure later in the list, around list index 32 and at
-  // indices with bit 1 set, with failed destination programs before and after them
+  // indices with bit 1 set, with failed destination programs before and after them. In the
+  // last three copies a clean page overtakes a page that fails or passes, and it must wait
   task automatic test_order();
     // count, page overtaken by the next one on cpi, crc page, uncorrectable page, failed program
-    int plan [10][5] = '{
+    int plan [13][5] = '{
       '{36, 31, 32, 31, 4},
       '{40, 33, 34, 33, 2},
       '{36, 31, 31, 32, 30},
@@ -1408,16 +1432,19 @@ module tb_sqe_copy;
       '{8, 2, 2, 3, 6},
       '{12, 1, 2, 1, 10},
       '{6, 2, 3, 2, 1},
-      '{5, 1, 1, 2, 0}
+      '{5, 1, 1, 2, 0},
+      '{4, 0, -1, 0, -1},
+      '{6, 2, 2, -1, 4},
+      '{5, 1, -1, -1, -1}
     };
-    int planned [10];
+    int planned [13];
     op_ready_percent = 90;
     cpi_gap_percent = 1;
     cpo_gap_percent = 1;
     early_read_percent = 30;
     program_delay_min = 10;
     program_delay_max = 50;
-    for (int k = 0; k < 10; k++) begin
+    for (int k = 0; k < 13; k++) begin
       planned[k] = make_copy(plan[k][0]);
       plan_order(planned[k], plan[k][1], plan[k][2], plan[k][3], plan[k][4]);
       host_queue.push_back(planned[k]);
@@ -1432,7 +1459,7 @@ module tb_sqe_copy;
     end
     wait_retired(300000);
 
-    for (int k = 0; k < 10; k++) begin
+    for (int k = 0; k < 13; k++) begin
       if (plan[k][1] >= 0 && !swap_done[planned[k]]) begin
         fail($sformatf("copy %0d page %0d was never overtaken by page %0d on cpi", planned[k], plan[k][1], plan[k][1] + 1));
       end

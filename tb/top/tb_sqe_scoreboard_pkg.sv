@@ -613,6 +613,16 @@ package tb_sqe_scoreboard_pkg;
       if (copy_good_cycle[n][index] < 0 || copy_good_cycle[n][index] >= at) begin
         fail($sformatf("copy %0d programmed entry %0d before its page left with page_good", n, index));
       end
+      if (copy_fault_index[n] >= 0 && index > copy_fault_index[n]) begin
+        fail($sformatf("copy %0d programmed entry %0d, which follows its failing entry %0d", n, index,
+                       copy_fault_index[n]));
+      end
+      for (int j = 0; j < index; j++) begin
+        if (!copy_program_seen[n][j]) begin
+          fail($sformatf("copy %0d programmed entry %0d before entry %0d", n, index, j));
+          break;
+        end
+      end
     end
   endfunction
 
@@ -769,6 +779,17 @@ package tb_sqe_scoreboard_pkg;
       fail($sformatf("copy %0d drained entry %0d, whose page failed its checks", n, index));
     end
     k = copy_words_out[n][index];
+    if (k == 0) begin
+      if (copy_fault_index[n] >= 0 && index > copy_fault_index[n]) begin
+        fail($sformatf("copy %0d drained entry %0d, which follows its failing entry %0d", n, index, copy_fault_index[n]));
+      end
+      for (int j = 0; j < index; j++) begin
+        if (copy_good_cycle[n][j] < 0) begin
+          fail($sformatf("copy %0d drained entry %0d before entry %0d left with page_good", n, index, j));
+          break;
+        end
+      end
+    end
     if (k >= PAGE_WORDS) begin
       fail($sformatf("copy %0d entry %0d: more than a page out", n, index));
       return;

@@ -2776,6 +2776,10 @@ module tb_tarazed_sqe;
       end
       wait_copy(n, 12000);
     end
+
+    // a page that comes back ahead of an earlier page of its list
+    copies_overtaken(1);
+    copies_overtaken(0);
   endtask
 
   // cycle in which a command was taken, while it is outstanding
@@ -3056,6 +3060,70 @@ module tb_tarazed_sqe;
     if (slowest > (busy_rivals ? 10 : 9)) begin
       fail($sformatf("release burst in slice %0d %0s busy dies: a read to an idle, empty die took %0d cycles, more than %0d",
                      slice, busy_rivals ? "with" : "without", slowest, busy_rivals ? 10 : 9));
+    end
+  endtask
+
+  // a copy of two entries whose first source die is busy with a long host
+  // read, so that the read of entry 1 issues first and its clean page comes
+  // back on cpi ahead of that of entry 0. When entry 0 is uncorrectable, neither
+  // page may leave with page_good nor be programmed, and the copy completes with
+  // COPY_DECODE. When both pass, both drain and program in list order.
+  task automatic copies_overtaken(bit first_fails);
+    int n;
+    int busy_die;
+    int late_die;
+    longint read_at [2];
+    command_t busy_read;
+    watchdog_cycles = cycle + 20000;
+    busy_die = first_fails ? 14 : 15;
+    late_die = first_fails ? 46 : 47;
+    busy_read = host_command(OPC_READ, busy_die, 700, 0, GATE_NONE);
+    die_latency[busy_die] = 6000;
+    send(busy_read);
+    while (!die_busy[busy_die]) begin
+      @(posedge clk);
+    end
+    die_latency[busy_die] = 0;
+
+    n = copy_new(7'(busy_die), 12'd710, 8'd0, 2, 7'd110, first_fails ? 12'd720 : 12'd730, 8'd0);
+    copy_nsrc[n] = 2;
+    copy_src_die[n][1] = 7'(late_die);
+    copy_src_lo[n][1] = 12'd711;
+    copy_src_hi[n][1] = 12'd711;
+    copy_entry[n][1] = source_address(7'(late_die), 12'd711, 8'd0);
+    if (first_fails) begin
+      fault_decode[int'(copy_entry[n][0])] = 3;
+    end
+    copy_finish(n);
+    if (copy_expect[n] != (first_fails ? ST_COPY_DECODE : ST_SUCCESS)) begin
+      fail("bench: outcome of the overtaken copy not set up");
+    end
+    send_copy(n, first_fails ? 136 : 137, GATE_COPY);
+    read_at = '{-1, -1};
+    while (!copy_retired[n]) begin
+      @(posedge clk);
+      for (int i = 0; i < 2; i++) begin
+        if (read_at[i] < 0 && copy_read_seen[n][i]) begin
+          read_at[i] = cycle;
+        end
+      end
+      if (cycle > watchdog_cycles - 100) begin
+        break;
+      end
+    end
+    wait_quiet(4000, "overtaken copy");
+    $display("overtaken copy, entry 0 %0s: reads of entries 0 and 1 at cycles %0d and %0d, pages left with page_good at %0d and %0d, programs %b %b",
+             first_fails ? "uncorrectable" : "clean", read_at[0], read_at[1], copy_good_cycle[n][0],
+             copy_good_cycle[n][1], copy_program_seen[n][0], copy_program_seen[n][1]);
+    if (read_at[1] < 0 || (read_at[0] >= 0 && read_at[0] <= read_at[1])) begin
+      fail("bench: the read of entry 1 did not go out ahead of that of entry 0 as intended");
+    end
+    if (first_fails) begin
+      if (copy_good_cycle[n][1] >= 0 || copy_program_seen[n][1]) begin
+        fail($sformatf("copy %0d: entry 1 left with page_good or was programmed, though entry 0 failed", n));
+      end
+    end else if (!copy_program_seen[n][0] || !copy_program_seen[n][1] || copy_good_cycle[n][1] <= copy_good_cycle[n][0]) begin
+      fail($sformatf("copy %0d: entries 0 and 1 not both drained and programmed in list order", n));
     end
   endtask
 
