@@ -13,6 +13,9 @@ module sqe_copy_drain
   input  logic [1:0][3:0][31:0] page_crc,
   input  logic [3:0][7:0]       slot_fail_index,
   input  logic [2:0]            program_count,
+  input  logic                  read_issue,
+  input  logic [1:0]            read_slot,
+  input  logic [6:0]            read_index,
   output logic                  release_valid,
   output logic                  drain_active,
   output logic                  drain_buffer,
@@ -50,6 +53,10 @@ module sqe_copy_drain
   localparam int BUFFER = 3;
 
   logic       page_ready;
+  logic       other_ready;
+  logic       switch_buffer;
+  logic [1:0] in_turn;
+  logic [1:0] behind;
   logic       page_late;
   logic       drop_valid;
   logic [1:0] buffer_late;
@@ -59,6 +66,12 @@ module sqe_copy_drain
   logic       start_ok;
   logic       go;
   logic [2:0] credit;
+
+  logic [1:0]       read_open;
+  logic [1:0][1:0]  read_open_slot;
+  logic [1:0][6:0]  read_open_index;
+  logic [1:0]       read_place;
+  logic [1:0]       read_close;
 
   logic [1:0][15:0] held_tag;
   logic [1:0][1:0]  held_slot;
@@ -104,8 +117,61 @@ module sqe_copy_drain
     end
   end
 
-  // page start or drop, in order
-  assign page_ready = page_loaded[drain_buffer] && page_checked[drain_buffer];
+  // source reads whose pages have not left their buffer
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      read_place[e] = read_issue && !read_open[e] && ((e == 0) || read_open[0]);
+      read_close[e] = buffer_freed && read_open[e] && (read_open_slot[e] == page_slot[drain_buffer])
+                      && (read_open_index[e] == page_index[drain_buffer]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_open <= 2'b00;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (read_place[e]) begin
+          read_open[e] <= 1'b1;
+        end else if (read_close[e]) begin
+          read_open[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (read_place[e]) begin
+        read_open_slot[e] <= read_slot;
+        read_open_index[e] <= read_index;
+      end
+    end
+  end
+
+  // a page waits while an open read of its copy has a lower list index. The walker
+  // opens a read only while fewer than two pages hold a buffer, so the earlier page
+  // always fills the buffer that the waiting page does not hold, and the wait ends
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      behind[b] = 1'b0;
+      for (int e = 0; e < 2; e++) begin
+        if (read_open[e] && (read_open_slot[e] == page_slot[b]) && (read_open_index[e] < page_index[b])) begin
+          behind[b] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      in_turn[b] <= !page_known[b] || !behind[b];
+    end
+  end
+
+  // page start or drop, in list order within a copy
+  assign page_ready = page_loaded[drain_buffer] && page_checked[drain_buffer] && in_turn[drain_buffer];
+  assign other_ready = page_loaded[!drain_buffer] && page_checked[!drain_buffer] && in_turn[!drain_buffer];
   assign page_late = buffer_late[drain_buffer];
   assign start_ok = !drain_active && page_ready && page_good[drain_buffer] && !page_late && !page_open[drain_buffer]
                     && (program_count < 3'd2);
@@ -118,6 +184,9 @@ module sqe_copy_drain
   assign drain_request = go;
   assign drain_address = {drain_buffer, drain_word};
 
+  // an idle drain turns to the other buffer when only that one holds a page in turn
+  assign switch_buffer = !drain_active && !page_ready && other_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_active <= 1'b0;
@@ -128,7 +197,7 @@ module sqe_copy_drain
         drain_word <= drain_word + 10'd1;
         drain_active <= drain_word != 10'h3FF;
       end
-      if ((go && (drain_word == 10'h3FF)) || drop_valid) begin
+      if ((go && (drain_word == 10'h3FF)) || drop_valid || switch_buffer) begin
         drain_buffer <= !drain_buffer;
       end
     end
@@ -332,6 +401,10 @@ module sqe_copy_drain
       page_done_index <= held_index[out_buffer];
     end
   end
+
+  // at most two source reads are open, and every page that frees a buffer closes one
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_issue && (&read_open)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !buffer_freed || (|read_close));
 
   assign busy = drain_active || access_valid || read_valid || mux_valid || (fifo_count != 3'd0) || check_valid || cpo_valid || page_done;
 
