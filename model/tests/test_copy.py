@@ -138,3 +138,48 @@ def test_unexpected_page_is_an_error():
     engine.admit(1, 0, make_copy(2))
     with pytest.raises(AssertionError):
         engine.page_arrived(1, 0, bytes(16384), [0] * 4, 0)
+
+
+def read_both(engine):
+    pages = []
+    for _ in range(2):
+        fields = dop_fields(engine.next_source_read())
+        data = page_pattern(fields["die"], fields["block"], fields["page"])
+        pages.append((fields["tag1"], data, sector_crcs(data)))
+    return pages
+
+
+def test_page_ahead_of_a_failing_page_is_dropped():
+    engine = CopyEngine()
+    engine.admit(1, 0, make_copy(2))
+    (first, data0, crcs0), (second, data1, crcs1) = read_both(engine)
+    assert (first, second) == (0, 1)
+    engine.read_completed(1, 1, 0)
+    engine.page_arrived(1, 1, data1, crcs1, 0)
+    assert engine.drain_next() is None
+    engine.read_completed(1, 0, 0)
+    engine.page_arrived(1, 0, data0, crcs0, 3)
+    assert engine.drain_next() is None
+    retired = engine.try_retire()
+    assert retired is not None
+    assert host_completion_fields(retired[1])["status"] == ST_COPY_DECODE
+    pages = engine.jobs[0].pages
+    assert pages[1].dropped and not pages[1].program_issued
+
+
+def test_pages_back_out_of_order_drain_and_program_in_list_order():
+    engine = CopyEngine()
+    engine.admit(1, 0, make_copy(2))
+    (_, data0, crcs0), (_, data1, crcs1) = read_both(engine)
+    engine.read_completed(1, 1, 0)
+    engine.page_arrived(1, 1, data1, crcs1, 0)
+    assert engine.drain_next() is None
+    engine.read_completed(1, 0, 0)
+    engine.page_arrived(1, 0, data0, crcs0, 0)
+    drained = [engine.drain_next(), engine.drain_next()]
+    assert [(index, good) for _, index, good, _ in drained] == [(0, True), (1, True)]
+    assert [dop_fields(program)["tag1"] for _, _, _, program in drained] == [0, 1]
+    for index in range(2):
+        engine.program_completed(1, index, 0)
+    retired = engine.try_retire()
+    assert host_completion_fields(retired[1])["status"] == ST_SUCCESS
