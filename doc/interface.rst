@@ -213,7 +213,8 @@ East edge
    * - ``cpo_page_good``
      - out
      - 1
-     - every sector's recomputed CRC matched, valid with ``cpo_page_end``
+     - every sector's recomputed CRC matched and every earlier page of the
+       copy's list passed, valid with ``cpo_page_end``
 
 Port timing
 ~~~~~~~~~~~
@@ -550,6 +551,10 @@ Where requests meet
    * - list loader and walker on ``u_list_ram``
      - One access a cycle. The loader holds every other beat through
        ``cmd_ready``, and the order of entries is unchanged.
+   * - pages of one copy back on ``cpi_*`` out of list order
+     - A page waits in staging until every earlier page of its list has been
+       read out or dropped, so a copy's pages drain and are programmed in list
+       order. Pages of different copies are not ordered.
    * - ingest failure and later pages of the same copy
      - The first failing page and every later page are dropped, and earlier
        good pages are programmed. The status comes from the first failing

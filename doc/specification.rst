@@ -572,8 +572,9 @@ marks the first entry that lies outside all of them.
 The walker issues the source READ of each list entry in list order, with the
 copy flag and the tag ``{copy id, list index}``, as long as a page buffer is
 free for the page. It stops at the first entry that the loader marked, and at
-the first page that fails. Source pages return on ``cpi_*`` in the order of
-their reads.
+the first page that fails. Source pages return on ``cpi_*`` in the order in
+which their READs issue at the dies, which differs from list order when an
+earlier READ waits longer at its die.
 
 Ingest takes one word a cycle, computes the CRC-32 of each 256-word sector,
 compares it with ``cpi_crc`` at the sector end, and takes the decoder status at
@@ -589,13 +590,19 @@ clash for the rest of the page. The fill never overtakes the drain in a page
 buffer. With no stall the lag is set by the check latency, which is chosen so
 that no clash occurs, and both sides move one word a cycle.
 
-A page drains only after its CRCs and decoder status have passed. The drain
-reads one word a cycle, registers the eight-bank 128-bit mux output before any
-use, recomputes each sector's CRC-32 and compares it with the stored one, and
-drives ``cpo_*``. At the page end it drives ``cpo_page_good``, 1 only when every
-sector matched. After a good page end it issues the destination PROGRAM for the
-list index ``i`` at block ``dest lo + ((first + i) >> 8)`` and page
-``(first + i) & 255``. A page that ends not good is not programmed.
+A page drains only after its CRCs and decoder status have passed and every
+earlier page of its list has been read out of staging or dropped, so a copy's
+pages drain and are programmed in list order. A page that returns ahead of an
+earlier page of its list waits in its buffer. Pages of different copies are not
+ordered. The drain reads one word a cycle, registers the eight-bank 128-bit mux
+output before any use, recomputes each sector's CRC-32 and compares it with the
+stored one, and drives ``cpo_*``. At the page end it drives ``cpo_page_good``,
+1 only when every sector matched and every earlier page of the list passed. A
+page whose drain began before the page just before it in the list failed the
+drain check is sent whole and ends with 0. After a good page end it issues the
+destination PROGRAM for the list index ``i`` at block
+``dest lo + ((first + i) >> 8)`` and page ``(first + i) & 255``. A page that
+ends not good is not programmed.
 
 The first failing page in list order ends the copy's programming. That page and
 every later page are dropped, a later page whose READ was already issued is
