@@ -94,6 +94,8 @@ What was run
      - pass; ``copy_in_words_per_kcycle`` and ``copy_out_words_per_kcycle`` 1,000 and 1,000
    * - ``/usr/bin/python3 -m pytest -q model/tests``
      - 72 passed
+   * - ``make sqe_copy-xcheck``, ``make tarazed_sqe-xcheck`` (four-state, known controls after reset)
+     - pass; 8 and 19 control outputs known in every cycle after reset
    * - ``make sqe_copy-place THREADS=4`` (synthesis, floorplan, placement)
      - ``wns_ns 0.014 tns_ns 0.000 hold_ns 0.030 cells 15481 cell_area_um2 2675.2 utilization_pct 50.9``;
        12,023 cells after synthesis
