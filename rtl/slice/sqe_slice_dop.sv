@@ -37,6 +37,7 @@ module sqe_slice_dop
   logic [BYPASS_ENTRIES-1:0] bypass_alone;
   logic [BYPASS_ENTRIES-1:0] bypass_kept;
   logic [BYPASS_BITS-1:0]    bypass_last;
+  logic                      bypass_new;
   logic [127:0]              bypass_pick;
   logic [127:0]              bypass_fetch;
   logic                      fetch_bypass;
@@ -119,12 +120,24 @@ module sqe_slice_dop
     end
   end
 
-  // the die of the last load, while its entry still counts
+  // The die of the last load, up to the first cycle in which the scheduler
+  // may pick. A load that waits longer, such as a PROGRAM without credit,
+  // must not later jump ahead of the work queued since.
   assign bypass_last = (bypass_pointer == '0) ? BYPASS_BITS'(BYPASS_ENTRIES - 1) : bypass_pointer - 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bypass_new <= 1'b0;
+    end else if (bypass_load) begin
+      bypass_new <= 1'b1;
+    end else if (issue_room) begin
+      bypass_new <= 1'b0;
+    end
+  end
 
   always_comb begin
     for (int d = 0; d < DIES_PER_SLICE; d++) begin
-      bypass_fresh[d] = bypass_kept[bypass_last] && (bypass_addr[bypass_last][7:3] == 5'(d));
+      bypass_fresh[d] = bypass_new && bypass_kept[bypass_last] && (bypass_addr[bypass_last][7:3] == 5'(d));
     end
   end
 

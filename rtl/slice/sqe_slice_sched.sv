@@ -38,6 +38,7 @@ module sqe_slice_sched
   logic [DIES_PER_SLICE-1:0] other_grant;
   logic [DIES_PER_SLICE-1:0] class_grant;
   logic [DIES_PER_SLICE-1:0] fresh;
+  logic                      fresh_other;
   logic                      take_fresh;
   logic                      passed;
   logic [4:0]                pass_count;
@@ -96,14 +97,18 @@ module sqe_slice_sched
   assign class_grant = any_read ? read_grant : other_grant;
   assign go = pick_enable && (any_read || any_other);
 
-  // The READ last loaded into a bypass entry goes ahead of the read round
-  // robin, which keeps its pointer, so that a read for an idle, empty die
-  // meets the 10-cycle bound behind older reads. After FRESH_PASSES such picks
-  // in a row that passed another die's read, the round robin picks once, so
-  // older reads are not starved while dies keep emptying.
-  assign fresh = read_request & bypass_fresh;
+  // The command last loaded into a bypass entry goes ahead of both round
+  // robins, which keep their pointers, so that a command for an idle, empty
+  // die meets the 10-cycle bound behind older work. A fresh READ passes the
+  // other READs, a fresh PROGRAM or ERASE every other die. After FRESH_PASSES
+  // such picks in a row that passed another die, the round robin picks once,
+  // so older commands are not starved while dies keep emptying. A fresh die
+  // always has its candidate in a bypass entry, so the asks need no memory
+  // term.
+  assign fresh = (read_asks | other_asks) & bypass_fresh;
+  assign fresh_other = (other_asks & bypass_fresh) != '0;
   assign take_fresh = (fresh != '0) && (pass_count != 5'(FRESH_PASSES));
-  assign passed = take_fresh && ((read_request & ~fresh) != '0);
+  assign passed = take_fresh && (((read_request & ~fresh) != '0) || (fresh_other && ((other_request & ~fresh) != '0)));
   assign grant = take_fresh ? fresh : class_grant;
 
   always_ff @(posedge clk) begin
@@ -127,7 +132,7 @@ module sqe_slice_sched
     end
   end
 
-  assign grant_program = !any_read && ((grant & pick_program) != '0);
+  assign grant_program = (grant & pick_program) != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
