@@ -154,7 +154,7 @@ fresh-limit:
 	@mkdir -p $(CHECKS_OUT)
 	@$(call sim_run,tb/slice/sqe_slice_sched.f) > $(CHECKS_OUT)/fresh-limit.log 2>&1 && grep -q '^BENCH PASS' $(CHECKS_OUT)/fresh-limit.log || \
 		{ tail -5 $(CHECKS_OUT)/fresh-limit.log; echo "fresh-limit: FAIL"; exit 1; }
-	@grep '^passes\|^alone\|^pointer\|^erase' $(CHECKS_OUT)/fresh-limit.log; echo "fresh-limit: BENCH PASS"
+	@grep '^passes\|^alone\|^pointer\|^erase\|^program' $(CHECKS_OUT)/fresh-limit.log; echo "fresh-limit: BENCH PASS"
 fresh-limit-bad:
 	@mkdir -p $(CHECKS_OUT)
 	@if $(call param_sim_run,tb/slice/sqe_slice_sched.f,DUT_FRESH_PASSES=30) > $(CHECKS_OUT)/fresh-limit-bad.log 2>&1; then \
