@@ -144,12 +144,18 @@ module tb_limits_watch;
           limits_pick_lost_to_program++;
         end
       end
-      // picked while another die of its class was eligible
+      // picked while another die was eligible that reads first would serve beside or ahead of it
       if (asks && dut.u_slice1.u_sched.go === 1'b1 && dut.u_slice1.u_sched.grant[index] === 1'b1 &&
           (((rec_command[limits_pick_key].opcode == OPC_READ ? dut.u_slice1.u_sched.read_asks :
-             dut.u_slice1.u_sched.other_asks) & ~dut.u_slice1.u_sched.grant) != '0)) begin
+             dut.u_slice1.u_sched.read_asks | dut.u_slice1.u_sched.other_asks) & ~dut.u_slice1.u_sched.grant) != '0)) begin
         limits_pick_passed++;
       end
+    end
+
+    // completions of slice 1
+    if (tb_tarazed_sqe.cpl_valid[1] === 1'b1 && tb_tarazed_sqe.cpl_ready[1] === 1'b1 &&
+        limits_cpl_at.exists(int'(tb_tarazed_sqe.cpl_data[1][6:0])) && limits_cpl_at[int'(tb_tarazed_sqe.cpl_data[1][6:0])] < 0) begin
+      limits_cpl_at[int'(tb_tarazed_sqe.cpl_data[1][6:0])] = cycle;
     end
 
     // case F7

@@ -836,6 +836,9 @@ package tb_sqe_scoreboard_pkg;
   bit limits_release_bypass = 0;
   longint limits_release_emptied = -1;
 
+  // completions at cpl1: the first handshake of each die named here after it was set to -1
+  longint limits_cpl_at [int];
+
   function automatic void limits_measure(command_t c);
     int key;
     key = key_of(c.qid, c.cid);

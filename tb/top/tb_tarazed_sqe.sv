@@ -3514,6 +3514,334 @@ module tb_tarazed_sqe;
     $display("FIGURE limits_%s_cycles %0d", name, limits_worst[0] >= 0 ? limits_worst[0] : limits_worst[1]);
   endfunction
 
+  // writes after a fall: 24 programs wait at level 2 (RATE 16, both thresholds 0) on dies 32 to 55 of
+  // slice 1 until CTRL = 1 drops the level to 0, and the scheduler issues them from u_cmd_ram. One to
+  // six programs or erases for the idle, empty dies 56 to 61 and a read for the idle, empty die 63
+  // follow one a cycle, the first from 4 cycles before the CTRL write's response to 12 cycles after it.
+  task automatic limits_fall_writes();
+    command_t ahead [6];
+    command_t probe;
+    logic [7:0] opcode;
+    longint write_at;
+    longint answer_at;
+    longint start;
+    int answer_lag;
+    int latency;
+    int round_slowest;
+    int met_rounds;
+    int dropped;
+    watchdog_cycles = cycle + 200000;
+    limits_start();
+    met_rounds = 0;
+    dropped = probe_not_idle;
+    reg_write(REG_RATE, 32'd16);
+    throttle_rate = 16;
+    reg_write(REG_THRESH1, 32'h0);
+    reg_write(REG_THRESH2, 32'h0);
+    reg_write(REG_CTRL, 32'h3);
+    start = cycle;
+    while (limits_level != 2 && cycle - start < 3 * CONVERSION) begin
+      @(posedge clk);
+    end
+    expect_level(2, "both thresholds 0 with the sensor on");
+
+    // delay from a CTRL write on an axi_clk edge to its response
+    wait_axi_edge(cycle + 4);
+    write_at = cycle;
+    reg_write(REG_CTRL, 32'h1);
+    answer_lag = int'(cycle - write_at);
+
+    for (int kind = 0; kind < 2; kind++) begin
+      opcode = kind == 0 ? OPC_PROGRAM : OPC_ERASE;
+      for (int count = 1; count <= 6; count++) begin
+        for (int offset = -4; offset <= 12; offset++) begin
+          reg_write(REG_CTRL, 32'h3);
+          wait_cycles(4);
+          if (limits_level != 2) begin
+            fail("bench: throttle level 2 did not return");
+          end
+          set_throttle_mode(2);
+          for (int d = 32; d < 56; d++) begin
+            send(host_command(OPC_PROGRAM, d, 100 + offset + 4, 0, GATE_NONE));
+          end
+          wait_host_idle(30);
+          set_throttle_mode(-1);
+
+          wait_axi_edge(cycle);
+          write_at = cycle + 20;
+          answer_at = write_at + answer_lag;
+          for (int k = 0; k < count; k++) begin
+            ahead[k] = host_command(opcode, 56 + k, 200 + offset + 4, 0, GATE_NONE);
+            ahead[k].probe = 1;
+          end
+          ahead[0].not_before = answer_at + offset;
+          probe = host_command(OPC_READ, 63, 300 + offset + 4, 0, GATE_NONE);
+          probe.probe = 1;
+          for (int k = 0; k < count; k++) begin
+            send(ahead[k]);
+            limits_measure(ahead[k]);
+          end
+          send(probe);
+          limits_measure(probe);
+          limits_pick_key = key_of(ahead[0].qid, ahead[0].cid);
+          limits_pick_lost = 0;
+          limits_pick_passed = 0;
+          limits_trace = 1;
+          wait_axi_edge(write_at);
+          reg_write(REG_CTRL, 32'h1);
+          if (cycle != answer_at) begin
+            fail($sformatf("bench: the CTRL write was answered in cycle %0d, expected %0d", cycle, answer_at));
+          end
+          wait_quiet(4000, "writes behind programs released by a fall to level 0");
+          limits_trace = 0;
+
+          round_slowest = 0;
+          for (int k = 0; k < count; k++) begin
+            latency = limits_judge(ahead[k], "fall_writes");
+            limits_tally(ahead[k], latency, $sformatf("%s %0d of %0d, offset %0d", kind == 0 ? "PROGRAM" : "ERASE",
+                                                      k + 1, count, offset));
+            if (latency > round_slowest) begin
+              round_slowest = latency;
+            end
+          end
+          latency = limits_judge(probe, "fall_writes");
+          limits_tally(probe, latency, $sformatf("READ behind %0d %s, offset %0d", count,
+                                                 kind == 0 ? "PROGRAMs" : "ERASEs", offset));
+          if (limits_pick_passed > 0 || limits_pick_lost > 0) begin
+            met_rounds++;
+          end
+          $display("writes after a fall, %0d %s, offset %0d: answer in cycle %0d, first taken in %0d, issued after %0d cycles (%s), %0d picks lost, %0d picked ahead of eligible dies; writes slowest %0d, read to die 63 %0d cycles",
+                   count, kind == 0 ? "PROGRAMs" : "ERASEs", offset, answer_at, limits_sent[key_of(ahead[0].qid, ahead[0].cid)],
+                   dop_cycle_of[int'(ahead[0].cid)] - limits_sent[key_of(ahead[0].qid, ahead[0].cid)], limits_verdict(ahead[0]),
+                   limits_pick_lost, limits_pick_passed, round_slowest, latency);
+        end
+      end
+    end
+    limits_pick_key = -1;
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_THRESH1, 32'h300);
+    reg_write(REG_THRESH2, 32'h380);
+    reg_write(REG_RATE, 32'd64);
+    throttle_rate = 64;
+    if (probe_not_idle != dropped) begin
+      fail($sformatf("bench: %0d commands to dies 56 to 63 found their die busy", probe_not_idle - dropped));
+    end
+    if (met_rounds == 0) begin
+      fail("writes after a fall: the first write never met a released program at the pick");
+    end
+    $display("writes after a fall: the first write met a released program at the pick in %0d rounds", met_rounds);
+    limits_summary("fall_writes", "writes after a fall");
+  endtask
+
+  // erase at a grant behind completions: at level 1 (RATE 16, sensor off) dies 32 to 43 of slice 1 hold
+  // two programs each, so that a program asks at every grant, and reads keep dies 44 and 45 busy. A
+  // program for die 44, a read for die 45 and an erase for the idle, empty die 52 follow one a cycle,
+  // the erase from 12 cycles before a grant to 1 after it. The busy reads complete at cpl1 from 2 to 4
+  // cycles after the commands for their dies are taken, so the program for die 44 waits at C5 while
+  // its die's completion goes first.
+  task automatic limits_grant_erase();
+    command_t busy [2];
+    command_t program_first;
+    command_t read_second;
+    command_t erase;
+    longint grant;
+    longint grant_at;
+    longint start;
+    longint due;
+    int after [2];
+    int latency;
+    int met_rounds;
+    int dropped;
+    watchdog_cycles = cycle + 60000;
+    limits_start();
+    met_rounds = 0;
+    dropped = probe_not_idle;
+    reg_write(REG_RATE, 32'd16);
+    throttle_rate = 16;
+    reg_write(REG_CTRL, 32'h2);
+    wait_cycles(200);
+    expect_level(1, "throttle on with the sensor off");
+    set_throttle_mode(1);
+    for (int offset = -12; offset <= 1; offset++) begin
+      for (int lag = 2; lag <= 4; lag++) begin
+        wait_quiet(2000, "before an erase at a grant behind completions");
+        grant = limits_grant;
+        while (limits_grant == grant) begin
+          @(posedge clk);
+        end
+        grant = limits_grant;
+
+        // the busy reads issue 9 cycles after they are taken and complete 40 cycles later
+        grant_at = grant + 64;
+        die_latency[44] = 40;
+        die_latency[45] = 40;
+        for (int k = 0; k < 2; k++) begin
+          busy[k] = host_command(OPC_READ, 44 + k, 700 + offset + 12, 0, GATE_NONE);
+        end
+        busy[0].not_before = grant_at + offset - 2 + lag - 49;
+        send(busy[0]);
+        send(busy[1]);
+        for (int k = 0; k < 24; k++) begin
+          send(host_command(OPC_PROGRAM, 32 + k % 12, 100 + k, 0, GATE_NONE));
+        end
+        start = cycle;
+        while (!dop_cycle_of.exists(int'(busy[0].cid)) && cycle - start < 200) begin
+          @(posedge clk);
+        end
+        due = dop_cycle_of[int'(busy[0].cid)] + 40;
+
+        program_first = host_command(OPC_PROGRAM, 44, 710 + offset + 12, 0, GATE_NONE);
+        program_first.not_before = due - lag;
+        read_second = host_command(OPC_READ, 45, 720 + offset + 12, 0, GATE_NONE);
+        erase = host_command(OPC_ERASE, 52, 730 + offset + 12, 0, GATE_NONE);
+        erase.probe = 1;
+        limits_cpl_at[44] = -1;
+        limits_cpl_at[45] = -1;
+        send(program_first);
+        send(read_second);
+        send(erase);
+        limits_measure(program_first);
+        limits_measure(read_second);
+        limits_measure(erase);
+        limits_pick_key = key_of(erase.qid, erase.cid);
+        limits_pick_lost = 0;
+        limits_pick_lost_to_program = 0;
+        limits_pick_passed = 0;
+        limits_trace = 1;
+        while (cycle <= grant_at + 2) begin
+          @(posedge clk);
+        end
+        if (limits_grant != grant_at) begin
+          fail($sformatf("bench: grant in cycle %0d, expected %0d", limits_grant, grant_at));
+        end
+        wait_quiet(2000, "an erase at a grant behind completions");
+        limits_trace = 0;
+
+        after[0] = int'(limits_cpl_at[44] - limits_sent[key_of(program_first.qid, program_first.cid)]);
+        after[1] = int'(limits_cpl_at[45] - limits_sent[key_of(read_second.qid, read_second.cid)]);
+        latency = limits_judge(erase, "grant_erase");
+        limits_tally(erase, latency, $sformatf("offset %0d, completions %0d and %0d cycles after their dies' commands",
+                                               offset, after[0], after[1]));
+        if (after[0] == 3 && after[1] == 3 && limits_pick_lost_to_program + limits_pick_passed > 0) begin
+          met_rounds++;
+        end
+        $display("erase at a grant behind completions, offset %0d: grant in cycle %0d, erase to die 52 taken in %0d, issued after %0d cycles, completions of dies 44 and 45 %0d and %0d cycles after their commands, %0d picks lost to a program, %0d picked ahead of eligible dies, %s",
+                 offset, grant_at, limits_sent[key_of(erase.qid, erase.cid)], latency, after[0], after[1],
+                 limits_pick_lost_to_program, limits_pick_passed, limits_verdict(erase));
+      end
+    end
+    limits_pick_key = -1;
+    limits_cpl_at.delete();
+    die_latency[44] = 0;
+    die_latency[45] = 0;
+    set_throttle_mode(-1);
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_RATE, 32'd64);
+    throttle_rate = 64;
+    if (probe_not_idle != dropped) begin
+      fail($sformatf("bench: %0d erases to die 52 found their die busy", probe_not_idle - dropped));
+    end
+    if (met_rounds == 0) begin
+      fail("erase at a grant behind completions: the erase never met a granted program at the pick with both completions 3 cycles after their commands");
+    end
+    $display("erase at a grant behind completions: %0d rounds met a granted program in that state", met_rounds);
+    limits_summary("grant_erase", "erase at a grant behind completions");
+  endtask
+
+  // erase after a stall: reads keep dies 58 and 59 of slice 1 busy, and the dop ports take nothing while
+  // one read queues on each of dies 32 to 55. dop_ready returns in cycle r. A program for die 58, a read
+  // for die 59 and an erase for the idle, empty die 63 follow one a cycle, the erase from 3 cycles
+  // before r to 12 after it, and the busy reads complete at cpl1 3 cycles after the commands for their
+  // dies are taken.
+  task automatic limits_stall_erase();
+    command_t busy [2];
+    command_t program_first;
+    command_t read_second;
+    command_t erase;
+    longint resume;
+    longint start;
+    longint due;
+    int after [2];
+    int latency;
+    int met_rounds;
+    int dropped;
+    watchdog_cycles = cycle + 60000;
+    limits_start();
+    met_rounds = 0;
+    dropped = probe_not_idle;
+    for (int offset = -3; offset <= 12; offset++) begin
+      wait_quiet(2000, "before an erase behind reads queued at a stall");
+      die_latency[58] = 100;
+      die_latency[59] = 100;
+      for (int k = 0; k < 2; k++) begin
+        busy[k] = host_command(OPC_READ, 58 + k, 800 + offset + 3, 0, GATE_NONE);
+        send(busy[k]);
+      end
+      start = cycle;
+      while (!dop_cycle_of.exists(int'(busy[1].cid)) && cycle - start < 200) begin
+        @(posedge clk);
+      end
+      due = dop_cycle_of[int'(busy[0].cid)] + 100;
+      dop_ready_percent = 0;
+      wait_cycles(2);
+      for (int d = 32; d < 56; d++) begin
+        send(host_command(OPC_READ, d, 810 + offset + 3, 0, GATE_NONE));
+      end
+      wait_host_idle(10);
+
+      program_first = host_command(OPC_PROGRAM, 58, 820 + offset + 3, 0, GATE_NONE);
+      program_first.not_before = due - 3;
+      read_second = host_command(OPC_READ, 59, 830 + offset + 3, 0, GATE_NONE);
+      erase = host_command(OPC_ERASE, 63, 840 + offset + 3, 0, GATE_NONE);
+      erase.probe = 1;
+      resume = due - 1 - offset;
+      limits_cpl_at[58] = -1;
+      limits_cpl_at[59] = -1;
+      send(program_first);
+      send(read_second);
+      send(erase);
+      limits_measure(program_first);
+      limits_measure(read_second);
+      limits_measure(erase);
+      limits_pick_key = key_of(erase.qid, erase.cid);
+      limits_pick_lost = 0;
+      limits_pick_passed = 0;
+      limits_trace = 1;
+
+      // the channels draw dop_ready later in the cycle
+      do begin
+        @(posedge clk);
+        #(period_ns * 0.05);
+      end while (cycle < resume);
+      dop_ready_percent = 100;
+      wait_quiet(2000, "an erase behind reads queued at a stall");
+      limits_trace = 0;
+
+      after[0] = int'(limits_cpl_at[58] - limits_sent[key_of(program_first.qid, program_first.cid)]);
+      after[1] = int'(limits_cpl_at[59] - limits_sent[key_of(read_second.qid, read_second.cid)]);
+      latency = limits_judge(erase, "stall_erase");
+      limits_tally(erase, latency, $sformatf("offset %0d", offset));
+      if (limits_pick_passed > 0 || limits_pick_lost > 0) begin
+        met_rounds++;
+      end
+      $display("erase after a stall, offset %0d: dop_ready back in cycle %0d, erase to die 63 taken in %0d, issued after %0d cycles, completions of dies 58 and 59 %0d and %0d cycles after their commands, %0d picks lost, %0d picked ahead of eligible dies, %s",
+               offset, resume, limits_sent[key_of(erase.qid, erase.cid)], latency, after[0], after[1], limits_pick_lost,
+               limits_pick_passed, limits_verdict(erase));
+    end
+    limits_pick_key = -1;
+    limits_cpl_at.delete();
+    die_latency[58] = 0;
+    die_latency[59] = 0;
+    if (probe_not_idle != dropped) begin
+      fail($sformatf("bench: %0d erases to die 63 found their die busy", probe_not_idle - dropped));
+    end
+    if (met_rounds == 0) begin
+      fail("erase after a stall: the erase never met a queued read at the pick");
+    end
+    $display("erase after a stall: the erase met a queued read at the pick in %0d rounds", met_rounds);
+    limits_summary("stall_erase", "erase after a stall");
+  endtask
+
   // C5 review, case C3: 24 programs wait at level 2 on dies 32 to 55 of slice 1. When the level falls
   // to 0 the scheduler issues them one a cycle, each read from u_cmd_ram, so C5 writes wait in the
   // command write buffer. One to six programs for dies 32 to 37 and a read to the idle, empty die 63
@@ -3613,7 +3941,7 @@ module tb_tarazed_sqe;
   // C5 review, case C4, first part: at level 1 (RATE 64, sensor off) programs for dies 42 and 43 are
   // sent just after a grant. The first takes that grant's credit or the next one, and the second
   // waits for the grant after it, with the other class's pointer past die 42, so that die 43 goes
-  // ahead of die 52 when both ask in one cycle. An erase to the idle, empty die 52 is sent from 12
+  // ahead of die 52 in the round robin when both ask in one cycle. An erase to the idle, empty die 52 is sent from 12
   // cycles before that grant to the grant itself.
   task automatic limits_round_robin_erase();
     command_t first;
@@ -3622,11 +3950,11 @@ module tb_tarazed_sqe;
     longint grant;
     longint start;
     int latency;
-    int lost_rounds;
+    int met_rounds;
     int dropped;
     watchdog_cycles = cycle + 40000;
     limits_start();
-    lost_rounds = 0;
+    met_rounds = 0;
     dropped = probe_not_idle;
     reg_write(REG_RATE, 32'd64);
     throttle_rate = 64;
@@ -3659,6 +3987,7 @@ module tb_tarazed_sqe;
       limits_pick_key = key_of(erase.qid, erase.cid);
       limits_pick_lost = 0;
       limits_pick_lost_to_program = 0;
+      limits_pick_passed = 0;
       limits_trace = 1;
       wait_quiet(2000, "an erase against a granted program");
       limits_trace = 0;
@@ -3668,12 +3997,12 @@ module tb_tarazed_sqe;
       end
       latency = limits_judge(erase, "round_robin_erase");
       limits_tally(erase, latency, $sformatf("offset %0d", offset));
-      if (limits_pick_lost_to_program > 0) begin
-        lost_rounds++;
+      if (limits_pick_lost_to_program + limits_pick_passed > 0) begin
+        met_rounds++;
       end
-      $display("round robin at level 1, offset %0d: grant in cycle %0d, erase to die 52 taken in %0d, issued after %0d cycles, program for die 43 issued in %0d, %0d picks lost to a program, %s",
+      $display("round robin at level 1, offset %0d: grant in cycle %0d, erase to die 52 taken in %0d, issued after %0d cycles, program for die 43 issued in %0d, %0d picks lost to a program, %0d picked ahead of eligible dies, %s",
                offset, grant, limits_sent[key_of(erase.qid, erase.cid)], latency, dop_cycle_of[int'(waiting.cid)],
-               limits_pick_lost_to_program, limits_verdict(erase));
+               limits_pick_lost_to_program, limits_pick_passed, limits_verdict(erase));
     end
     limits_pick_key = -1;
     set_throttle_mode(-1);
@@ -3681,10 +4010,10 @@ module tb_tarazed_sqe;
     if (probe_not_idle != dropped) begin
       fail($sformatf("bench: %0d erases to die 52 found their die busy", probe_not_idle - dropped));
     end
-    if (lost_rounds == 0) begin
-      fail("round robin at level 1: the erase to die 52 never lost a pick to a program");
+    if (met_rounds == 0) begin
+      fail("round robin at level 1: the erase to die 52 never met a granted program at the pick");
     end
-    $display("round robin at level 1: the erase lost a pick to a program in %0d rounds", lost_rounds);
+    $display("round robin at level 1: the erase met a granted program at the pick in %0d rounds", met_rounds);
     limits_summary("round_robin_erase", "round robin at level 1");
   endtask
 
@@ -3966,6 +4295,9 @@ module tb_tarazed_sqe;
           limits_round_robin_erase();
           limits_round_robin_stall();
           limits_release_empties();
+          limits_fall_writes();
+          limits_grant_erase();
+          limits_stall_erase();
         end
       end
       default: fail($sformatf("no run named %s", test_name));
