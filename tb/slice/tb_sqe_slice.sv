@@ -101,6 +101,8 @@ module tb_sqe_slice;
   bit           command_slot_exact [COMMAND_LIMIT];
   bit           command_slot_doubt [COMMAND_LIMIT];
   bit           command_latency_check [COMMAND_LIMIT];
+  bit           command_empty [COMMAND_LIMIT];
+  longint       command_stalls [COMMAND_LIMIT];
   int           command_count;
 
   // die state as the scoreboard sees it
@@ -134,6 +136,7 @@ module tb_sqe_slice;
   longint evidence_history [HISTORY];
   longint evidence_accept;
   longint dop_idle_cycles;
+  longint port_stalls;
 
   // stimulus settings
   int     reset_hold;
@@ -235,6 +238,8 @@ module tb_sqe_slice;
     command_slot_exact[id] = 1'b0;
     command_slot_doubt[id] = 1'b0;
     command_latency_check[id] = 1'b0;
+    command_empty[id] = 1'b0;
+    command_stalls[id] = 0;
     return id;
   endfunction
 
@@ -360,6 +365,7 @@ module tb_sqe_slice;
     end
     evidence_accept = NEVER;
     dop_idle_cycles = 0;
+    port_stalls = 0;
     last_program_show = NEVER;
     last_program_pending = NEVER;
     pending_programs = 0;
@@ -430,6 +436,12 @@ module tb_sqe_slice;
     end
   end
 
+  // the scheduler's pick of the command last loaded into a bypass entry: a command taken for an empty
+  // die and shown within LATENCY_LIMIT + 1 cycles of being taken, not counting cycles of a full port
+  function automatic bit fresh_pick(int id);
+    return command_empty[id] && (cycle - command_accepted[id]) - (port_stalls - command_stalls[id]) <= LATENCY_LIMIT + 1;
+  endfunction
+
   // a die operation appears on the port
   task automatic show_operation(logic [127:0] data);
     logic [6:0] full_die;
@@ -499,7 +511,7 @@ module tb_sqe_slice;
         end
         other = known_pick(e, bound);
         if (other >= 0 && command_op[other] == 1) begin
-          if (command_op[id] != 1) begin
+          if (command_op[id] != 1 && !fresh_pick(id)) begin
             fail($sformatf("die %0d issued op %0d while die %0d had read %0d eligible", die, command_op[id], e, other));
           end else begin
             wait_count[e]++;
@@ -584,6 +596,8 @@ module tb_sqe_slice;
     int slot;
     die = command_die[id];
     command_accepted[id] = cycle;
+    command_empty[id] = occupancy[die] == 1;
+    command_stalls[id] = port_stalls;
     die_queue[die].push_back(id);
     if (command_op[id] == 2) begin
       pending_programs++;
@@ -760,6 +774,7 @@ module tb_sqe_slice;
         end else begin
           dop_holding = 1'b1;
           dop_last = dop_data;
+          port_stalls++;
         end
         dop_idle_cycles = 0;
       end else begin
@@ -1191,6 +1206,27 @@ module tb_sqe_slice;
       end
     end
     $display("FIGURE slice_batch_req_to_dop_cycles %0d", latest);
+
+    // after a stall with a read queued on each of dies 0 to 23, a program or an erase for an empty die
+    // goes ahead of the queued reads
+    for (int k = 0; k < 16; k++) begin
+      dop_ready_percent = 0;
+      for (int d = 0; d < 24; d++) begin
+        send(make_command(d, 1, 500 + k, d, 1'b0));
+      end
+      while (send_queue.size() > 0 || req_current >= 0) begin
+        wait_cycles(1);
+      end
+      wait_cycles(4);
+      dop_ready_percent = 100;
+      wait_cycles(k / 2);
+      single = make_command(24 + k % 8, 2 + k % 2, 510 + k, 0, 1'b0);
+      command_latency_check[single] = 1'b1;
+      send(single);
+      wait_done(1000);
+      $display("%s for die %0d, %0d cycles after the stall, behind 24 queued reads: %0d cycles from req to dop",
+               k % 2 == 0 ? "program" : "erase", 24 + k % 8, k / 2, command_shown[single] - command_accepted[single]);
+    end
 
     // with the port held and no completion, commands to empty dies enter one a cycle
     dop_ready_percent = 0;
