@@ -79,6 +79,7 @@ class Slice:
         self.prog_wait = False
         self.bypass = [None] * BYPASS_ENTRIES
         self.bypass_pointer = 0
+        self.bypass_new = False
         self.pass_count = 0
         self.wait_count = 0
 
@@ -102,6 +103,7 @@ class Slice:
         if idle:
             self.bypass[self.bypass_pointer] = BypassEntry(local_die, slot)
             self.bypass_pointer = (self.bypass_pointer + 1) % BYPASS_ENTRIES
+            self.bypass_new = True
 
         fields["context"] = context
         fields["image"] = dop
@@ -119,7 +121,10 @@ class Slice:
         return {entry.die for entry in self.kept_entries().values()}
 
     def bypass_fresh(self):
-        """Die of the last bypass load while that entry counts, else None."""
+        """Die of the last bypass load while that entry counts, up to the first decision that
+        may pick (output_free), else None."""
+        if not self.bypass_new:
+            return None
         entry = self.kept_entries().get((self.bypass_pointer - 1) % BYPASS_ENTRIES)
         return None if entry is None else entry.die
 
@@ -149,14 +154,19 @@ class Slice:
             writes = {local_die: slot for local_die, slot in writes.items() if local_die in ready}
         self.wait_count = self.wait_count + 1 if held_back and not memory_turn else 0
 
-        # fresh read ahead of the read round robin
+        # the fresh die ahead of both round robins; a fresh read passes other reads, a fresh
+        # program or erase every other die
         fresh = self.bypass_fresh()
-        take_fresh = fresh in reads and self.pass_count != FRESH_PASSES
-        passed = take_fresh and len(reads) > 1
+        fresh_slot = reads.get(fresh, writes.get(fresh))
+        take_fresh = fresh_slot is not None and self.pass_count != FRESH_PASSES
+        rivals = len(reads) if fresh in reads else len(reads) + len(writes)
+        passed = take_fresh and rivals > 1
+        if output_free:
+            self.bypass_new = False
 
         chosen = None
         if output_free and take_fresh:
-            chosen = (fresh, reads[fresh])
+            chosen = (fresh, fresh_slot)
         elif output_free and reads:
             local_die = round_robin(reads, self.read_pointer)
             self.read_pointer = (local_die + 1) % DIES_PER_SLICE

@@ -141,18 +141,96 @@ def test_round_robin_picks_after_31_passes():
     assert dop_fields(slice_.schedule())["die"] == 1 + FRESH_PASSES % 31
 
 
-def test_programs_and_erases_take_no_fresh_turn():
+def test_fresh_erase_goes_first_and_keeps_both_pointers():
     slice_ = Slice()
-    slice_.pass_count = 7
+    slice_.read_pointer = 5
+    slice_.accept(*command(DOP_ERASE, 4, 1, 1))
+    slice_.accept(*command(DOP_READ, 7, 1, 2))
+    slice_.accept(*command(DOP_ERASE, 9, 1, 3))
+    assert slice_.bypass_fresh() == 9
+    assert dop_fields(slice_.schedule())["die"] == 9
+    assert slice_.read_pointer == 5 and slice_.write_pointer == 0 and slice_.pass_count == 1
+    assert [fields["die"] for fields in issue_all(slice_, 2)] == [7, 4]
+
+
+def test_fresh_program_needs_the_credit():
+    slice_ = Slice()
+    slice_.credit = False
     slice_.accept(*command(DOP_ERASE, 4, 1, 1))
     slice_.accept(*command(DOP_PROGRAM, 9, 1, 2))
-    assert slice_.bypass_fresh() == 9
-    assert dop_fields(slice_.schedule())["die"] == 4
-    assert slice_.pass_count == 0
-    slice_.accept(*command(DOP_ERASE, 12, 1, 3))
-    assert slice_.bypass_fresh() == 12
+    assert dop_fields(slice_.schedule(grant=True))["die"] == 4
+    assert slice_.bypass_fresh() is None
     assert dop_fields(slice_.schedule())["die"] == 9
-    assert slice_.write_pointer == 10
+
+
+def test_writes_after_a_level_fall_go_ahead_of_released_programs():
+    """Input A: programs queued at level 2 on dies 0 to 23, then the fall, then writes and a read
+    for empty dies, one a cycle."""
+    slice_ = Slice()
+    slice_.credit = False
+    for die in range(24):
+        slice_.accept(*command(DOP_PROGRAM, die, 1, die))
+        assert slice_.schedule(stop=True) is None
+    assert slice_.bypass_fresh() is None
+    assert slice_.schedule(grant=True) is None
+    issued = []
+    for k, op in enumerate((DOP_PROGRAM, DOP_ERASE, DOP_ERASE, DOP_READ)):
+        slice_.accept(*command(op, 24 + k, 2, 100 + k))
+        issued.append(dop_fields(slice_.schedule(grant=True))["die"])
+    assert issued == [24, 25, 26, 27]
+    assert [fields["die"] for fields in issue_all(slice_, 3, grant=True)] == [0, 1, 2]
+
+
+def test_erase_at_a_grant_goes_ahead_of_the_granted_program():
+    """Input B: at level 1 a grant makes a program eligible in the cycle that an erase for an empty
+    die reaches the pick."""
+    slice_ = Slice()
+    slice_.credit = False
+    for die in range(12):
+        slice_.accept(*command(DOP_PROGRAM, die, 1, die))
+    assert slice_.schedule(grant=True) is None
+    slice_.accept(*command(DOP_ERASE, 20, 1, 50))
+    assert dop_fields(slice_.schedule())["die"] == 20
+    assert dop_fields(slice_.schedule())["die"] == 0
+    assert slice_.schedule() is None and slice_.prog_wait
+
+
+def test_erase_after_a_stall_goes_ahead_of_queued_reads():
+    """Input C: reads queued on 24 dies while the port takes nothing, then an erase for an empty
+    die as the port frees."""
+    slice_ = Slice()
+    for die in range(24):
+        slice_.accept(*command(DOP_READ, die, 1, die))
+        assert slice_.schedule(output_free=False) is None
+    slice_.accept(*command(DOP_ERASE, 30, 1, 60))
+    assert slice_.schedule(output_free=False) is None
+    assert slice_.bypass_fresh() == 30
+    assert dop_fields(slice_.schedule())["die"] == 30
+    assert [fields["die"] for fields in issue_all(slice_, 24)] == list(range(24))
+
+
+def fresh_erase(slice_, die, cid):
+    slice_.accept(*command(DOP_ERASE, die, 1, cid))
+    fields = dop_fields(slice_.schedule())
+    if fields["die"] == die:
+        slice_.complete(die_completion(die, 0))
+    return fields["die"]
+
+
+def test_round_robin_picks_after_31_fresh_erases():
+    slice_ = Slice()
+    slice_.accept(*command(DOP_READ, 0, 1, 100))
+    picks = [fresh_erase(slice_, 1 + cid % 31, cid) for cid in range(FRESH_PASSES + 1)]
+    assert picks[:FRESH_PASSES] == [1 + cid % 31 for cid in range(FRESH_PASSES)]
+    assert picks[FRESH_PASSES] == 0 and slice_.pass_count == 0
+
+
+def test_fresh_reads_beside_an_erase_do_not_count():
+    slice_ = Slice()
+    slice_.accept(*command(DOP_ERASE, 0, 1, 100))
+    for cid in range(40):
+        assert fresh_pick(slice_, 1 + cid % 31, cid) == 1 + cid % 31
+    assert slice_.pass_count == 0
 
 
 def test_busy_memory_picks_kept_bypass_entries():
