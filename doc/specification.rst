@@ -376,27 +376,33 @@ cycles). The run ``limits`` measures, over a sweep of the offset that decides
 each, a READ behind one to six PROGRAMs that a fall of the throttle level from
 2 to 0 released while the slice issues 24 queued PROGRAMs from ``u_cmd_ram``
 (10 cycles at worst), a READ behind a released ERASE whose die empties just
-before C5 (9 cycles), an ERASE at level 1 that loses the pick to a PROGRAM
-made eligible by a grant in the same cycle (10 cycles), and a READ sent from
-three cycles before ``dop_ready`` returns from a stall to 24 cycles after it,
-while every other die of the slice holds a READ (9 cycles).
+before C5 (9 cycles), an ERASE at level 1 that meets at the pick a PROGRAM
+made eligible by a grant in the same cycle (9 cycles), a READ sent from three
+cycles before ``dop_ready`` returns from a stall to 24 cycles after it, while
+every other die of the slice holds a READ (9 cycles), one to six PROGRAMs or
+ERASEs and then a READ for empty dies sent around the fall of the level while
+24 released PROGRAMs issue (10 cycles), and an ERASE behind a PROGRAM and a
+READ whose dies' completions take C5 first, sent around a grant at level 1 (10
+cycles) or around the return of ``dop_ready`` while a READ is queued on 24
+other dies (10 cycles).
 
-In the last case the older READs are read from ``u_cmd_ram`` while the READ's
-C5 write waits in the command write buffer, so only dies whose candidate sits
-in a bypass entry can be picked, and under the round robin alone the READ
-waited for older READs still held in bypass entries (11 cycles). The scheduler
-therefore picks the READ last loaded into a bypass entry ahead of the read
-round robin (Queue slice). This rule is limited to 31 passes in a row, and 31
-is the number of other dies of a slice. While commands for empty dies reach C5
+The scheduler picks the command last loaded into a bypass entry ahead of both
+round robins, whatever its kind (Queue slice). Without this, a command for an
+empty die would wait at the pick behind READs queued at a stall or read from
+``u_cmd_ram`` while its own C5 write waits in the command write buffer, behind
+PROGRAMs released by a fall of the level, or behind a PROGRAM made eligible by
+a grant. This rule is limited to 31 passes in a row, and 31 is
+the number of other dies of a slice. While commands for empty dies reach C5
 one a cycle, each die can be loaded once before a completion takes C5, so the
-limit holds a READ back only where port stalls leave C5 time for completions
-between loads. The scheduler's unit bench (``make fresh-limit``) checks that
-exactly 31 fresh READs pass a waiting READ, that fresh picks with no other
-READ asking do not count, that the pointer stays, and that an ERASE takes no
-such turn. A stream of commands longer than the limit would miss the bound behind
-the older READs that the limit lets through, and no scheduler that issues one
-die operation a cycle can serve such a stream within the bound without
-starving the older commands.
+limit holds a command back only where port stalls leave C5 time for
+completions between loads. The scheduler's unit bench (``make fresh-limit``)
+checks that exactly 31 fresh READs, and 31 fresh ERASEs, pass a waiting READ,
+that fresh picks that pass no other die, or a fresh READ beside an ERASE, do
+not count, that the pointers stay, and that a fresh PROGRAM goes first only
+with the credit. A stream of commands longer than the limit would miss the
+bound behind the older commands that the limit lets through, and no scheduler
+that issues one die operation a cycle can serve such a stream within the bound
+without starving the older commands.
 
 Copy die operations enter the merge on their own path. They wait for a late
 stream command and for a stream command for an empty die, at most for one run
@@ -476,12 +482,17 @@ for the same block. In that case, and when the die has no READ, the candidate
 is its oldest command. A PROGRAM candidate is eligible only while the slice
 holds a program credit. The scheduler picks among dies whose candidate is a
 READ first, then among the others, round robin in each class with a pointer of
-its own that moves past the die it picked. The READ of the die whose command
-was last loaded into a bypass entry goes ahead of the read round robin while
-its entry counts (``bypass_fresh``), and the pointer stays where it was. After
-31 such picks in a row that passed another die with a READ asking
-(``FRESH_PASSES``), the round robin picks once. PROGRAMs and ERASEs take no
-such turn. The slice issues at most one operation a cycle. Note that a command of a die that stands behind a program
+its own that moves past the die it picked. Ahead of both it picks the eligible
+candidate of the die whose command was last loaded into a bypass entry
+(``bypass_fresh``), whatever its kind, and both pointers stay where they were.
+The load counts for this while its entry counts and up to the first cycle in
+which the scheduler may pick. A fresh READ passes another die when that die
+has a READ eligible, and a fresh PROGRAM or ERASE when that die has any
+candidate eligible. After 31 passes in a row (``FRESH_PASSES``) the round
+robin picks once. A die whose READ stays eligible is thus picked within
+31 x 32 + 31 = 1,023 picks made while its candidate may be read, and a die
+whose PROGRAM or ERASE stays eligible within as many such picks in which no
+READ is eligible. The slice issues at most one operation a cycle. Note that a command of a die that stands behind a program
 candidate waiting for credit waits with it. While the command write buffer
 could not take a C5 write in the cycle of a memory read (Queue slice, SRAM
 ports), only dies whose candidate sits in a bypass entry are picked, and the
