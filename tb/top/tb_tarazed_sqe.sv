@@ -3751,8 +3751,8 @@ module tb_tarazed_sqe;
   // erase after a stall: reads keep dies 58 and 59 of slice 1 busy, and the dop ports take nothing while
   // one read queues on each of dies 32 to 55. dop_ready returns in cycle r. A program for die 58, a read
   // for die 59 and an erase for the idle, empty die 63 follow one a cycle, the erase from 3 cycles
-  // before r to 12 after it, and the busy reads complete at cpl1 3 cycles after the commands for their
-  // dies are taken.
+  // before r to 12 after it, and the busy reads complete at cpl1 from 2 to 4 cycles after the commands
+  // for their dies are taken.
   task automatic limits_stall_erase();
     command_t busy [2];
     command_t program_first;
@@ -3770,63 +3770,66 @@ module tb_tarazed_sqe;
     met_rounds = 0;
     dropped = probe_not_idle;
     for (int offset = -3; offset <= 12; offset++) begin
-      wait_quiet(2000, "before an erase behind reads queued at a stall");
-      die_latency[58] = 100;
-      die_latency[59] = 100;
-      for (int k = 0; k < 2; k++) begin
-        busy[k] = host_command(OPC_READ, 58 + k, 800 + offset + 3, 0, GATE_NONE);
-        send(busy[k]);
-      end
-      start = cycle;
-      while (!dop_cycle_of.exists(int'(busy[1].cid)) && cycle - start < 200) begin
-        @(posedge clk);
-      end
-      due = dop_cycle_of[int'(busy[0].cid)] + 100;
-      dop_ready_percent = 0;
-      wait_cycles(2);
-      for (int d = 32; d < 56; d++) begin
-        send(host_command(OPC_READ, d, 810 + offset + 3, 0, GATE_NONE));
-      end
-      wait_host_idle(10);
+      for (int lag = 2; lag <= 4; lag++) begin
+        wait_quiet(2000, "before an erase behind reads queued at a stall");
+        die_latency[58] = 100;
+        die_latency[59] = 100;
+        for (int k = 0; k < 2; k++) begin
+          busy[k] = host_command(OPC_READ, 58 + k, 800 + offset + 3, 0, GATE_NONE);
+          send(busy[k]);
+        end
+        start = cycle;
+        while (!dop_cycle_of.exists(int'(busy[1].cid)) && cycle - start < 200) begin
+          @(posedge clk);
+        end
+        due = dop_cycle_of[int'(busy[0].cid)] + 100;
+        dop_ready_percent = 0;
+        wait_cycles(2);
+        for (int d = 32; d < 56; d++) begin
+          send(host_command(OPC_READ, d, 810 + offset + 3, 0, GATE_NONE));
+        end
+        wait_host_idle(10);
 
-      program_first = host_command(OPC_PROGRAM, 58, 820 + offset + 3, 0, GATE_NONE);
-      program_first.not_before = due - 3;
-      read_second = host_command(OPC_READ, 59, 830 + offset + 3, 0, GATE_NONE);
-      erase = host_command(OPC_ERASE, 63, 840 + offset + 3, 0, GATE_NONE);
-      erase.probe = 1;
-      resume = due - 1 - offset;
-      limits_cpl_at[58] = -1;
-      limits_cpl_at[59] = -1;
-      send(program_first);
-      send(read_second);
-      send(erase);
-      limits_measure(program_first);
-      limits_measure(read_second);
-      limits_measure(erase);
-      limits_pick_key = key_of(erase.qid, erase.cid);
-      limits_pick_lost = 0;
-      limits_pick_passed = 0;
-      limits_trace = 1;
+        program_first = host_command(OPC_PROGRAM, 58, 820 + offset + 3, 0, GATE_NONE);
+        program_first.not_before = due - lag;
+        read_second = host_command(OPC_READ, 59, 830 + offset + 3, 0, GATE_NONE);
+        erase = host_command(OPC_ERASE, 63, 840 + offset + 3, 0, GATE_NONE);
+        erase.probe = 1;
+        resume = due - lag + 2 - offset;
+        limits_cpl_at[58] = -1;
+        limits_cpl_at[59] = -1;
+        send(program_first);
+        send(read_second);
+        send(erase);
+        limits_measure(program_first);
+        limits_measure(read_second);
+        limits_measure(erase);
+        limits_pick_key = key_of(erase.qid, erase.cid);
+        limits_pick_lost = 0;
+        limits_pick_passed = 0;
+        limits_trace = 1;
 
-      // the channels draw dop_ready later in the cycle
-      do begin
-        @(posedge clk);
-        #(period_ns * 0.05);
-      end while (cycle < resume);
-      dop_ready_percent = 100;
-      wait_quiet(2000, "an erase behind reads queued at a stall");
-      limits_trace = 0;
+        // the channels draw dop_ready later in the cycle
+        do begin
+          @(posedge clk);
+          #(period_ns * 0.05);
+        end while (cycle < resume);
+        dop_ready_percent = 100;
+        wait_quiet(2000, "an erase behind reads queued at a stall");
+        limits_trace = 0;
 
-      after[0] = int'(limits_cpl_at[58] - limits_sent[key_of(program_first.qid, program_first.cid)]);
-      after[1] = int'(limits_cpl_at[59] - limits_sent[key_of(read_second.qid, read_second.cid)]);
-      latency = limits_judge(erase, "stall_erase");
-      limits_tally(erase, latency, $sformatf("offset %0d", offset));
-      if (limits_pick_passed > 0 || limits_pick_lost > 0) begin
-        met_rounds++;
+        after[0] = int'(limits_cpl_at[58] - limits_sent[key_of(program_first.qid, program_first.cid)]);
+        after[1] = int'(limits_cpl_at[59] - limits_sent[key_of(read_second.qid, read_second.cid)]);
+        latency = limits_judge(erase, "stall_erase");
+        limits_tally(erase, latency, $sformatf("offset %0d, completions %0d and %0d cycles after their dies' commands",
+                                               offset, after[0], after[1]));
+        if (limits_pick_passed > 0 || limits_pick_lost > 0) begin
+          met_rounds++;
+        end
+        $display("erase after a stall, offset %0d: dop_ready back in cycle %0d, erase to die 63 taken in %0d, issued after %0d cycles, completions of dies 58 and 59 %0d and %0d cycles after their commands, %0d picks lost, %0d picked ahead of eligible dies, %s",
+                 offset, resume, limits_sent[key_of(erase.qid, erase.cid)], latency, after[0], after[1], limits_pick_lost,
+                 limits_pick_passed, limits_verdict(erase));
       end
-      $display("erase after a stall, offset %0d: dop_ready back in cycle %0d, erase to die 63 taken in %0d, issued after %0d cycles, completions of dies 58 and 59 %0d and %0d cycles after their commands, %0d picks lost, %0d picked ahead of eligible dies, %s",
-               offset, resume, limits_sent[key_of(erase.qid, erase.cid)], latency, after[0], after[1], limits_pick_lost,
-               limits_pick_passed, limits_verdict(erase));
     end
     limits_pick_key = -1;
     limits_cpl_at.delete();
