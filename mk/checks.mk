@@ -162,9 +162,10 @@ fresh-limit-bad:
 	@grep -q 'expected 31' $(CHECKS_OUT)/fresh-limit-bad.log || { tail -5 $(CHECKS_OUT)/fresh-limit-bad.log; exit 1; }
 	@echo "fresh-limit failed a scheduler with a limit of 30, as it must"
 
-# the top bench's directed cases of the known limits C3, C4 and F7 against the specification's 10-cycle
-# bound. A case that misses it passes here only while signoff/pending lists its row tarazed_sqe-limits-<case>,
-# and any other failure of the run fails the target.
+# the top bench's directed cases of the known limits C3, C4 and F7, and of writes to idle, empty dies after
+# a level fall, at a grant and after a stall, against the specification's 10-cycle bound. A case that
+# misses it passes here only while signoff/pending lists its row tarazed_sqe-limits-<case>, and any other
+# failure of the run fails the target.
 LIMITS_MISS := : limits \([a-z_]*\): .*, more than 10$$
 limits:
 	@mkdir -p $(CHECKS_OUT)
