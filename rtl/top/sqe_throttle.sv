@@ -2,6 +2,7 @@ module sqe_throttle (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        throttle_enable,
+  input  logic        sens_enable,
   input  logic        enable_seen,
   input  logic        fault,
   input  logic        code_valid,
@@ -31,33 +32,30 @@ module sqe_throttle (
   assign below1 = (code_up < {1'b0, threshold1});
   assign below2 = (code_up < {1'b0, threshold2});
 
+  // rows of the level table in order
+  logic [1:0] thermal_next;
+
+  always_comb begin
+    if (above2 || ((thermal == 2'd2) && !below2)) begin
+      thermal_next = 2'd2;
+    end else if (above1 || ((thermal != 2'd0) && !below1)) begin
+      thermal_next = 2'd1;
+    end else begin
+      thermal_next = 2'd0;
+    end
+  end
+
+  // held at 1 while no code applies, so that the first code is taken from
+  // level 1. sens_en written 0 counts at once, ahead of its synchronized copy.
+  logic no_code;
+
+  assign no_code = !sens_enable || !enable_seen || fault || !code_valid;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || !code_valid) begin
-      thermal <= 2'd0;
+    if (!rst_n || no_code) begin
+      thermal <= 2'd1;
     end else if (code_new) begin
-      case (thermal)
-        2'd0: begin
-          if (above2) begin
-            thermal <= 2'd2;
-          end else if (above1) begin
-            thermal <= 2'd1;
-          end
-        end
-        2'd1: begin
-          if (above2) begin
-            thermal <= 2'd2;
-          end else if (below1) begin
-            thermal <= 2'd0;
-          end
-        end
-        default: begin
-          if (below1) begin
-            thermal <= 2'd0;
-          end else if (below2) begin
-            thermal <= 2'd1;
-          end
-        end
-      endcase
+      thermal <= thermal_next;
     end
   end
 
@@ -67,7 +65,7 @@ module sqe_throttle (
   always_comb begin
     if (!throttle_enable) begin
       level_next = 2'd0;
-    end else if (!enable_seen || fault || !code_valid) begin
+    end else if (no_code) begin
       level_next = 2'd1;
     end else begin
       level_next = thermal;

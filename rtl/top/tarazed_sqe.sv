@@ -521,6 +521,7 @@ module tarazed_sqe #(
     .clk(clk),
     .rst_n(core_rst_n),
     .throttle_enable(throttle_enable),
+    .sens_enable(sens_enable),
     .enable_seen(enable_seen),
     .fault(fault),
     .code_valid(code_valid),
