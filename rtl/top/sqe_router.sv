@@ -77,8 +77,10 @@ module sqe_router #(
   output logic                   command_event,
   output logic                   hold_event,
 
-  // a READ in a hold queue, or at C2 for a slice whose hold queue is full, for the throttle's level 2
-  output logic                   read_held
+  // for the throttle's level 2: a READ in a hold queue, or at C2 for a slice whose hold queue is full,
+  // and, a cycle late, a command stopped at C2 for a full hold queue or for a copy's admission
+  output logic                   read_held,
+  output logic                   c2_held
 );
 
   import sqe_pkg::*;
@@ -315,6 +317,7 @@ module sqe_router #(
   logic [3:0] direct;
   logic [3:0] lane_writes;
   logic [3:0] lane_reads;
+  logic [3:0] lane_stops;
   logic [2:0] hold_count [4];
   logic       hazard;
 
@@ -462,6 +465,7 @@ module sqe_router #(
     );
 
     assign lane_reads[s] = |(held_valid & ~held_write) || (stream && c2_read && full);
+    assign lane_stops[s] = stream && to_hold && full;
 
     sqe_occupancy u_occupancy (
       .clk(clk),
@@ -491,6 +495,20 @@ module sqe_router #(
 
   assign hold_writes = |lane_writes;
   assign read_held = |lane_reads;
+
+  // stops that only a program's issue can end: a full hold queue, or a copy
+  // waiting for held writes to leave, for hazard entries or for list space
+  logic copy_waits;
+
+  assign copy_waits = resolve && copy_ok && (!free_four || (list_seen < c2_data[CPH_COUNT_LSB +: 8]) || hold_writes);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c2_held <= 1'b0;
+    end else begin
+      c2_held <= (|lane_stops) || copy_waits;
+    end
+  end
 
   // C2 outcome
   always_comb begin

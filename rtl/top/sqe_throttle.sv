@@ -13,6 +13,7 @@ module sqe_throttle (
   input  logic [9:0]  hysteresis,
   input  logic [15:0] rate,
   input  logic        read_held,
+  input  logic        c2_held,
   output logic [1:0]  level,
   output logic        prog_grant,
   output logic        prog_stop
@@ -80,14 +81,16 @@ module sqe_throttle (
     end
   end
 
-  // grants every rate cycles at level 1, and at level 2 while a READ is held;
-  // held at level 0. The count restarts with each new level and no pulse
-  // comes in the cycle of a change, so the first grant of a level comes rate
-  // cycles after it begins.
+  // grants every rate cycles at level 1, and at level 2 while a READ is held
+  // or C2 waits on a program; held at level 0. The count restarts with each
+  // new level and no pulse comes in the cycle of a change, so the first grant
+  // of a level comes rate cycles after it begins.
   logic [15:0] interval;
+  logic        held;
   logic        granting;
 
-  assign granting = (level == 2'd1) || ((level == 2'd2) && read_held);
+  assign held = read_held || c2_held;
+  assign granting = (level == 2'd1) || ((level == 2'd2) && held);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !granting || (level_next != level)) begin
@@ -105,7 +108,7 @@ module sqe_throttle (
       prog_stop <= 1'b0;
     end else begin
       prog_grant <= (level == 2'd0) || (granting && (interval >= rate) && (level_next == level));
-      prog_stop <= (level == 2'd2) && !read_held;
+      prog_stop <= (level == 2'd2) && !held;
     end
   end
 

@@ -283,6 +283,7 @@ module tarazed_sqe #(
   logic         command_event;
   logic         hold_event;
   logic         read_held;
+  logic         c2_held;
 
   sqe_router #(.HAZ_ENTRIES(HAZ_ENTRIES)) u_router (
     .clk(clk),
@@ -344,7 +345,8 @@ module tarazed_sqe #(
     .cmd_wr_ready(cmd_wr_ready),
     .command_event(command_event),
     .hold_event(hold_event),
-    .read_held(read_held)
+    .read_held(read_held),
+    .c2_held(c2_held)
   );
 
   // completions
@@ -532,6 +534,7 @@ module tarazed_sqe #(
     .hysteresis(hysteresis),
     .rate(rate),
     .read_held(read_held),
+    .c2_held(c2_held),
     .level(level),
     .prog_grant(prog_grant),
     .prog_stop(prog_stop)
