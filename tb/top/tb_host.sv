@@ -122,6 +122,7 @@ module tb_host (
     if (presenting && cmd_ready === 1'b1) begin
       if (!in_body) begin
         sent_wr_ready[key_of(current.qid, current.cid)] = cmd_wr_ready === 1'b1;
+        sent_copy_ready[key_of(current.qid, current.cid)] = cmd_copy_ready === 1'b1;
         note_sent(current, cycle);
         if (current.kind == KIND_COPY) begin
           load_body(current.copy);

@@ -40,9 +40,11 @@ package tb_sqe_scoreboard_pkg;
   int probe_limit = 10;
   int probe_not_idle = 0;
 
-  // last cycle in which a host program or erase was taken, and cmd_wr_ready as each command was taken
+  // last cycle in which a host program or erase was taken, and cmd_wr_ready and cmd_copy_ready as each
+  // command was taken
   longint last_write_sent = -1000;
   bit sent_wr_ready [int];
+  bit sent_copy_ready [int];
 
   // throttle checks at the dop ports
   int throttle_mode = -1;
@@ -413,16 +415,36 @@ package tb_sqe_scoreboard_pkg;
 
   longint program_times [4][$];
 
+  function automatic bit c2_may_wait();
+    command_t c;
+    foreach (rec_state[key]) begin
+      if (rec_state[key] != REC_SENT) begin
+        continue;
+      end
+      c = rec_command[key];
+      if (c.kind == KIND_HOST && write_op(c.opcode) && sent_wr_ready.exists(key) && !sent_wr_ready[key]) begin
+        return 1;
+      end
+      if (c.kind == KIND_COPY && sent_copy_ready.exists(key) && !sent_copy_ready[key] && copy_reads[c.copy] == 0) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic void note_program(int slice, longint at);
     program_times[slice].push_back(at);
     program_count[slice]++;
     program_total++;
-    // at level 2 a program needs a held read, seen here as a host read not yet issued. One issued in the
-    // previous cycle still counts, for the cycle of slack that the rule allows.
+    // at level 2 a program needs a held read, seen here as a host read not yet issued, or a command that
+    // may wait at C2: a write taken while cmd_wr_ready was low and not yet issued, or a copy taken while
+    // cmd_copy_ready was low that has read nothing yet. A read issued in the previous cycle still counts,
+    // for the cycle of slack that the rule allows.
     if (throttle_mode == 2) begin
       level2_programs[slice]++;
-      if (reads_waiting == 0 && at - last_read_issue > 1) begin
-        fail($sformatf("slice %0d issued a program at throttle level 2 with no host read waiting", slice));
+      if (reads_waiting == 0 && at - last_read_issue > 1 && !c2_may_wait()) begin
+        fail($sformatf("slice %0d issued a program at throttle level 2 with no host read waiting and no command that may stop C2",
+                       slice));
       end
     end
     if ((throttle_mode == 1 || throttle_mode == 2) && program_history[slice][0] >= 0 &&

@@ -1474,6 +1474,7 @@ module tb_tarazed_sqe;
     throttle_read_reserve();
     reg_write(REG_CTRL, 32'h1);
     expect_level(0, "throttle disabled");
+    throttle_first_code();
   endtask
 
   // reads and programs to the unreserved dies of queues 0 to 63. The limits on a die's taken commands
@@ -2045,6 +2046,8 @@ module tb_tarazed_sqe;
         case5_copy_hold();
         case5_reads_behind_reads();
         case5_level_steps();
+        level2_copy_admission();
+        level2_write_full_queue();
         wait_cycles(1000);
         light_stop = 1;
       end
@@ -2055,6 +2058,384 @@ module tb_tarazed_sqe;
   endtask
 
   // sensor: trim, first code, stopped clock and the watchdog
+  function automatic void watchdog_at_least(longint more);
+    if (watchdog_cycles < cycle + more) begin
+      watchdog_cycles = cycle + more;
+    end
+  endfunction
+
+  // fault watch over one slice's programs: every gap at level 1 must be a whole grant interval, and none
+  // may issue at level 2 while nothing is held
+  function automatic int gaps_short(int slice, longint from, longint to_cycle, int rate, output longint at);
+    int count;
+    longint last;
+    count = 0;
+    last = program_before(slice, from);
+    at = -1;
+    for (int i = 0; i < program_times[slice].size(); i++) begin
+      if (program_times[slice][i] <= from || program_times[slice][i] > to_cycle) begin
+        continue;
+      end
+      if (last >= 0 && program_times[slice][i] - last < rate - 1) begin
+        count++;
+        if (at < 0) begin
+          at = program_times[slice][i];
+        end
+      end
+      last = program_times[slice][i];
+    end
+    return count;
+  endfunction
+
+  bit first_code_feed = 0;
+
+  // two programs queued on each of dies 8 to 31 of slice 0 (queues 200 to 223)
+  task automatic first_code_feed_run();
+    int k;
+    k = 0;
+    while (first_code_feed) begin
+      @(posedge clk);
+      if (side_queue.size() == 0 && !host_busy && die_pending[8 + k] < 2) begin
+        send_side(host_command(OPC_PROGRAM, 200 + k, rand_range(0, 4095), 0, GATE_NONE));
+      end
+      k = (k + 1) % 24;
+    end
+  endtask
+
+  task automatic wait_sensor_off(int limit, string what);
+    logic en_sync;
+    logic fault;
+    logic [1:0] level;
+    logic code_valid;
+    longint start;
+    start = cycle;
+    do begin
+      status_read(en_sync, fault, level, code_valid);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: sens_en_sync still high %0d cycles after the disable", what, limit));
+        return;
+      end
+    end while (en_sync);
+  endtask
+
+  // the first accepted code after an enable, from level 1 with RATE 240 and programs always waiting in
+  // slice 0: to level 2 no program may follow, and where the code keeps level 1 the programs keep their
+  // spacing
+  localparam int FIRST_CODE_RATE = 240;
+
+  task automatic throttle_first_code();
+    longint after;
+    longint by;
+    longint from;
+    longint at;
+    longint next;
+    int misses;
+    watchdog_at_least(30000);
+    for (int k = 0; k < 24; k++) begin
+      bind_queue(200 + k, 32'(8 + k));
+    end
+    reg_write(REG_CTRL, 32'h0);
+    wait_sensor_off(400, "first code");
+    sensor_code(10'h200);
+    reg_write(REG_RATE, 32'(FIRST_CODE_RATE));
+    throttle_rate = FIRST_CODE_RATE;
+    reg_write(REG_THRESH1, 32'h0);
+    reg_write(REG_THRESH2, 32'h0);
+    reg_write(REG_HYST, 32'h0);
+    reg_write(REG_CTRL, 32'h2);
+    set_throttle_mode(1);
+    first_code_feed = 1;
+    fork
+      first_code_feed_run();
+    join_none
+    wait_cycles(3 * FIRST_CODE_RATE);
+
+    // to level 2 on the first code
+    from = cycle;
+    reg_write(REG_CTRL, 32'h3);
+    wait_level(2, 3 * CONVERSION, "first code to level 2", after, by);
+    set_throttle_mode(-1);
+    wait_cycles(4 * FIRST_CODE_RATE);
+    next = program_after(0, by + CASE5_GRANT_DELAY);
+    misses = gaps_short(0, from, by + CASE5_GRANT_DELAY, FIRST_CODE_RATE, at);
+    $display("first code to level 2: level 2 began in cycles %0d to %0d, slice 0 programs at %0d and %0d", after + 1,
+             by, program_before(0, by + CASE5_GRANT_DELAY), next);
+    if (next >= 0) begin
+      fail($sformatf("first code to level 2: slice 0 issued a program at cycle %0d with no read held (level 2 from cycle %0d to %0d)",
+                     next, after + 1, by));
+    end
+    if (misses > 0) begin
+      fail($sformatf("first code to level 2: slice 0 issued %0d programs off the %0d-cycle spacing, the first at cycle %0d (level 2 from cycle %0d to %0d)",
+                     misses, FIRST_CODE_RATE, at, after + 1, by));
+    end
+
+    // level 1 again, then a first code that keeps it
+    reg_write(REG_CTRL, 32'h2);
+    wait_sensor_off(400, "first code at level 1");
+    reg_write(REG_THRESH2, 32'h3FF);
+    sensor_code(10'h201);
+    set_throttle_mode(1);
+    wait_cycles(3 * FIRST_CODE_RATE);
+    from = cycle;
+    reg_write(REG_CTRL, 32'h3);
+    wait_temp(10'h201, 3 * CONVERSION);
+    by = cycle;
+    expect_level(1, "first code below the upper threshold");
+    wait_cycles(3 * FIRST_CODE_RATE);
+    misses = gaps_short(0, from, cycle, FIRST_CODE_RATE, at);
+    $display("first code at level 1: code taken by cycle %0d, slice 0 programs from cycle %0d to %0d", by, from, cycle);
+    if (misses > 0) begin
+      fail($sformatf("first code at level 1: slice 0 issued %0d programs off the %0d-cycle spacing, the first at cycle %0d (code taken by cycle %0d)",
+                     misses, FIRST_CODE_RATE, at, by));
+    end
+    first_code_feed = 0;
+    set_throttle_mode(-1);
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_RATE, 32'd40);
+    throttle_rate = 40;
+    wait_quiet(4000, "first code");
+  endtask
+
+  // at level 2 a copy waiting at C2 for admission, or a write waiting there for a full hold queue, keeps
+  // every later command out of C2; the grant runs while it waits
+  function automatic int copy_wait_bound(int rate, int pages);
+    int n;
+    n = rate > 0 ? rate : 1;
+    return pages * (32 * n + 2 * CASE5_DIE_TIME) + 6 * (32 * n + CASE5_DIE_TIME) + 41;
+  endfunction
+
+  task automatic level2_stop_judge(string figure, string what, int bound, int left, int total);
+    $display("FIGURE %s %0d", figure, stop_longest);
+    $display("%s: programs issued at level 2 per slice: %0d %0d %0d %0d", what,
+             level2_programs[0] - case5_programs[0], level2_programs[1] - case5_programs[1],
+             level2_programs[2] - case5_programs[2], level2_programs[3] - case5_programs[3]);
+    if (left > 0) begin
+      fail($sformatf("%s: %0d of %0d reads behind the stop not done %0d cycles into level 2", what, left, total,
+                     CASE5_HOLD));
+    end
+    if (stop_longest > bound) begin
+      fail($sformatf("%s: C2 stopped for %0d cycles, over the bound of %0d", what, stop_longest, bound));
+    end else if (stop_longest < CASE5_DIE_TIME / 2) begin
+      fail($sformatf("%s: C2 stopped for %0d cycles at most, so the stop was never set up", what, stop_longest));
+    end
+  endtask
+
+  // die 20: a copy of two pages to die 52 has drained its pages and its programs wait for grants. A
+  // PROGRAM of its source block is held on it, so a copy from die 21 to die 53, sent while
+  // cmd_copy_ready is low, waits at C2 for admission with reads of dies 84, 89, 116 and 121 behind it.
+  task automatic level2_copy_admission();
+    int first;
+    int second;
+    command_t held;
+    command_t waiting;
+    command_t reads [$];
+    logic [31:0] holds [2];
+    logic copy_ready_seen;
+    longint start;
+    int left;
+    int pages;
+    watchdog_at_least(CASE5_HOLD + 30000);
+    case5_rate(CASE5_RATE);
+    case5_rise();
+    wait_cycles(300);
+    first = copy_new(7'd20, 12'd105, 8'd0, 2, 7'd52, 12'd600, 8'd0);
+    copy_finish(first);
+    send_side(copy_command(first, 80, GATE_COPY));
+    start = cycle;
+    while (copy_good_cycle[first][1] < 0 && cycle - start < 8000) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+    reg_read(REG_CNT_HOLD, holds[0]);
+    held = host_command(OPC_PROGRAM, 80, 105, 7, GATE_WR);
+    send_side(held);
+    wait_taken(held, 400);
+    wait_cycles(20);
+    reg_read(REG_CNT_HOLD, holds[1]);
+    @(posedge clk);
+    #(period_ns * 0.2);
+    copy_ready_seen = cmd_copy_ready;
+    pages = 0;
+    for (int i = 0; i < copy_count[first]; i++) begin
+      pages += copy_program_seen[first][i];
+    end
+    if (copy_good_cycle[first][1] < 0 || pages > 0) begin
+      fail($sformatf("copy admission: copy %0d has %0d programs issued and %s at level 2, expected none and its pages drained",
+                     first, pages, copy_good_cycle[first][1] < 0 ? "pages waiting" : "pages drained"));
+    end
+    if (holds[1] - holds[0] != 1 || dop_cycle_of.exists(int'(held.cid)) || copy_ready_seen !== 1'b0) begin
+      fail($sformatf("copy admission: program of die 20 block 105 not held on the copy (CNT_HOLD grew by %0d, cmd_copy_ready %b)",
+                     holds[1] - holds[0], copy_ready_seen));
+    end
+
+    second = copy_new(7'd21, 12'd300, 8'd0, 1, 7'd53, 12'd610, 8'd0);
+    copy_finish(second);
+    waiting = copy_command(second, 84, GATE_NONE);
+    send_side(waiting);
+    reads.push_back(host_command(OPC_READ, 82, 800, 0, GATE_NONE));
+    reads.push_back(host_command(OPC_READ, 102, 801, 0, GATE_NONE));
+    reads.push_back(host_command(OPC_READ, 83, 802, 0, GATE_NONE));
+    reads.push_back(host_command(OPC_READ, 103, 803, 0, GATE_NONE));
+    foreach (reads[k]) begin
+      send_side(reads[k]);
+    end
+    case5_hold(reads, left);
+    set_throttle_mode(-1);
+    reg_write(REG_CTRL, 32'h1);
+    wait_copy(first, 4000);
+    wait_copy(second, 4000);
+    wait_die_done(20, 4000, "copy admission");
+    wait_die_done(52, 4000, "copy admission");
+    wait_die_done(53, 4000, "copy admission");
+    level2_stop_judge("level2_copy_admission_c2_stop_cycles", "copy admission at level 2",
+                      copy_wait_bound(CASE5_RATE, 2), left, 4);
+  endtask
+
+  // die 23: six stopped programs fill its write slots and four more, sent under cmd_wr_ready, fill the hold
+  // queue of slice 0. A fifth, sent while cmd_wr_ready is low, waits at C2 for the full queue with reads of
+  // dies 54, 85 and 117 behind it.
+  task automatic level2_write_full_queue();
+    command_t filler [$];
+    command_t writes [$];
+    command_t stopped;
+    command_t reads [$];
+    logic [31:0] holds [2];
+    int left;
+    watchdog_at_least(CASE5_HOLD + 30000);
+    case5_rate(CASE5_RATE);
+    case5_rise();
+    wait_cycles(300);
+    for (int k = 0; k < 6; k++) begin
+      filler.push_back(host_command(OPC_PROGRAM, 92, 720 + k, 0, GATE_NONE));
+      send_side(filler[k]);
+    end
+    wait_taken(filler[5], 400);
+    wait_cycles(3 * CASE5_RATE);
+    reg_read(REG_CNT_HOLD, holds[0]);
+    for (int k = 0; k < 4; k++) begin
+      writes.push_back(host_command(OPC_PROGRAM, 92, 730 + k, 0, GATE_WR));
+      send_side(writes[k]);
+    end
+    wait_taken(writes[3], 400);
+    wait_cycles(20);
+    reg_read(REG_CNT_HOLD, holds[1]);
+    if (issued(filler) + issued(writes) > 0 || holds[1] - holds[0] != 4) begin
+      fail($sformatf("write at a full queue: %0d programs of die 23 issued and CNT_HOLD grew by %0d, expected none and 4",
+                     issued(filler) + issued(writes), holds[1] - holds[0]));
+    end
+
+    stopped = host_command(OPC_PROGRAM, 92, 740, 0, GATE_NONE);
+    send_side(stopped);
+    wait_taken(stopped, 400);
+    if (sent_wr_ready[key_of(stopped.qid, stopped.cid)] !== 1'b0) begin
+      fail("write at a full queue: the fifth program of die 23 was taken with cmd_wr_ready high");
+    end
+    reads.push_back(host_command(OPC_READ, 89, 810, 0, GATE_NONE));
+    reads.push_back(host_command(OPC_READ, 86, 811, 0, GATE_NONE));
+    reads.push_back(host_command(OPC_READ, 87, 812, 0, GATE_NONE));
+    foreach (reads[k]) begin
+      send_side(reads[k]);
+    end
+    case5_hold(reads, left);
+    set_throttle_mode(-1);
+    reg_write(REG_CTRL, 32'h1);
+    wait_die_done(23, 4000, "write at a full queue");
+    level2_stop_judge("level2_write_full_queue_c2_stop_cycles", "write at a full queue at level 2",
+                      case5_bound(CASE5_RATE) + 1, left, 3);
+  endtask
+
+  // fault flag with codes above T2, then a disable: level 1 until sens_en_sync falls and after
+  task automatic sensor_fault_disable();
+    logic en_sync;
+    logic fault;
+    logic [1:0] level;
+    logic code_valid;
+    longint stop;
+    int wrong;
+    watchdog_at_least(30000);
+    reg_write(REG_THRESH1, 32'h3FF);
+    reg_write(REG_THRESH2, 32'h3FF);
+    reg_write(REG_HYST, 32'h10);
+    sensor_code(10'h1F0);
+    wait_temp(10'h1F0, 3 * CONVERSION);
+    sens_run = 0;
+    stop = cycle;
+    do begin
+      wait_cycles(200);
+      status_read(en_sync, fault, level, code_valid);
+    end while (!fault && cycle - stop < 9216 + 600);
+    if (!fault) begin
+      fail("fault and disable: no sensor fault with the sensor clock stopped");
+    end
+    reg_write(REG_THRESH2, 32'h0);
+    sens_run = 1;
+    wait_cycles(3 * CONVERSION + 200);
+    status_read(en_sync, fault, level, code_valid);
+    if (!fault || level != 2'd1) begin
+      fail($sformatf("fault and disable: fault %b level %0d after three conversions, expected 1 and 1", fault, level));
+    end
+    reg_write(REG_CTRL, 32'h2);
+    wrong = 0;
+    stop = cycle;
+    do begin
+      status_read(en_sync, fault, level, code_valid);
+      if (level != 2'd1) begin
+        wrong++;
+        if (wrong == 1) begin
+          fail($sformatf("fault and disable: STATUS level %0d, %0d cycles after sens_en was written 0 (sens_en_sync %b), expected 1",
+                         level, cycle - stop, en_sync));
+        end
+      end
+    end while (en_sync && cycle - stop < 400);
+    wait_cycles(100);
+    expect_level(1, "fault and disable: sensor off");
+  endtask
+
+  // first accepted code after a disable is taken from level 1: 512 with T1 520 and H 16 keeps level 1
+  task automatic sensor_first_code_level();
+    watchdog_at_least(12000);
+    reg_write(REG_CTRL, 32'h2);
+    wait_sensor_off(400, "first code level");
+    reg_write(REG_THRESH1, 32'd520);
+    reg_write(REG_THRESH2, 32'd1023);
+    reg_write(REG_HYST, 32'd16);
+    sensor_code(512);
+    reg_write(REG_CTRL, 32'h3);
+    wait_temp(512, 3 * CONVERSION);
+    expect_level(1, "first code 512 after enable, T1 520, H 16");
+  endtask
+
+  // code 512 at every conversion with T2 below T1: level 2 holds at each code
+  task automatic sensor_level_two_band();
+    int settings [4][3] = '{'{746, 0, 16}, '{572, 512, 16}, '{1023, 511, 1}, '{513, 0, 0}};
+    logic en_sync;
+    logic fault;
+    logic [1:0] level;
+    logic code_valid;
+    longint after;
+    longint by;
+    longint start;
+    watchdog_at_least(4 * (3 * CONVERSION + 1000));
+    sensor_code(512);
+    foreach (settings[i]) begin
+      string what;
+      what = $sformatf("code 512 with T1 %0d, T2 %0d, H %0d", settings[i][0], settings[i][1], settings[i][2]);
+      reg_write(REG_THRESH1, 32'(settings[i][0]));
+      reg_write(REG_THRESH2, 32'(settings[i][1]));
+      reg_write(REG_HYST, 32'(settings[i][2]));
+      wait_level(2, 2 * CONVERSION, what, after, by);
+      start = cycle;
+      while (cycle - start < CONVERSION + 300) begin
+        status_read(en_sync, fault, level, code_valid);
+            if (level != 2'd2) begin
+          fail($sformatf("%s: level %0d %0d cycles after level 2 was seen, expected 2", what, level, cycle - by));
+          break;
+        end
+        wait_cycles(150);
+      end
+    end
+  endtask
+
   task automatic test_sensor();
     logic en_sync;
     logic fault;
@@ -2131,6 +2512,9 @@ module tb_tarazed_sqe;
     if (level != 2'd1) begin
       fail($sformatf("level %0d right after enable, expected 1 until a code is taken", level));
     end
+    sensor_fault_disable();
+    sensor_first_code_level();
+    sensor_level_two_band();
   endtask
 
   // the sensor converts every 64 sens_clk cycles from enable, so code A is
