@@ -33,6 +33,7 @@ class Throttle:
     grant_count: int = 0
     last_level: int = None
     grant_for_held_reads: bool = True
+    grant_for_c2_stops: bool = True
 
     def set_enable(self, enable):
         if enable and not self.sens_en:
@@ -43,6 +44,8 @@ class Throttle:
             self.fault = False
             self.code_valid = False
         self.sens_en = enable
+        if not self.code_valid:
+            self.level_state = 1
 
     def strobe(self, code):
         if not self.sens_en:
@@ -51,9 +54,13 @@ class Throttle:
         if self.ignore_next:
             self.ignore_next = False
             return
+        if not self.code_valid:
+            self.level_state = 1
         self.code = code
         self.code_valid = True
-        self.level_state = next_level(self.level_state, code, self.thresh1, self.thresh2, self.hysteresis)
+        # a faulted sensor's codes leave the level at 1 until software disables it
+        if not self.fault:
+            self.level_state = next_level(self.level_state, code, self.thresh1, self.thresh2, self.hysteresis)
 
     def level(self):
         if not self.throttle_en:
@@ -62,8 +69,9 @@ class Throttle:
             return 1
         return self.level_state
 
-    def tick(self, read_held=False):
-        """One clk cycle. Returns (prog_grant, prog_stop) sent to every slice."""
+    def tick(self, read_held=False, c2_held=False):
+        """One clk cycle. Returns (prog_grant, prog_stop) sent to every slice. c2_held is the router's
+        registered C2 stop for a full hold queue or a copy's admission."""
         if self.sens_en and not self.fault:
             self.watchdog += 1
             if self.watchdog >= WATCHDOG_CYCLES:
@@ -76,7 +84,8 @@ class Throttle:
         if level == 0:
             self.grant_count = 0
             return True, False
-        if level == 2 and not (read_held and self.grant_for_held_reads):
+        held = (read_held and self.grant_for_held_reads) or (c2_held and self.grant_for_c2_stops)
+        if level == 2 and not held:
             self.grant_count = 0
             return False, True
         if changed:

@@ -40,6 +40,8 @@ class Top:
         self.slices = [Slice() for _ in range(SLICES)]
         self.copy = CopyEngine()
         self.throttle = Throttle()
+        self.c2_held = False
+        self.c2_stopped = False
         self.front = deque()
         self.pipe = deque()
         self.c2 = None
@@ -129,6 +131,7 @@ class Top:
     def _stage_c2(self):
         """One C2 decision. Returns the per-slice stream candidate."""
         stream = [None] * SLICES
+        self.c2_stopped = False
         if self.c2 is None:
             return stream
         kind, payload, qid = self.c2[:3]
@@ -145,6 +148,7 @@ class Top:
             if not copy_admissible(self.hazard, self.list_free(), self.hold):
                 if self.c2[4]:
                     self.broken_promises.append(("copy waits", self.cycle))
+                self.c2_stopped = True
                 return stream
             copy_id = self._allocate_copy_id()
             self.hazard.allocate(copy_id, _dest_range(command), command.used_sources())
@@ -168,6 +172,7 @@ class Top:
             if self.hold[slice_index].full():
                 if command.is_write and self.c2[4]:
                     self.broken_promises.append(("write stops C2", self.cycle))
+                self.c2_stopped = True
                 return stream
             routed.accepted = None
             self.hold[slice_index].queue.append(
@@ -215,7 +220,7 @@ class Top:
 
     def step(self, dop_ready=None, cpl_ready=True):
         """Advances one clk cycle."""
-        grant, stop = self.throttle.tick(self._read_held())
+        grant, stop = self.throttle.tick(self._read_held(), self.c2_held)
 
         for s in range(SLICES):
             while self.slices[s].frees:
@@ -230,6 +235,7 @@ class Top:
         if self.c2 is None and self.pipe and self.pipe[0][3] + BIND_TO_C2 <= self.cycle:
             self.c2 = self.pipe.popleft()
         stream = self._stage_c2()
+        self.c2_held = self.c2_stopped
         self._merge(stream)
 
         for s in range(SLICES):

@@ -97,3 +97,50 @@ def test_grant_count_restarts_at_level_changes():
     throttle.strobe(0x300)
     outputs = [throttle.tick(False)[0] for _ in range(5)]
     assert [i for i, grant in enumerate(outputs) if grant] == [4]
+
+
+def test_level_table_rows_in_order_below_t1():
+    for t1, t2, h in ((746, 0, 16), (572, 512, 16), (1023, 511, 1), (513, 0, 0)):
+        assert next_level(2, 512, t1, t2, h) == 2
+
+
+def test_first_code_after_an_enable_is_taken_from_level_one():
+    throttle = Throttle(throttle_en=True, thresh1=520, thresh2=1023, hysteresis=16)
+    throttle.set_enable(True)
+    throttle.strobe(0)
+    throttle.strobe(0)
+    assert throttle.level() == 0
+    throttle.set_enable(False)
+    throttle.set_enable(True)
+    throttle.strobe(512)
+    throttle.strobe(512)
+    assert throttle.level() == 1
+
+
+def test_faulted_sensor_holds_level_one():
+    throttle = Throttle(throttle_en=True, thresh1=0x3FF, thresh2=0x3FF)
+    throttle.set_enable(True)
+    throttle.strobe(0x200)
+    throttle.strobe(0x200)
+    for _ in range(WATCHDOG_CYCLES):
+        throttle.tick()
+    assert throttle.fault
+    throttle.thresh2 = 0
+    for _ in range(3):
+        throttle.strobe(0x200)
+        assert throttle.level() == 1 and throttle.level_state == 1
+    throttle.set_enable(False)
+    assert throttle.level() == 1 and throttle.level_state == 1
+
+
+def test_level_two_grants_while_c2_is_stopped():
+    throttle = at_level_two(rate=5)
+    outputs = [throttle.tick(False, True) for _ in range(12)]
+    assert not any(stop for _, stop in outputs)
+    assert [i for i, (grant, _) in enumerate(outputs) if grant] == [4, 9]
+    assert throttle.tick(False, False) == (False, True)
+
+
+def test_level_two_rule_of_release_1_2():
+    throttle = at_level_two(rate=1, grant_for_c2_stops=False)
+    assert all(throttle.tick(False, True) == (False, True) for _ in range(8))

@@ -291,10 +291,11 @@ def test_overlapping_copies_both_retire():
     assert top.hazard.free_count() == HAZ_ENTRIES
 
 
-def at_level_two(top, rate, grant_for_held_reads=True):
+def at_level_two(top, rate, grant_for_held_reads=True, grant_for_c2_stops=True):
     top.throttle.throttle_en = True
     top.throttle.rate = rate
     top.throttle.grant_for_held_reads = grant_for_held_reads
+    top.throttle.grant_for_c2_stops = grant_for_c2_stops
     top.throttle.set_enable(True)
     top.throttle.strobe(0)
     top.throttle.strobe(0x3FF)
@@ -335,7 +336,7 @@ def test_level_two_grants_programs_while_a_read_is_held():
 
 def held_read_case(reads, rate, t_op, grant_for_held_reads=True):
     top, channel = system(delay=t_op)
-    at_level_two(top, rate, grant_for_held_reads)
+    at_level_two(top, rate, grant_for_held_reads, grant_for_held_reads)
     cid = 0
     for block in range(3):
         for die in range(32, 64):
@@ -421,7 +422,7 @@ def test_release_1_1_rule_stops_intake_until_the_level_falls():
 
 def full_queue_case(rate, t_op, grant_for_held_reads=True):
     top, channel = system(delay=t_op)
-    at_level_two(top, rate, grant_for_held_reads)
+    at_level_two(top, rate, grant_for_held_reads, grant_for_held_reads)
     for block in range(10):
         top.send_host(OPC_PROGRAM, 1000 + block, block, 0, 0, 40)
     top.send_host(OPC_READ, 2000, 7, 0, 0, 40)
@@ -452,3 +453,66 @@ def test_release_1_1_rule_stops_a_read_at_c2_for_a_queue_full_of_writes():
     longest = run_watching_intake(top, channel, 3000)
     assert longest > 3 * (32 * rate + t_op) + 40
     assert top.front and top.hold[1].full() and not top.hold[1].holds_read()
+
+
+def write_full_queue_case(rate, t_op, grant_for_c2_stops=True):
+    top, channel = system(delay=t_op)
+    at_level_two(top, rate, True, grant_for_c2_stops)
+    for block in range(10):
+        top.send_host(OPC_PROGRAM, 1000 + block, block, 0, 0, 40)
+    top.send_host(OPC_PROGRAM, 1010, 10, 0, 0, 40)
+    for index in range(6):
+        top.send_host(OPC_READ, 3000 + index, 9, 0, 0, 50 + 9 * index)
+    return top, channel
+
+
+def test_write_at_c2_for_a_queue_full_of_writes():
+    rate, t_op = 16, 40
+    top, channel = write_full_queue_case(rate, t_op)
+    longest = run_watching_intake(top, channel, 6000)
+    assert rate < longest <= 3 * (32 * rate + t_op) + 41
+    assert not top.front
+    done = {entry["cid"] for entry in completions(top)}
+    assert {3000 + index for index in range(6)} <= done
+    assert top.throttle.level() == 2
+
+
+def test_release_1_2_rule_stops_a_write_at_c2_for_a_queue_full_of_writes():
+    rate, t_op = 16, 40
+    top, channel = write_full_queue_case(rate, t_op, grant_for_c2_stops=False)
+    longest = run_watching_intake(top, channel, 3000)
+    assert longest > 3 * (32 * rate + t_op) + 41
+    assert top.front and top.hold[1].full() and not top.hold[1].holds_read()
+
+
+def copy_admission_case(rate, t_op, grant_for_c2_stops=True):
+    top, channel = system(delay=t_op)
+    at_level_two(top, rate, True, grant_for_c2_stops)
+    top.send_copy(copy_command(1, 2, Range(10, 3, 3), Range(20, 8, 8)), 0)
+    channel.run(4 * t_op + 100)
+    top.send_host(OPC_PROGRAM, 2, 3, 7, 0, 10)
+    channel.run(20)
+    assert top.hold[0].holds_write() and not top.copy_ready()
+    top.send_copy(copy_command(3, 1, Range(11, 5, 5), Range(21, 1, 1)), 1)
+    for index in range(4):
+        top.send_host(OPC_READ, 4000 + index, 9, 0, 0, 64 + 9 * index)
+    return top, channel
+
+
+def test_reads_behind_a_copy_waiting_for_admission_at_level_two():
+    rate, t_op = 16, 40
+    top, channel = copy_admission_case(rate, t_op)
+    longest = run_watching_intake(top, channel, 6000)
+    assert rate < longest <= 2 * (32 * rate + 2 * t_op) + 6 * (32 * rate + t_op) + 41
+    assert not top.front and top.throttle.level() == 2
+    done = {entry["cid"] for entry in completions(top)}
+    assert {4000 + index for index in range(4)} | {1} <= done
+
+
+def test_release_1_2_rule_stops_reads_behind_a_copy_waiting_for_admission():
+    rate, t_op = 16, 40
+    top, channel = copy_admission_case(rate, t_op, grant_for_c2_stops=False)
+    longest = run_watching_intake(top, channel, 6000)
+    assert longest > 2 * (32 * rate + 2 * t_op) + 6 * (32 * rate + t_op) + 41
+    assert top.front
+    assert not {4000 + index for index in range(4)} & {entry["cid"] for entry in completions(top)}
