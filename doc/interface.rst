@@ -566,11 +566,15 @@ programs are not limited. At level 1 each slice may issue one PROGRAM (host or
 copy) per grant, and grants come every ``RATE`` cycles (0 taken as 1), the
 first one ``RATE`` cycles after level 1 begins. Over any stretch at level 1 a
 slice issues at most the number of grants plus one programs. At level 2 no
-PROGRAM issues while no READ is held. A READ is held while it stands in a hold
-queue, or at C2 for a slice whose hold queue is full. While one is, the grants
-of level 1 run at level 2 too, counted from the first held READ, and each slice
-issues at most one PROGRAM per grant (release 1.2; in release 1.1 no PROGRAM
-issued at level 2). No grant comes in the cycle of a level change. READs and
+PROGRAM issues while no READ is held and C2 is not held. A READ is held while it
+stands in a hold queue, or at C2 for a slice whose hold queue is full. C2 is
+held from the cycle after a READ, PROGRAM or ERASE at C2 needs a full hold
+queue, or a COPY at C2 waits for admission for a held PROGRAM or ERASE, for
+hazard entries or for list space, to the cycle after that ends. While a READ or
+C2 is held, the grants of level 1 run at level 2 too, counted from the first
+cycle of either, and each slice issues at most one PROGRAM per grant. A C2 stop
+at level 2 then ends within the bounds of the specification, section Reads
+held at level 2. No grant comes in the cycle of a level change. READs and
 ERASEs are never throttled. ``CNT_THROTTLE`` counts
 the cycles in which at least one slice has a PROGRAM as its only eligible work
 and no credit. The level rules are in the specification, section Throttle and
@@ -646,7 +650,7 @@ synchronous path.
      - RATE
      - RW
      - 64
-     - [15:0] N, cycles between grants at level 1, and at level 2 while a READ is held
+     - [15:0] N, cycles between grants at level 1, and at level 2 while a READ or C2 is held
    * - 0x030
      - CNT_CMD
      - RO

@@ -655,13 +655,15 @@ and a negative threshold is never crossed. With ``CTRL.throttle_en`` = 0 the
 applied level is 0. With ``throttle_en`` = 1 and the sensor disabled, faulted
 or without an accepted code since its enable, the applied level is 1. In those
 three conditions the level register is held at 1, so that the next code is
-taken from level 1.
+taken from level 1. The sensor counts as disabled from the write of
+``CTRL.sens_en`` = 0, ahead of ``sens_en_sync``.
 
 At level 0 ``prog_grant`` is held high to every slice. At level 1 it is a
 one-cycle pulse every N cycles (``RATE``, 0 taken as 1), the first one N cycles
-after level 1 begins. At level 2 ``prog_stop`` is high while no READ is held,
-and while one is, the level-1 grant runs (release 1.2, Reads held at level 2
-below). Reads and erases are never throttled. Every program that a slice issues at level 1 uses a grant,
+after level 1 begins. At level 2 ``prog_stop`` is high while no READ is held
+and C2 is not held by a command that a program's issue can release. Otherwise
+the level-1 grant runs (Reads held at level 2 below). Reads and erases are
+never throttled. Every program that a slice issues at level 1 uses a grant,
 so a slice issues at most one program per grant plus the one credit it may hold
 when level 1 begins. ``CNT_THROTTLE`` counts the cycles in which any slice
 raises ``prog_wait``.
@@ -669,89 +671,133 @@ raises ``prog_wait``.
 Reads held at level 2
 ~~~~~~~~~~~~~~~~~~~~~
 
-This rule is new in release 1.2. Release 1.1 held ``prog_stop`` high for the
-whole of level 2. Reads of the same die and block as a write held for room then
-waited behind that write in the hold queue until the level fell (the second
-review's case 5): a write and three such reads filled a slice's hold queue, and
-the fourth read stopped C2 for all 128 dies on the sensor's time scale (one
-conversion is 2.56 us, and the die cools far more slowly). A read that needed a
-hold queue already full of writes stopped C2 in the same way.
+Programs stop at level 2, but C2 must not stop for all 128 dies on the sensor's
+time scale (one conversion is 2.56 us, and the die cools far more slowly). Reads
+of the same die and block as a write held for room wait behind that write in
+the hold queue, and a write and three such reads fill a slice's hold queue, so
+the next command for that slice stops C2. A COPY that waits for admission, or a
+write sent while ``cmd_wr_ready`` is low that needs a full hold queue, stops C2
+in the same way. In each case what ends the stop is the issue of programs, so
+the grant must run while it lasts.
 
-*Rule.* A READ is held while it stands in a hold queue, or at C2 for a slice
-whose hold queue is full. The second counts every READ at C2 for such a slice,
-also one that passes C2 in that cycle, because it is made from registers alone
-(the C2 command's kind, opcode and slice, and the queue's valid bits). In the
-cycle in which a READ moves from C2 into the queue, the queue is no longer full
-and the READ is not yet in it, so no READ is held for that cycle. That happens
-as a C2 stop ends, so it does not lengthen the stop. While the level is 2 and a READ is held, the throttle
-gives the level-1 grant to every slice: ``prog_stop`` is low, and
-``prog_grant`` pulses once every N cycles (N = ``RATE``, 0 taken as 1). The
-count starts when a READ is first held, and starts again whenever the level
-changes and whenever no READ is held. No grant pulses in the cycle in which the
-level changes, at any level but 0, so the first grant of a level comes N cycles
-after it begins. Each slice then issues at most one PROGRAM per grant, exactly
-as at level 1. ``prog_stop`` and ``prog_grant`` are registered from the held
-state of the cycle before, so ``prog_stop`` is high again two cycles after the
-last held READ has left (one cycle of registered state, one of the flop), and
-clears every unused credit there. A credit of the last grant can be used in the
-cycle between. ``prog_stop`` and ``prog_grant`` stay one signal each for the
-four slices.
+*Rule.* The level-1 grant runs at level 2 while a READ is held or while C2 is
+held by a command that a program's issue can release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Term
+     - Condition
+     - Made from
+   * - READ held (``read_held``)
+     - a READ in a hold queue, or at C2 for a slice whose hold queue is full
+     - registers, in the same cycle
+   * - C2 held (``c2_held``)
+     - a READ, PROGRAM or ERASE at C2 that needs its slice's full hold queue,
+       or a valid COPY at C2, its range beat at C1, that is not admitted
+       because a hold queue holds a PROGRAM or ERASE, fewer than four hazard
+       entries are free or the list has too few free entries
+     - a flop, one cycle after the condition
+
+The READ term counts every READ at C2 for a slice whose hold queue is full,
+also one that passes C2 in that cycle. In the cycle in which a READ moves from
+C2 into the queue, the queue is no longer full and the READ is not yet in it,
+so no READ is held for that cycle. That happens as a C2 stop ends, so it does
+not lengthen the stop. The C2 term leaves out stops that end without a program:
+a full C3 skid, a header handed to the copy partition in the last three cycles,
+a full copy skid and an invalid command waiting for its own completion. It is
+registered to keep the router's stall logic off the throttle's input, so it
+rises one cycle after the stop begins and falls one cycle after it ends.
+
+While the level is 2 and either term is high, the throttle gives the level-1
+grant to every slice: ``prog_stop`` is low, and ``prog_grant`` pulses once
+every N cycles (N = ``RATE``, 0 taken as 1). The count starts when a term first
+rises, and starts again whenever the level changes and whenever both terms are
+low. No grant pulses in the cycle in which the level changes, at any level but
+0, so the first grant of a level comes N cycles after it begins. Each slice
+then issues at most one PROGRAM per grant, exactly as at level 1.
+``prog_stop`` and ``prog_grant`` are registered from the terms of the cycle
+before, so ``prog_stop`` is high again two cycles after the last held READ has
+left or three cycles after the C2 stop has ended, and clears every unused
+credit there. A credit of the last grant can be used in the cycles between.
+``prog_stop`` and ``prog_grant`` stay one signal each for the four slices.
 
 *Why it is enough.* A READ is never held by the hazard table, so it waits only
 for room of its die, behind an older entry of its die and block, or for a free
-entry. Each of these waits for the die of some held entry to complete
-operations. With the 1.1 rule that die's queued work could be stopped programs
-alone, and nothing completed them. With the grant running, its programs issue in
-turn, its occupancy falls and the entry leaves. Ordering is unchanged: a held
-READ still leaves only when no older entry of its die and block is in the queue,
-and in the slice it still waits behind an older PROGRAM or ERASE of its die and
-block (Queue slice), so a READ never goes ahead of an earlier write to its die
-and block.
+entry. A command at C2 for a full hold queue waits until an entry leaves. A
+COPY waits for held writes to leave and for the copies in flight to retire,
+which frees their hazard entries and list space. Each of these waits for some
+die to complete operations, and with programs stopped that die's queued work
+can be programs alone. With the grant running, its programs issue in turn, its
+occupancy falls, the entry leaves and the copies retire. Ordering is unchanged:
+a held READ still leaves only when no older entry of its die and block is in
+the queue, and in the slice it still waits behind an older PROGRAM or ERASE of
+its die and block (Queue slice), so a READ never goes ahead of an earlier write
+to its die and block.
 
-*Bound on the C2 stop.* Let C2 stop at level 2 for a full hold queue while a
-READ is held, and let no entry of that queue wait for a copy (a hazard mask bit).
-The oldest entry of some die D then waits for room alone, and leaves once D's
+*Bound on the C2 stop.* The bound holds while ``dop_ready`` and
+``cmd_cpl_ready`` stay high and the slice has no READ or ERASE of another die
+to issue. t_op is the die's longest operation time.
+
+For a full hold queue none of whose entries waits for a copy (a hazard mask
+bit), the oldest entry of some die D waits for room alone, and leaves once D's
 occupancy is below what it needs: below ``SLOTS`` (8) for a READ, below
 ``WRITE_SLOTS`` (6) for a PROGRAM or ERASE. D's occupancy is at most 8, so at
 most three of D's operations must complete. A READ or ERASE of D issues without
-a grant. A PROGRAM of D is picked within 32 grants of D becoming eligible, since
-the slice's round robin of PROGRAMs and ERASEs passes each of the other 31 dies
-at most once. The bound holds while ``dop_ready`` and ``cmd_cpl_ready`` stay
-high, the slice has no READ or ERASE of another die to issue, and no copy
-operation of die D is waiting. With t_op the die's longest operation time, C2
-then stops for at most
+a grant. A PROGRAM of D is picked within 32 grants of D becoming eligible,
+since the slice's round robin of PROGRAMs and ERASEs passes each of the other
+31 dies at most once. With no copy operation of die D waiting, C2 then stops
+for at most
 
-    3 x (32 x N + t_op) + 40 cycles
+    3 x (32 x N + t_op) + 40 cycles for a READ at C2, and
+    3 x (32 x N + t_op) + 41 cycles for a PROGRAM or ERASE at C2,
 
-where the 40 cycles cover three turns of pick, port, completion, occupancy update
-and hold release, and the restart of C2. Each ERASE of another die that the
-round robin picks ahead of D can add up to 31 x N, each READ of another die one
-cycle, and each copy operation of D one operation of D. A held entry that waits
-for a copy waits until the copy retires; the grant reaches every slice, so the
-copy's own programs issue, but that wait has no bound of its own here (up to one
-program a grant for each page of the copy). The bound grows with N: at
-``RATE`` = 65535 it is about 6.3 million cycles (7 ms) plus three operation
-times.
+where the 40 cycles cover three turns of pick, port, completion, occupancy
+update and hold release, and the restart of C2, and the one cycle more is the
+registered C2 term.
+
+For a COPY that waits for admission, or a full hold queue with an entry that
+waits for a copy, let P be the number of pages that the copies in flight have
+still to program (at most 128, the list's size). Nothing enters C2 while it
+stops, so P does not grow. Each such page needs its source read, which is not
+throttled, and its program, picked within 32 grants, so the copies have retired
+after at most P x (32 x N + 2 x t_op) cycles. The writes held in a slice's
+queue then wait for room alone. Each needs at most three operations of its die
+and one more for each older entry of that die, and the round robin serves
+every die once in 32 grants, so the queues empty within six turns of
+32 x N + t_op. C2 then stops for at most
+
+    P x (32 x N + 2 x t_op) + 6 x (32 x N + t_op) + 41 cycles.
+
+Each ERASE of another die that the round robin picks ahead of D can add up to
+31 x N, each READ of another die one cycle, and each copy operation of D one
+operation of D. The bounds grow with N: at ``RATE`` = 65535 the first is about
+6.3 million cycles (7 ms) plus three operation times.
 
 *Cost to the thermal control.* Programs issue at level 2 only while a READ is
-held, and then at most one a slice per N cycles, which is the level-1 rate. Over
-T cycles of held reads the four slices issue at most 4 x (floor(T / N) + 1)
-programs, the one more for a credit of the last grant used after the last READ
-left. Over one C2 stop of the bound above that is at most
-4 x (97 + (3 x t_op + 40) / N) programs. While no READ is held, level 2 lets no
-program through. A workload that keeps reads held at level 2 (reads of blocks
-just written, or reads of dies whose two read slots are busy) therefore sees
-level 2 act as level 1. A larger ``RATE`` stops programs harder at level 2 and
-lengthens the bound on the C2 stop in proportion.
+held or C2 is held, and then at most one a slice per N cycles, which is the
+level-1 rate. Over T such cycles the four slices issue at most
+4 x (floor(T / N) + 1) programs, the one more for a credit of the last grant
+used after the terms fell. Over one C2 stop for a full hold queue that is at
+most 4 x (97 + (3 x t_op + 41) / N) programs, and over one stop for a copy at
+most 4 x (32 x P + 193 + ((2 x P + 6) x t_op + 41) / N). While neither term is
+high, level 2 lets no program through. A workload that keeps reads held at
+level 2 (reads of blocks just written, or reads of dies whose two read slots
+are busy), or that sends copies and writes while their hints are low, therefore
+sees level 2 act as level 1 for that time. A larger ``RATE`` stops programs
+harder at level 2 and lengthens the bounds in proportion.
 
 *What stays.* A READ that has entered the slice behind a PROGRAM of its die and
 block waits in the slice with it at level 2 (Queue slice). It holds one of its
 die's slots but no hold entry, so it does not stop C2. It issues once that
 PROGRAM has issued: when the level falls, or after enough grants while other
-reads are held. In case 5 the last reads leave the hold queue as the die's
-occupancy falls, and then wait in the slice until the level falls. The die is
-full at that point, so a further READ of it is held and starts the grant again,
-and C2 never stops past the bound because of it.
+reads are held or C2 is held. In case 5 the last reads leave the hold queue as
+the die's occupancy falls, and then wait in the slice until the level falls.
+The die is full at that point, so a further READ of it is held and starts the
+grant again, and C2 never stops past the bound because of it. A write that has
+left its hold queue, and a copy admitted at C2, wait for grants in the slice
+and do not stop C2.
 
 Power and clock gating
 ----------------------
@@ -1122,10 +1168,10 @@ follow those decisions.
 * An AXI4-Lite table access is a bubble in the command stream.
 * A hold entry behind an older entry of its die and block stays behind it.
 * A read of the same die and block as a write that waits at level 2 waits
-  with it. Since release 1.2 a held READ runs the level-2 grant, and the read
-  liveness property allows only a READ that has entered the slice behind a
-  program of its die and block while no READ is held (Reads held at level 2,
-  What stays).
+  with it. A held READ, and a C2 stop that a program's issue can release, run
+  the level-2 grant, and the read liveness property allows only a READ that has
+  entered the slice behind a program of its die and block while the grant does
+  not run (Reads held at level 2, What stays).
 
 .. list-table::
    :header-rows: 1
@@ -1150,7 +1196,11 @@ as it stands now (a stream command for an empty die goes ahead of every rival),
 ``sqe_messages.m`` is unchanged, neither with a violation (run limits-2). With
 the level-2 rule of release 1.2, ``make model`` with four threads, beside other
 runs, gives ``sqe_pipeline.m`` 1,019,243 states in 137 s and ``sqe_messages.m``
-4,460,539 states in 81 s, neither with a violation (run eco-1).
+4,460,539 states in 81 s, neither with a violation (run eco-1). With the
+level-2 rule as it stands now and a third start state, ``make model`` with four
+threads gives ``sqe_pipeline.m`` 1,571,816 states in 155 s and
+``sqe_messages.m`` 6,259,929 states in 107 s, neither with a violation (run
+level-1).
 
 Both models were also run once at five commands, which takes longer than
 ``make model`` allows. ``sqe_messages.m`` with every property took 41,714,011
@@ -1162,17 +1212,28 @@ The models leave out resets, the AXI4-Lite side, the slice's SRAM arbitration,
 the copy's staging banks and CRC arithmetic, and the exact grant timing, as
 ``formal/README.rst`` sets out.
 
-Both models hold the throttle rule of release 1.2. At level 2 a program, host
-or copy, may issue only while a READ is held (in the hold queue, or at C2 while
-the hold queue is full), as a free choice, since grant timing is left out. The
-read liveness property has one exception: a READ that has entered the slice
-behind a program of its die and block waits while the level is 2 and no READ is
-held. It arises only in ``sqe_messages.m``, since ``sqe_pipeline.m`` does not
-order work inside the slice. Reads in the hold queue, at C2 and on their way to
-the slice must drain while the level stays at 2. With the first text of the
-rule, which counted only READs in the hold queue, both models found a READ
-stopped at C2 by a hold queue full of writes (sent while ``cmd_wr_ready`` was
-high) or of writes held for a copy, which started no grant and waited until the
-level fell; that is the review's case L1. With the rule of release 1.1 both
-models find a held READ that waits for good (28 steps after the rise in
-``sqe_messages.m``, 7 cycles in ``sqe_pipeline.m``).
+Both models hold the level-2 rule of Reads held at level 2. A program, host or
+copy, may issue at level 2 only while a READ is held (in the hold queue, or at
+C2 while the hold queue is full) or while C2 is stopped by a host command that
+needs the full hold queue or by a copy that waits for admission, as a free
+choice, since grant timing is left out. Each model has three start states: the
+level free to rise and fall, the level latched at 2 with the front end keeping
+to ``cmd_wr_ready`` and ``cmd_copy_ready``, and the level latched at 2 with
+writes and copies sent while their hint is low. The read liveness property has
+one exception: a READ that has entered the slice behind a program of its die and
+block waits while the level is 2 and the grant does not run. It arises only in
+``sqe_messages.m``, since ``sqe_pipeline.m`` does not order work inside the
+slice. Reads in the hold queue, at C2 and on their way to the slice must drain
+while the level stays at 2, and in ``sqe_messages.m``, which has no C0 or C1,
+C2 must empty. With the first text of the rule, which counted only READs in
+the hold queue, both models found a READ stopped at C2 by a hold queue full of
+writes (sent while ``cmd_wr_ready`` was high) or of writes held for a copy,
+which started no grant and waited until the level fell; that is the review's
+case L1. With the rule of release 1.1 both models find a held READ that waits
+for good (28 steps after the rise in ``sqe_messages.m``, 7 cycles in
+``sqe_pipeline.m``). With the grant for held READs alone, both fail in the
+third start state: ``sqe_pipeline.m`` in 11 steps, with a copy sent while
+``cmd_copy_ready`` is low waiting at C2 for a copy in flight whose program is
+stopped and a READ behind it in C0, and ``sqe_messages.m`` in 11 steps, with a
+copy waiting at C2 behind a write held for room of a die whose program is
+stopped (run level-1).

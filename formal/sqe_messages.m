@@ -67,6 +67,7 @@ var
   stream: op_rec;
   stream_kind: kind_t;
   latched: boolean;
+  hinted: boolean;
   level: 0..2;
   level_changes: 0..2;
   done: array [seq_t] of boolean;
@@ -204,16 +205,30 @@ begin
          | !has_room(stream.die, stream_kind = WRITE);
 end;
 
--- level 1 grant timing is left out, so level 1 is level 0 and a grant is a free choice. A read at C2
--- counts as held while the hold queue is full, whether or not it needs an entry
-function program_allowed(): boolean;
-begin
-  return level = 0 | holds_read() | (stream.valid & stream_kind = READ & hold_count() = HOLD);
-end;
-
 function copy_admissible(): boolean;
 begin
   return free_entries() >= COPY_ENTRIES & !holds_write();
+end;
+
+-- the level-2 grant runs while a read is held, with a read at C2 counted while the hold queue is full
+-- whether or not it needs an entry, and while C2 is stopped by a command that only a program's issue
+-- can release: a host command that needs the full hold queue, or a copy waiting for admission
+function c2_stops(): boolean;
+begin
+  return stream.valid
+         & (((stream_kind = READ | stream_kind = WRITE) & hold_count() = HOLD & needs_hold())
+            | (stream_kind != READ & stream_kind != WRITE & stream_kind != COPY_WIDE & !copy_admissible()));
+end;
+
+function grant_runs(): boolean;
+begin
+  return holds_read() | (stream.valid & stream_kind = READ & hold_count() = HOLD) | c2_stops();
+end;
+
+-- level 1 grant timing is left out, so level 1 is level 0 and a grant is a free choice
+function program_allowed(): boolean;
+begin
+  return level = 0 | grant_runs();
 end;
 
 function covered(die: die_t): boolean;
@@ -252,10 +267,10 @@ begin
          | (exists s: slot_t do queue[die][s].valid & queue[die][s].op = HOST_WRITE & queue[die][s].seq < seq endexists);
 end;
 
--- a read in the slice behind a program of its die and block waits at level two while no read is held
+-- a read in the slice behind a program of its die and block waits at level two while no grant runs
 function read_waits(die: die_t; s: slot_t): boolean;
 begin
-  return level = 2 & !holds_read()
+  return level = 2 & !grant_runs()
          & exists j: slot_t do j < s & queue[die][j].valid & is_write(queue[die][j].op) endexists;
 end;
 
@@ -322,13 +337,14 @@ begin
   undefine copies[c].result;
 end;
 
-startstate "free level"
+procedure start(latched_run: boolean; hinted_run: boolean);
 begin
   sent := 0;
   copies_sent := 0;
   clear_op(stream);
   undefine stream_kind;
-  latched := false;
+  latched := latched_run;
+  hinted := hinted_run;
   level := 0;
   level_changes := 0;
   for s: seq_t do done[s] := false; undefine status[s]; endfor;
@@ -354,36 +370,21 @@ begin
   copy_awake := false;
 end;
 
+startstate "free level"
+begin
+  start(false, false);
+end;
+
+-- the front end keeps to cmd_copy_ready
 startstate "level latched at two"
 begin
-  sent := 0;
-  copies_sent := 0;
-  clear_op(stream);
-  undefine stream_kind;
-  latched := true;
-  level := 0;
-  level_changes := 0;
-  for s: seq_t do done[s] := false; undefine status[s]; endfor;
-  for e: haz_t do undefine table[e]; table[e].valid := false; endfor;
-  for h: hold_t do clear_held(hold[h]); endfor;
-  for d: die_t do
-    occupancy[d] := 0;
-    last_write[d] := CMDS;
-    written[d] := CMDS;
-    copied[d] := false;
-    host_written[d] := CMDS;
-    clear_op(active[d]);
-    for s: slot_t do clear_op(queue[d][s]); endfor;
-  endfor;
-  for i: 0..C3_DEPTH-1 do clear_op(c3[i]); endfor;
-  for c: copy_t do
-    clear_op(copy_ops[c]);
-    clear_copy(copies[c]);
-    page[c] := false;
-    opc[c] := false;
-  endfor;
-  slice_awake := false;
-  copy_awake := false;
+  start(true, true);
+end;
+
+-- a copy may be sent while cmd_copy_ready is low and wait at C2
+startstate "level latched at two, hints ignored"
+begin
+  start(true, false);
 end;
 
 rule "level rises to two"
@@ -402,13 +403,13 @@ begin
   level_changes := 2;
 end;
 
--- front end, copies in a latched run only under cmd_copy_ready
+-- front end, copies in a hinted run only under cmd_copy_ready
 ruleset kind: kind_t; die: die_t do
 rule "front end sends"
   !stream.valid & sent < CMDS
   & (kind = READ | kind = WRITE | die = 0)
   & (kind = READ | kind = WRITE | copies_sent < COPIES)
-  & (!latched | kind = READ | kind = WRITE | copy_admissible())
+  & (!hinted | kind = READ | kind = WRITE | copy_admissible())
 ==>
 begin
   stream.valid := true;
@@ -748,3 +749,6 @@ liveness "work drains unless the level stays at two"
 
 liveness "reads drain at level two"
   reads_drained();
+
+liveness "C2 moves at level two"
+  !stream.valid;

@@ -58,6 +58,7 @@ type
 var
   sent: count_t;
   latched: boolean;
+  hinted: boolean;
   level: level_t;
   level_changes: 0..2;
 
@@ -133,7 +134,6 @@ begin
          | (c1.valid & c1.kind = kind);
 end;
 
--- a write or copy still ahead in C0 to C2 can make the copy wait, so it counts as held
 -- a read at C2 counts as held while the hold queue is full, whether or not it needs an entry
 function read_stopped(): boolean;
 begin
@@ -211,6 +211,28 @@ begin
   return exists h: hold_t do hold[h].valid & hold[h].die = die & hold[h].block = block & hold[h].seq < seq endexists;
 end;
 
+-- the command at C2 needs the hold queue
+function c1_needs_hold(): boolean;
+begin
+  return (c1.kind = WRITE & exists e: haz_t do table[e].valid & table[e].die = c1.die & table[e].block = c1.block endexists)
+         | (exists h: hold_t do hold[h].valid & hold[h].die = c1.die & hold[h].block = c1.block endexists)
+         | !has_room(c1.die, c1.kind = WRITE);
+end;
+
+-- C2 stopped by a command that only a program's issue can release: a copy waiting for admission, or a
+-- host command that needs the full hold queue. The router registers it, and grant timing is left out.
+function c2_stops(): boolean;
+begin
+  return c1.valid
+         & ((c1.kind = COPY & !(free_entries() >= COPY_ENTRIES & !holds_write() & copy_state = CP_IDLE))
+            | ((c1.kind = READ | c1.kind = WRITE) & hold_count() = HOLD & c1_needs_hold()));
+end;
+
+function grant_runs(): boolean;
+begin
+  return holds_read() | read_stopped() | c2_stops();
+end;
+
 function quiet(): boolean;
 begin
   return !skid_out.valid & !skid_spare.valid & !c1.valid & hold_count() = 0
@@ -278,10 +300,11 @@ begin
   if c1.valid & c1.age < MAX_AGE then c1.age := c1.age + 1; endif;
 end;
 
-startstate "free level"
+procedure start(latched_run: boolean; hinted_run: boolean);
 begin
   sent := 0;
-  latched := false;
+  latched := latched_run;
+  hinted := hinted_run;
   level := 0;
   level_changes := 0;
   clear_command(skid_out);
@@ -305,31 +328,21 @@ begin
   copy_issued := false;
 end;
 
+startstate "free level"
+begin
+  start(false, false);
+end;
+
+-- the front end keeps to cmd_wr_ready and cmd_copy_ready
 startstate "level latched at two"
 begin
-  sent := 0;
-  latched := true;
-  level := 0;
-  level_changes := 0;
-  clear_command(skid_out);
-  clear_command(skid_spare);
-  skid_ready := true;
-  clear_command(c1);
-  for h: hold_t do clear_held(hold[h]); endfor;
-  for e: haz_t do undefine table[e]; table[e].valid := false; endfor;
-  for d: die_t do
-    occupancy[d] := 0;
-    slice_reads[d] := 0;
-    slice_writes[d] := 0;
-  endfor;
-  rival := false;
-  op_fresh := false;
-  head_fresh := false;
-  for i: 0..1 do undefine c3[i]; c3[i].valid := false; endfor;
-  copy_state := CP_IDLE;
-  copy_in_slice := false;
-  for d: die_t do issued[d] := false; endfor;
-  copy_issued := false;
+  start(true, true);
+end;
+
+-- a write or copy may be sent while its hint is low and stop C2
+startstate "level latched at two, hints ignored"
+begin
+  start(true, false);
 end;
 
 -- thermal level
@@ -355,13 +368,13 @@ end;
 ruleset choice: 0..10; take: boolean; finish: 0..8 do
 rule "clock"
   (choice = 0 | sent < CMDS)
-  & (!latched | choice = 0 | (choice >= 5 & choice <= 8 -> wr_ready()))
-  & (!latched | choice < 9 | copy_ready())
+  & (!hinted | choice = 0 | (choice >= 5 & choice <= 8 -> wr_ready()))
+  & (!hinted | choice < 9 | copy_ready())
   & (finish = 0 | (finish <= 2 & slice_reads[finish-1] > 0)
      | (finish >= 3 & finish <= 4 & slice_writes[finish-3] > 0 & (level = 0 | issued[finish-3]))
      | (finish = 5 & copy_in_slice & (copy_state = CP_READ_OUT | level = 0 | copy_issued))
-     | (finish >= 6 & finish <= 7 & level = 2 & (holds_read() | read_stopped()) & slice_writes[finish-6] > 0 & !issued[finish-6])
-     | (finish = 8 & level = 2 & (holds_read() | read_stopped()) & copy_in_slice & copy_state = CP_PROG_OUT & !copy_issued))
+     | (finish >= 6 & finish <= 7 & level = 2 & grant_runs() & slice_writes[finish-6] > 0 & !issued[finish-6])
+     | (finish = 8 & level = 2 & grant_runs() & copy_in_slice & copy_state = CP_PROG_OUT & !copy_issued))
   & (take -> c3[0].valid)
 ==>
 var
