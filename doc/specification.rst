@@ -1198,8 +1198,8 @@ the level-2 rule of release 1.2, ``make model`` with four threads, beside other
 runs, gives ``sqe_pipeline.m`` 1,019,243 states in 137 s and ``sqe_messages.m``
 4,460,539 states in 81 s, neither with a violation (run eco-1). With the
 level-2 rule as it stands now and a third start state, ``make model`` with four
-threads gives ``sqe_pipeline.m`` 1,571,816 states in 155 s and
-``sqe_messages.m`` 6,259,929 states in 107 s, neither with a violation (run
+threads gives ``sqe_pipeline.m`` 1,571,816 states in 146 s and
+``sqe_messages.m`` 6,259,929 states in 90 s, neither with a violation (run
 level-1).
 
 Both models were also run once at five commands, which takes longer than
