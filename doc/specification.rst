@@ -675,7 +675,7 @@ Programs stop at level 2, but C2 must not stop for all 128 dies on the sensor's
 time scale (one conversion is 2.56 us, and the die cools far more slowly). Reads
 of the same die and block as a write held for room wait behind that write in
 the hold queue, and a write and three such reads fill a slice's hold queue, so
-the next command for that slice stops C2. A COPY that waits for admission, or a
+the next command for that slice stops C2 (the second review's case 5). A COPY that waits for admission, or a
 write sent while ``cmd_wr_ready`` is low that needs a full hold queue, stops C2
 in the same way. In each case what ends the stop is the issue of programs, so
 the grant must run while it lasts.
