@@ -1074,9 +1074,10 @@ holds the formats and validity checks, the hazard table and hold-queue rules,
 per-die occupancy, the merge, the slice's slots, bypass entries and scheduler
 (the READ last loaded into a bypass entry first, for at most 31 passes in a
 row), the copy walk, destination addresses, CRC-32 checks, retirement and
-status, the throttle with the rule of release 1.2 for held reads and the
-register file. A flag restores the throttle of release 1.1, for the tests that
-show its case 5. It is cycle-approximate where this document leaves timing
+status, the throttle with its level register and level-2 rule (Reads held at
+level 2) and the register file. Two flags take the grant away for held reads
+and for C2 stops, for the tests that show case 5 and the stops of a copy or
+write at C2 without it. It is cycle-approximate where this document leaves timing
 free, but its decisions (held or not, order within a die and block, status,
 destination address, level) follow the rules above exactly. Its tests run with
 ``python3 -m pytest model/tests``.
