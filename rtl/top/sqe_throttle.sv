@@ -2,6 +2,7 @@ module sqe_throttle (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        throttle_enable,
+  input  logic        sens_enable,
   input  logic        enable_seen,
   input  logic        fault,
   input  logic        code_valid,
@@ -12,6 +13,7 @@ module sqe_throttle (
   input  logic [9:0]  hysteresis,
   input  logic [15:0] rate,
   input  logic        read_held,
+  input  logic        c2_held,
   output logic [1:0]  level,
   output logic        prog_grant,
   output logic        prog_stop
@@ -31,33 +33,30 @@ module sqe_throttle (
   assign below1 = (code_up < {1'b0, threshold1});
   assign below2 = (code_up < {1'b0, threshold2});
 
+  // rows of the level table in order
+  logic [1:0] thermal_next;
+
+  always_comb begin
+    if (above2 || ((thermal == 2'd2) && !below2)) begin
+      thermal_next = 2'd2;
+    end else if (above1 || ((thermal != 2'd0) && !below1)) begin
+      thermal_next = 2'd1;
+    end else begin
+      thermal_next = 2'd0;
+    end
+  end
+
+  // held at 1 while no code applies, so that the first code is taken from
+  // level 1. sens_en written 0 counts at once, ahead of its synchronized copy.
+  logic no_code;
+
+  assign no_code = !sens_enable || !enable_seen || fault || !code_valid;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || !code_valid) begin
-      thermal <= 2'd0;
+    if (!rst_n || no_code) begin
+      thermal <= 2'd1;
     end else if (code_new) begin
-      case (thermal)
-        2'd0: begin
-          if (above2) begin
-            thermal <= 2'd2;
-          end else if (above1) begin
-            thermal <= 2'd1;
-          end
-        end
-        2'd1: begin
-          if (above2) begin
-            thermal <= 2'd2;
-          end else if (below1) begin
-            thermal <= 2'd0;
-          end
-        end
-        default: begin
-          if (below1) begin
-            thermal <= 2'd0;
-          end else if (below2) begin
-            thermal <= 2'd1;
-          end
-        end
-      endcase
+      thermal <= thermal_next;
     end
   end
 
@@ -67,7 +66,7 @@ module sqe_throttle (
   always_comb begin
     if (!throttle_enable) begin
       level_next = 2'd0;
-    end else if (!enable_seen || fault || !code_valid) begin
+    end else if (no_code) begin
       level_next = 2'd1;
     end else begin
       level_next = thermal;
@@ -82,14 +81,16 @@ module sqe_throttle (
     end
   end
 
-  // grants every rate cycles at level 1, and at level 2 while a READ is held;
-  // held at level 0. The count restarts with each new level and no pulse
-  // comes in the cycle of a change, so the first grant of a level comes rate
-  // cycles after it begins.
+  // grants every rate cycles at level 1, and at level 2 while a READ is held
+  // or C2 waits on a program; held at level 0. The count restarts with each
+  // new level and no pulse comes in the cycle of a change, so the first grant
+  // of a level comes rate cycles after it begins.
   logic [15:0] interval;
+  logic        held;
   logic        granting;
 
-  assign granting = (level == 2'd1) || ((level == 2'd2) && read_held);
+  assign held = read_held || c2_held;
+  assign granting = (level == 2'd1) || ((level == 2'd2) && held);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !granting || (level_next != level)) begin
@@ -107,7 +108,7 @@ module sqe_throttle (
       prog_stop <= 1'b0;
     end else begin
       prog_grant <= (level == 2'd0) || (granting && (interval >= rate) && (level_next == level));
-      prog_stop <= (level == 2'd2) && !read_held;
+      prog_stop <= (level == 2'd2) && !held;
     end
   end
 
