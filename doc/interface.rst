@@ -702,8 +702,9 @@ binding RAM is not initialized, so software writes every entry it uses.
 write while the synchronized enable is high is stored and reaches the sensor at
 the next disable. ``code_valid`` is 1 once a code has been accepted since the
 last enable, and 0 while ``sens_en_sync`` is 0, so a disable clears it.
-``STATUS.level`` follows ``sens_en_sync`` one cycle later, so one read can
-show ``sens_en_sync`` = 0 with the old level. ``sens_fault`` is set when no strobe arrives for 9,216 ``clk``
+With ``throttle_en`` set, a write of ``sens_en`` = 0 applies level 1 at once,
+ahead of ``sens_en_sync``, so a read can show level 1 with ``sens_en_sync`` =
+1. ``sens_fault`` is set when no strobe arrives for 9,216 ``clk``
 cycles while the synchronized enable is high, and is cleared by writing
 ``sens_en`` = 0.
 
