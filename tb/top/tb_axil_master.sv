@@ -108,7 +108,7 @@ module tb_axil_master #(
       awaddr = request.addr;
       araddr = request.addr;
       wdata = request.data;
-      wstrb = 4'hF;
+      wstrb = ~request.skip_bytes;
     end
     axi_busy = busy;
 

@@ -74,7 +74,7 @@ module tb_die_channel #(
     end
 
     // die operations
-    dop_ready = chance(dop_ready_percent);
+    dop_ready = chance(dop_ready_percent) && !dop_blocked[SLICE];
     if (dop_valid === 1'b1 && dop_ready) begin
       note_dop(SLICE, dop_data, cycle);
       accept(dop_data);

@@ -72,6 +72,7 @@ package tb_sqe_pkg;
     bit          write;
     logic [11:0] addr;
     logic [31:0] data;
+    bit   [3:0]  skip_bytes;
   } axi_request_t;
 
   // run state
@@ -185,6 +186,7 @@ package tb_sqe_pkg;
   int latency_max = 30;
   int die_latency [128];
   int dop_ready_percent = 100;
+  bit dop_blocked [4];
   int fail_percent = 0;
   int page_latency = 6;
   int cpi_gap_percent = 0;
@@ -227,6 +229,9 @@ package tb_sqe_pkg;
       die_latency[d] = 0;
     end
     dop_ready_percent = 100;
+    for (int s = 0; s < 4; s++) begin
+      dop_blocked[s] = 0;
+    end
     fail_percent = 0;
     page_latency = 6;
     cpi_gap_percent = 0;

@@ -17,6 +17,8 @@ package tb_sqe_scoreboard_pkg;
   longint rec_sent [int];
   logic [3:0] rec_die_status [int];
   longint dop_cycle_of [int];
+  logic [6:0] dop_die_of [int];
+  longint sent_cycle_of [int];
   logic [2:0] dop_slot_of [int];
   int outstanding = 0;
   int completed = 0;
@@ -369,6 +371,7 @@ package tb_sqe_scoreboard_pkg;
         fail($sformatf("bench sent qid %0d without a binding", c.qid));
       end
       c.die = bind_model[c.qid][6:0];
+      sent_cycle_of[int'(c.cid)] = at;
 
       // a stream read marked for latency counts only if its die is idle and empty as it is taken
       if (c.probe && (die_busy[c.die] || die_pending[c.die] != 0 || at - die_idle_since[c.die] <= 8)) begin
@@ -544,6 +547,7 @@ package tb_sqe_scoreboard_pkg;
       end
       rec_state[key] = REC_ISSUED;
       dop_cycle_of[int'(c.cid)] = at;
+      dop_die_of[int'(c.cid)] = die;
       dop_slot_of[int'(c.cid)] = d[34:32];
       check_order(key, c);
       slice_pending[c.die[6:5]]--;

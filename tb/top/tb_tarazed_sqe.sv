@@ -524,6 +524,85 @@ module tb_tarazed_sqe;
     end
   end
 
+  // binding writes seen at the AXI port. A command taken after a write's
+  // cmd_ready bubble uses the new binding; a write with strobes other than
+  // 0xF has two bubbles and its cut is the second. The first cmd_ready low
+  // cycles after the handshake are taken as the bubbles, which is exact
+  // only while nothing else takes cmd_ready away.
+  typedef struct {
+    int          qid;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    int          bubbles;
+  } rebind_t;
+
+  rebind_t rebinds [$];
+  bit aw_taken = 0;
+  bit w_taken = 0;
+  logic [11:0] aw_taken_addr;
+  logic [31:0] w_taken_data;
+  logic [3:0] w_taken_strobe;
+  longint rebind_taken = -1;
+
+  function automatic void rebind_apply(rebind_t r);
+    int q;
+    q = r.qid;
+    if (r.strobe == 4'hF || bind_known[q]) begin
+      for (int b = 0; b < 4; b++) begin
+        if (r.strobe[b]) begin
+          bind_model[q][8*b +: 8] = r.data[8*b +: 8];
+        end
+      end
+      bind_known[q] = 1;
+    end
+  endfunction
+
+  initial forever begin
+    @(posedge axi_clk);
+    if (rst_n !== 1'b1) begin
+      aw_taken = 0;
+      w_taken = 0;
+      foreach (rebinds[i]) begin
+        bind_known[rebinds[i].qid] = 0;
+      end
+      rebinds.delete();
+      continue;
+    end
+    if (axil_bvalid === 1'b1 && axil_bready === 1'b1 && rebinds.size() > 0) begin
+      fail($sformatf("binding write of queue %0d answered before its cmd_ready bubble", rebinds[0].qid));
+      rebind_apply(rebinds.pop_front());
+    end
+    if (axil_awvalid === 1'b1 && axil_awready === 1'b1) begin
+      aw_taken = 1;
+      aw_taken_addr = axil_awaddr;
+    end
+    if (axil_wvalid === 1'b1 && axil_wready === 1'b1) begin
+      w_taken = 1;
+      w_taken_data = axil_wdata;
+      w_taken_strobe = axil_wstrb;
+    end
+    if (aw_taken && w_taken) begin
+      if (aw_taken_addr[11:10] == 2'b01 && aw_taken_addr[1:0] == 2'b00 && w_taken_strobe != 4'h0) begin
+        rebinds.push_back('{qid: int'(aw_taken_addr[9:2]), data: w_taken_data, strobe: w_taken_strobe,
+                            bubbles: w_taken_strobe == 4'hF ? 1 : 2});
+        rebind_taken = cycle;
+      end
+      aw_taken = 0;
+      w_taken = 0;
+    end
+  end
+
+  initial forever begin
+    @(posedge clk);
+    #(period_ns * 0.2);
+    if (rst_n === 1'b1 && rebinds.size() > 0 && cmd_ready !== 1'b1) begin
+      rebinds[0].bubbles--;
+      if (rebinds[0].bubbles == 0) begin
+        rebind_apply(rebinds.pop_front());
+      end
+    end
+  end
+
   // sensor model control
   task automatic sensor_code(int code);
     tsense_env::code = 10'(code);
@@ -622,10 +701,15 @@ module tb_tarazed_sqe;
     code_valid = data[4];
   endtask
 
+  // the port monitor above moves bind_model at the write's bubble
   task automatic bind_queue(int qid, logic [31:0] value);
     reg_write(REG_BIND + 12'(4 * qid), value);
-    bind_model[qid] = value;
-    bind_known[qid] = 1;
+    while (rebinds.size() > 0) begin
+      @(posedge clk);
+    end
+    if (bind_model[qid] !== value) begin
+      fail($sformatf("bench: binding of queue %0d not seen at the port", qid));
+    end
   endtask
 
   // queue q is bound to die (q % 4) * 32 + q / 4, so queue q serves slice q % 4
@@ -2161,6 +2245,250 @@ module tb_tarazed_sqe;
     end
   endtask
 
+  // binding accesses: posted writes with strobes, and the die each command used
+  function automatic int axi_post(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe);
+    axi_request_t request;
+    request.id = axi_next_id;
+    request.write = 1;
+    request.addr = addr;
+    request.data = data;
+    request.skip_bytes = ~strobe;
+    axi_next_id++;
+    axi_queue.push_back(request);
+    return request.id;
+  endfunction
+
+  task automatic axi_wait(int id, string what, output int latency);
+    while (!axi_done.exists(id)) begin
+      @(posedge clk);
+    end
+    latency = axi_latency[id];
+    if (axi_done[id] != 1 || axi_resp[id] != 2'b00) begin
+      fail($sformatf("%s: answer %0d, response %0d", what, axi_done[id], axi_resp[id]));
+    end
+    axi_done.delete(id);
+    axi_rdata.delete(id);
+    axi_resp.delete(id);
+    axi_latency.delete(id);
+  endtask
+
+  function automatic void expect_die(command_t c, logic [6:0] die, string what);
+    if (!dop_die_of.exists(int'(c.cid))) begin
+      fail($sformatf("%s: queue %0d cid %0d never reached a dop port", what, c.qid, c.cid));
+    end else if (dop_die_of[int'(c.cid)] != die) begin
+      fail($sformatf("%s: queue %0d cid %0d taken in cycle %0d issued on die %0d at dop%0d, expected die %0d", what,
+                     c.qid, c.cid, sent_cycle_of[int'(c.cid)], dop_die_of[int'(c.cid)], dop_die_of[int'(c.cid)] / 32,
+                     die));
+    end
+  endfunction
+
+  // a running stream of reads over four slices, every other one of queue
+  // 200, which is rebound from die 3 to die 70 in the middle of it by a
+  // whole word or by the die byte alone
+  task automatic bind_cut_running();
+    logic [3:0] strobe;
+    logic [31:0] old_word;
+    logic [31:0] new_data;
+    command_t c;
+    command_t rebound [$];
+    longint lows [$];
+    longint cut;
+    int id;
+    int latency;
+    int bubbles;
+    int distance;
+    bit open_window;
+    bit near [4];
+    foreach (near[i]) begin
+      near[i] = 0;
+    end
+    bind_queue(201, 32'd33);
+    bind_queue(202, 32'd65);
+    bind_queue(203, 32'd97);
+    foreach (die_latency[d]) begin
+      if (d == 3 || d == 33 || d == 65 || d == 97 || d == 70) begin
+        die_latency[d] = 3;
+      end
+    end
+    for (int run = 0; run < 8; run++) begin
+      strobe = run < 4 ? 4'hF : 4'h1;
+      bubbles = run < 4 ? 1 : 2;
+      old_word = 32'h4e672b03;
+      new_data = strobe == 4'hF ? 32'h4e672b46 : 32'h9a4a1d46;
+      bind_queue(200, old_word);
+      wait_quiet(500, "binding cut, setup");
+      rebound.delete();
+      lows.delete();
+      open_window = 1;
+      fork
+        begin
+          while (open_window) begin
+            @(posedge clk);
+            #(period_ns * 0.2);
+            if (open_window && cmd_valid === 1'b1 && cmd_ready !== 1'b1) begin
+              lows.push_back(cycle);
+            end
+          end
+        end
+      join_none
+      wait_cycles(run % 2);
+      for (int i = 0; i < 20; i++) begin
+        c = host_command(OPC_READ, i % 2 == 0 ? 200 : 201 + (i / 2) % 3, 100 + i, run, GATE_NONE);
+        if (i % 2 == 0) begin
+          rebound.push_back(c);
+        end
+        send(c);
+      end
+      wait_cycles(2 + run % 4);
+      id = axi_post(REG_BIND + 12'(4 * 200), new_data, strobe);
+      axi_wait(id, "binding write in a running stream", latency);
+      wait_quiet(1000, "binding cut in a running stream");
+      open_window = 0;
+      wait_cycles(1);
+      if (lows.size() != bubbles) begin
+        fail($sformatf("binding write with strobes %h: cmd_ready low in %0d cycles of the stream, expected %0d",
+                       strobe, lows.size(), bubbles));
+        continue;
+      end
+      cut = lows[bubbles - 1];
+      foreach (rebound[i]) begin
+        distance = int'(cut - sent_cycle_of[int'(rebound[i].cid)]);
+        if (distance > 0 && distance <= 4) begin
+          near[distance - 1] = 1;
+        end
+        expect_die(rebound[i], distance > 0 ? 7'd3 : 7'd70,
+                   $sformatf("binding cut, strobes %h, bubble in cycle %0d", strobe, cut));
+      end
+      reg_expect(REG_BIND + 12'(4 * 200), 32'h4e672b46, "binding after a write in a running stream");
+    end
+    if (!(near[0] && near[1] && near[2] && near[3])) begin
+      fail($sformatf("bench: queue 200 was not taken in every one of the four cycles before a bubble (%b%b%b%b)",
+                     near[0], near[1], near[2], near[3]));
+    end
+    foreach (die_latency[d]) begin
+      die_latency[d] = 0;
+    end
+  endtask
+
+  // a binding write while commands of the queue wait in C0 behind a stop at
+  // C2: a full hold queue (copy = 0), or a COPY waiting for admission (copy = 1)
+  task automatic bind_cut_stopped(bit copy);
+    command_t earlier [$];
+    command_t later [$];
+    command_t c;
+    string what;
+    longint taken;
+    int latency;
+    int n;
+    int id;
+    what = copy ? "binding write behind a waiting COPY" : "binding write behind a full hold queue";
+    bind_queue(204, 32'd4);
+    bind_queue(205, 32'd5);
+    bind_queue(200, 32'h4e672b2d);
+    die_latency[4] = 2;
+    die_latency[5] = 2;
+    dop_blocked[0] = 1;
+    if (copy) begin
+      for (int k = 0; k < 7; k++) begin
+        send(host_command(OPC_PROGRAM, 205, 300 + k, 0, GATE_NONE));
+      end
+      wait_cycles(30);
+      n = copy_new(7'd40, 12'd30, 8'd0, 1, 7'd41, 12'd30, 8'd0);
+      copy_finish(n);
+      send_copy(n, 206, GATE_NONE);
+      for (int k = 0; k < 2; k++) begin
+        c = host_command(OPC_READ, 200, 400 + k, 0, GATE_NONE);
+        earlier.push_back(c);
+        send(c);
+      end
+    end else begin
+      for (int k = 0; k < 13; k++) begin
+        send(host_command(OPC_READ, 204, 300 + k, 0, GATE_NONE));
+      end
+      for (int k = 0; k < 3; k++) begin
+        c = host_command(OPC_READ, 200, 400 + k, 0, GATE_NONE);
+        earlier.push_back(c);
+        send(c);
+      end
+    end
+    while (main_queue.size() > 0 || host_busy) begin
+      @(posedge clk);
+    end
+    wait_cycles(9);
+    if (cmd_ready !== 1'b0 && copy) begin
+      fail($sformatf("%s: bench: the stream does not stand", what));
+    end
+    taken = rebind_taken;
+    id = axi_post(REG_BIND + 12'(4 * 200), 32'h9a4a1d52, 4'hF);
+    while (rebind_taken == taken) begin
+      @(posedge clk);
+    end
+    wait_cycles(4);
+    dop_blocked[0] = 0;
+    axi_wait(id, what, latency);
+    $display("%s: answered after %0d clk cycles", what, latency);
+    for (int k = 0; k < 2; k++) begin
+      c = host_command(OPC_READ, 200, 410 + k, 0, GATE_NONE);
+      later.push_back(c);
+      send(c);
+    end
+    wait_quiet(3000, what);
+    foreach (earlier[i]) begin
+      expect_die(earlier[i], 7'd45, $sformatf("%s, taken before the write", what));
+    end
+    foreach (later[i]) begin
+      expect_die(later[i], 7'd82, $sformatf("%s, taken after its answer", what));
+    end
+    die_latency[4] = 0;
+    die_latency[5] = 0;
+  endtask
+
+  // every strobe from 0x1 to 0xE on a stored word, read back, and the die
+  // byte alone moving a queue's commands
+  task automatic bind_strobes();
+    logic [31:0] expected;
+    command_t earlier [$];
+    command_t later [$];
+    command_t c;
+    int id;
+    int latency;
+    int partial_latency;
+    partial_latency = 0;
+    for (int strobe = 1; strobe < 15; strobe++) begin
+      bind_queue(210, 32'h4e672b1e);
+      id = axi_post(REG_BIND + 12'(4 * 210), 32'h9a4a1de6, 4'(strobe));
+      axi_wait(id, "binding write with strobes", latency);
+      partial_latency = latency > partial_latency ? latency : partial_latency;
+      for (int b = 0; b < 4; b++) begin
+        expected[8*b +: 8] = strobe[b] ? 8'(32'h9a4a1de6 >> (8 * b)) : 8'(32'h4e672b1e >> (8 * b));
+      end
+      reg_expect(REG_BIND + 12'(4 * 210), expected, $sformatf("binding written with strobes %h", 4'(strobe)));
+    end
+    $display("binding writes with strobes 0x1 to 0xE answered after at most %0d clk cycles", partial_latency);
+    bind_queue(200, 32'h4e672b2d);
+    for (int k = 0; k < 2; k++) begin
+      c = host_command(OPC_READ, 200, 500 + k, 0, GATE_NONE);
+      earlier.push_back(c);
+      send(c);
+    end
+    wait_quiet(500, "reads before a die byte write");
+    id = axi_post(REG_BIND + 12'(4 * 200), 32'h9a4a1d52, 4'h1);
+    axi_wait(id, "die byte write", latency);
+    for (int k = 0; k < 2; k++) begin
+      c = host_command(OPC_READ, 200, 510 + k, 0, GATE_NONE);
+      later.push_back(c);
+      send(c);
+    end
+    wait_quiet(500, "reads after a die byte write");
+    foreach (earlier[i]) begin
+      expect_die(earlier[i], 7'd45, "die byte write, read taken before it");
+    end
+    foreach (later[i]) begin
+      expect_die(later[i], 7'd82, "die byte write, read taken after its answer");
+    end
+    reg_expect(REG_BIND + 12'(4 * 200), 32'h4e672b52, "binding after a die byte write");
+  endtask
+
   // axi: binding table under back-to-back commands, and the counters
   task automatic test_axi();
     logic [31:0] data;
@@ -2292,6 +2620,12 @@ module tb_tarazed_sqe;
     reg_expect(REG_CNT_CRC_ERR, 32'd2, "CNT_CRC_ERR");
     reg_expect(REG_CNT_DEC_ERR, 32'd2, "CNT_DEC_ERR");
     reg_expect(REG_CNT_THROTTLE, 32'd0, "CNT_THROTTLE");
+
+    // binding cut and strobes
+    bind_cut_running();
+    bind_cut_stopped(0);
+    bind_cut_stopped(1);
+    bind_strobes();
   endtask
 
   // resets: each core phase under axi writes, each domain alone, with
