@@ -2,6 +2,13 @@ module sqe_bind (
   input  logic         clk,
   input  logic         rst_n,
 
+  // host port, with the bubble taken out of the ingress handshake
+  input  logic         cmd_valid,
+  output logic         cmd_ready,
+  input  logic [7:0]   cmd_qid,
+  output logic         ingress_valid,
+  input  logic         ingress_ready,
+
   // from ingress
   input  logic         in_valid,
   output logic         in_ready,
@@ -16,6 +23,7 @@ module sqe_bind (
   input  logic         table_write,
   input  logic [7:0]   table_index,
   input  logic [31:0]  table_wdata,
+  input  logic [3:0]   table_strobe,
   output logic         table_ack,
   output logic [31:0]  table_rdata,
 
@@ -50,41 +58,120 @@ module sqe_bind (
   import sqe_pkg::*;
 
   logic       table_take;
-  logic       table_busy;
+  logic       table_active;
+  logic       partial;
+  logic       bubble;
+  logic       pending;
+  logic       reading;
+  logic       merging;
+  logic       finish;
+  logic       done;
+  logic       access;
+  logic       ahead_match;
+  logic [1:0] occupancy;
+  logic [1:0] ahead;
+  logic [7:0] last_qid;
+  logic [31:0] merged;
+  logic       accept;
   logic       load;
   logic       ready_held;
 
-  // table access takes the next cycle of the port
-  assign table_take = table_open && (table_req != table_ack) && !table_busy;
+  // The access takes the place of a command in the stream: cmd_ready is low
+  // for one cycle (the bubble), and the RAM access waits until every command
+  // taken before the bubble has left C0, so that those read the old binding.
+  // A write with strobes other than 0xF reads the old word first, under a
+  // bubble of its own, and the write that follows it is the cut.
+  assign cmd_ready = ingress_ready && !bubble;
+  assign ingress_valid = cmd_valid && !bubble;
+  assign accept = ingress_valid && ingress_ready;
+
+  // commands in C0, and those of them taken before the last bubble
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupancy <= 2'd0;
+      ahead <= 2'd0;
+    end else begin
+      occupancy <= occupancy + 2'(accept) - 2'(load);
+      if (bubble) begin
+        ahead <= occupancy - 2'(load);
+      end else if (load && (ahead != 2'd0)) begin
+        ahead <= ahead - 2'd1;
+      end
+    end
+  end
+
+  // with C0 full the newer entry is the last one taken
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      last_qid <= cmd_qid;
+    end
+  end
+
+  // While C0 cannot load, an earlier command still in C0 is not held up by
+  // the access. A write then waits only for those of its own queue.
+  assign ahead_match = ((ahead != 2'd0) && (in_qid == table_index)) || ((ahead == 2'd2) && (last_qid == table_index));
+  assign access = pending && ((ahead == 2'd0) || (!ready_held && (reading || !table_write || !ahead_match)));
+
+  assign table_take = table_open && (table_req != table_ack) && !table_active;
+
+  // a write is answered as it reaches the RAM, a read once its word is out
+  assign done = (access && table_write && !reading) || finish;
+  assign partial = table_write && (table_strobe != 4'hF);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !table_open) begin
-      table_busy <= 1'b0;
+      table_active <= 1'b0;
       table_ack <= 1'b0;
+      bubble <= 1'b0;
+      pending <= 1'b0;
+      reading <= 1'b0;
+      merging <= 1'b0;
+      finish <= 1'b0;
     end else begin
-      table_busy <= table_take;
-      if (table_busy) begin
+      if (table_take) begin
+        table_active <= 1'b1;
+        reading <= partial;
+      end else if (done) begin
+        table_active <= 1'b0;
+      end
+      bubble <= table_take || (access && reading);
+      pending <= bubble || (pending && !access);
+      if (access) begin
+        reading <= 1'b0;
+      end
+      merging <= access && reading;
+      finish <= access && !reading && !table_write;
+      if (done) begin
         table_ack <= !table_ack;
       end
     end
   end
 
+  // old word merged under the strobes
   always_ff @(posedge clk) begin
-    if (table_busy) begin
+    if (merging) begin
+      for (int b = 0; b < 4; b++) begin
+        merged[8*b +: 8] <= table_strobe[b] ? table_wdata[8*b +: 8] : ram_rdata[8*b +: 8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish) begin
       table_rdata <= ram_rdata;
     end
   end
 
   // C0 is read every cycle, so the binding is fresh in the cycle after a load
   assign load = in_valid && in_ready;
-  assign in_ready = ready_held && !table_take;
+  assign in_ready = ready_held && !(pending && (ahead == 2'd0));
 
   always_comb begin
-    if (table_take) begin
+    if (access) begin
       ram_ce = 1'b1;
-      ram_we = table_write;
+      ram_we = table_write && !reading;
       ram_addr = table_index;
-      ram_wdata = table_wdata;
+      ram_wdata = partial ? merged : table_wdata;
     end else begin
       ram_ce = in_valid;
       ram_we = 1'b0;

@@ -51,6 +51,7 @@ module sqe_regs (
   output logic        table_write,
   output logic [7:0]  table_index,
   output logic [31:0] table_wdata,
+  output logic [3:0]  table_strobe,
   input  logic        table_ack,
   input  logic [31:0] table_rdata
 );
@@ -89,8 +90,8 @@ module sqe_regs (
 
   assign table_idle = (table_req == table_ack) && !write_table && !read_table;
   assign write_go = aw_have && w_have && !axil_bvalid && !write_table;
-  // the binding table has no byte lanes, so it takes only whole aligned words
-  assign write_bind = (aw_addr[11:10] == 2'b01) && (aw_addr[1:0] == 2'b00) && (w_strb == 4'hF);
+  // the binding table merges partial words itself; no strobe writes nothing
+  assign write_bind = (aw_addr[11:10] == 2'b01) && (aw_addr[1:0] == 2'b00) && (w_strb != 4'h0);
   assign write_local = write_go && !write_bind;
   assign write_issue = write_go && write_bind && table_idle;
   assign write_done = write_local || (write_table && (table_req == table_ack));
@@ -271,6 +272,7 @@ module sqe_regs (
       table_write <= 1'b1;
       table_index <= aw_addr[9:2];
       table_wdata <= w_data;
+      table_strobe <= w_strb;
     end else if (read_issue) begin
       table_write <= 1'b0;
       table_index <= ar_addr[9:2];

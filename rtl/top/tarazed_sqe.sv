@@ -125,11 +125,14 @@ module tarazed_sqe #(
   logic         write_accept;
   logic         copy_accept;
 
+  logic         ingress_valid;
+  logic         ingress_ready;
+
   sqe_ingress u_ingress (
     .clk(clk),
     .rst_n(core_rst_n),
-    .cmd_valid(cmd_valid),
-    .cmd_ready(cmd_ready),
+    .cmd_valid(ingress_valid),
+    .cmd_ready(ingress_ready),
     .cmd_data(cmd_data),
     .cmd_qid(cmd_qid),
     .out_valid(c0_valid),
@@ -149,6 +152,7 @@ module tarazed_sqe #(
   logic         table_write;
   logic [7:0]   table_index;
   logic [31:0]  table_wdata;
+  logic [3:0]   table_strobe;
   logic         table_ack;
   logic [31:0]  table_rdata;
   logic         bind_ce;
@@ -176,6 +180,11 @@ module tarazed_sqe #(
   sqe_bind u_bind (
     .clk(clk),
     .rst_n(core_rst_n),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_qid(cmd_qid),
+    .ingress_valid(ingress_valid),
+    .ingress_ready(ingress_ready),
     .in_valid(c0_valid),
     .in_ready(c0_ready),
     .in_data(c0_data),
@@ -187,6 +196,7 @@ module tarazed_sqe #(
     .table_write(table_write),
     .table_index(table_index),
     .table_wdata(table_wdata),
+    .table_strobe(table_strobe),
     .table_ack(table_ack),
     .table_rdata(table_rdata),
     .ram_ce(bind_ce),
@@ -455,6 +465,7 @@ module tarazed_sqe #(
     .table_write(table_write),
     .table_index(table_index),
     .table_wdata(table_wdata),
+    .table_strobe(table_strobe),
     .table_ack(table_ack),
     .table_rdata(table_rdata)
   );
