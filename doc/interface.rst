@@ -489,7 +489,9 @@ Where requests meet
    * - AXI4-Lite binding write and a command at C1
      - The write takes a C1 cycle of its own. A command accepted after the
        write's ``cmd_ready`` bubble uses the new binding, and every command
-       accepted before it the old one.
+       accepted before it the old one. A write with strobes other than 0xF
+       first reads the old word under a bubble of its own, and its cut is the
+       second bubble.
    * - AXI4-Lite binding read and a command at C1
      - The read takes a bubble in the same way and returns the binding as
        left by every write whose bubble came earlier.
@@ -696,9 +698,12 @@ every page that arrives, also pages dropped after a copy's first failure, and
 sectors failing at drain. ``CNT_DEC_ERR`` counts every arriving page with
 status 2 or 3.
 
-A binding access takes one C1 cycle. Its response is given within eight
-``axi_clk`` cycles of the later of its address and data handshakes, also
-during back-to-back commands.
+A binding access takes one C1 cycle, and a write with strobes other than 0xF
+takes two, the first reading the word that the strobes merge into. Its response
+is given within eight ``axi_clk`` cycles of the later of its address and data
+handshakes, also during back-to-back commands. A write waits longer while a
+command of its queue accepted before its bubble stands in C0 behind a stop at
+C2, until that command leaves C0.
 
 Resets
 ------

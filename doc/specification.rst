@@ -253,8 +253,11 @@ else pending. That is nine flops, C0 to C8, for every slice.
 An AXI4-Lite access to the binding table travels through C0 and C1 as a bubble
 in the command stream. When an access is pending, ``cmd_ready`` is held low for
 one cycle, and the access uses C1 in the cycle that the missing command would
-have used. No accepted command is delayed by it, and a binding write is seen by
-every command that reaches C1 after it.
+have used. While C0 cannot load, it may use C1 earlier, unless it is a write and
+a command of its queue accepted before the bubble is still in C0. No accepted
+command is delayed by it, and a binding write is seen by every command accepted
+after its bubble. A write with strobes other than 0xF is two accesses, each with
+its own bubble: a read of the old word, and the write of the merged word.
 
 A COPY occupies the stream for its header beat, its range beat and its list
 beats. Beat 0 is decided at C2, and the later beats pass C2 one a cycle to the
