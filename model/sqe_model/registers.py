@@ -43,13 +43,13 @@ class Registers:
             _, mask, _ = RW_FIELDS[address]
             self.values[address] = merge(self.values[address], data, strobe) & mask
             self._apply()
-        elif BIND_BASE <= address <= BIND_LAST and address % 4 == 0:
+        elif BIND_BASE <= address <= BIND_LAST and address % 4 == 0 and strobe & 0xF:
             qid = (address - BIND_BASE) // 4
-            self.top.axi_bind(qid, merge(self.bind_word(qid), data, strobe))
+            self.top.axi_bind(qid, merge(self.bind_word(qid), data, strobe), partial=strobe & 0xF != 0xF)
 
     def bind_word(self, qid):
         for pending_qid, word in reversed(self.top.axi_pending):
-            if pending_qid == qid:
+            if pending_qid == qid and word is not None:
                 return word
         for item in reversed(list(self.top.pipe) + ([self.top.c2] if self.top.c2 else [])):
             if item[0] == "bind" and item[2] == qid:

@@ -72,14 +72,19 @@ class Top:
     def send_copy(self, command, qid):
         self.send(("copy", command, qid))
 
-    def axi_bind(self, qid, word):
-        """A binding-table write from AXI4-Lite, a bubble in the command stream."""
+    def axi_bind(self, qid, word, partial=False):
+        """A binding-table write from AXI4-Lite, a bubble in the command stream.
+
+        A write with strobes other than 0xF first reads the old word under a bubble of its own.
+        """
+        if partial:
+            self.axi_pending.append((qid, None))
         self.axi_pending.append((qid, word))
 
     def ahead(self):
         kinds = []
         for item in list(self.pipe) + ([self.c2] if self.c2 else []):
-            if item[0] == "bind":
+            if item[0] in ("bind", "bind_read"):
                 continue
             if item[0] == "copy":
                 kinds.append("copy")
@@ -134,6 +139,9 @@ class Top:
         kind, payload, qid = self.c2[:3]
         if kind == "bind":
             self.binding[qid] = payload
+            self.c2 = None
+            return stream
+        if kind == "bind_read":
             self.c2 = None
             return stream
         if kind == "copy":
@@ -254,7 +262,7 @@ class Top:
 
         if self.axi_pending and len(self.pipe) < 2:
             qid, word = self.axi_pending.popleft()
-            self.pipe.append(("bind", word, qid, self.cycle, False))
+            self.pipe.append(("bind" if word is not None else "bind_read", word, qid, self.cycle, False))
         elif self.front and len(self.pipe) < 2:
             kind, payload, qid = self.front.popleft()
             promised = self.copy_ready() if kind == "copy" else self.wr_ready()

@@ -45,3 +45,28 @@ def test_binding_write_is_a_bubble_in_the_stream():
     assert dies == {1: 0, 2: 77}
     assert [cycles for _, cycles in top.latency] == [9, 9]
     assert registers.read(0x030) == 2
+
+
+def test_partial_binding_write_reads_under_a_bubble_of_its_own():
+    top = Top()
+    registers = Registers(top)
+    channel = Channel(top)
+    registers.write(0x400 + 4 * 9, 0x4E672B2D)
+    channel.run(10)
+    for cid in range(1, 7):
+        top.send_host(OPC_READ, cid, cid, 0, 0, 9)
+    top.step()
+    channel.step()
+    registers.write(0x400 + 4 * 9, 0x9A4A1D52, strobe=0x1)
+    assert registers.read(0x400 + 4 * 9) == 0x4E672B52
+    taken = []
+    while top.front:
+        before = top.counters["cmd"]
+        top.step()
+        channel.step()
+        taken.append(top.counters["cmd"] - before)
+    assert taken.count(0) == 2
+    channel.run(60)
+    dies = {entry["cid"]: entry["die"] for entry in map(host_completion_fields, top.completions)}
+    assert dies == {1: 45, 2: 82, 3: 82, 4: 82, 5: 82, 6: 82}
+    assert registers.read(0x400 + 4 * 9) == 0x4E672B52
