@@ -108,9 +108,21 @@ module sqe_bind (
   end
 
   // While C0 cannot load, an earlier command still in C0 is not held up by
-  // the access. A write then waits only for those of its own queue.
-  assign ahead_match = ((ahead != 2'd0) && (in_qid == table_index)) || ((ahead == 2'd2) && (last_qid == table_index));
-  assign access = pending && ((ahead == 2'd0) || (!ready_held && (reading || !table_write || !ahead_match)));
+  // the access. A write then waits only for those of its own queue. The queue
+  // compares are registered, so they count only once C0 has stood still for
+  // a cycle.
+  logic c0_still;
+  logic head_match;
+  logic last_match;
+
+  always_ff @(posedge clk) begin
+    c0_still <= in_valid && !load && !accept;
+    head_match <= (in_qid == table_index);
+    last_match <= (last_qid == table_index);
+  end
+
+  assign ahead_match = ((ahead != 2'd0) && head_match) || ((ahead == 2'd2) && last_match);
+  assign access = pending && ((ahead == 2'd0) || (!ready_held && c0_still && (reading || !table_write || !ahead_match)));
 
   assign table_take = table_open && (table_req != table_ack) && !table_active;
 
@@ -162,6 +174,8 @@ module sqe_bind (
     end
   end
 
+  assign ram_wdata = partial ? merged : table_wdata;
+
   // C0 is read every cycle, so the binding is fresh in the cycle after a load
   assign load = in_valid && in_ready;
   assign in_ready = ready_held && !(pending && (ahead == 2'd0));
@@ -171,12 +185,10 @@ module sqe_bind (
       ram_ce = 1'b1;
       ram_we = table_write && !reading;
       ram_addr = table_index;
-      ram_wdata = partial ? merged : table_wdata;
     end else begin
       ram_ce = in_valid;
       ram_we = 1'b0;
       ram_addr = in_qid;
-      ram_wdata = table_wdata;
     end
   end
 
