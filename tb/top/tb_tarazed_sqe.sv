@@ -2371,8 +2371,9 @@ module tb_tarazed_sqe;
   endtask
 
   // a binding write while commands of the queue wait in C0 behind a stop at
-  // C2: a full hold queue (copy = 0), or a COPY waiting for admission (copy = 1)
-  task automatic bind_cut_stopped(bit copy);
+  // C2: a full hold queue (mode 0), a COPY waiting for admission (mode 1), or
+  // a full hold queue with a read of another queue ahead in C0 (mode 2)
+  task automatic bind_cut_stopped(int mode);
     command_t earlier [$];
     command_t later [$];
     command_t c;
@@ -2381,7 +2382,12 @@ module tb_tarazed_sqe;
     int latency;
     int n;
     int id;
+    bit copy;
+    copy = mode == 1;
     what = copy ? "binding write behind a waiting COPY" : "binding write behind a full hold queue";
+    if (mode == 2) begin
+      what = {what, ", another queue first in C0"};
+    end
     bind_queue(204, 32'd4);
     bind_queue(205, 32'd5);
     bind_queue(200, 32'h4e672b2d);
@@ -2406,6 +2412,9 @@ module tb_tarazed_sqe;
         send(host_command(OPC_READ, 204, 300 + k, 0, GATE_NONE));
       end
       for (int k = 0; k < 3; k++) begin
+        if (mode == 2 && k == 2) begin
+          send(host_command(OPC_READ, 201, 420, 0, GATE_NONE));
+        end
         c = host_command(OPC_READ, 200, 400 + k, 0, GATE_NONE);
         earlier.push_back(c);
         send(c);
@@ -2415,7 +2424,7 @@ module tb_tarazed_sqe;
       @(posedge clk);
     end
     wait_cycles(9);
-    if (cmd_ready !== 1'b0 && copy) begin
+    if (cmd_ready !== 1'b0 && mode != 0) begin
       fail($sformatf("%s: bench: the stream does not stand", what));
     end
     taken = rebind_taken;
@@ -2625,6 +2634,7 @@ module tb_tarazed_sqe;
     bind_cut_running();
     bind_cut_stopped(0);
     bind_cut_stopped(1);
+    bind_cut_stopped(2);
     bind_strobes();
   endtask
 
