@@ -81,9 +81,25 @@ module sqe_bind (
   // taken before the bubble has left C0, so that those read the old binding.
   // A write with strobes other than 0xF reads the old word first, under a
   // bubble of its own, and the write that follows it is the cut.
-  assign cmd_ready = ingress_ready && !bubble;
   assign ingress_valid = cmd_valid && !bubble;
   assign accept = ingress_valid && ingress_ready;
+
+  // cmd_ready keeps a flop of its own: the ingress's ready for the next
+  // cycle, worked out again here, without the bubble
+  logic bubble_next;
+  logic ingress_ready_next;
+
+  assign ingress_ready_next = !in_valid || in_ready || !((occupancy == 2'd2) || accept);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_ready <= 1'b0;
+    end else begin
+      cmd_ready <= ingress_ready_next && !bubble_next;
+    end
+  end
+
+  ready_copy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cmd_ready == (ingress_ready && !bubble));
 
   // commands in C0, and those of them taken before the last bubble
   always_ff @(posedge clk) begin
@@ -125,6 +141,7 @@ module sqe_bind (
   assign access = pending && ((ahead == 2'd0) || (!ready_held && c0_still && (reading || !table_write || !ahead_match)));
 
   assign table_take = table_open && (table_req != table_ack) && !table_active;
+  assign bubble_next = rst_n && table_open && (table_take || (access && reading));
 
   // a write is answered as it reaches the RAM, a read once its word is out
   assign done = (access && table_write && !reading) || finish;
@@ -146,7 +163,7 @@ module sqe_bind (
       end else if (done) begin
         table_active <= 1'b0;
       end
-      bubble <= table_take || (access && reading);
+      bubble <= bubble_next;
       pending <= bubble || (pending && !access);
       if (access) begin
         reading <= 1'b0;
