@@ -120,9 +120,16 @@ What was run
    * - ``make case5``, ``make limits``
      - pass
      - pass, same figures
+   * - four-state check of the top (``make tarazed_sqe-xcheck``), ``make random-start`` (six starts)
+     - not run here
+     - pass
    * - sign-off lock, design and bench (12 runs in Verilator)
      - not run here
      - pass; ``axi`` 0.53 s of its 40 s limit
+   * - sign-off mutants (30 drawn over all modules, 20 in control logic)
+     - not run here
+     - pass: 29 of 30 caught, the known survivor 15 of the copy walker; one of the drawn mutants, in
+       ``sqe_bind``, and four in ``sqe_regs``, all caught
    * - reference model tests
      - 70 pass
      - 71 pass
@@ -143,8 +150,9 @@ and it was run by hand with the clock gate, sensor and SRAMs as black boxes.
 Not checked
 -----------
 
-* No layout, flat timing, equivalence, gate-level simulation, coverage or mutant run was made on this
-  RTL. The timing figures above are of the synthesized netlist without wires or clock tree.
+* No layout, flat timing, equivalence, gate-level simulation or coverage run was made on this RTL. The
+  timing figures above are of the synthesized netlist without wires or clock tree. The mutants are a
+  draw over the whole top, and only one of them fell in ``sqe_bind``.
 * The earlier access while C0 cannot load was taken by a write once, in the run ``resets``, with only
   other queues in C0 (queues that no command of that run uses), and never by a read. No case judges it at
   the ports, because the RTL of release 1.2 gives the same result there.
