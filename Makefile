@@ -38,7 +38,7 @@ $(foreach level,$(LEVELS),$(eval MACRO_LIBS_$(level) ?= $(foreach macro,$(MACROS
 # inputs whose registers stay off leaf clock gates: the channel side's ready of the slice, and the
 # copy partition's operation ready, which meet enables of port registers
 LATE_INPUTS_sqe_slice := dop_ready
-LATE_INPUTS_sqe_copy := op_ready
+LATE_INPUTS_sqe_copy := op_ready opc_valid
 
 # cells that neither synthesis nor repair may use: the kit's congested sizes, flops without a scan twin,
 # latches, scan flops before the swap, and flops and clock gates off the RVT base
@@ -207,7 +207,7 @@ ci-model:
 # known controls after reset at every level, and the own checks on inputs that they must reject
 ci-checks:
 	$(MAKE) --no-print-directory xcheck xcheck-bad targets-bad drc-whole-bad latchup-reach-bad limits fresh-limit fresh-limit-bad \
-		case5
+		case5 faults-1.2 faults-1.2-bad
 
 ci-signoff: $(addprefix ci-signoff-,$(SIGNOFF_LEVELS))
 

@@ -187,3 +187,39 @@ case5:
 	@mkdir -p $(CHECKS_OUT)
 	@$(call sim_run,tb/top/tarazed_sqe.f) +test=case5 +seed=1 > $(CHECKS_OUT)/case5.log 2>&1; status=$$?; \
 		grep -h '^FIGURE\|ERROR' $(CHECKS_OUT)/case5.log; tail -1 $(CHECKS_OUT)/case5.log; exit $$status
+
+# the cases added with release 1.3, run on the RTL of release 1.2, where each must fail with its message.
+# That RTL is the tree's with tests/cases/release_1_2/rtl.patch taken back; make release-1.2-patch writes
+# the patch from commit cb28d5c, whose RTL is release 1.2's
+RTL_12 := $(BUILD)/release-1.2
+RTL_12_PATCH := tests/cases/release_1_2/rtl.patch
+RTL_12_CASES := tests/cases/release_1_2/faults.txt
+.PHONY: release-1.2-patch faults-1.2 faults-1.2-bad
+release-1.2-patch:
+	{ echo "RTL change from release 1.2 (commit cb28d5c) to the tree, written by make release-1.2-patch"; \
+		git diff cb28d5c -- rtl; } > tests/cases/release_1_2/rtl.patch
+$(RTL_12)/.tree: $(RTL_12_PATCH) $(shell git ls-files rtl tb views)
+	rm -rf $(RTL_12) && mkdir -p $(RTL_12)
+	git ls-files -z rtl tb views | xargs -0 cp --parents -t $(RTL_12)
+	if [ -s $(RTL_12_PATCH) ]; then patch -d $(RTL_12) -R -p1 -s < $(RTL_12_PATCH); fi
+	touch $@
+faults-1.2: $(RTL_12)/.tree
+	@status=0; runs=0; logs=$(abspath $(RTL_12))/logs; rm -rf $$logs; mkdir -p $$logs; \
+	while IFS='|' read -r list args text; do \
+		list=$$(echo $$list); args=$$(echo $$args); text=$$(echo "$$text" | sed 's/^ *//;s/ *$$//'); \
+		case "$$list" in ''|'#'*) continue;; esac; \
+		log=$$logs/$$(echo "$$list $$args" | tr -c 'a-z0-9_\n' '_').log; \
+		if [ ! -f $$log ]; then runs=$$((runs + 1)); \
+			( $(call sim_run_at,$(RTL_12),$$list) $$args ) > $$log 2>&1; \
+			if grep -q '^BENCH PASS' $$log; then echo "$$list $$args passed on the RTL of release 1.2"; status=1; fi; fi; \
+		if grep "ERROR" $$log | grep -qF -- "$$text"; then echo "fails on release 1.2: $$list $$args: $$text"; \
+		else echo "MISSING on release 1.2: $$list $$args: $$text"; status=1; fi; \
+	done < $(RTL_12_CASES); \
+	[ $$runs -gt 0 ] || status=1; exit $$status
+# the same on the tree's own RTL (no patch taken back), where the cases pass and the check must fail
+faults-1.2-bad:
+	@if $(MAKE) --no-print-directory faults-1.2 RTL_12=$(BUILD)/release-1.2-bad RTL_12_PATCH=/dev/null \
+		> $(CHECKS_OUT)/faults-1.2-bad.log 2>&1; then tail -5 $(CHECKS_OUT)/faults-1.2-bad.log; \
+		echo "faults-1.2 passed on the tree's own RTL"; exit 1; fi
+	@grep -c '^MISSING' $(CHECKS_OUT)/faults-1.2-bad.log
+	@echo "faults-1.2 failed on the tree's own RTL, as it must"
