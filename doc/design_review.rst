@@ -537,8 +537,10 @@ and cases C1 and C2 led to the rule that stands now.
        after it took up to 32 cycles, then 11 behind the two older READs
        still in bypass entries (run limits-2), and now 9
        (``limits_round_robin_stall``, run limits-3). The scheduler's unit
-       bench (``make fresh-limit``) checks the limit of 31 passes, the
-       pointer and that an ERASE takes no such turn.
+       bench (``make fresh-limit``) checks the limit of 31 passes and the
+       pointer. Release 1.3 gives the turn to every command kind, keeping a
+       load fresh only up to the first cycle in which the scheduler may pick
+       (run record limits-4).
    * - C5
      - The count behind the completion's wait bound left out the
        completion's own wait and the same-die waits, and said "three older
