@@ -11,15 +11,18 @@ binding RAM and the thermal sensor ``u_tsense``. These notes give what the chip
 must provide and respect around it. Signals, formats, registers and the port
 delays of the block are in the interface specification (Ports, Port timing).
 
-The views handed off are those of release 1.2 (``make handoff``). Its top is
-release 1.1's routed top with an ECO in the throttle and router, and its
-partitions are those of release 1.1, so their views are unchanged. For the
-firmware the ECO changes one behaviour: at throttle level 2, while a READ is
-held in a hold queue (or waits at C2 for a full one), programs issue at the
-level-1 rate of ``RATE``, so that reads of blocks just written no longer stop
-the command stream until the die cools (interface specification, Throttle). A
-larger ``RATE`` lets fewer programs through at level 2 and lengthens, in
-proportion, the longest stop of the command stream that such reads can cause.
+The views handed off are those of release 1.3 (``make handoff``), built from the
+tree. For the firmware, release 1.3 changes four behaviours. A binding write
+with byte strobes other than 0xF is merged into the stored word, and it takes
+two ``cmd_ready`` bubbles. At throttle level 2, programs issue at the level-1
+rate of ``RATE`` while a READ is held or while C2 is stopped by a command that
+only a program's issue can release (a write for a full hold queue, or a COPY
+waiting for admission), so such stops end while the die stays hot. A larger
+``RATE`` lets fewer programs through at level 2 and lengthens those stops in
+proportion (interface specification, Throttle). With ``throttle_en`` set, the
+level is 1 from the write of ``sens_en`` = 0 and until the first code after an
+enable, and the first code is taken from level 1. A copy's pages are drained
+and programmed in list order.
 
 Clocks
 ------

@@ -467,12 +467,14 @@ C2 bound for its slice, and one more while ``cmd_ready`` was high. A
 PROGRAM or ERASE accepted while it is high never stops C2. One accepted while it
 is low may stop C2 until room appears.
 
-At throttle level 2, a READ that needs a full hold queue, or that waits in one
-behind a write of its die and block, stops C2 for at most
-3 x (32 x ``RATE`` + t_op) + 40 cycles, where t_op is the die's longest
-operation time (release 1.2; the conditions of the bound are in the
-specification, section Reads held at level 2). In release 1.1 such a stop
-lasted until the level fell.
+At throttle level 2 a C2 stop for a full hold queue none of whose entries
+waits for a copy lasts at most 3 x (32 x ``RATE`` + t_op) + 40 cycles for a
+READ and 41 for a PROGRAM or ERASE, where t_op is the die's longest operation
+time. A COPY that waits for admission, or a full hold queue with an entry that
+waits for a copy, stops C2 for at most P x (32 x ``RATE`` + 2 x t_op) +
+6 x (32 x ``RATE`` + t_op) + 41 cycles, where P is the number of pages the
+copies in flight have still to program. The conditions are in the
+specification, section Reads held at level 2.
 
 For a READ, PROGRAM or ERASE on an idle, empty die with nothing else pending
 (``cmd_cpl_ready`` high, so that no completion of the top's own stops C2),

@@ -1099,14 +1099,23 @@ the READ after a stall (C4), picks the READ last loaded into a bypass entry
 ahead of the read round robin, for at most 31 passes in a row (11 cycles
 before, 9 after, run record limits-3).
 
+Release 1.3 changed the RTL for seven failing cases, each now a case of a
+bench that fails on the RTL of release 1.2 (``make faults-1.2``). The top's
+binding access takes the place of its own ``cmd_ready`` bubble, and binding
+writes merge their byte strobes (run record bind-1). The level register is held
+at 1 while no code applies, the level table is taken in row order, and the
+level-2 grant also runs while C2 is held (run record level-1). The copy drain
+takes a copy's pages in list order (run record drain-1). The slice's scheduler
+gives the fresh turn to every command kind (run record limits-4).
+
 Reference model
 ---------------
 
 The Python model in ``model/`` is the executable form of this specification. It
 holds the formats and validity checks, the hazard table and hold-queue rules,
 per-die occupancy, the merge, the slice's slots, bypass entries and scheduler
-(the READ last loaded into a bypass entry first, for at most 31 passes in a
-row), the copy walk, destination addresses, CRC-32 checks, retirement and
+(the command last loaded into a bypass entry first, for at most 31 passes in
+a row), the copy walk, destination addresses, CRC-32 checks, retirement and
 status, the throttle with its level register and level-2 rule (Reads held at
 level 2) and the register file. Two flags take the grant away for held reads
 and for C2 stops, for the tests that show case 5 and the stops of a copy or
