@@ -113,3 +113,9 @@ eco-early-1,2026-12-24,tarazed_sqe_eco,16aab1b,sign-off without bench coverage m
 signoff-13,2026-12-24,all,d4d9c88 (make signoff from a clean checkout),sign-off,0.0454,0.000,0.0125,,0,5267.4,34485,release 1.2: SIGNOFF PASS at sqe_slice sqe_copy tarazed_sqe_eco (frozen; added 146 removed 80 moved 0 rerouted 327) and tarazed_sqe of 1.1; every own check on 1.2 passes; flat SS +34.4 ps FF hold +8.7 ps; idle 14.4%; SLVT 8.1%; case5 224 cycles against 2176; top of 1.1 +46.2 ps and +12.3 ps; lock compared; exit 0 in 168 min
 eco-drc-window,2026-12-24,tarazed_sqe,d4d9c88 layouts of 1.1 and 1.2,deck parts on a 120 x 40 um window,,,,,0,,,281 rule runs on both windows; 10754 markers on 1.1 and 10760 on 1.2; the six more all M4.S.5 (stock)
 release-13,2026-12-24,all,d4d9c88 on the build of signoff-13,signoff run --release,,,,,,,,SIGNOFF PASS at sqe_slice (29) sqe_copy (29) and tarazed_sqe_eco (31 with frozen and goals); lock compared
+bind-1,2026-12-25,tarazed_sqe,a446270,synthesis and top bench,0.003,,,,,,25137,binding access at its cmd_ready bubble and byte strobes on binding writes; run axi with the cut and strobe cases fails on cb28d5c and passes; workload hazards resets merge copies idle case5 limits four-state checks and random starts pass; sign-off lock design bench pass; mutants 29 of 30 (survivor 15 as before); synthesis 25137 cells against 24545 (estimate met by 3 ps); runs/bind-1.rst
+level-1,2026-12-25,tarazed_sqe,fc2b83a,top bench runs; make model; synthesis,,,,,,,24186,level register held at 1 while no code applies; level table rows in order; level-2 grant while C2 is held (c2_held); copy admission stop 570 cycles (bound 6137) and write at a full queue 279 (bound 2177) against 31486 and 31220 on cb28d5c; make model 1571816 states 146 s and 6259929 states 90 s; synthesis 24186 cells against 24545; runs/level-1.rst
+drain-1,2026-12-25,sqe_copy,fb16229 (RTL of 10909a7),place,0.014,0.000,0.030,,,2675.2,15481,drain takes a copy's pages in list order (two open reads kept in u_drain); synthesis 12023 cells; worst path u_drain.read_bank to mux_data (untouched logic) then +57.7 ps; runs/drain-1.rst
+limits-4,2026-12-25,sqe_slice,d38f93f (fresh pick for every command kind),top bench run limits and slice placement,0.017,0.000,0.030,,,4277.9,21072,inputs A B C 12 11 and 28 cycles on release 1.2 to 10 10 and 10; C3 10; C4 erase 10 to 9; C4 stall 9; F7 9; placement 54.6% utilization (54.5%); worst path dop_ready to u_dop.spare_count[1]; runs/limits-4.rst
+faults-1.2,2026-12-25,all,e64dd5c,make faults-1.2 and faults-1.2-bad,,,,,,,,21 of 21 cases of release 1.3 fail on the RTL of release 1.2 with their messages; none on the tree's own RTL
+copy-late-1,2026-12-25,sqe_copy,merged RTL of release 1.3 (35d3960),flow to the ECO stage,-0.004,-0.004,0.012,,,2976.5,19039,opc_valid to the ICG of u_context.completion_op/completion_copy missed setup by 3.6 ps; with opc_valid among the late inputs placement +0.055 and the ECO stage +0.007 (hold +0.013; 51.9%)
