@@ -70,3 +70,41 @@ listed in ``signoff/tarazed_sqe_eco.except.toml``, which
 its own list differs from the committed one. Equivalence is with the netlist
 synthesized from the patched RTL, and the sign-off ``rtl`` check reads the
 patched RTL. The goals on the frozen figures follow the estimate.
+
+Result
+------
+
+Run signoff-13 (``make signoff`` at commit d4d9c88) gave ``SIGNOFF PASS`` at
+the top of release 1.2 with its frozen check and goals (run record eco-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 18 26
+
+   * - Goal of the sign-off
+     - Estimate before the run
+     - Goal
+     - Measured
+   * - cells added
+     - 146
+     - 146 to 160
+     - 146
+   * - cells removed
+     - 80
+     - 80
+     - 80
+   * - cells resized, cells moved
+     - 0
+     - 0
+     - 0, 0
+   * - nets rerouted
+     - 238 (nets whose pins change)
+     - 238 to 357
+     - 327
+
+.. image:: ../doc/images/tarazed_sqe_eco.png
+
+The 146 cells that the ECO added (``make eco-picture``, cell outlines only,
+110 x 35 um south-west of the slices): the throttle's count and grant logic
+west of the binding RAM, and the held-read terms beside the router's hold
+queues.
