@@ -17,6 +17,7 @@ module tb_sqe_slice;
   localparam int IDLE_LIMIT = 8;
   localparam int FREE_WINDOW = 16;
   localparam int COMPLETION_LIMIT = 8;
+  localparam int WRITE_PICK_LIMIT = 31 * 32 + 31;
   localparam longint NEVER = -64'sd1000000000;
 
   logic         clk;
@@ -148,6 +149,7 @@ module tb_sqe_slice;
   int     probe_age;
   int     probe_command;
   int     dop_ready_percent;
+  bit     dop_ready_alternate;
   int     rsp_ready_percent;
   int     completion_min;
   int     completion_max;
@@ -387,6 +389,7 @@ module tb_sqe_slice;
     probe_age = 100;
     probe_command = -1;
     dop_ready_percent = 100;
+    dop_ready_alternate = 1'b0;
     rsp_ready_percent = 100;
     completion_min = 4;
     completion_max = 16;
@@ -933,7 +936,7 @@ module tb_sqe_slice;
     end
 
     // east and west readiness
-    dop_ready <= chance(dop_ready_percent);
+    dop_ready <= dop_ready_alternate ? !dop_ready : chance(dop_ready_percent);
     rsp_ready <= chance(rsp_ready_percent);
 
     // throttle level
@@ -1373,6 +1376,74 @@ module tb_sqe_slice;
     if (command_shown[fourth] == NEVER) begin
       fail($sformatf("command %0d, written to slot 0 of die 6 after command %0d had left it, never issued as written",
                      fourth, second));
+    end
+
+    // a waiting erase among fresh writes to other, empty dies
+    // The port takes an operation every other cycle, so C5 can take a completion between two loads without
+    // a pick that finds no fresh command, and each die gets its next write once its completion is handed
+    // over. The count of operations shown also holds those picked before the erase was taken. An erase
+    // issued within 31 operations never met the limit, which the bench reports as its own fault.
+    begin
+      int waiting;
+      int id;
+      int die;
+      int sent;
+      longint base;
+
+      // erases for dies 1 to 8 fill the held port, and the erase for die 0 waits behind them
+      dop_ready_percent = 0;
+      for (int d = 1; d <= 8; d++) begin
+        id = make_command(d, 3, 700, d, 1'b0);
+        command_delay[id] = 1;
+        send(id);
+      end
+      while (send_queue.size() > 0 || req_current >= 0) begin
+        wait_cycles(1);
+      end
+      wait_cycles(4);
+      waiting = make_command(0, 3, 701, 0, 1'b0);
+      send(waiting);
+      while (command_accepted[waiting] == NEVER) begin
+        wait_cycles(1);
+      end
+
+      // writes for empty dies from die 9 on, one a cycle where C5 allows
+      base = shown_ops;
+      die = 9;
+      sent = 0;
+      while (command_shown[waiting] == NEVER && shown_ops - base <= WRITE_PICK_LIMIT) begin
+        if (sent == 2) begin
+          dop_ready_alternate = 1'b1;
+        end
+        if (send_queue.size() == 0) begin
+          for (int n = 0; n < DIE_COUNT - 1; n++) begin
+            if (outstanding[die] < 0 && die_queue[die].size() == 0 && (req_current < 0 || command_die[req_current] != die)) begin
+              id = make_command(die, 2 + sent % 2, 710 + sent % 8, sent % 256, 1'b0);
+              command_delay[id] = 1;
+              send(id);
+              sent++;
+              die = die % (DIE_COUNT - 1) + 1;
+              break;
+            end
+            die = die % (DIE_COUNT - 1) + 1;
+          end
+        end
+        wait_cycles(1);
+      end
+      if (command_shown[waiting] != NEVER) begin
+        $display("erase for die 0 among %0d fresh programs and erases for other dies: issued after %0d die operations",
+                 sent, shown_ops - base - 1);
+        if (shown_ops - base - 1 <= 31) begin
+          fail($sformatf("bench: erase %0d of die 0 issued after %0d die operations, before the fresh writes reached the limit",
+                         waiting, shown_ops - base - 1));
+        end
+      end else begin
+        fail($sformatf("erase %0d of die 0, eligible since cycle %0d, not issued within %0d die operations while %0d fresh writes for other dies arrived",
+                       waiting, command_accepted[waiting], WRITE_PICK_LIMIT, sent));
+      end
+      dop_ready_alternate = 1'b0;
+      dop_ready_percent = 100;
+      wait_done(2000);
     end
   endtask
 
