@@ -96,25 +96,24 @@ The synthesized counts of the sign-off runs replace the planned estimates:
      - Difference
    * - slice, each of four
      - 20,000
-     - 19,207
-     - -793
+     - 19,253
+     - -747
    * - copy partition
      - 22,000
-     - 11,842
-     - -10,158
+     - 11,992
+     - -10,008
    * - top, own logic
      - 12,000
-     - 24,350
-     - +12,350
+     - 24,252
+     - +12,252
    * - all levels
      - 114,000
-     - 113,020
-     - -980
+     - 113,256
+     - -744
 
-The counts are the sign-off's ``synth_cells`` of run signoff-13, the top's of
-release 1.2, whose patched RTL adds 71 cells to release 1.1's 24,279 (run
-signoff-12) and no register (6,876 in both). After the tree, repair and scan
-the routed top of release 1.2 holds 34,485 cells.
+The counts are the sign-off's ``synth_cells`` of run signoff-14 (release 1.3).
+The top synthesizes to 6,934 registers. After the tree, repair and scan the
+routed top holds 34,262 cells.
 The top's own logic is thus about 24,000 cells, twice its estimate. By register
 count in the 8-entry netlist of run size-2 (6,861 registers in all), its
 largest parts are the four hold queues with 2,176 (four entries each, holding
