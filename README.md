@@ -9,9 +9,9 @@ way in and out. The top throttles programs on an on-die thermal sensor and is co
 AXI4-Lite. It is built in ASAP7 at 900 MHz as one top (`tarazed_sqe`) with four hardened slices
 (`sqe_slice`), a hardened copy partition (`sqe_copy`), 18 SRAMs and the sensor macro (`tsense`).
 
-![Routed top level of release 1.2, run signoff-13](doc/images/tarazed_sqe_routed.png)
+![Routed top level of release 1.3, run signoff-14](doc/images/tarazed_sqe_routed.png)
 
-The routed top of release 1.2 from run signoff-13 (`make picture`, without the M8 and M9 supply mesh and
+The routed top of release 1.3 from run signoff-14 (`make picture`, without the M8 and M9 supply mesh and
 the fill): the four slices in the north row, the copy partition south-east, and the top's logic, binding
 RAM and sensor (dark box, against the copy partition's west edge) south-west. Colours are OpenROAD's
 layer colours: M1 blue, M2 red (the rails, seen in the empty rows south of the copy partition and between
@@ -19,24 +19,20 @@ the slices), M3 green, M4 yellow-green (the ports on the west and east edges), M
 top's wide routes between the slices and the copy partition). The partitions are drawn from their
 abstracts, whose blockages over M1 to M5 give them their even salmon fill.
 
-![Cells of the ECO of release 1.2](doc/images/tarazed_sqe_eco.png)
-
-The 146 cells that the ECO of release 1.2 added (`make eco-picture`, cell outlines only, 110 x 35 um
-south-west of the slices): the throttle's new count and grant logic west of the binding RAM, and the
-held-read terms beside the router's hold queues.
-
-**Status:** release 1.2 is signed off. One `make signoff` from a clean checkout at commit d4d9c88 (run
-signoff-13) built release 1.1, then the ECO of release 1.2 on its routed top, and gave `SIGNOFF PASS` at
-`sqe_slice`, `sqe_copy`, the top of release 1.2 (`tarazed_sqe_eco`, with its frozen check against the top
-of 1.1) and the top of 1.1 (`tarazed_sqe`); every own check on the assembled top of 1.2 passed, and
-`signoff/pending` is empty. Release 1.2 removes the second review's case 5: at throttle level 2, reads of
-a block behind a write held for room no longer stop C2 until the level falls. While a READ is held, the
-level-1 grant runs at level 2 (specification, section Reads held at level 2), and C2 stops for at most
-3 x (32 x N + t_op) + 40 cycles. The top bench's run `case5` measures 224 cycles against the bound of
-2,176 (N = 16, t_op = 200), and 31,225 on the RTL of release 1.1, where it fails. The change is an ECO
-of the top alone (`eco/`, run record eco-1): the tree still holds and builds release 1.1, and the patch
-`eco/release-1.2.patch` makes release 1.2 from a copy of it. Weaknesses that remain are under Open items
-below.
+**Status:** every level of release 1.3 is signed off, and one own check, flat timing, fails. One `make
+signoff` from a clean checkout at commit 3c9c07a (run signoff-14) rebuilt every level from the tree and
+gave `SIGNOFF PASS` at `sqe_slice`, `sqe_copy` and `tarazed_sqe`. Every own check passed but flat timing,
+which misses setup at SS by 14.7 ps on the top's and partitions' input paths (Open items), and
+`signoff/pending` is empty. Release runs at commit 4f94259 on that build, whose tree differs from 3c9c07a
+only in the slice bench's case for a mutant, in documents and in the sign-off records, gave `SIGNOFF PASS` at every level (`runs/signoff/release.txt`). Release 1.3 repairs seven
+functional faults of release 1.2, each now a case of a bench that fails on the RTL of release 1.2 (`make
+faults-1.2`): binding writes take effect exactly at their `cmd_ready` bubble and merge their byte
+strobes (run record bind-1); the throttle's level register is held at 1 while no code applies, the level
+table is taken in row order, and at level 2 the grant also runs while C2 is held by a command that only a
+program's issue can release (level-1); a copy's pages drain and are programmed in list order (drain-1);
+and the slice's scheduler gives its fresh turn to every command kind, so that writes to idle, empty dies
+meet the 10-cycle bound (limits-4). The release is a new layout of every level; release 1.2's ECO and its
+patch stay in `eco/` and ran at commit 26a0969. Weaknesses that remain are under Open items below.
 
 ## Releases
 
@@ -47,57 +43,45 @@ Tags do not travel with every copy of the repository, so the commits are named h
 | 1.0 | 0e24801 (`v1.0`) | run signoff-7 at 77229a6 and the release runs | first release; the top failed the release bars on the drop row |
 | 1.1 | f9a1746 (`v1.1`) | run signoff-12 (make signoff at 2e10d0d) and the release runs at f9a1746 on its build: `SIGNOFF PASS` at every level | the slice's scheduler and the router's merge for the 10-cycle bound (run records limits-2, limits-3), the top's clock tree kept through repair (clocks-2), two VSS straps a pitch in the top's M8 mesh (ir-3) |
 | 1.2 | d4d9c88 (`v1.2`) | run signoff-13 (make signoff at d4d9c88) and the release runs at d4d9c88 on its build: `SIGNOFF PASS` at the partitions and the top of 1.2 | reads held at throttle level 2 run the level-1 grant, which removes case 5; an ECO of the top on the routed database of 1.1 (run record eco-1) |
+| 1.3 | 4f94259 (`v1.3`) | run signoff-14 (make signoff at 3c9c07a) and the release runs at 4f94259 on its build: `SIGNOFF PASS` at every level | seven functional repairs in the top, the copy partition and the slice (run records bind-1, level-1, drain-1, limits-4), laid out again at every level |
 
 ## Targets and results
 
-All figures come from one `make signoff` from a clean checkout at commit d4d9c88, run signoff-13 (build
+All figures come from one `make signoff` from a clean checkout at commit 3c9c07a, run signoff-14 (build
 folder empty, sign-off runs with `--record`, the lock compared, figures in `runs/signoff.csv`, excerpts in
-`runs/signoff/`). It built release 1.1 and the ECO of release 1.2, and signed off the partitions, the top
-of release 1.2 (`signoff/tarazed_sqe_eco.toml`) and the top of release 1.1. Every sign-off run gave the
-verdict below, every own check on the assembled top of release 1.2 passed, and `make signoff` ended
-without error in 168 minutes. Release runs (`signoff run --release`, which allows nothing open) at
-commit d4d9c88 on that build gave `SIGNOFF PASS` at `sqe_slice`, `sqe_copy` and the top of release 1.2
-(`runs/signoff/release.txt`). The bound's row comes from this run's `make limits` on the RTL of 1.2.
+`runs/signoff/`), unless a row names another run. Every sign-off run gave the verdict below, every own check
+passed but flat timing, and `make signoff` ended in 129 minutes, failing on that one own check. The slice's bench, coverage and mutant
+figures are those of its release run at 4f94259, whose bench adds the case for mutant 95.
 
 | level | sign-off verdict | setup slack (SS) | hold slack (FF) | DRC | power (TT) | own drop |
 |---|---|---|---|---|---|---|
-| `sqe_slice` | **SIGNOFF PASS** (28 checks) | +7.7 ps | +8.7 ps | clean | 15.67 mW | 0.28% |
-| `sqe_copy` | **SIGNOFF PASS** (28 checks) | +30.8 ps | +10.0 ps | clean | 58.31 mW | 0.75% |
-| `tarazed_sqe`, release 1.2 (ECO) | **SIGNOFF PASS** (30 checks, with frozen) | +45.4 ps | +12.5 ps | clean in the windows drawn; the ECO's window adds only stock markers (run record eco-1) | 136.11 mW with partitions | see below |
-| `tarazed_sqe`, release 1.1 | **SIGNOFF PASS** (29 checks) | +46.2 ps | +12.3 ps | clean in the windows drawn; whole die stock classes only (run drc-whole-13) | 136.10 mW with partitions | |
+| `sqe_slice` | **SIGNOFF PASS** (28 checks) | +3.4 ps | +5.2 ps | stock classes only | 15.60 mW | 0.51% |
+| `sqe_copy` | **SIGNOFF PASS** (28 checks) | +20.7 ps | +12.6 ps | stock classes only | 58.28 mW | 0.66% |
+| `tarazed_sqe` | **SIGNOFF PASS** (29 checks) | +12.5 ps | +10.5 ps | stock classes only in the 255 windows drawn; whole die not run on this stream | 135.35 mW with partitions | see below |
 
-| ECO of release 1.2 (goals of its sign-off) | estimate before the run | goal | measured |
-|---|---|---|---|
-| cells added | 146 | 146 to 160 | 146 |
-| cells removed | 80 | 80 | 80 |
-| cells resized, cells moved | 0 | 0 | 0, 0 |
-| nets rerouted | 238 (nets whose pins change) | 238 to 357 | 327 |
-| frozen: ports, pins, pin order, outline, placement, clock tree | kept | kept (80 removed cells excepted) | kept |
-| equivalence with the resynthesized patched RTL; `rtl` with the patched RTL | | proved | proved |
-
-| target (specification) | limit | measured (release 1.2) | source | state |
+| target (specification) | limit | measured (release 1.3) | source | state |
 |---|---|---|---|---|
-| clock `clk`, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns | every level meets it; flat top +34.4 ps (`cmd_valid` to the ingress skid buffer) | sign-off slack; `make eco-flat-timing` | met |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | every level meets it; flat top +8.7 ps at FF | same | met |
-| port budgets | as stated | constraints pass the sdc check at every level; the hand-off SDCs of 1.2 stand alone (18 of 18 sessions) | sign-off sdc; `make handoff` | met |
-| command to die operation, idle die | <= 10 cycles | 9 in the workload, 10 in the run `merge`; in the run `limits` 10, 10, 9 and 9 | top bench, `make limits` on the RTL of 1.2 | met |
-| C2 stop for held reads at level 2 (release 1.2) | 3 x (32 x N + t_op) + 40 cycles | 224 (case 5), 255 (queue full of writes), 209 (RATE 0, bound 736), 208 (reads behind reads in the slice); bound 2,176 at N = 16, t_op = 200 | top bench's run `case5` | met; 31,225 on the RTL of 1.1 |
+| clock `clk`, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns | every level meets it at sign-off; flat top **-14.7 ps** at SS (23 endpoints, `cmd_valid` to the router's `c0_hosts`, and the dop and cpl ports into `u_slice2`) | sign-off slack; `make flat-timing` | **not met flat** (Open items) |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | every level meets it; flat top +10.4 ps at FF | same | met |
+| port budgets | as stated | constraints pass the sdc check at every level; the hand-off SDCs stand alone (18 of 18 sessions) | sign-off sdc; `make handoff` | met |
+| command to die operation, idle die | <= 10 cycles | 9 in the workload, 10 in the run `merge`; in the run `limits` 10, 9, 9 and 9, and 10, 10 and 10 for writes to idle, empty dies after a level fall, at a grant and after a stall | top bench, `make limits` | met |
+| C2 stop at level 2 | 3 x (32 x N + t_op) + 40 (41 for a write) cycles for a full hold queue; P x (32 x N + 2 x t_op) + 6 x (32 x N + t_op) + 41 for a copy | 224 (case 5), 287 (queue full of writes), 209 (RATE 0, bound 736), 271 (reads behind reads in the slice), 321 (write at a full queue, bound 2,177), 682 (COPY waiting for admission, P = 2, bound 6,137); at N = 16, t_op = 200 | top bench's run `case5` (`make case5`) | met |
 | copy in and out | 1,000 words a kcycle | 1,000 and 1,000 | top and copy benches | met |
-| SLVT share | <= 35% of cells | 8.1% overall (top 5.8%, slice 9.1%, copy partition 7.5%) | `make eco-targets` | met |
-| idle standard-cell power at TT | <= 15% of full load | 14.4% (6.57 of 45.65 mW, all levels) | `make eco-targets` (full and idle power runs of every level) | met, with little margin |
-| utilization | slices 55%, copy partition 52%, within one point | 55.9% and 51.8% | sign-off placement; `make eco-targets` | met |
+| SLVT share | <= 35% of cells | 6.3% overall (top 5.3%, slice 6.6%, copy partition 7.0%) | `make targets` | met |
+| idle standard-cell power at TT | <= 15% of full load | 13.2% (5.92 of 44.87 mW, all levels) | `make targets` (full and idle power runs of every level) | met |
+| utilization | slices 55%, copy partition 52%, within one point | 55.9% and 51.9% | sign-off placement; `make targets` | met |
 | outlines | top 4:3 at most 123,500 um2, slices 2:3, copy partition 2:1 | 403.92 x 302.94 (122,363 um2), 88.40 x 131.49, 239.38 x 120.69 um | sign-off goals | met |
-| channels between partitions | <= 12 um | 10 um between slices, 12 um to the copy partition | `make eco-route-check` | met |
+| channels between partitions | <= 12 um | 10 um between slices, 12 um to the copy partition | `make tarazed_sqe-route-check` | met |
 | port edges and layers | command and AXI4-Lite west, channel ports east; partitions M1 to M5, top M1 to M7 | no port off its edge, no wire above its layer | same | met |
-| static drop per rail | 3% in all, top at most 2% | sign-off drop of the top 1.71% (VSS); top at the partitions' pin landings at most 1.62% (u_copy VDD), sum with the partition's own at most 2.37%; top's own instances 1.24% | sign-off ir; `make eco-targets` | met |
-| sensor: halo, keep-off, clock zone, distance to the banks | 4 um, M1 to M5, 10 um, <= 40 um | free, blocked, no other clock, 28.4 um | `make eco-route-check`, `make eco-sensor-measure` | met |
-| sensor supply drop | <= 1% | 0.45% VDD, 0.24% VSS | `make eco-targets` | met |
-| scan chains | one clock each, about 1,500 flops at most | slices 4 x 1,467 and 1,466, copy partition 3 x 978 and 977, top 5 x 1,110 and 1,105, 199 and 22; every chain shifts intact | `make eco-scan-shift` | met |
-| known controls after reset | no control output unknown | none at any level; six random starts of the top pass | `make eco-rtl-checks` | met |
-| coverage | 90% lines and branches | slice 100% and 99.5%, copy partition 99.4% and 99.6%, top 99.8% and 98.9% | sign-off coverage | met |
-| mutants | 85% of 30, 70% of 20 control | slice 100% and 95%, copy partition 93% and 100%, top 97% and 100% | sign-off mutants | met |
-| equivalence | layout netlist equal to the RTL | the sign-off's `equiv` and `rtl` pass at every level; the copy partition's `rtl` rests for 141 of its 13,282 compare points (the drain's CRC lanes, `u_drain.check_lanes`) on 64 random runs of 20,000 cycles and does not prove them; `make <level>-equiv` proves the slice and the copy partition with the reference's x free (runs eq-3) | sign-off equiv and rtl | met, with that note |
-| cells | slice 20,000, copy partition 22,000, top 12,000 own (planned) | synthesized 19,207, 11,842 and 24,350 (sign-off counts) | sign-off size; the specification's Sizes section | top about twice its plan |
+| static drop per rail | 3% in all, top at most 2% | sign-off drop of the top 1.71% (VSS); top at the partitions' pin landings at most 1.62% (u_copy VDD), sum with the partition's own at most 2.03%; top's own instances 1.23% | sign-off ir; `make targets` | met |
+| sensor: halo, keep-off, clock zone, distance to the banks | 4 um, M1 to M5, 10 um, <= 40 um | free, blocked, no other clock, 28.4 um | `make tarazed_sqe-route-check`, `make sensor-measure` | met |
+| sensor supply drop | <= 1% | 0.45% VDD, 0.23% VSS | `make targets` | met |
+| scan chains | one clock each, about 1,500 flops at most | slices 5 x 1,467, copy partition 3 x 984 and 981, top 5 x 1,119 and 1,114, 203 and 22; every chain shifts intact | `make scan-shift` | met |
+| known controls after reset | no control output unknown | none at any level; six random starts of the top pass | `make xcheck`, `make random-start` | met |
+| coverage | 90% lines and branches | slice 100% and 99.5%, copy partition 99.4% and 99.6%, top 99.8% and 99.0% | sign-off coverage | met |
+| mutants | 85% of 30, 70% of 20 control | slice 100% and 95% (release run; 90% in run signoff-14, before the case for mutant 95), copy partition 93% and 100%, top 97% and 100% | sign-off mutants | met |
+| equivalence | layout netlist equal to the RTL | the sign-off's `equiv` and `rtl` pass at every level; the copy partition's `rtl` rests for 123 of its 13,348 compare points (the drain's CRC lanes, `u_drain.check_lanes`) on 20,000 random cycles and does not prove them | sign-off equiv and rtl | met, with that note |
+| cells | slice 20,000, copy partition 22,000, top 12,000 own (planned) | synthesized 19,253, 11,992 and 24,252 (sign-off counts) | sign-off size; the specification's Sizes section | top about twice its plan |
 
 ## Open items
 
@@ -119,41 +103,73 @@ commit d4d9c88 on that build gave `SIGNOFF PASS` at `sqe_slice`, `sqe_copy` and 
   the top 96 ps late through a chain of single-load buffers, which the top's ECO stage now trims; and
   timing repair moved tree buffers so that three slices ran up to 82 ps behind the top's registers,
   which broke flat timing at the ports. The top's tree cells now stay locked while repair runs. The
-  partitions are balanced on the tree stage's estimated wires. In run signoff-13 (release 1.2, whose
-  tree is release 1.1's) the partitions' registers sit 12 to 26 ps after the top's mean (copy partition
-  26 ps, slices 12 to 16 ps), and `axi_clk`'s registers 58 ps after `clk`'s (flat timing's listing).
-  Flat setup margin is +34.4 ps (+34.8 ps for release 1.1 in run signoff-12, +8.2 ps in run signoff-11,
-  where slices 2 and 3 sat 57 ps after the top's mean).
-- **Level 2 with held reads** (release 1.2): while a READ is held, programs issue at level 2 at the
-  level-1 rate, so a workload that keeps reads held (reads of blocks just written, or of dies whose two
-  read slots are busy) sees level 2 act as level 1 (specification, Reads held at level 2). A READ that
-  passes C2 while its slice's hold queue is full counts as held for that cycle.
+  partitions are balanced on the tree stage's estimated wires. In run signoff-14 the tree builder placed the partitions'
+  clock pins at the ends of long branches, so that slices 2 and 3 and the copy partition sit 44 to 62 ps
+  after the top's own registers (flat timing's listing at SS: top 542 ps, slices 545, 568, 589 and 605 ps,
+  copy partition 586 ps), against 12 to 26 ps in run signoff-13. The balancing step can only delay an
+  early partition, not advance a late one.
+- **Flat timing fails at SS by 14.7 ps** (`make flat-timing`, run signoff-14; 23 endpoints). The port
+  budgets count from the die's mean clock arrival, which the late partitions move about 30 ps after the
+  top's own registers, so the top's input paths from `cmd_valid` and `cmd_data` to the router's and the
+  ingress's registers (-14.7 to -9.0 ps) lose that time, although the top's sign-off, which counts from
+  the top's own registers, passes with +12.5 ps. The partitions' input paths from `dop2_ready`,
+  `cpl2_valid`, `cpl0_data` and `cpi_valid` into `u_slice2`, `u_slice0` and `u_copy` miss by up to 5.9 ps,
+  beyond the slice's own sign-off margin of +3.4 ps.
+  Hold passes flat (+10.4 ps at FF), and so do both shift sessions. A mend needs the top's tree to
+  balance the partitions against the top's registers in both directions, and more setup margin on the
+  partitions' inputs; neither was laid out in this release. `make signoff` therefore ended with
+  this own check failing.
+- **Level 2 acts as level 1 while a READ or C2 is held**: programs then issue at the level-1 rate
+  (specification, Reads held at level 2), so a workload that keeps reads held (reads of blocks just
+  written, or of dies whose two read slots are busy), or that sends copies and writes while their hints
+  are low, sees no more throttling at level 2 than at level 1 for that time. A READ that passes C2 while
+  its slice's hold queue is full counts as held for that cycle.
+- **The bound for a COPY waiting at C2** grows with the pages P that the copies in flight still have to
+  program: about 121,000 cycles at 128 pages (N = 16, t_op = 200). The top bench measures P = 2 only
+  (682 cycles in the run `case5`, bound 6,137), and its copy case exercises only the held-write cause
+  of the wait, not too few hazard entries or list space. The bounds' constants rest on the
+  specification's reasoning; the formal models leave timing out. The conditions of the bounds
+  (`dop_ready` and `cmd_cpl_ready` high, no ERASE or READ of another die, no copy operation of the same
+  die going first) stand as before.
 - **Reads behind a write in the slice at level 2**: a READ that has entered the slice behind a PROGRAM
-  of its die and block waits until the level falls, or until enough grants run for other held reads. It
-  does not stop C2 (the run `case5` and the formal models' one remaining exception).
-- **Waits for a copy at level 2** have no bound of their own: each program of the copy needs a grant. In
-  the run `case5` a write held for a four-page copy left after 5,236 cycles. The bound on the C2 stop
-  holds while `dop_ready` and `cmd_cpl_ready` are high and no ERASE or READ of another die, nor a copy
-  operation of the same die, goes first; each of those adds its own time (specification).
-- **The bench's level-2 check** allows a program at level 2 whenever a host READ is taken and not yet
-  issued, which under traffic is nearly always; the run `case5` checks the rule directly. The run
-  `throttle`'s check that a held program stays in its hold queue at level 2 now holds only because the
-  die stays busy with reads.
-- **DRC of release 1.2**: the whole-die deck (`make drc-whole`) ran on the stream of release 1.1 (run
-  drc-whole-13), not on that of 1.2. Around the ECO's cells the deck's parts ran on a window of both
-  streams (`make eco-drc-window`): six markers more, all of the stock class M4.S.5 (run record eco-1).
-- **ECO**: the router rerouted 327 nets where the estimate counted 238 whose pins change (run record
-  eco-1); the goal allows half the estimate again.
+  of its die and block waits until the level falls, or until enough grants run for other held reads or a
+  held C2. It does not stop C2 (the run `case5` and the formal models' one remaining exception).
+- **The bench's level-2 check** allows a program at level 2 while a host READ is taken and not yet
+  issued, while a write taken with `cmd_wr_ready` low has not issued, and while a copy has not issued
+  its first read, which under traffic is nearly always; the runs `case5` and `throttle` check the rule
+  directly.
+- **Binding writes behind a stop**: a binding write whose queue has a command accepted before its
+  bubble still in C0 behind a C2 stop is answered only once that command leaves C0, past the usual
+  eight `axi_clk` cycles (interface specification, Registers). The access taken early while C0 cannot
+  load ran once as a write in the bench and never as a read, and no case judges it at the ports. The
+  reference model puts a partial write's two bubbles in adjacent cycles, where the RTL leaves one cycle
+  between them. The formal models have no binding access.
+- **Copy drain order**: the second clause of `cpo_page_good` (a page whose drain began before the page
+  just before it failed the drain's CRC check ends with 0) is never simulated, since no bench makes a
+  page fail the drain's check. A page whose tag names no running copy, a protocol error of the channel
+  side, can stall the fill if it arrives between a waiting page and the earlier page it waits for. After
+  pages return out of list order, the next page can wait up to one page's drain with `cpi_ready` low.
+- **Fresh pick for every command kind** (run record limits-4): the new top bench cases of writes to
+  empty dies depend on phase (on the RTL of release 1.2 one of them fails in 1 of 42 rounds). The slice
+  bench's case for a waiting ERASE among fresh writes separates the rule from its mutant only with the
+  port taking an operation every other cycle, and judges the specification's bound of 1,023 operations
+  where the design takes about 160. A PROGRAM or ERASE can still be passed without limit by a
+  continuous stream of READs, as the specification's reads-first rule allows.
 - **Mutants**: in the release run of 1.0 the copy partition's control mutant 103 (`u_drain.busy`'s
   `access_valid` term stuck at 0) counted as a survivor because its proof did not finish in time, with
-  another sign-off beside it. In runs signoff-6, signoff-12 and signoff-13 the proof showed it changes no output.
-- **Mutants that no port shows**: in runs signoff-8 to signoff-13 the slice's only survivor is 96, which lowers
-  `cpl_ready` in the cycle after the completion inlet stalls, even with its spare entry empty. Neither
-  the specification nor the interface specification states how many completions the slice holds at `cpl`
-  or in which cycle `cpl_ready` must be high, so every port sequence of the mutant obeys the valid and
-  ready rules. The copy partition's survivors 14 and 15 change only what follows a drain CRC failure,
-  which needs a fault inside a staging bank. The top's survivor 15 (the copy walker's count starting at 2)
-  changes no decision, because an entry is present only while the true count is at least one.
+  another sign-off beside it. In run signoff-14 it was set aside by rule (it changes only a RAM's idle
+  pins); in the copy partition's release run of 1.3, beside two other sign-off runs, it was drawn and
+  counted as a survivor again (control mutants 95%, at least 70%). In run signoff-14 the slice's control mutant 95 (a fresh PROGRAM or ERASE passing another die's write
+  not counted against the limit of 31) survived; the slice bench's run `r1` now has a case that fails on
+  it, and the slice's release run caught it.
+- **Mutants that no port shows**: the slice's survivor 97 (96 before release 1.3 added a mutant site)
+  lowers `cpl_ready` in the cycle after the completion inlet stalls, even with its spare entry empty.
+  Neither the specification nor the interface specification states how many completions the slice holds
+  at `cpl` or in which cycle `cpl_ready` must be high, so every port sequence of the mutant obeys the
+  valid and ready rules. The copy partition's survivors 14 and 15 change only what follows a drain CRC
+  failure, which needs a fault inside a staging bank. The top's survivor 15 (the copy walker's count
+  starting at 2) changes no decision, because an entry is present only while the true count is at least
+  one.
 - **Sensor power**: the drop analysis gives the sensor 2.0 mW, where its view states 1 mW; the drop
   figures are pessimistic by that much at the sensor.
 - **Hand-off SDCs** are written by the timer, so the exceptions lose the committed files' comments; their
@@ -165,9 +181,11 @@ The RTL was frozen at commit a2cf52f (specification, RTL freeze). The slice's ch
 four times since, each for a failing top bench run on the 10-cycle bound (run record bound-1, design
 review C1, C2 and C9), the slice's memory port, scheduler and the router's merge once more for the
 failing run `limits` (run record limits-2), and the slice's scheduler again for that run's last miss
-(run record limits-3). No other RTL has changed in the tree. Release 1.2 changes the top's router and
-throttle through the ECO patch `eco/release-1.2.patch` only. The partitions' assertions start once the top's reset
-has reached them, by the top bench (run record gatesim-1).
+(run record limits-3). Release 1.2 changed the top's router and throttle (run record eco-1). Release 1.3
+changed the top's binding access and register file (run record bind-1), throttle and router (level-1),
+the copy partition's drain (drain-1) and the slice's scheduler (limits-4), each for cases that fail on
+the RTL of release 1.2 (`make faults-1.2`). No other RTL has changed in the tree. The partitions'
+assertions start once the top's reset has reached them, by the top bench (run record gatesim-1).
 
 ## Building and testing
 
@@ -176,10 +194,9 @@ command's lock, design, bench, coverage and mutants checks at every level side b
 partition's flow through global placement, its constraint, macro and supply checks and its equivalence
 job, and the slice through placement; then an early sign-off of every level, the floorplan check on the
 placed copy partition and on a bad floorplan that it must reject, the four-state checks of every level,
-the own checks' bad-input cases, the scheduler's unit bench, the top bench's run `limits`, and the top
-bench's run `case5` on the RTL of release 1.2 (the patch applied to a copy of the tree) and on that of
-release 1.1, where it must fail. It took 17 minutes on 15 cores, beside
-other runs.
+the own checks' bad-input cases, the scheduler's unit bench, the top bench's runs `limits` and `case5`,
+and the cases added for release 1.3 on the RTL of release 1.2, where each must fail (`make faults-1.2`),
+with that check's own bad input. It took @@CI@@ minutes on 15 cores, beside other runs.
 
 | command | does |
 |---|---|
@@ -188,17 +205,17 @@ other runs.
 | `make <level>-sim` | the level's bench in the simulator |
 | `make <level>-equiv` | equivalence of a layout netlist with the RTL |
 | `make tarazed_sqe-route-check`, `sqe_copy-floorplan-check` | floorplan, sensor and scan targets on a layout |
-| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and stand-alone SDCs of every level of release 1.2 and the sensor's views in `build/handoff`, each SDC read back with the hand-off views alone |
-| `make signoff` | every level of release 1.1 rebuilt, the ECO of release 1.2, the sign-off command on the partitions, the top of 1.2 (`signoff/tarazed_sqe_eco.toml`) and the top of 1.1 (full and idle power runs), the hand-off of 1.2, and the own checks on the assembled top of 1.2 (`make release-checks`) |
-| `make eco`, `eco-estimate`, `eco-signoff`, `eco-own-checks` | the ECO of release 1.2 and its checks (`eco/README.rst`) |
-| `make eco-case5`, `eco-case5-frozen` | the top bench's run `case5` on the RTL of release 1.2, and on that of 1.1, where it must fail |
-| `make own-checks` | on the top of release 1.1: floorplan and sensor checks of the routed top, scan shift, four-state checks, random starts of the top's bench, cross-level targets, flat timing, each with its bad input, the run `limits`, the scheduler's unit bench and the whole-die DRC script's bad input |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and stand-alone SDCs of every level and the sensor's views in `build/handoff`, each SDC read back with the hand-off views alone |
+| `make signoff` | every level rebuilt, the sign-off command on each (full and idle power runs), the hand-off, and the own checks (`make own-checks`) |
+| `make own-checks` | floorplan and sensor checks of the routed top, scan shift, four-state checks, random starts of the top's bench, cross-level targets, flat timing, each with its bad input, the runs `limits` and `case5`, the scheduler's unit bench and the whole-die DRC script's bad input |
+| `make case5` | the top bench's run `case5` (reads held at throttle level 2, with its figures) |
+| `make faults-1.2`, `faults-1.2-bad` | the cases added for release 1.3 on the RTL of release 1.2 (the tree's RTL with `tests/cases/release_1_2/rtl.patch` taken back), where each must fail with its message, and the same on the tree's own RTL, where the check must fail |
 | `make limits` | the top bench's run `limits` (design review C3, C4, F7); passes while each miss is listed in `signoff/pending` |
-| `make fresh-limit`, `make fresh-limit-bad` | the scheduler's unit bench: the limit of 31 passes of the READ last loaded into a bypass entry, and the same bench failing a scheduler built with 30 |
+| `make fresh-limit`, `make fresh-limit-bad` | the scheduler's unit bench: the limit of 31 passes of the command last loaded into a bypass entry, and the same bench failing a scheduler built with 30 |
 | `make drc-whole` | the kit's DRC deck on the whole top stream in twelve parts by layer and rule side by side, each in the deck's hierarchical mode or flat in tiles, and the latch-up reach check in place of the deck's latch-up rule, by rule against the stock classes of the top's sign-off run; a rule that no part ran fails (over an hour; not in `make ci`) |
 | `make latchup-reach` | the latch-up reach check alone on the top stream (`latchup-reach-bad`, its made-up failing layout, is in `make ci`) |
 | `make model` | the protocol models (needs Debian's `rumur`; not in CI) |
-| `make picture`, `eco-picture` | the layout pictures above |
+| `make picture` | the layout picture above |
 
 Levels are `sqe_slice`, `sqe_copy` and `tarazed_sqe`; the partitions come first, since the top reads
 their views. A stage reruns when the content of its inputs changes. The layout's thread count is fixed per
@@ -214,12 +231,12 @@ pytest; rumur for `make model`.
 | folder | holds |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file (`common`, `mem`, `slice`, `copy`, `top`) |
-| `eco/` | the RTL and bench patch of release 1.2 and its ECO's description |
+| `eco/` | the patch and ECO of release 1.2, whose steps (`mk/eco.mk`, outside the build and CI) ran at commit 26a0969 |
 | `tb/` | benches per level, the slice scheduler's unit bench, and simulation models of the SRAMs and clock gate |
 | `model/` | Python reference model with its tests |
 | `formal/` | Murphi models of the hazard, hold and copy-retire protocol |
 | `constraints/` | SDC per level and mode |
-| `flow/` | the flow library (`flow/lib`) and per-level setup, floorplan, clock and ECO scripts |
+| `flow/` | the flow library (`flow/lib`) and per-level setup, floorplan, clock and ECO-stage scripts |
 | `tools/` | everything that names a tool, with versions |
 | `views/tsense/` | the sensor's LEF, Liberty, netlist and model |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, design descriptions, open items |
