@@ -29,7 +29,7 @@ is high. The specification's section Reads held at level 2 gives the rule and it
 Directed cases
 --------------
 
-Each case was run with ``poppy sim -f tb/top/tarazed_sqe.f --seed 1`` and with a file list that takes
+Each case was run in the simulator on ``tb/top/tarazed_sqe.f`` with seed 1, and with a file list that takes
 ``sqe_throttle``, ``sqe_router`` and ``tarazed_sqe`` from commit cb28d5c. Lines from the runs on that
 RTL::
 
