@@ -196,7 +196,7 @@ job, and the slice through placement; then an early sign-off of every level, the
 placed copy partition and on a bad floorplan that it must reject, the four-state checks of every level,
 the own checks' bad-input cases, the scheduler's unit bench, the top bench's runs `limits` and `case5`,
 and the cases added for release 1.3 on the RTL of release 1.2, where each must fail (`make faults-1.2`),
-with that check's own bad input. It took @@CI@@ minutes on 15 cores, beside other runs.
+with that check's own bad input. It took 26 minutes on 15 cores, beside sign-off and DRC runs (commit 063d94d).
 
 | command | does |
 |---|---|
