@@ -446,7 +446,8 @@ Host command flow
 -----------------
 
 ``cmd_ready`` is registered. It is low in reset, for the two cycles after, for
-one cycle for each AXI4-Lite access to the binding table, and while C0 is full
+one cycle for each AXI4-Lite access to the binding table (two for a write
+with strobes other than 0xF), and while C0 is full
 because C2 stops. C2 stops when a command needs a full hold queue, when the C3
 skid of its target is full, while a COPY waits for admission, or while a
 completion of the top's own (INVALID or COPY_RANGE) cannot be handed to the
