@@ -122,3 +122,4 @@ copy-late-1,2026-12-25,sqe_copy,merged RTL of release 1.3 (35d3960),flow to the 
 signoff-14,2026-12-25,all,3c9c07a (make signoff from a clean checkout),sign-off,0.0125,0.000,0.0105,,0,5300.5,34262,release 1.3 laid out again at every level: SIGNOFF PASS at sqe_slice (+3.4 ps setup +5.2 ps hold) sqe_copy (+20.7 ps +12.6 ps) and tarazed_sqe (+12.5 ps +10.5 ps; 135.35 mW; drop VDD 1.62% VSS 1.71%); own checks pass but flat timing (func SS -14.7 ps on 23 port endpoints; FF hold +10.4 ps); idle 13.2%; SLVT 6.3%; case5 224 and level2 stops 682 and 321 cycles; limits 10 at most; control mutant 95 of the slice survived; exit 2 in 129 min
 drc-whole-14a,2026-12-25,tarazed_sqe,3c9c07a layout (run signoff-14),make drc-whole parts beside the sign-off run,,,,,,,,stopped: memory ran out beside the top's sign-off and a CI run; a guard ended the parts (active finished with 20 rules run; m1 v1_m1 upper cut off)
 release-14,2026-12-25,all,4f94259 on the build of signoff-14,signoff run --release,,,,,,,,SIGNOFF PASS at sqe_slice (29) sqe_copy (29) and tarazed_sqe (30); lock compared; slice control mutants 19 of 20 (95 caught by run r1's new case); copy control 19 of 20 (103 drawn and surviving beside two other runs); a first try of the partitions at af70109 failed only record against release 1.2's figures (burst_mixed 873 against 897; copy wire length)
+drc-whole-14,2026-12-25,tarazed_sqe,3c9c07a layout (run signoff-14),make drc-whole parts and summary,,,,,0,,,twelve parts and the latch-up reach on the whole die in 19 to 88 min each beside the release runs and CI; 257 rules ran; 14 with stock markers only; 0 beyond the stock classes; latch-up reach 0 markers

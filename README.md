@@ -57,7 +57,7 @@ figures are those of its release run at 4f94259, whose bench adds the case for m
 |---|---|---|---|---|---|---|
 | `sqe_slice` | **SIGNOFF PASS** (28 checks) | +3.4 ps | +5.2 ps | stock classes only | 15.60 mW | 0.51% |
 | `sqe_copy` | **SIGNOFF PASS** (28 checks) | +20.7 ps | +12.6 ps | stock classes only | 58.28 mW | 0.66% |
-| `tarazed_sqe` | **SIGNOFF PASS** (29 checks) | +12.5 ps | +10.5 ps | stock classes only in the 255 windows drawn; whole die not run on this stream | 135.35 mW with partitions | see below |
+| `tarazed_sqe` | **SIGNOFF PASS** (29 checks) | +12.5 ps | +10.5 ps | stock classes only in the 255 windows drawn and on the whole die (run drc-whole-14) | 135.35 mW with partitions | see below |
 
 | target (specification) | limit | measured (release 1.3) | source | state |
 |---|---|---|---|---|
@@ -96,9 +96,10 @@ figures are those of its release run at 4f94259, whose bench adds the case for m
   in tiles. The reach check is stricter than that rule (every device within 30 um of its tap), so its
   pass is a pass of the rule. The parts of LIG, LISD, V0, V1 and M2, which did not finish in over two
   hours in run drc-whole-9, now run split by rule in 5 to 20 um tiles (run drc-whole-10). On the stream
-  of run signoff-12 (release 1.1; run signoff-13 rebuilt that top with the same flow and sign-off figures,
-  its stream not compared byte by byte) every part finished in under 46 minutes (run drc-whole-13): all 257 rules ran, 14 with markers of stock classes only, none
-  beyond them (the same on the stream of run signoff-11, run drc-whole-12).
+  of run signoff-14 (release 1.3) every part finished in 19 to 88 minutes beside other runs (run
+  drc-whole-14): all 257 rules ran, 14 with markers of stock classes only, none beyond them, and the
+  latch-up reach check found no device beyond 30 um of its tap. A first try beside the top's sign-off
+  and a CI run ran out of memory and was stopped (run drc-whole-14a).
 - **Top clock tree** (run records clocks-1 and clocks-2): the tree builder clocked a port register of
   the top 96 ps late through a chain of single-load buffers, which the top's ECO stage now trims; and
   timing repair moved tree buffers so that three slices ran up to 82 ps behind the top's registers,
