@@ -706,7 +706,7 @@ binding RAM is not initialized, so software writes every entry it uses.
 ``clk``. Software waits for it to read 0 before it writes ``TRIM``. A TRIM
 write while the synchronized enable is high is stored and reaches the sensor at
 the next disable. ``code_valid`` is 1 once a code has been accepted since the
-last enable, and 0 while ``sens_en_sync`` is 0, so a disable clears it.
+last enable. It falls one cycle after ``sens_en_sync``, so a disable clears it.
 With ``throttle_en`` set, a write of ``sens_en`` = 0 applies level 1 at once,
 ahead of ``sens_en_sync``, so a read can show level 1 with ``sens_en_sync`` =
 1. ``sens_fault`` is set when no strobe arrives for 9,216 ``clk``
