@@ -1,3 +1,54 @@
+# Partitions on the extracted tree: the placement estimates that the tree stage balanced them by differ from
+# the routed wires by up to 20 ps from one partition to the next (run record clocks-3). Delay buffers at a
+# partition's clock pin come off while it is late and go on while it is early, each judged by its own delay.
+source [file join [file dirname [info script]] clock.tcl]
+proc level_block_clocks {clock limit} {
+  global clock_buffers
+  set block [ord::get_db_block]
+  set target [mean_clock_arrival $clock slow]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [view_clock_latency [[$inst getMaster] getName]] > 0.0} {
+      lappend blocks $inst
+    }
+  }
+  foreach inst $blocks {
+    set inside [view_clock_latency [[$inst getMaster] getName]]
+    set name [$inst getName]
+    set pin [get_pins $name/clk]
+    set late [expr {[pin_arrival $pin] + $inside - $target}]
+    set before $late
+    set removed 0
+    while {$late > $limit} {
+      set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+      if {[llength $driver] != 1} break
+      set step [expr {[pin_arrival $pin] - [get_property [get_pins -of_objects $driver -filter "direction==input"] arrival_max_rise]}]
+      if {$late < $step / 2.0 || ![drop_clock_delay $inst $pin]} break
+      set late [expr {$late - $step}]
+      incr removed
+    }
+    set added 0
+    set box [[$inst findITerm clk] getBBox]
+    while {-$late > 20.0 && $added < 10} {
+      insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pin \
+        -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+      [$block findInst [get_full_name $driver]] setLocation [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}]
+      set late [expr {$late + 40.0}]
+      incr added
+    }
+    set size ""
+    if {$removed == 0 && $added == 0} {
+      set size [tune_clock_driver $pin [expr {$target - $inside}] 0]
+      set late [expr {[pin_arrival $pin] + $inside - $target}]
+    }
+    puts [format "clock: %s %.0f ps from the mean %.0f ps, %d delay buffers off, %d on, driven by %s, about %.0f ps after" \
+      $name $before $target $removed $added $size $late]
+  }
+}
+level_block_clocks clk 10.0
+
 # The tree builder balances an isolated register with a chain of single-load buffers, which can clock it
 # far later than the rest of its clock (run record clocks-1). Such a register takes its clock from the
 # node of its chain nearest the clock's mean register arrival, and the buffers left without a load go.

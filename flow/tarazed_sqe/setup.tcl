@@ -86,6 +86,9 @@ set utilization_tolerance 5
 # macros whose clock pin is brought in step with the registers around them after the tree: the binding RAM;
 # partitions join by the latency of their own tree that their views give (placeholder views give none)
 set clock_balanced_macros {fakeram7_256x32}
+# the blocks' pins read 4 to 9 ps later against the registers on the routed wires than on the tree stage's
+# estimates (run record clocks-3), so the tree stage aims them this much early
+set clock_block_allowance 7.0
 set keep_clock_tree 1
 
 # repair margins in ps, for the tree and routing; hold keeps 15 ps, since the extracted wires of the routed
