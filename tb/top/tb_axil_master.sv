@@ -33,6 +33,15 @@ module tb_axil_master #(
   longint start = 0;
   bit restart = 0;
 
+  // a write may carry a read of its own, on the read channel at the same time
+  int edges = 0;
+  bit read_address_done = 0;
+  bit write_answered = 0;
+  bit read_answered = 0;
+  logic [31:0] read_data;
+  logic [1:0] read_resp;
+  logic [1:0] write_resp;
+
   initial begin
     awvalid = 1'b0;
     awaddr = '0;
@@ -76,7 +85,7 @@ module tb_axil_master #(
     if (rst_n !== 1'b1) begin
       bready = 1'b0;
       rready = 1'b0;
-      if (busy && (address_done || data_done || !axi_hold_in_reset)) begin
+      if (busy && (address_done || data_done || read_address_done || !axi_hold_in_reset)) begin
         finish(2, '0, 2'd0);
         axi_aborted++;
       end
@@ -104,33 +113,62 @@ module tb_axil_master #(
       busy = 1;
       address_done = 0;
       data_done = 0;
+      read_address_done = 0;
+      write_answered = 0;
+      read_answered = 0;
+      edges = 0;
       start = cycle;
       awaddr = request.addr;
-      araddr = request.addr;
+      araddr = request.write && request.with_read ? request.read_addr : request.addr;
       wdata = request.data;
       wstrb = ~request.skip_bytes;
     end
     axi_busy = busy;
 
-    // one transaction at a time, address and data together
+    // one transaction at a time, address and data together unless a request
+    // delays one of them, and a read along with a write when asked
     if (busy && request.write) begin
-      if (rvalid === 1'b1) begin
+      if (rvalid === 1'b1 && !(request.with_read && read_address_done && !read_answered)) begin
         fail("axi read data during a write");
       end
-      if (bvalid === 1'b1) begin
-        if (!address_done || !data_done) begin
-          fail("axi write response before its address and data were taken");
+      if (!write_answered) begin
+        if (bvalid === 1'b1) begin
+          if (!address_done || !data_done) begin
+            fail("axi write response before its address and data were taken");
+          end
+          write_answered = 1;
+          write_resp = bresp;
+        end else begin
+          awvalid = !address_done && edges >= request.address_delay;
+          wvalid = !data_done && edges >= request.data_delay;
+          if (awvalid && awready === 1'b1) begin
+            address_done = 1;
+          end
+          if (wvalid && wready === 1'b1) begin
+            data_done = 1;
+          end
         end
-        finish(1, '0, bresp);
-      end else begin
-        awvalid = !address_done;
-        wvalid = !data_done;
-        if (awvalid && awready === 1'b1) begin
-          address_done = 1;
+      end
+      if (request.with_read && !read_answered) begin
+        if (rvalid === 1'b1) begin
+          if (!read_address_done) begin
+            fail("axi read data before its address was taken");
+          end
+          read_answered = 1;
+          read_data = rdata;
+          read_resp = rresp;
+        end else begin
+          arvalid = !read_address_done && edges >= request.read_delay;
+          if (arvalid && arready === 1'b1) begin
+            read_address_done = 1;
+          end
         end
-        if (wvalid && wready === 1'b1) begin
-          data_done = 1;
-        end
+      end
+      edges++;
+      if (write_answered && !request.with_read) begin
+        finish(1, '0, write_resp);
+      end else if (write_answered && read_answered) begin
+        finish(1, read_data, write_resp | read_resp);
       end
     end else if (busy) begin
       if (bvalid === 1'b1) begin

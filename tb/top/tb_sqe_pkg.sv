@@ -73,6 +73,11 @@ package tb_sqe_pkg;
     logic [11:0] addr;
     logic [31:0] data;
     bit   [3:0]  skip_bytes;
+    bit          with_read;
+    logic [11:0] read_addr;
+    int          address_delay;
+    int          data_delay;
+    int          read_delay;
   } axi_request_t;
 
   // run state

@@ -603,6 +603,74 @@ module tb_tarazed_sqe;
     end
   end
 
+  // response time of every axi access at the port, in axi_clk cycles from the
+  // later of its address and data handshakes to the edge that takes the
+  // response. A binding write behind its own queue in a stopped C0 may take
+  // longer, and the cases that build one say so with axi_slow_write.
+  localparam int AXI_RESPONSE_LIMIT = 8;
+  bit axi_slow_write = 0;
+  longint axi_edge = 0;
+  longint aw_edge = -1;
+  longint w_edge = -1;
+  longint ar_edge = -1;
+  logic [11:0] aw_edge_addr;
+  logic [11:0] ar_edge_addr;
+  int write_response = 0;
+  int read_response = 0;
+  int write_response_max = 0;
+  int read_response_max = 0;
+
+  initial forever begin
+    @(posedge axi_clk);
+    axi_edge++;
+    if (rst_n !== 1'b1) begin
+      aw_edge = -1;
+      w_edge = -1;
+      ar_edge = -1;
+      continue;
+    end
+    if (axil_bvalid === 1'b1 && axil_bready === 1'b1) begin
+      if (aw_edge < 0 || w_edge < 0) begin
+        fail("axi write response with its address or data not taken");
+      end else begin
+        write_response = int'(axi_edge - (aw_edge > w_edge ? aw_edge : w_edge));
+        if (write_response > AXI_RESPONSE_LIMIT && !axi_slow_write) begin
+          fail($sformatf("axi write of %h answered %0d axi_clk cycles after its handshakes, more than %0d",
+                         aw_edge_addr, write_response, AXI_RESPONSE_LIMIT));
+        end
+        if (write_response <= AXI_RESPONSE_LIMIT || !axi_slow_write) begin
+          write_response_max = write_response > write_response_max ? write_response : write_response_max;
+        end
+      end
+      aw_edge = -1;
+      w_edge = -1;
+    end
+    if (axil_rvalid === 1'b1 && axil_rready === 1'b1) begin
+      if (ar_edge < 0) begin
+        fail("axi read data with no address taken");
+      end else begin
+        read_response = int'(axi_edge - ar_edge);
+        if (read_response > AXI_RESPONSE_LIMIT) begin
+          fail($sformatf("axi read of %h answered %0d axi_clk cycles after its handshake, more than %0d",
+                         ar_edge_addr, read_response, AXI_RESPONSE_LIMIT));
+        end
+        read_response_max = read_response > read_response_max ? read_response : read_response_max;
+      end
+      ar_edge = -1;
+    end
+    if (axil_awvalid === 1'b1 && axil_awready === 1'b1) begin
+      aw_edge = axi_edge;
+      aw_edge_addr = axil_awaddr;
+    end
+    if (axil_wvalid === 1'b1 && axil_wready === 1'b1) begin
+      w_edge = axi_edge;
+    end
+    if (axil_arvalid === 1'b1 && axil_arready === 1'b1) begin
+      ar_edge = axi_edge;
+      ar_edge_addr = axil_araddr;
+    end
+  end
+
   // sensor model control
   task automatic sensor_code(int code);
     tsense_env::code = 10'(code);
@@ -2656,6 +2724,45 @@ module tb_tarazed_sqe;
     axi_latency.delete(id);
   endtask
 
+  // a binding write with a read of the same entry along with it, each channel
+  // delayed by its own count of axi_clk cycles
+  function automatic int axi_post_pair(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe, int address_delay,
+                                       int data_delay, int read_delay);
+    axi_request_t request;
+    request.id = axi_next_id;
+    request.write = 1;
+    request.addr = addr;
+    request.data = data;
+    request.skip_bytes = ~strobe;
+    request.with_read = 1;
+    request.read_addr = addr;
+    request.address_delay = address_delay;
+    request.data_delay = data_delay;
+    request.read_delay = read_delay;
+    axi_next_id++;
+    axi_queue.push_back(request);
+    return request.id;
+  endfunction
+
+  function automatic int axi_post_read(logic [11:0] addr);
+    axi_request_t request;
+    request.id = axi_next_id;
+    request.write = 0;
+    request.addr = addr;
+    axi_next_id++;
+    axi_queue.push_back(request);
+    return request.id;
+  endfunction
+
+  task automatic axi_wait_data(int id, string what, output logic [31:0] data);
+    int latency;
+    while (!axi_done.exists(id)) begin
+      @(posedge clk);
+    end
+    data = axi_rdata[id];
+    axi_wait(id, what, latency);
+  endtask
+
   function automatic void expect_die(command_t c, logic [6:0] die, string what);
     if (!dop_die_of.exists(int'(c.cid))) begin
       fail($sformatf("%s: queue %0d cid %0d never reached a dop port", what, c.qid, c.cid));
@@ -2758,6 +2865,7 @@ module tb_tarazed_sqe;
   // C2: a full hold queue (mode 0), a COPY waiting for admission (mode 1), or
   // a full hold queue with a read of another queue ahead in C0 (mode 2)
   task automatic bind_cut_stopped(int mode);
+    logic [31:0] value;
     command_t earlier [$];
     command_t later [$];
     command_t c;
@@ -2811,15 +2919,27 @@ module tb_tarazed_sqe;
     if (cmd_ready !== 1'b0 && mode != 0) begin
       fail($sformatf("%s: bench: the stream does not stand", what));
     end
+    // a read of the entry one cycle behind the write must not wait for it
     taken = rebind_taken;
-    id = axi_post(REG_BIND + 12'(4 * 200), 32'h9a4a1d52, 4'hF);
+    axi_slow_write = 1;
+    id = axi_post_pair(REG_BIND + 12'(4 * 200), 32'h9a4a1d52, 4'hF, 0, 0, 1);
     while (rebind_taken == taken) begin
       @(posedge clk);
     end
     wait_cycles(4);
     dop_blocked[0] = 0;
+    while (!axi_done.exists(id)) begin
+      @(posedge clk);
+    end
+    value = axi_rdata[id];
     axi_wait(id, what, latency);
-    $display("%s: answered after %0d clk cycles", what, latency);
+    wait_cycles(4);
+    axi_slow_write = 0;
+    $display("%s: answered after %0d clk cycles, %0d axi_clk cycles after its handshakes, the read behind it after %0d",
+             what, latency, write_response, read_response);
+    if (value !== 32'h4e672b2d && value !== 32'h9a4a1d52) begin
+      fail($sformatf("%s: read beside it %h, expected 4e672b2d or 9a4a1d52", what, value));
+    end
     for (int k = 0; k < 2; k++) begin
       c = host_command(OPC_READ, 200, 410 + k, 0, GATE_NONE);
       later.push_back(c);
@@ -2882,6 +3002,133 @@ module tb_tarazed_sqe;
     reg_expect(REG_BIND + 12'(4 * 200), 32'h4e672b52, "binding after a die byte write");
   endtask
 
+  // a binding write and a read of its entry handshaked beside each other, the
+  // read from two axi_clk cycles before to two after the write's later
+  // handshake, with the address first or together with the data. The stream
+  // is idle (0), runs back-to-back reads (1), or takes the list beats of a
+  // long COPY of another queue (2) or of the written queue (3). Two reads of
+  // the entry follow back to back.
+  int pair_write_max [4];
+  int pair_read_max [4];
+
+  task automatic bind_pair(int mode, logic [3:0] strobe, bit address_first, int offset, int phase,
+                           output int write_time, output int read_time);
+    logic [31:0] old_word;
+    logic [31:0] data;
+    logic [31:0] new_word;
+    logic [31:0] value;
+    string what;
+    int qid;
+    int n;
+    int id;
+    int reads [2];
+    int latency;
+    longint start;
+    qid = mode == 3 ? 223 : 220;
+    old_word = 32'h6201_44dd;
+    data = 32'h47aa_76df;
+    for (int b = 0; b < 4; b++) begin
+      new_word[8*b +: 8] = strobe[b] ? data[8*b +: 8] : old_word[8*b +: 8];
+    end
+    what = $sformatf("binding write (strobes %h, %s) and read %0d axi_clk cycles %s it, %s", strobe,
+                     address_first ? "address two cycles ahead" : "address with data", offset < 0 ? -offset : offset,
+                     offset < 0 ? "before" : "after",
+                     mode == 0 ? "idle stream" : (mode == 1 ? "back-to-back reads" :
+                     (mode == 2 ? "list beats of another queue" : "list beats of its own queue")));
+    bind_queue(qid, old_word);
+    wait_quiet(500, what);
+
+    // the stream, started in either phase of axi_clk
+    wait_cycles(phase);
+    if (mode == 1) begin
+      for (int i = 0; i < 48; i++) begin
+        send(host_command(OPC_READ, i % 32, 600 + i, 0, GATE_NONE));
+      end
+      while (main_queue.size() > 36) begin
+        @(posedge clk);
+      end
+    end else if (mode >= 2) begin
+      n = copy_new(7'd12, 12'd180, 8'd0, 128, 7'd13, 12'd220, 8'd0);
+      copy_entry[n][0] = source_address(7'd14, 12'd180, 8'd0);
+      copy_finish(n);
+      send_copy(n, qid == 223 ? 223 : 221, GATE_COPY);
+      start = cycle;
+      while (copy_sent[n] < 0 && cycle - start < 3000) begin
+        @(posedge clk);
+      end
+      wait_cycles(16);
+    end
+    @(posedge axi_clk);
+
+    // the pair, then two reads back to back
+    id = axi_post_pair(REG_BIND + 12'(4 * qid), data, strobe, address_first ? 0 : 2, 2, 2 + offset);
+    reads[0] = axi_post_read(REG_BIND + 12'(4 * qid));
+    reads[1] = axi_post_read(REG_BIND + 12'(4 * qid));
+    while (!axi_done.exists(id)) begin
+      @(posedge clk);
+    end
+    value = axi_rdata[id];
+    axi_wait(id, what, latency);
+    repeat (2) @(posedge axi_clk);
+    write_time = write_response;
+    read_time = read_response;
+    if (value !== old_word && value !== new_word) begin
+      fail($sformatf("%s: read %h, expected %h or %h", what, value, old_word, new_word));
+    end
+    for (int k = 0; k < 2; k++) begin
+      axi_wait_data(reads[k], what, value);
+      if (value !== new_word) begin
+        fail($sformatf("%s: read %0d after the answer %h, expected %h", what, k, value, new_word));
+      end
+    end
+    wait_quiet(4000, what);
+    if ($test$plusargs("pairs")) begin
+      $display("%s: write %0d, read %0d", what, write_time, read_time);
+    end
+  endtask
+
+  task automatic bind_response();
+    int write_time;
+    int read_time;
+    int cases;
+    foreach (pair_write_max[m]) begin
+      pair_write_max[m] = 0;
+      pair_read_max[m] = 0;
+    end
+
+    // a partial write with the read beside its data on an idle stream, and a
+    // whole write with the read beside or ahead of its data during list beats
+    bind_pair(0, 4'h4, 1, 0, 0, write_time, read_time);
+    $display("binding write (strobes 4) on an idle stream, address first, read with the data: write %0d, read %0d",
+             write_time, read_time);
+    bind_pair(2, 4'hF, 0, 0, 0, write_time, read_time);
+    $display("binding write during list beats, read with the address and data: write %0d, read %0d", write_time,
+             read_time);
+    bind_pair(2, 4'hF, 1, -1, 0, write_time, read_time);
+    $display("binding write during list beats, address, read, data: write %0d, read %0d", write_time, read_time);
+
+    // every order of the handshakes on every stream
+    cases = 0;
+    for (int mode = 0; mode < 4; mode++) begin
+      for (int strobe = 0; strobe < 2; strobe++) begin
+        for (int offset = -2; offset <= 2; offset++) begin
+          for (int first = 0; first < 2; first++) begin
+            for (int phase = 0; phase < (mode == 0 ? 1 : 2); phase++) begin
+              bind_pair(mode, strobe == 0 ? 4'hF : 4'h4, first, offset, phase, write_time, read_time);
+              pair_write_max[mode] = write_time > pair_write_max[mode] ? write_time : pair_write_max[mode];
+              pair_read_max[mode] = read_time > pair_read_max[mode] ? read_time : pair_read_max[mode];
+              cases++;
+            end
+          end
+        end
+      end
+    end
+    $display("binding responses over %0d pairs, in axi_clk cycles (write, read): idle %0d %0d, back-to-back reads %0d %0d,",
+             cases, pair_write_max[0], pair_read_max[0], pair_write_max[1], pair_read_max[1]);
+    $display("  list beats of another queue %0d %0d, list beats of its own queue %0d %0d", pair_write_max[2],
+             pair_read_max[2], pair_write_max[3], pair_read_max[3]);
+  endtask
+
   // axi: binding table under back-to-back commands, and the counters
   task automatic test_axi();
     logic [31:0] data;
@@ -2897,7 +3144,7 @@ module tb_tarazed_sqe;
     bit done;
     command_t programs [9];
     command_t reads [2];
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     dop_ready_percent = 90;
     latency_max = 40;
     bind_spread(32);
@@ -3020,6 +3267,9 @@ module tb_tarazed_sqe;
     bind_cut_stopped(1);
     bind_cut_stopped(2);
     bind_strobes();
+    bind_response();
+    $display("axi responses at the port: writes at most %0d, reads at most %0d axi_clk cycles after their handshakes",
+             write_response_max, read_response_max);
   endtask
 
   // resets: each core phase under axi writes, each domain alone, with
