@@ -17,14 +17,17 @@ module sqe_bind (
   input  logic [1:0]   in_kind,
   input  logic [3:0]   in_stamp,
 
-  // binding table window, toggle handshake with the register file
-  input  logic         table_req,
+  // binding table window: a write and a read, each with a toggle handshake of
+  // its own with the register file
   input  logic         table_open,
-  input  logic         table_write,
-  input  logic [7:0]   table_index,
+  input  logic         table_write_req,
+  input  logic [7:0]   table_write_index,
   input  logic [31:0]  table_wdata,
   input  logic [3:0]   table_strobe,
-  output logic         table_ack,
+  output logic         table_write_ack,
+  input  logic         table_read_req,
+  input  logic [7:0]   table_read_index,
+  output logic         table_read_ack,
   output logic [31:0]  table_rdata,
 
   // binding ram
@@ -57,36 +60,25 @@ module sqe_bind (
 
   import sqe_pkg::*;
 
-  logic       table_take;
-  logic       table_active;
-  logic       partial;
-  logic       bubble;
-  logic       pending;
-  logic       reading;
-  logic       merging;
-  logic       finish;
-  logic       done;
-  logic       access;
-  logic       ahead_match;
-  logic [1:0] occupancy;
-  logic [1:0] ahead;
-  logic [7:0] last_qid;
-  logic [31:0] merged;
   logic       accept;
   logic       load;
   logic       ready_held;
+  logic [1:0] occupancy;
+  logic [7:0] last_qid;
 
-  // The access takes the place of a command in the stream: cmd_ready is low
-  // for one cycle (the bubble), and the RAM access waits until every command
-  // taken before the bubble has left C0, so that those read the old binding.
-  // A write with strobes other than 0xF reads the old word first, under a
-  // bubble of its own, and the write that follows it is the cut.
+  // Every access takes the place of a command in the stream: cmd_ready is low
+  // for one cycle (its bubble), and the access uses the RAM once the commands
+  // taken before the bubble have left C0, or in any cycle in which C0 does not
+  // load. A write with strobes other than 0xF first reads the old word under a
+  // bubble of its own, and its second bubble, given after that read, is the cut.
+  logic bubble;
+  logic bubble_next;
+
   assign ingress_valid = cmd_valid && !bubble;
   assign accept = ingress_valid && ingress_ready;
 
   // cmd_ready keeps a flop of its own: the ingress's ready for the next
   // cycle, worked out again here, without the bubble
-  logic bubble_next;
   logic ingress_ready_next;
 
   assign ingress_ready_next = !in_valid || in_ready || !((occupancy == 2'd2) || accept);
@@ -101,18 +93,12 @@ module sqe_bind (
 
   ready_copy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cmd_ready == (ingress_ready && !bubble));
 
-  // commands in C0, and those of them taken before the last bubble
+  // commands in C0
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupancy <= 2'd0;
-      ahead <= 2'd0;
     end else begin
       occupancy <= occupancy + 2'(accept) - 2'(load);
-      if (bubble) begin
-        ahead <= occupancy - 2'(load);
-      end else if (load && (ahead != 2'd0)) begin
-        ahead <= ahead - 2'd1;
-      end
     end
   end
 
@@ -123,56 +109,176 @@ module sqe_bind (
     end
   end
 
-  // While C0 cannot load, an earlier command still in C0 is not held up by
-  // the access. A write then waits only for those of its own queue. The queue
-  // compares are registered, so they count only once C0 has stood still for
-  // a cycle.
-  logic c0_still;
-  logic head_match;
-  logic last_match;
+  // requests
+  logic write_take;
+  logic read_take;
+  logic write_active;
+  logic read_active;
+  logic partial;
+  logic partial_write;
 
-  always_ff @(posedge clk) begin
-    c0_still <= in_valid && !load && !accept;
-    head_match <= (in_qid == table_index);
-    last_match <= (last_qid == table_index);
-  end
+  assign write_take = table_open && (table_write_req != table_write_ack) && !write_active;
+  assign read_take = table_open && (table_read_req != table_read_ack) && !read_active;
+  assign partial = table_strobe != 4'hF;
 
-  assign ahead_match = ((ahead != 2'd0) && head_match) || ((ahead == 2'd2) && last_match);
-  assign access = pending && ((ahead == 2'd0) || (!ready_held && c0_still && (reading || !table_write || !ahead_match)));
+  // bubbles, one a cycle, a read's first
+  logic merge_access;
+  logic merge_owed;
+  logic cut_owed;
+  logic merge_wants;
+  logic cut_wants;
+  logic bubble_read;
+  logic bubble_merge;
+  logic bubble_cut;
 
-  assign table_take = table_open && (table_req != table_ack) && !table_active;
-  assign bubble_next = rst_n && table_open && (table_take || (access && reading));
-
-  // a write is answered as it reaches the RAM, a read once its word is out
-  assign done = (access && table_write && !reading) || finish;
-  assign partial = table_write && (table_strobe != 4'hF);
+  assign merge_wants = (write_take && partial) || merge_owed;
+  assign cut_wants = (write_take && !partial) || merge_access || cut_owed;
+  assign bubble_next = rst_n && table_open && (read_take || merge_wants || cut_wants);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !table_open) begin
-      table_active <= 1'b0;
-      table_ack <= 1'b0;
       bubble <= 1'b0;
-      pending <= 1'b0;
-      reading <= 1'b0;
+      bubble_read <= 1'b0;
+      bubble_merge <= 1'b0;
+      bubble_cut <= 1'b0;
+      merge_owed <= 1'b0;
+      cut_owed <= 1'b0;
+    end else begin
+      bubble <= bubble_next;
+      bubble_read <= read_take;
+      bubble_merge <= !read_take && merge_wants;
+      bubble_cut <= !read_take && !merge_wants && cut_wants;
+      merge_owed <= read_take && merge_wants;
+      cut_owed <= (read_take || merge_wants) && cut_wants;
+    end
+  end
+
+  // each access counts the commands taken before its bubble that are still in C0
+  logic       read_pending;
+  logic       merge_pending;
+  logic       write_pending;
+  logic [1:0] read_ahead;
+  logic [1:0] merge_ahead;
+  logic [1:0] write_ahead;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_ahead <= 2'd0;
+      merge_ahead <= 2'd0;
+      write_ahead <= 2'd0;
+    end else begin
+      if (bubble_read) begin
+        read_ahead <= occupancy - 2'(load);
+      end else if (load && (read_ahead != 2'd0)) begin
+        read_ahead <= read_ahead - 2'd1;
+      end
+      if (bubble_merge) begin
+        merge_ahead <= occupancy - 2'(load);
+      end else if (load && (merge_ahead != 2'd0)) begin
+        merge_ahead <= merge_ahead - 2'd1;
+      end
+      if (bubble_cut) begin
+        write_ahead <= occupancy - 2'(load);
+      end else if (load && (write_ahead != 2'd0)) begin
+        write_ahead <= write_ahead - 2'd1;
+      end
+    end
+  end
+
+  // While C0 cannot load, an earlier command still in C0 is not held up by
+  // an access, and the RAM's C0 read is not used. A read then goes at once,
+  // and a write waits only for those of its own queue. The queue compares are
+  // registered, so they count only once C0 has stood still for a cycle.
+  logic c0_still;
+  logic head_match;
+  logic last_match;
+  logic ahead_match;
+
+  always_ff @(posedge clk) begin
+    c0_still <= in_valid && !load && !accept;
+    head_match <= (in_qid == table_write_index);
+    last_match <= (last_qid == table_write_index);
+  end
+
+  assign ahead_match = ((write_ahead != 2'd0) && head_match) || ((write_ahead == 2'd2) && last_match);
+
+  // A write whose cut came after a read's bubble waits for that read. A read
+  // whose bubble came after the cut of a write not yet made takes that
+  // write's word instead of the RAM's, so that it never waits for the write.
+  logic write_after_read;
+  logic merge_go;
+  logic write_go;
+  logic read_go;
+  logic read_access;
+  logic write_access;
+
+  assign merge_go = merge_pending && ((merge_ahead == 2'd0) || !ready_held);
+  assign write_go = write_pending && !write_after_read &&
+                    ((write_ahead == 2'd0) || (!ready_held && c0_still && !ahead_match));
+  assign read_go = read_pending && ((read_ahead == 2'd0) || !ready_held);
+  assign merge_access = merge_go;
+  assign write_access = write_go;
+  assign read_access = read_go && !merge_go && !write_go;
+
+  // a write is answered as it reaches the RAM, a read once its word is out
+  logic merging;
+  logic finish;
+  logic forward;
+  logic same_entry;
+  logic [31:0] merged;
+
+  always_ff @(posedge clk) begin
+    same_entry <= (table_read_index == table_write_index);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !table_open) begin
+      write_active <= 1'b0;
+      read_active <= 1'b0;
+      read_pending <= 1'b0;
+      merge_pending <= 1'b0;
+      write_pending <= 1'b0;
+      write_after_read <= 1'b0;
       merging <= 1'b0;
       finish <= 1'b0;
+      table_write_ack <= 1'b0;
+      table_read_ack <= 1'b0;
     end else begin
-      if (table_take) begin
-        table_active <= 1'b1;
-        reading <= partial;
-      end else if (done) begin
-        table_active <= 1'b0;
+      if (write_take) begin
+        write_active <= 1'b1;
+      end else if (write_access) begin
+        write_active <= 1'b0;
       end
-      bubble <= bubble_next;
-      pending <= bubble || (pending && !access);
-      if (access) begin
-        reading <= 1'b0;
+      if (read_take) begin
+        read_active <= 1'b1;
+      end else if (finish) begin
+        read_active <= 1'b0;
       end
-      merging <= access && reading;
-      finish <= access && !reading && !table_write;
-      if (done) begin
-        table_ack <= !table_ack;
+      read_pending <= bubble_read || (read_pending && !read_access);
+      merge_pending <= bubble_merge || (merge_pending && !merge_access);
+      write_pending <= bubble_cut || (write_pending && !write_access);
+      if (bubble_cut) begin
+        write_after_read <= read_pending && !read_access;
+      end else if (read_access) begin
+        write_after_read <= 1'b0;
       end
+      merging <= merge_access;
+      finish <= read_access;
+      if (write_access) begin
+        table_write_ack <= !table_write_ack;
+      end
+      if (finish) begin
+        table_read_ack <= !table_read_ack;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_take) begin
+      partial_write <= partial;
+    end
+    if (read_access) begin
+      forward <= write_pending && !write_after_read && same_entry;
     end
   end
 
@@ -187,21 +293,25 @@ module sqe_bind (
 
   always_ff @(posedge clk) begin
     if (finish) begin
-      table_rdata <= ram_rdata;
+      table_rdata <= forward ? ram_wdata : ram_rdata;
     end
   end
 
-  assign ram_wdata = partial ? merged : table_wdata;
+  assign ram_wdata = partial_write ? merged : table_wdata;
 
   // C0 is read every cycle, so the binding is fresh in the cycle after a load
   assign load = in_valid && in_ready;
-  assign in_ready = ready_held && !(pending && (ahead == 2'd0));
+  assign in_ready = ready_held && !(merge_go || write_go || read_go);
 
   always_comb begin
-    if (access) begin
+    if (merge_go || write_go) begin
       ram_ce = 1'b1;
-      ram_we = table_write && !reading;
-      ram_addr = table_index;
+      ram_we = write_go;
+      ram_addr = table_write_index;
+    end else if (read_go) begin
+      ram_ce = 1'b1;
+      ram_we = 1'b0;
+      ram_addr = table_read_index;
     end else begin
       ram_ce = in_valid;
       ram_we = 1'b0;

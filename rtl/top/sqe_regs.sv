@@ -46,13 +46,15 @@ module sqe_regs (
   input  logic [31:0] crc_errors,
   input  logic [31:0] decode_errors,
 
-  // binding table window
-  output logic        table_req,
-  output logic        table_write,
-  output logic [7:0]  table_index,
+  // binding table window, a write and a read at a time
+  output logic        table_write_req,
+  output logic [7:0]  table_write_index,
   output logic [31:0] table_wdata,
   output logic [3:0]  table_strobe,
-  input  logic        table_ack,
+  input  logic        table_write_ack,
+  output logic        table_read_req,
+  output logic [7:0]  table_read_index,
+  input  logic        table_read_ack,
   input  logic [31:0] table_rdata
 );
 
@@ -78,8 +80,6 @@ module sqe_regs (
   logic [31:0] w_data;
   logic [3:0]  w_strb;
   logic        write_table;
-  logic        read_table;
-  logic        table_idle;
   logic        write_go;
   logic        write_bind;
   logic        write_local;
@@ -88,13 +88,12 @@ module sqe_regs (
   logic        aw_have_next;
   logic        w_have_next;
 
-  assign table_idle = (table_req == table_ack) && !write_table && !read_table;
   assign write_go = aw_have && w_have && !axil_bvalid && !write_table;
   // the binding table merges partial words itself; no strobe writes nothing
   assign write_bind = (aw_addr[11:10] == 2'b01) && (aw_addr[1:0] == 2'b00) && (w_strb != 4'h0);
   assign write_local = write_go && !write_bind;
-  assign write_issue = write_go && write_bind && table_idle;
-  assign write_done = write_local || (write_table && (table_req == table_ack));
+  assign write_issue = write_go && write_bind;
+  assign write_done = write_local || (write_table && (table_write_req == table_write_ack));
   assign aw_have_next = (aw_have || (axil_awvalid && axil_awready)) && !write_done;
   assign w_have_next = (w_have || (axil_wvalid && axil_wready)) && !write_done;
 
@@ -118,7 +117,7 @@ module sqe_regs (
       end
       if (write_issue) begin
         write_table <= 1'b1;
-      end else if (table_req == table_ack) begin
+      end else if (table_write_req == table_write_ack) begin
         write_table <= 1'b0;
       end
     end
@@ -184,6 +183,7 @@ module sqe_regs (
   end
 
   // read channel
+  logic        read_table;
   logic        ar_have;
   logic [11:0] ar_addr;
   logic        read_go;
@@ -197,8 +197,8 @@ module sqe_regs (
   assign read_go = ar_have && !axil_rvalid && !read_table;
   assign read_bind = (ar_addr[11:10] == 2'b01) && (ar_addr[1:0] == 2'b00);
   assign read_local = read_go && !read_bind;
-  assign read_issue = read_go && read_bind && table_idle && !write_issue;
-  assign read_done = read_local || (read_table && (table_req == table_ack));
+  assign read_issue = read_go && read_bind;
+  assign read_done = read_local || (read_table && (table_read_req == table_read_ack));
   assign ar_have_next = (ar_have || (axil_arvalid && axil_arready)) && !read_done;
 
   // unaligned addresses are unmapped
@@ -241,7 +241,7 @@ module sqe_regs (
       end
       if (read_issue) begin
         read_table <= 1'b1;
-      end else if (table_req == table_ack) begin
+      end else if (table_read_req == table_read_ack) begin
         read_table <= 1'b0;
       end
     end
@@ -258,24 +258,29 @@ module sqe_regs (
     end
   end
 
-  // binding table requests, one at a time
+  // binding table requests, a write and a read each on its own handshake
   always_ff @(posedge axi_clk) begin
     if (!run) begin
-      table_req <= 1'b0;
-    end else if (write_issue || read_issue) begin
-      table_req <= !table_req;
+      table_write_req <= 1'b0;
+      table_read_req <= 1'b0;
+    end else begin
+      if (write_issue) begin
+        table_write_req <= !table_write_req;
+      end
+      if (read_issue) begin
+        table_read_req <= !table_read_req;
+      end
     end
   end
 
   always_ff @(posedge axi_clk) begin
     if (write_issue) begin
-      table_write <= 1'b1;
-      table_index <= aw_addr[9:2];
+      table_write_index <= aw_addr[9:2];
       table_wdata <= w_data;
       table_strobe <= w_strb;
-    end else if (read_issue) begin
-      table_write <= 1'b0;
-      table_index <= ar_addr[9:2];
+    end
+    if (read_issue) begin
+      table_read_index <= ar_addr[9:2];
     end
   end
 

@@ -148,12 +148,14 @@ module tarazed_sqe #(
   );
 
   // C1 binding read
-  logic         table_req;
-  logic         table_write;
-  logic [7:0]   table_index;
+  logic         table_write_req;
+  logic [7:0]   table_write_index;
   logic [31:0]  table_wdata;
   logic [3:0]   table_strobe;
-  logic         table_ack;
+  logic         table_write_ack;
+  logic         table_read_req;
+  logic [7:0]   table_read_index;
+  logic         table_read_ack;
   logic [31:0]  table_rdata;
   logic         bind_ce;
   logic         bind_we;
@@ -191,13 +193,15 @@ module tarazed_sqe #(
     .in_qid(c0_qid),
     .in_kind(c0_kind),
     .in_stamp(c0_stamp),
-    .table_req(table_req),
     .table_open(axi_rst_n && core_up),
-    .table_write(table_write),
-    .table_index(table_index),
+    .table_write_req(table_write_req),
+    .table_write_index(table_write_index),
     .table_wdata(table_wdata),
     .table_strobe(table_strobe),
-    .table_ack(table_ack),
+    .table_write_ack(table_write_ack),
+    .table_read_req(table_read_req),
+    .table_read_index(table_read_index),
+    .table_read_ack(table_read_ack),
     .table_rdata(table_rdata),
     .ram_ce(bind_ce),
     .ram_we(bind_we),
@@ -463,12 +467,14 @@ module tarazed_sqe #(
     .throttle_cycles(throttle_cycles),
     .crc_errors(crc_errors),
     .decode_errors(decode_errors),
-    .table_req(table_req),
-    .table_write(table_write),
-    .table_index(table_index),
+    .table_write_req(table_write_req),
+    .table_write_index(table_write_index),
     .table_wdata(table_wdata),
     .table_strobe(table_strobe),
-    .table_ack(table_ack),
+    .table_write_ack(table_write_ack),
+    .table_read_req(table_read_req),
+    .table_read_index(table_read_index),
+    .table_read_ack(table_read_ack),
     .table_rdata(table_rdata)
   );
 
