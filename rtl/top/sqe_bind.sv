@@ -68,9 +68,9 @@ module sqe_bind (
 
   // Every access takes the place of a command in the stream: cmd_ready is low
   // for one cycle (its bubble), and the access uses the RAM once the commands
-  // taken before the bubble have left C0, or in any cycle in which C0 does not
-  // load. A write with strobes other than 0xF first reads the old word under a
-  // bubble of its own, and its second bubble, given after that read, is the cut.
+  // taken before the bubble have left C0, or earlier while C0 cannot load. A
+  // write with strobes other than 0xF first reads the old word under a bubble
+  // of its own, and its second bubble, given after that read, is the cut.
   logic bubble;
   logic bubble_next;
 
@@ -153,72 +153,89 @@ module sqe_bind (
     end
   end
 
-  // each access counts the commands taken before its bubble that are still in C0
+  // Each access counts the commands taken before its bubble that are still in
+  // C0, as a thermometer code (bit 0 one or more, bit 1 two). Whether it is
+  // due at the head of C0, or may go while C0 does not load, is worked out a
+  // cycle ahead, so that the RAM pins see flops and ready_held alone.
   logic       read_pending;
   logic       merge_pending;
   logic       write_pending;
+  logic       write_after_read;
   logic [1:0] read_ahead;
   logic [1:0] merge_ahead;
   logic [1:0] write_ahead;
+  logic       read_access;
+  logic       write_access;
+  logic       read_pending_next;
+  logic       merge_pending_next;
+  logic       write_pending_next;
+  logic       write_after_read_next;
+  logic [1:0] read_ahead_next;
+  logic [1:0] merge_ahead_next;
+  logic [1:0] write_ahead_next;
+  logic [1:0] left;
+
+  assign left = {(occupancy == 2'd2) && !load, (occupancy == 2'd2) || ((occupancy == 2'd1) && !load)};
+
+  // A write whose cut came after a read's bubble waits for that read. A read
+  // whose bubble came after the cut of a write not yet made takes that
+  // write's word instead of the RAM's, so that it never waits for the write.
+  assign read_pending_next = bubble_read || (read_pending && !read_access);
+  assign merge_pending_next = bubble_merge || (merge_pending && !merge_access);
+  assign write_pending_next = bubble_cut || (write_pending && !write_access);
+  assign write_after_read_next = bubble_cut ? (read_pending && !read_access) : (write_after_read && !read_access);
+  assign read_ahead_next = bubble_read ? left : (load ? {1'b0, read_ahead[1]} : read_ahead);
+  assign merge_ahead_next = bubble_merge ? left : (load ? {1'b0, merge_ahead[1]} : merge_ahead);
+  assign write_ahead_next = bubble_cut ? left : (load ? {1'b0, write_ahead[1]} : write_ahead);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_ahead <= 2'd0;
-      merge_ahead <= 2'd0;
-      write_ahead <= 2'd0;
+      read_ahead <= 2'b00;
+      merge_ahead <= 2'b00;
+      write_ahead <= 2'b00;
     end else begin
-      if (bubble_read) begin
-        read_ahead <= occupancy - 2'(load);
-      end else if (load && (read_ahead != 2'd0)) begin
-        read_ahead <= read_ahead - 2'd1;
-      end
-      if (bubble_merge) begin
-        merge_ahead <= occupancy - 2'(load);
-      end else if (load && (merge_ahead != 2'd0)) begin
-        merge_ahead <= merge_ahead - 2'd1;
-      end
-      if (bubble_cut) begin
-        write_ahead <= occupancy - 2'(load);
-      end else if (load && (write_ahead != 2'd0)) begin
-        write_ahead <= write_ahead - 2'd1;
-      end
+      read_ahead <= read_ahead_next;
+      merge_ahead <= merge_ahead_next;
+      write_ahead <= write_ahead_next;
     end
   end
 
   // While C0 cannot load, an earlier command still in C0 is not held up by
   // an access, and the RAM's C0 read is not used. A read then goes at once,
   // and a write waits only for those of its own queue. The queue compares are
-  // registered, so they count only once C0 has stood still for a cycle.
-  logic c0_still;
-  logic head_match;
-  logic last_match;
-  logic ahead_match;
+  // registered, so a write goes early only once C0 has stood still for a cycle.
+  logic write_early_next;
+  logic read_due;
+  logic merge_due;
+  logic write_due;
+  logic index_early;
+  logic write_index;
+  logic read_index;
+
+  assign write_early_next = in_valid && !load && !accept &&
+                            !((write_ahead_next[0] && (in_qid == table_write_index)) ||
+                              (write_ahead_next[1] && (last_qid == table_write_index)));
 
   always_ff @(posedge clk) begin
-    c0_still <= in_valid && !load && !accept;
-    head_match <= (in_qid == table_write_index);
-    last_match <= (last_qid == table_write_index);
+    if (!rst_n || !table_open) begin
+      read_due <= 1'b0;
+      merge_due <= 1'b0;
+      write_due <= 1'b0;
+      index_early <= 1'b0;
+    end else begin
+      read_due <= read_pending_next && !read_ahead_next[0];
+      merge_due <= merge_pending_next && !merge_ahead_next[0];
+      write_due <= write_pending_next && !write_after_read_next && !write_ahead_next[0];
+      index_early <= merge_pending_next || (write_pending_next && !write_after_read_next && write_early_next);
+    end
   end
 
-  assign ahead_match = ((write_ahead != 2'd0) && head_match) || ((write_ahead == 2'd2) && last_match);
-
-  // A write whose cut came after a read's bubble waits for that read. A read
-  // whose bubble came after the cut of a write not yet made takes that
-  // write's word instead of the RAM's, so that it never waits for the write.
-  logic write_after_read;
-  logic merge_go;
-  logic write_go;
-  logic read_go;
-  logic read_access;
-  logic write_access;
-
-  assign merge_go = merge_pending && ((merge_ahead == 2'd0) || !ready_held);
-  assign write_go = write_pending && !write_after_read &&
-                    ((write_ahead == 2'd0) || (!ready_held && c0_still && !ahead_match));
-  assign read_go = read_pending && ((read_ahead == 2'd0) || !ready_held);
-  assign merge_access = merge_go;
-  assign write_access = write_go;
-  assign read_access = read_go && !merge_go && !write_go;
+  // one access a cycle: the merge read, then the write, then a read
+  assign write_index = merge_due || write_due || (!ready_held && index_early);
+  assign read_index = read_due || (!ready_held && read_pending);
+  assign merge_access = merge_due || (!ready_held && merge_pending);
+  assign write_access = write_index && !merge_access;
+  assign read_access = read_index && !write_index;
 
   // a write is answered as it reaches the RAM, a read once its word is out
   logic merging;
@@ -254,14 +271,10 @@ module sqe_bind (
       end else if (finish) begin
         read_active <= 1'b0;
       end
-      read_pending <= bubble_read || (read_pending && !read_access);
-      merge_pending <= bubble_merge || (merge_pending && !merge_access);
-      write_pending <= bubble_cut || (write_pending && !write_access);
-      if (bubble_cut) begin
-        write_after_read <= read_pending && !read_access;
-      end else if (read_access) begin
-        write_after_read <= 1'b0;
-      end
+      read_pending <= read_pending_next;
+      merge_pending <= merge_pending_next;
+      write_pending <= write_pending_next;
+      write_after_read <= write_after_read_next;
       merging <= merge_access;
       finish <= read_access;
       if (write_access) begin
@@ -301,14 +314,14 @@ module sqe_bind (
 
   // C0 is read every cycle, so the binding is fresh in the cycle after a load
   assign load = in_valid && in_ready;
-  assign in_ready = ready_held && !(merge_go || write_go || read_go);
+  assign in_ready = ready_held && !(write_index || read_index);
 
   always_comb begin
-    if (merge_go || write_go) begin
+    if (write_index) begin
       ram_ce = 1'b1;
-      ram_we = write_go;
+      ram_we = !merge_access;
       ram_addr = table_write_index;
-    end else if (read_go) begin
+    end else if (read_index) begin
       ram_ce = 1'b1;
       ram_we = 1'b0;
       ram_addr = table_read_index;
