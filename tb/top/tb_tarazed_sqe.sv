@@ -2724,10 +2724,10 @@ module tb_tarazed_sqe;
     axi_latency.delete(id);
   endtask
 
-  // a binding write with a read of the same entry along with it, each channel
-  // delayed by its own count of axi_clk cycles
+  // a binding write with a read along with it, each channel delayed by its
+  // own count of axi_clk cycles
   function automatic int axi_post_pair(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe, int address_delay,
-                                       int data_delay, int read_delay);
+                                       int data_delay, int read_delay, logic [11:0] read_addr);
     axi_request_t request;
     request.id = axi_next_id;
     request.write = 1;
@@ -2735,7 +2735,7 @@ module tb_tarazed_sqe;
     request.data = data;
     request.skip_bytes = ~strobe;
     request.with_read = 1;
-    request.read_addr = addr;
+    request.read_addr = read_addr;
     request.address_delay = address_delay;
     request.data_delay = data_delay;
     request.read_delay = read_delay;
@@ -2863,9 +2863,13 @@ module tb_tarazed_sqe;
 
   // a binding write while commands of the queue wait in C0 behind a stop at
   // C2: a full hold queue (mode 0), a COPY waiting for admission (mode 1), or
-  // a full hold queue with a read of another queue ahead in C0 (mode 2)
+  // a full hold queue with a read of another queue ahead in C0 (mode 2). In
+  // mode 3 no command of the queue is in C0, and the write of the die byte
+  // must be answered while the stop lasts.
   task automatic bind_cut_stopped(int mode);
     logic [31:0] value;
+    logic [31:0] expected;
+    int read_qid;
     command_t earlier [$];
     command_t later [$];
     command_t c;
@@ -2879,6 +2883,8 @@ module tb_tarazed_sqe;
     what = copy ? "binding write behind a waiting COPY" : "binding write behind a full hold queue";
     if (mode == 2) begin
       what = {what, ", another queue first in C0"};
+    end else if (mode == 3) begin
+      what = "binding write of the die byte beside a full hold queue, none of its queue in C0";
     end
     bind_queue(204, 32'd4);
     bind_queue(205, 32'd5);
@@ -2907,8 +2913,10 @@ module tb_tarazed_sqe;
         if (mode == 2 && k == 2) begin
           send(host_command(OPC_READ, 201, 420, 0, GATE_NONE));
         end
-        c = host_command(OPC_READ, 200, 400 + k, 0, GATE_NONE);
-        earlier.push_back(c);
+        c = host_command(OPC_READ, mode == 3 ? 204 : 200, 400 + k, 0, GATE_NONE);
+        if (mode != 3) begin
+          earlier.push_back(c);
+        end
         send(c);
       end
     end
@@ -2916,17 +2924,22 @@ module tb_tarazed_sqe;
       @(posedge clk);
     end
     wait_cycles(9);
-    if (cmd_ready !== 1'b0 && mode != 0) begin
+    if (cmd_ready !== 1'b0 && (mode == 1 || mode == 2)) begin
       fail($sformatf("%s: bench: the stream does not stand", what));
     end
-    // a read of the entry one cycle behind the write must not wait for it
+    // A read one cycle behind the write does not wait for it. Of the written
+    // entry it takes a whole write's word, and of another entry its own.
     taken = rebind_taken;
-    axi_slow_write = 1;
-    id = axi_post_pair(REG_BIND + 12'(4 * 200), 32'h9a4a1d52, 4'hF, 0, 0, 1);
+    axi_slow_write = mode != 3;
+    read_qid = mode == 2 ? 201 : 200;
+    id = axi_post_pair(REG_BIND + 12'(4 * 200), 32'h9a4a1d52, mode == 3 ? 4'h1 : 4'hF, 0, 0, 1,
+                       REG_BIND + 12'(4 * read_qid));
     while (rebind_taken == taken) begin
       @(posedge clk);
     end
-    wait_cycles(4);
+    for (int k = 0; k < (mode == 3 ? 40 : 4) && !axi_done.exists(id); k++) begin
+      @(posedge clk);
+    end
     dop_blocked[0] = 0;
     while (!axi_done.exists(id)) begin
       @(posedge clk);
@@ -2937,8 +2950,11 @@ module tb_tarazed_sqe;
     axi_slow_write = 0;
     $display("%s: answered after %0d clk cycles, %0d axi_clk cycles after its handshakes, the read behind it after %0d",
              what, latency, write_response, read_response);
-    if (value !== 32'h4e672b2d && value !== 32'h9a4a1d52) begin
-      fail($sformatf("%s: read beside it %h, expected 4e672b2d or 9a4a1d52", what, value));
+    expected = mode == 2 ? 32'd33 : 32'h9a4a1d52;
+    if (mode == 3 && value !== 32'h4e672b2d && value !== 32'h4e672b52) begin
+      fail($sformatf("%s: read behind it %h, expected 4e672b2d or 4e672b52", what, value));
+    end else if (mode != 3 && value !== expected) begin
+      fail($sformatf("%s: read behind it %h, expected %h", what, value, expected));
     end
     for (int k = 0; k < 2; k++) begin
       c = host_command(OPC_READ, 200, 410 + k, 0, GATE_NONE);
@@ -3061,7 +3077,8 @@ module tb_tarazed_sqe;
     @(posedge axi_clk);
 
     // the pair, then two reads back to back
-    id = axi_post_pair(REG_BIND + 12'(4 * qid), data, strobe, address_first ? 0 : 2, 2, 2 + offset);
+    id = axi_post_pair(REG_BIND + 12'(4 * qid), data, strobe, address_first ? 0 : 2, 2, 2 + offset,
+                       REG_BIND + 12'(4 * qid));
     reads[0] = axi_post_read(REG_BIND + 12'(4 * qid));
     reads[1] = axi_post_read(REG_BIND + 12'(4 * qid));
     while (!axi_done.exists(id)) begin
@@ -3072,7 +3089,15 @@ module tb_tarazed_sqe;
     repeat (2) @(posedge axi_clk);
     write_time = write_response;
     read_time = read_response;
-    if (value !== old_word && value !== new_word) begin
+
+    // A read taken no later than the write has its bubble first and returns
+    // the old word. One taken later follows a whole write's cut, and a partial
+    // write's only once its first access is made, which may come after it.
+    if (offset <= 0 && value !== old_word) begin
+      fail($sformatf("%s: read %h, expected %h", what, value, old_word));
+    end else if (offset > 0 && strobe == 4'hF && value !== new_word) begin
+      fail($sformatf("%s: read %h, expected %h", what, value, new_word));
+    end else if (value !== old_word && value !== new_word) begin
       fail($sformatf("%s: read %h, expected %h or %h", what, value, old_word, new_word));
     end
     for (int k = 0; k < 2; k++) begin
@@ -3266,6 +3291,7 @@ module tb_tarazed_sqe;
     bind_cut_stopped(0);
     bind_cut_stopped(1);
     bind_cut_stopped(2);
+    bind_cut_stopped(3);
     bind_strobes();
     bind_response();
     $display("axi responses at the port: writes at most %0d, reads at most %0d axi_clk cycles after their handshakes",
