@@ -507,8 +507,11 @@ Where requests meet
        left by every write whose bubble came earlier.
    * - AXI4-Lite write and read of one binding entry
      - A read accepted after the write's response returns the written value.
-       A read outstanding at the same time as the write returns the old or the
-       written value (order free).
+       A read accepted no later than the later of the write's address and
+       data handshakes returns the old value. A read accepted between that
+       handshake and the response returns the written value for strobes 0xF,
+       also while the write waits behind a stop, and the old or the written
+       value for other strobes.
    * - PROGRAM or ERASE and a copy's source or destination range
      - A write accepted after the copy's beat 0 (same die, block in range) is
        held and issues only after every copy that covered it at C2 has
@@ -722,11 +725,13 @@ sectors failing at drain. ``CNT_DEC_ERR`` counts every arriving page with
 status 2 or 3.
 
 A binding access takes one C1 cycle, and a write with strobes other than 0xF
-takes two, the first reading the word that the strobes merge into. Its response
-is given within eight ``axi_clk`` cycles of the later of its address and data
-handshakes, also during back-to-back commands. A write waits longer while a
-command of its queue accepted before its bubble stands in C0 behind a stop at
-C2, until that command leaves C0.
+takes two, the first reading the word that the strobes merge into. A binding
+write and a binding read are served at the same time, and neither waits for the
+other's response. The response of each is given within eight ``axi_clk`` cycles
+of the later of its address and data handshakes, also during back-to-back
+commands and the list beats of a COPY. A write waits longer while a command of
+its queue accepted before its bubble stands in C0 behind a stop at C2, until
+that command leaves C0. A read is not held by such a write.
 
 Resets
 ------

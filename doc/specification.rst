@@ -256,13 +256,18 @@ operation is valid at the ``dop`` port in cycle 9 for an empty die with nothing
 else pending. That is nine flops, C0 to C8, for every slice.
 
 An AXI4-Lite access to the binding table travels through C0 and C1 as a bubble
-in the command stream. When an access is pending, ``cmd_ready`` is held low for
-one cycle, and the access uses C1 in the cycle that the missing command would
-have used. While C0 cannot load, it may use C1 earlier, unless it is a write and
-a command of its queue accepted before the bubble is still in C0. No accepted
-command is delayed by it, and a binding write is seen by every command accepted
-after its bubble. A write with strobes other than 0xF is two accesses, each with
-its own bubble: a read of the old word, and the write of the merged word.
+in the command stream. A write and a read can be pending at once. Each access
+holds ``cmd_ready`` low for one cycle of its own, a read's first when both
+arrive together, and uses C1 in the cycle that the missing command would have
+used. While C0 cannot load, an access may use C1 earlier, unless it is a write
+and a command of its queue accepted before its bubble is still in C0. The
+accesses use C1 one a cycle. No accepted command is delayed by them, and a
+binding write is seen by every command accepted after its bubble. A write waits
+for a read whose bubble came earlier, and a read whose bubble came after the
+cut of a write not yet made returns that write's word without waiting for it. A
+write with strobes other than 0xF is two accesses, each with its own bubble: a
+read of the old word, and the write of the merged word, whose bubble is given
+after that read and is the cut.
 
 A COPY occupies the stream for its header beat, its range beat and its list
 beats. Beat 0 is decided at C2, and the later beats pass C2 one a cycle to the
@@ -1106,6 +1111,10 @@ at 1 while no code applies, the level table is taken in row order, and the
 level-2 grant also runs while C2 is held (run record level-1). The copy drain
 takes a copy's pages in list order (run record drain-1). The slice's scheduler
 gives the fresh turn to every command kind (run record limits-4).
+
+After release 1.3 the binding window takes a write and a read on handshakes of
+their own, so that each is answered within eight ``axi_clk`` cycles also beside
+the other and during a COPY's list beats (run record bind-2).
 
 Reference model
 ---------------
