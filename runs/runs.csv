@@ -123,3 +123,4 @@ signoff-14,2026-12-25,all,3c9c07a (make signoff from a clean checkout),sign-off,
 drc-whole-14a,2026-12-25,tarazed_sqe,3c9c07a layout (run signoff-14),make drc-whole parts beside the sign-off run,,,,,,,,stopped: memory ran out beside the top's sign-off and a CI run; a guard ended the parts (active finished with 20 rules run; m1 v1_m1 upper cut off)
 release-14,2026-12-25,all,4f94259 on the build of signoff-14,signoff run --release,,,,,,,,SIGNOFF PASS at sqe_slice (29) sqe_copy (29) and tarazed_sqe (30); lock compared; slice control mutants 19 of 20 (95 caught by run r1's new case); copy control 19 of 20 (103 drawn and surviving beside two other runs); a first try of the partitions at af70109 failed only record against release 1.2's figures (burst_mixed 873 against 897; copy wire length)
 drc-whole-14,2026-12-25,tarazed_sqe,3c9c07a layout (run signoff-14),make drc-whole parts and summary,,,,,0,,,twelve parts and the latch-up reach on the whole die in 19 to 88 min each beside the release runs and CI; 257 rules ran; 14 with stock markers only; 0 beyond the stock classes; latch-up reach 0 markers
+bind-2,2026-12-25,tarazed_sqe,413a351,synthesis and top bench,0.003,,,,,,24478,binding write and read on handshakes of their own; every binding access answered within 7 axi_clk cycles of its later handshake (13 on b9fe509; bound 8) with the writes stopped behind their queue excepted; run axi with the pair cases fails on b9fe509 and passes; the other top runs case5 xcheck faults-1.2 and model tests pass; sign-off lock design bench coverage mutants pass (29 of 30 and 20 of 20; survivor 15 as before); synthesis 24478 cells against 24273 (met by 3 ps against 2); RAM pins at most 407 ps against 477; runs/bind-2.rst
