@@ -139,12 +139,15 @@ figures are those of its release run at 4f94259, whose bench adds the case for m
   issued, while a write taken with `cmd_wr_ready` low has not issued, and while a copy has not issued
   its first read, which under traffic is nearly always; the runs `case5` and `throttle` check the rule
   directly.
-- **Binding writes behind a stop**: a binding write whose queue has a command accepted before its
-  bubble still in C0 behind a C2 stop is answered only once that command leaves C0, past the usual
-  eight `axi_clk` cycles (interface specification, Registers). The access taken early while C0 cannot
-  load ran once as a write in the bench and never as a read, and no case judges it at the ports. The
-  reference model puts a partial write's two bubbles in adjacent cycles, where the RTL leaves one cycle
-  between them. The formal models have no binding access.
+- **Binding accesses**: a binding write whose queue has a command accepted before its bubble still in
+  C0 behind a C2 stop is answered only once that command leaves C0, past the usual eight `axi_clk`
+  cycles (interface specification, Registers). The worst response of the run `axi` (write 7, read 6
+  cycles during a COPY's list beats, run record bind-2) assumes that C0 loads every other cycle during
+  list beats; a stream that loads less often without stopping C2 was not built. The bench's pairs of a
+  write and a read judge the words read back, not the die that each command used, and accept the old or
+  the new word for a read of the entry handshaked after a partial write, as the interface allows. The
+  reference model holds no read bubble and puts a partial write's two bubbles in adjacent cycles, where
+  the RTL leaves one cycle between them. The formal models have no binding access.
 - **Copy drain order**: the second clause of `cpo_page_good` (a page whose drain began before the page
   just before it failed the drain's CRC check ends with 0) is never simulated, since no bench makes a
   page fail the drain's check. A page whose tag names no running copy, a protocol error of the channel
