@@ -218,6 +218,7 @@ faults-1.2: $(RTL_12)/.tree
 	[ $$runs -gt 0 ] || status=1; exit $$status
 # the same on the tree's own RTL (no patch taken back), where the cases pass and the check must fail
 faults-1.2-bad:
+	@mkdir -p $(CHECKS_OUT)
 	@if $(MAKE) --no-print-directory faults-1.2 RTL_12=$(BUILD)/release-1.2-bad RTL_12_PATCH=/dev/null \
 		> $(CHECKS_OUT)/faults-1.2-bad.log 2>&1; then tail -5 $(CHECKS_OUT)/faults-1.2-bad.log; \
 		echo "faults-1.2 passed on the tree's own RTL"; exit 1; fi
