@@ -75,6 +75,10 @@ FLAT_FROM=flow``):
      - +12 / +14 ps
      - +10 / +13 ps
 
+On the trial top, the sign-off command's ``slack``, ``electrical``, ``clocks``, ``corners`` and
+``parasitics`` checks (``--only``, with the partitions' views of run signoff-14) passed: setup +27.4 ps
+at SS and hold +12.5 ps at FF, against +12.5 and +10.5 ps in run signoff-14, and 22 of 22 clock items.
+
 The tree stage's log of the trial::
 
     clock: 10 branches of clk delayed by 1 buffers each, registers at 598 ps against 606 ps
