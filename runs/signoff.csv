@@ -47,19 +47,19 @@ tarazed_sqe-full,bench_level2_copy_admission_c2_stop_cycles,586
 tarazed_sqe-full,bench_level2_write_full_queue_c2_stop_cycles,289
 tarazed_sqe-full,bench_workload_end_ns,16754
 tarazed_sqe-full,bench_workload_start_ns,1598
-tarazed_sqe-full,cell_area_um2,5300.49
+tarazed_sqe-full,cell_area_um2,5354.75
 tarazed_sqe-full,core_area_um2,119329
 tarazed_sqe-full,die_area_um2,122364
 tarazed_sqe-full,excepted_endpoints,88
 tarazed_sqe-full,exceptions,14
-tarazed_sqe-full,hold_slack_ns,0.010499
+tarazed_sqe-full,hold_slack_ns,0.011325
 tarazed_sqe-full,max_delays_ns,3.111
 tarazed_sqe-full,period_ns,1.111
-tarazed_sqe-full,power_mw,135.347
-tarazed_sqe-full,setup_slack_ns,0.01245
-tarazed_sqe-full,synth_cells,24252
-tarazed_sqe-full,timed_endpoints,33446
-tarazed_sqe-full,wire_length_um,485123
+tarazed_sqe-full,power_mw,135.397
+tarazed_sqe-full,setup_slack_ns,0.024028
+tarazed_sqe-full,synth_cells,24453
+tarazed_sqe-full,timed_endpoints,33566
+tarazed_sqe-full,wire_length_um,487018
 tarazed_sqe_eco-full,bench_case5_c2_stop_cycles,272
 tarazed_sqe_eco-full,bench_case5_copy_hold_cycles,5236
 tarazed_sqe_eco-full,bench_case5_full_queue_c2_stop_cycles,211
