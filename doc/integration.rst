@@ -3,7 +3,7 @@ Tarazed-SQE integration notes
 
 Tarazed-SQE sits between the host front end, which fetches commands from 256
 submission queues, and the channel controllers of the 128 dies. It is one hard
-block, ``tarazed_sqe``, 403.9 x 302.9 um in ASAP7 (run signoff-7), with its
+block, ``tarazed_sqe``, 403.9 x 302.9 um in ASAP7 (run signoff-15), with its
 command, AXI4-Lite, clock, reset and scan ports on the west edge and its
 die-operation, completion and copy-data ports on the east edge. It holds four
 hardened slices (``sqe_slice``), a hardened copy partition (``sqe_copy``), the
@@ -11,7 +11,7 @@ binding RAM and the thermal sensor ``u_tsense``. These notes give what the chip
 must provide and respect around it. Signals, formats, registers and the port
 delays of the block are in the interface specification (Ports, Port timing).
 
-The views handed off are those of release 1.3 (``make handoff``), built from the
+The views handed off are those of release 1.4 (``make handoff``), built from the
 tree. For the firmware, release 1.3 changes four behaviours. A binding write
 with byte strobes other than 0xF is merged into the stored word, and it takes
 two ``cmd_ready`` bubbles. At throttle level 2, programs issue at the level-1
@@ -171,8 +171,8 @@ lies outside.
 
 In ``func`` the scan ports of the partitions have no setup check, because the
 scan inputs of the flops are not selected with ``scan_en`` low. A flat timing
-run of the assembled block with extracted parasitics (run signoff-7: ``func`` SS
-setup +19.7 ps, FF hold +9.3 ps, ``shift`` met) is the arbiter of these
+run of the assembled block with extracted parasitics (run signoff-15: ``func`` SS
+setup +36.3 ps, FF hold +10.4 ps, ``shift`` met) is the arbiter of these
 budgets.
 
 Scan

@@ -104,16 +104,16 @@ The synthesized counts of the sign-off runs replace the planned estimates:
      - -10,008
    * - top, own logic
      - 12,000
-     - 24,252
-     - +12,252
+     - 24,453
+     - +12,453
    * - all levels
      - 114,000
-     - 113,256
-     - -744
+     - 113,457
+     - -543
 
-The counts are the sign-off's ``synth_cells`` of run signoff-14 (release 1.3).
-The top synthesizes to 6,934 registers. After the tree, repair and scan the
-routed top holds 34,262 cells.
+The counts are the sign-off's ``synth_cells`` of run signoff-15 (release 1.4).
+The top synthesizes to 6,959 registers. After the tree, repair and scan the
+routed top holds 34,879 cells.
 The top's own logic is thus about 24,000 cells, twice its estimate. By register
 count in the 8-entry netlist of run size-2 (6,861 registers in all), its
 largest parts are the four hold queues with 2,176 (four entries each, holding

@@ -93,5 +93,37 @@ The tree stage's own report read -124 ps after its repair, on ``dop0_data`` from
 as the mean, 43 ps before the mean of 598 ps in the stage's log; why the constraints took that register
 was not traced. Routing and the ECO stage repaired to +10 ps as before.
 
-Not checked in the trial: the sign-off command's own runs, the partitions (unchanged), and the binding
-repair's RTL, which the layout of run signoff-15 carries.
+Not checked in the trial: the sign-off command's whole runs, the partitions (unchanged), and the binding
+repair's RTL.
+
+Sign-off
+--------
+
+One ``make signoff`` from a clean checkout at d1c8c61 (run signoff-15, with the binding repair of run
+record bind-2) gave ``SIGNOFF PASS`` at every level and passed every own check in 96 minutes. The top's
+tree stage delayed 16 branches by two buffers each (registers at 604 ps against the latest partition's
+595 ps), and its ECO stage left every partition within 3 ps of the registers' mean of 566 ps, with no buffer
+added or removed and one pin's driver resized (slice 3's, BUFx8 to BUFx5). Flat timing on the sign-off runs' exports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - on the sign-off runs' exports
+     - run signoff-14
+     - run signoff-15
+   * - mean clock latency at SS: top / copy partition
+     - 542.2 / 585.9 ps
+     - 570.1 / 575.0 ps
+   * - slices 0 / 1 / 2 / 3
+     - 544.8 / 568.2 / 588.7 / 604.5 ps
+     - 565.1 / 558.7 / 564.5 / 573.2 ps
+   * - flat timing, func SS setup
+     - -14.7 ps, 23 endpoints
+     - +36.3 ps
+   * - flat timing, func FF hold
+     - +10.4 ps
+     - +10.4 ps
+   * - top's sign-off setup (SS) / hold (FF)
+     - +12.5 / +10.5 ps
+     - +24.0 / +11.3 ps
