@@ -266,31 +266,31 @@ inside. At the sensor's pins the whole drop is at most 1%.
    * - top, sign-off analysis (each partition loaded at one pin row)
      - 2%
      - 1.62% VDD, 1.71% VSS (u_copy)
-     - signoff-13
+     - signoff-15
    * - top, at the partitions' pin landings
      - 2%
      - 1.62% (u_copy, VDD)
-     - signoff-13, ``make eco-targets``
+     - signoff-15, ``make targets``
    * - top, own instances
      - 2%
-     - 1.24%
-     - signoff-13, ``make eco-targets``
+     - 1.50%
+     - signoff-15, ``make targets``
    * - slice
      - 1%
-     - 0.28%
-     - signoff-13
+     - 0.51%
+     - signoff-15
    * - copy partition
      - 1%
-     - 0.75%
-     - signoff-13
+     - 0.66%
+     - signoff-15
    * - top and partition, summed at the worst pin
      - 3%
-     - 2.37% (u_copy, VDD)
-     - signoff-13, ``make eco-targets``
+     - 2.03% (u_copy, VDD)
+     - signoff-15, ``make targets``
    * - sensor pins, VDD and VSS
      - 1%
-     - 0.45%, 0.24%
-     - signoff-13, ``make eco-targets``
+     - 0.45%, 0.23%
+     - signoff-15, ``make targets``
 
 Power at TT, 0.7 V, 25 C:
 
@@ -303,24 +303,24 @@ Power at TT, 0.7 V, 25 C:
      - Idle
      - Run
    * - slice, each
-     - 15.67 mW
-     - 4.39 mW
-     - signoff-13
+     - 15.60 mW
+     - 4.37 mW
+     - signoff-15
    * - copy partition
-     - 58.31 mW
-     - 26.30 mW
-     - signoff-13
+     - 58.28 mW
+     - 26.31 mW
+     - signoff-15
    * - block, partitions included
-     - 136.11 mW
-     - 132.6 mW
-     - signoff-13
+     - 135.40 mW
+     - 131.7 mW
+     - signoff-15
    * - top's own cells, binding RAM and sensor
-     - 15.1 mW
+     - 14.7 mW
      -
-     - signoff-13 less its partitions
+     - signoff-15 less its partitions
 
-Idle standard-cell power is 14.4% of full load over all levels, against 15%
-(signoff-13, ``make eco-targets``).
+Idle standard-cell power is 13.3% of full load over all levels, against 15%
+(signoff-15, ``make targets``).
 Idle has empty queues with AXI4-Lite and the sensor live, and each partition
 stops its own clock at the root when it has no work. For drop analysis each
 256 x 128 SRAM takes 3 mW, each smaller SRAM 1 mW and the sensor 1 mW.
