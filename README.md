@@ -9,9 +9,9 @@ way in and out. The top throttles programs on an on-die thermal sensor and is co
 AXI4-Lite. It is built in ASAP7 at 900 MHz as one top (`tarazed_sqe`) with four hardened slices
 (`sqe_slice`), a hardened copy partition (`sqe_copy`), 18 SRAMs and the sensor macro (`tsense`).
 
-![Routed top level of release 1.3, run signoff-14](doc/images/tarazed_sqe_routed.png)
+![Routed top level of release 1.4, run signoff-15](doc/images/tarazed_sqe_routed.png)
 
-The routed top of release 1.3 from run signoff-14 (`make picture`, without the M8 and M9 supply mesh and
+The routed top of release 1.4 from run signoff-15 (`make picture`, without the M8 and M9 supply mesh and
 the fill): the four slices in the north row, the copy partition south-east, and the top's logic, binding
 RAM and sensor (dark box, against the copy partition's west edge) south-west. Colours are OpenROAD's
 layer colours: M1 blue, M2 red (the rails, seen in the empty rows south of the copy partition and between
@@ -19,20 +19,26 @@ the slices), M3 green, M4 yellow-green (the ports on the west and east edges), M
 top's wide routes between the slices and the copy partition). The partitions are drawn from their
 abstracts, whose blockages over M1 to M5 give them their even salmon fill.
 
-**Status:** every level of release 1.3 is signed off, and one own check, flat timing, fails. One `make
-signoff` from a clean checkout at commit 3c9c07a (run signoff-14) rebuilt every level from the tree and
-gave `SIGNOFF PASS` at `sqe_slice`, `sqe_copy` and `tarazed_sqe`. Every own check passed but flat timing,
-which misses setup at SS by 14.7 ps on the top's and partitions' input paths (Open items), and
-`signoff/pending` is empty. Release runs at commit 4f94259 on that build, whose tree differs from 3c9c07a
-only in the slice bench's case for a mutant, in documents and in the sign-off records, gave `SIGNOFF PASS` at every level (`runs/signoff/release.txt`). Release 1.3 repairs seven
-functional faults of release 1.2, each now a case of a bench that fails on the RTL of release 1.2 (`make
-faults-1.2`): binding writes take effect exactly at their `cmd_ready` bubble and merge their byte
-strobes (run record bind-1); the throttle's level register is held at 1 while no code applies, the level
-table is taken in row order, and at level 2 the grant also runs while C2 is held by a command that only a
-program's issue can release (level-1); a copy's pages drain and are programmed in list order (drain-1);
-and the slice's scheduler gives its fresh turn to every command kind, so that writes to idle, empty dies
-meet the 10-cycle bound (limits-4). The release is a new layout of every level; release 1.2's ECO and its
-patch stay in `eco/` and ran at commit 26a0969. Weaknesses that remain are under Open items below.
+**Status:** every level of release 1.4 is signed off, and every own check passes. One `make signoff` from a
+clean checkout at commit d1c8c61 (run signoff-15) rebuilt every level from the tree, gave `SIGNOFF PASS` at
+`sqe_slice`, `sqe_copy` and `tarazed_sqe`, passed every own check, flat timing included (func SS setup
++36.3 ps, FF hold +10.4 ps), and ended with exit 0 in 96 minutes. `signoff/pending` is empty. Release runs
+at commit 7ff7cc6 on that build, whose tree differs from d1c8c61 only in a make file's folder step, in
+documents and in run records, gave `SIGNOFF PASS` at every level with the lock compared
+(`runs/signoff/release.txt`). Release 1.4 repairs two faults of release
+1.3 in one layout: a binding access handshaked beside another was answered past eight `axi_clk` cycles,
+and now a binding write and a binding read are served side by side, each within seven cycles in the
+bench (run record bind-2); and the top's clock tree clocked slices 2 and 3 and the copy partition 44 to
+62 ps after the top's registers, which broke flat timing at SS by 14.7 ps, and now brings the top's
+registers to the latest partition and every partition to them (clocks-3). Release 1.3 repaired seven
+functional faults of release 1.2, each a case of a bench that fails on the RTL of release 1.2 (`make
+faults-1.2`): binding writes take effect exactly at their `cmd_ready` bubble and merge their byte strobes
+(run record bind-1); the throttle's level register is held at 1 while no code applies, the level table is
+taken in row order, and at level 2 the grant also runs while C2 is held by a command that only a program's
+issue can release (level-1); a copy's pages drain and are programmed in list order (drain-1); and the
+slice's scheduler gives its fresh turn to every command kind, so that writes to idle, empty dies meet the
+10-cycle bound (limits-4). Release 1.2's ECO and its patch stay in `eco/` and ran at commit 26a0969.
+Weaknesses that remain are under Open items below.
 
 ## Releases
 
@@ -44,44 +50,44 @@ Tags do not travel with every copy of the repository, so the commits are named h
 | 1.1 | f9a1746 (`v1.1`) | run signoff-12 (make signoff at 2e10d0d) and the release runs at f9a1746 on its build: `SIGNOFF PASS` at every level | the slice's scheduler and the router's merge for the 10-cycle bound (run records limits-2, limits-3), the top's clock tree kept through repair (clocks-2), two VSS straps a pitch in the top's M8 mesh (ir-3) |
 | 1.2 | d4d9c88 (`v1.2`) | run signoff-13 (make signoff at d4d9c88) and the release runs at d4d9c88 on its build: `SIGNOFF PASS` at the partitions and the top of 1.2 | reads held at throttle level 2 run the level-1 grant, which removes case 5; an ECO of the top on the routed database of 1.1 (run record eco-1) |
 | 1.3 | 4f94259 (`v1.3`) | run signoff-14 (make signoff at 3c9c07a) and the release runs at 4f94259 on its build: `SIGNOFF PASS` at every level | seven functional repairs in the top, the copy partition and the slice (run records bind-1, level-1, drain-1, limits-4), laid out again at every level |
+| 1.4 | 7ff7cc6 (`v1.4`) | run signoff-15 (make signoff at d1c8c61) and the release runs at 7ff7cc6 on its build: `SIGNOFF PASS` at every level | binding write and read served side by side (run record bind-2), the top's tree balancing partitions and registers both ways (clocks-3), laid out again at every level |
 
 ## Targets and results
 
-All figures come from one `make signoff` from a clean checkout at commit 3c9c07a, run signoff-14 (build
+All figures come from one `make signoff` from a clean checkout at commit d1c8c61, run signoff-15 (build
 folder empty, sign-off runs with `--record`, the lock compared, figures in `runs/signoff.csv`, excerpts in
 `runs/signoff/`), unless a row names another run. Every sign-off run gave the verdict below, every own check
-passed but flat timing, and `make signoff` ended in 129 minutes, failing on that one own check. The slice's bench, coverage and mutant
-figures are those of its release run at 4f94259, whose bench adds the case for mutant 95.
+passed, and `make signoff` ended with exit 0 in 96 minutes.
 
 | level | sign-off verdict | setup slack (SS) | hold slack (FF) | DRC | power (TT) | own drop |
 |---|---|---|---|---|---|---|
 | `sqe_slice` | **SIGNOFF PASS** (28 checks) | +3.4 ps | +5.2 ps | stock classes only | 15.60 mW | 0.51% |
 | `sqe_copy` | **SIGNOFF PASS** (28 checks) | +20.7 ps | +12.6 ps | stock classes only | 58.28 mW | 0.66% |
-| `tarazed_sqe` | **SIGNOFF PASS** (29 checks) | +12.5 ps | +10.5 ps | stock classes only in the 255 windows drawn and on the whole die (run drc-whole-14) | 135.35 mW with partitions | see below |
+| `tarazed_sqe` | **SIGNOFF PASS** (29 checks) | +24.0 ps | +11.3 ps | stock classes only in the 255 windows drawn; the whole die not run again on this layout (Open items) | 135.40 mW with partitions | see below |
 
-| target (specification) | limit | measured (release 1.3) | source | state |
+| target (specification) | limit | measured (release 1.4) | source | state |
 |---|---|---|---|---|
-| clock `clk`, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns | every level meets it at sign-off; flat top **-14.7 ps** at SS (23 endpoints, `cmd_valid` to the router's `c0_hosts`, and the dop and cpl ports into `u_slice2`) | sign-off slack; `make flat-timing` | **not met flat** (Open items) |
+| clock `clk`, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns | every level meets it at sign-off; flat top +36.3 ps at SS (`cpi_valid` into the copy partition) | sign-off slack; `make flat-timing` | met |
 | hold at SS and FF, 8 ps uncertainty | >= 0 | every level meets it; flat top +10.4 ps at FF | same | met |
 | port budgets | as stated | constraints pass the sdc check at every level; the hand-off SDCs stand alone (18 of 18 sessions) | sign-off sdc; `make handoff` | met |
 | command to die operation, idle die | <= 10 cycles | 9 in the workload, 10 in the run `merge`; in the run `limits` 10, 9, 9 and 9, and 10, 10 and 10 for writes to idle, empty dies after a level fall, at a grant and after a stall | top bench, `make limits` | met |
 | C2 stop at level 2 | 3 x (32 x N + t_op) + 40 (41 for a write) cycles for a full hold queue; P x (32 x N + 2 x t_op) + 6 x (32 x N + t_op) + 41 for a copy | 224 (case 5), 287 (queue full of writes), 209 (RATE 0, bound 736), 271 (reads behind reads in the slice), 321 (write at a full queue, bound 2,177), 682 (COPY waiting for admission, P = 2, bound 6,137); at N = 16, t_op = 200 | top bench's run `case5` (`make case5`) | met |
 | copy in and out | 1,000 words a kcycle | 1,000 and 1,000 | top and copy benches | met |
-| SLVT share | <= 35% of cells | 6.3% overall (top 5.3%, slice 6.6%, copy partition 7.0%) | `make targets` | met |
-| idle standard-cell power at TT | <= 15% of full load | 13.2% (5.92 of 44.87 mW, all levels) | `make targets` (full and idle power runs of every level) | met |
+| SLVT share | <= 35% of cells | 6.5% overall (top 6.2%, slice 6.6%, copy partition 7.0%) | `make targets` | met |
+| idle standard-cell power at TT | <= 15% of full load | 13.3% (5.96 of 44.92 mW, all levels) | `make targets` (full and idle power runs of every level) | met |
 | utilization | slices 55%, copy partition 52%, within one point | 55.9% and 51.9% | sign-off placement; `make targets` | met |
 | outlines | top 4:3 at most 123,500 um2, slices 2:3, copy partition 2:1 | 403.92 x 302.94 (122,363 um2), 88.40 x 131.49, 239.38 x 120.69 um | sign-off goals | met |
 | channels between partitions | <= 12 um | 10 um between slices, 12 um to the copy partition | `make tarazed_sqe-route-check` | met |
 | port edges and layers | command and AXI4-Lite west, channel ports east; partitions M1 to M5, top M1 to M7 | no port off its edge, no wire above its layer | same | met |
-| static drop per rail | 3% in all, top at most 2% | sign-off drop of the top 1.71% (VSS); top at the partitions' pin landings at most 1.62% (u_copy VDD), sum with the partition's own at most 2.03%; top's own instances 1.23% | sign-off ir; `make targets` | met |
+| static drop per rail | 3% in all, top at most 2% | sign-off drop of the top 1.71% (VSS); top at the partitions' pin landings at most 1.62% (u_copy VDD), sum with the partition's own at most 2.03%; top's own instances 1.50% | sign-off ir; `make targets` | met |
 | sensor: halo, keep-off, clock zone, distance to the banks | 4 um, M1 to M5, 10 um, <= 40 um | free, blocked, no other clock, 28.4 um | `make tarazed_sqe-route-check`, `make sensor-measure` | met |
 | sensor supply drop | <= 1% | 0.45% VDD, 0.23% VSS | `make targets` | met |
-| scan chains | one clock each, about 1,500 flops at most | slices 5 x 1,467, copy partition 3 x 984 and 981, top 5 x 1,119 and 1,114, 203 and 22; every chain shifts intact | `make scan-shift` | met |
+| scan chains | one clock each, about 1,500 flops at most | slices 5 x 1,467, copy partition 3 x 984 and 981, top 6 x 1,121, 211 and 22; every chain shifts intact | `make scan-shift` | met |
 | known controls after reset | no control output unknown | none at any level; six random starts of the top pass | `make xcheck`, `make random-start` | met |
 | coverage | 90% lines and branches | slice 100% and 99.5%, copy partition 99.4% and 99.6%, top 99.8% and 99.0% | sign-off coverage | met |
-| mutants | 85% of 30, 70% of 20 control | slice 100% and 95% (release run; 90% in run signoff-14, before the case for mutant 95), copy partition 93% and 100%, top 97% and 100% | sign-off mutants | met |
+| mutants | 85% of 30, 70% of 20 control | slice 100% and 95%, copy partition 93% and 100%, top 97% and 100% | sign-off mutants | met |
 | equivalence | layout netlist equal to the RTL | the sign-off's `equiv` and `rtl` pass at every level; the copy partition's `rtl` rests for 123 of its 13,348 compare points (the drain's CRC lanes, `u_drain.check_lanes`) on 20,000 random cycles and does not prove them | sign-off equiv and rtl | met, with that note |
-| cells | slice 20,000, copy partition 22,000, top 12,000 own (planned) | synthesized 19,253, 11,992 and 24,252 (sign-off counts) | sign-off size; the specification's Sizes section | top about twice its plan |
+| cells | slice 20,000, copy partition 22,000, top 12,000 own (planned) | synthesized 19,253, 11,992 and 24,453 (sign-off counts) | sign-off size; the specification's Sizes section | top about twice its plan |
 
 ## Open items
 
@@ -100,26 +106,20 @@ figures are those of its release run at 4f94259, whose bench adds the case for m
   drc-whole-14): all 257 rules ran, 14 with markers of stock classes only, none beyond them, and the
   latch-up reach check found no device beyond 30 um of its tap. A first try beside the top's sign-off
   and a CI run ran out of memory and was stopped (run drc-whole-14a).
-- **Top clock tree** (run records clocks-1 and clocks-2): the tree builder clocked a port register of
-  the top 96 ps late through a chain of single-load buffers, which the top's ECO stage now trims; and
-  timing repair moved tree buffers so that three slices ran up to 82 ps behind the top's registers,
-  which broke flat timing at the ports. The top's tree cells now stay locked while repair runs. The
-  partitions are balanced on the tree stage's estimated wires. In run signoff-14 the tree builder placed the partitions'
-  clock pins at the ends of long branches, so that slices 2 and 3 and the copy partition sit 44 to 62 ps
-  after the top's own registers (flat timing's listing at SS: top 542 ps, slices 545, 568, 589 and 605 ps,
-  copy partition 586 ps), against 12 to 26 ps in run signoff-13. The balancing step can only delay an
-  early partition, not advance a late one.
-- **Flat timing fails at SS by 14.7 ps** (`make flat-timing`, run signoff-14; 23 endpoints). The port
-  budgets count from the die's mean clock arrival, which the late partitions move about 30 ps after the
-  top's own registers, so the top's input paths from `cmd_valid` and `cmd_data` to the router's and the
-  ingress's registers (-14.7 to -9.0 ps) lose that time, although the top's sign-off, which counts from
-  the top's own registers, passes with +12.5 ps. The partitions' input paths from `dop2_ready`,
-  `cpl2_valid`, `cpl0_data` and `cpi_valid` into `u_slice2`, `u_slice0` and `u_copy` miss by up to 5.9 ps,
-  beyond the slice's own sign-off margin of +3.4 ps.
-  Hold passes flat (+10.4 ps at FF), and so do both shift sessions. A mend needs the top's tree to
-  balance the partitions against the top's registers in both directions, and more setup margin on the
-  partitions' inputs; neither was laid out in this release. `make signoff` therefore ended with
-  this own check failing.
+- **Top clock tree** (run records clocks-1, clocks-2 and clocks-3): the tree builder clocked a port
+  register of the top 96 ps late through a chain of single-load buffers, which the top's ECO stage trims;
+  timing repair moved tree buffers, so the top's tree cells stay locked while repair runs; and the tree
+  builder reaches the far partitions' pins deep in the tree, so that they came out up to 62 ps after the
+  top's registers. The top now delays its registers to the latest partition and brings every partition to
+  them, on the tree stage's estimated wires and again on the extracted tree in the ECO stage (flat
+  timing's listing at SS in run signoff-15: top 570 ps, slices 565, 559, 565 and 573 ps, copy partition
+  575 ps). The top's clock latency is about 30 ps longer than before for it. The tree stage's own report
+  times the output ports from a register 43 ps before the mean (-124 ps on `dop0_data` in the trial of
+  clocks-3); routing and the ECO stage repair on the right reference, and sign-off reads +24.0 ps, but the
+  cause of that register's choice was not traced.
+- **Whole-die DRC** was not run again on the layout of run signoff-15: the sign-off DRC passed on its
+  drawn 255 windows with stock classes only, and the last whole-die run (drc-whole-14) is of release 1.3's
+  layout, whose top differs in its binding logic and clock tree.
 - **Level 2 acts as level 1 while a READ or C2 is held**: programs then issue at the level-1 rate
   (specification, Reads held at level 2), so a workload that keeps reads held (reads of blocks just
   written, or of dies whose two read slots are busy), or that sends copies and writes while their hints
@@ -159,13 +159,14 @@ figures are those of its release run at 4f94259, whose bench adds the case for m
   port taking an operation every other cycle, and judges the specification's bound of 1,023 operations
   where the design takes about 160. A PROGRAM or ERASE can still be passed without limit by a
   continuous stream of READs, as the specification's reads-first rule allows.
-- **Mutants**: in the release run of 1.0 the copy partition's control mutant 103 (`u_drain.busy`'s
-  `access_valid` term stuck at 0) counted as a survivor because its proof did not finish in time, with
-  another sign-off beside it. In run signoff-14 it was set aside by rule (it changes only a RAM's idle
-  pins); in the copy partition's release run of 1.3, beside two other sign-off runs, it was drawn and
-  counted as a survivor again (control mutants 95%, at least 70%). In run signoff-14 the slice's control mutant 95 (a fresh PROGRAM or ERASE passing another die's write
-  not counted against the limit of 31) survived; the slice bench's run `r1` now has a case that fails on
-  it, and the slice's release run caught it.
+- **Mutants**: the copy partition's control mutant 103 (`u_drain.busy`'s `access_valid` term stuck at 0)
+  counted as a survivor in the release runs of 1.0 and 1.3, each beside other sign-off runs, because its
+  proof did not finish in time; in run signoff-15 and the copy partition's release run of 1.4 it was set
+  aside by rule (it changes only a RAM's idle pins). The slice's control mutant 95 (a fresh PROGRAM or
+  ERASE passing another die's write not counted against the limit of 31), a survivor of run signoff-14,
+  is caught by the slice bench's run `r1` since release 1.3. The top's mutant 96 of the first draw on the
+  RTL of release 1.4 (a binding write not waiting for a read whose bubble came earlier) survived once and
+  is caught by the run `axi`'s read-back of the pairs (run record bind-2).
 - **Mutants that no port shows**: the slice's survivor 97 (96 before release 1.3 added a mutant site)
   lowers `cpl_ready` in the cycle after the completion inlet stalls, even with its spare entry empty.
   Neither the specification nor the interface specification states how many completions the slice holds
@@ -188,7 +189,9 @@ failing run `limits` (run record limits-2), and the slice's scheduler again for 
 (run record limits-3). Release 1.2 changed the top's router and throttle (run record eco-1). Release 1.3
 changed the top's binding access and register file (run record bind-1), throttle and router (level-1),
 the copy partition's drain (drain-1) and the slice's scheduler (limits-4), each for cases that fail on
-the RTL of release 1.2 (`make faults-1.2`). No other RTL has changed in the tree. The partitions'
+the RTL of release 1.2 (`make faults-1.2`). Release 1.4 changed the top's binding access and register file
+again (bind-2), for cases of the top bench's run `axi` that fail on the RTL of release 1.3. No other RTL
+has changed in the tree. The partitions'
 assertions start once the top's reset has reached them, by the top bench (run record gatesim-1).
 
 ## Building and testing
@@ -200,7 +203,8 @@ job, and the slice through placement; then an early sign-off of every level, the
 placed copy partition and on a bad floorplan that it must reject, the four-state checks of every level,
 the own checks' bad-input cases, the scheduler's unit bench, the top bench's runs `limits` and `case5`,
 and the cases added for release 1.3 on the RTL of release 1.2, where each must fail (`make faults-1.2`),
-with that check's own bad input. It took 26 minutes on 15 cores, beside sign-off and DRC runs (commit 063d94d).
+with that check's own bad input. It took 23 minutes on 15 cores from a clean clone with an empty HOME, beside a
+sign-off run (commit d1c8c61).
 
 | command | does |
 |---|---|
