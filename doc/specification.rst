@@ -1112,7 +1112,7 @@ level-2 grant also runs while C2 is held (run record level-1). The copy drain
 takes a copy's pages in list order (run record drain-1). The slice's scheduler
 gives the fresh turn to every command kind (run record limits-4).
 
-After release 1.3 the binding window takes a write and a read on handshakes of
+In release 1.4 the binding window takes a write and a read on handshakes of
 their own, so that each is answered within eight ``axi_clk`` cycles also beside
 the other and during a COPY's list beats (run record bind-2).
 
