@@ -127,3 +127,4 @@ bind-2,2026-12-25,tarazed_sqe,413a351,synthesis and top bench,0.003,,,,,,24478,b
 clocks-3,2026-12-25,tarazed_sqe,59e52df on the placed top of run signoff-14 (release 1.3 RTL),tree stage to final and flat timing on the flow parasitics,0.010,0.000,0.013,,,5294.6,34204,partitions brought in step with the top registers both ways (repeaters next to their driver off; the ten branches leaving the partitions paths delayed to the latest partition; buffers and driver size at each pin; ECO-stage trim on the extracted tree); flat mean latency top 571.1 copy 569.2 slices 559.2 562.4 561.7 567.6 ps (signoff-14: 542.2 585.9 544.8 568.2 588.7 604.5); flat func SS setup +27.3 ps (was -14.7) FF hold +10.7 ps; top slack and electrical and clocks and corners and parasitics checks pass (setup +27.4 ps hold +12.5 ps); runs/clocks-3.rst
 signoff-15,2026-12-25,all,d1c8c61 (make signoff from a clean checkout),sign-off,0.0240,0.000,0.0113,,0,5354.8,34879,release 1.4 laid out again at every level: SIGNOFF PASS at sqe_slice (+3.4 ps setup +5.2 ps hold) sqe_copy (+20.7 ps +12.6 ps) and tarazed_sqe (+24.0 ps +11.3 ps; 135.40 mW; drop VDD 1.62% VSS 1.71%); every own check passes; flat timing func SS +36.3 ps FF hold +10.4 ps (mean latency top 570.1 copy 575.0 slices 565.1 558.7 564.5 573.2 ps); idle 13.3%; SLVT 6.5%; case5 224 and level2 stops 682 and 321 cycles; limits 10 at most; exit 0 in 96 min
 release-15,2026-12-25,all,7ff7cc6 on the build of signoff-15,signoff run --release,,,,,,,,SIGNOFF PASS at sqe_slice (29) sqe_copy (29) and tarazed_sqe (30); lock compared; survivors slice 97 (control) copy 14 and 15 top 15; copy control mutants 101 103 107 set aside by rule
+drc-whole-15,2026-12-25,tarazed_sqe,d1c8c61 layout (run signoff-15),make drc-whole parts and summary,,,,,0,,,twelve parts and the latch-up reach on the whole die in 6 to 61 min each (61 min in all; peak 10 GB a part) after the release runs; 257 rules ran; 14 with stock markers only; 0 beyond the stock classes; latch-up reach 0 markers

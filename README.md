@@ -63,7 +63,7 @@ passed, and `make signoff` ended with exit 0 in 96 minutes.
 |---|---|---|---|---|---|---|
 | `sqe_slice` | **SIGNOFF PASS** (28 checks) | +3.4 ps | +5.2 ps | stock classes only | 15.60 mW | 0.51% |
 | `sqe_copy` | **SIGNOFF PASS** (28 checks) | +20.7 ps | +12.6 ps | stock classes only | 58.28 mW | 0.66% |
-| `tarazed_sqe` | **SIGNOFF PASS** (29 checks) | +24.0 ps | +11.3 ps | stock classes only in the 255 windows drawn; the whole die not run again on this layout (Open items) | 135.40 mW with partitions | see below |
+| `tarazed_sqe` | **SIGNOFF PASS** (29 checks) | +24.0 ps | +11.3 ps | stock classes only in the 255 windows drawn and on the whole die (run drc-whole-15) | 135.40 mW with partitions | see below |
 
 | target (specification) | limit | measured (release 1.4) | source | state |
 |---|---|---|---|---|
@@ -102,10 +102,9 @@ passed, and `make signoff` ended with exit 0 in 96 minutes.
   in tiles. The reach check is stricter than that rule (every device within 30 um of its tap), so its
   pass is a pass of the rule. The parts of LIG, LISD, V0, V1 and M2, which did not finish in over two
   hours in run drc-whole-9, now run split by rule in 5 to 20 um tiles (run drc-whole-10). On the stream
-  of run signoff-14 (release 1.3) every part finished in 19 to 88 minutes beside other runs (run
-  drc-whole-14): all 257 rules ran, 14 with markers of stock classes only, none beyond them, and the
-  latch-up reach check found no device beyond 30 um of its tap. A first try beside the top's sign-off
-  and a CI run ran out of memory and was stopped (run drc-whole-14a).
+  of run signoff-15 (release 1.4) every part finished in 6 to 61 minutes (run drc-whole-15): all 257 rules ran, 14 with markers of stock classes only, none beyond them, and the
+  latch-up reach check found no device beyond 30 um of its tap. The parts take up to 10 GB each, and a
+  try beside a top's sign-off and a CI run ran out of memory (run drc-whole-14a).
 - **Top clock tree** (run records clocks-1, clocks-2 and clocks-3): the tree builder clocked a port
   register of the top 96 ps late through a chain of single-load buffers, which the top's ECO stage trims;
   timing repair moved tree buffers, so the top's tree cells stay locked while repair runs; and the tree
@@ -117,9 +116,6 @@ passed, and `make signoff` ended with exit 0 in 96 minutes.
   times the output ports from a register 43 ps before the mean (-124 ps on `dop0_data` in the trial of
   clocks-3); routing and the ECO stage repair on the right reference, and sign-off reads +24.0 ps, but the
   cause of that register's choice was not traced.
-- **Whole-die DRC** was not run again on the layout of run signoff-15: the sign-off DRC passed on its
-  drawn 255 windows with stock classes only, and the last whole-die run (drc-whole-14) is of release 1.3's
-  layout, whose top differs in its binding logic and clock tree.
 - **Level 2 acts as level 1 while a READ or C2 is held**: programs then issue at the level-1 rate
   (specification, Reads held at level 2), so a workload that keeps reads held (reads of blocks just
   written, or of dies whose two read slots are busy), or that sends copies and writes while their hints
