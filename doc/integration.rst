@@ -23,9 +23,10 @@ proportion (interface specification, Throttle). With ``throttle_en`` set, the
 level is 1 from the write of ``sens_en`` = 0 and until the first code after an
 enable, and the first code is taken from level 1. A copy's pages are drained
 and programmed in list order. Since release 1.4 a binding write and a binding
-read are served side by side, each answered within eight ``axi_clk`` cycles of
-its later handshake, and a read handshaked together with a write returns the
-old word (interface specification, Registers).
+read are served side by side, neither waiting for the other's response; the
+cycle from which each counts, the word a read returns beside a write and the
+eight-cycle bound are in the interface specification (Where requests meet,
+Registers).
 
 Clocks
 ------

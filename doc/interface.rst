@@ -506,12 +506,15 @@ Where requests meet
      - The read takes a bubble in the same way and returns the binding as
        left by every write whose bubble came earlier.
    * - AXI4-Lite write and read of one binding entry
-     - A read accepted after the write's response returns the written value.
-       A read accepted no later than the later of the write's address and
-       data handshakes returns the old value. A read accepted between that
-       handshake and the response returns the written value for strobes 0xF,
-       also while the write waits behind a stop, and the old or the written
-       value for other strobes.
+     - Each binding access counts from the later of its own handshakes
+       (address, and data for a write) and the handshake of the previous
+       response on its channel (R for a read, B for a write); with no
+       response waiting, that is its own later handshake. A read that counts
+       no later than the write returns the old value. One that counts after
+       the write returns the written value for strobes 0xF, also while the
+       write waits behind a stop; for other strobes it returns the old or the
+       written value until the write's response, and the written value after
+       it.
    * - PROGRAM or ERASE and a copy's source or destination range
      - A write accepted after the copy's beat 0 (same die, block in range) is
        held and issues only after every copy that covered it at C2 has
@@ -728,8 +731,8 @@ A binding access takes one C1 cycle, and a write with strobes other than 0xF
 takes two, the first reading the word that the strobes merge into. A binding
 write and a binding read are served at the same time, and neither waits for the
 other's response. The response of each is given within eight ``axi_clk`` cycles
-of the later of its address and data handshakes, also during back-to-back
-commands and the list beats of a COPY. A write waits longer while a command of
+of the cycle from which it counts (Where requests meet), also during
+back-to-back commands and the list beats of a COPY. A write waits longer while a command of
 its queue accepted before its bubble stands in C0 behind a stop at C2, until
 that command leaves C0. A read is not held by such a write.
 

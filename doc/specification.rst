@@ -1113,8 +1113,9 @@ takes a copy's pages in list order (run record drain-1). The slice's scheduler
 gives the fresh turn to every command kind (run record limits-4).
 
 In release 1.4 the binding window takes a write and a read on handshakes of
-their own, so that each is answered within eight ``axi_clk`` cycles also beside
-the other and during a COPY's list beats (run record bind-2).
+their own, so that each is answered within eight ``axi_clk`` cycles of the cycle
+from which it counts (interface specification, Where requests meet), also
+beside the other and during a COPY's list beats (run record bind-2).
 
 Reference model
 ---------------

@@ -143,7 +143,11 @@ passed, and `make signoff` ended with exit 0 in 96 minutes.
   write and a read judge the words read back, not the die that each command used, and accept the old or
   the new word for a read of the entry handshaked after a partial write, as the interface allows. The
   reference model holds no read bubble and puts a partial write's two bubbles in adjacent cycles, where
-  the RTL leaves one cycle between them. The formal models have no binding access.
+  the RTL leaves one cycle between them. The formal models have no binding access. No bench case holds
+  `bready` or `rready` low while a binding access of the same channel is handshaked, and the run `axi`
+  counts each response from the access's own later handshake: the counting from a waiting response's
+  handshake (interface specification, Where requests meet) is read from the register file's RTL, not
+  simulated.
 - **Copy drain order**: the second clause of `cpo_page_good` (a page whose drain began before the page
   just before it failed the drain's CRC check ends with 0) is never simulated, since no bench makes a
   page fail the drain's check. A page whose tag names no running copy, a protocol error of the channel
